@@ -13,6 +13,7 @@
     "rtl/vrc_shade.sv",
     "rtl/vrc_composite.sv",
     "rtl/vrc_bist.sv",
+    "rtl/vrc_back.sv",
     "rtl/vrc_pipe.sv",
     "rtl/vrc_vox_dist.sv",
     "rtl/vrc_ring.sv",
@@ -39,7 +40,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/vrc_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": ["vrc_pipe", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/vrc_core/config.mk", "sdc": ["constraints/vrc_core.func.sdc"]},
   "goal": {"figure": "bench_msamples_per_s", "claimed": null},
