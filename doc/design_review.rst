@@ -1,0 +1,168 @@
+=========================
+vrc_core design review
+=========================
+
+Before any design work the plan was reviewed against the requirements
+alone, by working concrete cases through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Every row below is a fault shown
+with its failing case. The fix is now part of *vrc_core volume ray-casting
+core* and *vrc_core interface*. Rows R9 to R12 were found in a second reading
+of the plan while the specification was written.
+
+The last column names the testbench run (``bench run test=NAME``) or the flow
+run that covers each fault. A run marked *planned* does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - W = 32. Each pipeline works two row groups (64 beams) behind its input.
+       After the last beam (x = 31, g = 15, z = 255) no valid beam arrives, so
+       groups 14 and 15 of the last slice stay in the line delays. The drain
+       sends rays 448 to 511 (256 pixels) without their last sample, and the
+       next section's first 64 beams push the stale values into its own rays.
+     - high
+     - The sequencer follows the last beam with 2W + ``PIPE_DEPTH`` flush
+       beats, valid and carrying no voxel, and the drain starts after the last
+       accumulator write. The cycles count in the frame time.
+     - bench run test=flush (one section empty except the last slice, then a
+       two-section frame with nothing left over)
+   * - R2
+     - Ray (31, 13) needs voxel column 32 for its sample and b(32) and b(33)
+       for its x gradient. Column 32 belongs to the next section, fetched
+       about 133,000 cycles later. Rows -1 and 64 and the wrap at g = 15 fail
+       the same way.
+     - high
+     - Sections are independent, and a neighbour outside the section is the
+       nearest one inside, in the RTL and the model alike. A seam of up to one
+       voxel remains. Overlap beams would cost 16.7% (W = 32) to 22.9% (W =
+       16) more cycles, which the throughput target rules out.
+     - bench run test=edges (two-section ramp, columns 31 and 32, rows 63 and
+       64, bit for bit, with the seam against an unsectioned render reported)
+   * - R3
+     - 256-cubed at 4 samples per cycle is 4,194,304 cycles (34.95 ms). 35.0 ms
+       allows 178 cycles per section for flush and drain, against 2048 pixels
+       plus 2W + ``PIPE_DEPTH`` flush beats. Both accumulator ports are busy every cycle,
+       so the drain cannot overlap. Shear 0.364 gives 44 sections.
+     - high
+     - None within the 20 stated macros and one pixel per cycle. The core is
+       held to the within-section rate of 480 M samples/s. The plan states the
+       exact frame time (35.5 ms along an axis, 48.9 ms at shear 0.364 in x), and
+       the 35 ms frame stays a listed miss with this cause.
+     - bench run test=virus (rate), bench run test=frame (cycles from the first
+       voxel to the last pixel against the formula)
+   * - R4
+     - TopMetal2 runs horizontally and the partitions own the TopMetal1 inside
+       their outlines. A north tap's current reaches the top's nearest vertical
+       metal 559 um away in the vertical arm, 42 mV (3.5%) on a 10 um strap at
+       52 mA. The real path down the partitions' TopMetal1 stripes (about 26
+       mV) appears in neither level's IR figure.
+     - high
+     - The top lays its own TopMetal1 over every partition TopMetal1 pin
+       stripe, found by query on each instance. The limit is shared 1.25% top
+       and 0.75% partition at 1.25 times power (1.0% and 0.6% at the workload
+       power).
+     - top IR run at the six taps with and without the overlay straps, and the
+       per-instance sum of both levels' drops (planned)
+   * - R5
+     - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
+       faces logic, and 40 um halos remove about 0.2 mm2, so the rows would run
+       at 77 to 83%. The same layout reads 76.5% as sign-off's
+       ``utilisation_pct``.
+     - medium
+     - Utilization is cell area over placement-row area (core less macros,
+       halos and hard blockages), 56% on the final layout, with sign-off's
+       figure beside it. The core grows to 1,240 um square (1.54 mm2).
+     - floorplan check in CI after global placement, and global-route overflow
+       at the trial floorplan (planned)
+   * - R6
+     - Slow corner, 0.5 ns clock advance at the macros, scan flop
+       clock-to-output 0.27 ns, data hold 1.00 ns: -0.28 ns of hold slack. At
+       the fast corner the advance shrinks about 2.7 times, to 0.18 to 0.30 ns,
+       against 0.37 ns of hold. MEN and WEN need +0.24 and +0.36 ns of setup,
+       so an advance of 0.8 ns costs them 1.0 to 1.2 ns.
+     - medium
+     - Every macro input and output is registered next to the pin edge, the
+       advance is set from timing at both corners after the clock tree, and
+       about 400 hold cells per partition are budgeted.
+     - post-tree timing at the slow and fast corners to every macro pin, and
+       the hold repair cell count (planned)
+   * - R7
+     - On a 1,118 um core the pin third is 373 um long, and the slice memory
+       (219.77 um tall) in the same corner faces 59% of it, ring pins
+       included. Metal1 to Metal4 are blocked there, so ring nets climb about
+       260 um before reaching any logic.
+     - medium
+     - The pin band is kept free of macros, the slice memory sits beside it at
+       the outer end of the same edge, and the outline follows from macro
+       widths and halos.
+     - trial floorplan with pins placed, global-route overflow in the pin
+       zone, and wire length from each ring pin to its register (planned)
+   * - R8
+     - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
+       reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the
+       register port side is timed in no mode and can cut a clock pulse. A
+       BIST started mid-section leaves test patterns in the section and the
+       tables.
+     - medium
+     - Both clock pins on one net in the SRAM wrapper, A_BIST_EN from a
+       ``clk`` register in each partition with MEN and BIST_MEN low a cycle
+       either side, BIST refused while a frame runs, and the tables marked
+       invalid after BIST until written again.
+     - bench run test=bist (BIST during a frame, frame after BIST with and
+       without reload), bist-mode timing from every macro clock pin and a
+       netlist simulation of BIST entry and exit (planned)
+   * - R9
+     - A ray starts a section with the accumulators left by the same ray
+       address in the previous section. A ray that saturated there is not
+       written again and sends its old pixel. A ray whose first sample is
+       transparent is skipped, so its later samples composite onto the old
+       colour and opacity.
+     - high
+     - First-slice rule: in the first slice the accumulators are taken as 0,
+       stored saturation is ignored, and the result is always written (zeros
+       when the sample is skipped). The slice memory word read in the first
+       slice is replaced the same way.
+     - bench run test=skip
+   * - R10
+     - ``rst_n`` asserted during a frame clears the macro input registers
+       asynchronously, possibly inside the address hold window of a table
+       read, which can disturb the table. The tables stay marked valid, and the
+       next frame renders with corrupted entries. A reset during BIST drops
+       A_BIST_EN in the same instant as MEN, with the same effect.
+     - medium
+     - Every assertion of ``rst_n`` clears both valid flags, and FRAME_START is
+       refused (START_ERR) while either table is invalid.
+     - bench run test=reset_main
+   * - R11
+     - With a reset of one domain alone the crossing can repeat an access (the
+       main domain leaves reset, sees the old request still high, and performs
+       it again) or invent one (the port leaves reset, sees a stale
+       acknowledge, and completes an access that never happened).
+     - high
+     - A pending access is acknowledged exactly once and never repeated, none
+       is invented, and a new request waits until both domains are up. The
+       minimum reset lengths are derived from the crossing.
+     - bench run test=reset_main, bench run test=reset_cfg, bench run
+       test=reset_both
+   * - R12
+     - ``rst_n`` asserts 5 ns before the ``cfg_clk`` edge that samples a new
+       ``cfg_req`` for a SECTION_COUNT write. The port's view of the main
+       domain comes only through a two-flop synchronizer and still reads *up*
+       for up to three ``cfg_clk`` periods, so the port starts the access. It
+       then sees the reset and acknowledges the write with data 0. The write
+       was never performed, and the port has accepted a transfer while the
+       logic behind it was in reset.
+     - medium
+     - The port's view of the main domain is also cleared at once by the main
+       reset, so no access starts once ``rst_n`` is asserted, and a pending one
+       is acknowledged at the next ``cfg_clk`` edge.
+     - bench run test=reset_main (a request in each ``cfg_clk`` cycle around
+       the assertion)

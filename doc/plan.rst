@@ -1,0 +1,704 @@
+==========================================
+vrc_core volume ray-casting core
+==========================================
+
+``vrc_core`` renders a volume of up to 256 x 256 x 256 12-bit voxels by
+object-order ray casting with parallel projection. It takes voxels from the
+memory controller on a 48-bit stream, one beam of four voxels per cycle, and
+sends composited RGBA8 pixels to the warp engine. Four identical pipelines
+each take one sample per cycle at 120 MHz. Each pipeline is a hardened
+partition, ``vrc_pipe``, with five SRAM macros. The top level holds the four
+partitions and five shared units. The process is IHP SG13G2, with the PDK's own
+corners.
+
+You find the ports, the register map and the rules at each port in
+*vrc_core interface*.
+
+Structure
+=========
+
+==================== ====================================================================== ==========================
+Unit                 Function                                                               Macro
+==================== ====================================================================== ==========================
+``vrc_interp``       In-slice bilinear value, then linear interpolation in z                reads the slice memory
+``vrc_gradient``     Central differences of slice z - 1, quantized to a 9-bit normal        slice memory, 2P 512x32
+``vrc_classify``     RGBA8 from the upper 8 bits of the sample                              class table, 1P 256x32
+``vrc_shade``        Colour times diffuse plus specular, indexed by the normal              reflectance map, 1P 512x32
+``vrc_composite``    Front-to-back accumulation, 16 bits per channel                        two 2P 512x32 (R,G / B,A)
+``vrc_vox_dist``     Input register, lane rotation, delivery to the four partitions         none
+``vrc_ring``         One register per hop and direction between neighbouring partitions     none
+``vrc_pix_collect``  Drain of finished rays, RGBA16 to RGBA8, pixel stream                  none
+``vrc_cfg_port``     Register port, crossing to the main clock, table writes, BIST control  none
+``vrc_seq``          Counters, position flags, per-slice weights, flush and drain control   none
+==================== ====================================================================== ==========================
+
+The first five units form ``vrc_pipe``, the last five sit in ``vrc_core``. The
+four partitions are the same layout. A 2-bit strap ``pipe_id``, tied at the top,
+tells each copy its place in the ring.
+
+Rendering order
+===============
+
+The base-plane image is split into sections of W x H rays, with W =
+``SECTION_WIDTH`` (32, or 16) and H = 2048 / W. A section holds 2048 rays,
+and each pipeline owns 512 of them. W can only be 16 or 32, because H must be
+a whole number of row groups of four rows.
+
+A frame is ``SECTION_COUNT`` sections, rendered one after another. A section
+is ``SLICE_COUNT`` slices, rendered front to back. Within a slice, rows are
+taken in groups of four (g = 0 to H/4 - 1), and within a group the columns run
+from x = 0 to W - 1. All coordinates below are local to the section.
+
+One beam is the four voxels (x, 4g + p, z) for p = 0 to 3. Pipeline p owns
+every row y with y mod 4 = p. A ray (x, y) lives in pipeline y mod 4 at ray
+address
+
+.. math::
+
+   r = \lfloor y/4 \rfloor \cdot W + x, \qquad 0 \le r \le 511
+
+A section therefore takes ``SLICE_COUNT`` x 512 beams, and the beam of slice
+z, group g and column x is number z x 512 + g x W + x in the section's
+stream.
+
+The memory controller stores the volume skewed, so lane L of a beam (bits
+12L + 11 to 12L of ``vox_data``) carries the voxel of pipeline
+
+.. math::
+
+   p = (L - x - z) \ \mathrm{mod}\ 4
+
+and pipeline p takes lane (p + x + z) mod 4. ``vrc_vox_dist`` undoes this
+rotation with x and z of the current beam, which it gets from the sequencer.
+
+The controller applies the integer part of the shear when it fetches voxels,
+and it sends 0 for positions outside the volume. The core supplies the
+fractional part as three 8-bit weights per slice. The sequencer keeps a
+16-bit accumulator per axis, cleared at each section start and advanced by
+``SHEAR_X`` or ``SHEAR_Y`` after each slice, so for slice z of a section
+
+.. math::
+
+   w_x = \left\lfloor \frac{(z \cdot \mathrm{SHEAR\_X}) \ \mathrm{mod}\ 65536}{256} \right\rfloor ,\qquad
+   w_y = \left\lfloor \frac{(z \cdot \mathrm{SHEAR\_Y}) \ \mathrm{mod}\ 65536}{256} \right\rfloor ,\qquad
+   w_z = \mathrm{WEIGHT\_Z}
+
+The controller must take its integer offset of slice z from the same 16-bit
+sum (the carries out of bit 15), or the image shifts by one voxel where the
+two disagree.
+
+Section edges
+-------------
+
+Each voxel is fetched once per frame, so a neighbour outside the section
+(column -1, W or W + 1, row -1, H or H + 1, slice -1) is never available. It
+is replaced by the nearest voxel inside the section: x is clamped to 0 to W -
+1, y to 0 to H - 1, and a slice index below 0 becomes 0. The interpolator and
+the gradient unit apply the same rule, and so does the reference model.
+Nothing ever comes from another section.
+
+The image therefore shows a seam of up to one voxel at the section edges.
+You can remove the seam only by fetching a border of overlap beams (columns -1
+to W + 1, rows -1 to H + 1, one more slice). Because rows come in groups of
+four, that costs
+
+.. math::
+
+   \frac{W+3}{W} \cdot \frac{\lceil (H+3)/4 \rceil}{H/4} \cdot \frac{Z+1}{Z} - 1
+
+more cycles per frame for Z slices, which is 16.7% at W = 32 and 22.9% at W =
+16 for Z = 256. The stated throughput rules that out, so the seam stays and
+is listed as a known limitation.
+
+Arithmetic
+==========
+
+Every value is unsigned unless stated. v(x, y, z) is the 12-bit voxel at
+clamped coordinates. The reference model computes exactly these formulas, and
+pixels must match it bit for bit.
+
+Interpolator
+------------
+
+The in-slice bilinear value of slice z uses that slice's wx and wy:
+
+.. math::
+
+   t_0 &= v(x,y)\,(256-w_x) + v(x+1,y)\,w_x \\
+   t_1 &= v(x,y+1)\,(256-w_x) + v(x+1,y+1)\,w_x \\
+   b(x,y,z) &= \left\lfloor \frac{t_0\,(256-w_y) + t_1\,w_y + 32768}{65536} \right\rfloor
+
+t0 and t1 are 20 bits wide, the sum is 28 bits, and b is 12 bits, rounded
+half up. Define B(x, y, z') = b(clamped x, clamped y, max(z', 0)). The sample
+of slice step z is
+
+.. math::
+
+   s = \left\lfloor \frac{B(x,y,z-1)\,(256-w_z) + b(x,y,z)\,w_z + 128}{256} \right\rfloor
+
+which is 12 bits, rounded half up. In the first slice B(x, y, -1) = b(x, y,
+0), so s = b(x, y, 0).
+
+Gradient unit
+-------------
+
+The gradient is taken at slice z - 1, one slice behind the sample, because
+its z difference needs b(z). Each difference is 13 bits, signed:
+
+.. math::
+
+   g_x &= B(x+1,y,z-1) - B(x-1,y,z-1) \\
+   g_y &= B(x,y+1,z-1) - B(x,y-1,z-1) \\
+   g_z &= B(x,y,z) - B(x,y,z-2)
+
+Each is quantized to 3 bits as q(g) = (g + 4096) >> 10, which gives 0 to 7,
+and the 9-bit normal is n = {q(gx), q(gy), q(gz)} with q(gx) in bits 8 to 6.
+
+Classification
+--------------
+
+The class table holds one word per density. Word = CLASS[s >> 4], with R =
+word[31:24], G = word[23:16], B = word[15:8] and alpha = word[7:0].
+
+Shading
+-------
+
+The reflectance map holds one word per normal. Word = REFL[n], with diffuse d
+= word[31:16] and specular e = word[15:0]. For each colour c of R, G and B
+
+.. math::
+
+   c' = \min\left(255,\ \left\lfloor \frac{c\,d}{65536} \right\rfloor + \left\lfloor \frac{e}{256} \right\rfloor\right)
+
+The product c x d is 24 bits, and both terms are truncated. Alpha is not
+shaded.
+
+Compositor
+----------
+
+Each ray has four 16-bit accumulators, Cr, Cg, Cb and Ca. For slice step z:
+
+.. math::
+
+   t &= \left\lfloor \frac{(65535 - C_a)\,\alpha}{256} \right\rfloor \\
+   C_a' &= C_a + t \\
+   C_c' &= C_c + \left\lfloor \frac{t\,c'}{256} \right\rfloor \quad \text{for } c = r, g, b
+
+t is at most 65,279, so Ca' never overflows, and since each colour step is at
+most t, Cc <= Ca holds throughout. Three rules decide whether the ray is
+written:
+
+============================== ==================================================================
+Case                           Action
+============================== ==================================================================
+first slice of the section     accumulators taken as 0, the result is always written (zeros when
+                               alpha = 0), any stored value or saturation is ignored
+alpha = 0 (skipped)            no write, and the datapath registers hold so nothing toggles
+Ca >= ``SATURATION`` (F000h)   no write (saturated)
+otherwise                      the result is written
+============================== ==================================================================
+
+The first-slice rule means that each ray starts each section from zero,
+whatever the accumulator memories hold from the previous section, from
+power-up or from BIST.
+
+Pixel conversion
+----------------
+
+After the last slice, the pixel of ray (x, y) is the upper byte of each
+accumulator, truncated: ``pix_data[31:24]`` = Cr[15:8], ``[23:16]`` = Cg[15:8],
+``[15:8]`` = Cb[15:8] and ``[7:0]`` = Ca[15:8]. Pixels leave section by
+section, and within a section in raster order (y = 0 to H - 1, and within a
+row x = 0 to W - 1).
+
+Pipeline partition
+==================
+
+Each partition works on the beams that ``vrc_vox_dist`` hands it, one voxel
+and its position flags per cycle, with the slice's weights and the ray
+address g x W + x. The flags mark the first and last column, row group and
+slice of the section, so the pipelines apply the edge rule without a
+counter of its own.
+
+The slice memory word of a ray holds B(z - 1) in bits 11 to 0 and B(z - 2) in
+bits 23 to 12 when slice z is processed. After slice z the word holds B(z -
+1) in bits 23 to 12 and b(z) in bits 11 to 0. Bits 31 to 24 are written 0. In
+the first slice the value read is replaced by {b(0), b(0)}, so the memory is
+never trusted across sections, power-up or BIST. The memory is read and
+written every cycle, and the interpolator and the gradient unit share one
+read.
+
+The y neighbours come over the ring. ``ring_west`` (24 bits) carries a
+pipeline's raw voxel and the B(z - 1) it read to pipeline p - 1, and
+``ring_east`` (12 bits) carries B(z - 1) to pipeline p + 1. The wraps (pipeline
+3 to 0 eastbound, 0 to 3 westbound) carry values of the next or previous row
+group, and ``pipe_id`` selects them. A hop takes two cycles, from the
+sender's output register through one free-running register in ``vrc_ring`` to
+the receiver's input register. The receiver qualifies what it takes with its
+own valid delayed by two cycles, which is correct because all four
+partitions see the same valid at the same time. The wiring limit is three
+cycles.
+
+Each pipeline therefore works two row groups (2W beams) behind its input, and
+flop line delays W beams deep hold the values that the neighbours and the
+wraps need. W sets the cell count here.
+
+The pipelines have no stall. A beam that is not valid travels through as a
+bubble. A register that forms a neighbour relation (line delays, column
+windows, ring holding registers) advances only on a valid beam. The
+datapath registers after the memories run every cycle and carry a valid
+bit.
+
+Macro use per cycle in steady state is one read and one write of the slice
+memory, one read of each table, and one read and one write of each
+accumulator memory. The tables are written only through the register port
+while no frame runs.
+
+Partition ports
+---------------
+
+=================================================== ====== ====================================================================
+Port                                                Dir    Meaning
+=================================================== ====== ====================================================================
+clk, rst_n                                          in     main clock, reset already synchronized at the top
+pipe_id[1:0]                                        in     place in the ring, tied at the top
+in_valid, in_flush                                  in     beam valid, flush beat
+in_voxel[11:0], in_flags[5:0], in_ray[8:0]          in     voxel, position flags, ray address g x W + x
+in_wx[7:0], in_wy[7:0], in_wz[7:0]                  in     weights of the slice
+ring_east_in[11:0], ring_east_out[11:0]             in/out B(z - 1) to and from the eastern neighbour
+ring_west_in[23:0], ring_west_out[23:0]             in/out {B(z - 1), voxel} to and from the western neighbour
+drain_req, drain_ray[8:0]                           in     drain read of one ray
+drain_valid, drain_data[63:0]                       out    {Cr, Cg, Cb, Ca}, ``DRAIN_LATENCY`` (4) cycles after the request
+tbl_write, tbl_read, tbl_select, tbl_addr[8:0]      in     table access (select 0 class table, 1 reflectance map)
+tbl_wdata[31:0]                                     in     table write data
+tbl_rvalid, tbl_rdata[31:0]                         out    read data, ``TABLE_READ_LATENCY`` (4) cycles after the read
+bist_start                                          in     one-cycle pulse
+bist_busy, bist_fail[4:0]                           out    BIST running, failed macros held until the next start
+scan_en, test_mode, scan_in[3:0], scan_out[3:0]     in/out scan
+=================================================== ====== ====================================================================
+
+Macro m in ``bist_fail`` is 0 for the slice memory, 1 for the class table, 2
+for the reflectance map, 3 for accumulator R,G and 4 for accumulator B,A.
+Drain reads and table accesses happen only while no beam is in flight, which
+the sequencer guarantees.
+
+Top level
+=========
+
+``vrc_vox_dist`` registers the voxel stream, rotates the lanes and delivers one
+voxel, the flags, the ray address and the weights to each partition with the
+same latency. ``vrc_seq`` holds the section, slice, row-group and column
+counters and starts and ends the frame. ``vrc_pix_collect`` reads the 2048
+finished rays in raster order at each section end and sends one pixel per
+cycle. ``vrc_cfg_port`` holds the registers, crosses to the main clock,
+broadcasts table writes to all four partitions and starts BIST.
+
+Flush and drain
+---------------
+
+At the end of a section the last two row groups are still in the line delays.
+After the last beam the sequencer therefore sends
+
+.. math::
+
+   F = 2W + \mathrm{PIPE\_DEPTH}
+
+flush beats. A flush beat is marked valid and flush, carries no voxel and
+writes only the delayed rays. ``PIPE_DEPTH`` (29) is the number of beats from a
+beam entering ``vrc_pipe`` to the landing of its accumulator write, so the
+last write of each ray has landed when the flush ends. The drain then reads the
+2048 rays from the accumulator memories and sends them as pixels. The next
+section's first beam is accepted only after the last pixel has left.
+
+The drain cannot overlap the next section. All rays of a section finish in
+its last slice, both ports of both accumulator memories are busy in each
+slice, and no other macro is free to hold a finished section.
+
+Throughput and frame time
+=========================
+
+Within a section the core takes one beam per cycle whenever ``vox_valid`` is
+high, which is 4 samples per cycle or 480 M samples/s at 120 MHz. The
+testbench measures this rate on the power-virus run. Pixel back-pressure
+cannot stop a section, because pixels leave only in the drain.
+
+With ``vox_valid`` and ``pix_ready`` held high, the number of cycles from the
+clock edge that accepts the first voxel of a frame to the edge that transfers
+its last pixel is
+
+.. math::
+
+   N = S \cdot (512\,Z + 2W + \mathrm{PIPE\_DEPTH} + 2048 + \mathrm{SECTION\_OVERHEAD}) - \mathrm{SECTION\_OVERHEAD}
+
+for S = ``SECTION_COUNT`` and Z = ``SLICE_COUNT``. ``SECTION_OVERHEAD`` is the
+number of cycles per section beyond the beams, the flush beats and the
+pixels. It covers the settling of the last flush beat through the partition,
+the drain's read latency and the sequencer's state changes, and equals
+``PIPE_DEPTH`` + ``DRAIN_LATENCY`` + 8 = 41. Both constants are defined in
+``vrc_pkg``, and at W = 32 a section costs 2,182 cycles beyond its beams.
+Each cycle with ``vox_valid`` low in the beam phase, or with ``pix_valid``
+high and ``pix_ready`` low, adds one cycle.
+
+A base plane of Rx x Ry rays needs
+
+.. math::
+
+   S = \left\lceil \frac{R_x}{W} \right\rceil \cdot \left\lceil \frac{R_y}{H} \right\rceil
+
+sections, and a partial section costs as much as a full one. A volume of Nx x
+Ny x Nz voxels seen with shear sx and sy per slice widens the base plane to
+
+.. math::
+
+   R_x = N_x + \lceil (N_z - 1)\,|s_x| \rceil, \qquad R_y = N_y + \lceil (N_z - 1)\,|s_y| \rceil
+
+=========================================== ======== ========= ============ =========
+Case (W = 32, 120 MHz)                      Rx x Ry  Sections  Cycles       Time
+=========================================== ======== ========= ============ =========
+256-cubed, peak rate (4 samples per cycle)  --       --        4,194,304    34.95 ms
+256-cubed along an axis                     256x256  32        4,264,087    35.53 ms
+256-cubed, shear 0.364 in x                 349x256  44        5,863,135    48.86 ms
+256-cubed, shear 1 in x and y               511x511  128       17,056,471   142.1 ms
+=========================================== ======== ========= ============ =========
+
+A 256-cubed frame along an axis takes 35.5 ms against 35.0 ms at the peak
+rate. The 35 ms frame time is a listed miss. Its cause is the drain, 2048
+cycles per section, which cannot overlap the next section with the stated 20
+macros and one pixel per cycle. The throughput that the core is held to is
+the within-section rate of 480 M samples/s.
+
+Clocks, resets and modes
+========================
+
+``clk`` (120 MHz, 8.333 ns) runs the whole datapath, the tables and the
+registers. ``cfg_clk`` (50 MHz, 20 ns) runs only the host side of the register
+port. The two are asynchronous.
+
+====== ========== ========== =====================================================
+Mode   clk        cfg_clk    Held by case analysis
+====== ========== ========== =====================================================
+func   8.333 ns   20 ns      scan_en = 0, test_mode = 0, BIST enable = 0
+shift  40 ns      40 ns      scan_en = 1, test_mode = 1
+bist   8.333 ns   20 ns      scan_en = 0, test_mode = 0, BIST enable = 1
+====== ========== ========== =====================================================
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``vrc_clock_gate``, with the test
+enable on ``scan_en``. All flops are scanned. The 19 scan chains (four per
+partition, three at the top) do not cross clock domains and do not end on a
+synchronizer's first stage.
+
+Each macro port has two clock pins, A_CLK and A_BIST_CLK. The SRAM wrapper
+puts both on one clock net, so they share one latency and the bist mode is
+timed with the same clock advance as func. A_BIST_EN comes from a ``clk``
+register in each partition and changes only with the port's MEN and BIST_MEN
+low in the cycle before and the cycle after. A BIST run takes about 2,060
+cycles (17 us) and runs a march over all five macros of the four partitions
+at once.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Each
+asserts asynchronously and is released through a two-flop synchronizer in its
+own domain. In test mode the synchronizers are bypassed, so the tester
+controls reset. Both clocks must run while either reset is asserted.
+
+======================= ============================================================ =============================================
+Reset                   Clears                                                       Other domain
+======================= ============================================================ =============================================
+``rst_n`` alone         frame and BIST, all registers, both table valid flags,       a pending access is acknowledged once with
+                        error flags, BIST results, both streams (vox_ready,          read data 0 and is never repeated. New
+                        pix_valid low)                                               accesses wait until the main domain is up
+``cfg_rst_n`` alone     the host side of the port, cfg_ack low                       a frame or BIST goes on, and registers and
+                                                                                     tables keep their values. No access is
+                                                                                     invented
+both                    everything above                                             --
+======================= ============================================================ =============================================
+
+Every assertion of ``rst_n`` marks both tables invalid, even when their
+contents survive, because the asynchronous clear of the macro input
+registers can fall inside the address hold window of a read. You must
+reload both tables after a main reset before the next frame start. The
+memories themselves are never cleared. The slice memory and the accumulators
+do not need it, because of the first-slice rules above.
+
+Minimum reset lengths
+---------------------
+
+Each reset must last long enough for the clocks, pipelines and handshakes
+that it must clear. The flops of a domain clear at once when its reset asserts, so
+the length is set by the crossing between the domains. In the derivations
+T\ :sub:`c` = 8.333 ns is the ``clk`` period, T\ :sub:`f` = 20 ns the
+``cfg_clk`` period, and T\ :sub:`x` = 8.333 ns the bound on each crossing
+path. A two-flop synchronizer shows a change after at most three edges of its
+clock (one to the first edge, one more if the first flop resolves the old
+way, one for the second flop).
+
+**rst_n, 100 ns.** The port must lower its internal request before the main
+domain, once released, samples that request again. Otherwise the main domain
+would take the old request for a new one and repeat the access.
+
+1. The port's view of the main domain is cleared at once by the main reset,
+   so at the next ``cfg_clk`` edge, within T\ :sub:`f`, the port acknowledges a
+   pending access with read data 0 and lowers its request.
+2. The low request reaches the main domain's synchronizer within
+   T\ :sub:`x`.
+3. The main domain leaves reset on the second ``clk`` edge after ``rst_n``
+   rises and first samples the request one edge later, no sooner than
+   2 T\ :sub:`c` after the rise.
+
+The reset must therefore last at least T\ :sub:`f` + T\ :sub:`x` -
+2 T\ :sub:`c` = 11.7 ns. The port's view also follows the main domain's *up*
+flag through a two-flop synchronizer, which shows a reset within T\ :sub:`x`
++ 3 T\ :sub:`f`. On that path alone the same handshake needs 2 T\ :sub:`x` +
+4 T\ :sub:`f` - 2 T\ :sub:`c` = 80 ns. The specified minimum of 100 ns, five
+``cfg_clk`` periods, covers both paths, and it still covers the slower one for a
+``cfg_clk`` as slow as 40 MHz.
+
+**cfg_rst_n, 60 ns.** The internal request falls at the assertion. The port
+must not start a new access while the main domain may still raise its
+acknowledge for the old one, or it would take that acknowledge for its own
+and complete the new access with the old access's data.
+
+1. A request raised just before the assertion can still be caught by the
+   main domain's synchronizer when it arrives, within T\ :sub:`x`, and it is
+   seen one edge later.
+2. The main domain then performs the access and raises its acknowledge for
+   one cycle. The longest access is a table read, whose acknowledge rises 9
+   cycles after the request is seen (decode, execute, the table request
+   register, ``TABLE_READ_LATENCY``, the return register and the acknowledge
+   register).
+3. The acknowledge reaches the port within T\ :sub:`x`.
+
+The old acknowledge is therefore over at the port 2 T\ :sub:`x` +
+11 T\ :sub:`c` = 108.3 ns after the assertion at the latest. The port leaves
+reset on the second ``cfg_clk`` edge after ``cfg_rst_n`` rises. Its view of the
+main domain is cleared by its own reset and shows *up* again two edges later,
+so the port starts an access at the third edge after its release at the
+earliest, and that access can be completed only by acknowledge samples taken
+from the second edge after the release on. That sample comes no sooner than
+3 T\ :sub:`f` = 60 ns after ``cfg_rst_n`` rises. The reset must therefore last
+at least 108.3 - 60 = 48.3 ns, and the specified minimum is 60 ns, three
+``cfg_clk`` periods.
+
+Timing budgets
+==============
+
+The SRAM read path sets the clock. At the slow corner (1.08 V, 125 C) the
+clock-to-output time is 6.56 ns for the 2P 512x32, 6.38 ns for the 1P 512x32
+and 5.13 ns for the 1P 256x32. With 5% derate the 2P read takes 6.89 ns, and
+with 250 ps of uncertainty and a flop's setup about 1.0 ns of the 8.333 ns
+period is left for wire and skew. Each macro output is therefore captured by
+a register next to its pin edge with no logic in between, and each macro
+input (address, data, mask, MEN, WEN and REN) is driven from a register next
+to the pin edge. The SRAM wrappers contain these registers, so a read takes
+exactly three cycles from the enable to the data.
+
+The inputs need 0.85 ns (address) to 1.03 ns (data) of hold at the slow
+corner and about 0.38 ns at the fast corner, while the enables need 0.24 to
+0.97 ns of setup at the slow corner. The macro clock pins are clocked ahead
+of their registers, which pays for part of the read path and the slow-corner
+hold. The advance is buffer delay and shrinks at the fast corner, so it is
+set from timing at both corners after the clock tree, not before. The
+remaining hold is repaired with delay cells at the pins, and you should
+budget about 400 hold cells per partition for it.
+
+All other paths, the multipliers included, are pipelined to about 6.5 ns at
+the slow corner after placement, with scan flops, clock gates, 5% derate and
+uncertainty included.
+
+============================ ========================================= ==========
+Interface                    Budget                                    Clock
+============================ ========================================= ==========
+voxel stream (vox\_)         4.5 ns outside the core, each way         clk
+pixel stream (pix\_)         3.75 ns outside the core, each way        clk
+register port (cfg\_)        8 ns outside the core, each way           cfg_clk
+ring hop                     2 cycles register to register (limit 3)   clk
+clk and cfg_clk crossings    set_max_delay 8.333 ns, no hold check     both
+============================ ========================================= ==========
+
+The crossing bound is one main-clock period. Multi-bit fields (address,
+write data, read data) change only at the edge that changes their request or
+acknowledge level, and then hold until that level has been seen on the other
+side. A bound shorter than the synchronizer's delay therefore makes them
+safe to sample. Hold is not checked on these paths, because the two clocks have no
+phase relation and the synchronizers tolerate any arrival time.
+
+Floorplan
+=========
+
+The die holds the four partitions in a 2 x 2 array around a central cross.
+The ring runs clockwise, NW (pipeline 0), NE (1), SE (2) and SW (3), so every
+hop, the wraps included, crosses one arm of the cross near its centre. All
+four copies come from one layout, placed in R0 (NW), MY (NE), MX (SW) and
+R180 (SE), and nothing is rotated by 90 degrees. The vertical arm carries the
+data flow, with ``vrc_vox_dist`` at the north edge, ``vrc_seq`` and ``vrc_ring``
+at the centre and ``vrc_pix_collect`` at the south edge. The horizontal arm
+carries ``vrc_cfg_port`` to the west. Voxels enter on the north edge, pixels
+leave on the south edge, and the register port is on the west edge.
+
+Partition size
+--------------
+
+The macros take 0.581 mm2 per partition:
+
+===================================== ================== ========== ================
+Macro                                 Size (um)          Count      Area (mm2)
+===================================== ================== ========== ================
+RM_IHPSG13_2P_512x32_c2_bm_bist       685.49 x 219.77    3          0.452
+RM_IHPSG13_1P_512x32_c2_bm_bist       416.64 x 191.34    1          0.080
+RM_IHPSG13_1P_256x32_c2_bm_bist       416.64 x 118.78    1          0.049
+===================================== ================== ========== ================
+
+Each macro has all its signal pins on one long edge, and its supply pins on
+Metal4. A macro gets a halo of 40 um on its pin edge, for pin access and the
+registers and hold cells there, and 20 um on its other edges. The first cell
+estimate is 0.38 mm2 after scan and 0.44 mm2 after the clock tree, taps and
+repair, so 56% utilization needs 0.786 mm2 of placement rows.
+
+In the R0 view the outer edges are north and west, and the pins are on the
+east edge. The arrangement below turns each pin edge towards logic and leaves
+the pin band free of macros:
+
+============== ======================== =========== ===========================================
+Macro          Lower-left corner (um)   Orientation Pin edge faces
+============== ======================== =========== ===========================================
+class table    (0, 1121.22)             R0          south, classification logic
+slice memory   (554.51, 1020.23)        R0          south, interpolator and gradient
+accumulator RG (0, 740.46)              R0          south, compositor
+accumulator BA (0, 320.69)              MX          north, compositor (200 um channel)
+reflectance    (0, 0)                   MX          north, shading logic
+============== ======================== =========== ===========================================
+
+A square core of 1,240 um then gives:
+
+================================================ ==============
+Quantity                                         Value
+================================================ ==============
+core                                             1.538 mm2
+macros                                           0.581 mm2
+halos inside the core                            0.167 mm2
+placement rows                                   0.789 mm2
+cells at 0.44 mm2                                55.8%
+================================================ ==============
+
+The outline is the 1,240 um square. The flow may inset the rows a few
+microns for pin access, which moves these figures by less than 1%. Trial
+placement refines the arrangement from the data flow, and the outline
+follows from the macro widths and halos as much as from the area.
+
+Pin band
+--------
+
+The partition's signal pins are on the inner vertical edge (east in R0), in a
+band that starts at the corner nearest the die centre, with the ring pins
+closest to the corner. The partition has about 300 signal pins. On Metal3 at
+every fourth track (1.68 um) they need a band of about 510 um, which ends
+more than 450 um below the slice memory's halo. Mirroring then keeps all
+pins within about 540 um of the die centre.
+
+Die
+---
+
+The top's 12,000 cells are mostly registers and multiplexers and are
+estimated at 0.22 mm2 after the tree and repair. At 120 um the vertical arm
+has about 500 vertical tracks on Metal2 and Metal4, against about 300 nets
+that cross the arm's busiest cut (the four drain buses south of the centre).
+The horizontal arm is 50 um wide. Its west half holds the host side of the
+register port, and only the port's crossing (about 80 nets) runs along it to
+the main-clock side of the port at the centre, which fans table data out to
+the four partitions. Its east half is a plain channel.
+
+================================================ ================
+Quantity                                         Value
+================================================ ================
+die width, 2 x 1,240 + 120 um                    2,600 um
+die height, 2 x 1,240 + 50 um                    2,530 um
+die area                                         6.58 mm2
+partitions                                       6.15 mm2
+rows for the top (vertical arm, west half arm)   0.37 mm2, 60%
+================================================ ================
+
+No stretch of an arm without top logic is wider than 50 um, so the top's
+placement spreads its logic over the whole length of the vertical arm.
+
+Utilization
+-----------
+
+Partition utilization is the standard-cell area (taps, clock tree and repair
+buffers included, fill and decap excluded) over the area of the placement
+rows, which is the core less the macros, their halos and any hard placement
+blockage. The target is 56% on the final layout. Sign-off's
+``utilisation_pct``, which counts the macros over the whole core, is reported
+beside it and reads about 66% for the same layout.
+
+Power grid and IR drop
+======================
+
+A partition has Metal1 rails, Metal5 straps over the macros' Metal4 supply
+pins and over the densest logic, and TopMetal1 stripes as its supply pins.
+The top's TopMetal2 is horizontal and its TopMetal1 vertical, and the
+partitions own the TopMetal1 inside their outlines. The top therefore lays
+its own TopMetal1 strap over each partition TopMetal1 pin stripe, shape for
+shape, found by query on each placed instance, and adds TopMetal1 straps in
+the cross. TopMetal2 straps cross the whole die. The current from the north
+and south taps then flows in wires that the top's own IR analysis sees.
+
+Each rail is fed by six taps, two on the north edge, two on the south edge,
+one on the east and one on the west.
+
+The limit is 2% per rail at 1.25 times the power-virus power. The drops of
+the two levels add at each partition cell, and the top carries the current
+across the die, so the limit is shared:
+
+============= ================= ======================
+Level         At 1.25 x power   At the workload power
+============= ================= ======================
+vrc_core      1.25%             1.0%
+vrc_pipe      0.75%             0.6%
+sum           2.0%              1.6%
+============= ================= ======================
+
+The drop scales with the current, so the workload figures are the shares
+divided by 1.25. Sign-off analyses each level at the power-virus workload. A
+project script adds the top's drop at each partition's pins to that
+partition's own drop, scaled by each instance's power, for all four instances.
+The first estimate is about 70 mW per partition (37 mW of it in the macros)
+and 300 mW for the core at 1.2 V. At 1.25 times power that is 313 mA per
+rail, or about 52 mA per tap.
+
+Sizes
+=====
+
+================= ============================================= =====================================================
+Level             Cells (estimate)                              Macros
+================= ============================================= =====================================================
+vrc_pipe          17,000, plus about 400 hold cells at macros   3 x 2P 512x32, 1 x 1P 512x32, 1 x 1P 256x32
+vrc_core, own     12,000                                        none outside the partitions
+================= ============================================= =====================================================
+
+The counts are for W = 32. The figure is corrected after the first
+synthesis. If the partition is far from its estimate, W moves within 16 to
+32, and a remaining difference corrects the estimate rather than the design.
+
+Verification
+============
+
+The self-checking testbench drives the top level and compares each pixel
+with the reference model. Its runs are:
+
+=================== ======================================================================
+Run                 What it shows
+=================== ======================================================================
+test=virus          power-virus workload, throughput and activity for power
+test=frame          a multi-section frame, pixels and frame cycles against the formula
+test=edges          section edges on a ramp volume, against the model
+test=flush          last row groups after the last beam, no leftovers in the next section
+test=regs           register map, table read-back, refused accesses and starts
+test=stream         pix_ready back-pressure, vox_valid gaps mid-section and at the last beam
+test=skip           skipped samples, saturation, accumulator start of each section
+test=reset_main     rst_n alone in mid-traffic and in each cycle of an access
+test=reset_cfg      cfg_rst_n alone in mid-traffic and in each cycle of an access
+test=reset_both     both resets at minimum length, random start state, first-cycle access
+test=bist           BIST pass, refusal during a frame, frame after BIST with and without reload
+=================== ======================================================================
