@@ -1,0 +1,92 @@
+# vrc_core memory BIST mode
+
+source /opt/signoff/sdc.tcl
+
+# Main clock, 120 MHz
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Register port clock, 50 MHz
+create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
+
+# Propagate both clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan and test control inactive
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# The BIST enable is left free. It is a register in each SRAM wrapper inside the partitions and drives only
+# the macros' BIST enable pins, which have no timing arc, so holding it would remove no path.
+
+# Drive and load every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Reference points for port budgets
+set clk_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Voxel stream
+set_input_delay {*}$clk_outside -max 4.5 [get_ports {vox_valid vox_data[*]}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {vox_valid vox_data[*]}]
+set_output_delay {*}$clk_outside -max 4.5 [get_ports vox_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports vox_ready]
+
+# Pixel stream
+set_input_delay {*}$clk_outside -max 3.75 [get_ports pix_ready]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports pix_ready]
+set_output_delay {*}$clk_outside -max 3.75 [get_ports {pix_valid pix_data[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {pix_valid pix_data[*]}]
+
+# Register port
+set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg_outside -max 8.0 $cfg_in
+set_input_delay {*}$cfg_outside -min 0.0 $cfg_in
+set cfg_out [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg_outside -max 8.0 $cfg_out
+set_output_delay {*}$cfg_outside -min 0.0 $cfg_out
+
+# Scan chains, 0 to 17 on clk and 18 on cfg_clk
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$cfg_outside -max 4.5 [get_ports {scan_in[18]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
+set_output_delay {*}$cfg_outside -max 4.5 [get_ports {scan_out[18]}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[18]}]
+
+# Asynchronous resets
+#
+# Bound each reset from its pin to the synchroniser that releases it, within one main-clock period and without
+# clock latency. Both resets assert asynchronously and no register samples them as data, so hold is cut.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Crossings between clk and cfg_clk
+#
+# The clocks are asynchronous. Every crossing is a level through a two-flop synchroniser or data held stable
+# by the register port's handshake, so each path is bounded to one main-clock period without clock latency, and
+# hold is cut.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,91 @@
+# vrc_pipe memory BIST mode
+
+source /opt/signoff/sdc.tcl
+
+# Main clock, 120 MHz
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Propagate the clock once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan and test control inactive
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# The BIST enable is left free. It is the bist_en register of each SRAM wrapper, which drives only the macro's
+# A_BIST_EN and B_BIST_EN pins, and the macros' Liberty has no arc on those pins and conditions none on them.
+# A constant there would remove no path. Left free, the enable's own register stays timed, and the functional
+# and BIST pins of every macro are timed alike.
+
+# Drive and load every port as the top's buffers do
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+#
+# Every path across the partition edge starts or ends at a register of the top (the ring's own stage per hop,
+# distribution, collection or the register port). The top's side of the hop, that register with the wire and
+# buffers across the cross, gets half the period, 4.167 ns against the partition's mean clock arrival. The
+# partition keeps the other 3.917 ns, after uncertainty, for the path between the pin and its own register.
+set outside [at_mean_arrival clk]
+set top_side 4.167
+
+# Voxel, position flags, ray address and weights from distribution and sequencer
+set beam_in [get_ports {in_valid in_flush in_voxel[*] in_flags[*] in_ray[*] in_wx[*] in_wy[*] in_wz[*]}]
+set_input_delay {*}$outside -max $top_side $beam_in
+set_input_delay {*}$outside -min 0.0 $beam_in
+
+# Neighbour exchange ring, both directions
+set ring_in [get_ports {ring_east_in[*] ring_west_in[*]}]
+set_input_delay {*}$outside -max $top_side $ring_in
+set_input_delay {*}$outside -min 0.0 $ring_in
+set ring_out [get_ports {ring_east_out[*] ring_west_out[*]}]
+set_output_delay {*}$outside -max $top_side $ring_out
+set_output_delay {*}$outside -min 0.0 $ring_out
+
+# Drain to pixel collection
+set drain_in [get_ports {drain_req drain_ray[*]}]
+set_input_delay {*}$outside -max $top_side $drain_in
+set_input_delay {*}$outside -min 0.0 $drain_in
+set drain_out [get_ports {drain_valid drain_data[*]}]
+set_output_delay {*}$outside -max $top_side $drain_out
+set_output_delay {*}$outside -min 0.0 $drain_out
+
+# Table access from the register port
+set table_in [get_ports {tbl_write tbl_read tbl_select tbl_addr[*] tbl_wdata[*]}]
+set_input_delay {*}$outside -max $top_side $table_in
+set_input_delay {*}$outside -min 0.0 $table_in
+set table_out [get_ports {tbl_rvalid tbl_rdata[*]}]
+set_output_delay {*}$outside -max $top_side $table_out
+set_output_delay {*}$outside -min 0.0 $table_out
+
+# Memory BIST control and result
+set_input_delay {*}$outside -max $top_side [get_ports bist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
+set bist_out [get_ports {bist_busy bist_fail[*]}]
+set_output_delay {*}$outside -max $top_side $bist_out
+set_output_delay {*}$outside -min 0.0 $bist_out
+
+# Reset and position strap
+#
+# The top releases rst_n from its own synchroniser on clk, so recovery and removal are timed here like any
+# other clk input. pipe_id is tied at the top and is timed as an ordinary input.
+set static_in [get_ports {rst_n pipe_id[*]}]
+set_input_delay {*}$outside -max $top_side $static_in
+set_input_delay {*}$outside -min 0.0 $static_in
+
+# Scan chains
+set_input_delay {*}$outside -max $top_side [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $top_side [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,49 @@
+# vrc_pipe scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Tester clock, 25 MHz
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Propagate the clock once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Shift with the clock gates open and resets under tester control
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drive and load every port as the top's buffers do
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets, a quarter of the tester period outside
+set outside [at_mean_arrival clk]
+set tester_side 10.0
+
+# Scan chains
+set_input_delay {*}$outside -max $tester_side [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $tester_side [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Functional inputs, reset and strap
+set data_in [get_ports {rst_n pipe_id[*] in_* ring_east_in[*] ring_west_in[*] drain_req drain_ray[*] tbl_write tbl_read
+    tbl_select tbl_addr[*] tbl_wdata[*] bist_start}]
+set_input_delay {*}$outside -max $tester_side $data_in
+set_input_delay {*}$outside -min 0.0 $data_in
+
+# Functional outputs
+set data_out [get_ports {ring_east_out[*] ring_west_out[*] drain_valid drain_data[*] tbl_rvalid tbl_rdata[*] bist_busy
+    bist_fail[*]}]
+set_output_delay {*}$outside -max $tester_side $data_out
+set_output_delay {*}$outside -min 0.0 $data_out

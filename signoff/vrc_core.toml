@@ -1,0 +1,81 @@
+# Volume ray-casting core vrc_core, top level
+include = "signoff/vrc_core.limits.toml"
+design = "design.json"
+
+# The partition's hand-off views; an early run may point this at views of a placed partition
+[vars]
+pipe_views = "build/vrc_pipe/views"
+
+[files]
+synth = "build/vrc_core/synth.v"
+odb = "build/vrc_core/final.odb"
+gds = "build/vrc_core/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vrc_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrc_core.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vrc_core.bist.sdc"]
+
+# Memories inside the partitions
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Hardened partition, four copies, from its hand-off views
+[[macro]]
+name = "vrc_pipe"
+lef = "$pipe_views/vrc_pipe.lef"
+gds = "$pipe_views/vrc_pipe.gds"
+lib = { slow = "$pipe_views/vrc_pipe_slow.lib", typical = "$pipe_views/vrc_pipe_typ.lib", fast = "$pipe_views/vrc_pipe_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset asserts asynchronously and is released through its own domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers so that the tester drives every reset, and holds it inactive while it shifts"
+
+# Register port between cfg_clk and clk
+#
+# The star stands for the hierarchy separator, which is a dot where synthesis flattened the module.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port*request_level", "u_cfg_port*ack_level", "u_cfg_port*main_up"]
+reason = "request, acknowledge and main-domain-up are levels, each through a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port*hold_we", "u_cfg_port*hold_addr", "u_cfg_port*hold_wdata", "u_cfg_port*read_hold"]
+reason = "the four-phase handshake holds the access and the read data stable. The main side loads the access on the synchronised request, and the port side takes the read data on the synchronised acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low until then"
+
+# Power on the power-virus run, over its measured window
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

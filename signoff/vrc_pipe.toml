@@ -1,0 +1,69 @@
+# Pipeline partition vrc_pipe
+include = "signoff/vrc_pipe.limits.toml"
+design = "designs/vrc_pipe.json"
+
+[files]
+synth = "build/vrc_pipe/synth.v"
+odb = "build/vrc_pipe/final.odb"
+gds = "build/vrc_pipe/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vrc_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrc_pipe.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vrc_pipe.bist.sdc"]
+
+# Port budgets
+#
+# Every path across the partition edge starts or ends at a register of the top, such as the ring's own stage
+# per hop or the distribution, collection and register port registers. The top's side of the hop, that register
+# with the wire and buffers across the cross, gets half the 8.333 ns period (4.167 ns). The partition keeps the
+# other half, less 0.25 ns of uncertainty, for the path between the pin and its own register. In scan shift each
+# side gets a quarter of the 40 ns tester period, as at the top. Every port is driven and loaded as by the top's
+# buffers.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low until then"
+
+# Power on the top's power-virus run, over its measured window
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
