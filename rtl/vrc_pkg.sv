@@ -25,12 +25,12 @@ package vrc_pkg;
   localparam int FLAG_BITS = 6;
 
   // Partition latencies seen by the top
-  localparam int PIPE_DEPTH = 40;
+  localparam int PIPE_DEPTH = 29;
   localparam int DRAIN_LATENCY = 4;
   localparam int TABLE_READ_LATENCY = 4;
 
   // Cycles per section beyond beams, flush and pixels
-  localparam int SECTION_OVERHEAD = 8;
+  localparam int SECTION_OVERHEAD = PIPE_DEPTH + DRAIN_LATENCY + 8;
 
   // Accumulated opacity at which a ray is no longer written
   localparam logic [ACC_BITS-1:0] SATURATION = 16'hF000;
