@@ -328,7 +328,7 @@ its last pixel is
 
 .. math::
 
-   N = S \cdot (512\,Z + 2W + \mathrm{PIPE\_DEPTH} + 2048 + \mathrm{SECTION\_OVERHEAD}) - \mathrm{SECTION\_OVERHEAD}
+   N = S \cdot (512\,Z + 2W + \mathrm{PIPE\_DEPTH} + 2048 + \mathrm{SECTION\_OVERHEAD}) - 2
 
 for S = ``SECTION_COUNT`` and Z = ``SLICE_COUNT``. ``SECTION_OVERHEAD`` is the
 number of cycles per section beyond the beams, the flush beats and the
@@ -336,6 +336,8 @@ pixels. It covers the settling of the last flush beat through the partition,
 the drain's read latency and the sequencer's state changes, and equals
 ``PIPE_DEPTH`` + ``DRAIN_LATENCY`` + 8 = 41. Both constants are defined in
 ``vrc_pkg``, and at W = 32 a section costs 2,182 cycles beyond its beams.
+The last 2 of those cycles lie between a section's last pixel and the next
+section's first voxel, so a frame ends 2 cycles short of S whole sections.
 Each cycle with ``vox_valid`` low in the beam phase, or with ``pix_valid``
 high and ``pix_ready`` low, adds one cycle.
 
@@ -356,9 +358,9 @@ Ny x Nz voxels seen with shear sx and sy per slice widens the base plane to
 Case (W = 32, 120 MHz)                      Rx x Ry  Sections  Cycles       Time
 =========================================== ======== ========= ============ =========
 256-cubed, peak rate (4 samples per cycle)  --       --        4,194,304    34.95 ms
-256-cubed along an axis                     256x256  32        4,264,087    35.53 ms
-256-cubed, shear 0.364 in x                 349x256  44        5,863,135    48.86 ms
-256-cubed, shear 1 in x and y               511x511  128       17,056,471   142.1 ms
+256-cubed along an axis                     256x256  32        4,264,126    35.53 ms
+256-cubed, shear 0.364 in x                 349x256  44        5,863,174    48.86 ms
+256-cubed, shear 1 in x and y               511x511  128       17,056,510   142.1 ms
 =========================================== ======== ========= ============ =========
 
 A 256-cubed frame along an axis takes 35.5 ms against 35.0 ms at the peak

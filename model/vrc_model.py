@@ -263,7 +263,7 @@ def section_beams(cfg, voxel):
 def frame_cycles(section_width, section_count, slice_count, pipe_depth, section_overhead):
     """Return the cycles from the first voxel accepted to the last pixel sent."""
     per_section = slice_count * RAYS_PER_PIPE + 2 * section_width + pipe_depth + RAYS_PER_SECTION + section_overhead
-    return section_count * per_section - section_overhead
+    return section_count * per_section - 2
 
 
 # Section edge comparison
@@ -406,8 +406,8 @@ def selftest():
     check("beams per section", len(section_beams(solid_config(2, 1), constant)), 1024)
 
     # Check the frame time
-    check("frame cycles, one section", frame_cycles(32, 1, 36, 40, 8), 20584)
-    check("frame cycles, 256 cubed", frame_cycles(32, 32, 256, 40, 8), 4263416)
+    check("frame cycles, one section", frame_cycles(32, 1, 36, 40, 8), 20590)
+    check("frame cycles, 256 cubed", frame_cycles(32, 32, 256, 40, 8), 4263422)
 
     # Compare the ramp seam with the unsectioned image
     cfg = solid_config(3, 16, shear_x=0xFF00)

@@ -88,6 +88,7 @@ module vrc_cfg_port
   logic [31:0]   hold_wdata;
   logic          ack_seen;
   logic          main_up_seen;
+  logic          main_up_clear_n;
   logic          port_start;
 
   // Main side (clk)
@@ -159,11 +160,17 @@ module vrc_cfg_port
     .q(ack_seen)
   );
 
+  // Clear the main domain's flag as soon as either reset asserts
+  //
+  // Through the synchroniser alone the port would learn of a main reset up to three cfg_clk edges late and
+  // could start an access that the main domain, already in reset, never performs.
+  assign main_up_clear_n = cfg_rst_n & rst_n;
+
   vrc_sync #(
     .WIDTH(1)
   ) u_main_up_sync (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n),
+    .rst_n(main_up_clear_n),
     .d(main_up),
     .q(main_up_seen)
   );
