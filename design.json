@@ -31,12 +31,13 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "vrc_core_tb",
-    "files": ["tb/vrc_core_tb.sv"],
+    "files": ["tb/vrc_tb_pkg.sv", "tb/vrc_core_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=virus"]
+    "plusargs": ["+test=virus", "+test=frame", "+test=edges", "+test=flush", "+test=regs", "+test=stream +seed=1",
+                 "+test=skip", "+test=reset_main +seed=1", "+test=reset_cfg", "+test=reset_both +seed=1", "+test=bist"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vrc_model.py",
