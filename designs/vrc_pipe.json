@@ -38,7 +38,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_pipe0",
-    "plusargs": ["+test=virus"]
+    "plusargs": ["+test=virus", "+test=frame", "+test=edges", "+test=flush", "+test=regs", "+test=stream +seed=1", "+test=skip", "+test=reset_main +seed=1", "+test=reset_cfg", "+test=reset_both +seed=1", "+test=bist"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vrc_model.py",

@@ -116,8 +116,9 @@ run that covers each fault. A run marked *planned* does not exist yet.
        ``clk`` register in each partition with MEN and BIST_MEN low a cycle
        either side, BIST refused while a frame runs, and the tables marked
        invalid after BIST until written again.
-     - bench run test=bist (BIST during a frame, frame after BIST with and
-       without reload), bist-mode timing from every macro clock pin and a
+     - bench run test=bist (BIST during a frame, BIST length, the pattern
+       left in every table copy, frame after BIST with and without reload),
+       bist-mode timing from every macro clock pin and a
        netlist simulation of BIST entry and exit (planned)
    * - R9
      - A ray starts a section with the accumulators left by the same ray
@@ -161,8 +162,12 @@ run that covers each fault. A run marked *planned* does not exist yet.
        was never performed, and the port has accepted a transfer while the
        logic behind it was in reset.
      - medium
-     - The port's view of the main domain is also cleared at once by the main
-       reset, so no access starts once ``rst_n`` is asserted, and a pending one
-       is acknowledged at the next ``cfg_clk`` edge.
-     - bench run test=reset_main (a request in each ``cfg_clk`` cycle around
-       the assertion)
+     - Fixed in the RTL. The port's main-domain synchronizer is reset by both
+       domains' resets, so the main reset clears the port's view of the main
+       domain at once. No access starts once ``rst_n`` is asserted, an access
+       not yet started waits and is performed once the main domain is up, and
+       a pending one is acknowledged with data 0 at the next ``cfg_clk`` edge.
+     - bench run test=reset_main (``rst_n`` asserted at 20 points from 0.5 to
+       247.5 ns after ``cfg_req`` rises, before and after the port starts the
+       access, with the acknowledge placed against the reset and the
+       register checked). The RTL without the fix fails it

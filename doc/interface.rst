@@ -67,7 +67,10 @@ in the frame is its number among the transferred beams.
 
 ``vox_ready`` does not wait for ``vox_valid``. It is high only in the beam
 phase of a running frame and low in reset, while no frame runs, during BIST,
-and during the flush and drain at each section end.
+and during the flush and drain at each section end. Inside the beam phase of
+a section there is no stall: ``vox_ready`` stays high until the edge that
+transfers the section's last beam, so it never falls while ``vox_valid`` is
+high with a beam not yet taken.
 
 =============================================== =================================================================
 Event                                           vox_ready
@@ -113,14 +116,22 @@ The port is a four-phase handshake on ``cfg_clk``:
    only after it has seen ``cfg_ack`` low.
 
 Counted from the ``cfg_clk`` edge that first samples ``cfg_req`` high, the
-edge that raises ``cfg_ack`` comes 5 to 8 cycles later for a register access
-or a table write, and 8 to 10 cycles later for a table read, depending on
-the phase of the two clocks. ``cfg_ack`` falls one cycle after the edge that
-first samples ``cfg_req`` low. The port starts a new access only when the
-main domain's acknowledge of the previous one has returned to zero. That
-happens before a host that follows the rules above can raise its next
-request, so the bounds hold for every access made while both domains are
-out of reset.
+edge that raises ``cfg_ack`` is the 5th or 6th for a register access, a
+table write or a refused table read, and the 8th for a table read that is
+performed. Which of 5 and 6 applies depends on the phase of the two clocks.
+``cfg_ack`` falls at the edge after the one that first samples ``cfg_req``
+low. The port starts a new access only when the main domain's acknowledge
+of the previous one has returned to zero. That happens before a host that
+follows the rules above can raise its next request, so these counts hold
+for every access that starts while both domains are up.
+
+The counts are those of the RTL, in which each synchronizer takes exactly
+two edges of its clock. In silicon a synchronizer whose first flop resolves
+late takes one edge more, once on the request and once on the acknowledge,
+so an acknowledge can come up to two edges later (5 to 8, and 8 to 10 for a
+performed table read). The fall of ``cfg_ack`` crosses no clock and stays
+one edge after the request is seen low. A host must wait for ``cfg_ack``
+rather than count edges.
 
 ``cfg_rdata`` is 0 after a write, a read of a write-only or unlisted address,
 a refused table read, and an access completed by a main-domain reset.
@@ -159,10 +170,18 @@ Address           Name                Access       Fields
                                                    (address - 800h)
 ================= =================== ============ ==================================================
 
-Every RW register and both valid flags are 0 after ``rst_n``. GEOMETRY reads
-0000_4020h at W = 32 and 0000_8010h at W = 16. The supported ranges are 1 to
-1024 for SECTION_COUNT and 1 to 512 for SLICE_COUNT, which are the ranges
-that the reference model renders.
+After ``rst_n`` every RW register reads 0, STATUS reads 0 (no frame or BIST
+running, BIST_DONE, both valid flags and both error flags clear) and
+BIST_RESULT reads 0. ``cfg_rst_n`` alone changes none of them. GEOMETRY
+reads 0000_4020h at W = 32 and 0000_8010h at W = 16.
+
+The supported ranges are 1 to 1024 for SECTION_COUNT and 1 to 512 for
+SLICE_COUNT, which are the ranges that the reference model renders. The
+fields are 11 and 10 bits wide and the sequencer counts them as written, so
+a larger value (up to 2047 sections or 1023 slices) starts a frame of that
+many sections of that many slices, with the weights still following the
+formula of *Rendering order*. Such a frame is outside the specification and
+is not tested.
 
 ====== =============== ==================================================================================
 Bit    STATUS field    Meaning
@@ -178,9 +197,11 @@ Bit    STATUS field    Meaning
 ====== =============== ==================================================================================
 
 Table writes go to all four pipelines. A table read returns the copy of the
-pipeline that TABLE_PIPE names. A valid flag says only that the last entry
-has been written since the last reset or BIST, so you must write the last
-entry of each table last.
+pipeline that TABLE_PIPE names, at the time of the read. A read is performed
+whether or not the table's valid flag is set, so after BIST it returns the
+pattern that BIST left (see *Memory BIST*). A valid flag says only that the
+last entry has been written since the last reset or BIST, so you must write
+the last entry of each table last.
 
 SECTION_COUNT, SLICE_COUNT, SHEAR_X, SHEAR_Y and WEIGHT_Z are copied when a
 frame starts. A write to them during a frame is performed at once and takes
@@ -191,6 +212,50 @@ set, and SECTION_COUNT and SLICE_COUNT are not 0. BIST_START is accepted only
 when no frame or BIST runs. A BIST run writes test patterns into all five
 macros of every partition, so the tables must be written again before the
 next frame.
+
+Memory BIST
+===========
+
+A write of BIST_START to CTRL, accepted when no frame or BIST runs, starts a
+march over all five macros of every partition at once. The edge of ``clk``
+that performs the write sets BIST_BUSY and clears BIST_DONE, BIST_RESULT,
+CLASS_VALID and REFL_VALID, so a STATUS read made after the write's
+acknowledge reads BIST_BUSY 1. BIST_BUSY reads 1 for exactly 2,061 ``clk``
+cycles (17.2 us at 120 MHz): one cycle of the start register, four of entry,
+2,048 of the march, six of exit and two of registers on the way back.
+BIST_DONE and BIST_RESULT take their new values at the edge where BIST_BUSY
+falls. While BIST_BUSY is set, table accesses are refused (ACCESS_ERR) and
+FRAME_START and BIST_START are refused (START_ERR). Register accesses are
+performed as usual.
+
+With P(a) = {~a[4:0], a, ~a, a} for the 9-bit word address a (bits 31:27,
+26:18, 17:9 and 8:0), the march writes P(a) in ascending order, then reads
+P(a) and writes ~P(a) in ascending order, then reads ~P(a) in descending
+order. After a run every word a of every macro therefore holds
+
+.. math::
+
+   \overline{P(a)} = \{a[4{:}0],\ \overline{a},\ a,\ \overline{a}\}
+
+The class table has 256 words, a = 0 to 255. A read of CLASS_TABLE entry i
+returns ~P(i) and a read of REFL_MAP entry n returns ~P(n), from every
+pipeline's copy, until the entry is written again. Both valid flags stay 0
+until the last entry of their table has been written, so FRAME_START is
+refused until both tables have been reloaded. The slice memory and the
+accumulator memories hold the same pattern, which the first-slice rules of
+*vrc_core volume ray-casting core* make harmless.
+
+====== ============ ==========================
+a      P(a)         Word after BIST, ~P(a)
+====== ============ ==========================
+0      F803_FE00h   07FC_01FFh
+1      F007_FC01h   0FF8_03FEh
+170    AAAA_AAAAh   5555_5555h
+255    03FE_00FFh   FC01_FF00h
+256    FC01_FF00h   03FE_00FFh
+510    0FF8_03FEh   F007_FC01h
+511    07FC_01FFh   F803_FE00h
+====== ============ ==========================
 
 Where requests meet
 ===================
@@ -241,11 +306,13 @@ Case                                               Outcome
 ``rst_n`` with BIST running                        the run stops, BIST_BUSY, BIST_DONE and BIST_RESULT read 0 afterwards
 ``rst_n`` at any time                              every RW register 0, CLASS_VALID and REFL_VALID cleared, error flags
                                                    cleared, macro contents not defined
-``rst_n`` with an access pending at the port       acknowledged exactly once with cfg_rdata = 0 at most two cfg_clk edges
-                                                   after the assertion. The access may or may not have taken effect, and
-                                                   it is never repeated
-``rst_n`` with the port idle                       a new request waits without an acknowledge until the main domain is up,
-                                                   then it is performed once
+``rst_n`` with an access pending at the port       acknowledged exactly once, with cfg_rdata = 0, at the first cfg_clk
+                                                   edge after the assertion, so always while rst_n is low. The access may
+                                                   or may not have been performed before the assertion. It leaves no
+                                                   trace in any register or flag, and it is never repeated
+``rst_n`` before the port has started an access    no acknowledge while the main domain is in reset. The access waits, is
+                                                   performed once after the main domain is up, and is acknowledged by the
+                                                   10th cfg_clk edge after rst_n rises (the 12th for a table read)
 ``rst_n`` while the port holds cfg_ack high        cfg_ack falls as usual after cfg_req falls, cfg_rdata keeps its value
 ``cfg_rst_n`` with an access pending               cfg_ack low at once. The access is abandoned, never acknowledged, and may
                                                    or may not have taken effect. The main domain sees its request fall
@@ -263,6 +330,13 @@ leaves reset. If the abandoned access had already taken effect, a write is
 then performed twice. Writes to the RW registers and the tables give the
 same result twice. A repeated FRAME_START or BIST_START is refused with
 START_ERR while the first one runs.
+
+The port starts an access at the edge after the one that first samples
+``cfg_req`` high. An access is pending from that edge until its acknowledge,
+so a request first sampled at the edge just before the assertion, or at any
+later edge, waits for the main domain. The port learns of the assertion at
+once, not through its synchronizer, and never starts an access while the
+main domain is in reset.
 
 ``rst_n`` must stay low for at least 100 ns and ``cfg_rst_n`` for at least 60
 ns. *vrc_core volume ray-casting core*, section *Minimum reset lengths*,

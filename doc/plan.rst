@@ -336,8 +336,10 @@ pixels. It covers the settling of the last flush beat through the partition,
 the drain's read latency and the sequencer's state changes, and equals
 ``PIPE_DEPTH`` + ``DRAIN_LATENCY`` + 8 = 41. Both constants are defined in
 ``vrc_pkg``, and at W = 32 a section costs 2,182 cycles beyond its beams.
-The last 2 of those cycles lie between a section's last pixel and the next
-section's first voxel, so a frame ends 2 cycles short of S whole sections.
+Two of those cycles lie between a section's last pixel and the next
+section's first voxel. The last section of a frame has no next voxel, so a
+frame takes 2 cycles less than S whole sections, which is the - 2 in the
+formula.
 Each cycle with ``vox_valid`` low in the beam phase, or with ``pix_valid``
 high and ``pix_ready`` low, adds one cycle.
 
@@ -379,10 +381,20 @@ port. The two are asynchronous.
 ====== ========== ========== =====================================================
 Mode   clk        cfg_clk    Held by case analysis
 ====== ========== ========== =====================================================
-func   8.333 ns   20 ns      scan_en = 0, test_mode = 0, BIST enable = 0
+func   8.333 ns   20 ns      scan_en = 0, test_mode = 0
 shift  40 ns      40 ns      scan_en = 1, test_mode = 1
-bist   8.333 ns   20 ns      scan_en = 0, test_mode = 0, BIST enable = 1
+bist   8.333 ns   20 ns      scan_en = 0, test_mode = 0, BIST enable left free
 ====== ========== ========== =====================================================
+
+The bist mode is timed with the func constraints. The BIST enable is the
+``bist_en`` register in each SRAM wrapper, and it drives only the macro's
+A_BIST_EN and B_BIST_EN pins. The macros' Liberty has no timing arc on these
+pins and no arc whose condition names them, so the functional and the BIST
+arcs of every macro are timed whatever the enable's value. Holding it at 1
+by case analysis would therefore remove no path, and holding it at 0 in func
+would remove none either. The enable is left free in both modes, which keeps
+its own register timed. The bist mode stays a mode of its own so that
+sign-off reports it by name.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``vrc_clock_gate``, with the test
 enable on ``scan_en``. All flops are scanned. The 19 scan chains (four per
@@ -393,9 +405,10 @@ Each macro port has two clock pins, A_CLK and A_BIST_CLK. The SRAM wrapper
 puts both on one clock net, so they share one latency and the bist mode is
 timed with the same clock advance as func. A_BIST_EN comes from a ``clk``
 register in each partition and changes only with the port's MEN and BIST_MEN
-low in the cycle before and the cycle after. A BIST run takes about 2,060
-cycles (17 us) and runs a march over all five macros of the four partitions
-at once.
+low in the cycle before and the cycle after. A BIST run takes about 17 us
+and runs a march over all five macros of the four partitions at once.
+*vrc_core interface*, section *Memory BIST*, gives its exact length and the
+pattern that it leaves in the macros.
 
 Resets
 ------
@@ -702,5 +715,60 @@ test=skip           skipped samples, saturation, accumulator start of each secti
 test=reset_main     rst_n alone in mid-traffic and in each cycle of an access
 test=reset_cfg      cfg_rst_n alone in mid-traffic and in each cycle of an access
 test=reset_both     both resets at minimum length, random start state, first-cycle access
-test=bist           BIST pass, refusal during a frame, frame after BIST with and without reload
+test=bist           BIST length and the pattern left in every table copy, FRAME_START and
+                    BIST_START together, refusals, rst_n after and during BIST, frame after
+                    BIST with and without reload
 =================== ======================================================================
+
+Every run also checks both stream protocols and the register port's
+handshake. On each access that starts at least 500 ns after both resets have
+ended, it counts the ``cfg_clk`` edges to the rise and the fall of
+``cfg_ack`` against *vrc_core interface*. The host side of the bench drives
+its signals 1 ns after each ``cfg_clk`` edge, because a host that drives at
+the edge itself races the port's input registers in Verilator.
+
+Known mutant survivors
+----------------------
+
+Sign-off's mutant draw (``--only coverage,mutants``) catches 29 of 30 mutants
+over all modules and 17 of 20 in control logic, with one more of each proved
+equivalent. The four survivors below change nothing that the ports of
+``vrc_core`` can show in a fault-free simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Why the ports cannot show it
+     - Covered by
+   * - ``vrc_bist``, pipeline 0: the descending read starts at word 255
+       instead of 511 (bit 8 of the constant loaded into ``addr``)
+     - That partition skips the descending read of words 256 to 511, which
+       still hold ~P(a), and the other three partitions keep BIST_BUSY high
+       for the full 2,061 cycles. Only a macro fault that the descending read
+       alone finds would show it. The same change in all four partitions
+       shortens BIST_BUSY, and test=bist fails on it.
+     - netlist BIST run, which also times each partition's ``bist_busy``
+       (planned)
+   * - ``vrc_bist``, pipeline 3: ``guard >= 3'd2`` stuck at 0 in
+       ``mem_bist_en``
+     - A_BIST_EN rises in the same cycle as BIST_MEN instead of two cycles
+       earlier. The RTL macro model switches ports without checking that
+       rule, so the march still passes.
+     - netlist BIST run with the assertion that MEN and BIST_MEN are low in
+       the cycle before and after each A_BIST_EN edge (planned)
+   * - ``vrc_sram_2p``, accumulator R,G of pipeline 2: ``rd_en_q`` has no
+       reset
+     - A_MEN and A_REN stay high for at most one cycle after ``rst_n``
+       asserts. The read goes to a register that nothing uses after the
+       reset, and a read does not change the macro.
+     - netlist BIST run, with its assertion extended to every macro enable
+       being low in the cycle after ``rst_n`` asserts (planned)
+   * - ``vrc_interp``, pipeline 3: ``flush_7`` taken as 0 in the
+       ``slice_rd_en`` term
+     - The slice memory is also read on the 2W + ``PIPE_DEPTH`` flush beats
+       of each section. A flush beat carries no ray of its own, so nothing
+       uses the data of those reads.
+     - no check sees it. It costs 93 slice memory reads per section at W =
+       32, outside the power-virus window, and is accepted
