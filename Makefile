@@ -1,0 +1,151 @@
+# vrc_core implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+REPO := $(abspath .)
+THREADS ?= 8
+PYTHON_EXE ?= python3
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+TIME := /usr/bin/time -f 'time: %e s, %M kB'
+
+PIPE_DIR := $(REPO)/build/vrc_pipe
+CORE_DIR := $(REPO)/build/vrc_core
+PIPE_VIEWS := $(PIPE_DIR)/views
+PIPE_SDC ?= $(REPO)/constraints/vrc_pipe.func.sdc
+CORE_SDC ?= $(REPO)/constraints/vrc_core.func.sdc
+PIPE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/vrc_pipe.json"))["files"]))')
+CORE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COMMON := flow/common.tcl
+
+export FLOW_DIR := $(REPO)/flow
+export THREADS
+
+.PHONY: all pipe core ci ci-flow check-pipe check-core images clean-pipe clean-core
+all: pipe core
+pipe: place-pipe check-pipe image-pipe
+core: place-core check-core image-core
+
+# Continuous integration: the partition through placement, held to its floorplan and scan targets,
+# and the gate shown refusing bad inputs
+ci: ci-flow check-pipe gate-cases
+ci-flow: gplace-pipe
+
+.PHONY: gate-cases
+gate-cases: $(PIPE_DIR)/2_pdn.odb
+	scripts/flow_gate_cases.sh 2>&1 | tee $(PIPE_DIR)/gate_cases.log
+
+# Synthesis through ORFS
+ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
+	NUM_CORES=$(THREADS) SDC_FILE=$(3) $(2)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+
+# Partition
+PIPE_ENV = DESIGN=vrc_pipe BUILD_DIR=$(PIPE_DIR) SDC_FILE=$(PIPE_SDC)
+
+$(PIPE_DIR)/synth.v: $(PIPE_RTL) flow/vrc_pipe/config.mk $(PIPE_SDC)
+	@mkdir -p $(@D)/orfs
+	rm -f $(@D)/orfs/results/ihp-sg13g2/vrc_pipe/base/1_*
+	$(TIME) $(call ORFS_SYNTH,vrc_pipe,$(PIPE_DIR),$(PIPE_SDC)) > $(@D)/synth.log 2>&1
+	cp $(@D)/orfs/results/ihp-sg13g2/vrc_pipe/base/1_2_yosys.v $@
+	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_pipe/base/synth_stat.txt $(@D)/synth_stat.txt
+
+$(PIPE_DIR)/2_floorplan.odb: $(PIPE_DIR)/synth.v $(COMMON) flow/vrc_pipe/settings.tcl flow/vrc_pipe/floorplan.tcl $(PIPE_SDC)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/vrc_pipe/floorplan.tcl 2>&1 | tee $(PIPE_DIR)/2_floorplan.log
+
+$(PIPE_DIR)/2_scan.odb: $(PIPE_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON) $(PIPE_SDC)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(PIPE_DIR)/2_scan.log
+
+$(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/2_scan.odb flow/vrc_pipe/pdn.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/vrc_pipe/pdn.tcl 2>&1 | tee $(PIPE_DIR)/2_pdn.log
+
+$(PIPE_DIR)/3_gplace.odb: $(PIPE_DIR)/2_pdn.odb flow/global_place.tcl flow/stitch.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(PIPE_DIR)/3_gplace.log
+
+$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_gplace.odb flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PIPE_DIR)/3_place.log
+
+.PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe gplace-pipe place-pipe
+synth-pipe: $(PIPE_DIR)/synth.v
+floorplan-pipe: $(PIPE_DIR)/2_floorplan.odb
+scan-pipe: $(PIPE_DIR)/2_scan.odb
+pdn-pipe: $(PIPE_DIR)/2_pdn.odb
+gplace-pipe: $(PIPE_DIR)/3_gplace.odb
+place-pipe: $(PIPE_DIR)/3_place.odb
+
+# Partition views for the top, one corner a session
+$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl
+	$(PIPE_ENV) CORNER=slow $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_slow.log
+
+$(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl
+	$(PIPE_ENV) CORNER=$* $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_$*.log
+
+.PHONY: views-pipe
+views-pipe: $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
+
+# Top level, with the partition's views
+CORE_ENV = DESIGN=vrc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_SDC) EXTRA_LEFS=$(PIPE_VIEWS)/vrc_pipe.lef \
+	EXTRA_LIBS_SLOW=$(PIPE_VIEWS)/vrc_pipe_slow.lib EXTRA_LIBS_FAST=$(PIPE_VIEWS)/vrc_pipe_fast.lib
+
+$(CORE_DIR)/synth.v: $(CORE_RTL) flow/vrc_core/config.mk $(CORE_SDC)
+	@mkdir -p $(@D)/orfs
+	rm -f $(@D)/orfs/results/ihp-sg13g2/vrc_core/base/1_*
+	$(TIME) $(call ORFS_SYNTH,vrc_core,$(CORE_DIR),$(CORE_SDC)) > $(@D)/synth.log 2>&1
+	cp $(@D)/orfs/results/ihp-sg13g2/vrc_core/base/1_2_yosys.v $@
+	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_core/base/synth_stat.txt $(@D)/synth_stat.txt
+
+$(CORE_DIR)/2_floorplan.odb: $(CORE_DIR)/synth.v $(COMMON) flow/stitch.tcl flow/vrc_core/settings.tcl flow/vrc_core/floorplan.tcl $(CORE_SDC) \
+		$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/floorplan.tcl 2>&1 | tee $(CORE_DIR)/2_floorplan.log
+
+$(CORE_DIR)/2_scan.odb: $(CORE_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON) $(CORE_SDC)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(CORE_DIR)/2_scan.log
+
+$(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_scan.odb flow/vrc_core/pdn.tcl flow/vrc_core/settings.tcl $(COMMON)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/pdn.tcl 2>&1 | tee $(CORE_DIR)/2_pdn.log
+
+$(CORE_DIR)/3_gplace.odb: $(CORE_DIR)/2_pdn.odb flow/global_place.tcl flow/stitch.tcl flow/vrc_core/settings.tcl $(COMMON)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(CORE_DIR)/3_gplace.log
+
+$(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_gplace.odb flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(CORE_DIR)/3_place.log
+
+.PHONY: synth-core floorplan-core scan-core pdn-core gplace-core place-core
+synth-core: $(CORE_DIR)/synth.v
+floorplan-core: $(CORE_DIR)/2_floorplan.odb
+scan-core: $(CORE_DIR)/2_scan.odb
+pdn-core: $(CORE_DIR)/2_pdn.odb
+gplace-core: $(CORE_DIR)/3_gplace.odb
+place-core: $(CORE_DIR)/3_place.odb
+
+# Floorplan and scan targets on the placed levels
+check-pipe: $(PIPE_DIR)/3_place.odb scripts/check_floorplan.tcl
+	DESIGN=vrc_pipe ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PIPE_DIR)/check_floorplan.log
+
+check-core: $(CORE_DIR)/3_place.odb scripts/check_floorplan.tcl
+	DESIGN=vrc_core ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CORE_DIR)/check_floorplan.log
+
+# Layout pictures
+images: image-pipe image-core
+.PHONY: image-pipe image-core
+image-pipe: runs/vrc_pipe_place.png
+image-core: runs/vrc_core_place.png
+
+runs/%_place.png: $(REPO)/build/%/3_place.odb scripts/layout_dump.tcl scripts/layout_image.py
+	ODB=$< DUMP=$(REPO)/build/$*/layout.txt $(OPENROAD) scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(REPO)/build/$*/layout.txt $@ --width 800
+
+clean-pipe:
+	rm -rf $(PIPE_DIR)
+clean-core:
+	rm -rf $(CORE_DIR)
+
+# Global-route overflow estimate of a placed level, not a flow stage
+.PHONY: congestion-pipe congestion-core
+congestion-pipe: $(PIPE_DIR)/3_place.odb flow/congestion.tcl
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(PIPE_DIR)/congestion.log
+congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(CORE_DIR)/congestion.log
+
+# Back end of the partition, from the placed database on
+-include flow/backend.mk

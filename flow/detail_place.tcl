@@ -1,0 +1,78 @@
+# Detailed placement and placed timing
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+
+load_stage $build_dir/3_gplace.odb
+
+# Give the nearest region's group every buffer and tie cell that belongs to
+# none, moving it into the region if it lies outside (port buffers sit at the
+# pins, and long-wire buffers can land on a partition), because the legalizer
+# keeps every other cell out of a region
+set block [ord::get_db_block]
+set regions [$block getRegions]
+foreach inst [$block getInsts] {
+  if {[llength $regions] == 0} break
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach region $regions {
+    foreach box [$region getBoundaries] {
+      set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+      set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $region
+        set best $distance
+        set target [list $inside_x $inside_y]
+      }
+    }
+  }
+  if {$best > 0} {
+    $inst setLocation {*}$target
+    incr moved
+  }
+  [lindex [$nearest getGroups] 0] addInst $inst
+  incr joined([$nearest getName])
+}
+foreach name [lsort [array names joined]] {
+  puts "place: $name takes $joined($name) cells placed outside every region"
+}
+if {[info exists moved]} {
+  puts "place: $moved of them moved into their region"
+}
+
+# Legalize
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $log]} {
+  fail "placement is not legal"
+}
+
+# Every cell now sits on a rail
+check_supply_pins
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "power grid $net: $message"
+  }
+}
+
+# Report utilization and timing at the slow corner
+set cells [cell_area]
+set rows [row_area]
+puts [format "place: cell area %.0f um2, rows %.0f um2, row utilization %.1f%%" $cells $rows [expr {100.0 * $cells / $rows}]]
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -format end > $build_dir/3_place_endpoints.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $build_dir/3_place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format end > $build_dir/3_place_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_count 1 -sort_by_slack -format end
+report_checks -path_delay max -scenes slow -sort_by_slack -fields {slew cap fanout} -digits 3
+
+save_stage $build_dir/3_place.odb

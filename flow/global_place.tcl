@@ -1,0 +1,52 @@
+# Global placement
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+source $::env(FLOW_DIR)/stitch.tcl
+
+load_stage $build_dir/2_pdn.odb
+
+# Hold the floorplan to the gate before placing anything
+check_macros $macro_halo
+check_supply_pins
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fail "power grid $net: $message"
+  }
+}
+
+# Give the placer the router's view of the layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Place timing- and routability-driven, a little above the row utilization or
+# at the level's own density
+if {[info exists placement_density]} {
+  set density $placement_density
+} else {
+  set density [expr {[cell_area] / [row_area] + $placement_density_margin}]
+}
+puts [format "place: target density %.2f" $density]
+set drivers {-routability_driven}
+if {$placement_timing_driven} {
+  lappend drivers -timing_driven
+}
+global_placement {*}$drivers -density $density -pad_left 1 -pad_right 1
+
+# Stitch the scan chains along the placement, then hold the constraints to the gate
+stitch_chains $scan_chains $scan_band $scan_never_last $scan_first_chain
+check_constraints
+
+# Buffer the ports, long and high-fanout nets, then size for setup
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# Put the new cells on the supply nets
+global_connect
+check_supply_pins
+
+save_stage $build_dir/3_gplace.odb

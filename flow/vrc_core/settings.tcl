@@ -1,0 +1,79 @@
+# Top-level floorplan and scan settings
+
+# Partitions by instance, quadrant and orientation, so that every copy's pin
+# edge faces the vertical arm and its ring pins face the centre
+set partitions {
+  u_pipe0 north_west R0
+  u_pipe1 north_east MY
+  u_pipe2 south_east R180
+  u_pipe3 south_west MX
+}
+set partition_master vrc_pipe
+set macro_halo 0.0
+
+# Cross: the horizontal arm is a plain channel east of the register port and may
+# be no wider than 50 um. The vertical arm takes the rest of the top's logic,
+# and the partitions' buses near the centre need it 240 um wide: at 120 um the
+# global route overflowed by 4,586 and at 180 um it routed only by detours.
+set horizontal_arm_rows 13
+set vertical_arm_min 240.0
+set arm_gap_limit 50.0
+set target_utilization 0.56
+set utilization_tolerance 0.05
+set utilization_rule ceiling
+set final_growth 1.16
+
+# Top units along the cross; the centre reaches this far (um) from the middle
+set centre_radius 300.0
+set unit_places {
+  u_vox_dist    north
+  u_seq         centre
+  u_ring        centre
+  u_pix_collect south
+  u_cfg_port    west
+}
+
+# The register port's host side, on cfg_clk, stays on the west arm, and its
+# main-clock side, which fans table data out to the partitions, sits at the
+# centre, so that only the crossing runs along the arm
+set unit_split {
+  u_cfg_port {cfg_clk west clk centre}
+}
+
+# Reset synchronisers and tie cells go with the centre, since the placer
+# otherwise drops cells that belong to no region onto the partitions
+set glue_place centre
+
+# Die margin around the core, on the placement grid
+set die_margin_x 19.20
+set die_margin_y 18.90
+
+# Signal pins by edge, each group centred on its arm; consecutive pins take the
+# listed layers in turn, so the register port fits the 50 um arm
+set pin_sides {
+  north {Metal2}        0.96 {clk rst_n vox_valid vox_ready vox_data*}
+  south {Metal2}        0.96 {pix_valid pix_ready pix_data* scan_en test_mode scan_in* scan_out*}
+  west  {Metal3 Metal5} 0.42 {cfg_clk cfg_rst_n cfg_req cfg_ack cfg_we cfg_addr* cfg_wdata* cfg_rdata*}
+}
+
+# Global-route capacity adjustments; the arms have no room for the partition
+# flow's margins on Metal2 and Metal3
+set routing_adjustments {Metal2 0.30 Metal3 0.30 Metal4-TopMetal1 0.15}
+
+# Signal routing layers
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# Scan chains of the top's own flops, 16 to 18, per clock; no chain ends on a
+# synchroniser's first stage
+set scan_chains {clk 2 cfg_clk 1}
+set scan_band 40.0
+set scan_never_last {{_sync/meta} {reset_sync/stage\\?\[0}}
+set scan_first_chain 16
+
+# Fill every stretch of the arms at this density, which also sizes the vertical arm
+set placement_density 0.50
+
+# Timing-driven placement stops in the resizer (RSZ-2008) once the units have
+# regions, so the top is placed for wire length and repaired afterwards
+set placement_timing_driven 0

@@ -1,0 +1,226 @@
+# Partition floorplan
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/vrc_pipe/settings.tcl
+
+# Load the netlist
+read_lefs
+read_libraries
+require_file $build_dir/synth.v
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints
+check_constraints
+
+# Remove the buffers that ABC inserted
+remove_buffers
+
+# Count the cells that synthesis gave
+set logic_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr logic_cells
+  }
+}
+puts [format "floorplan: synthesis gives %d cells, %.0f um2, without the ABC buffers" $logic_cells [cell_area]]
+
+# Give every tied pin its own tie cell now, so that the area below counts
+# them: every flop has a reset pin on this kit, and one without a reset is tied
+repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# Find each macro by master and name
+set block [ord::get_db_block]
+foreach {role master_name pattern orient} $macro_roles {
+  set found {}
+  foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "macro role $role ($master_name, $pattern) matches [llength $found] instances"
+  }
+  set macro($role) [lindex $found 0]
+  set master [[lindex $found 0] getMaster]
+  set width($role) [um [$master getWidth]]
+  set height($role) [um [$master getHeight]]
+  puts "floorplan: $role is [[lindex $found 0] getName]"
+}
+if {[llength [block_macros]] != [llength [array names macro]]} {
+  fail "design has [llength [block_macros]] macros, settings name [llength [array names macro]]"
+}
+
+# Estimate the final cell area from the scan netlist
+set cell_area [cell_area]
+set scan_area $cell_area
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_(df\w+)$} [$master getName] -> base]} continue
+  set scan_master [[ord::get_db] findMaster sg13g2_s$base]
+  if {$scan_master eq "NULL"} continue
+  incr flops
+  set scan_area [expr {$scan_area + (double([$scan_master getWidth]) - [$master getWidth]) * [$master getHeight] / pow([$block getDefUnits], 2)}]
+}
+set final_area [expr {$scan_area * $final_growth}]
+set row_target [expr {$final_area / $target_utilization}]
+puts [format "floorplan: cells %.0f um2, with scan %.0f um2 (%d flops), final estimate %.0f um2" $cell_area $scan_area $flops $final_area]
+
+# Macro outlines with their halos, pin edge first: south for R0, north for MX
+proc halo_box {role x y} {
+  global width height macro_halo macro_pin_halo
+  set pins_south [expr {[orientation $role] eq "R0"}]
+  set below [expr {$pins_south ? $macro_pin_halo : $macro_halo}]
+  set above [expr {$pins_south ? $macro_halo : $macro_pin_halo}]
+  return [list [expr {$x - $macro_halo}] [expr {$y - $below}] [expr {$x + $width($role) + $macro_halo}] [expr {$y + $height($role) + $above}]]
+}
+proc orientation {role} {
+  global macro_roles
+  foreach {name master pattern orient} $macro_roles {
+    if {$name eq $role} {
+      return $orient
+    }
+  }
+}
+
+# Arrange the macros in a core of the given size: the west column from the
+# south holds the reflectance map, the accumulators around the compositor and
+# the class table, and the slice memory sits in the north-east corner above the
+# pin band, east of a channel that joins the column's strips to the rest
+proc arrange {core_width core_height} {
+  global width height macro_halo macro_pin_halo shading_strip classify_strip
+  set place(refl_map) [list 0 0]
+  set place(accumulator_ba) [list 0 [expr {$height(refl_map) + $macro_pin_halo + $shading_strip + $macro_halo}]]
+  set place(class_table) [list 0 [expr {$core_height - $height(class_table)}]]
+  set place(accumulator_rg) [list 0 [expr {$core_height - $height(class_table) - $macro_pin_halo - $classify_strip - $macro_halo - $height(accumulator_rg)}]]
+  set place(slice_memory) [list [expr {$core_width - $width(slice_memory)}] [expr {$core_height - $height(slice_memory)}]]
+  return [array get place]
+}
+
+# Area outside the rows: every halo box clipped to the core, plus a row lost at each cut edge
+proc blocked_area {core_width core_height} {
+  set blocked 0
+  foreach {role xy} [arrange $core_width $core_height] {
+    lassign [halo_box $role {*}$xy] x0 y0 x1 y1
+    set x0 [expr {max($x0, 0)}]
+    set y0 [expr {max($y0, 0)}]
+    set x1 [expr {min($x1, $core_width)}]
+    set y1 [expr {min($y1, $core_height)}]
+    set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0 + 3.78)}]
+  }
+  return $blocked
+}
+
+# Take the width from the accumulator column, the channel and the slice memory,
+# and the height from the row area, but no less than the west column's stack
+set core_width [expr {$width(accumulator_rg) + 2 * $macro_halo + $middle_channel + $width(slice_memory)}]
+set core_width [expr {ceil($core_width / 0.48) * 0.48}]
+set area_height [expr {($row_target + [blocked_area $core_width 1000.0]) / $core_width}]
+set area_height [expr {($row_target + [blocked_area $core_width $area_height]) / $core_width}]
+set stack_height [expr {$height(refl_map) + $height(accumulator_ba) + $height(accumulator_rg) + $height(class_table) +
+                        4 * $macro_pin_halo + 2 * $macro_halo + $shading_strip + $compositor_strip + $classify_strip}]
+set core_height [expr {ceil(max($area_height, $stack_height) / 3.78) * 3.78}]
+puts [format "floorplan: core %.2f x %.2f um (area needs %.0f um, west stack %.0f um)" $core_width $core_height $area_height $stack_height]
+
+set die_width [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+# Place each macro with its lower left corner on the site grid
+foreach {role xy} [arrange $core_width $core_height] {
+  lassign $xy x y
+  set x [expr {floor($x / 0.48 + 1e-6) * 0.48 + $die_margin_x}]
+  set y [expr {floor($y / 3.78 + 1e-6) * 3.78 + $die_margin_y}]
+  place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation [orientation $role] -exact
+  $macro($role) setPlacementStatus FIRM
+  puts [format "floorplan: %-15s %-3s at (%.2f, %.2f)" $role [orientation $role] $x $y]
+}
+check_macros $macro_halo
+
+# Remove the rows under the macros and their halos, the pin edges' wider ones last
+proc cut_rows_box {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set orient [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set end_x [$box xMax]
+    odb::dbRow_destroy $row
+    set left [expr {($x0 - $origin_x) / $pitch}]
+    if {$left >= 10} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $left $pitch
+    }
+    set start [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    set right [expr {($end_x - $start) / $pitch}]
+    if {$right >= 10} {
+      odb::dbRow_create $block ${name}_e $site $start $origin_y $orient HORIZONTAL $right $pitch
+    }
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach role [array names macro] {
+  set box [$macro($role) getBBox]
+  set extra [dbu $macro_pin_halo]
+  if {[orientation $role] eq "R0"} {
+    cut_rows_box [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - $extra}] [expr {[$box xMax] + [dbu $macro_halo]}] [$box yMin]
+  } else {
+    cut_rows_box [expr {[$box xMin] - [dbu $macro_halo]}] [$box yMax] [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + $extra}]
+  }
+}
+set rows [row_area]
+puts [format "floorplan: rows %.0f um2, projected final utilization %.1f%%" $rows [expr {100.0 * $final_area / $rows}]]
+
+# Routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Signal routing stays at or below Metal5
+set tech [ord::get_db_tech]
+$block setMinRoutingLayer [[$tech findLayer $min_routing_layer] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Place the signal pins in a band on the east edge, ring pins first
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  lappend ports [$bterm getName]
+}
+set ordered {}
+foreach pattern $pin_groups {
+  set group [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]
+  foreach name $group {
+    if {[lsearch -exact $ordered $name] < 0} {
+      lappend ordered $name
+    }
+  }
+}
+foreach name $ports {
+  if {[lsearch -exact $ordered $name] < 0} {
+    puts "floorplan: port $name is in no pin group, placed last"
+    lappend ordered $name
+  }
+}
+set pin_y [expr {ceil(($die_margin_y + $pin_corner_offset) / 0.42) * 0.42}]
+set band_bottom $pin_y
+foreach name $ordered {
+  place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {0.8 0.2} -force_to_die_boundary
+  set pin_y [expr {$pin_y + $pin_pitch}]
+}
+set band_top [expr {$pin_y - $pin_pitch}]
+puts [format "floorplan: %d pins on the east edge from y %.2f to %.2f um" [llength $ordered] $band_bottom $band_top]
+if {$band_top > [um [[$macro(slice_memory) getBBox] yMin]] - $macro_pin_halo} {
+  fail "pin band reaches the slice memory"
+}
+
+save_stage $build_dir/2_floorplan.odb

@@ -1,0 +1,66 @@
+# Partition floorplan and scan settings
+
+# Row utilization on the final layout, and the growth from the scan netlist to
+# the final layout (clock tree, repair and about 400 hold cells, 0.38 to 0.44 mm2)
+set target_utilization 0.56
+set utilization_tolerance 0.03
+set utilization_rule target
+set final_growth 1.16
+
+# Placement keep-out around every macro, in um: wider on the pin edge for pin
+# access and the registers and hold cells there
+set macro_halo 20.0
+set macro_pin_halo 40.0
+
+# Macros by role: master, instance pattern, orientation (R0 view, pins face the logic)
+set macro_roles {
+  slice_memory   RM_IHPSG13_2P_512x32_c2_bm_bist *slice_memory* R0
+  accumulator_rg RM_IHPSG13_2P_512x32_c2_bm_bist *red_green*  R0
+  accumulator_ba RM_IHPSG13_2P_512x32_c2_bm_bist *blue_alpha* MX
+  class_table    RM_IHPSG13_1P_256x32_c2_bm_bist *         R0
+  refl_map       RM_IHPSG13_1P_512x32_c2_bm_bist *         MX
+}
+
+# Logic strips between the halos of the west column, in um: shading above the
+# reflectance map, classification below the class table, the compositor
+# between the accumulators (at least), and the channel between the column and
+# the slice memory that joins the strips to the rest
+set shading_strip 40.0
+set classify_strip 40.0
+set compositor_strip 60.0
+set middle_channel 100.0
+
+# Die margin around the core, on the placement grid
+set die_margin_x 4.80
+set die_margin_y 7.56
+
+# Signal pins on the east edge, from the south-east corner up, in this order
+set pin_edge east
+set pin_layer Metal3
+set pin_pitch 1.68
+set pin_corner_offset 10.0
+set pin_band_depth 200.0
+set pin_groups {
+  ring_east_in* ring_east_out* ring_west_in* ring_west_out*
+  in_valid in_flush in_flags* in_ray* in_voxel* in_wx* in_wy* in_wz*
+  clk rst_n pipe_id*
+  drain_req drain_ray* drain_valid drain_data*
+  tbl_*
+  bist_*
+  scan_en test_mode scan_in* scan_out*
+}
+
+# Global-route capacity adjustments, which kept detailed routing short on this kit
+set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+
+# Signal routing layers
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Scan chains per clock, stitched by location in bands of this height (um)
+set scan_chains {clk 4}
+set scan_band 40.0
+set scan_never_last {}
+set scan_first_chain 0
+set placement_density_margin 0.08
+set placement_timing_driven 1

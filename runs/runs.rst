@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run below stopped at detailed placement (``3_place.odb``), with ideal
+clocks at the slow corner for setup and the fast corner for hold. Overflow is
+from a global route of the placed design (``make congestion-pipe``,
+``congestion-core``), and no run was detail-routed, so there is no DRC count
+yet. Cell area counts standard cells, ties and buffers, without macros.
+Top-level figures rest on abstracts of the placed partition and are
+estimates.
+
+========= ============================================= ========= ========= ========= ========= ========== ============== ========================
+Level     Run                                           WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC        Cell area      Record
+========= ============================================= ========= ========= ========= ========= ========== ============== ========================
+vrc_pipe  first placement, tie cells not in the outline -0.008    -0.044    -0.65     not run   not routed 436,984        vrc_pipe floorplan
+vrc_pipe  column, 60 um channel, 20 um halos            +0.565    0.000     not read  4         not routed 434,307        vrc_pipe floorplan
+vrc_pipe  square core of the plan                       +0.648    0.000     not read  4,516     not routed 434,487        vrc_pipe floorplan
+vrc_pipe  square, 60 um channel under the slice memory  +0.391    0.000     not read  248       not routed 433,848        vrc_pipe floorplan
+vrc_pipe  column, 60 um channel, 40 um pin halos        +0.453    0.000     not read  228       not routed 434,409        vrc_pipe floorplan
+vrc_pipe  column, 100 um channel                        +0.684    0.000     not read  0         not routed 434,226        vrc_pipe floorplan
+vrc_pipe  same, compositor strip 60 um (kept)           +0.457    0.000     -0.24     0         not routed 433,919        vrc_pipe floorplan
+vrc_core  112 um arm, Metal2 adjusted by 0.65         +0.065    0.000     not read  16,146    not routed 128,336        vrc_core floorplan
+vrc_core  120 um arm                                    +0.057    0.000     not read  2,257     not routed 129,075        vrc_core floorplan
+vrc_core  register port split, 131 um arm               +0.079    0.000     not read  4,586     not routed 128,129        vrc_core floorplan
+vrc_core  180 um arm                                    -0.102    -0.102    not read  0         not routed 128,432        vrc_core floorplan
+vrc_core  240 um arm (kept)                             +0.039    0.000     +0.09     0         not routed 128,552        vrc_core floorplan
+========= ============================================= ========= ========= ========= ========= ========== ============== ========================
+
+The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
+clock advance and hold repair that follow the tree. *Placement gate on bad
+inputs* records the gate's refusals.
