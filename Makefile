@@ -30,6 +30,11 @@ core: place-core check-core image-core
 # Continuous integration: the partition through placement, held to its floorplan and scan targets,
 # and the gate shown refusing bad inputs
 ci: ci-flow check-pipe gate-cases
+
+# The project's test suite, as CI runs it
+.PHONY: test
+test:
+	ci/test.sh
 ci-flow: gplace-pipe
 
 .PHONY: gate-cases

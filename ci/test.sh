@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Project test suite
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it, and count it
+step() {
+  local name="$1"
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# Check that a sign-off run ended in a verdict that this stage accepts
+verdict() {
+  local log="$1"
+  shift
+  local last
+  last=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+  echo "verdict: ${last:-none}"
+  for accepted in "$@"; do
+    case "$last" in
+      "SIGNOFF $accepted"*) return 0 ;;
+    esac
+  done
+  return 1
+}
+
+signoff_step() {
+  local name="$1"
+  shift
+  local log="$OUT/$name.signoff.log"
+  signoff run "$@" > "$log" 2>&1
+  local code=$?
+  cat "$log"
+  [ "$code" -eq 0 ] && verdict "$log" PASS PARTIAL OPEN
+}
+
+# Reference model and test cases
+step model-selftest python3 model/vrc_model.py --selftest
+step cases-current python3 tests/cases/gen_cases.py --check
+
+# Function: lock, design, bench, coverage, mutants
+step signoff-function signoff_step function signoff/vrc_core.toml \
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_function"
+
+# Partition flow through placement, with its gates, the floorplan check and the refused bad inputs
+step flow-pipe make THREADS="$THREADS" ci
+
+# Top level placed on the partition's abstracts
+step flow-core make THREADS="$THREADS" place-core check-core
+
+# Early sign-off of both levels on their placed databases
+step early-pipe signoff_step early-pipe signoff/vrc_pipe.toml \
+  --early build/vrc_pipe/3_place.odb -j "$THREADS" --out "$OUT/so_early_pipe"
+step early-core signoff_step early-core signoff/vrc_core.toml \
+  --early build/vrc_core/3_place.odb -j "$THREADS" --out "$OUT/so_early_core"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
