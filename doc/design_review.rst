@@ -69,7 +69,9 @@ run that covers each fault. A run marked *planned* does not exist yet.
        stripe, found by query on each instance. The limit is shared 1.25% top
        and 0.75% partition at 1.25 times power (1.0% and 0.6% at the workload
        power).
-     - top IR run at the six taps with and without the overlay straps, and the
+     - overlay straps in the top's grid, 240 TopMetal1 shapes over the
+       partitions' supply pins (*vrc_core floorplan trials*, placed result).
+       Top IR run at the six taps with and without them, and the
        per-instance sum of both levels' drops (planned)
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
@@ -79,9 +81,12 @@ run that covers each fault. A run marked *planned* does not exist yet.
      - medium
      - Utilization is cell area over placement-row area (core less macros,
        halos and hard blockages), 56% on the final layout, with sign-off's
-       figure beside it. The core grows to 1,240 um square (1.54 mm2).
-     - floorplan check in CI after global placement, and global-route overflow
-       at the trial floorplan (planned)
+       figure beside it. The core is derived from the macros, halos and
+       logic strips, 1,511 x 1,092 um (1.651 mm2).
+     - floorplan check on the placed partition (``make check-pipe``, in CI):
+       row utilization 48.7% placed and 56.5% projected, no cell or row inside
+       a halo. Global route of the kept floorplan with zero overflow
+       (*vrc_pipe floorplan trials*)
    * - R6
      - Slow corner, 0.5 ns clock advance at the macros, scan flop
        clock-to-output 0.27 ns, data hold 1.00 ns: -0.28 ns of hold slack. At
@@ -103,8 +108,11 @@ run that covers each fault. A run marked *planned* does not exist yet.
      - The pin band is kept free of macros, the slice memory sits beside it at
        the outer end of the same edge, and the outline follows from macro
        widths and halos.
-     - trial floorplan with pins placed, global-route overflow in the pin
-       zone, and wire length from each ring pin to its register (planned)
+     - floorplan check on the placed partition (``make check-pipe``, in CI):
+       298 pins on the east edge from 17.6 to 516.6 um, no macro within
+       200 um in front of them. Global route of the kept floorplan with zero
+       overflow (*vrc_pipe floorplan trials*). Wire length from each ring pin
+       to its register (planned)
    * - R8
      - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
        reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the

@@ -552,8 +552,14 @@ at the centre and ``vrc_pix_collect`` at the south edge. The horizontal arm
 carries ``vrc_cfg_port`` to the west. Voxels enter on the north edge, pixels
 leave on the south edge, and the register port is on the west edge.
 
-Partition size
---------------
+Both levels have been placed on this floorplan. The figures below come from
+the kept runs in *vrc_pipe floorplan trials* and *vrc_core floorplan trials*
+and are collected in *Floorplan figures*. The top reads each partition as an
+abstract of its placed database, so the top's timing and routing figures are
+estimates.
+
+Partition outline
+-----------------
 
 The macros take 0.581 mm2 per partition:
 
@@ -565,77 +571,213 @@ RM_IHPSG13_1P_512x32_c2_bm_bist       416.64 x 191.34    1          0.080
 RM_IHPSG13_1P_256x32_c2_bm_bist       416.64 x 118.78    1          0.049
 ===================================== ================== ========== ================
 
-Each macro has all its signal pins on one long edge, and its supply pins on
-Metal4. A macro gets a halo of 40 um on its pin edge, for pin access and the
-registers and hold cells there, and 20 um on its other edges. The first cell
-estimate is 0.38 mm2 after scan and 0.44 mm2 after the clock tree, taps and
-repair, so 56% utilization needs 0.786 mm2 of placement rows.
+Each macro has all its signal pins on one long edge and its supply pins on
+Metal4. A macro gets a placement keep-out (halo) of 40 um on its pin edge, for
+pin access and the registers and hold cells there, and 20 um on its other
+edges.
 
-In the R0 view the outer edges are north and west, and the pins are on the
-east edge. The arrangement below turns each pin edge towards logic and leaves
-the pin band free of macros:
+In the R0 view the outer edges are north and west, and the signal pins are on
+the east edge. Four macros form a column on the west edge with three strips of
+logic in it: shading above the reflectance map, the compositor between the
+facing pin edges of the two accumulators, and classification below the class
+table. The slice memory is placed in the north-east corner, east of a 100 um
+channel that joins the column's strips to the rest of the partition, with its
+pins facing the interpolator and the gradient unit below it. The pin band runs
+up the east edge from the south-east corner and stops well below the slice
+memory.
 
-============== ======================== =========== ===========================================
-Macro          Lower-left corner (um)   Orientation Pin edge faces
-============== ======================== =========== ===========================================
-class table    (0, 1121.22)             R0          south, classification logic
-slice memory   (554.51, 1020.23)        R0          south, interpolator and gradient
-accumulator RG (0, 740.46)              R0          south, compositor
-accumulator BA (0, 320.69)              MX          north, compositor (200 um channel)
-reflectance    (0, 0)                   MX          north, shading logic
-============== ======================== =========== ===========================================
+============== ===================== =========== ====================================
+Macro          Lower-left (um)       Orientation Pin edge faces
+============== ===================== =========== ====================================
+class table    (4.80, 979.02)        R0          south, classification strip
+accumulator RG (4.80, 657.72)        R0          south, compositor
+accumulator BA (4.80, 298.62)        MX          north, compositor
+reflectance    (4.80, 7.56)          MX          north, shading strip
+slice memory   (829.92, 876.96)      R0          south, interpolator and gradient
+============== ===================== =========== ====================================
 
-A square core of 1,240 um then gives:
+The first arrangement, a square core with the slice memory beside the class
+table on the north edge, overlapped the accumulator column. The slice
+memory's pin halo met the upper accumulator's back halo and closed the
+classification strip on three sides, under macros that block Metal1 to
+Metal4. A global route of each placed trial then decided the arrangement
+(*vrc_pipe floorplan trials*, section *Macro arrangement*):
 
-================================================ ==============
+=============================================== ================= =========
+Arrangement                                     Core (um)         Overflow
+=============================================== ================= =========
+square, slice memory over the accumulators      1,281 x 1,281     4,516
+same, 60 um channel under the slice memory      1,281 x 1,281     248
+slice memory east of the column, 60 um channel  1,471 x 1,115     228
+same, 100 um channel                            1,511 x 1,111     0
+same, compositor strip 60 um (kept)             1,511 x 1,092     0
+=============================================== ================= =========
+
+The core width is the accumulator column, the channel and the slice memory
+side by side. The column's west halo and the slice memory's east halo lie
+outside the core.
+
+=================================== ============
+Width                               um
+=================================== ============
+accumulator column                  685.49
+its east halo                       20.00
+channel                             100.00
+slice memory's west halo            20.00
+slice memory                        685.49
+sum, on the 0.48 um site grid       1,511.04
+=================================== ============
+
+The core height is the larger of what the rows need and what the west
+column needs. The rows must hold the final cell estimate of 0.493 mm2 (see
+*Sizes*) at 56%, or 0.880 mm2, which takes 1,085 um at this width. The
+column, from south to north, takes 1,090 um, so it sets the height:
+
+=================================== ============
+Height                              um
+=================================== ============
+reflectance map                     191.34
+its pin halo                        40.00
+shading strip                       40.00
+accumulator BA back halo            20.00
+accumulator BA                      219.77
+its pin halo                        40.00
+compositor strip                    60.00
+accumulator RG pin halo             40.00
+accumulator RG                      219.77
+its back halo                       20.00
+classification strip                40.00
+class table pin halo                40.00
+class table                         118.78
+sum, in whole 3.78 um rows (289)    1,092.42
+=================================== ============
+
+A die margin of 4.80 um in x and 7.56 um in y, on the placement grid, gives
+the partition's outline:
+
+================================================ ==============================
 Quantity                                         Value
-================================================ ==============
-core                                             1.538 mm2
+================================================ ==============================
+core                                             1,511.04 x 1,092.42 um, 1.651 mm2
+partition outline                                1,520.64 x 1,107.54 um, 1.684 mm2
 macros                                           0.581 mm2
-halos inside the core                            0.167 mm2
-placement rows                                   0.789 mm2
-cells at 0.44 mm2                                55.8%
-================================================ ==============
+halos and cut row ends inside the core           0.180 mm2
+placement rows                                   0.890 mm2
+final cell estimate over the rows                55.4%
+================================================ ==============================
 
-The outline is the 1,240 um square. The flow may inset the rows a few
-microns for pin access, which moves these figures by less than 1%. Trial
-placement refines the arrangement from the data flow, and the outline
-follows from the macro widths and halos as much as from the area.
+The core is 0.113 mm2 larger than the 1.538 mm2 of the first estimate, and
+almost all of that is rows for the larger cell estimate. Because the column
+sets the height, the rows are 5 um taller than the area needs, and the
+floorplan projects 55.4% rather than 56%.
 
 Pin band
 --------
 
-The partition's signal pins are on the inner vertical edge (east in R0), in a
-band that starts at the corner nearest the die centre, with the ring pins
-closest to the corner. The partition has about 300 signal pins. On Metal3 at
-every fourth track (1.68 um) they need a band of about 510 um, which ends
-more than 450 um below the slice memory's halo. Mirroring then keeps all
-pins within about 540 um of the die centre.
+The 298 signal pins are on Metal3 at every fourth track (1.68 um), on the
+east edge from 17.6 to 516.6 um above the partition's south edge. The ring
+pins are nearest the south-east corner. The beam inputs follow, then
+``clk``, ``rst_n`` and ``pipe_id``, the drain, table and BIST ports, and scan. The
+band ends 320 um below the slice memory's pin halo, and no macro stands within
+200 um in front of it. After mirroring, every pin faces the vertical arm
+within 541 um of the horizontal arm's centre line.
 
-Die
----
+Top outline
+-----------
 
-The top's 12,000 cells are mostly registers and multiplexers and are
-estimated at 0.22 mm2 after the tree and repair. At 120 um the vertical arm
-has about 500 vertical tracks on Metal2 and Metal4, against about 300 nets
-that cross the arm's busiest cut (the four drain buses south of the centre).
-The horizontal arm is 50 um wide. Its west half holds the host side of the
-register port, and only the port's crossing (about 80 nets) runs along it to
-the main-clock side of the port at the centre, which fans table data out to
-the four partitions. Its east half is a plain channel.
+The partitions' pins meet the cross within about 540 um of the centre, so all
+traffic between the partitions and the top's units runs in the arms near the
+centre. The width of the vertical arm is therefore set by routing rather than
+by the top's cells, which need only 130 um at the centre at a placement
+density of 0.5. A global route of the placed top decided it (*vrc_core
+floorplan trials*, section *Routing the cross*):
+
+=================================================== ============ ========== =========
+Trial                                               Vertical arm Overflow   Wire (m)
+=================================================== ============ ========== =========
+Metal2 and Metal3 adjusted by 0.65 and 0.5          112 um       16,146     not read
+Metal2 and Metal3 adjusted by 0.3                   120 um       2,257      2.14
+register port split by clock                        131 um       4,586      1.93
+same                                                180 um       0          1.76
+same (kept)                                         240 um       0          0.96
+=================================================== ============ ========== =========
+
+The first two trials used earlier partition outlines. Below 180 um the router
+took nets over the partitions, where the top has no tracks. At 180 um the
+route reached zero overflow only by detours, with nearly twice the wire
+length of the 240 um arm, which routed in 11 s.
+
+The horizontal arm is 13 rows, 49.14 um. East of the centre it holds no top
+logic and is a plain channel, which the specification limits to 50 um, so 13
+rows is the widest arm allowed. The west arm holds the register port's host
+side, and the port's 81 pins alternate between Metal3 and Metal5 at 0.42 um,
+so they fit the arm in 33.6 um.
 
 ================================================ ================
 Quantity                                         Value
 ================================================ ================
-die width, 2 x 1,240 + 120 um                    2,600 um
-die height, 2 x 1,240 + 50 um                    2,530 um
-die area                                         6.58 mm2
-partitions                                       6.15 mm2
-rows for the top (vertical arm, west half arm)   0.37 mm2, 60%
+die width, 2 x 1,520.64 + 240.00 + 2 x 19.20     3,319.68 um
+die height, 2 x 1,107.54 + 49.14 + 2 x 18.90     2,302.02 um
+die area                                         7.64 mm2
+partitions                                       6.74 mm2
+placement rows in the cross                      0.693 mm2
 ================================================ ================
 
-No stretch of an arm without top logic is wider than 50 um, so the top's
-placement spreads its logic over the whole length of the vertical arm.
+The first estimate was a die of 2,600 x 2,530 um (6.58 mm2), from 1,240 um
+square partitions and a 120 um vertical arm. The die margins hold the supply
+ring.
+
+========= ========= =========== ====================
+Instance  Quadrant  Orientation Lower-left (um)
+========= ========= =========== ====================
+u_pipe0   NW        R0          (19.20, 1,175.58)
+u_pipe1   NE        MY          (1,779.84, 1,175.58)
+u_pipe2   SE        R180        (1,779.84, 18.90)
+u_pipe3   SW        MX          (19.20, 18.90)
+========= ========= =========== ====================
+
+Units along the cross
+---------------------
+
+Each of the top's units is held in its stretch of the cross by an inclusive
+placement region. Each end of the vertical arm holds its unit in a strip as
+wide as the unit's area needs at a density of 0.5, centred on the arm and
+running its whole length, so every stretch of the vertical arm holds top
+logic.
+
+============ ==================================================== ============================================ ======
+Region       Extent                                               Units                                        Cells
+============ ==================================================== ============================================ ======
+north        vertical arm beyond 300 um north of the horizontal   ``vrc_vox_dist``                             433
+             arm, a strip 27.84 um wide
+centre       vertical arm within 300 um of the horizontal arm,    ``vrc_seq``, ``vrc_ring``, main-clock side   2,219
+             and the horizontal arm within 300 um on each side    of ``vrc_cfg_port``, reset synchronizers,
+                                                                  tie cells
+south        vertical arm beyond 300 um south of the horizontal   ``vrc_pix_collect``                          1,869
+             arm, a strip 108.48 um wide
+west         horizontal arm west of the centre, 1,220.6 um long   host side of ``vrc_cfg_port``                330
+none         horizontal arm east of the centre, 1,220.6 um long   plain channel                                0
+============ ==================================================== ============================================ ======
+
+Cells are counted as assigned at the floorplan, before placement buffers.
+
+The register port is split by clock domain. Each register goes with the
+clock at its clock pin, and each gate with the first register that it feeds.
+The host side, on ``cfg_clk``, is placed in the west region next to the port's
+pins. The main-clock side, which fans table data out to the four partitions
+and gathers their read-back, is placed in the centre. Only the crossing then
+runs along the 49 um arm, and the read-back buses (128 nets) stay at the
+centre.
+
+===== ====== ============================ =========== ======== ===========================================
+Edge  Pins   Layers                       Pitch (um)  Span     Ports
+===== ====== ============================ =========== ======== ===========================================
+north 52     Metal2                       0.96        49.0 um  ``clk``, ``rst_n``, ``vox_*``
+south 74     Metal2                       0.96        70.1 um  ``pix_*``, ``scan_en``, ``test_mode``, ``scan_*``
+west  81     Metal3 and Metal5 in turn    0.42        33.6 um  ``cfg_*``
+===== ====== ============================ =========== ======== ===========================================
+
+Each group is centred on the arm that meets its edge.
 
 Utilization
 -----------
@@ -644,23 +786,88 @@ Partition utilization is the standard-cell area (taps, clock tree and repair
 buffers included, fill and decap excluded) over the area of the placement
 rows, which is the core less the macros, their halos and any hard placement
 blockage. The target is 56% on the final layout. Sign-off's
-``utilisation_pct``, which counts the macros over the whole core, is reported
-beside it and reads about 66% for the same layout.
+``utilisation_pct``, which counts cells and macros over the whole core, is
+reported beside it.
+
+The placed partition reads 48.7% (*Floorplan figures*). The clock tree, about
+400 hold cells at the macros and the timing repair still to come are taken as
+16% of the cell area, the growth of the first estimate from 0.38 to 0.44 mm2,
+which projects 56.5% on the final layout. The placed area already contains the
+placement's own repair buffers, so the projection errs high. The floorplan
+check holds the projection to 56% within 3 points.
+
+================================================ ============== ==============
+Figure (placed)                                  vrc_pipe       vrc_core
+================================================ ============== ==============
+cell area                                        0.434 mm2      0.129 mm2
+placement rows                                   0.890 mm2      0.693 mm2
+row utilization                                  48.7%          18.6%
+projected on the final layout (x 1.16)           56.5%          21.5%
+cells and macros over the core                   61.5%          92.4%
+================================================ ============== ==============
+
+The last row is counted by the floorplan check in the same way as sign-off's
+``utilisation_pct``. Projected like the rows, the partition's figure is about
+66% on the final layout. The top's rows are sized by routing, so its 56% is a
+ceiling, not a target, and its last row counts the partitions as macros.
 
 Power grid and IR drop
 ======================
 
-A partition has Metal1 rails, Metal5 straps over the macros' Metal4 supply
-pins and over the densest logic, and TopMetal1 stripes as its supply pins.
-The top's TopMetal2 is horizontal and its TopMetal1 vertical, and the
-partitions own the TopMetal1 inside their outlines. The top therefore lays
-its own TopMetal1 strap over each partition TopMetal1 pin stripe, shape for
-shape, found by query on each placed instance, and adds TopMetal1 straps in
-the cross. TopMetal2 straps cross the whole die. The current from the north
-and south taps then flows in wires that the top's own IR analysis sees.
+A partition's supply pins are TopMetal1 stripes. The top runs TopMetal2
+horizontally across the whole die and TopMetal1 vertically, and the
+partitions own the TopMetal1 inside their outlines.
 
-Each rail is fed by six taps, two on the north edge, two on the south edge,
-one on the east and one on the west.
+Partition grid
+--------------
+
+================ ======================================== ======================================== ==============================
+Layer            Shapes                                   Size                                     Connected to
+================ ======================================== ======================================== ==============================
+Metal1           rails on every row                       0.44 um                                  TopMetal1 by stacked vias
+Metal5           horizontal straps over each macro only   2.0 um, 30 um pitch, VDD and VSS 13 um   the macro's Metal4 supply
+                                                          apart                                    pins and TopMetal1
+TopMetal1        vertical stripes over the whole core,    5.0 um, 50.4 um pitch, VDD and VSS       supply pins of the partition
+                 30 per rail                              20.2 um apart
+================ ======================================== ======================================== ==============================
+
+The Metal5 straps over the densest logic are not yet in the grid. With Metal5
+straps beside the rails, ``pdngen`` left the rails next to each strap
+unconnected (PDN-0178, PDN-0179), so the rails now reach TopMetal1 through
+stacked vias alone (*vrc_pipe floorplan trials*, section *Not done*). This is
+open. The partition's IR analysis at virus load must show whether the
+interpolator and the compositor need those straps. If they do, they must be
+added in a way that leaves no rail unconnected.
+
+Top grid
+--------
+
+==================== ============================================= ======================================
+Layer                Shapes                                        Size
+==================== ============================================= ======================================
+Metal1               rails on every row of the cross               0.44 um
+TopMetal1            vertical straps in the cross                  5.0 um, 30 um pitch, VDD and VSS 10 um
+                                                                   apart
+TopMetal1            overlay straps, one on every partition        as the pin, 240 in all
+                     TopMetal1 supply pin, shape for shape
+TopMetal2            horizontal straps across the whole die,       5.0 um, 75.6 um pitch, VDD and VSS
+                     30 per rail                                   30 um apart
+TopMetal2, TopMetal1 ring in the die margin, 2 um off the core     5.0 um, 2 um apart
+==================== ============================================= ======================================
+
+The partitions' abstracts block TopMetal1, so only TopMetal2 crosses them.
+It connects to every partition TopMetal1 pin by vias. The overlay straps are
+found by query on each placed instance and follow its orientation, so the
+vertical current from the north and south taps flows in wires that the top's
+own IR analysis sees.
+
+Each rail is fed by six taps on TopMetal2, each 10 um long. Two are on the
+north side of the ring and two on the south side, at a quarter and three
+quarters of the die width. One each on the east and west are at the two ends
+of the TopMetal2 strap nearest the die's middle.
+
+Limits and budget
+-----------------
 
 The limit is 2% per rail at 1.25 times the power-virus power. The drops of
 the two levels add at each partition cell, and the top carries the current
@@ -682,19 +889,60 @@ The first estimate is about 70 mW per partition (37 mW of it in the macros)
 and 300 mW for the core at 1.2 V. At 1.25 times power that is 313 mA per
 rail, or about 52 mA per tap.
 
+The IR analysis has not been run at either level yet, and neither has the
+script that adds the two levels' drops. The power and current figures above
+are still the first estimate.
+
 Sizes
 =====
 
-================= ============================================= =====================================================
-Level             Cells (estimate)                              Macros
-================= ============================================= =====================================================
-vrc_pipe          17,000, plus about 400 hold cells at macros   3 x 2P 512x32, 1 x 1P 512x32, 1 x 1P 256x32
-vrc_core, own     12,000                                        none outside the partitions
-================= ============================================= =====================================================
+Cells were counted at the first synthesis with W = 32, without the buffers
+that ABC inserts, which the floorplan removes before any sizing. The placed
+counts include tie cells and the placement's repair buffers. The figures are
+from the kept runs (*vrc_pipe floorplan trials* and *vrc_core floorplan
+trials*, sections *Placed result*).
 
-The counts are for W = 32. The figure is corrected after the first
-synthesis. If the partition is far from its estimate, W moves within 16 to
-32, and a remaining difference corrects the estimate rather than the design.
+================= =========== ============================ ============================ =====================================
+Level             Estimate    First synthesis              Placed                       Macros
+================= =========== ============================ ============================ =====================================
+vrc_pipe          17,000      15,915 cells, 0.325 mm2      21,857 cells, 0.434 mm2      3 x 2P 512x32, 1P 512x32, 1P 256x32
+vrc_core, own     12,000      4,502 cells, 0.099 mm2       5,650 cells, 0.129 mm2       none outside the partitions
+all levels        80,000      68,162                       93,078                       20
+================= =========== ============================ ============================ =====================================
+
+The partition came in 6% under its estimate. If a partition is far from its
+estimate, W moves within 16 to 32. A trial synthesis of the partition at W =
+16, with different synthesis settings, gave about 15,350 cells, which is
+further from the estimate. ``SECTION_WIDTH`` therefore stays at 32, and the
+remaining difference corrects the estimate rather than the design.
+
+The top's own logic is 4,502 cells, against the 12,000 estimated. That
+estimate was far off, so it is corrected rather than the design, and no logic
+is added to reach a size. The top's area is set by the routing of its cross,
+not by its cells.
+
+Every flop in the kit's library has a reset pin, so a flop without a reset
+gets a tie cell of its own on ``RESET_B``. The partition has 4,716 of these
+tie-high cells, and 242 tie-low cells for other constant inputs, 35,000 um2
+in all. Scan replaces every
+flop with a larger scan flop, and the clock tree and repair add 16%. The
+first estimate had no tie cells, and the partition's final estimate rises
+from 0.44 to 0.49 mm2 (*vrc_pipe floorplan trials*, section *Tie cells in the
+area estimate*):
+
+================================================= ============== ==============
+Cell area (um2)                                   vrc_pipe       vrc_core, own
+================================================= ============== ==============
+first synthesis                                   325,151        98,571
+with tie cells                                    360,547        101,104
+with scan flops                                   424,965        121,933
+flops                                             4,438          1,435
+final estimate (x 1.16)                           492,960        141,442
+placed                                            433,919        128,552
+================================================= ============== ==============
+
+The final estimate includes about 400 hold cells per partition at the macro
+pins.
 
 Verification
 ============
