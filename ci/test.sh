@@ -66,7 +66,7 @@ step signoff-function signoff_step function signoff/vrc_core.toml \
 step flow-pipe make THREADS="$THREADS" ci
 
 # Top level placed on the partition's abstracts
-step flow-core make THREADS="$THREADS" place-core check-core
+step flow-core make THREADS="$THREADS" views-pipe place-core check-core
 
 # Early sign-off of both levels on their placed databases
 step early-pipe signoff_step early-pipe signoff/vrc_pipe.toml \
