@@ -154,3 +154,6 @@ congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
 
 # Back end of the partition, from the placed database on
 -include flow/backend.mk
+
+# Project checks beyond sign-off
+-include verify/verify.mk

@@ -1,0 +1,135 @@
+# Project checks beyond sign-off
+
+SHELL := /bin/bash
+VERIFY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VERIFY_DIR := $(VERIFY_ROOT)/verify
+
+# Check the final layout, or with VERIFY_STAGE=place the placed databases and
+# their netlists, where flat timing has no parasitics and no clock tree
+VERIFY_STAGE ?= final
+VERIFY_BUILD := $(VERIFY_ROOT)/build/verify/$(VERIFY_STAGE)
+VERIFY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VERIFY_OPENROAD := timeout 1800 openroad -exit -no_splash
+SIGNOFF_PIPE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_pipe
+SIGNOFF_CORE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_core
+
+# Databases and synthesized netlists, as the sign-off configurations name them
+verify_file = $(VERIFY_ROOT)/$(or $(shell $(VERIFY_PYTHON) -c 'import tomllib; print(tomllib.load(open("$(VERIFY_ROOT)/signoff/$(1).toml", "rb"))["files"]["$(2)"])'),$(error signoff/$(1).toml names no [files] $(2)))
+ifeq ($(VERIFY_STAGE),final)
+VERIFY_PIPE_ODB := $(call verify_file,vrc_pipe,odb)
+VERIFY_CORE_ODB := $(call verify_file,vrc_core,odb)
+else ifeq ($(VERIFY_STAGE),place)
+VERIFY_PIPE_ODB := $(VERIFY_ROOT)/build/vrc_pipe/3_place.odb
+VERIFY_CORE_ODB := $(VERIFY_ROOT)/build/vrc_core/3_place.odb
+else
+$(error VERIFY_STAGE must be final or place)
+endif
+VERIFY_PIPE_SYNTH := $(call verify_file,vrc_pipe,synth)
+VERIFY_CORE_SYNTH := $(call verify_file,vrc_core,synth)
+
+# Cell models from the kit's Liberty, for the netlist simulations. Their flops
+# assign with nonblocking statements, whereas the kit's own Verilog models lose
+# bits behind a clock tree in Icarus, where every buffer has no delay.
+VERIFY_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VERIFY_CELLS := $(VERIFY_ROOT)/build/verify/cells/sg13g2_stdcell.v
+
+$(VERIFY_CELLS): $(VERIFY_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Netlists of the stage's databases
+VERIFY_PIPE_NETLIST := $(VERIFY_BUILD)/netlists/vrc_pipe.v
+VERIFY_CORE_NETLIST := $(VERIFY_BUILD)/netlists/vrc_core.v
+
+$(VERIFY_PIPE_NETLIST): $(VERIFY_PIPE_ODB) $(VERIFY_DIR)/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(VERIFY_OPENROAD) $(VERIFY_DIR)/write_netlist.tcl
+
+$(VERIFY_CORE_NETLIST): $(VERIFY_CORE_ODB) $(VERIFY_DIR)/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(VERIFY_OPENROAD) $(VERIFY_DIR)/write_netlist.tcl
+
+VERIFY_NETLISTS := $(VERIFY_PIPE_NETLIST) $(VERIFY_CORE_NETLIST)
+
+# Targets: row utilization 56% within three points, plain channels 50 um at most
+VERIFY_UTILIZATION_PCT ?= 56
+VERIFY_UTILIZATION_TOLERANCE ?= 3
+VERIFY_CHANNEL_UM ?= 50
+VERIFY_CHANNEL_SLICE_UM ?= 10
+VERIFY_IR_MAPS ?= $(VERIFY_BUILD)/ir_maps
+VERIFY_IR_MAP_SUFFIX ?= before
+
+# Give --require to fail where the constraints set no clock-path slew limit
+VERIFY_SLEW_OPTION ?=
+
+.PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
+	verify-ring verify-clock-slew own-checks
+
+verify-scan: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/scan_shift.sh $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS) \
+		$(VERIFY_BUILD)/scan 2>&1 | tee $(VERIFY_BUILD)/scan.log
+
+verify-xprop: $(VERIFY_NETLISTS) $(VERIFY_CELLS)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; { $(VERIFY_DIR)/xprop.sh $(VERIFY_BUILD)/xprop rtl && \
+		$(VERIFY_DIR)/xprop.sh $(VERIFY_BUILD)/xprop synth $(VERIFY_CORE_SYNTH) $(VERIFY_PIPE_SYNTH) $(VERIFY_CELLS) && \
+		$(VERIFY_DIR)/xprop.sh $(VERIFY_BUILD)/xprop $(VERIFY_STAGE) $(VERIFY_CORE_NETLIST) $(VERIFY_PIPE_NETLIST) $(VERIFY_CELLS); } \
+		2>&1 | tee $(VERIFY_BUILD)/xprop.log
+
+ifeq ($(VERIFY_STAGE),final)
+VERIFY_LEVELS := $(SIGNOFF_PIPE_OUT) $(SIGNOFF_CORE_OUT)
+else
+VERIFY_LEVELS := $(VERIFY_NETLISTS)
+endif
+
+verify-flat-sta: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/flat_sta.sh $(VERIFY_BUILD)/flat_sta $(VERIFY_STAGE) $(VERIFY_LEVELS) \
+		2>&1 | tee $(VERIFY_BUILD)/flat_sta.log
+
+verify-ir-sum:
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_PYTHON) $(VERIFY_DIR)/ir_sum.py --pipe $(SIGNOFF_PIPE_OUT) --core $(SIGNOFF_CORE_OUT) \
+		2>&1 | tee $(VERIFY_BUILD)/ir_sum.log
+
+verify-ir-maps:
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; { $(VERIFY_PYTHON) $(VERIFY_DIR)/ir_map.py $(SIGNOFF_PIPE_OUT) $(VERIFY_ROOT)/signoff/vrc_pipe.limits.toml \
+		$(VERIFY_IR_MAPS) --suffix $(VERIFY_IR_MAP_SUFFIX) && \
+		$(VERIFY_PYTHON) $(VERIFY_DIR)/ir_map.py $(SIGNOFF_CORE_OUT) $(VERIFY_ROOT)/signoff/vrc_core.limits.toml \
+		$(VERIFY_IR_MAPS) --suffix $(VERIFY_IR_MAP_SUFFIX); } 2>&1 | tee $(VERIFY_BUILD)/ir_maps.log
+
+verify-util: $(VERIFY_PIPE_ODB)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; ODB=$< TARGET=$(VERIFY_UTILIZATION_PCT) TOLERANCE=$(VERIFY_UTILIZATION_TOLERANCE) \
+		$(VERIFY_OPENROAD) $(VERIFY_DIR)/row_util.tcl 2>&1 | tee $(VERIFY_BUILD)/util.log
+
+verify-channels: $(VERIFY_CORE_ODB)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; ODB=$< LIMIT=$(VERIFY_CHANNEL_UM) SLICE=$(VERIFY_CHANNEL_SLICE_UM) \
+		$(VERIFY_OPENROAD) $(VERIFY_DIR)/channels.tcl 2>&1 | tee $(VERIFY_BUILD)/channels.log
+
+verify-ring: $(VERIFY_NETLISTS)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; CORNER=slow PIPE_NETLIST=$(VERIFY_PIPE_NETLIST) CORE_NETLIST=$(VERIFY_CORE_NETLIST) \
+		SDC=$(VERIFY_ROOT)/constraints/vrc_core.func.sdc timeout 1800 sta -no_splash -exit $(VERIFY_DIR)/ring_latency.tcl \
+		2>&1 | tee $(VERIFY_BUILD)/ring.log
+
+verify-clock-slew: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/clock_slew.sh $(VERIFY_BUILD)/clock_slew $(VERIFY_STAGE) $(VERIFY_LEVELS) \
+		$(VERIFY_SLEW_OPTION) 2>&1 | tee $(VERIFY_BUILD)/clock_slew.log
+
+# Run every check, go on past a failure, and fail at the end if any failed
+VERIFY_CHECKS := verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
+	verify-ring verify-clock-slew
+
+own-checks:
+	@failed=""; \
+	for check in $(VERIFY_CHECKS); do \
+		echo "own-checks: $$check ($(VERIFY_STAGE))"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS, $(words $(VERIFY_CHECKS)) checks"
