@@ -157,3 +157,25 @@ congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
 
 # Project checks beyond sign-off
 -include verify/verify.mk
+
+# Back end of the top level
+-include flow/backend_core.mk
+
+# Every level to GDS, the sign-off command on each, then the project's own checks.
+# Each part runs even when an earlier one fails, and the target fails at the end.
+.PHONY: signoff signoff-pipe signoff-core
+signoff-pipe: backend-pipe
+	@mkdir -p build/signoff
+	signoff run signoff/vrc_pipe.toml -j $(THREADS) 2>&1 | tee build/signoff/vrc_pipe.log
+
+signoff-core: backend-core
+	@mkdir -p build/signoff
+	signoff run signoff/vrc_core.toml -j $(THREADS) 2>&1 | tee build/signoff/vrc_core.log
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-pipe || status=1; \
+	$(MAKE) signoff-core || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status

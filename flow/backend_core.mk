@@ -1,0 +1,53 @@
+# Top-level back end, from the placed database to GDS and hand-off views
+#
+# Included by the Makefile, whose CORE_DIR, CORE_ENV, CORE_SDC, PIPE_DIR,
+# PIPE_VIEWS, OPENROAD, TIME and PYTHON_EXE it uses. Point PIPE_VIEWS at the
+# routed partition's views (build/vrc_pipe/views/final) once they exist.
+
+PIPE_GDS ?= $(PIPE_DIR)/final.gds
+CORE_VIEWS := $(CORE_DIR)/views
+CORE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_core/settings.tcl flow/vrc_core/backend.tcl flow/vrc_core/protect.tcl
+CORE_PIPE_VIEWS = $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
+CORE_VIEW_ENV = $(CORE_ENV) EXTRA_LIBS_TYP=$(PIPE_VIEWS)/vrc_pipe_typ.lib
+
+.PHONY: cts-core groute-core route-core final-core gds-core views-core backend-core
+cts-core: $(CORE_DIR)/4_cts.odb
+groute-core: $(CORE_DIR)/5_groute.odb
+route-core: $(CORE_DIR)/5_route.odb
+final-core: $(CORE_DIR)/final.odb
+gds-core: $(CORE_DIR)/final.gds
+views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib
+backend-core: gds-core views-core
+
+# Clock tree balanced against the partitions' latency, repair, partition pin diodes
+$(CORE_DIR)/4_cts.odb: $(CORE_DIR)/3_place.odb flow/vrc_core/cts.tcl $(CORE_BACKEND) $(CORE_SDC) $(CORE_PIPE_VIEWS)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/cts.tcl 2>&1 | tee $(CORE_DIR)/4_cts.log
+
+# Global route up to TopMetal1, repair on the routed estimate, partition pin and antenna diodes
+$(CORE_DIR)/5_groute.odb: $(CORE_DIR)/4_cts.odb flow/vrc_core/global_route.tcl $(CORE_BACKEND) $(CORE_SDC)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/global_route.tcl 2>&1 | tee $(CORE_DIR)/5_groute.log
+
+# Fill and detailed route
+$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_groute.odb flow/route.tcl $(CORE_BACKEND)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(CORE_DIR)/5_route.log
+
+# Final database, netlist, parasitics and extracted timing
+$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_route.odb flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(CORE_DIR)/6_final.log
+
+# The database that sign-off reads, once the partition pins are seen protected
+$(CORE_DIR)/final.odb: $(CORE_DIR)/6_final.odb flow/vrc_core/final.tcl $(CORE_BACKEND)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/final.tcl 2>&1 | tee $(CORE_DIR)/final.log
+
+# GDS with the cells' and the partition's layouts merged. The kit's SRAM
+# layouts hold empty bit-cell placeholders, which may stay empty.
+$(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/vrc_core/gds.py $(PIPE_GDS) $(PIPE_VIEWS)/vrc_pipe.lef
+	$(TIME) $(PYTHON_EXE) flow/vrc_core/gds.py --def $(CORE_DIR)/final.def --lef $(PIPE_VIEWS)/vrc_pipe.lef \
+		--gds $(PIPE_GDS) --allow-empty 'RM_IHPSG13_\dP_BITKIT_.*' --out $@ 2>&1 | tee $(CORE_DIR)/final_gds.log
+
+# Hand-off views, one corner a session
+$(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
+	$(CORE_VIEW_ENV) CORNER=slow $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_slow.log
+
+$(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
+	$(CORE_VIEW_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_$*.log

@@ -1,0 +1,57 @@
+# Top-level back-end settings
+
+# Clock tree
+#
+# The kit's Liberty limits every net to a fanout of 8, clock nets included.
+# The arms are 2.3 mm long, so the trunks get a repeater every 200 um, as in
+# the partition.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The partitions' clock pins are balanced by the tree builder against the
+# insertion delay that their views give
+set partition_clock_pin clk
+
+# Partition outputs whose loads lie farther than this (um) get a buffer at the pin
+set partition_output_buffer sg13g2_buf_8
+set partition_output_reach 300.0
+
+# Electrical repair, with margins on the Liberty limits, since extraction
+# reads long nets up to 45% heavier than their global routes
+set electrical_margin 40
+
+# Timing repair after the tree, at the slow and fast corners
+set setup_margin 0.10
+set hold_margin 0.06
+
+# Partition pin protection: the abstract has no antenna figures, so every
+# partition input and every gate that a partition drives gets a diode. The
+# pins stand 1.68 um apart, and beside the ring pins, where the centre's
+# logic fills the rows, legalizing moved diodes up to 85 um from their pin.
+set partition_diode sg13g2_antennanp
+set partition_diode_reach 100.0
+
+# Global routing
+#
+# The placement's adjustments of 0.30 on Metal2 and Metal3 left the corners
+# where the arms meet short of tracks once the tree, the repair and the
+# diodes were in, and the router took about 50 nets up to 6 mm round through
+# the die margins. At 0.15 on every layer no net detours.
+set routing_adjustments {Metal2-TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set global_route_setup_limit -0.60
+
+# Extraction: the platform's nominal rules, with the spread of the kit's
+# minimum and maximum rule sets, as in the partition
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
+
+# Detailed routing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set detailed_route_iterations 64

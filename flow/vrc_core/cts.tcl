@@ -1,0 +1,178 @@
+# Top-level clock tree, repair and partition pin protection
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/vrc_core/settings.tcl
+source $::env(FLOW_DIR)/vrc_core/backend.tcl
+source $::env(FLOW_DIR)/vrc_core/protect.tcl
+
+load_stage $build_dir/3_place.odb
+read_flow_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Release the units' placement regions. Every unit is placed by now, and the
+# legalizer keeps cells that join no group, as the tree, repair and diode cells
+# do, out of every region, which covers nearly every row of the cross.
+set regions 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr regions
+}
+puts "cts: $regions placement regions released"
+
+# Buffer the nets that placement left unrepaired because the constraints
+# hold them constant, scan_en above all, which reaches every flop
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+detailed_placement
+
+# Read the clock insertion delay that the partition's view gives at its clock pin
+proc view_clock_latency {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    fail "$lib has no pin $pin"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start $end]
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
+    if {![regexp $pattern $body -> value($kind)]} {
+      fail "$lib gives no scalar ${kind}_clock_tree_path on $pin"
+    }
+  }
+  return [list $value(min) $value(max)]
+}
+foreach corner {slow fast} {
+  set lib [lsearch -inline -glob $::env(EXTRA_LIBS_[string toupper $corner]) *${partition_master}_$corner.lib]
+  if {$lib eq ""} {
+    fail "no $corner view of $partition_master"
+  }
+  set view_latency($corner) [view_clock_latency $lib $partition_clock_pin]
+  puts [format "cts: %s view, clock %s to its registers %.3f to %.3f ns" $corner $partition_clock_pin {*}$view_latency($corner)]
+}
+
+# Balance the partitions' clock pins against the latency in their view. A view
+# of a partition timed with ideal clocks gives no latency to its nearest
+# register, and its arcs assume none, so its pins are then balanced with the
+# top's registers instead.
+set cts_options {}
+if {[lindex $view_latency(slow) 0] == 0.0} {
+  lappend cts_options -no_insertion_delay
+  puts "cts: the partition view has ideal clocks, so the tree takes no insertion delay from it"
+}
+
+# Build the trees of clk and cfg_clk. The trunk's default non-default rule
+# stopped incremental global routing in the repair that follows (GRT-0183,
+# heap underflow on a net of the insertion delay chain), so none is applied.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -apply_ndr none {*}$cts_options
+
+# Legalize the tree, then read the constraints again so that port delays
+# count from the registers' mean clock arrival
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+
+# Compare the partitions' registers, at the clock pin plus the view's latency,
+# with the mean clock arrival at the top's own registers on clk
+set registers {}
+foreach cell [all_registers -clock [get_clocks $partition_clock_pin] -edge_triggered] {
+  if {[get_property $cell ref_name] ne $partition_master} {
+    lappend registers [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+  }
+}
+set slow_sum 0.0
+set fast_sum 0.0
+foreach pin $registers {
+  lassign [clock_arrival $pin] slow fast
+  set slow_sum [expr {$slow_sum + $slow}]
+  set fast_sum [expr {$fast_sum + $fast}]
+}
+set mean(slow) [expr {$slow_sum / [llength $registers]}]
+set mean(fast) [expr {$fast_sum / [llength $registers]}]
+puts [format "cts: %d top registers on %s, mean clock arrival slow %.3f fast %.3f ns" \
+  [llength $registers] $partition_clock_pin $mean(slow) $mean(fast)]
+foreach partition [block_macros] {
+  set name [$partition getName]
+  lassign [clock_arrival [get_pins $name/$partition_clock_pin]] at_pin(slow) at_pin(fast)
+  set line [format "cts: %-8s clock pin slow %.3f fast %.3f ns, its registers against the top's mean:" $name $at_pin(slow) $at_pin(fast)]
+  foreach corner {slow fast} {
+    lassign $view_latency($corner) early late
+    append line [format " %s %+.3f to %+.3f" $corner \
+      [expr {$at_pin($corner) + $early - $mean($corner)}] [expr {$at_pin($corner) + $late - $mean($corner)}]]
+  }
+  puts $line
+}
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_stage_timing "tree, before repair" $build_dir/4_cts_before
+
+# Buffer each partition output whose loads lie farther than the reach below
+# from its pin. The partition drives its pins from small cells (about 4 kOhm)
+# and repair_timing leaves a net that a block drives as it is, while the drain
+# bus and the scan outputs run 0.7 to 1.8 mm across the top.
+set output_buffer [[ord::get_db] findMaster $partition_output_buffer]
+set reach [dbu $partition_output_reach]
+set buffered 0
+foreach partition [block_macros] {
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set far 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far <= $reach} continue
+    lassign [outside_partition $box $x $y [$output_buffer getWidth] [$output_buffer getHeight]] x y
+    insert_buffer -buffer_cell $partition_output_buffer -net [get_nets -of_objects [get_pins [$partition getName]/[[$iterm getMTerm] getName]]] \
+      -location [list [um $x] [um $y]] -buffer_name partition_output_$buffered
+    incr buffered
+  }
+}
+puts "cts: $buffered partition outputs buffered at the pin"
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing "tree, partition outputs buffered" $build_dir/4_cts_buffered
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+
+# Put a diode beside each partition input pin and beside each gate that a
+# partition drives, and legalize them
+puts "cts: [protect_partition_pins] diodes at partition pins and at the gates that partitions drive"
+global_connect
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $log]} {
+  fail "placement is not legal after the tree"
+}
+check_supply_pins
+
+# Report timing, the added cells and the area
+estimate_parasitics -placement
+report_stage_timing "tree, repaired" $build_dir/4_cts
+set added [count_named {clkbuf clkload delaybuf hold rebuffer split partition_output partition_diode}]
+puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
+puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
+
+save_stage $build_dir/4_cts.odb

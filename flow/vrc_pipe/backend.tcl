@@ -1,0 +1,57 @@
+# Partition back-end settings
+
+# Clock tree
+#
+# The kit's Liberty limits every net to a fanout of 8, clock nets included, so
+# no leaf cluster may hold more. Repeaters every 200 um kept the trunks of this
+# 1.5 mm core two stages shorter than every 100 um, with less skew.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set clock_strip_height 150
+set clock_split_buffer sg13g2_buf_8
+set max_fanout 8
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Macro clock advance
+#
+# The SRAM clock pins get their own tree, tapped from the clock root, so that
+# they are clocked ahead of the registers around them. The advance must cover
+# the macro inputs' hold and leave this much setup slack on their inputs at
+# the slow corner.
+set macro_clock_masters $sram_masters
+set macro_clock_root_buffer sg13g2_buf_16
+set macro_setup_margin 0.5
+
+# Electrical repair, with margins on the Liberty limits because extraction
+# read up to 45% more capacitance than the global routes on long nets
+set electrical_margin 40
+
+# Timing repair after the tree, at the slow and fast corners
+set setup_margin 0.10
+set hold_margin 0.06
+set hold_cell_budget 400
+
+# Global routing
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set global_route_setup_limit -0.60
+
+# Extraction
+#
+# The platform's rules are nominal. The kit's own minimum and maximum rule
+# sets give 11% less and more capacitance on this layout in total, but their
+# absolute values read 2.7 times the nominal rules', so only their spread is
+# taken.
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
+
+# Detailed routing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set detailed_route_iterations 64
+
+# Hand-off views: the supply pins' layer, left open over the stripes for the top
+set supply_pin_layer TopMetal1
