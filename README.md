@@ -24,8 +24,8 @@ Figures come from commit 9265965 (CI's `make test` on a clean checkout), except 
 | plain channels between partitions | 50 um at most | 49.14 um horizontal arm; no stretch of the 240 um vertical arm without top logic over 50 um | `make check-core` |
 | port budgets | 4.5 ns voxels, 3.75 ns pixels, 8 ns register port | as specified, from the mean clock arrival; early sign-off passes sdc, constrained and exceptions | `signoff run --early` on both levels |
 | global-route overflow | none | 0 on both levels | `make congestion-pipe`, `make congestion-core` |
-| static IR drop | 2% per rail at 1.25 x virus power | not run | open |
-| setup and hold in every mode | met after hot-spot work | not run (no clock tree or routing yet) | open |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.055% at 80.4 mW, fed at its TopMetal1 pins; vrc_core not finished | `signoff run signoff/vrc_pipe.toml` (runs/signoff_first_pass.rst) |
+| setup and hold in every mode | met after hot-spot work | vrc_pipe routed: setup +0.226 ns, hold +0.017 ns in func, shift and bist at slow, typical and fast; vrc_core routed: slack check passed 60 of 60 on partition views of an earlier run | runs/signoff_first_pass.rst |
 
 ## Status
 
@@ -33,7 +33,7 @@ Closed: the specification and review table, the bit-exact reference model, the f
 
 Open, each with its cause:
 
-- Sign-off. No level has a clock tree, routing, GDS or a whole `signoff run` yet, so static IR drop and timing in every mode are not measured. signoff/pending lists the items known so far.
+- Sign-off. Both levels are routed and streamed, and neither is signed off (runs/signoff_first_pass.rst). vrc_pipe passes 24 checks, timing in every mode among them, and fails structure (unread ray-address inputs), electrical (two buffers over 300 fF) and drc/lvs on a GDS that was rewritten during the run. The top's first whole run was not complete; its gate-level runs from random start states fail, which points at state that reset does not clear and is the first work of the next pass. signoff/pending lists every miss with its figure.
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Floorplan. The partition outline is 1,511 x 1,092 um and the top's vertical arm 240 um, so the die is 7.64 mm2 against the first estimate of 6.5 mm2. The vertical arm is mostly routing; its logic strips keep every stretch without top logic under 50 um along the arm, but not across it.
