@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from commit 9265965 (CI's `make test` on a clean checkout), except where a row names another run. Timing rows are placed figures with ideal clocks at the slow corner (1.08 V, 125 C) with 5% derate and 250 ps uncertainty; the top's rest on abstracts of the placed partition and are estimates. Nothing is signed off yet.
+Figures come from commit 9265965 (CI's `make test` on a clean checkout), except the sign-off rows, which come from the runs at commit 4d1350e recorded in runs/signoff_first_pass.rst. Timing rows are placed figures with ideal clocks at the slow corner (1.08 V, 125 C) with 5% derate and 250 ps uncertainty; the top's rest on abstracts of the placed partition and are estimates. Nothing is signed off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
