@@ -6,10 +6,11 @@
 KLAYOUT ?= klayout
 PIPE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_pipe/settings.tcl flow/vrc_pipe/backend.tcl
 
-.PHONY: cts-pipe groute-pipe route-pipe final-pipe gds-pipe views-pipe-final backend-pipe
+.PHONY: cts-pipe groute-pipe route-pipe eco-pipe final-pipe gds-pipe views-pipe-final backend-pipe
 cts-pipe: $(PIPE_DIR)/4_cts.odb
 groute-pipe: $(PIPE_DIR)/5_groute.odb
 route-pipe: $(PIPE_DIR)/5_route.odb
+eco-pipe: $(PIPE_DIR)/5_eco.odb
 final-pipe: $(PIPE_DIR)/final.odb
 gds-pipe: $(PIPE_DIR)/final.gds
 views-pipe-final: $(PIPE_DIR)/views.done
@@ -27,9 +28,13 @@ $(PIPE_DIR)/5_groute.odb: $(PIPE_DIR)/4_cts.odb flow/global_route.tcl $(PIPE_BAC
 $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/5_groute.odb flow/route.tcl $(PIPE_BACKEND)
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PIPE_DIR)/5_route.log
 
+# Post-route repair on the extracted layout
+$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb flow/eco.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco.log
+
 # Final database, netlist, parasitics and extracted timing
-$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_route.odb flow/finish.tcl $(PIPE_BACKEND) $(PIPE_SDC)
-	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PIPE_DIR)/6_final.log
+$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_eco.odb flow/finish.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+	$(PIPE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PIPE_DIR)/6_final.log
 
 # The database that sign-off reads
 $(PIPE_DIR)/final.odb: $(PIPE_DIR)/6_final.odb
