@@ -39,8 +39,9 @@ Failed:
 
 The drc and lvs failures are of the run, not the layout: the GDS was streamed
 again while the run read it. A rerun of drc and lvs on the fresh GDS was
-started (``build/lead/so_pipe_decks``). On the fresh GDS lvs passed 12 of
-12 items; the drc rerun had not finished when this record was written. The unread inputs are the ray
+started (``build/lead/so_pipe_decks``). On the fresh GDS drc (main and extra
+rules, no marker) and lvs (12 of 12 items) both passed, so the partition's
+remaining misses are structure and electrical. The unread inputs are the ray
 address and last-slice flag, which the front end does not need because it
 counts its own addresses. The two capacitance misses are repair buffers of the
 back end.

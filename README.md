@@ -33,7 +33,7 @@ Closed: the specification and review table, the bit-exact reference model, the f
 
 Open, each with its cause:
 
-- Sign-off. Both levels are routed and streamed, and neither is signed off (runs/signoff_first_pass.rst). vrc_pipe passes 24 checks, timing in every mode among them, and fails structure (unread ray-address inputs), electrical (two buffers over 300 fF) and drc/lvs on a GDS that was rewritten during the run. The top's first whole run was not complete; its gate-level runs from random start states fail, which points at state that reset does not clear and is the first work of the next pass. signoff/pending lists every miss with its figure.
+- Sign-off. Both levels are routed and streamed, and neither is signed off (runs/signoff_first_pass.rst). vrc_pipe passes 24 checks, timing in every mode among them, and fails structure (unread ray-address inputs) and electrical (two buffers over 300 fF); drc and lvs pass on the final GDS. The top's first whole run was not complete; its gate-level runs from random start states fail, which points at state that reset does not clear and is the first work of the next pass. signoff/pending lists every miss with its figure.
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Floorplan. The partition outline is 1,511 x 1,092 um and the top's vertical arm 240 um, so the die is 7.64 mm2 against the first estimate of 6.5 mm2. The vertical arm is mostly routing; its logic strips keep every stretch without top logic under 50 um along the arm, but not across it.
