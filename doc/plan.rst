@@ -401,6 +401,15 @@ enable on ``scan_en``. All flops are scanned. The 19 scan chains (four per
 partition, three at the top) do not cross clock domains and do not end on a
 synchronizer's first stage.
 
+The gates in front of the register port's registers and the BIST engine are
+also open while ``rst_n`` is asserted. Their registers reset asynchronously,
+but a simulation that starts with the reset already low gives them no reset
+edge, and a clock edge is then needed to clear them. Without it, a netlist run
+of the top from a random start left one partition's BIST engine in a march
+phase with its clock stopped, BIST_EN held on every macro, and the tables
+unreachable (gate-level runs on the top's final netlist, all tests from one
+of three random starts).
+
 Each macro port has two clock pins, A_CLK and A_BIST_CLK. The SRAM wrapper
 puts both on one clock net, so they share one latency and the bist mode is
 timed with the same clock advance as func. A_BIST_EN comes from a ``clk``

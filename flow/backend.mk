@@ -29,7 +29,7 @@ $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/5_groute.odb flow/route.tcl $(PIPE_BACKEND)
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PIPE_DIR)/5_route.log
 
 # Post-route repair on the extracted layout
-$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb flow/eco.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb flow/eco.tcl flow/route.tcl $(PIPE_BACKEND) $(PIPE_SDC)
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco.log
 
 # Final database, netlist, parasitics and extracted timing

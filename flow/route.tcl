@@ -38,3 +38,7 @@ puts "route: $markers router violations, $antennas antenna violations"
 report_design_area
 
 save_stage $build_dir/5_route.odb
+
+# Extract the routed layout for the repair after routing, once the database
+# is written, because extraction drops the router's patches
+write_corner_spefs $build_dir/5_route {slow fast}

@@ -50,7 +50,11 @@ module vrc_bist (
   endfunction
 
   // Stop the engine clock while idle
-  vrc_clock_gate u_gate (.clk(clk), .enable(bist_start | bist_busy), .scan_en(scan_en), .gated_clk(engine_clk));
+  //
+  // The gate is also open during reset. The engine's state resets asynchronously, but a simulation that starts
+  // with rst_n already low gives it no reset edge, and a phase left from the start would then hold BIST_EN on
+  // every macro with the clock stopped.
+  vrc_clock_gate u_gate (.clk(clk), .enable(bist_start | bist_busy | !rst_n), .scan_en(scan_en), .gated_clk(engine_clk));
 
   // Step through entry, the three march elements and exit
   // Every port stays disabled for two cycles on each side of a BIST enable edge, because the macros

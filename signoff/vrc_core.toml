@@ -54,6 +54,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers so that the tester drives every reset, and holds it inactive while it shifts"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset_sync.stage[1]"]
+modes = ["func", "bist"]
+reason = "the main domain's synchronised reset clears the port's main-up synchroniser at once, so that the port learns of a main reset without delay. It is released while main_up is still low and stays low for a clk cycle, so both synchroniser flops hold zero whichever cfg_clk edge the release meets"
+
 # Register port between cfg_clk and clk
 #
 # The star stands for the hierarchy separator, which is a dot where synthesis flattened the module.

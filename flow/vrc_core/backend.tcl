@@ -21,8 +21,11 @@ set partition_output_buffer sg13g2_buf_8
 set partition_output_reach 300.0
 
 # Electrical repair, with margins on the Liberty limits, since extraction
-# reads long nets up to 45% heavier than their global routes
+# reads long nets up to 45% heavier than their global routes. Nets along the
+# arms read three times heavier (cfg_wdata[30] over 1.1 mm: 0.106 pF at
+# global route, 0.324 pF extracted), so they get repeaters every 600 um.
 set electrical_margin 40
+set max_wire_length 600
 
 # Timing repair after the tree, at the slow and fast corners
 set setup_margin 0.10

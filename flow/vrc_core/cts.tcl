@@ -26,7 +26,7 @@ puts "cts: $regions placement regions released"
 
 # Buffer the nets that placement left unrepaired because the constraints
 # hold them constant, scan_en above all, which reaches every flop
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 detailed_placement
 
 # Read the clock insertion delay that the partition's view gives at its clock pin

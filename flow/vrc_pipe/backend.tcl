@@ -49,11 +49,12 @@ set global_route_setup_limit -0.60
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
 
-# Post-route repair on the extracted layout. Sign-off extracts with 1% more
-# capacitance at the slow corner and 1% less at the fast one.
+# Post-route repair on the extracted layout, searched with the kit's output
+# capacitance limit tightened by the margin. Sign-off extracts with 1% more
+# capacitance at the slow corner.
+set eco_capacitance_limit 0.30
 set eco_electrical_margin 10
-set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+set eco_buffer sg13g2_buf_4
 
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

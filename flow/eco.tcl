@@ -1,0 +1,157 @@
+# Post-route repair on extracted parasitics
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+source $::env(FLOW_DIR)/$design/backend.tcl
+
+require_file $build_dir/5_route.odb
+read_libraries
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+
+# Time the routed layout as extracted, constraints read after the
+# parasitics. The routing stage extracts it: extraction in this session would
+# drop the router's patches and leave wires that the router cannot read back.
+foreach corner {slow fast} {
+  require_file $build_dir/5_route_$corner.spef
+  read_spef -corner $corner $build_dir/5_route_$corner.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use_cells
+report_stage_timing "routed, before the ECO" $build_dir/5_eco_before
+
+# Record every cell and every net's pins, to find what the repair touches
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# Find the drivers over their slew or capacitance limits as extracted, the
+# capacitance limit tightened by a margin for the search only, and put the far half
+# of each such net's loads behind a buffer. The resizer's own repair is not
+# used here: it sees no parasitics on the nets that it creates, and it takes
+# antenna diodes for fanout.
+remove_fillers
+global_route -start_incremental
+set_max_capacitance [expr {$eco_capacitance_limit * (1 - $eco_electrical_margin / 100.0)}] [current_design]
+utl::teeStringBegin
+report_check_types -max_capacitance -max_slew -violators
+set log [utl::teeStringEnd]
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL"} continue
+  if {![$iterm isOutputSignal]} {
+    set net [$iterm getNet]
+    set iterm ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq ""} continue
+  }
+  dict set drivers [[$iterm getNet] getName] $iterm
+}
+set split 0
+dict for {name driver} $drivers {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  if {[llength $loads] < 2} {
+    set far $loads
+  } else {
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  }
+  set pins [lmap load $far {get_pins [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName]}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  insert_buffer -buffer_cell $eco_buffer -load_pins $pins -buffer_name eco_split_$split \
+    -net_name eco_net_$split -location [list [um $x] [um $y]]
+  puts "eco: [llength $far] of [llength $loads] loads of [[$driver getInst] getName] put behind a buffer"
+  incr split
+}
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute every net whose pins changed or whose cells were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && $cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set unrouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![info exists cell_before([$inst getName])]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $unrouted nets unrouted"
+
+# Route the changes, protect them from antennas, and fill again
+global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+set route_options [list -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= $antenna_iterations} {incr round} {
+  if {[check_antennas -report_file $build_dir/5_eco_antennas.rpt] == 0} break
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route {*}$route_options
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supply_pins
+set antennas [check_antennas -report_file $build_dir/5_eco_antennas.rpt]
+puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
+set named [count_named {hold ANTENNA}]
+puts "eco: hold cells [dict get $named hold], antenna diodes [dict get $named ANTENNA]"
+
+save_stage $build_dir/5_eco.odb
