@@ -35,6 +35,12 @@ set hold_margin 0.06
 set hold_cell_budget 400
 
 # Global routing
+#
+# Route with more of Metal2 and Metal3 than placement assumed. At 0.65 and
+# 0.50 the router needed 14 extra passes on one build and ended with 56
+# overflows on the next, all where the middle channel meets the slice
+# memory's pin edge.
+set routing_adjustments {Metal2 0.50 Metal3 0.40 Metal4-Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
