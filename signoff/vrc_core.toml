@@ -5,10 +5,12 @@ design = "design.json"
 # The partition's hand-off views; an early run may point this at views of a placed partition
 [vars]
 pipe_views = "build/vrc_pipe/views"
+# The top's final database; the overlay-strap IR comparison points it at a copy without the straps
+core_odb = "build/vrc_core/final.odb"
 
 [files]
 synth = "build/vrc_core/synth.v"
-odb = "build/vrc_core/final.odb"
+odb = "$core_odb"
 gds = "build/vrc_core/final.gds"
 
 # Modes

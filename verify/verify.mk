@@ -14,7 +14,7 @@ SIGNOFF_PIPE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_pipe
 SIGNOFF_CORE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_core
 
 # Databases and synthesized netlists, as the sign-off configurations name them
-verify_file = $(VERIFY_ROOT)/$(or $(shell $(VERIFY_PYTHON) -c 'import tomllib; print(tomllib.load(open("$(VERIFY_ROOT)/signoff/$(1).toml", "rb"))["files"]["$(2)"])'),$(error signoff/$(1).toml names no [files] $(2)))
+verify_file = $(VERIFY_ROOT)/$(or $(shell $(VERIFY_PYTHON) -c 'import string, tomllib; config = tomllib.load(open("$(VERIFY_ROOT)/signoff/$(1).toml", "rb")); print(string.Template(config["files"]["$(2)"]).substitute(config.get("vars", {})))'),$(error signoff/$(1).toml names no [files] $(2)))
 ifeq ($(VERIFY_STAGE),final)
 VERIFY_PIPE_ODB := $(call verify_file,vrc_pipe,odb)
 VERIFY_CORE_ODB := $(call verify_file,vrc_core,odb)
@@ -63,7 +63,7 @@ VERIFY_IR_MAP_SUFFIX ?= before
 VERIFY_SLEW_OPTION ?=
 
 .PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
-	verify-ring verify-clock-slew own-checks
+	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay own-checks
 
 verify-scan: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_BUILD)
@@ -121,9 +121,55 @@ verify-clock-slew: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
 	set -o pipefail; $(VERIFY_DIR)/clock_slew.sh $(VERIFY_BUILD)/clock_slew $(VERIFY_STAGE) $(VERIFY_LEVELS) \
 		$(VERIFY_SLEW_OPTION) 2>&1 | tee $(VERIFY_BUILD)/clock_slew.log
 
+# Macro pins after the clock tree: clock advance, input setup and hold and the
+# read path, in func and bist at both corners, one corner a session
+VERIFY_MACRO_MODES ?= func bist
+VERIFY_PIPE_SPEF = $(dir $(VERIFY_PIPE_ODB))6_final_$(1).spef
+
+verify-macro-timing: $(VERIFY_PIPE_ODB)
+	@[ "$(VERIFY_STAGE)" = final ] || { echo "FAIL: macro timing needs the routed partition and its parasitics"; exit 1; }
+	@mkdir -p $(VERIFY_BUILD)/macro_timing
+	@rm -f $(VERIFY_BUILD)/macro_timing/*.log
+	set -o pipefail; failed=""; \
+	for mode in $(VERIFY_MACRO_MODES); do \
+		for corner in slow fast; do \
+			ODB=$< SPEF=$(call VERIFY_PIPE_SPEF,$$corner) MODE=$$mode CORNER=$$corner \
+				SDC=$(VERIFY_ROOT)/constraints/vrc_pipe.$$mode.sdc $(VERIFY_OPENROAD) $(VERIFY_DIR)/macro_timing.tcl \
+				2>&1 | tee $(VERIFY_BUILD)/macro_timing/$$mode.$$corner.log || failed="$$failed $$mode/$$corner"; \
+		done; \
+	done; \
+	grep -h '^macro: RESULT' $(VERIFY_BUILD)/macro_timing/*.log; \
+	if [ -n "$$failed" ]; then echo "FAIL: macro pin timing fails in$$failed"; exit 1; fi
+
+# Ring ports: routed wire and distance from each pin to its register, held to
+# the 200 um pin band in front of the partition's east edge
+VERIFY_RING_WIRE_UM ?= 200
+
+verify-ring-wires: $(VERIFY_PIPE_ODB)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; ODB=$< LIMIT_UM=$(VERIFY_RING_WIRE_UM) $(VERIFY_OPENROAD) $(VERIFY_DIR)/ring_wires.tcl \
+		2>&1 | tee $(VERIFY_BUILD)/ring_wires.log
+
+# Netlist BIST run with assertions at every macro port
+verify-bist: $(VERIFY_PIPE_NETLIST) $(VERIFY_CELLS)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/bist_netlist.sh $(VERIFY_BUILD)/bist $(VERIFY_PIPE_NETLIST) $(VERIFY_CELLS) \
+		2>&1 | tee $(VERIFY_BUILD)/bist.log
+
+# Top IR drop with and without the TopMetal1 overlay straps, one on every
+# partition supply pin shape. Sign-off counts each partition with the power of
+# its own run on the same GDS, so the partition's sign-off must run first.
+VERIFY_OVERLAY_STRAPS ?= 240
+
+verify-ir-overlay: $(VERIFY_CORE_ODB)
+	@[ "$(VERIFY_STAGE)" = final ] || { echo "FAIL: the overlay comparison needs the routed top and its workload power"; exit 1; }
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; JOBS=4 PYTHON_EXE=$(VERIFY_PYTHON) $(VERIFY_DIR)/ir_overlay.sh $(VERIFY_BUILD)/ir_overlay $< \
+		$(VERIFY_OVERLAY_STRAPS) 2>&1 | tee $(VERIFY_BUILD)/ir_overlay.log
+
 # Run every check, go on past a failure, and fail at the end if any failed
 VERIFY_CHECKS := verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
-	verify-ring verify-clock-slew
+	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay
 
 own-checks:
 	@failed=""; \
