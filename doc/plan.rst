@@ -402,7 +402,9 @@ partition, three at the top) do not cross clock domains and do not end on a
 synchronizer's first stage.
 
 The gates in front of the register port's registers and the BIST engine are
-also open while ``rst_n`` is asserted. Their registers reset asynchronously,
+also open during reset (the BIST engine's from a register that is set while
+``rst_n`` is asserted, because ``rst_n`` reaches the gate too late after the
+reset tree). Their registers reset asynchronously,
 but a simulation that starts with the reset already low gives them no reset
 edge, and a clock edge is then needed to clear them. Without it, a netlist run
 of the top from a random start left one partition's BIST engine in a march

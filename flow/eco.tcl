@@ -86,6 +86,11 @@ dict for {name driver} $drivers {
   incr split
 }
 
+# Repair hold, then setup, on the extracted layout. The routes read up to
+# 0.04 ns less hold at the fast corner than the global routes did.
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {

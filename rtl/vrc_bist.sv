@@ -35,6 +35,7 @@ module vrc_bist (
 
   phase_t      phase;
   logic        engine_clk;
+  logic        in_reset;
   logic [2:0]  guard;
   logic [8:0]  addr;
   logic        write_turn;
@@ -53,8 +54,17 @@ module vrc_bist (
   //
   // The gate is also open during reset. The engine's state resets asynchronously, but a simulation that starts
   // with rst_n already low gives it no reset edge, and a phase left from the start would then hold BIST_EN on
-  // every macro with the clock stopped.
-  vrc_clock_gate u_gate (.clk(clk), .enable(bist_start | bist_busy | !rst_n), .scan_en(scan_en), .gated_clk(engine_clk));
+  // every macro with the clock stopped. The gate takes the reset from a register, because rst_n itself reaches
+  // the gate too late after the reset tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  vrc_clock_gate u_gate (.clk(clk), .enable(bist_start | bist_busy | in_reset), .scan_en(scan_en), .gated_clk(engine_clk));
 
   // Step through entry, the three march elements and exit
   // Every port stays disabled for two cycles on each side of a BIST enable edge, because the macros

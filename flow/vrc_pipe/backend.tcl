@@ -61,6 +61,8 @@ set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
 set eco_capacitance_limit 0.30
 set eco_electrical_margin 10
 set eco_buffer sg13g2_buf_4
+set eco_hold_margin 0.03
+set eco_setup_margin 0.05
 
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
