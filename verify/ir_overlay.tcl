@@ -103,6 +103,27 @@ foreach box $overlays {
 }
 puts "overlay: removed [llength $overlays] straps, $emptied special wires left empty and removed"
 
+# Remove the straps' extensions to the ring and the arm, which start at the
+# stripe ends inside the outlines
+set extensions 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
+      foreach inst $partitions {
+        set outline [$inst getBBox]
+        if {[$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin] && [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
+          odb::dbSBox_destroy $box
+          incr extensions
+          break
+        }
+      }
+    }
+  }
+}
+puts "overlay: removed $extensions strap extensions that start inside a partition"
+
 # Check that no top TopMetal1 supply shape is left over a partition
 set left 0
 foreach net [$block getNets] {

@@ -14,8 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: a ring in the die margin, Metal1 rails in the cross, TopMetal1
 # straps in the cross and TopMetal2 straps across the whole die. The partitions'
 # abstracts block TopMetal1 but not TopMetal2, so only TopMetal2 crosses them.
+# The ring sits 4 um off the core because pdngen drops TopMetal1 within 3.28 um
+# of a partition, which at 2 um removed the inner ring's vertical sides.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {2.0 2.0}
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {4.0 4.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.00 -pitch 30.00 -offset 5.00 -spacing 10.00 -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.00 -pitch 75.60 -offset 20.00 -spacing 30.00 -extend_to_core_ring
@@ -34,14 +36,28 @@ pdngen
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set top_metal1 [$tech findLayer TopMetal1]
-set overlays 0
-foreach inst [block_macros] {
+proc placed_rect {inst shape} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  switch [$inst getOrient] {
+    R0 {return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+    MY {return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+    MX {return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+    R180 {return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+    default {fail "partition [$inst getName] has orientation [$inst getOrient]"}
+  }
+}
+set overlays 0
+set pin_stripes {}
+foreach inst [block_macros] {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {POWER GROUND}} continue
@@ -50,18 +66,9 @@ foreach inst [block_macros] {
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[$shape getTechLayer] ne $top_metal1} continue
-        set x0 [$shape xMin]
-        set y0 [$shape yMin]
-        set x1 [$shape xMax]
-        set y1 [$shape yMax]
-        switch [$inst getOrient] {
-          R0 {set rect [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
-          MY {set rect [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
-          MX {set rect [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
-          R180 {set rect [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
-          default {fail "partition [$inst getName] has orientation [$inst getOrient]"}
-        }
+        set rect [placed_rect $inst $shape]
         odb::dbSBox_create $swire $top_metal1 {*}$rect STRIPE
+        lappend pin_stripes [list $inst $net $rect]
         incr overlays
       }
     }
@@ -72,11 +79,226 @@ if {$overlays == 0} {
 }
 puts "pdn: $overlays TopMetal1 overlay straps over partition supply pins"
 
+# Carry every overlay strap out of its partition, beyond the core edge to its
+# own net's ring and across the arm to the nearest TopMetal2 strap of its own
+# net, with a via at the far end. The partition's stripes stop 7.34 um inside
+# its outline, so without this the taps' current runs along the ring to the
+# vertical arm. An extension that would come within the TopMetal1 spacing of
+# another shape, such as an arm strap of the other net, is left out.
+set top_metal2 [$tech findLayer TopMetal2]
+set core [$block getCoreArea]
+set spacing [$top_metal1 getSpacing]
+set via_spacing [[$tech findLayer TopVia2] getSpacing]
+
+# Keep the TopMetal1 shapes and the TopMetal2 vias in 50 um columns, so that
+# a check reads only its own
+set column [dbu 50.0]
+proc add_obstacle {owner rect} {
+  global obstacles column spacing
+  lassign $rect x0 y0 x1 y1
+  for {set index [expr {($x0 - $spacing) / $column}]} {$index <= ($x1 + $spacing) / $column} {incr index} {
+    dict lappend obstacles $index [list $owner {*}$rect]
+  }
+}
+
+proc add_cut {owner rect} {
+  global cuts column via_spacing
+  lassign $rect x0 y0 x1 y1
+  for {set index [expr {($x0 - $via_spacing) / $column}]} {$index <= ($x1 + $via_spacing) / $column} {incr index} {
+    dict lappend cuts $index [list $owner {*}$rect]
+  }
+}
+
+proc clear_of_obstacles {name rect} {
+  global obstacles column spacing
+  lassign $rect x0 y0 x1 y1
+  for {set index [expr {$x0 / $column}]} {$index <= $x1 / $column} {incr index} {
+    if {![dict exists $obstacles $index]} continue
+    foreach obstacle [dict get $obstacles $index] {
+      lassign $obstacle owner ox0 oy0 ox1 oy1
+      set dx [expr {max($ox0 - $x1, $x0 - $ox1, 0)}]
+      set dy [expr {max($oy0 - $y1, $y0 - $oy1, 0)}]
+      if {$owner eq $name && $dx == 0 && $dy == 0} continue
+      if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set obstacles {}
+set cuts {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[$via getTopLayer] eq $top_metal2} {
+          add_cut [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[$box getTechLayer] eq $top_metal1} {
+        add_obstacle [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [block_macros] {
+  foreach shape [[$inst getMaster] getObstructions] {
+    if {[$shape getTechLayer] ne $top_metal1} continue
+    add_obstacle {} [placed_rect $inst $shape]
+  }
+}
+foreach stripe $pin_stripes {
+  lassign $stripe inst net rect
+  add_obstacle [$net getName] $rect
+}
+
+# Copy pdngen's own TopMetal1 to TopMetal2 vias, by the size of the crossing
+# that each one fills
+set strap_vias {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {[$via getBottomLayer] eq $top_metal1 && [$via getTopLayer] eq $top_metal2} {
+        dict set strap_vias "[$box getDX] [$box getDY]" $via
+      }
+    }
+  }
+}
+
+# Tell whether a new via fits on the crossing: "free", "joined" where a via of
+# the net already sits on TopMetal1 that the extension overlaps, or "blocked"
+proc via_room {name extension rect} {
+  global cuts column via_spacing
+  lassign $rect x0 y0 x1 y1
+  lassign $extension ex0 ey0 ex1 ey1
+  set room free
+  for {set index [expr {$x0 / $column}]} {$index <= $x1 / $column} {incr index} {
+    if {![dict exists $cuts $index]} continue
+    foreach cut [dict get $cuts $index] {
+      lassign $cut owner cx0 cy0 cx1 cy1
+      if {$cx0 >= $x1 + $via_spacing || $cx1 <= $x0 - $via_spacing
+          || $cy0 >= $y1 + $via_spacing || $cy1 <= $y0 - $via_spacing} continue
+      if {$owner ne $name || $cx0 >= $ex1 || $cx1 <= $ex0 || $cy0 >= $ey1 || $cy1 <= $ey0} {
+        return blocked
+      }
+      set room joined
+    }
+  }
+  return $room
+}
+
+set partitions [block_macros]
+proc crosses_partition {own rect} {
+  global partitions
+  lassign $rect x0 y0 x1 y1
+  foreach inst $partitions {
+    if {$inst eq $own} continue
+    set box [$inst getBBox]
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set straps {}
+foreach stripe $pin_stripes {
+  set net [lindex $stripe 1]
+  if {[dict exists $straps [$net getName]]} continue
+  dict set straps [$net getName] {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal2} continue
+      dict lappend straps [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set made {outer 0 inner 0}
+set joined {outer 0 inner 0}
+set refused {outer 0 inner 0}
+set vias 0
+foreach stripe $pin_stripes {
+  lassign $stripe inst net pin
+  lassign $pin x0 y0 x1 y1
+  set name [$net getName]
+  set outline [$inst getBBox]
+
+  # Find the nearest TopMetal2 of the net beyond each end of the stripe
+  foreach side {up down} {
+    set target ""
+    foreach strap [dict get $straps $name] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 > $x0 || $sx1 < $x1} continue
+      if {$side eq "up" && $sy0 >= [$outline yMax]} {
+        set distance [expr {$sy0 - [$outline yMax]}]
+        set extension [list $x0 $y1 $x1 $sy1]
+      } elseif {$side eq "down" && $sy1 <= [$outline yMin]} {
+        set distance [expr {[$outline yMin] - $sy1}]
+        set extension [list $x0 $sy0 $x1 $y0]
+      } else {
+        continue
+      }
+      if {$target ne "" && $distance >= $nearest} continue
+      set nearest $distance
+      set target [list $x0 $sy0 $x1 $sy1]
+      set target_extension $extension
+    }
+    if {$target eq ""} continue
+    lassign $target vx0 vy0 vx1 vy1
+    set kind [expr {$vy0 >= [$core yMax] || $vy1 <= [$core yMin] ? "outer" : "inner"}]
+
+    # The copied via must fill the crossing exactly
+    set size "[expr {$vx1 - $vx0}] [expr {$vy1 - $vy0}]"
+    if {![dict exists $strap_vias $size]} {
+      fail "[$inst getName] $name stripe at [um $x0] um meets a [um [expr {$vy1 - $vy0}]] um strap, and pdngen placed no via of that size to copy"
+    }
+    set strap_via [dict get $strap_vias $size]
+    set via_box [$strap_via getBBox]
+    set room [via_room $name $target_extension $target]
+    if {[crosses_partition $inst $target_extension] || ![clear_of_obstacles $name $target_extension]
+        || $room eq "blocked"} {
+      dict incr refused $kind
+      continue
+    }
+
+    # Lay the extension, and its via unless one of the net is already there
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $top_metal1 {*}$target_extension STRIPE
+    add_obstacle $name $target_extension
+    dict incr made $kind
+    if {$room eq "joined"} {
+      dict incr joined $kind
+      continue
+    }
+    set via [odb::dbSBox_create $swire $strap_via \
+      [expr {($vx0 + $vx1) / 2 - ([$via_box xMin] + [$via_box xMax]) / 2}] \
+      [expr {($vy0 + $vy1) / 2 - ([$via_box yMin] + [$via_box yMax]) / 2}] STRIPE]
+    if {[list [$via xMin] [$via yMin] [$via xMax] [$via yMax]] ne $target} {
+      fail "via on [$inst getName] $name landed at [$via xMin] [$via yMin] [$via xMax] [$via yMax], not on $target"
+    }
+    add_cut $name $target
+    incr vias
+  }
+}
+foreach {kind place} {outer ring inner arm} {
+  puts "pdn: [dict get $made $kind] overlay straps extended to the $place, [dict get $joined $kind] of them through a via already there, [dict get $refused $kind] left short for spacing"
+}
+puts "pdn: $vias TopMetal1 to TopMetal2 vias added at the extensions"
+if {[dict get $made outer] == 0} {
+  fail "no overlay strap reaches the ring"
+}
+
 # Tap each rail six times: two north and two south on the ring, one east and
 # one west at the ends of the TopMetal2 strap nearest the die's middle
-set top_metal2 [$tech findLayer TopMetal2]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set tap_length [dbu 10.0]
 proc add_tap {bterm layer x0 y0 x1 y1} {
   set pin [odb::dbBPin_create $bterm]
