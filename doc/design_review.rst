@@ -11,7 +11,7 @@ core* and *vrc_core interface*. Rows R9 to R12 were found in a second reading
 of the plan while the specification was written.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
-run that covers each fault. A run marked *planned* does not exist yet.
+run that covers each fault.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,10 @@ run that covers each fault. A run marked *planned* does not exist yet.
        power).
      - overlay straps in the top's grid, 240 TopMetal1 shapes over the
        partitions' supply pins (*vrc_core floorplan trials*, placed result).
-       Top IR run at the six taps with and without them, and the
-       per-instance sum of both levels' drops (planned)
+       ``make verify-ir-overlay`` (sign-off's ir check on the top with and
+       without the straps and their extensions) and ``make verify-ir-sum``
+       (the per-instance sum of both levels' drops), recorded in *Second
+       sign-off pass*
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
        faces logic, and 40 um halos remove about 0.2 mm2, so the rows would run
@@ -97,8 +99,9 @@ run that covers each fault. A run marked *planned* does not exist yet.
      - Every macro input and output is registered next to the pin edge, the
        advance is set from timing at both corners after the clock tree, and
        about 400 hold cells per partition are budgeted.
-     - post-tree timing at the slow and fast corners to every macro pin, and
-       the hold repair cell count (planned)
+     - ``make verify-macro-timing``: the clock advance, input setup and hold
+       and the read path at every macro pin, func and bist, slow and fast
+       corners, one corner a session, with the hold cell count
    * - R7
      - On a 1,118 um core the pin third is 373 um long, and the slice memory
        (219.77 um tall) in the same corner faces 59% of it, ring pins
@@ -111,8 +114,8 @@ run that covers each fault. A run marked *planned* does not exist yet.
      - floorplan check on the placed partition (``make check-pipe``, in CI):
        298 pins on the east edge from 17.6 to 516.6 um, no macro within
        200 um in front of them. Global route of the kept floorplan with zero
-       overflow (*vrc_pipe floorplan trials*). Wire length from each ring pin
-       to its register (planned)
+       overflow (*vrc_pipe floorplan trials*). ``make verify-ring-wires``
+       measures the routed wire from each ring pin to its register
    * - R8
      - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
        reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the
@@ -126,8 +129,9 @@ run that covers each fault. A run marked *planned* does not exist yet.
        invalid after BIST until written again.
      - bench run test=bist (BIST during a frame, BIST length, the pattern
        left in every table copy, frame after BIST with and without reload),
-       bist-mode timing from every macro clock pin and a
-       netlist simulation of BIST entry and exit (planned)
+       ``make verify-macro-timing`` in the bist mode, and ``make verify-bist``
+       (BIST and main resets on the routed partition netlist, with assertions
+       at all 32 macro ports)
    * - R9
      - A ray starts a section with the accumulators left by the same ray
        address in the previous section. A ray that saturated there is not

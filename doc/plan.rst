@@ -1008,22 +1008,25 @@ equivalent. The four survivors below change nothing that the ports of
        for the full 2,061 cycles. Only a macro fault that the descending read
        alone finds would show it. The same change in all four partitions
        shortens BIST_BUSY, and test=bist fails on it.
-     - netlist BIST run, which also times each partition's ``bist_busy``
-       (planned)
+     - ``make verify-bist``, which times each partition's ``bist_busy``
+       (2,058 cycles). Its monitor, run by hand on an RTL build with this
+       mutant, read 1,802 cycles and failed
    * - ``vrc_bist``, pipeline 3: ``guard >= 3'd2`` stuck at 0 in
        ``mem_bist_en``
      - A_BIST_EN rises in the same cycle as BIST_MEN instead of two cycles
        earlier. The RTL macro model switches ports without checking that
        rule, so the march still passes.
-     - netlist BIST run with the assertion that MEN and BIST_MEN are low in
-       the cycle before and after each A_BIST_EN edge (planned)
+     - ``make verify-bist``, with the assertion that MEN and BIST_MEN are low
+       in the cycle before and after each A_BIST_EN edge
    * - ``vrc_sram_2p``, accumulator R,G of pipeline 2: ``rd_en_q`` has no
        reset
      - A_MEN and A_REN stay high for at most one cycle after ``rst_n``
        asserts. The read goes to a register that nothing uses after the
        reset, and a read does not change the macro.
-     - netlist BIST run, with its assertion extended to every macro enable
-       being low in the cycle after ``rst_n`` asserts (planned)
+     - ``make verify-bist``, with the assertion that every macro enable is
+       low in the cycle after ``rst_n`` asserts. Only partition 2's
+       accumulator ports are enabled when the bench asserts the reset, so the
+       same fault in partitions 0, 1 and 3 would not be seen
    * - ``vrc_interp``, pipeline 3: ``flush_7`` taken as 0 in the
        ``slice_rd_en`` term
      - The slice memory is also read on the 2W + ``PIPE_DEPTH`` flush beats

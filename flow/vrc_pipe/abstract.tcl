@@ -32,8 +32,10 @@ estimate_parasitics -placement
 write_timing_model -library_name vrc_pipe_$corner -cell_name vrc_pipe $views/vrc_pipe_$corner.lib
 puts "abstract: wrote $views/vrc_pipe_$corner.lib"
 
-# Block every routing layer that the partition uses, as the top must not route there
+# Block every routing layer that the partition uses, as the top must not route
+# there, but leave the supply stripes open as the routed partition's views do
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/vrc_pipe.lef
+  source $::env(FLOW_DIR)/abstract.tcl
+  write_open_abstract $views/vrc_pipe.lef TopMetal1
   puts "abstract: wrote $views/vrc_pipe.lef"
 }
