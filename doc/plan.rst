@@ -1034,3 +1034,20 @@ equivalent. The four survivors below change nothing that the ports of
        uses the data of those reads.
      - no check sees it. It costs 93 slice memory reads per section at W =
        32, outside the power-virus window, and is accepted
+
+The partition's own draw (``signoff run signoff/vrc_pipe.toml``, on the
+rebuild recorded in *Second sign-off pass*) catches 27 of 30 over all modules
+and 15 of 20 in control logic, above both bars. Its survivors have not been
+analysed one by one, and no test has been added for them yet:
+
+- ``vrc_sram_2p``, accumulator R,G: ``bist_addr_q[6]`` inverted
+- ``vrc_classify``: ``valid_pipe[1]`` stuck at 1
+- ``vrc_bist``: ``phase == IDLE`` inverted in the clearing of ``bist_fail``
+- ``vrc_interp``: ``slice_start_11`` stuck at 1 as the load condition of ``weight_z``
+- ``vrc_bist``: ``guard < 3'd4`` inverted in ``mem_bist_en``
+- ``vrc_composite``: ``live_s8`` never reset
+- ``vrc_bist``: ``write_turn`` stuck at 1 in ``mem_ren``
+- ``vrc_interp``: ``slice_rd_en`` stuck at 1
+
+Three of them change the BIST engine, whose macro-port rules ``make
+verify-bist`` checks on the netlist, but the mutants were not run through it.

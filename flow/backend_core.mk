@@ -10,10 +10,11 @@ CORE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_core/settings.tcl flow/
 CORE_PIPE_VIEWS = $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
 CORE_VIEW_ENV = $(CORE_ENV) EXTRA_LIBS_TYP=$(PIPE_VIEWS)/vrc_pipe_typ.lib
 
-.PHONY: cts-core groute-core route-core final-core gds-core views-core backend-core
+.PHONY: cts-core groute-core route-core eco-core final-core gds-core views-core backend-core
 cts-core: $(CORE_DIR)/4_cts.odb
 groute-core: $(CORE_DIR)/5_groute.odb
 route-core: $(CORE_DIR)/5_route.odb
+eco-core: $(CORE_DIR)/5_eco.odb
 final-core: $(CORE_DIR)/final.odb
 gds-core: $(CORE_DIR)/final.gds
 views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib
@@ -31,9 +32,13 @@ $(CORE_DIR)/5_groute.odb: $(CORE_DIR)/4_cts.odb flow/vrc_core/global_route.tcl $
 $(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_groute.odb flow/route.tcl $(CORE_BACKEND)
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(CORE_DIR)/5_route.log
 
+# Post-route repair on the extracted layout
+$(CORE_DIR)/5_eco.odb: $(CORE_DIR)/5_route.odb flow/eco.tcl flow/route.tcl $(CORE_BACKEND) $(CORE_SDC)
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco.log
+
 # Final database, netlist, parasitics and extracted timing
-$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_route.odb flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC)
-	$(CORE_ENV) $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(CORE_DIR)/6_final.log
+$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_eco.odb flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC)
+	$(CORE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(CORE_DIR)/6_final.log
 
 # The database that sign-off reads, once the partition pins are seen protected
 $(CORE_DIR)/final.odb: $(CORE_DIR)/6_final.odb flow/vrc_core/final.tcl $(CORE_BACKEND)

@@ -58,3 +58,11 @@ set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set detailed_route_iterations 64
+
+# Post-route repair on the extracted layout. Sign-off read the table read-back
+# paths along the arms 0.036 ns slower than the flow's own extraction did.
+set eco_capacitance_limit 0.30
+set eco_electrical_margin 10
+set eco_buffer sg13g2_buf_4
+set eco_hold_margin 0.03
+set eco_setup_margin 0.10
