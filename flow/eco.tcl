@@ -40,7 +40,8 @@ foreach net [$block getNets] {
 # capacitance limit tightened by a margin for the search only, and put the far half
 # of each such net's loads behind a buffer. The resizer's own repair is not
 # used here: it sees no parasitics on the nets that it creates, and it takes
-# antenna diodes for fanout.
+# antenna diodes for fanout. Partition pins stay on their nets, which carry
+# their antenna diodes.
 remove_fillers
 global_route -start_incremental
 set_max_capacitance [expr {$eco_capacitance_limit * (1 - $eco_electrical_margin / 100.0)}] [current_design]
@@ -68,9 +69,14 @@ dict for {name driver} $drivers {
   lassign [$driver getAvgXY] found driver_x driver_y
   set loads {}
   foreach iterm [[$driver getNet] getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master getType] eq "CORE_ANTENNACELL" || [$master isBlock]} continue
     lassign [$iterm getAvgXY] found x y
     lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  if {[llength $loads] == 0} {
+    puts "eco: $name drives only partition pins and diodes, left as it is"
+    continue
   }
   if {[llength $loads] < 2} {
     set far $loads
