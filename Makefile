@@ -140,6 +140,14 @@ runs/%_place.png: $(REPO)/build/%/3_place.odb scripts/layout_dump.tcl scripts/la
 	ODB=$< DUMP=$(REPO)/build/$*/layout.txt $(OPENROAD) scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(REPO)/build/$*/layout.txt $@ --width 800
 
+# Pictures of the final layouts
+.PHONY: images-final
+images-final: runs/vrc_pipe_final.png runs/vrc_core_final.png
+
+runs/%_final.png: $(REPO)/build/%/final.odb scripts/layout_dump.tcl scripts/layout_image.py
+	ODB=$< DUMP=$(REPO)/build/$*/layout_final.txt $(OPENROAD) scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(REPO)/build/$*/layout_final.txt $@ --width 800
+
 clean-pipe:
 	rm -rf $(PIPE_DIR)
 clean-core:

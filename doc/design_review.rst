@@ -74,7 +74,11 @@ run that covers each fault.
        ``make verify-ir-overlay`` (sign-off's ir check on the top with and
        without the straps and their extensions) and ``make verify-ir-sum``
        (the per-instance sum of both levels' drops), recorded in *Second
-       sign-off pass*
+       sign-off pass*. Sign-off's analysis reads the partitions' pin stripes
+       as wires, so the straps alone changed nothing. The stripes stop 7.34
+       um inside the outline, and only carrying the straps out to the ring
+       and the arm took the drop from 5.70% and 14.51% to 1.64% and 1.70%,
+       still over the top's 1.0%
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
        faces logic, and 40 um halos remove about 0.2 mm2, so the rows would run

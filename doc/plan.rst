@@ -550,6 +550,16 @@ side. A bound shorter than the synchronizer's delay therefore makes them
 safe to sample. Hold is not checked on these paths, because the two clocks have no
 phase relation and the synchronizers tolerate any arrival time.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+die is 3,319.68 x 2,302.02 um (7.64 mm2). Each partition is 1,520.64 x
+1,107.54 um with a core of 1,511.04 x 1,092.42 um, and its final layout
+fills 55.3% of the placement rows (65.0% as sign-off's utilisation_pct), on
+the rebuild recorded in *Second sign-off pass*.
+
 Floorplan
 =========
 

@@ -29,3 +29,7 @@ vrc_core  240 um arm (kept)                             +0.039    0.000     +0.0
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad
 inputs* records the gate's refusals.
+
+The routed runs and their sign-off are recorded in *First sign-off pass*
+(``signoff_first_pass.rst``) and *Second sign-off pass*
+(``signoff_second_pass.rst``), with the figures in ``signoff.csv``.

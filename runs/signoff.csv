@@ -1,4 +1,21 @@
 name,figure,value
+vrc_core,bench_cycles,20100
+vrc_core,bench_msamples_per_s,480.02
+vrc_core,bench_virus_end_ns,304095
+vrc_core,bench_virus_start_ns,163292
+vrc_core,cell_area_um2,157071
+vrc_core,core_area_um2,7.42954e+06
+vrc_core,die_area_um2,7.64197e+06
+vrc_core,excepted_endpoints,2736
+vrc_core,exceptions,24
+vrc_core,hold_slack_ns,0.035787
+vrc_core,max_delays_ns,8.333
+vrc_core,period_ns,8.333
+vrc_core,power_mw,334.011
+vrc_core,setup_slack_ns,0.090224
+vrc_core,synth_cells,4779
+vrc_core,timed_endpoints,13839
+vrc_core,wire_length_um,915980
 vrc_pipe,bench_cycles,20100
 vrc_pipe,bench_msamples_per_s,480.02
 vrc_pipe,bench_virus_end_ns,304095

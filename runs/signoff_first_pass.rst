@@ -39,7 +39,7 @@ Failed:
 
 The drc and lvs failures are of the run, not the layout: the GDS was streamed
 again while the run read it. A rerun of drc and lvs on the fresh GDS was
-started (``build/lead/so_pipe_decks``). On the fresh GDS drc (main and extra
+started with an output folder of its own. On the fresh GDS drc (main and extra
 rules, no marker) and lvs (12 of 12 items) both passed, so the partition's
 remaining misses are structure and electrical. The unread inputs are the ray
 address and last-slice flag, which the front end does not need because it

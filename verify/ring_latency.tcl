@@ -32,6 +32,17 @@ proc partition_of {name} {
   return ""
 }
 
+# Drop antenna diodes, which end a net without being a register
+proc without_diodes {pins} {
+  set kept {}
+  foreach pin $pins {
+    set cell [file dirname $pin]
+    if {$cell ne "." && [string match "*antenna*" [get_property [get_cells $cell] ref_name]]} continue
+    lappend kept $pin
+  }
+  return $kept
+}
+
 # Count the registers from the sender's output register to the receiver's
 # input register: every top register on the way, and the input register
 proc hop_registers {sender receiver from_pin to_pin} {
@@ -50,7 +61,7 @@ proc hop_registers {sender receiver from_pin to_pin} {
   }
 
   # The input registers behind the receiver's pin
-  set inputs [names [get_fanout -from [get_pins $receiver/$to_pin] -endpoints_only -flat]]
+  set inputs [without_diodes [names [get_fanout -from [get_pins $receiver/$to_pin] -endpoints_only -flat]]]
   if {[llength $inputs] == 0} {
     return [list 0 "$receiver/$to_pin reaches no register"]
   }
@@ -64,7 +75,7 @@ proc hop_registers {sender receiver from_pin to_pin} {
   set frontier [get_pins $sender/$from_pin]
   set path [list [file dirname [lindex $starts 0]]]
   for {set count 1} {$count <= 8} {incr count} {
-    set ends [names [get_fanout -from $frontier -endpoints_only -flat]]
+    set ends [without_diodes [names [get_fanout -from $frontier -endpoints_only -flat]]]
     set next {}
     foreach end $ends {
       if {[lsearch -exact $inputs $end] >= 0} {

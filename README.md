@@ -2,43 +2,54 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz.
 
-![vrc_core placed: four partitions around the central cross](runs/vrc_core_place.png)
+![vrc_core final layout: four partitions around the central cross](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from commit 9265965 (CI's `make test` on a clean checkout), except the sign-off rows, which come from the runs at commit 4d1350e recorded in runs/signoff_first_pass.rst. Timing rows are placed figures with ideal clocks at the slow corner (1.08 V, 125 C) with 5% derate and 250 ps uncertainty; the top's rest on abstracts of the placed partition and are estimates. Nothing is signed off yet.
+Sign-off figures come from the clean rebuild recorded in runs/signoff_second_pass.rst (partition at commit 91be2eb, top at 3f26d87) and runs/signoff.csv. The bench, coverage and mutant rows are from the same runs. vrc_pipe is signed off (SIGNOFF PASS). vrc_core is not: its static IR drop is over the limit, and three of the project's own checks fail.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 120 MHz (8.333 ns) | vrc_pipe +0.457 ns, vrc_core +0.039 ns worst setup slack, placed | `make place-pipe`, `make place-core` (runs/runs.rst) |
+| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.415 ns, hold +0.021 ns; vrc_core setup +0.090 ns, hold +0.036 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
 | within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
-| pixels against the reference model | bit for bit | 11 of 11 bench runs pass | `signoff run ... --only bench` |
-| RTL coverage | 90% lines and branches | 99.4% lines, 98.5% branches | `signoff run ... --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85.0% | `signoff run ... --only mutants` |
-| cells per partition | about 17,000 (ceiling 34,000) | 15,915 at synthesis, 21,857 placed | `make synth-pipe`, `make place-pipe` |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,502 at synthesis, 5,650 placed | `make synth-core`, `make place-core` |
-| partition row utilization | 56% | 48.7% placed, 56.5% projected at the final layout (61.5% counted as sign-off's utilisation_pct) | `make check-pipe` |
-| plain channels between partitions | 50 um at most | 49.14 um horizontal arm; no stretch of the 240 um vertical arm without top logic over 50 um | `make check-core` |
-| port budgets | 4.5 ns voxels, 3.75 ns pixels, 8 ns register port | as specified, from the mean clock arrival; early sign-off passes sdc, constrained and exceptions | `signoff run --early` on both levels |
-| global-route overflow | none | 0 on both levels | `make congestion-pipe`, `make congestion-core` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.055% at 80.4 mW, fed at its TopMetal1 pins; vrc_core not finished | `signoff run signoff/vrc_pipe.toml` (runs/signoff_first_pass.rst) |
-| setup and hold in every mode | met after hot-spot work | vrc_pipe routed: setup +0.226 ns, hold +0.017 ns in func, shift and bist at slow, typical and fast; vrc_core routed: slack check passed 60 of 60 on partition views of an earlier run | runs/signoff_first_pass.rst |
+| pixels against the reference model | bit for bit | 11 of 11 bench runs pass on RTL, and on the synthesis and final netlists from three random starts and all ones | `signoff run` bench and gatesim |
+| RTL coverage | 90% lines and branches | top run 99.4% lines, 98.8% branches; partition run 100% and 100% | `signoff run` coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 85.0%, partition 90.0% and 75.0% | `signoff run` mutants |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,243 placed | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,779 at synthesis, 8,154 placed | vrc_core sign-off |
+| partition row utilization | 56% | 55.3% on the final layout (65.0% as sign-off's utilisation_pct) | `make verify-util` |
+| plain channels between partitions | 50 um at most | horizontal arm 49.1 um; vertical arm 240 um wide with plain stretches up to 208.8 um (fails) | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.050% at 80.64 mW; vrc_core 1.641% VDD and 1.702% VSS at 334.0 mW (fails); per-instance sum of both levels 1.60% at most | `signoff run` ir, `make verify-ir-sum` |
+| DRC and LVS | clean, no waiver | both levels clean | `signoff run` drc and lvs |
+
+## RTL freeze
+
+The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines at freeze:
+
+| level | outline | core | utilization |
+|---|---|---|---|
+| vrc_core die | 3,319.68 x 2,302.02 um (7.64 mm2) | 7.43 mm2 | 157,071 um2 of top cells |
+| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.3% of the placement rows, 65.0% utilisation_pct |
 
 ## Status
 
-Closed: the specification and review table, the bit-exact reference model, the full RTL at W = 32, the self-checking testbench (all runs pass, with coverage and mutants above their bars), constraints for every level and mode, and both levels placed on their designed floorplans within the placed-timing target.
+Closed: the specification and review table, the bit-exact reference model, the full RTL at W = 32, the self-checking testbench with coverage and mutants above their bars, constraints for every level and mode, both levels built from a clean checkout to GDS and views, vrc_pipe signed off, and vrc_core passing every sign-off check but ir.
 
-Open, each with its cause:
+Open, each with its cause (signoff/pending lists each with its figure):
 
-- Sign-off. Both levels are routed and streamed, and neither is signed off (runs/signoff_first_pass.rst). vrc_pipe passes 24 checks, timing in every mode among them, and fails structure (unread ray-address inputs) and electrical (two buffers over 300 fF); drc and lvs pass on the final GDS. The top's first whole run was not complete; its gate-level runs from random start states fail, which points at state that reset does not clear and is the first work of the next pass. signoff/pending lists every miss with its figure.
+- Top IR drop. Each north and south tap feeds about 64 mA into the 5 um TopMetal2 ring, which carries it sideways to the partitions' stripes. The same grid with ten taps a rail read 1.09% and 1.14% on a copy (estimate); six taps a rail is the stated supply plan, and a wider ring needs a larger die margin.
+- Channels (verify-channels). The vertical arm is 240 um wide, set by global-route overflow at narrower arms, and its logic strips do not fill it across.
+- Ring port wires (verify-ring-wires). 27 of 72 ring port paths of the partition run over 200 um from pin to register; port timing meets its budgets.
+- Flat timing (verify-flat-sta). The check does not run on the final layouts, because sta does not resolve the top's flat cell names that hold a '/' in its parasitics. Each level's own sign-off timing passes.
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
-- Floorplan. The partition outline is 1,511 x 1,092 um and the top's vertical arm 240 um, so the die is 7.64 mm2 against the first estimate of 6.5 mm2. The vertical arm is mostly routing; its logic strips keep every stretch without top logic under 50 um along the arm, but not across it.
-- Power grid. The partition's Metal5 straps run over the macros only; straps over the dense logic are not in the grid yet.
-- Four mutants that change nothing at the ports survive (listed in doc/plan.rst, Verification).
+- Power grid. The partition's Metal5 straps run over the macros only; straps over the dense logic are not in the grid.
+- Mutant survivors. Four in the top's draw change nothing at the ports; eight in the partition's draw are listed in doc/plan.rst without a test yet.
+- The partition's GDS holds the shared sub-cells of the two single-port SRAM layouts twice, because the stream merges both layouts into one library. The shapes are identical, and DRC and LVS pass.
+- The kit's single-port SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid. Sign-off treats the SRAMs as black boxes, so no run shows it, but a flat DRC of the whole chip will.
 
 ## Tools
 
@@ -58,5 +69,9 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make core` | the same for vrc_core, on the partition's views |
 | `make views-pipe` | the partition's LEF abstract and Liberty at slow, typical and fast |
 | `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `place-pipe` | one stage of the partition (likewise `-core`) |
+| `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make own-checks` |
+| `make own-checks` | the project's own checks on the final layouts (scan shift, four-state reset, flat timing, IR sum and maps, utilization, channels, ring latency and wires, macro pin timing, netlist BIST, IR with and without the overlay straps) |
+| `make images-final` | the final layout pictures in runs/ |
 
-Each stage reads the previous stage's database and writes its own, and is rebuilt only when its inputs change.
+Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. The rebuild of this pass, run in parts on 8 threads, took about two hours.
