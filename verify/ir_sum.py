@@ -160,6 +160,20 @@ def main():
                       f"{len(failing)} over")
                 for total, instance in totals[:args.worst]:
                     print(f"ir_sum:   {instance} {1e3 * total:.2f} mV")
+
+            # The top's own cells draw from the top's grid alone
+            own = sorted(((drop, name) for name, drop in top.items() if name not in copies), reverse=True)
+            if not own:
+                raise InputError(f"the top's {rail} voltages have no row for the top's own cells")
+            checked += len(own)
+            failing = [entry for entry in own if 100 * entry[0] / supply > limit]
+            over += len(failing)
+            worst, where = own[0]
+            print(f"ir_sum: {rail} top's own {len(own)} cells: worst {1e3 * worst:.2f} mV "
+                  f"({100 * worst / supply:.3f}%, {100 * VIRUS_SCALE * worst / supply:.3f}% at {VIRUS_SCALE}x) at {where}, "
+                  f"{len(failing)} over")
+            for total, instance in own[:args.worst]:
+                print(f"ir_sum:   {instance} {1e3 * total:.2f} mV")
     except InputError as error:
         print(f"FAIL: {error}")
         return 1

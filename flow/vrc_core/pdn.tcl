@@ -11,16 +11,67 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: a ring in the die margin, Metal1 rails in the cross, TopMetal1
-# straps in the cross and TopMetal2 straps across the whole die. The partitions'
-# abstracts block TopMetal1 but not TopMetal2, so only TopMetal2 crosses them.
-# The ring sits 4 um off the core because pdngen drops TopMetal1 within 3.28 um
-# of a partition, which at 2 um removed the inner ring's vertical sides.
+# Core grid: a ring in the die margin, Metal1 rails and TopMetal1 straps in the
+# cross, and a TopMetal2 mesh across the whole die. The partitions stop at
+# TopMetal1 and the top routes no signal on TopMetal2, so the mesh lies over the
+# partitions too. The ring sits 4 um off the core because pdngen drops
+# TopMetal1 within 3.28 um of a partition, which at 2 um removed the inner
+# ring's vertical sides.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {4.0 4.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.00 -pitch 30.00 -offset 5.00 -spacing 10.00 -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal2 -width 5.00 -pitch 75.60 -offset 20.00 -spacing 30.00 -extend_to_core_ring
+
+# TopMetal2 mesh: a 40 um bus a net along the south edge, along the horizontal
+# arm and along the north edge, where the taps land, and 18 um fingers between
+# them. Each bus carries its taps' current along its edge, and every strap
+# crosses every partition supply stripe with a via. pdngen's offset is a
+# strap's centre, but it refuses one within a strap's width of the grid's top,
+# so the north bus stops 20 um short of the core's edge. The south bus keeps
+# the wide-metal spacing of 5 um from the ring.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set arm_bottom [$core yMin]
+set arm_top [$core yMax]
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+    set arm_bottom [expr {max($arm_bottom, [$box yMax])}]
+  } else {
+    set arm_top [expr {min($arm_top, [$box yMin])}]
+  }
+}
+set core_height [um [$core dy]]
+set arm_middle [um [expr {($arm_bottom + $arm_top) / 2 - [$core yMin]}]]
+set bus_width 40.0
+set bus_space 10.0
+set finger_width 18.0
+set finger_space 12.0
+proc add_straps {from to first} {
+  global finger_width finger_space mesh
+  set nets [list $first [expr {$first eq "VDD" ? "VSS" : "VDD"}]]
+  set y $from
+  set index 0
+  while {$y + $finger_width <= $to} {
+    lappend mesh [lindex $nets [expr {$index % 2}]] $y $finger_width
+    set y [expr {$y + $finger_width + $finger_space}]
+    incr index
+  }
+}
+set south_bus 2.0
+set mesh [list VDD $south_bus $bus_width VSS [expr {$south_bus + $bus_width + $bus_space}] $bus_width]
+add_straps [expr {$south_bus + 2 * ($bus_width + $bus_space)}] [expr {$arm_middle - $bus_width - 1.5 * $bus_space}] VDD
+lappend mesh VDD [expr {$arm_middle - $bus_width - $bus_space / 2}] $bus_width
+lappend mesh VSS [expr {$arm_middle + $bus_space / 2}] $bus_width
+set north_bus [expr {$core_height - 1.5 * $bus_width}]
+add_straps [expr {$arm_middle + $bus_width + 1.5 * $bus_space}] [expr {$north_bus - 2 * $bus_space - $bus_width}] VDD
+lappend mesh VSS [expr {$north_bus - $bus_space - $bus_width}] $bus_width
+lappend mesh VDD $north_bus $bus_width
+foreach {net bottom width} $mesh {
+  add_pdn_stripe -grid top -layer TopMetal2 -nets $net -width $width -offset [expr {$bottom + $width / 2}] -pitch [expr {2 * $core_height}] \
+    -number_of_straps 1 -extend_to_core_ring
+}
+puts "pdn: [expr {[llength $mesh] / 3}] TopMetal2 straps and buses"
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -33,7 +84,6 @@ pdngen
 # Lay the top's own TopMetal1 over every partition TopMetal1 supply pin, shape
 # for shape, so that the top's drop analysis sees the vertical current that the
 # north and south taps send through the partitions
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set top_metal1 [$tech findLayer TopMetal1]
 proc placed_rect {inst shape} {
@@ -255,6 +305,13 @@ foreach stripe $pin_stripes {
     lassign $target vx0 vy0 vx1 vy1
     set kind [expr {$vy0 >= [$core yMax] || $vy1 <= [$core yMin] ? "outer" : "inner"}]
 
+    set room [via_room $name $target_extension $target]
+    if {[crosses_partition $inst $target_extension] || ![clear_of_obstacles $name $target_extension]
+        || $room eq "blocked"} {
+      dict incr refused $kind
+      continue
+    }
+
     # The copied via must fill the crossing exactly
     set size "[expr {$vx1 - $vx0}] [expr {$vy1 - $vy0}]"
     if {![dict exists $strap_vias $size]} {
@@ -262,12 +319,6 @@ foreach stripe $pin_stripes {
     }
     set strap_via [dict get $strap_vias $size]
     set via_box [$strap_via getBBox]
-    set room [via_room $name $target_extension $target]
-    if {[crosses_partition $inst $target_extension] || ![clear_of_obstacles $name $target_extension]
-        || $room eq "blocked"} {
-      dict incr refused $kind
-      continue
-    }
 
     # Lay the extension, and its via unless one of the net is already there
     set swire [odb::dbSWire_create $net ROUTED]
@@ -296,10 +347,12 @@ if {[dict get $made outer] == 0} {
   fail "no overlay strap reaches the ring"
 }
 
-# Tap each rail six times: two north and two south on the ring, one east and
-# one west at the ends of the TopMetal2 strap nearest the die's middle
+# Tap each rail six times, as the chip's supply connections: two on each edge
+# bus at a quarter and three quarters of the die's width, and one at each end
+# of the arm's bus. Each tap is as wide as a supply pad's core connection.
 set die [$block getDieArea]
-set tap_length [dbu 10.0]
+set tap_length [dbu 80.0]
+set bus_dbu [dbu $bus_width]
 proc add_tap {bterm layer x0 y0 x1 y1} {
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
@@ -314,31 +367,26 @@ foreach name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   $net setSpecial
-  set north ""
-  set south ""
-  set middle ""
+  set buses {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $top_metal2} continue
-      if {[$wire yMin] > [$core yMax]} {
-        set north $wire
-      } elseif {[$wire yMax] < [$core yMin]} {
-        set south $wire
-      } elseif {[$wire getDX] > [$core dx]} {
-        set distance [expr {abs(([$wire yMin] + [$wire yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2)}]
-        if {$middle eq "" || $distance < $best} {
-          set middle $wire
-          set best $distance
-        }
-      }
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_metal2 || [$wire getDY] != $bus_dbu} continue
+      lappend buses [list [$wire yMin] $wire]
     }
   }
-  if {$north eq "" || $south eq "" || $middle eq ""} {
-    fail "no ring or strap on $name to tap"
+  if {[llength $buses] != 3} {
+    foreach bus $buses {
+      set wire [lindex $bus 1]
+      puts "pdn: $name bus [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]"
+    }
+    fail "$name has [llength $buses] TopMetal2 buses, expected three"
   }
+  lassign [lsort -integer -index 0 $buses] south middle north
+  set middle [lindex $middle 1]
   foreach fraction {0.25 0.75} {
-    set x [expr {round([$die xMin] + $fraction * [$die dx])}]
-    foreach wire [list $north $south] {
+    set x [expr {round([$die xMin] + $fraction * [$die dx] - $tap_length / 2)}]
+    foreach bus [list $south $north] {
+      set wire [lindex $bus 1]
       add_tap $bterm $top_metal2 $x [$wire yMin] [expr {$x + $tap_length}] [$wire yMax]
     }
   }
