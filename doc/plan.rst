@@ -852,13 +852,10 @@ TopMetal1        vertical stripes over the whole core,    5.0 um, 50.4 um pitch,
                  30 per rail                              20.2 um apart
 ================ ======================================== ======================================== ==============================
 
-The Metal5 straps over the densest logic are not yet in the grid. With Metal5
-straps beside the rails, ``pdngen`` left the rails next to each strap
-unconnected (PDN-0178, PDN-0179), so the rails now reach TopMetal1 through
-stacked vias alone (*vrc_pipe floorplan trials*, section *Not done*). This is
-open. The partition's IR analysis at virus load must show whether the
-interpolator and the compositor need those straps. If they do, they must be
-added in a way that leaves no rail unconnected.
+The rails reach TopMetal1 through stacked vias alone. Metal5 straps beside
+the rails left the rails next to each strap unconnected in ``pdngen``
+(PDN-0178, PDN-0179), and the partition's drop map calls for none (see
+*Partition hot spots* below).
 
 Top grid
 --------
@@ -871,21 +868,69 @@ TopMetal1            vertical straps in the cross                  5.0 um, 30 um
                                                                    apart
 TopMetal1            overlay straps, one on every partition        as the pin, 240 in all
                      TopMetal1 supply pin, shape for shape
-TopMetal2            horizontal straps across the whole die,       5.0 um, 75.6 um pitch, VDD and VSS
-                     30 per rail                                   30 um apart
-TopMetal2, TopMetal1 ring in the die margin, 2 um off the core     5.0 um, 2 um apart
+TopMetal2            buses along the south edge, the horizontal    40 um a rail, 10 um apart
+                     arm and the north edge, one a rail each
+TopMetal2            fingers between the buses, across the whole   18 um, 60 um pitch a rail, VDD and VSS
+                     die and over the partitions                   12 um apart
+TopMetal2, TopMetal1 ring in the die margin, 4 um off the core     5.0 um, 2 um apart
 ==================== ============================================= ======================================
 
-The partitions' abstracts block TopMetal1, so only TopMetal2 crosses them.
-It connects to every partition TopMetal1 pin by vias. The overlay straps are
-found by query on each placed instance and follow its orientation, so the
-vertical current from the north and south taps flows in wires that the top's
-own IR analysis sees.
+The partitions' abstracts block TopMetal1, and the top routes no signal on
+TopMetal2, so the TopMetal2 mesh lies over the partitions. Every TopMetal2
+strap crosses every partition supply stripe of its rail with a via. The
+overlay straps are found by query on each placed instance and follow its
+orientation, so the vertical current in the partitions' stripes flows in wires
+that the top's own IR analysis sees.
 
-Each rail is fed by six taps on TopMetal2, each 10 um long. Two are on the
-north side of the ring and two on the south side, at a quarter and three
-quarters of the die width. One each on the east and west are at the two ends
-of the TopMetal2 strap nearest the die's middle.
+Each rail is fed by six taps on TopMetal2, each 80 um wide, the width of the
+kit's core supply pad, and as tall as its bus (40 um). Two are on the north
+bus and two on the south bus, at a quarter and three quarters of the die
+width. One each on the east and west are at the two ends of the arm's bus.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The workload draws 334.0 mW at the slow corner's 1.08 V, which is 309 mA a
+rail, or 51.5 mA a tap if the six taps share it evenly. Spread over the die,
+that is 40.4 nA/um2. The sheet resistances are 0.0145 ohm/sq on TopMetal2 and
+0.021 ohm/sq on TopMetal1. Per rail, the fingers give 0.048 ohm/sq along x,
+and the partition stripes (5 um every 50.4 um) give 0.212 ohm/sq along y.
+
+============================ ============================================================ ==========
+Path                         Estimate                                                     Drop
+============================ ============================================================ ==========
+tap                          an ideal source over its 80 x 40 um shape                    0
+edge bus                     51.5 mA spread over 830 um each way of 40 um TopMetal2,      3.9 mV at
+                             drawn evenly: (25.8 mA)(0.301 ohm)/2                         most
+partition stripes            1,077 um between the edge bus and the arm bus, fed at both   1.2 mV
+                             ends: (0.212)(40.4 nA/um2)(1,077 um)^2/8
+mesh from the east and west  spreading into a half plane from the 80 um tap, out to       5.5 mV at
+taps                         1,100 um: (51.5 mA) sqrt(0.048 x 0.212)/pi ln(1100/40)       most
+partition's own grid         second pass, vrc_pipe                                        0.55 mV
+============================ ============================================================ ==========
+
+The east and west taps see the stiffer path through the mesh, so they carry
+less than a sixth each and the north and south taps more. The worst point of
+the top is expected between the north or south bus and the arm bus, where the
+stripes' mid-span drop adds to the bus or mesh drop at that place, about 5 to
+6.5 mV (0.46% to 0.60%). Adding the partition's own drop gives about 0.65% for
+the per-instance sum, against 1.6%.
+
+The first run of this grid, on a copy of the second pass's final top with
+only the power grid rebuilt (*Top power grid rework*), read 6.27 mV (0.581%)
+on VDD in ``u_pipe0`` at (792.6, 1729.4) um and 6.35 mV (0.588%) on VSS in
+the arm at (771.6, 1175.2) um. The VDD point lies under the north tap at x =
+830 um and about midway between the north bus and the arm bus, as estimated.
+The largest per-instance sum was 0.631%.
+
+Partition hot spots
+~~~~~~~~~~~~~~~~~~~
+
+In the second pass, the partition's worst VDD drop is 0.55 mV (0.05%) at the
+compositor's clock buffers (718, 850) um and its worst VSS drop 0.44 mV at the
+interpolator's clock buffers (1164, 726) um. Both are a twelfth of the
+partition's 0.6% share, so the map calls for no Metal5 straps over the logic,
+and none are added.
 
 Limits and budget
 -----------------
@@ -910,9 +955,8 @@ The first estimate is about 70 mW per partition (37 mW of it in the macros)
 and 300 mW for the core at 1.2 V. At 1.25 times power that is 313 mA per
 rail, or about 52 mA per tap.
 
-The IR analysis has not been run at either level yet, and neither has the
-script that adds the two levels' drops. The power and current figures above
-are still the first estimate.
+``make verify-ir-sum`` adds the two levels' drops for every partition cell
+and also holds the top's own cells to the same 1.6%.
 
 Sizes
 =====
