@@ -170,15 +170,16 @@ congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
 -include flow/backend_core.mk
 
 # Every level to GDS, the sign-off command on each, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 # Each part runs even when an earlier one fails, and the target fails at the end.
 .PHONY: signoff signoff-pipe signoff-core
 signoff-pipe: backend-pipe
 	@mkdir -p build/signoff
-	signoff run signoff/vrc_pipe.toml -j $(THREADS) 2>&1 | tee build/signoff/vrc_pipe.log
+	signoff run signoff/vrc_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/vrc_pipe.log
 
 signoff-core: backend-core
 	@mkdir -p build/signoff
-	signoff run signoff/vrc_core.toml -j $(THREADS) 2>&1 | tee build/signoff/vrc_core.log
+	signoff run signoff/vrc_core.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/vrc_core.log
 
 signoff:
 	@status=0; \
