@@ -1089,19 +1089,93 @@ equivalent. The four survivors below change nothing that the ports of
      - no check sees it. It costs 93 slice memory reads per section at W =
        32, outside the power-virus window, and is accepted
 
-The partition's own draw (``signoff run signoff/vrc_pipe.toml``, on the
-rebuild recorded in *Second sign-off pass*) catches 27 of 30 over all modules
-and 15 of 20 in control logic, above both bars. Its survivors have not been
-analysed one by one, and no test has been added for them yet:
+The partition's own draw (``signoff run signoff/vrc_pipe.toml``) places each
+mutant in pipeline 0 of the top's bench. It also runs the partition bench
+``tb/vrc_pipe_tb.sv``, which ``signoff/vrc_pipe.toml`` names as an extra bench
+and which drives the partition's ports directly, as the top never does. Its
+runs are:
 
-- ``vrc_sram_2p``, accumulator R,G: ``bist_addr_q[6]`` inverted
-- ``vrc_classify``: ``valid_pipe[1]`` stuck at 1
-- ``vrc_bist``: ``phase == IDLE`` inverted in the clearing of ``bist_fail``
-- ``vrc_interp``: ``slice_start_11`` stuck at 1 as the load condition of ``weight_z``
-- ``vrc_bist``: ``guard < 3'd4`` inverted in ``mem_bist_en``
-- ``vrc_composite``: ``live_s8`` never reset
-- ``vrc_bist``: ``write_turn`` stuck at 1 in ``mem_ren``
-- ``vrc_interp``: ``slice_rd_en`` stuck at 1
+=================== ======================================================================
+Run                 What it shows
+=================== ======================================================================
+test=bist           BIST on its own, then a drain of all 512 rays, each of which must
+                    return the final march pattern ~P(a) from both accumulators
+test=reset          BIST, 200 beams of a first slice, then a 1 ns reset between two clock
+                    edges. The rays written before the reset lose ~P(a), and every ray
+                    from 200 - (2W + ``PIPE_DEPTH``) - 1 = 106 on must keep it
+test=weights        four slices with a different wz in each, rendered twice, without and
+                    with 16 idle beats before each slice. Both drains must be equal
+=================== ======================================================================
 
-Three of them change the BIST engine, whose macro-port rules ``make
-verify-bist`` checks on the netlist, but the mutants were not run through it.
+On the rebuild recorded in *Second sign-off pass* the top's bench alone
+caught 27 of 30 over all modules and 15 of 20 in control logic. With the
+partition bench the draw catches 29 of 30 (96.7%) and 17 of 20 (85.0%), from
+``signoff run signoff/vrc_pipe.toml --only bench,coverage,mutants``. Note that
+sign-off counts an extra bench only outside a release, so ``--release`` still
+judges the partition at 90.0% and 75.0%, above both bars. The top's own draw
+is unchanged at 29 of 30 and 17 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - What it changes
+     - Caught by
+   * - ``vrc_sram_2p``, accumulator R,G: ``bist_addr_q[6]`` inverted
+     - BIST reaches word a XOR 64 for word a, so the march passes but leaves
+       ~P(a XOR 64) in word a. Every section writes each ray in its first
+       slice before the drain reads it, so the top cannot show it.
+     - test=bist of the partition bench: all 512 rays return the wrong R,G
+       word
+   * - ``vrc_classify``: ``valid_pipe[1]`` stuck at 1
+     - ``class_live`` then follows ``write_pipe`` alone, which has no reset.
+       After a reset that spans no clock edge, up to two samples that were in
+       flight are written to the accumulators. The top's reset synchroniser
+       holds the partition's reset over at least two edges, so the top
+       cannot show it.
+     - test=reset: rays 114 and 115 written after the reset
+   * - ``vrc_bist``: ``phase == IDLE`` inverted in the clearing of
+       ``bist_fail``
+     - A new BIST keeps the fail bits of the last one, and a BIST_START
+       during a run clears them. The fail bits are zero unless a macro
+       fails, and the kit's macro models cannot fail.
+     - not caught
+   * - ``vrc_interp``: ``slice_start_11`` stuck at 1 as the load condition of
+       ``weight_z``
+     - ``weight_z`` follows ``pending_wz`` in every cycle, so the last nine
+       beams of a slice take the next slice's wz when no idle beat separates
+       the slices. The top holds WEIGHT_Z for a whole frame, so it cannot
+       show it.
+     - test=weights: 9 of 512 rays differ
+   * - ``vrc_bist``: ``guard < 3'd4`` inverted in ``mem_bist_en``
+     - BIST_EN falls right after the last read of the march and rises again
+       for the last two cycles of the exit. The last read still lands, and
+       no table access is allowed while ``bist_busy`` is high, so only the
+       macro's rule of no access in the cycle before or after a BIST_EN edge
+       is broken.
+     - no sign-off run. The ``make verify-bist`` monitor, run by hand on an
+       RTL build of the top with this change in every partition, reported
+       60 violations (BIST_EN fell with BIST_MEN high) and failed
+   * - ``vrc_composite``: ``live_s8`` never reset
+     - After a reset that spans no clock edge, the sample in stage 8 is
+       written to the accumulators. The top cannot show it, for the reason
+       given for ``valid_pipe[1]``.
+     - test=reset: ray 108 written after the reset
+   * - ``vrc_bist``: ``write_turn`` stuck at 1 in ``mem_ren``
+     - The ascending march element writes ~P(a) without first reading P(a).
+       Only a macro fault that this read alone finds would show it.
+     - not caught
+   * - ``vrc_interp``: ``slice_rd_en`` stuck at 1
+     - The slice memory's port A reads in every cycle. Idle and flush reads
+       are not used, and BIST ignores the port while BIST_EN is high, so
+       only the macro's BIST_EN rule is broken (A_MEN high on both sides of
+       each edge).
+     - no sign-off run. The ``make verify-bist`` monitor, run by hand as
+       above, reported 28 violations and failed
+
+The four that are left need a macro model in the bench, which sign-off takes
+from the kit. A model that checks the BIST_EN rule would catch the two that
+break it, and one that can hold a stuck bit would catch the two that weaken
+the march. The same hand run of the monitor passed on the unchanged RTL and
+on the two march mutants.

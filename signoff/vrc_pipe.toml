@@ -68,6 +68,16 @@ what = "unread_input"
 names = ["in_ray", "in_flags[5]", "test_mode"]
 reason = "every partition takes the whole voxel bundle that the distributor broadcasts. The ray address is rebuilt from the position flags, a section ends on the drain request rather than the last-slice flag, and the reset bypass that test_mode controls sits in the top's reset synchronisers"
 
+# Partition bench
+#
+# It drives the partition's own ports, which the top never does: a drain straight after BIST, a reset pulse
+# between two clock edges, and slice weights that change from slice to slice.
+[[extra_bench]]
+top = "vrc_pipe_tb"
+files = ["tb/vrc_pipe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist", "+test=reset", "+test=weights"]
+
 # Power on the top's power-virus run, over its measured window
 [power]
 workload = "test=virus"
