@@ -19,6 +19,9 @@ proc require_file {path} {
   }
 }
 
+# Run single-threaded, since flat_sta.sh runs sessions side by side
+sta::set_thread_count 1
+
 # Read the corner's cell and SRAM libraries
 require_env {CORNER PIPE_NETLIST}
 set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -76,15 +79,18 @@ foreach partition $partitions {
 puts "flat: linked $level with [llength [get_cells -hierarchical -quiet *]] instances at the $::env(CORNER) corner"
 
 # Read the parasitics, each partition's own with its instance path. The
-# extractor may write the divider as '|' for a flat layout, so the reader
-# takes the divider that the file states.
+# extractor writes a flat layout with '|' as divider and leaves the '/' in flat
+# cell names bare, which the reader then takes for hierarchy, so flat_sta.sh
+# hands over copies with '/' as divider and those '/' escaped.
 proc read_parasitics {path {instance ""}} {
   require_file $path
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
-  if {$divider eq ""} {
+  if {[catch {exec grep -m1 {^\*DIVIDER} $path} header]} {
     fail "$path states no divider"
   }
-  sta::set_path_divider $divider
+  set divider [lindex $header 1]
+  if {$divider ne "/"} {
+    fail "$path states the divider '$divider', not the '/' of a rewritten copy"
+  }
   sta::redirect_string_begin
   if {$instance eq ""} {
     set status [catch {read_spef $path} message]
@@ -92,7 +98,6 @@ proc read_parasitics {path {instance ""}} {
     set status [catch {read_spef -path $instance $path} message]
   }
   set log [sta::redirect_string_end]
-  sta::set_path_divider /
   puts -nonewline $log
   if {$status} {
     fail "$path does not read: $message"
@@ -100,6 +105,10 @@ proc read_parasitics {path {instance ""}} {
   set lost [regexp -all -line {not found} $log]
   if {$lost > 0} {
     fail "$lost names in $path are not in the netlist[expr {$instance eq "" ? "" : " under $instance"}]"
+  }
+  set complaints [regexp -all -line {^(Warning|Error)} $log]
+  if {$complaints > 0} {
+    fail "$complaints warnings or errors while reading $path"
   }
 }
 set parasitics 0

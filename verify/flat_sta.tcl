@@ -22,19 +22,64 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Every driven net annotated once parasitics are read
-if {$parasitics} {
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-    fail "unparsed annotation report: $annotation"
+# Every loaded net annotated once parasitics are read. The tree's dummy loads
+# and unused SRAM read ports drive no net, so a driver without parasitics only
+# counts where some load hangs on it.
+proc has_load {pin} {
+  set connected [$pin connected_pin_iterator]
+  set loaded 0
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $pin && [$other is_load]} {
+      set loaded 1
+    }
   }
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "flat: $missing drivers without parasitics, [expr {[info exists partial] ? $partial : {?}}] partially annotated"
-  if {$missing > 0} {
-    report_parasitic_annotation -report_unannotated > $::env(REPORT).unannotated.rpt
-    fail "$missing drivers have no parasitics (see $::env(REPORT).unannotated.rpt)"
+  $connected finish
+  return $loaded
+}
+
+if {$parasitics} {
+  set listing $::env(REPORT).unannotated.rpt
+  report_parasitic_annotation -report_unannotated > $listing
+  set section ""
+  set unloaded 0
+  set missing {}
+  set partial {}
+  set stream [open $listing]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section missing
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {[string trim $line] eq ""} {
+      continue
+    } elseif {$section eq ""} {
+      fail "unparsed line in $listing: $line"
+    } else {
+      set name [string trim $line]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+        set pin [sta::get_port_pin [get_ports $name]]
+      }
+      if {[llength $pin] != 1} {
+        fail "driver $name from $listing is not found again"
+      }
+      if {$section eq "partial"} {
+        lappend partial $name
+      } elseif {[has_load $pin]} {
+        lappend missing $name
+      } else {
+        incr unloaded
+      }
+    }
+  }
+  close $stream
+  if {$section ne "partial"} {
+    fail "unparsed annotation report $listing"
+  }
+  puts "flat: [llength $missing] loaded drivers without parasitics, [llength $partial] partially annotated, $unloaded unloaded outputs passed over"
+  if {[llength $missing] + [llength $partial] > 0} {
+    fail "drivers without full parasitics: [join [lrange [concat $missing $partial] 0 9] {, }] (all in $listing)"
   }
 }
 
@@ -67,9 +112,38 @@ foreach check {max min} {
   foreach cell [lsort [array names ends]] {
     lappend counts "$ends($cell) at $cell"
   }
-  puts "flat: $::env(MODE) $::env(CORNER) [expr {$check eq "max" ? "setup" : "hold"}] failing endpoints: [join $counts {, }]"
+  puts "flat: $level $::env(MODE) $::env(CORNER) [expr {$check eq "max" ? "setup" : "hold"}] failing endpoints: [join $counts {, }]"
 }
 
-puts [format "flat: RESULT %s %s setup %.3f ns (%d failing, TNS %.3f) hold %.3f ns (%d failing, TNS %.3f)" \
-  $::env(MODE) $::env(CORNER) [expr {$setup * 1e9}] $setup_failing [expr {$setup_tns * 1e9}] \
-  [expr {$hold * 1e9}] $hold_failing [expr {$hold_tns * 1e9}]]
+# Worst paths across the partition edge, with the partitions' own clock trees
+set boundary_setup ""
+set boundary_hold ""
+if {[llength $partitions] > 0} {
+  set edge [get_pins [lmap partition $partitions {string cat $partition /*}]]
+  foreach check {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -through $edge -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      fail "no [expr {$check eq "max" ? "setup" : "hold"}] path crosses the partition edge"
+    }
+    report_checks -path_delay $check -through $edge -group_path_count 5 -format end > $::env(REPORT).boundary.$check.rpt
+    report_checks -path_delay $check -through $edge -format full_clock_expanded -fields {slew cap} -digits 3 \
+      >> $::env(REPORT).boundary.$check.rpt
+    set boundary_[expr {$check eq "max" ? "setup" : "hold"}] [format %.3f $worst]
+  }
+}
+
+# Stop where nothing is timed, since the worst slack would then read as infinite
+if {abs($setup) > 1e-3 || abs($hold) > 1e-3} {
+  fail "no constrained path (worst setup $setup s, hold $hold s)"
+}
+
+puts [format "flat: RESULT level=%s mode=%s corner=%s setup=%.3f setup_failing=%d setup_tns=%.3f hold=%.3f hold_failing=%d hold_tns=%.3f boundary_setup=%s boundary_hold=%s" \
+  $level $::env(MODE) $::env(CORNER) [expr {$setup * 1e9}] $setup_failing [expr {$setup_tns * 1e9}] \
+  [expr {$hold * 1e9}] $hold_failing [expr {$hold_tns * 1e9}] \
+  [expr {$boundary_setup eq "" ? "none" : $boundary_setup}] [expr {$boundary_hold eq "" ? "none" : $boundary_hold}]]
