@@ -228,6 +228,21 @@ falls. While BIST_BUSY is set, table accesses are refused (ACCESS_ERR) and
 FRAME_START and BIST_START are refused (START_ERR). Register accesses are
 performed as usual.
 
+Bit 5p + m of BIST_RESULT is set when the march read a wrong word from macro
+m of pipeline p (p = 0 to 3), and bits 31 to 20 read 0:
+
+===== ================================ =====================================
+m     Macro                            Instance in ``u_pipe0`` to ``u_pipe3``
+===== ================================ =====================================
+0     slice memory, 2P 512x32          ``u_slice_memory``
+1     class table, 1P 256x32           ``u_back.u_classify.u_table``
+2     reflectance map, 1P 512x32       ``u_back.u_shade.u_map``
+3     accumulator R,G, 2P 512x32       ``u_back.u_composite.u_red_green``
+4     accumulator B,A, 2P 512x32       ``u_back.u_composite.u_blue_alpha``
+===== ================================ =====================================
+
+The class table is checked over its own 256 words only.
+
 With P(a) = {~a[4:0], a, ~a, a} for the 9-bit word address a (bits 31:27,
 26:18, 17:9 and 8:0), the march writes P(a) in ascending order, then reads
 P(a) and writes ~P(a) in ascending order, then reads ~P(a) in descending
@@ -261,9 +276,17 @@ Where requests meet
 ===================
 
 The port performs one access at a time, in the order the host sends them,
-so two register accesses never meet. The table below gives the outcome
-wherever an access, a stream or a reset meets other activity on the same
-register, table or macro.
+so two register accesses never meet. The main domain performs each access at
+one ``clk`` edge and judges it against FRAME_BUSY and BIST_BUSY as they stand
+just before that edge. FRAME_BUSY is set at the edge after the one that
+performs an accepted FRAME_START, and it is cleared at the edge after the one
+that transfers the frame's last pixel. BIST_BUSY is set at the edge that
+performs an accepted BIST_START and cleared as *Memory BIST* gives. No access
+can be performed between a start and the setting of its flag, because the
+next access is still in the handshake then.
+
+The table below gives the outcome wherever an access, a stream or a reset
+meets other activity on the same register, table or macro.
 
 ================================================== =========================================================================
 Case                                               Outcome
@@ -272,15 +295,28 @@ table write while FRAME_BUSY or BIST_BUSY          write dropped in every pipeli
                                                    a write to the last entry does not set the valid flag
 table read while FRAME_BUSY or BIST_BUSY           no macro read, cfg_rdata = 0, ACCESS_ERR set
 register access while a frame or BIST runs         performed normally, RW values take effect at the next frame
-BIST_START while a frame runs                      refused, START_ERR set, frame and tables unchanged
+table write, then a read of the same word          the read returns the written word from the copy that TABLE_PIPE names,
+                                                   because the write has reached all four macros before the port can
+                                                   perform another access
+table access as a frame or BIST ends               the order is free. The access is refused as above if it is performed at
+                                                   or before the edge that clears FRAME_BUSY or BIST_BUSY, and performed
+                                                   normally after it. ACCESS_ERR shows which
+BIST_START while a frame runs or drains            refused in every phase of the frame (beams, flush and drain of every
+                                                   section), START_ERR set, frame, pixels and tables unchanged
 BIST_START while BIST runs                         refused, START_ERR set, the run goes on
 FRAME_START while BIST runs                        refused, START_ERR set
-FRAME_START while a frame runs or drains           refused, START_ERR set, the frame goes on
+FRAME_START while a frame runs or drains           refused in every phase of the frame (beams, flush and drain of every
+                                                   section), START_ERR set, the frame and its pixels go on unchanged
+start performed as a frame or BIST ends            the order is free. A FRAME_START or BIST_START performed at or before
+                                                   the edge that clears FRAME_BUSY or BIST_BUSY is refused (START_ERR),
+                                                   and one performed after it is judged as with the core idle. A frame
+                                                   started so behaves exactly as one started later
 FRAME_START with CLASS_VALID or REFL_VALID 0       refused, START_ERR set, nothing starts
 FRAME_START with SECTION_COUNT or SLICE_COUNT 0    refused, START_ERR set, nothing starts
 FRAME_START and BIST_START in one write            the frame starts if it can, and BIST_START is then refused (START_ERR),
                                                    otherwise FRAME_START is refused and BIST_START is judged on its own
 CLEAR_ERRORS with a refused start in one write     ACCESS_ERR cleared, START_ERR ends set
+CLEAR_ERRORS with an accepted start in one write   both error flags cleared, the start goes ahead
 STATUS read in the cycle a frame or BIST ends      either value, the order is free
 TABLE_PIPE written, then a table read              the read returns the newly named copy
 vox_valid low mid-section                          a bubble, no effect on the image, one cycle more per cycle low
@@ -348,5 +384,6 @@ Test pins
 In operation ``scan_en`` and ``test_mode`` are 0. In scan shift both are 1
 and both clocks run at 25 MHz. ``test_mode`` bypasses the two reset
 synchronizers, so ``rst_n`` and ``cfg_rst_n`` reach the flops directly. The
-19 chains do not cross clock domains. ``scan_out`` is not defined in
+19 chains do not cross clock domains. Chains 0 to 17 shift on ``clk`` and
+chain 18 on ``cfg_clk``. ``scan_out`` is not defined in
 operation.

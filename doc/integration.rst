@@ -1,0 +1,422 @@
+======================
+vrc_core integration
+======================
+
+``vrc_core`` is the rendering core of the volume-rendering chip, delivered as
+one hard block in IHP SG13G2. Four copies of the pipeline partition
+``vrc_pipe``, each with five SRAM macros, sit in the quadrants of the block
+around a central cross that holds the top level's own logic. You place the
+block as one macro. It takes voxels from the memory controller at its north
+edge, sends pixels to the warp engine from its south edge and is configured by
+the host through the register port at its west edge. It runs from one supply
+pair, VDD and VSS, at 1.2 V, and from two clocks.
+
+The ports, the register map and the behaviour at each port are specified in
+*vrc_core interface*. The design, its floorplan and its budgets are derived in
+*vrc_core volume ray-casting core*.
+
+Outline and pins
+================
+
+The outline is a rectangle of |TBD:die_width| x |TBD:die_height| um
+(|TBD:die_area| mm2), with the origin at its lower-left corner. The partitions
+are placed in R0 (north-west), MY (north-east), R180 (south-east) and MX
+(south-west). The vertical arm of the cross is |TBD:vertical_arm| um wide, and
+the horizontal arm is 13 rows (49.14 um) high.
+
+Every signal pin is a rectangle of 0.2 x 0.8 um on the outline, reaching 0.8 um
+into the block. Each group is centred on the arm of the cross that meets its
+edge, and its pins follow in the order listed, from west to east on the north
+and south edges and from south to north on the west edge. The LEF gives every
+pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 6 12 8 9 13
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pitch
+     - Span
+     - Centre of the group
+   * - north
+     - ``clk``, ``rst_n``, ``vox_valid``, ``vox_ready``, ``vox_data[47:0]``
+     - 52
+     - Metal2
+     - 0.96 um
+     - 48.96 um
+     - x = |TBD:pin_centre_x| um
+   * - south
+     - ``pix_valid``, ``pix_ready``, ``pix_data[31:0]``, ``scan_en``,
+       ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - 74
+     - Metal2
+     - 0.96 um
+     - 70.08 um
+     - x = |TBD:pin_centre_x| um
+   * - west
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_we``,
+       ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - 81
+     - Metal3 and Metal5 in turn
+     - 0.42 um
+     - 33.60 um
+     - y = |TBD:pin_centre_y| um
+   * - east
+     - none
+     - 0
+     -
+     -
+     -
+     -
+
+The west pins alternate between Metal3 and Metal5, so that 81 pins fit the
+horizontal arm. The pin sides follow the chip's data flow, with the memory
+controller to the north, the warp engine to the south and the host interface
+to the west.
+
+Supply
+======
+
+The block has one voltage domain and no power switch. VDD and VSS feed the
+standard cells and the SRAM macros, whose VDD!, VDDARRAY! and VSS! pins are
+tied to them inside the partitions.
+
+Each rail is fed by six taps, which are the block's VDD and VSS pins. Every
+tap is a rectangle on TopMetal2. Two taps of each rail are on the north edge
+and two on the south edge, at a quarter and at three quarters of the block's
+width. One is on the east edge and one on the west edge, at the ends of the
+rail's TopMetal2 bus along the horizontal arm. You must connect all twelve
+taps with TopMetal2, because the block's IR figures assume every one of them.
+
+=============== =========================== =========================== =============================
+Tap             VDD rectangle (um)          VSS rectangle (um)          Current per rail at 1.25 x   
+=============== =========================== =========================== =============================
+north, west     |TBD:tap_north_west_vdd|    |TBD:tap_north_west_vss|    |TBD:tap_north_west_current|
+north, east     |TBD:tap_north_east_vdd|    |TBD:tap_north_east_vss|    |TBD:tap_north_east_current|
+south, west     |TBD:tap_south_west_vdd|    |TBD:tap_south_west_vss|    |TBD:tap_south_west_current|
+south, east     |TBD:tap_south_east_vdd|    |TBD:tap_south_east_vss|    |TBD:tap_south_east_current|
+east            |TBD:tap_east_vdd|          |TBD:tap_east_vss|          |TBD:tap_east_current|
+west            |TBD:tap_west_vdd|          |TBD:tap_west_vss|          |TBD:tap_west_current|
+=============== =========================== =========================== =============================
+
+Each tap is |TBD:tap_size| um. The power of the power-virus workload is
+|TBD:virus_power_mw| mW at the slow corner, which is |TBD:rail_current_ma| mA
+per rail at 1.25 times that power.
+
+The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
+the taps to every cell. It is shared 1.25% to the top level and 0.75% to the
+partitions, or 1.0% and 0.6% at the workload power that sign-off analyses.
+The analysis holds every tap at the nominal supply, so the drop in your
+chip's grid up to the taps is not part of the limit and must be budgeted on
+your side.
+
+Metal use
+=========
+
+The top level routes signals on Metal2 to TopMetal1 and carries its supply
+on TopMetal1 and TopMetal2. The partitions route signals on Metal2 to Metal5
+and own the TopMetal1 inside their outlines. The SRAM macros block Metal1 to
+Metal4 over their own area.
+
+=========== ======================================================================
+Layer       Used by the block
+=========== ======================================================================
+Metal1      cell rails and cell pins, in the cross and in the partitions
+Metal2      signal routing, north and south pins
+Metal3      signal routing, partition pins, west pins
+Metal4      signal routing, SRAM supply pins
+Metal5      signal routing, SRAM supply straps in the partitions, west pins
+TopMetal1   top-level signal routing, the partitions' supply stripes, the top's
+            straps over every partition supply stripe and its vertical supply
+            straps in the cross (|TBD:topmetal1_straps|)
+TopMetal2   the top's supply grid (|TBD:topmetal2_grid|) and the taps, no signals
+=========== ======================================================================
+
+The block's LEF abstract blocks every layer from Metal1 to TopMetal2 over the
+whole outline, so the chip routes no signal or supply across the block. You
+reach the signal pins at the edges and the taps on TopMetal2.
+
+Clocks
+======
+
+``clk`` runs the whole datapath, the tables, the registers and the memory
+BIST. ``cfg_clk`` runs only the host side of the register port and scan chain
+18. The two clocks are asynchronous. Every crossing between them is a level
+through a two-flop synchronizer or data that the register port's handshake
+holds stable, so you need no phase or frequency relation between them and
+need not balance one against the other.
+
+======== ========== =================== =================== ============================
+Clock    Pin edge   func and bist       shift               Uncertainty, setup and hold
+======== ========== =================== =================== ============================
+clk      north      120 MHz (8.333 ns)  25 MHz (40 ns)      0.25 ns and 0.05 ns
+cfg_clk  west       50 MHz (20 ns)      25 MHz (40 ns)      0.25 ns and 0.05 ns
+======== ========== =================== =================== ============================
+
+Timing inside the block was closed with these uncertainties and a derate of
+5% on every cell and net delay, so your clock's jitter must fit inside the
+uncertainty. In shift both clocks may come from one tester source, because no
+scan chain crosses between them.
+
+The port budgets below count from the clock as it arrives at the block's own
+registers, which is the mean insertion delay of the clock tree in this
+layout, and not from the clock pin. The Liberty views carry the insertion
+delay in their arcs, so a chip timing run with them accounts for it. To meet the
+budgets, you must clock the partner registers outside close to that arrival:
+
+======== ============================ ============================
+Clock    Insertion delay, slow corner Insertion delay, fast corner
+======== ============================ ============================
+clk      |TBD:clk_latency_slow| ns    |TBD:clk_latency_fast| ns
+cfg_clk  |TBD:cfg_latency_slow| ns    |TBD:cfg_latency_fast| ns
+======== ============================ ============================
+
+Resets
+======
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain, so the domain leaves reset on the second edge
+of its clock after the pin rises. Its release needs no timing relation to the
+clock. Both clocks must run while either reset is asserted.
+
+=========== ============ ================ ==================================================
+Reset       Pin edge     Minimum length   Clears
+=========== ============ ================ ==================================================
+rst_n       north        100 ns           the whole ``clk`` domain, with the frame, BIST,
+                                          every register, both table valid flags and both
+                                          streams
+cfg_rst_n   west         60 ns            the host side of the register port
+=========== ============ ================ ==================================================
+
+The two lengths are derived in *vrc_core volume ray-casting core*, section
+*Minimum reset lengths*, from the handshake between the domains. At power-up
+you assert both resets with both clocks running, hold each for at least its
+minimum length and release them in any order. An access that the host raises
+before both domains are up waits and is then performed once. After every
+``rst_n`` the contents of the SRAM macros are not defined and both table valid
+flags are clear, so the host must write both tables before the next frame.
+
+Inside the block each reset reaches its synchronizer within 8.333 ns of the
+pin. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
+reset pins drive the flops' resets directly, so the tester must hold both
+resets inactive while it shifts.
+
+Port budgets
+============
+
+The budgets are those of the specification, as the constraints of each mode
+write them. In the functional and BIST modes:
+
+========================= =================================== ========= =================== ===================
+Interface                 Ports                               Clock     Outside the block   Inside the block
+========================= =================================== ========= =================== ===================
+voxel stream, in          ``vox_valid``, ``vox_data``         clk       4.5 ns              3.83 ns
+voxel stream, out         ``vox_ready``                       clk       4.5 ns              3.83 ns
+pixel stream, in          ``pix_ready``                       clk       3.75 ns             4.58 ns
+pixel stream, out         ``pix_valid``, ``pix_data``         clk       3.75 ns             4.58 ns
+register port, in         ``cfg_req``, ``cfg_we``,            cfg_clk   8 ns                12 ns
+                          ``cfg_addr``, ``cfg_wdata``
+register port, out        ``cfg_ack``, ``cfg_rdata``          cfg_clk   8 ns                12 ns
+scan chains 0 to 17       ``scan_in``, ``scan_out`` bits      clk       4.5 ns              3.83 ns
+                          0 to 17
+scan chain 18             ``scan_in[18]``, ``scan_out[18]``   cfg_clk   4.5 ns              15.5 ns
+========================= =================================== ========= =================== ===================
+
+An input budget outside the block is the latest arrival after the clock edge,
+and an output budget is the time that the outside logic needs before the next
+edge. The minimum delay is 0 ns both ways, so an input must hold until the
+clock edge and an output holds until it. Every input was timed with an
+``sg13g2_buf_4`` driving it and every output with a load of 20 fF. In scan
+shift every port has 10 ns outside the block on each side of the 40 ns period.
+``scan_en`` and ``test_mode`` are held as constants in each mode, and no
+timing is checked on them.
+
+Scan
+====
+
+Every flop is a scan flop, and the 19 chains were stitched in the layout. The
+RTL ties ``scan_out`` to 0, so you must use the final netlist for test.
+
+========== =================== ========= ================== ==============
+Chain      Pins                Clock     Flops              Where
+========== =================== ========= ================== ==============
+0 to 3     bits 0 to 3         clk       1,109 to 1,110     ``u_pipe0``
+4 to 7     bits 4 to 7         clk       1,109 to 1,110     ``u_pipe1``
+8 to 11    bits 8 to 11        clk       1,109 to 1,110     ``u_pipe2``
+12 to 15   bits 12 to 15       clk       1,109 to 1,110     ``u_pipe3``
+16 and 17  bits 16 and 17      clk       650 and 651        top level
+18         bit 18              cfg_clk   134                top level
+========== =================== ========= ================== ==============
+
+Chain k of pipeline p is on ``scan_in[4p + k]`` and ``scan_out[4p + k]``, and
+the first chain of each partition holds 1,109 flops. The lengths are those
+that ``make verify-scan`` shifted through on the final layouts of the rebuild
+recorded in *Second sign-off pass* (1,206 shift cycles for the longest
+chain). No chain crosses between the clocks, and none ends on the first stage
+of a synchronizer.
+
+To shift, you set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
+up to 25 MHz. ``scan_en`` also opens every clock gate. ``scan_out`` is not
+defined in operation. Only the shift mode is constrained for test, so no
+capture timing is signed off, and the project delivers no test patterns.
+
+Memory BIST
+===========
+
+The SRAM macros are tested by a march engine in each partition, which is
+started and read through the register port, so BIST needs ``clk``,
+``cfg_clk`` and both resets released, and no test pins. It runs on ``clk``
+at 120 MHz, at which sign-off times the bist mode.
+
+1. Wait until no frame runs (FRAME_BUSY in STATUS reads 0).
+2. Write CTRL with BIST_START (bit 1) set.
+3. Read STATUS until BIST_BUSY reads 0. A run takes exactly 2,061 ``clk``
+   cycles (17.2 us).
+4. Read STATUS. BIST_DONE is 1, and BIST_FAIL is 1 if any macro failed.
+5. Read BIST_RESULT for the failing macros.
+6. Write both tables again, the last entry of each last, before the next
+   frame. The march leaves its own pattern in every macro.
+
+BIST_START is refused with START_ERR while a frame or BIST runs. Bit 5p + m of
+BIST_RESULT is set when macro m of pipeline p failed:
+
+===== =================================== ==================================== =========================================
+m     Macro                               Kit macro                            Instance in ``u_pipe0`` to ``u_pipe3``
+===== =================================== ==================================== =========================================
+0     slice memory                        RM_IHPSG13_2P_512x32_c2_bm_bist      ``u_slice_memory``
+1     classification table                RM_IHPSG13_1P_256x32_c2_bm_bist      ``u_back.u_classify.u_table``
+2     reflectance map                     RM_IHPSG13_1P_512x32_c2_bm_bist      ``u_back.u_shade.u_map``
+3     accumulator R,G                     RM_IHPSG13_2P_512x32_c2_bm_bist      ``u_back.u_composite.u_red_green``
+4     accumulator B,A                     RM_IHPSG13_2P_512x32_c2_bm_bist      ``u_back.u_composite.u_blue_alpha``
+===== =================================== ==================================== =========================================
+
+Bits 31 to 20 read 0. BIST_RESULT and BIST_DONE hold until the next accepted
+BIST_START or ``rst_n``. *vrc_core interface*, section *Memory BIST*, gives
+the march and the pattern that it leaves.
+
+Hand-off views
+==============
+
+Every view of a level is made from that level's final database
+(``final.odb``), after the post-route ECO. ``make handoff`` collects them into
+``build/handoff/<level>/`` with a manifest.
+
+========================== ================================================================= =====================
+View                       Made from                                                         Corner
+========================== ================================================================= =====================
+GDS                        the final DEF, with the kit's cell and SRAM layouts and the       none
+                           partition's GDS merged in
+LEF                        abstract of the final database, every used layer blocked over     none
+                           the outline
+Liberty                    timing model of the final database with its own extracted         slow, typical, fast
+                           parasitics and the functional constraints, one corner a run
+netlist                    the final database, without filler cells                          none
+power-pin netlist          the final database, with the VDD and VSS connections              none
+SPEF                       extraction of the final database                                  slow, typical, fast
+SDC                        the constraints of each mode (func, shift, bist), as signed off   every corner
+========================== ================================================================= =====================
+
+The corners are the kit's own. Slow is 1.08 V and 125 C, typical 1.20 V and
+25 C, and fast 1.32 V and -40 C for the standard cells (-55 C in the SRAM
+models). The SPEF files come from one extraction with the platform's nominal
+rules, with the capacitance scaled by 1.11 at the slow corner and 0.89 at the
+fast corner and the resistance the same at every corner. The Liberty models
+time the functional mode, which the bist mode shares, so you must time the
+scan shift with the netlist and the SPEF. The SDC files take their port
+reference from the sign-off command's SDC helper (``sdc.tcl``), which your
+timing tool must read too, or you must replace that reference with the
+insertion delay above.
+
+The GDS contains the four partitions and every SRAM macro. The kit's SRAM
+layouts are used as shipped. Their bit-cell kit cells (``RM_IHPSG13_1P_BITKIT_*``
+and ``RM_IHPSG13_2P_BITKIT_*``) hold no shapes in the kit and stay empty. The
+single-port SRAM layouts (RM_IHPSG13_1P_512x32_c2_bm_bist and
+RM_IHPSG13_1P_256x32_c2_bm_bist) hold a Metal1 pin box 1 nm off the 5 nm
+grid. Sign-off treats the SRAMs as black boxes, so no run of this block shows
+it, but a flat DRC of your chip will report it.
+
+Sign-off status
+===============
+
+A level is signed off when the ``signoff`` command gives SIGNOFF PASS on it
+in the release run and the project's own checks (``make own-checks``) pass.
+The command checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, the clock-domain crossings, setup and hold in every mode
+at the slow, typical and fast corners with extracted parasitics and 5% OCV,
+the port budgets, slew, capacitance and fanout, placement, routing, antennas,
+the power grid, static IR drop, DRC and LVS. The own checks cover the scan
+shift, the four-state reset, flat timing across the levels, the IR sum of both
+levels, utilization, the channels of the cross, the ring's latency and wires,
+the macro pin timing and the netlist BIST run.
+
+=============================== ============================== ==============================
+Item                            vrc_pipe                       vrc_core
+=============================== ============================== ==============================
+sign-off verdict                |TBD:pipe_verdict|             |TBD:core_verdict|
+static IR drop, VDD and VSS     |TBD:pipe_ir|                  |TBD:core_ir|
+worst setup and hold slack      |TBD:pipe_slack|               |TBD:core_slack|
+power at the virus workload     |TBD:pipe_power|               |TBD:virus_power_mw| mW
+own checks that fail            |TBD:pipe_open_checks|         |TBD:core_open_checks|
+=============================== ============================== ==============================
+
+The figures are from |TBD:release_run|. ``signoff/pending`` lists every miss
+of that run with its figure.
+
+Some limits of the design do not depend on the release run:
+
+- A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms,
+  because the 2,048-cycle drain of each section cannot overlap the next
+  section with the stated macros and one pixel per cycle. The within-section
+  rate of 480 M samples/s is held.
+- Sections are rendered independently, so every section edge shows a seam of
+  up to one voxel.
+- DRC and LVS of the block treat the SRAM macros as black boxes, so the
+  layouts inside the macros are the kit's and are checked only by your flat
+  chip DRC.
+
+.. |TBD:die_width| replace:: TBD
+.. |TBD:die_height| replace:: TBD
+.. |TBD:die_area| replace:: TBD
+.. |TBD:vertical_arm| replace:: TBD
+.. |TBD:pin_centre_x| replace:: TBD
+.. |TBD:pin_centre_y| replace:: TBD
+.. |TBD:tap_north_west_vdd| replace:: TBD
+.. |TBD:tap_north_west_vss| replace:: TBD
+.. |TBD:tap_north_west_current| replace:: TBD
+.. |TBD:tap_north_east_vdd| replace:: TBD
+.. |TBD:tap_north_east_vss| replace:: TBD
+.. |TBD:tap_north_east_current| replace:: TBD
+.. |TBD:tap_south_west_vdd| replace:: TBD
+.. |TBD:tap_south_west_vss| replace:: TBD
+.. |TBD:tap_south_west_current| replace:: TBD
+.. |TBD:tap_south_east_vdd| replace:: TBD
+.. |TBD:tap_south_east_vss| replace:: TBD
+.. |TBD:tap_south_east_current| replace:: TBD
+.. |TBD:tap_east_vdd| replace:: TBD
+.. |TBD:tap_east_vss| replace:: TBD
+.. |TBD:tap_east_current| replace:: TBD
+.. |TBD:tap_west_vdd| replace:: TBD
+.. |TBD:tap_west_vss| replace:: TBD
+.. |TBD:tap_west_current| replace:: TBD
+.. |TBD:tap_size| replace:: TBD
+.. |TBD:virus_power_mw| replace:: TBD
+.. |TBD:rail_current_ma| replace:: TBD
+.. |TBD:topmetal1_straps| replace:: TBD
+.. |TBD:topmetal2_grid| replace:: TBD
+.. |TBD:clk_latency_slow| replace:: TBD
+.. |TBD:clk_latency_fast| replace:: TBD
+.. |TBD:cfg_latency_slow| replace:: TBD
+.. |TBD:cfg_latency_fast| replace:: TBD
+.. |TBD:pipe_verdict| replace:: TBD
+.. |TBD:core_verdict| replace:: TBD
+.. |TBD:pipe_ir| replace:: TBD
+.. |TBD:core_ir| replace:: TBD
+.. |TBD:pipe_slack| replace:: TBD
+.. |TBD:core_slack| replace:: TBD
+.. |TBD:pipe_power| replace:: TBD
+.. |TBD:pipe_open_checks| replace:: TBD
+.. |TBD:core_open_checks| replace:: TBD
+.. |TBD:release_run| replace:: TBD
