@@ -188,3 +188,13 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
+
+# Hand-off views of the top and of the partition as its hard macro, with a
+# manifest of their sources, corners and checksums
+HANDOFF_DIR := $(REPO)/build/handoff
+
+.PHONY: handoff
+handoff: $(PIPE_DIR)/views.done views-core $(CORE_DIR)/final.gds scripts/handoff.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/handoff.py --out $(HANDOFF_DIR) --constraints $(REPO)/constraints \
+		vrc_core=$(CORE_DIR) vrc_pipe=$(PIPE_DIR) 2>&1 | tee $(HANDOFF_DIR)/handoff.log

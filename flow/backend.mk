@@ -46,12 +46,19 @@ $(PIPE_DIR)/final.odb: $(PIPE_DIR)/6_final.odb
 # the vias are lost with a warning only.
 PIPE_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_GDS := $(foreach m,$(PIPE_SRAMS),$(SRAM_REF)/gds/$(m).gds)
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PIPE_STREAM_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(PIPE_SRAMS),$(SRAM_REF)/lef/$(m).lef)
-PIPE_STREAM_GDS := $(IHP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(PIPE_SRAMS),$(SRAM_REF)/gds/$(m).gds)
+PIPE_STREAM_GDS := $(IHP_PLATFORM)/gds/sg13g2_stdcell.gds $(PIPE_DIR)/srams.gds
 
-$(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb
+# The SRAM layouts in one library, each cell once. Streamed one by one, their
+# shared sub-cells would be read into the same cells and hold every shape twice.
+$(PIPE_DIR)/srams.gds: flow/sram_library.py $(SRAM_GDS)
+	@mkdir -p $(@D)
+	$(TIME) $(PYTHON_EXE) flow/sram_library.py $(SRAM_GDS) --out $@ 2>&1 | tee $(PIPE_DIR)/srams.log
+
+$(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb $(PIPE_DIR)/srams.gds verify/gds_cells.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(IHP_PLATFORM)/sg13g2.lyt \
 		--output $(PIPE_DIR)/klayout.lyt --lef-files $(PIPE_STREAM_LEFS) --reference-dir $(PIPE_DIR) \
 		--map-files $(IHP_PLATFORM)/sg13g2.map
@@ -59,6 +66,7 @@ $(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb
 		-rd in_def=$(PIPE_DIR)/final.def -rd in_files="$(PIPE_STREAM_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(PIPE_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PIPE_DIR)/final_gds.log
+	$(PYTHON_EXE) verify/gds_cells.py $@ --top vrc_pipe $(addprefix --reference ,$(SRAM_GDS)) 2>&1 | tee -a $(PIPE_DIR)/final_gds.log
 
 # Hand-off views in the views folder, one corner a session: Liberty and SPEF
 # at each corner, and with the slow one the LEF abstract, netlist and SDC
@@ -66,6 +74,12 @@ $(PIPE_DIR)/views_%.done: $(PIPE_DIR)/final.odb flow/views.tcl $(PIPE_BACKEND) $
 	$(PIPE_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(PIPE_DIR)/views_$*.log
 	touch $@
 
-$(PIPE_DIR)/views.done: $(PIPE_DIR)/views_slow.done $(PIPE_DIR)/views_typ.done $(PIPE_DIR)/views_fast.done $(PIPE_DIR)/final.gds
+# Netlist with supply pins for LVS, in a session of its own so that the
+# abstract and the Liberty, which the top's floorplan reads, stay as written
+$(PIPE_VIEWS)/vrc_pipe.pg.v: $(PIPE_DIR)/final.odb flow/pg_netlist.tcl flow/common.tcl
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/pg_netlist.tcl 2>&1 | tee $(PIPE_DIR)/pg_netlist.log
+
+$(PIPE_DIR)/views.done: $(PIPE_DIR)/views_slow.done $(PIPE_DIR)/views_typ.done $(PIPE_DIR)/views_fast.done $(PIPE_DIR)/final.gds \
+		$(PIPE_VIEWS)/vrc_pipe.pg.v
 	cp $(PIPE_DIR)/final.gds $(PIPE_VIEWS)/vrc_pipe.gds
 	touch $@

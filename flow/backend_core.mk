@@ -17,7 +17,8 @@ route-core: $(CORE_DIR)/5_route.odb
 eco-core: $(CORE_DIR)/5_eco.odb
 final-core: $(CORE_DIR)/final.odb
 gds-core: $(CORE_DIR)/final.gds
-views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib
+views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib \
+	$(CORE_VIEWS)/vrc_core.pg.v
 backend-core: gds-core views-core
 
 # Clock tree balanced against the partitions' latency, repair, partition pin diodes
@@ -46,9 +47,10 @@ $(CORE_DIR)/final.odb: $(CORE_DIR)/6_final.odb flow/vrc_core/final.tcl $(CORE_BA
 
 # GDS with the cells' and the partition's layouts merged. The kit's SRAM
 # layouts hold empty bit-cell placeholders, which may stay empty.
-$(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/vrc_core/gds.py $(PIPE_GDS) $(PIPE_VIEWS)/vrc_pipe.lef
+$(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/vrc_core/gds.py $(PIPE_GDS) $(PIPE_VIEWS)/vrc_pipe.lef verify/gds_cells.py
 	$(TIME) $(PYTHON_EXE) flow/vrc_core/gds.py --def $(CORE_DIR)/final.def --lef $(PIPE_VIEWS)/vrc_pipe.lef \
 		--gds $(PIPE_GDS) --allow-empty 'RM_IHPSG13_\dP_BITKIT_.*' --out $@ 2>&1 | tee $(CORE_DIR)/final_gds.log
+	$(PYTHON_EXE) verify/gds_cells.py $@ --top vrc_core $(addprefix --reference ,$(SRAM_GDS)) 2>&1 | tee -a $(CORE_DIR)/final_gds.log
 
 # Hand-off views, one corner a session
 $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
@@ -56,3 +58,7 @@ $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.
 
 $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
 	$(CORE_VIEW_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_$*.log
+
+# Netlist with supply pins for LVS
+$(CORE_VIEWS)/vrc_core.pg.v: $(CORE_DIR)/final.odb flow/pg_netlist.tcl flow/common.tcl
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/pg_netlist.tcl 2>&1 | tee $(CORE_DIR)/pg_netlist.log

@@ -19,31 +19,25 @@ def fail(message):
     sys.exit(1)
 
 
-def shapes_by_layer(layout, cell):
-    """Local shapes of a cell, keyed by GDS layer and datatype."""
-    result = {}
+def cell_content(layout, cell):
+    """Local shapes by GDS layer and instances by child name, each as often as held."""
+    shapes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        region = db.Region(cell.shapes(index))
-        texts = sorted(str(text) for text in cell.shapes(index).each() if text.is_text())
-        if not region.is_empty() or texts:
-            result[(info.layer, info.datatype)] = (region, texts)
-    return result
+        for shape in cell.shapes(index).each():
+            # Compare boxes and paths as polygons, as the DEF reader and a
+            # GDS round trip store the same via shape either way
+            outline = shape.text if shape.is_text() else shape.polygon if shape.polygon is not None else shape
+            shapes.append((info.layer, info.datatype, str(outline)))
+    instances = [(layout.cell(i.cell_index).name, str(i.cplx_trans), str(i.a), str(i.b), i.na, i.nb)
+                 for i in cell.each_inst()]
+    return sorted(shapes), sorted(instances)
 
 
 def same_cell(layout_a, cell_a, layout_b, cell_b):
-    """True if two cells hold the same shapes and the same instances."""
-    shapes_a = shapes_by_layer(layout_a, cell_a)
-    shapes_b = shapes_by_layer(layout_b, cell_b)
-    if shapes_a.keys() != shapes_b.keys():
-        return False
-    for key, (region, texts) in shapes_a.items():
-        other_region, other_texts = shapes_b[key]
-        if texts != other_texts or not (region ^ other_region).is_empty():
-            return False
-    instances_a = sorted((layout_a.cell(i.cell_index).name, str(i.trans), i.size()) for i in cell_a.each_inst())
-    instances_b = sorted((layout_b.cell(i.cell_index).name, str(i.trans), i.size()) for i in cell_b.each_inst())
-    return instances_a == instances_b
+    """True if two cells hold the same shapes and instances, counted one by one.
+    A merged comparison would pass a cell that holds a copy of itself on top."""
+    return cell_content(layout_a, cell_a) == cell_content(layout_b, cell_b)
 
 
 def main():
