@@ -57,13 +57,20 @@ VERIFY_UTILIZATION_TOLERANCE ?= 3
 VERIFY_CHANNEL_UM ?= 50
 VERIFY_CHANNEL_SLICE_UM ?= 10
 VERIFY_IR_MAPS ?= $(VERIFY_BUILD)/ir_maps
-VERIFY_IR_MAP_SUFFIX ?= before
+
+# Report.json and ir folder of each level's sign-off before a grid change,
+# kept for the before maps. Where a kept copy is missing, only the current
+# run is drawn, as after, unless the folder was named on the command line.
+VERIFY_IR_BEFORE_PIPE ?= $(VERIFY_ROOT)/build/keep/signoff/vrc_pipe
+VERIFY_IR_BEFORE_CORE ?= $(VERIFY_ROOT)/build/keep/signoff/vrc_core
+verify_ir_before = $(if $(filter default file,$(origin $(1))),--kept,--before) $($(1))
 
 # Give --require to fail where the constraints set no clock-path slew limit
 VERIFY_SLEW_OPTION ?=
 
-.PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
-	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay own-checks
+.PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
+	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells \
+	own-checks
 
 verify-scan: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_BUILD)
@@ -96,9 +103,15 @@ verify-ir-sum:
 verify-ir-maps:
 	@mkdir -p $(VERIFY_BUILD)
 	set -o pipefail; { $(VERIFY_PYTHON) $(VERIFY_DIR)/ir_map.py $(SIGNOFF_PIPE_OUT) $(VERIFY_ROOT)/signoff/vrc_pipe.limits.toml \
-		$(VERIFY_IR_MAPS) --suffix $(VERIFY_IR_MAP_SUFFIX) && \
+		$(VERIFY_IR_MAPS) $(call verify_ir_before,VERIFY_IR_BEFORE_PIPE) && \
 		$(VERIFY_PYTHON) $(VERIFY_DIR)/ir_map.py $(SIGNOFF_CORE_OUT) $(VERIFY_ROOT)/signoff/vrc_core.limits.toml \
-		$(VERIFY_IR_MAPS) --suffix $(VERIFY_IR_MAP_SUFFIX); } 2>&1 | tee $(VERIFY_BUILD)/ir_maps.log
+		$(VERIFY_IR_MAPS) $(call verify_ir_before,VERIFY_IR_BEFORE_CORE); } 2>&1 | tee $(VERIFY_BUILD)/ir_maps.log
+
+# Tap currents of both levels, which must add up to each level's power over its supply
+verify-ir-taps:
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_PYTHON) $(VERIFY_DIR)/ir_taps.py $(SIGNOFF_PIPE_OUT) $(SIGNOFF_CORE_OUT) \
+		--out $(VERIFY_BUILD)/ir_taps.rst 2>&1 | tee $(VERIFY_BUILD)/ir_taps.log
 
 verify-util: $(VERIFY_PIPE_ODB)
 	@mkdir -p $(VERIFY_BUILD)
@@ -167,9 +180,26 @@ verify-ir-overlay: $(VERIFY_CORE_ODB)
 	set -o pipefail; JOBS=4 PYTHON_EXE=$(VERIFY_PYTHON) $(VERIFY_DIR)/ir_overlay.sh $(VERIFY_BUILD)/ir_overlay $< \
 		$(VERIFY_OVERLAY_STRAPS) 2>&1 | tee $(VERIFY_BUILD)/ir_overlay.log
 
+# Cell definitions of both levels' GDS: each name once, one top cell, and
+# every SRAM flattening to the kit's own layout
+VERIFY_PIPE_GDS := $(call verify_file,vrc_pipe,gds)
+VERIFY_CORE_GDS := $(call verify_file,vrc_core,gds)
+VERIFY_SRAM_GDS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+verify-gds-cells:
+	@mkdir -p $(VERIFY_BUILD)
+	@rm -f $(VERIFY_BUILD)/gds_cells.log
+	set -o pipefail; failed=""; \
+	for level in vrc_pipe:$(VERIFY_PIPE_GDS) vrc_core:$(VERIFY_CORE_GDS); do \
+		$(VERIFY_PYTHON) $(VERIFY_DIR)/gds_cells.py $${level#*:} --top $${level%%:*} $(addprefix --reference ,$(VERIFY_SRAM_GDS)) \
+			2>&1 | tee -a $(VERIFY_BUILD)/gds_cells.log || failed="$$failed $${level%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: GDS cells of$$failed"; exit 1; fi
+
 # Run every check, go on past a failure, and fail at the end if any failed
-VERIFY_CHECKS := verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-util verify-channels \
-	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay
+VERIFY_CHECKS := verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
+	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells
 
 own-checks:
 	@failed=""; \
