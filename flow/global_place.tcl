@@ -39,8 +39,11 @@ global_placement {*}$drivers -density $density -pad_left 1 -pad_right 1
 stitch_chains $scan_chains $scan_band $scan_never_last $scan_first_chain
 check_constraints
 
-# Buffer the ports, long and high-fanout nets, then size for setup
-buffer_ports
+# Buffer the ports, long and high-fanout nets, then size for setup. The port
+# buffers are strong because a partition's timing view gives each input one
+# setup time whatever its slew: flat timing found a partition scan input whose
+# buf_1 drove 0.124 pF at a 0.85 ns input edge, 0.3 ns slower than the view.
+buffer_ports -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

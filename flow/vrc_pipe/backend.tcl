@@ -61,7 +61,10 @@ set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
 set eco_capacitance_limit 0.30
 set eco_electrical_margin 10
 set eco_buffer sg13g2_buf_4
-set eco_hold_margin 0.03
+# The hold margin covers the change from the routing stage's extraction to the
+# final one: a class table BIST address read +0.030 ns in the repair and
+# -0.045 ns at the fast corner on the final layout of one rebuild.
+set eco_hold_margin 0.08
 set eco_setup_margin 0.05
 
 # Detailed routing
