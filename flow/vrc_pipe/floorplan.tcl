@@ -223,4 +223,91 @@ if {$band_top > [um [[$macro(slice_memory) getBBox] yMin]] - $macro_pin_halo} {
   fail "pin band reaches the slice memory"
 }
 
+# Find the register behind each ring pin, through buffers
+array set is_register {}
+foreach cell [all_registers -cells] {
+  set is_register([get_full_name $cell]) 1
+}
+proc ring_register {net direction} {
+  global is_register
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {($direction eq "in") == [$iterm isInputSignal]} {
+        lappend found [$iterm getInst]
+      }
+    }
+    if {[llength $found] != 1} {
+      return ""
+    }
+    set inst [lindex $found 0]
+    if {[info exists is_register([string map {\\ {}} [$inst getName]])]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] == ($direction eq "in") && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Fix each ring register in the rows beside its pin, filling each row from the
+# core's east edge inward with a site between cells, sized for its scan twin.
+# The placer otherwise pulls them up to 500 um into the logic they feed, out of
+# the 200 um pin band that the ring hop's port budget assumes.
+set core [$block getCoreArea]
+set site [dbu 0.48]
+set ring_count 0
+set ring_farthest 0.0
+foreach name [lsort -dictionary [lsearch -all -inline -regexp $ports {^ring_(east|west)_(in|out)\[\d+\]$}]] {
+  set bterm [$block findBTerm $name]
+  regexp {_(in|out)\[} $name -> direction
+  set inst [ring_register [$bterm getNet] $direction]
+  if {$inst eq ""} {
+    fail "ring pin [$bterm getName] meets no single register"
+  }
+  set cell_width [[$inst getMaster] getWidth]
+  if {[regexp {^sg13g2_(df\w+)$} [[$inst getMaster] getName] -> base] && [[ord::get_db] findMaster sg13g2_s$base] ne "NULL"} {
+    set cell_width [[[ord::get_db] findMaster sg13g2_s$base] getWidth]
+  }
+  set cell_width [expr {(($cell_width + $site - 1) / $site + 1) * $site}]
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chosen ""
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMax] != [$core xMax]} continue
+    set row_name [$row getName]
+    if {![info exists row_free($row_name)]} {
+      set row_free($row_name) [$rbox xMax]
+    }
+    if {$row_free($row_name) - $cell_width < [$rbox xMin]} continue
+    set distance [expr {abs(([$rbox yMin] + [$rbox yMax]) / 2 - $pin_y) + [$rbox xMax] - $row_free($row_name) + $cell_width}]
+    if {$chosen eq "" || $distance < $best} {
+      set chosen $row
+      set best $distance
+    }
+  }
+  if {$chosen eq ""} {
+    fail "no row beside ring pin [$bterm getName]"
+  }
+  set row_name [$chosen getName]
+  set row_free($row_name) [expr {$row_free($row_name) - $cell_width}]
+  $inst setOrient [$chosen getOrient]
+  $inst setLocation [expr {$row_free($row_name) + $site}] [[$chosen getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  incr ring_count
+  set ring_farthest [expr {max($ring_farthest, [um $best])}]
+}
+puts [format "floorplan: %d ring registers fixed beside their pins, the farthest %.1f um away" $ring_count $ring_farthest]
+
 save_stage $build_dir/2_floorplan.odb
