@@ -1,0 +1,49 @@
+Channel trials
+==============
+
+The top's vertical arm is 240 um wide, and ``make verify-channels`` fails on
+the plain stretches beside its logic strips (188 slices of 10 um over 50 um on
+the second pass). The arm's width was set by global-route overflow at
+narrower arms, with the partitions' signal pins in one band on the inner edge
+within about 500 um of the die's centre.
+
+Every trial below moved the partition's pins along the whole inner edge in two
+stretches, in the order of the data flow: ring, table, BIST and reset pins
+nearest the centre, then the voxel input, the drain and scan further out. The
+ring registers were fixed beside their pins, as the committed partition
+floorplan now does. The top sized its centre region from those pin positions and
+its arm from its own logic, without the 240 um floor. Each trial was judged
+at placement (``make place-core``) and by a global route of the placed top
+(``make congestion-core``), with the partition's placed views. None was
+detail-routed.
+
+========================================= ========= ========== =========== ============= ========== ========
+Trial                                     Arm (um)  Die (mm2)  Placed WNS  Slices > 50   Overflow   Wire (m)
+========================================= ========= ========== =========== ============= ========== ========
+second pass floorplan (kept)              240.00    7.642      +0.477      193           0          0.962
+pins spread, arm from logic, density 0.5  114.72    7.386      -2.375      36            not run    --
+density 0.65, centre pin stretch shorter  91.20     7.320      -0.674      8             not run    --
+south part of the centre shorter          102.72    7.326      -0.019      7             16,821     2.229
+horizontal side regions 450 um            76.80     7.266      -5.166      0             not cleared --
+sequencer at the north end                83.04     7.281      +0.072      2             not cleared --
+same with a 160 um floor                  160.32    7.459      -0.022      63            0          1.688
+new pin plan with the 240 um floor        240.00    7.642      -0.104      not counted   0          0.949
+========================================= ========= ========== =========== ============= ========== ========
+
+In the trials at 114.72 and 91.20 um, clock tree synthesis stopped on its
+buffer limit ("Max buffer count reached") before global route. At 160 um the
+arm routed without overflow only by detours, with 75% more wire and -8.3 ns
+of setup after global route.
+
+Cause
+-----
+
+The overflow of the narrow arms lies almost all over the partitions, where
+the top has no tracks, because the router carried nets out of the arm. All
+four partitions share one pin order, so either the south partitions' voxel
+inputs or the north partitions' drain outputs, about 140 nets together, must
+pass the centre along the arm. A narrower pin pitch or more pin layers do not
+shorten those runs. A fix needs another arrangement of the top's units or of
+the chip's pins, or vertical routing over the partitions, and is not in this
+design. The 240 um arm and the pin band of the second pass stay, and
+``verify-channels`` stays in the pending list with this cause.
