@@ -22,12 +22,13 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.00 -pitch 30.00 -offset 5.00 -spacing 10.00 -extend_to_core_ring
 
-# TopMetal2 mesh: a 40 um bus a net along the south edge, along the horizontal
+# TopMetal2 mesh: a 30 um bus a net along the south edge, along the horizontal
 # arm and along the north edge, where the taps land, and 18 um fingers between
 # them. Each bus carries its taps' current along its edge, and every strap
 # crosses every partition supply stripe with a via. pdngen's offset is a
 # strap's centre, but it refuses one within a strap's width of the grid's top,
-# so the north bus stops 20 um short of the core's edge. The south bus keeps
+# so the north bus stops 15 um short of the core's edge. Buses stay at 30 um,
+# the widest TopMetal2 that needs no slit (Slt.c.TM2). The south bus keeps
 # the wide-metal spacing of 5 um from the ring.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -43,7 +44,7 @@ foreach inst [block_macros] {
 }
 set core_height [um [$core dy]]
 set arm_middle [um [expr {($arm_bottom + $arm_top) / 2 - [$core yMin]}]]
-set bus_width 40.0
+set bus_width 30.0
 set bus_space 10.0
 set finger_width 18.0
 set finger_space 12.0
