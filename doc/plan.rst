@@ -868,7 +868,7 @@ TopMetal1            vertical straps in the cross                  5.0 um, 30 um
                                                                    apart
 TopMetal1            overlay straps, one on every partition        as the pin, 240 in all
                      TopMetal1 supply pin, shape for shape
-TopMetal2            buses along the south edge, the horizontal    40 um a rail, 10 um apart
+TopMetal2            buses along the south edge, the horizontal    30 um a rail, 10 um apart
                      arm and the north edge, one a rail each
 TopMetal2            fingers between the buses, across the whole   18 um, 60 um pitch a rail, VDD and VSS
                      die and over the partitions                   12 um apart
@@ -883,7 +883,8 @@ orientation, so the vertical current in the partitions' stripes flows in wires
 that the top's own IR analysis sees.
 
 Each rail is fed by six taps on TopMetal2, each 80 um wide, the width of the
-kit's core supply pad, and as tall as its bus (40 um). Two are on the north
+kit's core supply pad, and as tall as its bus (30 um). A bus is no wider
+than 30 um, the widest TopMetal2 that needs no slit. Two are on the north
 bus and two on the south bus, at a quarter and three quarters of the die
 width. One each on the east and west are at the two ends of the arm's bus.
 
@@ -900,8 +901,8 @@ and the partition stripes (5 um every 50.4 um) give 0.212 ohm/sq along y.
 Path                         Estimate                                                     Drop
 ============================ ============================================================ ==========
 tap                          an ideal source over its 80 x 40 um shape                    0
-edge bus                     51.5 mA spread over 830 um each way of 40 um TopMetal2,      3.9 mV at
-                             drawn evenly: (25.8 mA)(0.301 ohm)/2                         most
+edge bus                     51.5 mA spread over 830 um each way of 30 um TopMetal2,      5.2 mV at
+                             drawn evenly: (25.8 mA)(0.401 ohm)/2                         most
 partition stripes            1,077 um between the edge bus and the arm bus, fed at both   1.2 mV
                              ends: (0.212)(40.4 nA/um2)(1,077 um)^2/8
 mesh from the east and west  spreading into a half plane from the 80 um tap, out to       5.5 mV at
@@ -913,13 +914,15 @@ The east and west taps see the stiffer path through the mesh, so they carry
 less than a sixth each and the north and south taps more. The worst point of
 the top is expected between the north or south bus and the arm bus, where the
 stripes' mid-span drop adds to the bus or mesh drop at that place, about 5 to
-6.5 mV (0.46% to 0.60%). Adding the partition's own drop gives about 0.65% for
+7 mV (0.46% to 0.65%). Adding the partition's own drop gives about 0.7% for
 the per-instance sum, against 1.6%.
 
-The first run of this grid, on a copy of the second pass's final top with
-only the power grid rebuilt (*Top power grid rework*), read 6.27 mV (0.581%)
-on VDD in ``u_pipe0`` at (792.6, 1729.4) um and 6.35 mV (0.588%) on VSS in
-the arm at (771.6, 1175.2) um. The VDD point lies under the north tap at x =
+The first run of this grid, with 40 um buses, on a copy of the second pass's
+final top with only the power grid rebuilt (*Top power grid rework*), read
+6.27 mV (0.581%) on VDD in ``u_pipe0`` at (792.6, 1729.4) um and 6.35 mV
+(0.588%) on VSS in the arm at (771.6, 1175.2) um. Its buses broke the kit's
+slit rule, and with 30 um buses the same copy read 6.65 mV (0.616%) and 7.71
+mV (0.714%) at the same places. The VDD point lies under the north tap at x =
 830 um and about midway between the north bus and the arm bus, as estimated.
 The largest per-instance sum was 0.631%.
 
@@ -1031,6 +1034,17 @@ test=reset_both     both resets at minimum length, random start state, first-cyc
 test=bist           BIST length and the pattern left in every table copy, FRAME_START and
                     BIST_START together, refusals, rst_n after and during BIST, frame after
                     BIST with and without reload
+test=meet_access    table write then a read of the same word in every copy, last entries
+                    written during BIST, cfg_rst_n during BIST alone and with a read
+                    pending, write, read and BIST_START held high through cfg_rst_n
+test=meet_start     FRAME_START and BIST_START in the flush and the drain of one and of two
+                    sections, CLEAR_ERRORS with a refused and an accepted start,
+                    FRAME_START swept across the end of a frame, accepting only the two
+                    outcomes allowed and needing both
+test=meet_frame_end table write, table read and BIST_START swept across the end of a frame,
+                    likewise
+test=meet_bist_end  table write, table read, BIST_START and FRAME_START swept across the
+                    end of BIST, likewise
 =================== ======================================================================
 
 Every run also checks both stream protocols and the register port's
@@ -1044,9 +1058,12 @@ Known mutant survivors
 ----------------------
 
 Sign-off's mutant draw (``--only coverage,mutants``) catches 29 of 30 mutants
-over all modules and 17 of 20 in control logic, with one more of each proved
-equivalent. The four survivors below change nothing that the ports of
-``vrc_core`` can show in a fault-free simulation.
+over all modules and 18 of 20 in control logic, with one more of each proved
+equivalent. The bench simulates the SRAMs with the project's own models
+(``tb/sram_models.sv``), which stop a run on an access in the cycle before or
+after an A_BIST_EN edge. The survivors below change nothing that the ports of
+``vrc_core`` can show in a fault-free simulation, except the one now caught
+by that check.
 
 .. list-table::
    :header-rows: 1
@@ -1068,9 +1085,10 @@ equivalent. The four survivors below change nothing that the ports of
    * - ``vrc_bist``, pipeline 3: ``guard >= 3'd2`` stuck at 0 in
        ``mem_bist_en``
      - A_BIST_EN rises in the same cycle as BIST_MEN instead of two cycles
-       earlier. The RTL macro model switches ports without checking that
-       rule, so the march still passes.
-     - ``make verify-bist``, with the assertion that MEN and BIST_MEN are low
+       earlier. The kit's macro model switches ports without checking that
+       rule, so the march passes on it.
+     - caught: the project's SRAM model stops bench run test=bist. Also
+       ``make verify-bist``, with the assertion that MEN and BIST_MEN are low
        in the cycle before and after each A_BIST_EN edge
    * - ``vrc_sram_2p``, accumulator R,G of pipeline 2: ``rd_en_q`` has no
        reset
@@ -1105,15 +1123,44 @@ test=reset          BIST, 200 beams of a first slice, then a 1 ns reset between 
                     from 200 - (2W + ``PIPE_DEPTH``) - 1 = 106 on must keep it
 test=weights        four slices with a different wz in each, rendered twice, without and
                     with 16 idle beats before each slice. Both drains must be equal
+test=bist_fault     BIST with bit 2 of word 300 of the reflectance map stuck at 0
+                    (``+sram_stuck=u_map:300:2:0``). ``bist_fail`` must read 00100 at the
+                    end and 50 cycles later, 00000 just after the next start, 00100 in the
+                    descending element, and still 00100 at the end after a ``bist_start``
+                    given in that element
 =================== ======================================================================
 
+Both sign-off configurations simulate the three SRAM macros with the models in
+``tb/sram_models.sv`` instead of the kit's. They keep the kit model's ports,
+its BIST port multiplexer and its timing (write, read and write-through at the
+clock edge), and add two things:
+
+- An assertion on every port that MEN and BIST_MEN are low on the clock edge
+  before and on the edge after each change of BIST_EN, which is the macros'
+  rule. A failure stops the run with ``$fatal``. Checking starts at the first
+  edge that finds the port idle, so that a random start before reset is not
+  judged.
+- A stuck bit, set by ``+sram_stuck=PATH:WORD:BIT:VALUE``. PATH is one or more
+  whole levels of the macro's instance path (``u_map``, or
+  ``u_back.u_shade.u_map.g_512.u_macro``), and every write and read of that
+  word then holds the bit at VALUE. Without the plusarg the models never fail.
+
+A reset that cuts BIST also drops BIST_EN right after an access, and the pins
+alone cannot tell that from a faulty exit. By default the models therefore
+print a note for a falling BIST_EN after an access and go on. The partition
+bench never asserts reset while BIST runs, so ``signoff/vrc_pipe.toml`` builds
+it with ``SRAM_STRICT_BIST_EN``, which stops the run on that case too. The
+top's bench asserts ``rst_n`` during BIST in test=bist and runs without it.
+
 On the rebuild recorded in *Second sign-off pass* the top's bench alone
-caught 27 of 30 over all modules and 15 of 20 in control logic. With the
-partition bench the draw catches 29 of 30 (96.7%) and 17 of 20 (85.0%), from
-``signoff run signoff/vrc_pipe.toml --only bench,coverage,mutants``. Note that
-sign-off counts an extra bench only outside a release, so ``--release`` still
-judges the partition at 90.0% and 75.0%, above both bars. The top's own draw
-is unchanged at 29 of 30 and 17 of 20.
+caught 27 of 30 over all modules and 15 of 20 in control logic, and the kit's
+models left four survivors with the partition bench. With the models above,
+the draw catches 30 of 30 (100%) and 20 of 20 (100%), from ``signoff run
+signoff/vrc_pipe.toml --only bench,coverage,mutants``. The same run with the
+kit's models caught 29 of 30 and 17 of 20. Note that sign-off counts an extra
+bench only outside a release, so ``--release`` judges the partition on the
+top's bench alone, at 90.0% and 80.0% (75.0% with the kit's models), above
+both bars.
 
 .. list-table::
    :header-rows: 1
@@ -1139,8 +1186,9 @@ is unchanged at 29 of 30 and 17 of 20.
        ``bist_fail``
      - A new BIST keeps the fail bits of the last one, and a BIST_START
        during a run clears them. The fail bits are zero unless a macro
-       fails, and the kit's macro models cannot fail.
-     - not caught
+       fails.
+     - test=bist_fault: ``bist_fail`` reads 00100 just after the second
+       start, and 00000 at the end after the start given during BIST
    * - ``vrc_interp``: ``slice_start_11`` stuck at 1 as the load condition of
        ``weight_z``
      - ``weight_z`` follows ``pending_wz`` in every cycle, so the last nine
@@ -1154,9 +1202,9 @@ is unchanged at 29 of 30 and 17 of 20.
        no table access is allowed while ``bist_busy`` is high, so only the
        macro's rule of no access in the cycle before or after a BIST_EN edge
        is broken.
-     - no sign-off run. The ``make verify-bist`` monitor, run by hand on an
-       RTL build of the top with this change in every partition, reported
-       60 violations (BIST_EN fell with BIST_MEN high) and failed
+     - every run of the partition bench (sign-off names test=reset): the
+       models stop the run because BIST_EN fell with BIST_MEN high on the
+       edge before. The top's bench sees only the note, as above
    * - ``vrc_composite``: ``live_s8`` never reset
      - After a reset that spans no clock edge, the sample in stage 8 is
        written to the accumulators. The top cannot show it, for the reason
@@ -1165,17 +1213,13 @@ is unchanged at 29 of 30 and 17 of 20.
    * - ``vrc_bist``: ``write_turn`` stuck at 1 in ``mem_ren``
      - The ascending march element writes ~P(a) without first reading P(a).
        Only a macro fault that this read alone finds would show it.
-     - not caught
+     - test=bist_fault: the stuck bit reads wrong only as P(300), so BIST
+       passes and ``bist_fail`` reads 00000
    * - ``vrc_interp``: ``slice_rd_en`` stuck at 1
      - The slice memory's port A reads in every cycle. Idle and flush reads
        are not used, and BIST ignores the port while BIST_EN is high, so
        only the macro's BIST_EN rule is broken (A_MEN high on both sides of
        each edge).
-     - no sign-off run. The ``make verify-bist`` monitor, run by hand as
-       above, reported 28 violations and failed
-
-The four that are left need a macro model in the bench, which sign-off takes
-from the kit. A model that checks the BIST_EN rule would catch the two that
-break it, and one that can hold a stuck bit would catch the two that weaken
-the march. The same hand run of the monitor passed on the unchanged RTL and
-on the two march mutants.
+     - test=bist of the top's bench, and every run of the partition bench:
+       the slice memory's model stops the run because BIST_EN rose with
+       A_MEN high on both edges

@@ -26,15 +26,18 @@ sdc = ["constraints/vrc_core.shift.sdc"]
 name = "bist"
 sdc = ["constraints/vrc_core.bist.sdc"]
 
-# Memories inside the partitions
+# Memories inside the partitions, simulated by the project's models, which check the BIST_EN rule
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Hardened partition, four copies, from its hand-off views
 [[macro]]
@@ -42,6 +45,14 @@ name = "vrc_pipe"
 lef = "$pipe_views/vrc_pipe.lef"
 gds = "$pipe_views/vrc_pipe.gds"
 lib = { slow = "$pipe_views/vrc_pipe_slow.lib", typical = "$pipe_views/vrc_pipe_typ.lib", fast = "$pipe_views/vrc_pipe_fast.lib" }
+
+# Runs of the top-level bench where requests meet on one address or resource, listed here because
+# design.json holds the bench's limit of twelve runs
+[[extra_bench]]
+top = "vrc_core_tb"
+files = ["tb/vrc_tb_pkg.sv", "tb/vrc_core_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=meet_access", "+test=meet_start", "+test=meet_frame_end", "+test=meet_bist_end"]
 
 # Resets
 [[crossing]]

@@ -45,15 +45,18 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Memories
+# Memories, simulated by the project's models, which check the BIST_EN rule and can hold a stuck bit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Scan
 [[inserted]]
@@ -71,12 +74,15 @@ reason = "every partition takes the whole voxel bundle that the distributor broa
 # Partition bench
 #
 # It drives the partition's own ports, which the top never does: a drain straight after BIST, a reset pulse
-# between two clock edges, and slice weights that change from slice to slice.
+# between two clock edges, slice weights that change from slice to slice, and BIST with a stuck bit in the
+# reflectance map. It never asserts reset while BIST runs, so the models may stop on an access next to every
+# BIST_EN edge, falling ones included (SRAM_STRICT_BIST_EN).
 [[extra_bench]]
 top = "vrc_pipe_tb"
 files = ["tb/vrc_pipe_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bist", "+test=reset", "+test=weights"]
+defines = ["SRAM_STRICT_BIST_EN"]
+plusargs = ["+test=bist", "+test=reset", "+test=weights", "+test=bist_fault +sram_stuck=u_map:300:2:0"]
 
 # Power on the top's power-virus run, over its measured window
 [power]

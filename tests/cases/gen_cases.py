@@ -110,6 +110,7 @@ CASES = {
     "skip": case(KIND_HASH, 18, 4, 6, "skip", 0x0C00, 0x3000, 0x70, across=2,
                  fill=[(0xFFF, 0), (0x3FF, 0xC00), (0x3FF, 0), (0xFFF, 0)]),
     "short": case(KIND_HASH, 19, 1, 2, "std", 0x5A5A, 0xA5A5, 0xC3),
+    "meet_two": case(KIND_HASH, 19, 2, 1, "std", 0x5A5A, 0xA5A5, 0xC3, across=2),
 }
 
 
