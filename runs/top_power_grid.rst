@@ -24,8 +24,8 @@ Change
 ``flow/vrc_core/pdn.tcl`` now builds a TopMetal2 mesh over the whole die, the
 partitions included:
 
-- A 40 um bus a rail along the south edge, along the horizontal arm and along
-  the north edge.
+- A 30 um bus a rail along the south edge, along the horizontal arm and along
+  the north edge (40 um in the trial and the rehearsal below).
 - 18 um fingers at a 60 um pitch a rail between the buses, 12 um apart.
 - A via at every crossing of a TopMetal2 strap with a partition supply stripe
   of its rail, and with the top's own TopMetal1 straps.
@@ -74,8 +74,25 @@ The estimate gave 5 to 6.5 mV for the top. The trial read 6.3 mV, with the
 VDD point under the north tap midway between the north bus and the arm bus,
 where the estimate put it.
 
-Not checked by the trial
-------------------------
+Rehearsal rebuild
+-----------------
 
-The trial rebuilt the grid under a routed top, so it shows no DRC, LVS or
-timing result. Those come from the full rebuild.
+A full ``make signoff`` at commit 1d933f4 (6 threads), with the 40 um buses,
+rebuilt both levels to GDS. Its top read 0.581% on VDD and 0.588% on VSS at
+334.06 mW, as the trial did, and passed ``ir``, ``lvs`` and the grid check.
+It failed DRC on the kit's slit rule for wide TopMetal2::
+
+    fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+         at (1659.84, 40.90) in vrc_core, (1659.84, 90.90) in vrc_core, (1659.84, 1126.01) in vrc_core and 3 more
+
+The six buses are now 30 um wide. The same trial copy with 30 um buses read
+0.616% on VDD (6.65 mV at (792.6, 1729.4) um in ``u_pipe0``) and 0.714% on
+VSS (7.71 mV at (771.6, 1175.2) um in the arm), against 1.0%. The narrower
+arm buses carry the arm's own cells less well, so VSS in the arm rose most.
+
+The rehearsal's top also missed setup by 0.006 ns from ``scan_in[2]`` to
+``u_pipe0/scan_in[2]`` in func and bist at the slow corner, which the
+stronger port buffers of the flow now address, and its partition missed hold
+by 0.042 ns at a class table BIST address at the fast corner, which the
+ECO's larger hold margin now covers. The final figures come from
+the full rebuild in *Third sign-off pass*.
