@@ -97,6 +97,12 @@ dict for {name driver} $drivers {
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 
+# Give a diode to every partition pin that the repair moved onto a new net
+if {[file exists $::env(FLOW_DIR)/$design/protect.tcl]} {
+  source $::env(FLOW_DIR)/$design/protect.tcl
+  puts "eco: [protect_partition_pins] diodes added at partition pins after the repair"
+}
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
