@@ -79,10 +79,11 @@ run that covers each fault.
        um inside the outline, and only carrying the straps out to the ring
        and the arm took the drop from 5.70% and 14.51% to 1.64% and 1.70%,
        still over the top's 1.0%. The top's grid now adds a TopMetal2 mesh
-       over the partitions, 40 um buses and 18 um fingers with a via on every
-       partition stripe, and 80 um taps. On the second pass's top with only
-       the grid rebuilt, ``ir`` read 0.581% and 0.588%, and the sum 0.631%
-       (*Top power grid rework*)
+       over the partitions, 30 um buses and 18 um fingers with a via on every
+       partition stripe, and 80 um taps (*Top power grid rework*). In the
+       third sign-off pass ``ir`` reads 0.617% on VDD and 0.728% on VSS, and
+       the sum over every partition cell and the top's own cells 0.727% at
+       most (*Third sign-off pass*)
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
        faces logic, and 40 um halos remove about 0.2 mm2, so the rows would run

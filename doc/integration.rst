@@ -18,10 +18,10 @@ The ports, the register map and the behaviour at each port are specified in
 Outline and pins
 ================
 
-The outline is a rectangle of |TBD:die_width| x |TBD:die_height| um
-(|TBD:die_area| mm2), with the origin at its lower-left corner. The partitions
+The outline is a rectangle of 3,319.68 x 2,302.02 um
+(7.64 mm2), with the origin at its lower-left corner. The partitions
 are placed in R0 (north-west), MY (north-east), R180 (south-east) and MX
-(south-west). The vertical arm of the cross is |TBD:vertical_arm| um wide, and
+(south-west). The vertical arm of the cross is 240.00 um wide, and
 the horizontal arm is 13 rows (49.14 um) high.
 
 Every signal pin is a rectangle of 0.2 x 0.8 um on the outline, reaching 0.8 um
@@ -47,7 +47,7 @@ pin's exact place.
      - Metal2
      - 0.96 um
      - 48.96 um
-     - x = |TBD:pin_centre_x| um
+     - x = 1,659.84 um
    * - south
      - ``pix_valid``, ``pix_ready``, ``pix_data[31:0]``, ``scan_en``,
        ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
@@ -55,7 +55,7 @@ pin's exact place.
      - Metal2
      - 0.96 um
      - 70.08 um
-     - x = |TBD:pin_centre_x| um
+     - x = 1,659.84 um
    * - west
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_we``,
        ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
@@ -63,7 +63,7 @@ pin's exact place.
      - Metal3 and Metal5 in turn
      - 0.42 um
      - 33.60 um
-     - y = |TBD:pin_centre_y| um
+     - y = 1,151.01 um
    * - east
      - none
      - 0
@@ -91,19 +91,19 @@ width. One is on the east edge and one on the west edge, at the ends of the
 rail's TopMetal2 bus along the horizontal arm. You must connect all twelve
 taps with TopMetal2, because the block's IR figures assume every one of them.
 
-=============== =========================== =========================== =============================
-Tap             VDD rectangle (um)          VSS rectangle (um)          Current per rail at 1.25 x   
-=============== =========================== =========================== =============================
-north, west     |TBD:tap_north_west_vdd|    |TBD:tap_north_west_vss|    |TBD:tap_north_west_current|
-north, east     |TBD:tap_north_east_vdd|    |TBD:tap_north_east_vss|    |TBD:tap_north_east_current|
-south, west     |TBD:tap_south_west_vdd|    |TBD:tap_south_west_vss|    |TBD:tap_south_west_current|
-south, east     |TBD:tap_south_east_vdd|    |TBD:tap_south_east_vss|    |TBD:tap_south_east_current|
-east            |TBD:tap_east_vdd|          |TBD:tap_east_vss|          |TBD:tap_east_current|
-west            |TBD:tap_west_vdd|          |TBD:tap_west_vss|          |TBD:tap_west_current|
-=============== =========================== =========================== =============================
+=============== ==================================== ==================================== ======================
+Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
+=============== ==================================== ==================================== ======================
+north, west     (789.9, 2238.1) to (869.9, 2268.1)   (789.9, 2198.1) to (869.9, 2228.1)   88.0 and 71.2 mA
+north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 88.5 and 74.0 mA
+south, west     (789.9, 20.9) to (869.9, 50.9)       (789.9, 60.9) to (869.9, 90.9)       59.6 and 82.8 mA
+south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     60.7 and 85.6 mA
+east            (3236.5, 1116.0) to (3316.5, 1146.0) (3229.5, 1156.0) to (3309.5, 1186.0) 45.3 and 36.6 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.0 and 37.1 mA
+=============== ==================================== ==================================== ======================
 
-Each tap is |TBD:tap_size| um. The power of the power-virus workload is
-|TBD:virus_power_mw| mW at the slow corner, which is |TBD:rail_current_ma| mA
+Each tap is 80 x 30 um. The power of the power-virus workload is
+334.5 mW at the slow corner, which is 387.2 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -131,8 +131,8 @@ Metal4      signal routing, SRAM supply pins
 Metal5      signal routing, SRAM supply straps in the partitions, west pins
 TopMetal1   top-level signal routing, the partitions' supply stripes, the top's
             straps over every partition supply stripe and its vertical supply
-            straps in the cross (|TBD:topmetal1_straps|)
-TopMetal2   the top's supply grid (|TBD:topmetal2_grid|) and the taps, no signals
+            straps in the cross (5 um at a 30 um pitch a rail, and one strap over each partition supply stripe)
+TopMetal2   the top's supply grid (30 um buses along the north and south edges and the horizontal arm, and 18 um fingers at a 60 um pitch a rail between them, over the whole block) and the taps, no signals
 =========== ======================================================================
 
 The block's LEF abstract blocks every layer from Metal1 to TopMetal2 over the
@@ -170,8 +170,8 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      |TBD:clk_latency_slow| ns    |TBD:clk_latency_fast| ns
-cfg_clk  |TBD:cfg_latency_slow| ns    |TBD:cfg_latency_fast| ns
+clk      2.89 ns    1.20 ns
+cfg_clk  0.93 ns    0.38 ns
 ======== ============================ ============================
 
 Resets
@@ -352,18 +352,19 @@ shift, the four-state reset, flat timing across the levels, the IR sum of both
 levels, utilization, the channels of the cross, the ring's latency and wires,
 the macro pin timing and the netlist BIST run.
 
-=============================== ============================== ==============================
-Item                            vrc_pipe                       vrc_core
-=============================== ============================== ==============================
-sign-off verdict                |TBD:pipe_verdict|             |TBD:core_verdict|
-static IR drop, VDD and VSS     |TBD:pipe_ir|                  |TBD:core_ir|
-worst setup and hold slack      |TBD:pipe_slack|               |TBD:core_slack|
-power at the virus workload     |TBD:pipe_power|               |TBD:virus_power_mw| mW
-own checks that fail            |TBD:pipe_open_checks|         |TBD:core_open_checks|
-=============================== ============================== ==============================
+=============================== ====================== ======================
+Item                            vrc_pipe               vrc_core
+=============================== ====================== ======================
+sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
+static IR drop, VDD and VSS     0.052%, 0.049%         0.617%, 0.728%
+worst setup and hold slack      +0.556 ns, +0.075 ns   +0.096 ns, +0.097 ns
+power at the virus workload     80.73 mW               334.5 mW
+own checks that fail            ring wires             flat timing, channels
+=============================== ====================== ======================
 
-The figures are from |TBD:release_run|. ``signoff/pending`` lists every miss
-of that run with its figure.
+The figures are from the third sign-off pass (*Third sign-off pass* in
+runs/), with the partition built at commit 9159e76 and the top at 2f83d1c.
+``signoff/pending`` lists every miss of that run with its figure and cause.
 
 Some limits of the design do not depend on the release run:
 
@@ -377,46 +378,3 @@ Some limits of the design do not depend on the release run:
   layouts inside the macros are the kit's and are checked only by your flat
   chip DRC.
 
-.. |TBD:die_width| replace:: TBD
-.. |TBD:die_height| replace:: TBD
-.. |TBD:die_area| replace:: TBD
-.. |TBD:vertical_arm| replace:: TBD
-.. |TBD:pin_centre_x| replace:: TBD
-.. |TBD:pin_centre_y| replace:: TBD
-.. |TBD:tap_north_west_vdd| replace:: TBD
-.. |TBD:tap_north_west_vss| replace:: TBD
-.. |TBD:tap_north_west_current| replace:: TBD
-.. |TBD:tap_north_east_vdd| replace:: TBD
-.. |TBD:tap_north_east_vss| replace:: TBD
-.. |TBD:tap_north_east_current| replace:: TBD
-.. |TBD:tap_south_west_vdd| replace:: TBD
-.. |TBD:tap_south_west_vss| replace:: TBD
-.. |TBD:tap_south_west_current| replace:: TBD
-.. |TBD:tap_south_east_vdd| replace:: TBD
-.. |TBD:tap_south_east_vss| replace:: TBD
-.. |TBD:tap_south_east_current| replace:: TBD
-.. |TBD:tap_east_vdd| replace:: TBD
-.. |TBD:tap_east_vss| replace:: TBD
-.. |TBD:tap_east_current| replace:: TBD
-.. |TBD:tap_west_vdd| replace:: TBD
-.. |TBD:tap_west_vss| replace:: TBD
-.. |TBD:tap_west_current| replace:: TBD
-.. |TBD:tap_size| replace:: TBD
-.. |TBD:virus_power_mw| replace:: TBD
-.. |TBD:rail_current_ma| replace:: TBD
-.. |TBD:topmetal1_straps| replace:: TBD
-.. |TBD:topmetal2_grid| replace:: TBD
-.. |TBD:clk_latency_slow| replace:: TBD
-.. |TBD:clk_latency_fast| replace:: TBD
-.. |TBD:cfg_latency_slow| replace:: TBD
-.. |TBD:cfg_latency_fast| replace:: TBD
-.. |TBD:pipe_verdict| replace:: TBD
-.. |TBD:core_verdict| replace:: TBD
-.. |TBD:pipe_ir| replace:: TBD
-.. |TBD:core_ir| replace:: TBD
-.. |TBD:pipe_slack| replace:: TBD
-.. |TBD:core_slack| replace:: TBD
-.. |TBD:pipe_power| replace:: TBD
-.. |TBD:pipe_open_checks| replace:: TBD
-.. |TBD:core_open_checks| replace:: TBD
-.. |TBD:release_run| replace:: TBD

@@ -17,18 +17,18 @@ at placement (``make place-core``) and by a global route of the placed top
 (``make congestion-core``), with the partition's placed views. None was
 detail-routed.
 
-========================================= ========= ========== =========== ============= ========== ========
-Trial                                     Arm (um)  Die (mm2)  Placed WNS  Slices > 50   Overflow   Wire (m)
-========================================= ========= ========== =========== ============= ========== ========
-second pass floorplan (kept)              240.00    7.642      +0.477      193           0          0.962
-pins spread, arm from logic, density 0.5  114.72    7.386      -2.375      36            not run    --
-density 0.65, centre pin stretch shorter  91.20     7.320      -0.674      8             not run    --
-south part of the centre shorter          102.72    7.326      -0.019      7             16,821     2.229
-horizontal side regions 450 um            76.80     7.266      -5.166      0             not cleared --
-sequencer at the north end                83.04     7.281      +0.072      2             not cleared --
-same with a 160 um floor                  160.32    7.459      -0.022      63            0          1.688
-new pin plan with the 240 um floor        240.00    7.642      -0.104      not counted   0          0.949
-========================================= ========= ========== =========== ============= ========== ========
+======================================== ======== ========= ========== =========== =========== ========
+Trial                                    Arm (um) Die (mm2) Placed WNS Slices > 50 Overflow    Wire (m)
+======================================== ======== ========= ========== =========== =========== ========
+second pass floorplan (kept)             240.00   7.642     +0.477     193         0           0.962
+pins spread, arm from logic, density 0.5 114.72   7.386     -2.375     36          not run     --
+density 0.65, centre pin stretch shorter 91.20    7.320     -0.674     8           not run     --
+south part of the centre shorter         102.72   7.326     -0.019     7           16,821      2.229
+horizontal side regions 450 um           76.80    7.266     -5.166     0           not cleared --
+sequencer at the north end               83.04    7.281     +0.072     2           not cleared --
+same with a 160 um floor                 160.32   7.459     -0.022     63          0           1.688
+new pin plan with the 240 um floor       240.00   7.642     -0.104     not counted 0           0.949
+======================================== ======== ========= ========== =========== =========== ========
 
 In the trials at 114.72 and 91.20 um, clock tree synthesis stopped on its
 buffer limit ("Max buffer count reached") before global route. At 160 um the

@@ -31,5 +31,9 @@ clock advance and hold repair that follow the tree. *Placement gate on bad
 inputs* records the gate's refusals.
 
 The routed runs and their sign-off are recorded in *First sign-off pass*
-(``signoff_first_pass.rst``) and *Second sign-off pass*
-(``signoff_second_pass.rst``), with the figures in ``signoff.csv``.
+(``signoff_first_pass.rst``), *Second sign-off pass*
+(``signoff_second_pass.rst``) and *Third sign-off pass*
+(``signoff_third_pass.rst``), with the figures in ``signoff.csv``. The top's
+power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
+and the floorplans tried for a narrower vertical arm in *Channel trials*
+(``channel_trials.rst``).
