@@ -58,6 +58,9 @@ signoff_step() {
 step model-selftest python3 model/vrc_model.py --selftest
 step cases-current python3 tests/cases/gen_cases.py --check
 
+# Scan data proof, shown refusing a netlist with observable scan data
+step scan-data-refuses make -f verify/verify.mk verify-scan-data-refuses
+
 # Function: lock, design, bench, coverage, mutants
 step signoff-function signoff_step function signoff/vrc_core.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_function"

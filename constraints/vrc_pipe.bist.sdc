@@ -89,3 +89,14 @@ set_input_delay {*}$outside -max $top_side [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $top_side [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan data with scan_en low
+#
+# Every scan_in ends at the SCD pin of a mux-scan flop whose SCE is scan_en, which this mode holds at 0, so no
+# register takes its value and its setup check is false. verify/scan_data.tcl proves this on the netlist, and the
+# hold check stays. The flow's own sessions keep the setup check, because they free scan_en to repair the shift
+# paths and write the timing views from this file.
+if {![info exists ::flow_session]} {
+    # Cut setup from scan data, proved unobservable with scan_en at 0
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}

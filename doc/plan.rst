@@ -541,6 +541,7 @@ pixel stream (pix\_)         3.75 ns outside the core, each way        clk
 register port (cfg\_)        8 ns outside the core, each way           cfg_clk
 ring hop                     2 cycles register to register (limit 3)   clk
 clk and cfg_clk crossings    set_max_delay 8.333 ns, no hold check     both
+scan_in in func and bist     no setup check, hold checked              clk, cfg_clk
 ============================ ========================================= ==========
 
 The crossing bound is one main-clock period. Multi-bit fields (address,
@@ -549,6 +550,20 @@ acknowledge level, and then hold until that level has been seen on the other
 side. A bound shorter than the synchronizer's delay therefore makes them
 safe to sample. Hold is not checked on these paths, because the two clocks have no
 phase relation and the synchronizers tolerate any arrival time.
+
+In func and bist, scan_en is held at 0, and every scan_in ends at the SCD pin
+of a mux-scan flop (next state SCE ? SCD : D) whose SCE comes from scan_en
+through buffers only. No register takes a scan input's value in these modes,
+so both levels' func and bist constraints cut setup from scan_in, and the
+hold check stays. ``make verify-scan-data`` proves the structure on the final
+netlists, the partition alone and the flat top, and is shown refusing a
+netlist whose scan data reaches a D pin (tests/cases/scan_data_bad.v). The
+flow's own sessions keep these setup paths, because they repair hold with
+scan_en free and write the partition's timing views from the func
+constraints. Shift mode times the scan inputs in full. Without the cut, flat
+timing of the third sign-off pass missed setup by 0.069 ns at three partition
+scan inputs in func and bist, through hold delay cells that the partition's
+shift-mode hold repair places at its scan inputs.
 
 RTL freeze
 ==========

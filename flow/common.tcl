@@ -11,6 +11,9 @@ set sram_masters {
 }
 set stage_start [clock seconds]
 
+# Mark a flow session, which the mode constraints read to keep the scan inputs' setup paths
+set ::flow_session 1
+
 set_thread_count $::env(THREADS)
 
 proc fail {message} {

@@ -70,7 +70,7 @@ VERIFY_SLEW_OPTION ?=
 
 .PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
 	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells \
-	own-checks
+	verify-scan-data verify-scan-data-refuses own-checks
 
 verify-scan: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_BUILD)
@@ -94,6 +94,25 @@ verify-flat-sta: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
 	@mkdir -p $(VERIFY_BUILD)
 	set -o pipefail; $(VERIFY_DIR)/flat_sta.sh $(VERIFY_BUILD)/flat_sta $(VERIFY_STAGE) $(VERIFY_LEVELS) \
 		2>&1 | tee $(VERIFY_BUILD)/flat_sta.log
+
+# Scan data unobservable with scan_en low, the proof behind the setup false path
+# from scan_in in func and bist, on the partition alone and on the flat top
+verify-scan-data: $(VERIFY_NETLISTS)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; for level in vrc_pipe vrc_core; do \
+		CORNER=slow LEVEL=$$level PIPE_NETLIST=$(VERIFY_PIPE_NETLIST) CORE_NETLIST=$(VERIFY_CORE_NETLIST) \
+			timeout 600 sta -no_splash -exit $(VERIFY_DIR)/scan_data.tcl || exit 1; \
+	done 2>&1 | tee $(VERIFY_BUILD)/scan_data.log
+
+# Show the proof refusing a netlist whose scan data leaks into a D pin and
+# whose scan enable is inverted
+verify-scan-data-refuses:
+	@mkdir -p $(VERIFY_ROOT)/build/verify
+	set -o pipefail; CORNER=slow LEVEL=vrc_pipe PIPE_NETLIST=$(VERIFY_ROOT)/tests/cases/scan_data_bad.v \
+		timeout 600 sta -no_splash -exit $(VERIFY_DIR)/scan_data.tcl 2>&1 | tee $(VERIFY_ROOT)/build/verify/scan_data_bad.log; \
+	grep -q '^FAIL: 4 scan data paths are observable' $(VERIFY_ROOT)/build/verify/scan_data_bad.log \
+		|| { echo "FAIL: the scan data proof did not refuse tests/cases/scan_data_bad.v as expected"; exit 1; }; \
+	echo "PASS: the scan data proof refuses tests/cases/scan_data_bad.v"
 
 verify-ir-sum:
 	@mkdir -p $(VERIFY_BUILD)
@@ -198,7 +217,7 @@ verify-gds-cells:
 	if [ -n "$$failed" ]; then echo "FAIL: GDS cells of$$failed"; exit 1; fi
 
 # Run every check, go on past a failure, and fail at the end if any failed
-VERIFY_CHECKS := verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
+VERIFY_CHECKS := verify-scan verify-scan-data verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
 	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells
 
 own-checks:
