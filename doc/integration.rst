@@ -232,7 +232,11 @@ clock edge and an output holds until it. Every input was timed with an
 ``sg13g2_buf_4`` driving it and every output with a load of 20 fF. In scan
 shift every port has 10 ns outside the block on each side of the 40 ns period.
 ``scan_en`` and ``test_mode`` are held as constants in each mode, and no
-timing is checked on them.
+timing is checked on them. In the functional and BIST modes no register takes
+the value of a ``scan_in`` pin, because every one ends at the scan-data pin of
+a flop whose scan enable is ``scan_en``. The constraints of those modes
+therefore check only hold from ``scan_in``, and the setup budget above applies
+in shift.
 
 Scan
 ====

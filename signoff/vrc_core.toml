@@ -73,6 +73,13 @@ from = ["u_main_reset_sync.stage[1]"]
 modes = ["func", "bist"]
 reason = "the main domain's synchronised reset clears the port's main-up synchroniser at once, so that the port learns of a main reset without delay. It is released while main_up is still low and stays low for a clk cycle, so both synchroniser flops hold zero whichever cfg_clk edge the release meets"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_pipe*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data with scan_en held at 0: every scan_in ends at the scan-data pin of a mux-scan flop whose SCE is scan_en, so no register takes its value in these modes (make verify-scan-data proves the structure on the final netlists). Its setup is cut there and its hold is timed"
+
 # Register port between cfg_clk and clk
 #
 # The star stands for the hierarchy separator, which is a dot where synthesis flattened the module.
