@@ -81,9 +81,9 @@ run that covers each fault.
        still over the top's 1.0%. The top's grid now adds a TopMetal2 mesh
        over the partitions, 30 um buses and 18 um fingers with a via on every
        partition stripe, and 80 um taps (*Top power grid rework*). In the
-       third sign-off pass ``ir`` reads 0.617% on VDD and 0.728% on VSS, and
-       the sum over every partition cell and the top's own cells 0.727% at
-       most (*Third sign-off pass*)
+       release run ``ir`` reads 0.617% on VDD and 0.728% on VSS, and the sum
+       over every partition cell and the top's own cells 0.727% at most
+       (*Release run*)
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
        faces logic, and 40 um halos remove about 0.2 mm2, so the rows would run
@@ -124,7 +124,10 @@ run that covers each fault.
        298 pins on the east edge from 17.6 to 516.6 um, no macro within
        200 um in front of them. Global route of the kept floorplan with zero
        overflow (*vrc_pipe floorplan trials*). ``make verify-ring-wires``
-       measures the routed wire from each ring pin to its register
+       measures the routed wire from each ring pin to its register. In the
+       release run every ring register sits within 43.7 um of its pin, and
+       6 of 72 paths still run over 200 um through the ring inputs' hold
+       delay cells, a listed miss (*Ring wire trial in the post-route ECO*)
    * - R8
      - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
        reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the

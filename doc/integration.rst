@@ -257,9 +257,8 @@ Chain      Pins                Clock     Flops              Where
 
 Chain k of pipeline p is on ``scan_in[4p + k]`` and ``scan_out[4p + k]``, and
 the first chain of each partition holds 1,109 flops. The lengths are those
-that ``make verify-scan`` shifted through on the final layouts of the rebuild
-recorded in *Second sign-off pass* (1,206 shift cycles for the longest
-chain). No chain crosses between the clocks, and none ends on the first stage
+that ``make verify-scan`` shifted through on the final layouts of the release
+run (1,206 shift cycles for the longest chain). No chain crosses between the clocks, and none ends on the first stage
 of a synchronizer.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
@@ -352,23 +351,26 @@ mutants, equivalence, the clock-domain crossings, setup and hold in every mode
 at the slow, typical and fast corners with extracted parasitics and 5% OCV,
 the port budgets, slew, capacitance and fanout, placement, routing, antennas,
 the power grid, static IR drop, DRC and LVS. The own checks cover the scan
-shift, the four-state reset, flat timing across the levels, the IR sum of both
-levels, utilization, the channels of the cross, the ring's latency and wires,
-the macro pin timing and the netlist BIST run.
+shift, the scan data proof behind the func and bist constraints, the
+four-state reset, flat timing across the levels, the IR sum of both levels,
+utilization, the channels of the cross, the ring's latency and wires, the
+macro pin timing and the netlist BIST run.
 
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
 static IR drop, VDD and VSS     0.052%, 0.049%         0.617%, 0.728%
-worst setup and hold slack      +0.556 ns, +0.075 ns   +0.096 ns, +0.097 ns
+worst setup and hold slack      +0.556 ns, +0.075 ns   +0.105 ns, +0.097 ns
 power at the virus workload     80.73 mW               334.5 mW
-own checks that fail            ring wires             flat timing, channels
+own checks that fail            ring wires             channels
 =============================== ====================== ======================
 
-The figures are from the third sign-off pass (*Third sign-off pass* in
-runs/), with the partition built at commit 9159e76 and the top at 2f83d1c.
-``signoff/pending`` lists every miss of that run with its figure and cause.
+The figures are from the release run at commit 9e609ab (*Release run* in
+runs/), which rebuilt both levels from a clean checkout, and in which
+``signoff run --release`` also gave SIGNOFF PASS on both. Neither level is
+signed off, because of the two own checks that fail. ``signoff/pending``
+lists each with its figure and cause.
 
 Some limits of the design do not depend on the release run:
 

@@ -49,6 +49,21 @@ ring_west_out, over 200 um      0           5
 The delay cells came closer, but the rerouted nets of the moved cells, the
 ring outputs among them, took detours through the crowded pin strip. The
 routes, not the placement, set the length there. The change was not kept, and
-``verify-ring-wires`` stays in signoff/pending. What remains to try is less
-crowding at the pins themselves, such as a lower placement density in the
-strip or the ring inputs' hold delay moved to the top, where the arm has room.
+``verify-ring-wires`` stays in signoff/pending.
+
+Hold delay at the top
+---------------------
+
+The delay cells could instead stand in the top's arm, which has room. Flat
+timing at the fast corner (func) of the layout of the first release run, which
+equals the release run's, gives ring_west_in[20] of u_pipe1 +0.387 ns of hold, with 0.283 ns of it in the partition's delay
+cell, so the hop holds +0.104 ns without the cell. The partition alone
+needs the cell because its budget counts the top's data from its own mean
+clock arrival with a minimum of 0 ns, and its register is clocked later than
+that mean and repaired with a 0.08 ns margin. Moving the delay out needs a
+minimum input delay on the ring inputs, about 0.2 ns, that the top then
+guarantees. The partition's sign-off configuration holds the minimum of every
+input at 0 ns or less, and sign-off lets a narrower entry for the ring pins
+only tighten that. Admitting 0.2 ns on the ring pins would mean loosening the
+bound on every partition input, and the top would then need its own delay
+cells on all 144 ring input bits. This was not run.

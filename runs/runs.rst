@@ -32,8 +32,11 @@ inputs* records the gate's refusals.
 
 The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_first_pass.rst``), *Second sign-off pass*
-(``signoff_second_pass.rst``) and *Third sign-off pass*
-(``signoff_third_pass.rst``), with the figures in ``signoff.csv``. The top's
+(``signoff_second_pass.rst``), *Third sign-off pass*
+(``signoff_third_pass.rst``) and *Release run* (``signoff_release.rst``),
+with the release run's figures in ``signoff.csv`` and its hand-off manifest
+in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
-and the floorplans tried for a narrower vertical arm in *Channel trials*
-(``channel_trials.rst``).
+the floorplans tried for a narrower vertical arm in *Channel trials*
+(``channel_trials.rst``), and the post-route trial on the ring wires in
+*Ring wire trial in the post-route ECO* (``ring_wire_trial.rst``).
