@@ -127,7 +127,7 @@ run that covers each fault.
        measures the routed wire from each ring pin to its register. In the
        release run every ring register sits within 43.7 um of its pin, and
        6 of 72 paths still run over 200 um through the ring inputs' hold
-       delay cells, a listed miss (*Ring wire trial in the post-route ECO*)
+       delay cells, a listed miss (*Ring wire trials*)
    * - R8
      - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
        reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the

@@ -1,5 +1,5 @@
-Ring wire trial in the post-route ECO
-=====================================
+Ring wire trials
+================
 
 In the third sign-off pass 6 of the partition's 72 ring port paths ran over
 200 um from pin to register, although every ring register sat within 43.7 um
@@ -24,8 +24,8 @@ pin. ring_west_in[20] goes from its pin at x = 1,519.8 um to hold8943 at
 1,437.6 um, to its input buffer at 1,477.9 um and to its register at
 1,499.0 um.
 
-Trial
------
+Room for the ECO's delay cells
+------------------------------
 
 A copy of ``flow/eco.tcl`` left unlocked every unchanged cell within 30 um
 of a new cell on a ring input net, so that the legalizer could shift them
@@ -67,3 +67,51 @@ input at 0 ns or less, and sign-off lets a narrower entry for the ring pins
 only tighten that. Admitting 0.2 ns on the ring pins would mean loosening the
 bound on every partition input, and the top would then need its own delay
 cells on all 144 ring input bits. This was not run.
+
+Delay cells fixed in the floorplan
+----------------------------------
+
+Both rebuilds gave every one of the 36 ring inputs exactly one
+``sg13g2_dlygate4sd3_1`` in the ECO, so a third trial put that cell in the
+floorplan instead, in front of each ring input register's D pin and fixed in
+the same row just inside the register, where the floorplan already reserves
+the register's slot. A copy of the repository at commit 9a64e04 with this
+change to ``flow/vrc_pipe/floorplan.tcl`` was built from synthesis to the ECO
+(``make eco-pipe THREADS=8``, about half an hour):
+
+.. code-block:: tcl
+
+    if {$direction eq "in" && $row_free($row_name) - $hold_width >= [[$chosen getBBox] xMin]} {
+      set row_free($row_name) [expr {$row_free($row_name) - $hold_width}]
+      set hold_name ring_hold_$ring_count
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [string map {\\ {}} [$inst getName]]/D] \
+        -buffer_name $hold_name -net_name ${hold_name}_net \
+        -location [list [um [expr {$row_free($row_name) + $site}]] [um [[$chosen getBBox] yMin]]]
+      # then the new cell, found as the driver of D, gets the row's orientation and place and is FIRM
+    }
+
+where ``hold_width`` is the delay cell's width rounded up to whole sites
+plus one. The first attempt also marked the cells do-not-touch, and the power
+grid stage then failed on their 72 unconnected supply pins, since
+``global_connect`` passes over such cells. Without that mark:
+
+=============================== =========== =============== ================
+Figure                          Third pass  ECO room trial  Fixed delay cells
+=============================== =========== =============== ================
+ring port paths over 200 um     6 of 72     20 of 72        1 of 72
+longest ring input              224.5 um    247.7 um        58.9 um
+longest ring output             196.1 um    255.9 um        207.0 um
+farthest ring register          43.7 um     43.7 um         48.6 um
+=============================== =========== =============== ================
+
+Every ring input now runs pin, delay cell, register within 58.9 um, and the
+ECO added no cell on them. The port buffer that ``buffer_ports`` would add is
+not inserted, because each input already drives a buffer, the delay cell.
+The one path left over 200 um is the output ring_west_out[21] at 207.0 um, a
+route that the outputs' unchanged placement leaves to the router (196.1 um at
+most on the third pass). Before the ECO the routed partition read setup
++0.648 ns at slow and hold -0.073 ns at fast on 8 endpoints, which the ECO
+repairs as usual. It added 807 hold cells besides the 36 fixed ones (781 on
+the third pass). The trial stopped at the ECO: no final stage, sign-off run
+or top was built on it, so the change is not in the flow, and the release
+figures stand.

@@ -1,13 +1,18 @@
 Runs
 ====
 
-Every run below stopped at detailed placement (``3_place.odb``), with ideal
-clocks at the slow corner for setup and the fast corner for hold. Overflow is
-from a global route of the placed design (``make congestion-pipe``,
-``congestion-core``), and no run was detail-routed, so there is no DRC count
-yet. Cell area counts standard cells, ties and buffers, without macros.
-Top-level figures rest on abstracts of the placed partition and are
-estimates.
+The floorplan runs below stopped at detailed placement (``3_place.odb``),
+with ideal clocks at the slow corner for setup and the fast corner for hold.
+Their overflow is from a global route of the placed design (``make
+congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
+they have no DRC count. Their top-level figures rest on abstracts of the
+placed partition and are estimates. The last three rows are routed: the
+release run's final layouts, with sign-off's slack, DRC and cell area and the
+flow's global-route overflow, and the ring wire trial's partition after its
+ECO, with the flow's own timing of the routed layout ahead of the ECO's
+repair, the router's violation count after it, and the cell area after the
+tree. Cell area counts standard cells, ties and buffers,
+without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 Level     Run                                           WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC        Cell area      Record
@@ -19,11 +24,14 @@ vrc_pipe  square, 60 um channel under the slice memory  +0.391    0.000     not 
 vrc_pipe  column, 60 um channel, 40 um pin halos        +0.453    0.000     not read  228       not routed 434,409        vrc_pipe floorplan
 vrc_pipe  column, 100 um channel                        +0.684    0.000     not read  0         not routed 434,226        vrc_pipe floorplan
 vrc_pipe  same, compositor strip 60 um (kept)           +0.457    0.000     -0.24     0         not routed 433,919        vrc_pipe floorplan
-vrc_core  112 um arm, Metal2 adjusted by 0.65         +0.065    0.000     not read  16,146    not routed 128,336        vrc_core floorplan
+vrc_core  112 um arm, Metal2 adjusted by 0.65           +0.065    0.000     not read  16,146    not routed 128,336        vrc_core floorplan
 vrc_core  120 um arm                                    +0.057    0.000     not read  2,257     not routed 129,075        vrc_core floorplan
 vrc_core  register port split, 131 um arm               +0.079    0.000     not read  4,586     not routed 128,129        vrc_core floorplan
 vrc_core  180 um arm                                    -0.102    -0.102    not read  0         not routed 128,432        vrc_core floorplan
 vrc_core  240 um arm (kept)                             +0.039    0.000     +0.09     0         not routed 128,552        vrc_core floorplan
+vrc_pipe  release run 9e609ab, final layout             +0.556    0.000     +0.075    0         0          495,282        Release run
+vrc_core  release run 9e609ab, final layout             +0.105    0.000     +0.097    0         0          158,176        Release run
+vrc_pipe  ring delay cells in the floorplan, ECO        +0.648    0.000     -0.073    0         0          488,957        Ring wire trials
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -38,5 +46,5 @@ with the release run's figures in ``signoff.csv`` and its hand-off manifest
 in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
-(``channel_trials.rst``), and the post-route trial on the ring wires in
-*Ring wire trial in the post-route ECO* (``ring_wire_trial.rst``).
+(``channel_trials.rst``), and the trials on the ring wires after the release
+run in *Ring wire trials* (``ring_wire_trial.rst``).

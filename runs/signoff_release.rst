@@ -95,7 +95,7 @@ verify-gds-cells    pass     426 and 437 cells, each defined once; SRAMs equal t
 
 Flat timing passes for the first time on a whole run. The remaining two
 failures stay in signoff/pending with their causes (*Channel trials*,
-*Ring wire trial in the post-route ECO*), so the design is not signed off.
+*Ring wire trials*), so the design is not signed off.
 
 A first release run from commit 08da15d, an hour earlier, gave the same
 layouts and figures but failed vrc_core's ``crossings`` check::

@@ -53,7 +53,7 @@ Closed:
 Open, each with its cause (signoff/pending lists each with its figure):
 
 - Channels (verify-channels). The vertical arm is 240 um wide. Seven floorplans with the partition pins spread along the inner edge and arms of 77 to 160 um overflowed global route or routed only by long detours, because about 140 voxel and drain nets must run along the arm past the centre (runs/channel_trials.rst).
-- Ring port wires (verify-ring-wires). Every ring register sits within 43.7 um of its pin, but 6 of 72 paths run over 200 um (224.5 um at most, 580.6 um in the second pass). The ring inputs' hold delay cells, added by the post-route ECO, land 60 to 90 um inside the core past the full strip at the pins. Letting the ECO move nearby cells aside gave 20 paths over 200 um, because the rerouted nets detoured through the same strip (runs/ring_wire_trial.rst). Port timing meets its budgets.
+- Ring port wires (verify-ring-wires). Every ring register sits within 43.7 um of its pin, but 6 of 72 paths run over 200 um (224.5 um at most, 580.6 um in the second pass). The ring inputs' hold delay cells, added by the post-route ECO, land 60 to 90 um inside the core past the full strip at the pins. Letting the ECO move nearby cells aside gave 20 paths over 200 um. Fixing one delay cell beside each ring input register in the floorplan gave 1 path over 200 um (an output at 207.0 um) and every input within 58.9 um, in a partition-only trial built to its ECO after the release run. That change is not in the flow yet, because it needs a new release run (runs/ring_wire_trial.rst). Port timing meets its budgets.
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Top mutant survivors. Three in the top's draws (one over all modules, two in control logic) change nothing that the ports can show in a fault-free simulation, and are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
