@@ -44,6 +44,14 @@ check_constraints
 # setup time whatever its slew: flat timing found a partition scan input whose
 # buf_1 drove 0.124 pF at a 0.85 ns input edge, 0.3 ns slower than the view.
 buffer_ports -buffer_cell sg13g2_buf_4
+
+# Free the port nets that the floorplan marked so that buffer_ports would pass
+# over a port buffer already fixed there, so that later repairs may buffer them like any other
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
+    $net setDoNotTouch 0
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

@@ -264,10 +264,44 @@ proc ring_register {net direction} {
 # core's east edge inward with a site between cells, sized for its scan twin.
 # The placer otherwise pulls them up to 500 um into the logic they feed, out of
 # the 200 um pin band that the ring hop's port budget assumes.
+#
+# Each register also gets its port cell fixed just inside it in the same row,
+# since the strip along the pins is then too full for the placer or the ECO to
+# put one near: a ring input gets the delay cell that hold repair gave every
+# ring input on two rebuilds, and a ring output gets its port buffer, marked
+# so that buffer_ports adds no second one. Left to the placer and the ECO,
+# these cells landed 60 to 90 um inside the core and the paths through them
+# ran up to 224.5 um.
 set core [$block getCoreArea]
 set site [dbu 0.48]
 set ring_count 0
 set ring_farthest 0.0
+set port_cell(in) sg13g2_dlygate4sd3_1
+set port_cell(out) sg13g2_buf_4
+foreach direction {in out} {
+  set port_width($direction) [expr {(([[[ord::get_db] findMaster $port_cell($direction)] getWidth] + $site - 1) / $site + 1) * $site}]
+}
+
+# Place a cell at the row's free end, in the row's orientation, fixed
+proc fix_in_row {inst row} {
+  global row_free site
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$row_free([$row getName]) + $site}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# The one driver on a net
+proc net_driver {net} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+set port_count 0
 foreach name [lsort -dictionary [lsearch -all -inline -regexp $ports {^ring_(east|west)_(in|out)\[\d+\]$}]] {
   set bterm [$block findBTerm $name]
   regexp {_(in|out)\[} $name -> direction
@@ -290,7 +324,7 @@ foreach name [lsort -dictionary [lsearch -all -inline -regexp $ports {^ring_(eas
     if {![info exists row_free($row_name)]} {
       set row_free($row_name) [$rbox xMax]
     }
-    if {$row_free($row_name) - $cell_width < [$rbox xMin]} continue
+    if {$row_free($row_name) - $cell_width - $port_width($direction) < [$rbox xMin]} continue
     set distance [expr {abs(([$rbox yMin] + [$rbox yMax]) / 2 - $pin_y) + [$rbox xMax] - $row_free($row_name) + $cell_width}]
     if {$chosen eq "" || $distance < $best} {
       set chosen $row
@@ -302,12 +336,34 @@ foreach name [lsort -dictionary [lsearch -all -inline -regexp $ports {^ring_(eas
   }
   set row_name [$chosen getName]
   set row_free($row_name) [expr {$row_free($row_name) - $cell_width}]
-  $inst setOrient [$chosen getOrient]
-  $inst setLocation [expr {$row_free($row_name) + $site}] [[$chosen getBBox] yMin]
-  $inst setPlacementStatus FIRM
+  fix_in_row $inst $chosen
+
+  # The port cell: in front of the register's D pin for an input, between
+  # its Q pin and the port for an output
+  set row_free($row_name) [expr {$row_free($row_name) - $port_width($direction)}]
+  set cell_name ring_port_$ring_count
+  set location [list [um [expr {$row_free($row_name) + $site}]] [um [[$chosen getBBox] yMin]]]
+  if {$direction eq "in"} {
+    set d_pin [get_pins [string map {\\ {}} [$inst getName]]/D]
+    insert_buffer -buffer_cell $port_cell(in) -load_pins $d_pin -buffer_name $cell_name -net_name ${cell_name}_net -location $location
+    set cell [net_driver [[$inst findITerm D] getNet]]
+  } else {
+    insert_buffer -buffer_cell $port_cell(out) -net [get_nets [[$bterm getNet] getName]] -buffer_name $cell_name \
+      -net_name ${cell_name}_net -location $location
+    set cell [net_driver [$bterm getNet]]
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+  # insert_buffer adds the instance's hierarchy and a number to the name, so
+  # check the cell that it found by its master
+  if {$cell eq "" || [[$cell getMaster] getName] ne $port_cell($direction)} {
+    fail "no $port_cell($direction) at ring pin $name"
+  }
+  fix_in_row $cell $chosen
+  incr port_count
   incr ring_count
   set ring_farthest [expr {max($ring_farthest, [um $best])}]
 }
-puts [format "floorplan: %d ring registers fixed beside their pins, the farthest %.1f um away" $ring_count $ring_farthest]
+puts [format "floorplan: %d ring registers fixed beside their pins, the farthest %.1f um away, and %d port cells beside them" \
+  $ring_count $ring_farthest $port_count]
 
 save_stage $build_dir/2_floorplan.odb
