@@ -47,3 +47,43 @@ shorten those runs. A fix needs another arrangement of the top's units or of
 the chip's pins, or vertical routing over the partitions, and is not in this
 design. The 240 um arm and the pin band of the second pass stay, and
 ``verify-channels`` stays in the pending list with this cause.
+
+Routing over the partitions on TopMetal1
+----------------------------------------
+
+The partitions route signals up to Metal5 and use TopMetal1 only for their
+supply stripes, 5 um wide at a 50.4 um pitch a pair, which leaves two gaps
+of 20.2 um between each pair. The top routes up to TopMetal1, and its grid
+lays TopMetal1 only over those stripes, so vertical tracks over the
+partitions could carry the nets that pass the centre. An eighth trial tested
+this on the release run's partition views (commit 9e609ab): the TopMetal1
+obstruction was taken out of the partition's abstract, leaving only its
+supply pins there, and the top's vertical arm was sized from its own logic
+with no floor. The top was then placed and globally routed as above
+(``make congestion-core``, 4 threads).
+
+======================================== ======== ========= =========== ====================== ========
+Trial                                    Arm (um) Die (mm2) Slices > 50 Overflow               Wire (m)
+======================================== ======== ========= =========== ====================== ========
+TopMetal1 open over the partitions       130.56   7.390     95          6,760 (TopMetal1: 19)  1.811
+======================================== ======== ========= =========== ====================== ========
+
+Setup at global route read -59.7 ns, from detours, and TopMetal1 carried
+9.1% of its capacity. The router's own resource table showed why: the
+top's TopMetal1 capacity fell with the arm's area (25,841 at the 240 um
+arm, 20,546 at 130.56 um) and gained nothing over the partitions. A small
+separate global route, one partition abstract in a 1,700 x 1,300 um die with
+two nets between pins north and south of it, showed the rule. With the
+abstract's obstruction on Metal1 to Metal5, the nets went round the
+partition on TopMetal1; with the Metal5 obstruction removed, or cut back to
+the western 600 um, they crossed it on TopMetal1; and with an obstruction on
+Metal3 alone, Metal4 was refused over it while with one on Metal2 alone,
+Metal4 crossed. The global router thus treats a block's obstruction on one
+layer as closing the layer above it too, and a partition that routes on
+Metal5 closes TopMetal1 to the top.
+
+Opening TopMetal1 would need Metal5 kept free in the partition under the
+tracks that the top would use, about 140 tracks at the 2.28 um pitch, or
+some 320 um of the partitions' width beside the arm, in the pin band whose
+Metal5 the ring ports and buses use. That is a change to the partition's
+routing that this trial did not make. The 240 um arm stays.
