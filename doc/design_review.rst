@@ -81,8 +81,8 @@ run that covers each fault.
        still over the top's 1.0%. The top's grid now adds a TopMetal2 mesh
        over the partitions, 30 um buses and 18 um fingers with a via on every
        partition stripe, and 80 um taps (*Top power grid rework*). In the
-       release run ``ir`` reads 0.617% on VDD and 0.728% on VSS, and the sum
-       over every partition cell and the top's own cells 0.727% at most
+       release run ``ir`` reads 0.621% on VDD and 0.726% on VSS, and the sum
+       over every partition cell and the top's own cells 0.726% at most
        (*Release run*)
    * - R5
      - 56% of (1.25 - 0.581) mm2 is 0.375 mm2 of cells. About 5 mm of macro edge
@@ -124,10 +124,12 @@ run that covers each fault.
        298 pins on the east edge from 17.6 to 516.6 um, no macro within
        200 um in front of them. Global route of the kept floorplan with zero
        overflow (*vrc_pipe floorplan trials*). ``make verify-ring-wires``
-       measures the routed wire from each ring pin to its register. In the
-       release run every ring register sits within 43.7 um of its pin, and
-       6 of 72 paths still run over 200 um through the ring inputs' hold
-       delay cells, a listed miss (*Ring wire trials*)
+       measures the routed wire from each ring pin to its register. The
+       floorplan fixes each ring register beside its pin and its port cell
+       (an input's hold delay cell, an output's port buffer) beside the
+       register. In the release run every ring register sits within
+       48.5 um of its pin and every path within 122.3 um of wire, against
+       200 um (*Ring wire trials*)
    * - R8
      - A separate A_BIST_CLK sink misses the macro clock advance, so bist-mode
        reads are timed 0.5 to 0.8 ns optimistically. An A_BIST_EN edge from the

@@ -94,16 +94,16 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (789.9, 2238.1) to (869.9, 2268.1)   (789.9, 2198.1) to (869.9, 2228.1)   88.0 and 71.2 mA
-north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 88.5 and 74.0 mA
-south, west     (789.9, 20.9) to (869.9, 50.9)       (789.9, 60.9) to (869.9, 90.9)       59.6 and 82.8 mA
-south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     60.7 and 85.6 mA
-east            (3236.5, 1116.0) to (3316.5, 1146.0) (3229.5, 1156.0) to (3309.5, 1186.0) 45.3 and 36.6 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.0 and 37.1 mA
+north, west     (789.9, 2238.1) to (869.9, 2268.1)   (789.9, 2198.1) to (869.9, 2228.1)   88.6 and 71.7 mA
+north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 89.1 and 74.4 mA
+south, west     (789.9, 20.9) to (869.9, 50.9)       (789.9, 60.9) to (869.9, 90.9)       60.0 and 83.3 mA
+south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     61.1 and 86.1 mA
+east            (3236.5, 1116.0) to (3316.5, 1146.0) (3229.5, 1156.0) to (3309.5, 1186.0) 45.6 and 36.8 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.3 and 37.3 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.5 mW at the slow corner, which is 387.2 mA
+336.7 mW at the slow corner, which is 389.7 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -360,17 +360,17 @@ macro pin timing and the netlist BIST run.
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.052%, 0.049%         0.617%, 0.728%
-worst setup and hold slack      +0.556 ns, +0.075 ns   +0.105 ns, +0.097 ns
-power at the virus workload     80.73 mW               334.5 mW
-own checks that fail            ring wires             channels
+static IR drop, VDD and VSS     0.040%, 0.048%         0.621%, 0.726%
+worst setup and hold slack      +0.131 ns, +0.048 ns   +0.116 ns, +0.086 ns
+power at the virus workload     81.27 mW               336.7 mW
+own checks that fail            none                   channels
 =============================== ====================== ======================
 
-The figures are from the release run at commit 9e609ab (*Release run* in
+The figures are from the release run at commit 486322a (*Release run* in
 runs/), which rebuilt both levels from a clean checkout, and in which
-``signoff run --release`` also gave SIGNOFF PASS on both. Neither level is
-signed off, because of the two own checks that fail. ``signoff/pending``
-lists each with its figure and cause.
+``signoff run --release`` also gave SIGNOFF PASS on both. The design is not
+signed off, because the top's channel check fails. ``signoff/pending`` lists
+it with its figure and cause.
 
 Some limits of the design do not depend on the release run:
 

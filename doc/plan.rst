@@ -572,7 +572,7 @@ The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 die is 3,319.68 x 2,302.02 um (7.64 mm2). Each partition is 1,520.64 x
 1,107.54 um with a core of 1,511.04 x 1,092.42 um, and its final layout
-fills 55.6% of the placement rows (65.2% as sign-off's utilisation_pct) in
+fills 55.9% of the placement rows (65.3% as sign-off's utilisation_pct) in
 the release run (*Release run*).
 
 Floorplan
@@ -940,10 +940,10 @@ slit rule, and with 30 um buses the same copy read 6.65 mV (0.616%) and 7.71
 mV (0.714%) at the same places. The VDD point lies under the north tap at x =
 830 um and about midway between the north bus and the arm bus, as estimated.
 The largest per-instance sum was 0.631%.
-The release run (*Release run*), on the rebuilt top, reads 6.66 mV (0.617%)
-on VDD at the same place and 7.86 mV (0.728%) on VSS in the arm at
-(394.0, 1175.4) um, within the estimate's 5 to 7 mV on VDD and 0.9 mV above it
-on VSS, and its largest per-instance sum is 0.727%.
+The release run (*Release run*), on the rebuilt top, reads 6.70 mV (0.621%)
+on VDD at the same place and 7.84 mV (0.726%) on VSS in the arm at
+(394.0, 1175.4) um, within the estimate's 5 to 7 mV on VDD and 0.84 mV above
+it on VSS, and its largest per-instance sum is 0.726%.
 
 Partition hot spots
 ~~~~~~~~~~~~~~~~~~~

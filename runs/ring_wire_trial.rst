@@ -113,5 +113,35 @@ most on the third pass). Before the ECO the routed partition read setup
 +0.648 ns at slow and hold -0.073 ns at fast on 8 endpoints, which the ECO
 repairs as usual. It added 807 hold cells besides the 36 fixed ones (781 on
 the third pass). The trial stopped at the ECO: no final stage, sign-off run
-or top was built on it, so the change is not in the flow, and the release
-figures stand.
+or top was built on it, and the change went into the flow only with the
+release run below.
+
+Port cells fixed in the floorplan, in the flow
+----------------------------------------------
+
+Commit 486322a put the third trial into ``flow/vrc_pipe/floorplan.tcl`` and
+extended it to the ring outputs. In the one trial output over 200 um, the
+register sat 36.1 um from its pin but its port buffer, which
+``buffer_ports`` adds at global placement, lay where the placer had put it,
+so the path ran out to the buffer and back. The floorplan now fixes, beside
+each ring register and in the same row, its port cell: the delay cell in
+front of an input register's D pin, and an ``sg13g2_buf_4`` port buffer
+after an output register's Q pin. Each output's port net is marked so that
+``buffer_ports`` passes over it (144 output buffers became 108), and global
+placement frees the mark again so that later repairs treat the net like any
+other. The release run at that commit (*Release run*) measured on the final
+partition:
+
+=============================== =========== ================= ===========
+Figure                          Third pass  Fixed delay cells Release run
+                                            (trial, ECO)      (final)
+=============================== =========== ================= ===========
+ring port paths over 200 um     6 of 72     1 of 72           0 of 72
+longest ring input              224.5 um    58.9 um           62.8 um
+longest ring output             196.1 um    207.0 um          122.3 um
+farthest ring register          43.7 um     48.6 um           48.5 um
+=============================== =========== ================= ===========
+
+``make verify-ring-wires`` passes. The outputs' remaining length is routing
+through the pin strip: ring_west_out[9], the longest, has its register
+36.0 um from its pin and 122.3 um of wire.

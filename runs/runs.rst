@@ -6,9 +6,9 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last three rows are routed: the
-release run's final layouts, with sign-off's slack, DRC and cell area and the
-flow's global-route overflow, and the ring wire trial's partition after its
+placed partition and are estimates. The last five rows are routed: the
+final layouts of two release runs, with sign-off's slack, DRC and cell area
+and the flow's global-route overflow, and the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
 tree. Cell area counts standard cells, ties and buffers,
@@ -29,9 +29,11 @@ vrc_core  120 um arm                                    +0.057    0.000     not 
 vrc_core  register port split, 131 um arm               +0.079    0.000     not read  4,586     not routed 128,129        vrc_core floorplan
 vrc_core  180 um arm                                    -0.102    -0.102    not read  0         not routed 128,432        vrc_core floorplan
 vrc_core  240 um arm (kept)                             +0.039    0.000     +0.09     0         not routed 128,552        vrc_core floorplan
-vrc_pipe  release run 9e609ab, final layout             +0.556    0.000     +0.075    0         0          495,282        Release run
-vrc_core  release run 9e609ab, final layout             +0.105    0.000     +0.097    0         0          158,176        Release run
+vrc_pipe  earlier release run 9e609ab, final layout     +0.556    0.000     +0.075    0         0          495,282        Release run
+vrc_core  earlier release run 9e609ab, final layout     +0.105    0.000     +0.097    0         0          158,176        Release run
 vrc_pipe  ring delay cells in the floorplan, ECO        +0.648    0.000     -0.073    0         0          488,957        Ring wire trials
+vrc_pipe  release run 486322a, final layout             +0.131    0.000     +0.048    0         0          497,372        Release run
+vrc_core  release run 486322a, final layout             +0.116    0.000     +0.086    0         0          158,727        Release run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -46,5 +48,6 @@ with the release run's figures in ``signoff.csv`` and its hand-off manifest
 in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
-(``channel_trials.rst``), and the trials on the ring wires after the release
-run in *Ring wire trials* (``ring_wire_trial.rst``).
+(``channel_trials.rst``), with the trial of top-level routing over the
+partitions, and the trials on the ring wires, with the change that the
+release run at 486322a adopted, in *Ring wire trials* (``ring_wire_trial.rst``).

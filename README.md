@@ -8,23 +8,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the release run at commit 9e609ab, recorded in [runs/signoff_release.rst](runs/signoff_release.rst) and runs/signoff.csv. `make signoff` rebuilt both levels from a clean clone with an empty build folder, and `make handoff` collected every hand-off view. Both levels give SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS on vrc_pipe and on vrc_core. Two of the project's own checks still fail (channels and ring wires), so the design is not signed off.
+The figures come from the release run at commit 486322a, recorded in [runs/signoff_release.rst](runs/signoff_release.rst) and runs/signoff.csv. `make signoff` rebuilt both levels from a clean clone with an empty build folder, and `make handoff` collected every hand-off view. Both levels give SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS on vrc_pipe and on vrc_core. One of the project's own checks still fails (channels), so the design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.556 ns, hold +0.075 ns; vrc_core setup +0.105 ns, hold +0.097 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
-| flat timing across the hierarchy | met | met on both levels in every mode at slow and fast; vrc_core setup +0.073 ns (func and bist, slow), hold +0.075 ns (fast) | `make verify-flat-sta` |
+| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.131 ns, hold +0.048 ns; vrc_core setup +0.116 ns, hold +0.086 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
+| flat timing across the hierarchy | met | met on both levels in every mode at slow and fast; vrc_core setup +0.002 ns (func and bist, slow, at scan_out[1]), hold +0.048 ns (fast) | `make verify-flat-sta` |
 | within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
 | pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists from three random starts and all ones | `signoff run` bench and gatesim |
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 90.0%; partition 100% and 100% with the extra benches and the project's SRAM models, 90.0% and 80.0% by the main bench alone, which binds at release | `signoff run` mutants |
-| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,278 placed | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,779 at synthesis, 8,156 placed | vrc_core sign-off |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,347 placed | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,779 at synthesis, 8,178 placed | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,319.68 x 2,302.02 um (7,641,970 um2) | `signoff run` goals |
-| partition row utilization | 56% | 55.6% on the final layout (65.2% as sign-off's utilisation_pct) | `make verify-util` |
-| plain channels between partitions | 50 um at most | horizontal arm 49.1 um; vertical arm 240 um wide, with 187 slices of 10 um over 50 um without top logic (fails) | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.052% VDD, 0.049% VSS at 80.73 mW; vrc_core 0.617% VDD and 0.728% VSS at 334.5 mW; the per-instance sum of both levels 0.727% at most, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
+| partition row utilization | 56% | 55.9% on the final layout (65.3% as sign-off's utilisation_pct) | `make verify-util` |
+| plain channels between partitions | 50 um at most | horizontal arm 49.1 um; vertical arm 240 um wide, with 183 slices of 10 um over 50 um without top logic (fails) | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.040% VDD, 0.048% VSS at 81.27 mW; vrc_core 0.621% VDD and 0.726% VSS at 336.7 mW; the per-instance sum of both levels 0.726% at most, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
 
 ## RTL freeze
@@ -33,12 +33,12 @@ The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a reason f
 
 | level | outline | core | utilization |
 |---|---|---|---|
-| vrc_core die | 3,319.68 x 2,302.02 um (7.64 mm2) | 7.43 mm2 | 158,176 um2 of top cells |
-| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.6% of the placement rows, 65.2% utilisation_pct |
+| vrc_core die | 3,319.68 x 2,302.02 um (7.64 mm2) | 7.43 mm2 | 158,727 um2 of top cells |
+| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.9% of the placement rows, 65.3% utilisation_pct |
 
 ## Status
 
-Both levels give SIGNOFF PASS in the release run, under the release bars too. The design is not signed off, because two of the project's own checks fail. Each has had well-founded attempts, recorded in runs/, and stays in signoff/pending with its best figure and cause.
+Both levels give SIGNOFF PASS in the release run, under the release bars too. The design is not signed off, because one of the project's own checks, the channels, fails. It has had eight well-founded attempts, recorded in runs/, and stays in signoff/pending with its best figure and cause.
 
 Closed:
 
@@ -47,15 +47,16 @@ Closed:
 - The partition GDS and the top GDS define every cell once, and each SRAM flattens to the kit's own layout (`make verify-gds-cells`).
 - All eight survivors of the partition's mutant draw are killed, by a partition-level bench and by the project's SRAM simulation models, which check the BIST_EN access rule and can hold a stuck bit.
 - Every contention outcome that doc/interface.rst states is shown by a bench run (test=meet_access, meet_start, meet_frame_end, meet_bist_end).
+- Ring port wires. The partition floorplan fixes every ring register beside its pin and its port cell beside it in the same row: the hold delay cell in front of an input register, the port buffer after an output register. All 72 ring port paths now run within 200 um (122.3 um at most, 224.5 um in the earlier release run and 580.6 um in the second pass; runs/ring_wire_trial.rst).
 - `make handoff` collects the hand-off views of both levels, 26 files, with a manifest of their sources, corners and checksums (runs/handoff_manifest.txt from the release run).
 - IR maps of both levels and rails, before (second pass) and after the grid rework, are in runs/ (ir_*_before.png, ir_*_after.png), and `make verify-ir-taps` gives each tap's current.
 
 Open, each with its cause (signoff/pending lists each with its figure):
 
-- Channels (verify-channels). The vertical arm is 240 um wide. Seven floorplans with the partition pins spread along the inner edge and arms of 77 to 160 um overflowed global route or routed only by long detours, because about 140 voxel and drain nets must run along the arm past the centre (runs/channel_trials.rst).
-- Ring port wires (verify-ring-wires). Every ring register sits within 43.7 um of its pin, but 6 of 72 paths run over 200 um (224.5 um at most, 580.6 um in the second pass). The ring inputs' hold delay cells, added by the post-route ECO, land 60 to 90 um inside the core past the full strip at the pins. Letting the ECO move nearby cells aside gave 20 paths over 200 um. Fixing one delay cell beside each ring input register in the floorplan gave 1 path over 200 um (an output at 207.0 um) and every input within 58.9 um, in a partition-only trial built to its ECO after the release run. That change is not in the flow yet, because it needs a new release run (runs/ring_wire_trial.rst). Port timing meets its budgets.
+- Channels (verify-channels). The vertical arm is 240 um wide. Seven floorplans with the partition pins spread along the inner edge and arms of 77 to 160 um overflowed global route or routed only by long detours, because about 140 voxel and drain nets must run along the arm past the centre. An eighth trial opened TopMetal1 over the partitions to the top: the global router still gave the top no TopMetal1 track there, since it treats a block's Metal5 obstruction as closing the layer above, and a 130.56 um arm overflowed by 6,760. Opening it needs Metal5 kept free under those tracks inside the partition, which was not tried (runs/channel_trials.rst).
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
+- Flat timing's margin. The worst flat setup path, from a partition's last scan flop to scan_out[1] in func and bist, passes by +0.002 ns (+0.073 ns in the earlier release run). The sign-off command reads +0.116 ns on the same path from the partition's views. No tester reads scan_out in those modes, but the path is timed as it stands and not cut.
 - Top mutant survivors. Three in the top's draws (one over all modules, two in control logic) change nothing that the ports can show in a fault-free simulation, and are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
 - The kit's single-port SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid. Sign-off treats the SRAMs as black boxes, so no run shows it, but a flat DRC of the whole chip will. The kit's files are used as shipped.
 
