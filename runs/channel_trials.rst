@@ -85,5 +85,27 @@ Metal5 closes TopMetal1 to the top.
 Opening TopMetal1 would need Metal5 kept free in the partition under the
 tracks that the top would use, about 140 tracks at the 2.28 um pitch, or
 some 320 um of the partitions' width beside the arm, in the pin band whose
-Metal5 the ring ports and buses use. That is a change to the partition's
-routing that this trial did not make. The 240 um arm stays.
+Metal5 the ring ports and buses use.
+
+A ninth trial measured the best that this could give the top, before any
+change to the partition. The same abstract was edited further: its Metal5
+obstruction was cut back, in the 400 um of the partition nearest its pin
+edge, to the supply stripes' columns with the TopMetal1 spacing of 1.64 um
+either side, which left 15 corridors of 16.9 um and one of 12.3 um at the
+edge open on Metal5 and TopMetal1. The top was placed and globally routed as in the eighth trial
+(8 threads):
+
+======================================== ======== ========= =========== ====================== ========
+Trial                                    Arm (um) Die (mm2) Slices > 50 Overflow               Wire (m)
+======================================== ======== ========= =========== ====================== ========
+Metal5 corridors beside the pin edge     130.56   7.390     96          2,032 (TopMetal1: 174) 1.777
+======================================== ======== ========= =========== ====================== ========
+
+TopMetal1's capacity rose from 20,546 to 47,882 and it carried 14.3% of it,
+and the overflow fell from 6,760 to 2,032, most of it on Metal4 (817) and
+Metal5 (965). Setup at global route read -15.3 ns, from detours. The route
+did not clear, and its slices over 50 um are as many as before (81 of them
+north of the centre, where the top has 27 um of logic to fill a 130.56 um
+arm). The partition itself would also have to route with Metal5 taken from
+about two thirds of its pin band, which was not tried. Neither step is
+taken, and the 240 um arm stays.

@@ -38,7 +38,7 @@ The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a reason f
 
 ## Status
 
-Both levels give SIGNOFF PASS in the release run, under the release bars too. The design is not signed off, because one of the project's own checks, the channels, fails. It has had eight well-founded attempts, recorded in runs/, and stays in signoff/pending with its best figure and cause.
+Both levels give SIGNOFF PASS in the release run, under the release bars too. The design is not signed off, because one of the project's own checks, the channels, fails. It has had nine well-founded attempts, recorded in runs/, and stays in signoff/pending with its best figure and cause.
 
 Closed:
 
@@ -53,7 +53,7 @@ Closed:
 
 Open, each with its cause (signoff/pending lists each with its figure):
 
-- Channels (verify-channels). The vertical arm is 240 um wide. Seven floorplans with the partition pins spread along the inner edge and arms of 77 to 160 um overflowed global route or routed only by long detours, because about 140 voxel and drain nets must run along the arm past the centre. An eighth trial opened TopMetal1 over the partitions to the top: the global router still gave the top no TopMetal1 track there, since it treats a block's Metal5 obstruction as closing the layer above, and a 130.56 um arm overflowed by 6,760. Opening it needs Metal5 kept free under those tracks inside the partition, which was not tried (runs/channel_trials.rst).
+- Channels (verify-channels). The vertical arm is 240 um wide. Seven floorplans with the partition pins spread along the inner edge and arms of 77 to 160 um overflowed global route or routed only by long detours, because about 140 voxel and drain nets must run along the arm past the centre. An eighth trial opened TopMetal1 over the partitions to the top: the global router still gave the top no TopMetal1 track there, since it treats a block's Metal5 obstruction as closing the layer above, and a 130.56 um arm overflowed by 6,760. A ninth trial also opened Metal5 corridors under those tracks in the abstract, the best that a partition change could give the top: the overflow fell to 2,032 but did not clear, so the partition change was not made (runs/channel_trials.rst).
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Flat timing's margin. The worst flat setup path, from a partition's last scan flop to scan_out[1] in func and bist, passes by +0.002 ns (+0.073 ns in the earlier release run). The sign-off command reads +0.116 ns on the same path from the partition's views. No tester reads scan_out in those modes, but the path is timed as it stands and not cut.
