@@ -718,6 +718,13 @@ band ends 320 um below the slice memory's pin halo, and no macro stands within
 200 um in front of it. After mirroring, every pin faces the vertical arm
 within 541 um of the horizontal arm's centre line.
 
+The floorplan fixes each ring port's register in the rows beside its pin,
+and its port cell beside the register in the same row: a hold delay cell in
+front of an input register, the port buffer after an output register. In the
+release run (*Release run*) every ring register sits within 48.5 um of its
+pin and every ring port path has at most 122.3 um of wire, inside the 200 um
+band that the ring hop's port budget assumes (*Ring wire trials*).
+
 Top outline
 -----------
 
