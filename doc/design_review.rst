@@ -8,7 +8,9 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Every row below is a fault shown
 with its failing case. The fix is now part of *vrc_core volume ray-casting
 core* and *vrc_core interface*. Rows R9 to R12 were found in a second reading
-of the plan while the specification was written.
+of the plan while the specification was written. Rows R13 to R17 were found
+in a review of the change that was to narrow the vertical arm after release
+1.0.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -197,3 +199,72 @@ run that covers each fault.
        247.5 ns after ``cfg_req`` rises, before and after the port starts the
        access, with the acknowledge placed against the reset and the
        register checked). The RTL without the fix fails it
+   * - R13
+     - With every register placed in the cut's favour, the cut just north of
+       the centre still carries about 205 nets (clock, reset, the voxel
+       handshake and the south partitions' voxels, the beam broadcast and
+       drain control, the north partitions' used drain bytes, 72 ring hops,
+       scan). A 49.92 um arm has 229 vertical tracks, the top's two
+       TopMetal1 straps take 51, and the routing adjustments leave about 139.
+     - high
+     - An arm may be as wide as its logic and nets need, with the plain
+       stretch on each side within 50 um. Every cut was counted before the
+       trials (409 nets north of the centre with the units there), and each
+       trial's arm was sized from the count. No arm narrow enough for the
+       plain stretches routed, so release 1.0's 240 um arm stays.
+     - the cut counts in *vrc_core volume ray-casting core*, section *Cuts
+       across the arms*, against the global route of each trial in *Channel
+       trials*, section *Units gathered at the centre*, and ``make
+       verify-channels`` on the final layout (still failing)
+   * - R14
+     - A cross of 50 um arms has 262,480 um2 of rows. The release's 158,727
+       um2 of top cells would fill 60.5% of them, above the top's placement
+       density of 0.5. The 300 um around the centre has 61,890 um2 of rows
+       against about 56,900 um2 of cells placed there.
+     - high
+     - The area of each stretch is budgeted at the placement density. Filling
+       the whole cross at 0.5 needs a vertical arm of about 74 to 80 um, with
+       logic along its whole length.
+     - cell area per 100 um stretch of the arm against its budget, recorded
+       with each trial in *Channel trials* (``flow/arm_cuts.tcl``)
+   * - R15
+     - Metal5 is blocked over the partitions and TopMetal2 carries only
+       supply, so a top TopMetal1 track over ``u_pipe0`` can be entered only
+       at its ends. A drain net from ``u_pipe0`` to the centre would detour
+       more than 2 mm. The full abstract obstructs TopMetal1 between the
+       stripes, and a top wire that overlaps a partition stripe merges with
+       it and passes DRC.
+     - high for that option
+     - The option serves only nets that pass a partition whole. It was tried
+       at global route only, with an abstract open on TopMetal1 and on Metal5
+       corridors, and did not clear the overflow. The partition was not
+       changed, so no top wire runs over a partition and no overlap check
+       is needed in this release.
+     - *Channel trials*, sections *Routing over the partitions on TopMetal1*
+       and *Units gathered at the centre*, and LVS of the top (sign-off
+       ``lvs``)
+   * - R16
+     - The partition's west edge in R0 becomes the die's east edge in the
+       copies that are mirrored in x. A table pin on the south edge, where
+       the reflectance map blocks Metal1 to Metal4 along the first 421 um,
+       would be 1,100 um from the centre in those copies.
+     - medium
+     - The copies are placed in R0, MY, R180 and MX, so the partition's
+       south-east corner faces the centre in all four. Every signal pin is on
+       the east edge, ordered by distance from that corner, with the table
+       and BIST pins beyond the drain.
+     - ``make verify-ring-wires`` (ring port wires of every copy within 200
+       um), and the horizontal arm's cuts in *Channel trials*
+   * - R17
+     - The weight wx of slice z is bits 15 to 8 of z times ``SHEAR_X``, and
+       wy and wz follow from ``SHEAR_Y`` and ``WEIGHT_Z``, which the
+       sequencer copies at frame start. The flags carry none of these 40
+       bits, so generating the weights inside the partition trades 24 pins
+       for 40. The 9-bit ``in_ray`` port is already unused inside
+       ``vrc_pipe``.
+     - medium
+     - The weights stay at the top. Dropping ``in_ray`` was measured at
+       global route first: it takes 9 to 25 nets off a cut of about 480 and
+       reduced the overflow by 9%, which does not decide the route, so the
+       partition's ports are unchanged.
+     - the boundary count and the trial *A and B* in *Channel trials*

@@ -716,7 +716,10 @@ pins are nearest the south-east corner. The beam inputs follow, then
 ``clk``, ``rst_n`` and ``pipe_id``, the drain, table and BIST ports, and scan. The
 band ends 320 um below the slice memory's pin halo, and no macro stands within
 200 um in front of it. After mirroring, every pin faces the vertical arm
-within 541 um of the horizontal arm's centre line.
+within 541 um of the horizontal arm's centre line. The partition's south-east
+corner faces the centre in all four copies (R0, MY, R180 and MX), so the pins
+keep their order by distance from the centre in every copy, and the table and
+BIST pins lie beyond the drain on the edge along the vertical arm.
 
 The floorplan fixes each ring port's register in the rows beside its pin,
 and its port cell beside the register in the same row: a hold delay cell in
@@ -821,6 +824,50 @@ west  81     Metal3 and Metal5 in turn    0.42        33.6 um  ``cfg_*``
 ===== ====== ============================ =========== ======== ===========================================
 
 Each group is centred on the arm that meets its edge.
+
+Cuts across the arms
+--------------------
+
+A narrower vertical arm must carry every net that crosses it lengthwise. The
+count below is taken from the port lists, for a cut just north of the
+horizontal arm, with every unit of the top at the centre except the voxel
+stream's port registers, which stay at the north edge. Only the pins that the
+top connects are counted, so the 32 drain bits per partition that the pixel
+collection never reads are left out.
+
+========================================================================= =====
+Nets across the cut                                                       Count
+========================================================================= =====
+voxel stream from the north edge (48 lanes, valid, ready), clk, rst_n     52
+each north partition's own pins: voxel lane (12), drain request, valid    188
+and used bytes (34), table read, valid and data (34), BIST busy and fail
+(6), scan in and out (8), 94 for each of the two
+pins shared by all partitions: beam fields (41, ``in_ray`` included),      97
+drain ray (9), table write, select, address and data (43), BIST start,
+scan enable, test mode, main reset
+ring hops between the north and south partitions (12 east, 24 west each)  72
+total                                                                     409
+========================================================================= =====
+
+The south cut carries the pixel stream (34) instead of the voxel stream and
+the same partition and ring nets, about 390. The horizontal arm east of the
+centre carries no net lengthwise. West of the centre it carries the register
+port's 81 nets, and up to 170 near the centre where the crossing joins them.
+
+After the global router's capacity adjustments the vertical arm offers about
+3.6 tracks per um across a cut (Metal2 at 70%, Metal4 and TopMetal1 at 85%),
+before the top's TopMetal1 straps take theirs. The 409 nets therefore need an
+arm of at least 114 um with every track in use, and the register placement
+only moves nets between cuts. The horizontal arm offers 158 tracks.
+
+The top's cells (158,727 um2 on release 1.0's final layout) need 317,000 um2
+of rows at the placement density of 0.5. A cross with an 80 um vertical arm
+holds about 330,000 um2 of rows, so the cells would have to fill the whole
+cross, ends included, and the ends hold little of the top's logic (the
+streams' port registers, about 3,000 um2). *Channel trials* compares these
+counts and budgets with the global route of each trial. No arrangement of
+the top's units routed without overflow at an arm narrow enough to keep the
+plain stretches within 50 um, so the 240 um arm stays.
 
 Utilization
 -----------

@@ -15,3 +15,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+
+# Nets and cells along the arms, on a level with partitions
+if {[llength [block_macros]] > 0 && [[[lindex [block_macros] 0] getMaster] isBlock]} {
+  source $::env(FLOW_DIR)/arm_cuts.tcl
+  report_arm_cuts
+  report_arm_area $placement_density
+}

@@ -109,3 +109,81 @@ north of the centre, where the top has 27 um of logic to fill a 130.56 um
 arm). The partition itself would also have to route with Metal5 taken from
 about two thirds of its pin band, which was not tried. Neither step is
 taken, and the 240 um arm stays.
+
+Units gathered at the centre
+----------------------------
+
+The trials above kept the top's units where the first floorplan put them,
+voxel distribution in the north arm and pixel collection in the south arm, so
+the south partitions' voxel lanes, the beam fields and the north partitions'
+drains ran the arm's length past the centre. A tenth set of trials gathered
+the units around the centre instead. The voxel stream's port registers
+(``lanes_q``, ``beam_valid``) were held at the north edge and the pixel
+stream's (``pix_data``, ``pix_valid``, ``pix_last``) at the south edge. The
+rest of ``vrc_vox_dist`` and ``vrc_pix_collect``, ``vrc_seq``, ``vrc_ring``
+and the main-clock side of ``vrc_cfg_port`` went to one centre region, which
+reached 915 um (at the 80 um arm) or 1,000 um (wider arms) along the arm and
+the horizontal arm from the middle. A gate of a split unit went with the
+registers that drive it where they share one place, else with the first
+register it feeds, so that the drain merge stayed at the centre and only the
+48-bit and 33-bit streams ran the arms. The partition's release views were
+used as they are.
+
+Two variants were added to the same arrangement. The narrower boundary (B)
+left the four partitions' ``in_ray`` pins unconnected in the top's netlist,
+the nine nets that ``vrc_pipe`` never reads, with ``in_flags[5]`` the only
+other input the partition leaves unread. TopMetal1 over the partitions (C)
+used the abstract of the ninth trial, TopMetal1 open and Metal5 cut back to
+corridors in the 400 um beside the pin edge. Neither was made in the
+partition itself.
+
+Each trial was placed and globally routed with ``make congestion-core``'s
+script at 4 threads. The router's congestion iterations were capped at 8 in
+every trial but the first, which ran the default and took 19 minutes, so the
+overflow figures of the others are those at the cap. ``Cut`` is the fullest
+cut across the vertical arm, counted from the terminals of every net on both
+sides of it (``flow/arm_cuts.tcl``), against the arm's vertical tracks on
+Metal2, Metal4 and TopMetal1 after the capacity adjustments. Setup is the
+worst slack at the slow corner on placement parasitics and after global
+route.
+
+================================ ======== ========= ============== ========= ======================================= ======== ===========
+Trial                            Arm (um) Die (mm2) Setup (ns)     Cut       Overflow (Metal2/3/4/5/TopMetal1)       Wire (m) Slices > 50
+================================ ======== ========= ============== ========= ======================================= ======== ===========
+release 1.0 floorplan, again     240.00   7.642     +0.881/+0.746  453/864   0                                       0.960    192
+A, units at the centre           80.16    7.274     -0.040/-24.44  537/288   38,410 (17,471/17,466/2,042/1,387/44)   2.294    37
+A                                120.00   7.366     +0.161/+0.218  507/431   7,971 (3,605/1,554/2,529/243/40)        1.034    67
+A and B                          120.00   7.366     +0.625/+0.298  482/431   7,228 (3,473/1,224/2,320/159/52)        1.011    69
+A and C                          120.00   7.366     +0.606/+0.298  487/431   4,707 (598/46/2,547/1,261/255)          1.036    71
+A and C                          140.16   7.412     +0.650/+0.365  477/504   2,916 (516/11/1,449/743/197)            0.996    80
+A                                160.32   7.459     +0.405/-0.001  471/577   2,361 (1,201/349/719/65/27)             1.004    97
+A, B and C                       160.32   7.459     +0.685/+0.388  456/577   1,214 (234/7/550/318/105)               0.960    93
+================================ ======== ========= ============== ========= ======================================= ======== ===========
+
+No trial routed without overflow. Every overflowed gcell lay within about
+350 um of the horizontal arm, about half of it inside the arm and half over the
+partitions, where the router had carried nets out of the arm. At the centre
+the count is not set by the streams at all. At the fullest cut of the
+120 um trial, 152 nets were the register port's own, 60 the pixel
+collection's and 57 the sequencer's, because a centre region long enough to
+hold the units at a density of 0.5 spreads their logic along the arm, and
+their own nets then run it too. The partitions' used pins (about 94 of each
+partition's own and 97 shared) all meet the arm within 541 um of the centre,
+so no arrangement of the top's units takes them out of the cuts there.
+
+The plain stretches got worse as the arm widened, 37 slices at 80 um and 97
+at 160 um, all at the arm's ends. Gathering the units at the centre leaves
+the ends with the two streams' port registers and their repeaters, about
+3,000 um2 along 200 to 900 um of arm, while an arm wider than 100 um needs a
+strip of logic at least as wide as the arm less 100 um along its whole
+length. Spreading the centre's logic to the ends would only pad them.
+
+The narrower boundary removes 9 to 25 nets from a cut of about 480 and cut
+the overflow by 9%. TopMetal1 over the partitions helped most, by taking
+lanes off Metal2 and Metal3, but at the arms where the ends could still pass
+(below about 100 um) the cut holds nearly twice the tracks that the arm has.
+The partition change that C needs, Metal5 given up in two thirds of its pin
+band with LVS of the merged layout and a TopMetal1 overlap check, was
+therefore not made, and B was not made either, since its nine nets do not
+decide the route. Release 1.0's floorplan stays, and ``verify-channels``
+stays in the pending list.

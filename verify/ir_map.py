@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import re
 import struct
 import sys
 import tomllib
@@ -51,26 +52,41 @@ def add_text(png, texts):
     return png[:start] + chunks + png[start:]
 
 
+def signoff_worst(report, rail, folder):
+    """Drop in volts, node and place of the worst point that sign-off's IR check gives for the rail."""
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    for item in items:
+        if item.get("name") != f"drop/{rail}":
+            continue
+        match = re.search(r"([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)", item.get("text", ""))
+        if match is None:
+            raise InputError(f"{folder}/report.json: unparsed ir item drop/{rail}: {item.get('text')!r}")
+        return float(match.group(1)) / 1e3, match.group(2), (float(match.group(3)), float(match.group(4)))
+    raise InputError(f"{folder}/report.json has no ir item drop/{rail}")
+
+
 def load(folder, role):
-    """The run's level, supply and per rail its pins, drops and taps."""
+    """The run's level, supply and per rail its pins, drops, taps and sign-off's worst point."""
     report = read_report(folder)
     supply = supply_volts(report, folder)
     level = report.get("name") or folder.name
     rails = {}
     for rail in sorted(feeds(report, folder)):
         places, drops, names, _ = read_drops(folder / "ir" / f"{rail}.voltage.csv", supply)
-        rails[rail] = (places, drops, names, read_taps(folder, rail))
+        rails[rail] = (places, drops, names, read_taps(folder, rail), signoff_worst(report, rail, folder))
         worst = drops.argmax()
+        node_drop, node, (node_x, node_y) = rails[rail][4]
         print(f"ir_map: {level} {rail} {role}: {len(drops)} pins, {len(rails[rail][3])} taps, "
-              f"worst {1e3 * drops[worst]:.3f} mV at {names[worst]}")
+              f"worst pin {1e3 * drops[worst]:.3f} mV at {names[worst]}, "
+              f"sign-off's worst {1e3 * node_drop:.3f} mV at {node} ({node_x:.1f}, {node_y:.1f}) um")
     return level, supply, rails
 
 
-def draw(places, drops, taps, lines, supply, top, limit, out, width, bins):
-    x0 = min(places[:, 0].min(), min(tap[1] for tap in taps))
-    x1 = max(places[:, 0].max(), max(tap[3] for tap in taps))
-    y0 = min(places[:, 1].min(), min(tap[2] for tap in taps))
-    y1 = max(places[:, 1].max(), max(tap[4] for tap in taps))
+def draw(places, drops, taps, worst_place, lines, supply, top, limit, out, width, bins):
+    x0 = min(places[:, 0].min(), min(tap[1] for tap in taps), worst_place[0])
+    x1 = max(places[:, 0].max(), max(tap[3] for tap in taps), worst_place[0])
+    y0 = min(places[:, 1].min(), min(tap[2] for tap in taps), worst_place[1])
+    y1 = max(places[:, 1].max(), max(tap[4] for tap in taps), worst_place[1])
     pitch = max(x1 - x0, y1 - y0) / bins
 
     # Keep the worst drop in every bin
@@ -124,8 +140,8 @@ def draw(places, drops, taps, lines, supply, top, limit, out, width, bins):
             top_cell.shapes(tap_layer).insert(db.DBox(centre_x - half_x, centre_y - half_y,
                                                       centre_x + half_x, centre_y + half_y))
 
-    # Mark the worst pin
-    worst_x, worst_y = places[drops.argmax()]
+    # Mark the worst point that sign-off gives, which may be a grid node rather than a cell pin
+    worst_x, worst_y = worst_place
     top_cell.shapes(marker).insert(db.DBox(worst_x - 2 * pitch, worst_y - 2 * pitch,
                                            worst_x + 2 * pitch, worst_y + 2 * pitch))
     label_x = worst_x + 3 * pitch if worst_x < (x0 + x1) / 2 else worst_x - 20 * pitch
@@ -208,7 +224,7 @@ def main():
         supply = runs["after"][1]
         if any(abs(volts - supply) > 0.01 * supply for _, volts, _ in runs.values()):
             raise InputError("the runs' drops refer to different supplies")
-        worst = max(drops.max() for _, _, rails in runs.values() for _, drops, _, _ in rails.values())
+        worst = max(max(drops.max(), node[0]) for _, _, rails in runs.values() for _, drops, _, _, node in rails.values())
         if not worst > 0:
             raise InputError(f"{level} shows no drop on any rail")
         top = scale_top(worst)
@@ -219,25 +235,27 @@ def main():
         # Draw every rail of every run
         args.out.mkdir(parents=True, exist_ok=True)
         for role, (_, _, rails) in runs.items():
-            for rail, (places, drops, names, taps) in rails.items():
+            for rail, (places, drops, names, taps, (node_drop, node, node_place)) in rails.items():
                 index = drops.argmax()
                 lines = [f"{level} {rail} {role}, power-virus workload",
-                         f"worst {1e3 * drops[index]:.2f} mV ({100 * drops[index] / supply:.2f}%) "
-                         f"at ({places[index][0]:.0f}, {places[index][1]:.0f}) um"]
+                         f"worst {1e3 * node_drop:.2f} mV ({100 * node_drop / supply:.2f}%) "
+                         f"at ({node_place[0]:.0f}, {node_place[1]:.0f}) um"]
                 out = args.out / f"ir_{level}_{rail}_{role}.png"
-                filled = draw(places, drops, taps, lines, supply, top, limit, out, args.width, args.bins)
+                filled = draw(places, drops, taps, node_place, lines, supply, top, limit, out, args.width, args.bins)
                 png = add_text(out.read_bytes(), {
                     "Title": f"IR drop of {level} {rail} {role} the grid change, power-virus workload",
                     "Software": "verify/ir_map.py",
                     "Comment": "Generated file, written by verify/ir_map.py (make verify-ir-maps) from the "
                                "sign-off IR analysis. Do not edit.",
-                    "Description": f"worst {1e3 * drops[index]:.3f} mV ({100 * drops[index] / supply:.3f}%) at "
-                                   f"{names[index]} ({places[index][0]:.2f}, {places[index][1]:.2f}) um, "
+                    "Description": f"worst {1e3 * node_drop:.3f} mV ({100 * node_drop / supply:.3f}%) at "
+                                   f"{node} ({node_place[0]:.2f}, {node_place[1]:.2f}) um as sign-off gives it, "
+                                   f"worst cell pin {1e3 * drops[index]:.3f} mV at {names[index]} "
+                                   f"({places[index][0]:.2f}, {places[index][1]:.2f}) um, "
                                    f"{len(taps)} taps, scale 0 to {1e3 * top:g} mV",
                 })
                 out.write_bytes(png)
-                print(f"ir_map: {rail} {role}: {len(drops)} pins in {filled} bins, worst {1e3 * drops[index]:.2f} mV "
-                      f"at {names[index]}; wrote {out} ({len(png)} bytes)")
+                print(f"ir_map: {rail} {role}: {len(drops)} pins in {filled} bins, worst {1e3 * node_drop:.2f} mV "
+                      f"at {node}, marked; wrote {out} ({len(png)} bytes)")
     except InputError as error:
         print(f"FAIL: {error}")
         return 1
