@@ -79,10 +79,10 @@ gplace-pipe: $(PIPE_DIR)/3_gplace.odb
 place-pipe: $(PIPE_DIR)/3_place.odb
 
 # Partition views for the top, one corner a session
-$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl
+$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl flow/timing_model.tcl
 	$(PIPE_ENV) CORNER=slow $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_slow.log
 
-$(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl
+$(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl flow/timing_model.tcl
 	$(PIPE_ENV) CORNER=$* $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_$*.log
 
 .PHONY: views-pipe

@@ -23,6 +23,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Partition views
+#
+# A run that reads the partitions as their Liberty views sees neither their registers nor their wires to the top.
+# The margins below cover what the views cannot show. The flat run, with the partitions' netlists, needs none of them.
+set pipe_views [get_lib_cells -quiet */vrc_pipe]
+
+# Derate the views' clock-to-output arcs early by 7%, because their tables take the top's wire as a lumped load and
+# read the early delay up to 1.1% late
+if {[llength $pipe_views]} {
+    set_timing_derate -early -cell_delay 0.93 $pipe_views
+}
+
 # Hold scan and test control inactive
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -35,17 +47,24 @@ set_load 0.020 [all_outputs]
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Margin on clk port budgets with the partition views
+#
+# The mean arrival of clk then counts only the top's own registers. Their mean is 0.08 ns later than that of all the
+# core's registers, most of them inside the partitions, at the slow corner and 0.03 ns earlier at the fast corner.
+# Every clk port budget is tightened by 0.08 ns on both edges.
+set clk_margin [expr {[llength $pipe_views] ? 0.08 : 0.0}]
+
 # Voxel stream
-set_input_delay {*}$clk_outside -max 4.5 [get_ports {vox_valid vox_data[*]}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {vox_valid vox_data[*]}]
-set_output_delay {*}$clk_outside -max 4.5 [get_ports vox_ready]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports vox_ready]
+set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports {vox_valid vox_data[*]}]
+set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports {vox_valid vox_data[*]}]
+set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports vox_ready]
+set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports vox_ready]
 
 # Pixel stream
-set_input_delay {*}$clk_outside -max 3.75 [get_ports pix_ready]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports pix_ready]
-set_output_delay {*}$clk_outside -max 3.75 [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$clk_outside -max [expr {3.75 + $clk_margin}] [get_ports pix_ready]
+set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports pix_ready]
+set_output_delay {*}$clk_outside -max [expr {3.75 + $clk_margin}] [get_ports {pix_valid pix_data[*]}]
+set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports {pix_valid pix_data[*]}]
 
 # Register port
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
@@ -62,10 +81,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_in]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_out]
 set_input_delay {*}$cfg_outside -max 4.5 [get_ports {scan_in[18]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$cfg_outside -max 4.5 [get_ports {scan_out[18]}]

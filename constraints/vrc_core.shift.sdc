@@ -23,6 +23,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Partition views
+#
+# A run that reads the partitions as their Liberty views sees neither their registers nor their wires to the top.
+# The margins below cover what the views cannot show. The flat run, with the partitions' netlists, needs none of them.
+set pipe_views [get_lib_cells -quiet */vrc_pipe]
+
+# Derate the views' clock-to-output arcs early by 7%, because their tables take the top's wire as a lumped load and
+# read the early delay up to 1.1% late
+if {[llength $pipe_views]} {
+    set_timing_derate -early -cell_delay 0.93 $pipe_views
+}
+
 # Shift with the clock gates open and resets under tester control
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -36,6 +48,13 @@ set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 set tester_side 10.0
 
+# Margin on clk port budgets with the partition views
+#
+# The mean arrival of clk then counts only the top's own registers. Their mean is 0.08 ns later than that of all the
+# core's registers, most of them inside the partitions, at the slow corner and 0.03 ns earlier at the fast corner.
+# Every clk port budget is tightened by 0.08 ns on both edges.
+set clk_margin [expr {[llength $pipe_views] ? 0.08 : 0.0}]
+
 # Scan chains, 0 to 17 on clk and 18 on cfg_clk
 set clk_scan_in {}
 set clk_scan_out {}
@@ -43,10 +62,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max $tester_side [get_ports $clk_scan_in]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max $tester_side [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max [expr {$tester_side + $clk_margin}] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max [expr {$tester_side + $clk_margin}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_out]
 set_input_delay {*}$cfg_outside -max $tester_side [get_ports {scan_in[18]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$cfg_outside -max $tester_side [get_ports {scan_out[18]}]
@@ -54,11 +73,11 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[18]}]
 
 # Voxel and pixel streams
 set stream_in [get_ports {vox_valid vox_data[*] pix_ready}]
-set_input_delay {*}$clk_outside -max $tester_side $stream_in
-set_input_delay {*}$clk_outside -min 0.0 $stream_in
+set_input_delay {*}$clk_outside -max [expr {$tester_side + $clk_margin}] $stream_in
+set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] $stream_in
 set stream_out [get_ports {vox_ready pix_valid pix_data[*]}]
-set_output_delay {*}$clk_outside -max $tester_side $stream_out
-set_output_delay {*}$clk_outside -min 0.0 $stream_out
+set_output_delay {*}$clk_outside -max [expr {$tester_side + $clk_margin}] $stream_out
+set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] $stream_out
 
 # Register port
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
@@ -75,6 +94,15 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_out
 # latency, as in the functional mode, and cut hold.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Partition resets with the partition views
+#
+# A view checks rst_n against the partition's own clock tree, so the bound above, which ignores clock latency, would
+# still credit the tree's insertion delay of up to 2.4 ns at the slow corner. The partitions' reset pins are bounded
+# that much tighter.
+if {[llength $pipe_views]} {
+    set_max_delay [expr {8.333 - 2.4}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_pipe*/rst_n]
+}
 
 # Crossings between clk and cfg_clk
 #

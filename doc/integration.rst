@@ -326,12 +326,15 @@ The corners are the kit's own. Slow is 1.08 V and 125 C, typical 1.20 V and
 25 C, and fast 1.32 V and -40 C for the standard cells (-55 C in the SRAM
 models). The SPEF files come from one extraction with the platform's nominal
 rules, with the capacitance scaled by 1.11 at the slow corner and 0.89 at the
-fast corner and the resistance the same at every corner. The Liberty models
-time the functional mode, which the bist mode shares, so you must time the
-scan shift with the netlist and the SPEF. The SDC files take their port
-reference from the sign-off command's SDC helper (``sdc.tcl``), which your
-timing tool must read too, or you must replace that reference with the
-insertion delay above.
+fast corner (1.12 and 0.88 for ``vrc_pipe``, as sign-off scales them) and the
+resistance the same at every corner. The ``vrc_pipe`` Liberty models carry
+derated setup and hold tables, and the top's constraints add the margins that
+*vrc_core volume ray-casting core*, section *Timing views*, derives. The
+Liberty models time the functional mode, which the bist mode shares, so you
+must time the scan shift with the netlist and the SPEF. The SDC files take
+their port reference from the sign-off command's SDC helper (``sdc.tcl``),
+which your timing tool must read too, or you must replace that reference with
+the insertion delay above.
 
 The GDS contains the four partitions and every SRAM macro. The kit's SRAM
 layouts are used as shipped. Their bit-cell kit cells (``RM_IHPSG13_1P_BITKIT_*``

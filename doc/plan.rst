@@ -565,6 +565,61 @@ timing of the third sign-off pass missed setup by 0.069 ns at three partition
 scan inputs in func and bist, through hold delay cells that the partition's
 shift-mode hold repair places at its scan inputs.
 
+Timing views
+============
+
+The top is signed off with each partition read as its Liberty view, so a
+view must never read more slack than flat timing of the same path. The flat
+run (``make verify-flat-sta``), with every partition's netlist and
+parasitics, is the reference.
+
+OpenSTA's ``write_timing_model`` ignores ``set_timing_derate``, takes the
+clock and input pins at zero transition, and writes one clock-to-output arc
+that serves early and late alike. The top derates the model's delay arcs by
+its own 5% but derates no check arc, so every setup and hold value on a
+partition input lacked the 5% on the partition's data path and clock tree.
+On the release run (486322a) at the slow corner, u_pipe1/in_wz[1] read
+0.522 ns more setup slack through the view than flat, and u_pipe0/scan_in[2]
+0.237 ns more hold slack. The zero transition at the clock pin, where the
+top's tree delivers 0.078 to 0.088 ns, made each clock-to-output arc about
+0.05 ns short. On u_pipe0's last scan flop to scan_out[1] the view's arc from
+u_pipe0/clk read 3.646 ns (3.473 ns in the table, times 1.05) where the flat
+path reads 3.676 ns, and the port's required time was 0.083 ns later, because
+the top's mean clock arrival then counts only its own 1,301 registers
+(2.904 ns) while flat timing counts all 19,089 (2.824 ns). Together they give
+the 0.114 ns between sign-off (+0.116 ns) and flat timing (+0.002 ns). In shift,
+rst_n reaches the partitions' registers directly and is bounded by
+``set_max_delay -ignore_clock_latency``. The view checks rst_n against its
+own clock tree, so it still credited about 2.1 ns of the partition's insertion
+delay and read +3.967 ns where flat timing reads +1.567 ns. Sign-off's worst
+shift path (+2.106 ns) was therefore a top register. The flat run is not
+pessimistic. Both runs have reconvergence pessimism removal on, every clock
+path is derated once, and the views' parasitics had 1% less capacitance than
+sign-off's (scaled by 1.11 and 0.89 where sign-off scales by 1.12 and 0.88).
+
+The views are now written as follows (``flow/timing_model.tcl``, from
+``flow/views.tcl`` and ``flow/vrc_pipe/abstract.tcl``):
+
+- The parasitics are scaled as sign-off scales them.
+- The clock pin gets 0.09 ns of transition at the slow corner and 0.05 ns
+  at the fast one, and each clock-to-output table is shifted to the
+  measured late delay less the top's derate.
+- Every setup and hold value is measured with the derates on and is written
+  as a table against the clock and the input transition.
+
+Three limits of a Liberty view remain, and the top's constraints cover them
+only where the partitions are read as views. Each clk port budget is
+tightened by 0.08 ns on both edges for the registers that the view hides. The
+views' clock-to-output arcs are derated early by 7%, because the tables take
+the top's wire as a lumped load and read the early delay up to 1.1% late. In
+shift, the partitions' reset pins are bounded to 5.933 ns, the 8.333 ns bound
+less the partition's longest clock insertion (2.31 ns at the slow corner,
+taken as 2.4 ns). The flat run reads none of these margins. With them, no
+partition pin reads more than 0.003 ns more slack through the views than flat
+in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
+The 0.08 ns and the 2.4 ns hold for the release run's clock trees, so you
+must compare the two again whenever a tree changes.
+
 RTL freeze
 ==========
 

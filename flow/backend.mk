@@ -70,7 +70,7 @@ $(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb $(PIPE_DIR)/srams.gds verify/gds_ce
 
 # Hand-off views in the views folder, one corner a session: Liberty and SPEF
 # at each corner, and with the slow one the LEF abstract, netlist and SDC
-$(PIPE_DIR)/views_%.done: $(PIPE_DIR)/final.odb flow/views.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+$(PIPE_DIR)/views_%.done: $(PIPE_DIR)/final.odb flow/views.tcl flow/timing_model.tcl $(PIPE_BACKEND) $(PIPE_SDC)
 	$(PIPE_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(PIPE_DIR)/views_$*.log
 	touch $@
 

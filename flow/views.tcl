@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/timing_model.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 
@@ -15,7 +16,12 @@ require_file $build_dir/final.odb
 read_libraries [list $corner]
 read_db $build_dir/final.odb
 
-# Extract this corner
+# Extract this corner as sign-off does
+#
+# The top is signed off on these views against parasitics scaled by 1.12 at the
+# slow corner and 0.88 at the fast one, where the flow's own repair uses 1.11
+# and 0.89, so the views take sign-off's scale.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 write_corner_spefs $views/$design [list $corner]
 read_spef $views/${design}_$corner.spef
 
@@ -26,7 +32,7 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_constraints
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_partition_model $design $corner $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"
 
 # Write the abstract, the netlist and the constraints once, with the slow corner

@@ -51,3 +51,5 @@ the floorplans tried for a narrower vertical arm in *Channel trials*
 (``channel_trials.rst``), with the trial of top-level routing over the
 partitions, and the trials on the ring wires, with the change that the
 release run at 486322a adopted, in *Ring wire trials* (``ring_wire_trial.rst``).
+The partition's timing views were compared with flat timing of the release
+run, and corrected, in *Timing views* (``timing_views.rst``).

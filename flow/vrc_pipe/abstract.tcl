@@ -1,6 +1,7 @@
 # Partition abstract for the top: LEF and one corner's timing model
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/timing_model.tcl
 
 set corner $::env(CORNER)
 set views $build_dir/views
@@ -29,7 +30,7 @@ set ::env(SDC_FILE) $sdc_copy
 read_constraints
 set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
-write_timing_model -library_name vrc_pipe_$corner -cell_name vrc_pipe $views/vrc_pipe_$corner.lib
+write_partition_model vrc_pipe $corner $views/vrc_pipe_$corner.lib
 puts "abstract: wrote $views/vrc_pipe_$corner.lib"
 
 # Block every routing layer that the partition uses, as the top must not route
