@@ -922,7 +922,11 @@ cross, ends included, and the ends hold little of the top's logic (the
 streams' port registers, about 3,000 um2). *Channel trials* compares these
 counts and budgets with the global route of each trial. No arrangement of
 the top's units routed without overflow at an arm narrow enough to keep the
-plain stretches within 50 um, so the 240 um arm stays.
+plain stretches within 50 um, so the 240 um arm stays. The closest was a
+123.84 um arm with the table, BIST and scan pins moved, in the abstract only,
+to the partition's edge along the horizontal arm: its vertical cuts fitted
+(303 nets against 445 tracks), but the register port's own nets along the
+49 um horizontal arm overflowed it by 1,708 gcells.
 
 Utilization
 -----------

@@ -187,3 +187,52 @@ band with LVS of the merged layout and a TopMetal1 overlap check, was
 therefore not made, and B was not made either, since its nine nets do not
 decide the route. Release 1.0's floorplan stays, and ``verify-channels``
 stays in the pending list.
+
+Table, BIST and scan pins on the horizontal arm
+-----------------------------------------------
+
+The count at the centre showed that the partitions' table, BIST and scan pins,
+beyond the drain on the edge along the vertical arm, put about 190 nets into
+the cut north of the centre and as many south of it. An eleventh set of trials
+tried these 94 pins on the partition's south edge instead, which faces the
+horizontal arm in every copy, from the south-east corner westwards. The pins
+were moved in a copy of the release abstract only (Metal2, at 1.44 um over
+134 um or at 2.88 um over 270 um), and the partition was not changed. The
+top kept release 1.0's arrangement (voxel distribution north, pixel
+collection south, sequencer and ring at the centre), with each stretch of the
+vertical arm held to a strip of its own share, and the main-clock side of the
+register port either at the centre of the vertical arm or along the
+horizontal arm on both sides of it. Each trial was run as in the tenth set.
+
+============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
+Trial                                         Arm (um) Die (mm2) Setup (ns)     Vertical Horiz.   Overflow (Metal2/3/4/5/TopMetal1)     Wire (m) Slices > 50
+============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
+pins moved, port in the 300 um centre         130.56   7.390     -1.329/-1.431  606/470  322/158  14,780 (5,502/2,536/5,379/1,102/261)  1.147    110
+port along the horizontal arm, 400 um a side  123.84   7.375     +0.131/+0.024  303/445  274/158  2,801 (349/1,454/196/801/1)          0.952    54
+same, centre strip of its own share           123.84   7.375     -0.251/+0.376  310/445  296/158  3,245 (453/1,967/179/646/0)          0.968    12
+same, pins at 2.88 um, 600 um a side          123.84   7.375     +0.313/-0.095  310/445  255/158  1,708 (385/973/102/248/0)            0.972    15
+port at the centre of the vertical arm        134.40   7.399     +0.061/-0.103  550/483  221/158  6,081 (3,212/995/1,741/79/54)        1.019    71
+same, pins at 1.44 um                         134.40   7.399     -0.008/-0.298  555/483  199/158  6,161 (3,172/994/1,842/91/62)        1.002    71
+============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
+
+``Vertical`` and ``Horiz.`` are the fullest cut of each arm against its
+tracks. With the register port's main-clock side along the horizontal arm,
+the vertical arm's fullest cut fell from 453 nets (release 1.0) to 303, well
+inside its 445 tracks at 123.84 um, and the best trial left 1,708 gcells of
+overflow, nearly all on Metal3 and Metal5 in the horizontal arm within 600
+um of the centre. There the fullest cut held 255 nets against 158 tracks:
+141 of them were the register port's own nets, which run along the arm
+because its 32,000 um2 of cells (the 128 table read-back registers among
+them) need about 600 um of a 49 um arm on each side at a density of 0.5, and
+the rest the shared table write data and the scan nets. With the port at the
+centre of the vertical arm instead, its own nets crossed the vertical cuts
+(550 against 483 tracks). The horizontal arm cannot be widened, because east
+of the centre it holds no top logic and is a plain channel itself.
+
+The plain stretches were nearly met: with each stretch of the vertical arm
+held to a centred strip of its share, only 12 to 15 slices were over 50 um,
+at the joint of the centre and north stretches. A layout along these lines
+would need the register port's read-back split by partition side, so that
+each side's table registers merge before they run along the arm, which is an
+RTL change to ``vrc_cfg_port``, and the partition's pins moved as tried here.
+Neither was made in this release.
