@@ -17,6 +17,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path transition limit
+#
+# The SRAM clock pins are characterised to 0.595 ns at the slow corner and only 0.38 ns at the fast one, the
+# tightest of any clock pin, since the clock buffers, gates and flops accept 2.5 ns. One limit at 0.38 ns holds at
+# both corners and keeps the SRAM clock pins 36% inside their slow-corner limit.
+set_max_transition -clock_path 0.38 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

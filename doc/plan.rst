@@ -401,6 +401,19 @@ enable on ``scan_en``. All flops are scanned. The 19 scan chains (four per
 partition, three at the top) do not cross clock domains and do not end on a
 synchronizer's first stage.
 
+Every mode limits the transition on the clock paths to 0.38 ns
+(``set_max_transition -clock_path``). The SRAM clock pins are characterised to
+0.595 ns at the slow corner and only to 0.38 ns at the fast one, while the
+clock buffers, gates and flops accept 2.5 ns, so the limit is the tightest
+clock pin at any corner. The tree is built to it at the slow corner. Every SRAM
+clock pin is driven by an ``sg13g2_buf_16``, because its route detours around
+the macros and reads far slower extracted than at placement. Where a clock net
+reads over 80% of the limit at placement, its buffer is upsized, or a clock
+gate gets a buffer beside it, since the gates come in one drive strength.
+OpenSTA does not report a clock-path limit among its slew checks, so
+``make verify-clock-slew`` reads the slew at every pin of the tree in each
+mode at both corners on the final layout, and fails where one is over.
+
 The gates in front of the register port's registers and the BIST engine are
 also open during reset (the BIST engine's from a register that is set while
 ``rst_n`` is asserted, because ``rst_n`` reaches the gate too late after the

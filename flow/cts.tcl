@@ -247,6 +247,28 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 
+# Drive every SRAM clock pin from the largest clock buffer. Its route detours
+# around the macros, whose Metal1 to Metal4 it cannot cross, so placement
+# underestimates it: one class table pin read under 0.25 ns at placement and
+# 0.435 ns extracted.
+set upsized 0
+dict for {name iterms} $macro_clocks {
+  foreach iterm $iterms {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} continue
+    replace_cell [$driver getName] $cts_root_buffer
+    incr upsized
+  }
+}
+puts "cts: $upsized SRAM clock drivers upsized to $cts_root_buffer"
+
+# Repair the clock pins over the constraints' transition limit, less a margin
+estimate_parasitics -placement
+repair_clock_slew [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}] \
+  [concat $cts_buffers $cts_root_buffer] -placement
+detailed_placement
+estimate_parasitics -placement
+
 # Measure each SRAM's clock advance over the registers that drive its inputs
 # and capture its outputs, and the slack on both sides of the SRAM
 proc macro_neighbours {inst} {
@@ -315,7 +337,7 @@ check_supply_pins
 # Report timing, the repair cells and the area
 estimate_parasitics -placement
 report_stage_timing "tree, repaired" $build_dir/4_cts
-set added [count_named {hold clkbuf clkload delaybuf clksplit rebuffer split}]
+set added [count_named {hold clkbuf clkload delaybuf clksplit clkslew rebuffer split}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
 set hold_cells [dict get $added hold]
 if {$hold_cells > $hold_cell_budget} {

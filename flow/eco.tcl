@@ -64,6 +64,21 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
   }
   dict set drivers [[$iterm getNet] getName] $iterm
 }
+
+# Add the clock nets over the constraints' clock-path transition limit, less
+# the margin, since report_check_types leaves that limit out
+set clock_target [expr {[clock_slew_limit] * (1 - $eco_electrical_margin / 100.0)}]
+foreach row [clock_pins_over $clock_target] {
+  set net [$block findNet [get_full_name [get_nets -of_objects [lindex $row 1]]]]
+  if {$net eq "NULL" || [dict exists $drivers [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$net getName] $iterm
+      puts [format "eco: clock net %s at %.3f ns, over %.3f ns" [$net getName] [lindex $row 0] $clock_target]
+    }
+  }
+}
+
 set split 0
 dict for {name driver} $drivers {
   lassign [$driver getAvgXY] found driver_x driver_y

@@ -107,3 +107,134 @@ proc write_corner_spefs {prefix corners} {
     puts "extract: wrote ${prefix}_$corner.spef, capacitance times $scale"
   }
 }
+
+# Clock-path transition limit that the constraints set, in ns
+proc clock_slew_limit {} {
+  set file [open $::env(SDC_FILE)]
+  set sdc [read $file]
+  close $file
+  if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]} $sdc -> limit]} {
+    fail "$::env(SDC_FILE) sets no clock-path transition limit on all clocks"
+  }
+  return $limit
+}
+
+# Clock-network pins whose slew is over a limit, worst first, as {slew pin}
+# pairs. The slew is the worst of the loaded corners.
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend over [list $slew $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+# Worst clock-network pin slew, as {slew name}
+proc worst_clock_slew {} {
+  lassign [lindex [clock_pins_over 0.0] 0] slew pin
+  return [list $slew [get_full_name $pin]]
+}
+
+# Repair the clock nets that have a pin over the slew target. A clock buffer
+# under the largest size is upsized. A clock gate or a port gets a buffer
+# beside it, and the largest buffer gets a repeater halfway to its far loads.
+proc repair_clock_slew {target buffers estimate} {
+  set block [ord::get_db_block]
+  set largest [lindex $buffers end]
+  set resized 0
+  set inserted 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set nets {}
+    foreach row [clock_pins_over $target] {
+      set pin [lindex $row 1]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+    if {[dict size $nets] == 0} break
+    set changed 0
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        set port [lindex [$net getBTerms] 0]
+        if {$port eq ""} continue
+        lassign [$port getFirstPinLocation] found driver_x driver_y
+        set master ""
+      } else {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set master [[$driver getInst] getMaster]
+      }
+
+      # Upsize a clock buffer
+      set size [expr {$master eq "" ? -1 : [lsearch $buffers [$master getName]]}]
+      if {$size >= 0 && [$master getName] ne $largest} {
+        replace_cell [[$driver getInst] getName] [lindex $buffers [expr {$size + 1}]]
+        puts "clock slew: $name, driver [[$driver getInst] getName] upsized to [lindex $buffers [expr {$size + 1}]]"
+        incr resized
+        incr changed
+        continue
+      }
+
+      # Put a repeater halfway to the far loads of the largest buffer
+      set loads {}
+      set far 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set far [expr {max($far, $distance)}]
+        lappend loads [list $distance $x $y $iterm]
+      }
+      if {[llength $loads] == 0} continue
+      set location [list [um $driver_x] [um $driver_y]]
+      set pins {}
+      if {$size >= 0} {
+        set x_sum 0
+        set y_sum 0
+        foreach load $loads {
+          lassign $load distance x y iterm
+          if {$distance < $far / 2} continue
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set x_sum [expr {$x_sum + $x}]
+          set y_sum [expr {$y_sum + $y}]
+        }
+        set location [list [um [expr {($driver_x + $x_sum / [llength $pins]) / 2}]] \
+          [um [expr {($driver_y + $y_sum / [llength $pins]) / 2}]]]
+      }
+
+      # Buffer the net beside its gate or port, or the far loads at the repeater
+      set core [$block getCoreArea]
+      lassign $location x y
+      set x [expr {min(max($x, [um [$core xMin]]), [um [$core xMax]] - 10.0)}]
+      set y [expr {min(max($y, [um [$core yMin]]), [um [$core yMax]] - 10.0)}]
+      if {[llength $pins] > 0} {
+        insert_buffer -buffer_cell $largest -load_pins $pins -buffer_name clkslew_$inserted \
+          -net_name clknet_slew_$inserted -location [list $x $y]
+      } else {
+        insert_buffer -buffer_cell $largest -net $name -buffer_name clkslew_$inserted \
+          -net_name clknet_slew_$inserted -location [list $x $y]
+      }
+      puts [format "clock slew: %s, %s at (%.0f, %.0f) um driving %s" $name clkslew_$inserted $x $y \
+        [expr {[llength $pins] > 0 ? "[llength $pins] far loads" : "every load"}]]
+      incr inserted
+      incr changed
+    }
+    if {$changed == 0} break
+    estimate_parasitics $estimate
+  }
+  lassign [worst_clock_slew] worst pin
+  puts [format "clock slew: %d buffers upsized, %d inserted, worst %.3f ns at %s against a target of %.3f ns" \
+    $resized $inserted $worst $pin $target]
+}

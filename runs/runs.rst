@@ -6,13 +6,14 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last five rows are routed: the
+placed partition and are estimates. The last six rows are routed: the
 final layouts of two release runs, with sign-off's slack, DRC and cell area
-and the flow's global-route overflow, and the ring wire trial's partition after its
+and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
-tree. Cell area counts standard cells, ties and buffers,
-without macros.
+tree, and the partition rebuilt with the clock-path slew repair, with the
+flow's own timing and the router's violation count on its final layout.
+Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 Level     Run                                           WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC        Cell area      Record
@@ -34,6 +35,7 @@ vrc_core  earlier release run 9e609ab, final layout     +0.105    0.000     +0.0
 vrc_pipe  ring delay cells in the floorplan, ECO        +0.648    0.000     -0.073    0         0          488,957        Ring wire trials
 vrc_pipe  release run 486322a, final layout             +0.131    0.000     +0.048    0         0          497,372        Release run
 vrc_core  release run 486322a, final layout             +0.116    0.000     +0.086    0         0          158,727        Release run
+vrc_pipe  clock-path slew repair, final layout         +0.576    0.000     +0.066    0         0          495,836        Clock-path slew
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -53,3 +55,5 @@ partitions, and the trials on the ring wires, with the change that the
 release run at 486322a adopted, in *Ring wire trials* (``ring_wire_trial.rst``).
 The partition's timing views were compared with flat timing of the release
 run, and corrected, in *Timing views* (``timing_views.rst``).
+The clock-path slew limit, the release trees against it and the repair of the
+tree are in *Clock-path slew* (``clock_slew.rst``).

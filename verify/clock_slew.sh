@@ -49,11 +49,32 @@ if [ ${#limits[@]} -eq 0 ]; then
   exit 0
 fi
 
+# With --require, every level and mode must set its own limit
+if [ $require_limit -eq 1 ]; then
+  for level in vrc_pipe vrc_core; do
+    for mode in $modes; do
+      [[ " ${limits[*]} " == *" $level|$mode|"* ]] || fail "$constraints/$level.$mode.sdc sets no clock-path slew limit"
+    done
+  done
+fi
+
 # Take the final netlists and parasitics from each level's sign-off run, or the placed netlists
 case $stage in
   final)
     pipe_netlist=$pipe/layout/final.v
     core_netlist=$core/layout/final.v
+    require "$pipe_netlist" "$core_netlist"
+    mkdir -p "$out/parasitics"
+    for corner in slow fast; do
+      for level in vrc_pipe vrc_core; do
+        folder=$pipe
+        [ "$level" = vrc_core ] && folder=$core
+        found=("$folder"/parasitics/"$corner"_*.spef)
+        [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "no single $corner parasitics file in $folder/parasitics"
+        rewrite_spef "${found[0]}" "$out/parasitics/$level.$corner.spef"
+        echo "slew: $level $corner parasitics from ${found[0]}"
+      done
+    done
     tree=1
     ;;
   place)
@@ -68,34 +89,50 @@ case $stage in
 esac
 require "$pipe_netlist" "$core_netlist"
 
-# Measure each limited mode at both corners
-failures=0
+# Measure each limited mode at both corners, a few sessions at a time
+jobs=${CLOCK_SLEW_JOBS:-3}
+runs=()
 for entry in "${limits[@]}"; do
   IFS='|' read -r level mode limit clocks <<< "$entry"
   for corner in slow fast; do
-    spefs=()
-    if [ "$stage" = final ]; then
-      spefs=(PIPE_SPEF="$(echo "$pipe"/parasitics/"$corner"_*.spef)" CORE_SPEF="$(echo "$core"/parasitics/"$corner"_*.spef)")
-      for spef in "${spefs[@]}"; do
-        require "${spef#*=}"
-      done
-    fi
     name=$level.$mode.$corner
-    echo "slew: measuring $level $mode at the $corner corner against $limit ns on clocks $clocks"
-    (cd "$repo" && export LEVEL="$level" MODE="$mode" CORNER="$corner" SDC="$constraints/$level.$mode.sdc" \
-      LIMIT_NS="$limit" LIMIT_CLOCKS="$clocks" CLOCK_TREE_BUILT=$tree PIPE_NETLIST="$pipe_netlist" \
-      CORE_NETLIST="$core_netlist" REPORT="$out/$name.over.txt" "${spefs[@]}" \
-      && run_limited 3600 "$out/$name.log" sta -no_splash -exit "$here/clock_slew.tcl")
-    line=$(grep '^slew: RESULT' "$out/$name.log")
-    [ -n "$line" ] || { grep -m3 'FAIL\|Error' "$out/$name.log"; fail "$name gave no result (log $out/$name.log)"; }
-    echo "$line"
-    [[ $line =~ ,\ ([0-9]+)\ over$ ]] || fail "unparsed result in $out/$name.log: $line"
-    if [ "${BASH_REMATCH[1]}" -gt 0 ]; then
-      failures=$((failures + 1))
+    runs+=("$name")
+    rm -f "$out/$name".*
+    settings=(LEVEL="$level" MODE="$mode" CORNER="$corner" SDC="$constraints/$level.$mode.sdc" LIMIT_NS="$limit"
+      LIMIT_CLOCKS="$clocks" CLOCK_TREE_BUILT=$tree PIPE_NETLIST="$pipe_netlist" CORE_NETLIST="$core_netlist"
+      REPORT="$out/$name.over.txt")
+    if [ "$stage" = final ]; then
+      settings+=(PIPE_SPEF="$out/parasitics/vrc_pipe.$corner.spef" CORE_SPEF="$out/parasitics/vrc_core.$corner.spef")
     fi
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+    echo "slew: measuring $level $mode at the $corner corner against $limit ns on clocks $clocks"
+    (cd "$repo" && env "${settings[@]}" timeout 3600 sta -no_splash -exit "$here/clock_slew.tcl" > "$out/$name.log" 2>&1
+      echo $? > "$out/$name.status") &
   done
+done
+wait
+
+# Gather every result, and fail on a missing one or any pin over its limit
+failures=0
+for name in "${runs[@]}"; do
+  line=$(grep '^slew: RESULT' "$out/$name.log")
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = 124 ]; then
+    fail "$name timed out (log $out/$name.log)"
+  fi
+  [ -n "$line" ] || { grep -m3 'FAIL\|Error' "$out/$name.log"; fail "$name gave no result (log $out/$name.log)"; }
+  if [ "$stage" = final ] && ! grep -q '^flat: parasitics from' "$out/$name.log"; then
+    fail "$name read no parasitics (log $out/$name.log)"
+  fi
+  echo "$name: ${line#slew: RESULT }"
+  [[ $line =~ ,\ ([0-9]+)\ over$ ]] || fail "unparsed result in $out/$name.log: $line"
+  if [ "${BASH_REMATCH[1]}" -gt 0 ]; then
+    failures=$((failures + 1))
+    sort -rn "$out/$name.over.txt" | head -5 | sed "s/^/slew:   $name over: /"
+  fi
 done
 if [ $failures -gt 0 ]; then
   fail "$failures mode and corner runs have clock pins over their limit (lists in $out/*.over.txt)"
 fi
-echo "slew: PASS, every clock-tree pin within its limit"
+echo "slew: PASS, every clock-tree pin within its limit in ${#runs[@]} mode and corner runs"

@@ -26,6 +26,23 @@ run_limited() {
   return "$status"
 }
 
+# Copy each parasitics file with '/' as divider and the '/' inside flat cell
+# names escaped, since sta would read those as hierarchy
+rewrite_spef() {
+  local source=$1 target=$2
+  awk '
+    /^\*DIVIDER/ { divider = $2; print "*DIVIDER /"; next }
+    /^\*(NAME_MAP|PORTS|D_NET|POWER_NETS|GROUND_NETS)/ { body = 1 }
+    body && /\\\|/ { escaped = 1 }
+    body && !/^\/\// && divider == "|" { gsub("/", "\\/"); gsub("[|]", "/") }
+    { print }
+    END {
+      if (divider != "|" && divider != "/") { print "the divider is neither | nor /" > "/dev/stderr"; exit 1 }
+      if (!body) { print "no name map or nets" > "/dev/stderr"; exit 1 }
+      if (escaped) { print "an escaped divider in a name" > "/dev/stderr"; exit 1 }
+    }' "$source" > "$target" || fail "cannot rewrite $source"
+}
+
 # SRAM models of the kit
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

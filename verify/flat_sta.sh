@@ -44,23 +44,6 @@ done
 modes=${modes# }
 echo "flat: modes $modes, corners $corners, levels $levels"
 
-# Copy each parasitics file with '/' as divider and the '/' inside flat cell
-# names escaped, since sta would read those as hierarchy
-rewrite_spef() {
-  local source=$1 target=$2
-  awk '
-    /^\*DIVIDER/ { divider = $2; print "*DIVIDER /"; next }
-    /^\*(NAME_MAP|PORTS|D_NET|POWER_NETS|GROUND_NETS)/ { body = 1 }
-    body && /\\\|/ { escaped = 1 }
-    body && !/^\/\// && divider == "|" { gsub("/", "\\/"); gsub("[|]", "/") }
-    { print }
-    END {
-      if (divider != "|" && divider != "/") { print "the divider is neither | nor /" > "/dev/stderr"; exit 1 }
-      if (!body) { print "no name map or nets" > "/dev/stderr"; exit 1 }
-      if (escaped) { print "an escaped divider in a name" > "/dev/stderr"; exit 1 }
-    }' "$source" > "$target" || fail "cannot rewrite $source"
-}
-
 # Take the final netlists and parasitics from each level's sign-off run, or
 # the placed netlists alone
 declare -A spef

@@ -65,12 +65,12 @@ VERIFY_IR_BEFORE_PIPE ?= $(VERIFY_ROOT)/build/keep/signoff/vrc_pipe
 VERIFY_IR_BEFORE_CORE ?= $(VERIFY_ROOT)/build/keep/signoff/vrc_core
 verify_ir_before = $(if $(filter default file,$(origin $(1))),--kept,--before) $($(1))
 
-# Give --require to fail where the constraints set no clock-path slew limit
-VERIFY_SLEW_OPTION ?=
+# Fail where the constraints set no clock-path slew limit, on the final layout
+VERIFY_SLEW_OPTION ?= $(if $(filter final,$(VERIFY_STAGE)),--require)
 
 .PHONY: verify-scan verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
-	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells \
-	verify-scan-data verify-scan-data-refuses own-checks
+	verify-ring verify-clock-slew verify-clock-slew-refuses verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay \
+	verify-gds-cells verify-scan-data verify-scan-data-refuses own-checks
 
 verify-scan: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_BUILD)
@@ -153,6 +153,13 @@ verify-clock-slew: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
 	set -o pipefail; $(VERIFY_DIR)/clock_slew.sh $(VERIFY_BUILD)/clock_slew $(VERIFY_STAGE) $(VERIFY_LEVELS) \
 		$(VERIFY_SLEW_OPTION) 2>&1 | tee $(VERIFY_BUILD)/clock_slew.log
 
+# The slew check run on constraints without a limit, without one in a single
+# mode, and with a limit that every tree exceeds, each of which it must refuse
+verify-clock-slew-refuses: $(if $(filter place,$(VERIFY_STAGE)),$(VERIFY_NETLISTS))
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/clock_slew_refuses.sh $(VERIFY_BUILD)/clock_slew_refuses $(VERIFY_STAGE) $(VERIFY_LEVELS) \
+		2>&1 | tee $(VERIFY_BUILD)/clock_slew_refuses.log
+
 # Macro pins after the clock tree: clock advance, input setup and hold and the
 # read path, in func and bist at both corners, one corner a session
 VERIFY_MACRO_MODES ?= func bist
@@ -218,7 +225,8 @@ verify-gds-cells:
 
 # Run every check, go on past a failure, and fail at the end if any failed
 VERIFY_CHECKS := verify-scan verify-scan-data verify-xprop verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-util verify-channels \
-	verify-ring verify-clock-slew verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay verify-gds-cells
+	verify-ring verify-clock-slew verify-clock-slew-refuses verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay \
+	verify-gds-cells
 
 own-checks:
 	@failed=""; \

@@ -12,6 +12,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Clock nets are repaired to this much (%) under the constraints' clock-path
+# transition limit at placement, as in the partition
+set clock_slew_margin 20
+
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay that their views give
 set partition_clock_pin clk

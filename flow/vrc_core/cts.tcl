@@ -82,6 +82,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 
+# Repair the clock pins over the constraints' transition limit, less a margin
+repair_clock_slew [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}] \
+  [concat $cts_buffers $cts_root_buffer] -placement
+detailed_placement
+estimate_parasitics -placement
+
 # Compare the partitions' registers, at the clock pin plus the view's latency,
 # with the mean clock arrival at the top's own registers on clk
 set registers {}
@@ -171,7 +177,7 @@ check_supply_pins
 # Report timing, the added cells and the area
 estimate_parasitics -placement
 report_stage_timing "tree, repaired" $build_dir/4_cts
-set added [count_named {clkbuf clkload delaybuf hold rebuffer split partition_output partition_diode}]
+set added [count_named {clkbuf clkload delaybuf clkslew hold rebuffer split partition_output partition_diode}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
 

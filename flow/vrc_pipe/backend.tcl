@@ -15,6 +15,11 @@ set clock_split_buffer sg13g2_buf_8
 set max_fanout 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Clock nets are repaired to this much (%) under the constraints' clock-path
+# transition limit at placement, since the clock gates' nets read within 10%
+# of that there and extracted.
+set clock_slew_margin 20
+
 # Macro clock advance
 #
 # The SRAM clock pins get their own tree, tapped from the clock root, so that

@@ -1,0 +1,104 @@
+Clock-path slew
+===============
+
+Every mode's constraints now limit the clock paths to 0.38 ns
+(``set_max_transition -clock_path 0.38 [all_clocks]``). The SRAM clock pins
+are characterised to 0.5952 ns at the slow corner, 0.476 ns at the typical and
+0.38 ns at the fast one, and every clock buffer, gate and flop pin of the cell
+library to 2.5074 ns, so 0.38 ns is the tightest clock pin at any corner.
+
+Release trees against the limit
+-------------------------------
+
+``verify/clock_slew.sh`` with ``--require`` on copies of the release run's
+sign-off netlists and parasitics (commit 486322a) failed::
+
+    vrc_pipe.func.slow: func slow 7461 pins, worst 0.442 ns at clkbuf_0_u_back/u_composite/clk_s8/A, limit 0.380 ns, 14 over
+    vrc_pipe.func.fast: func fast 7461 pins, worst 0.248 ns at u_back/u_classify/u_table/g_256.u_macro/A_CLK, limit 0.380 ns, 0 over
+    vrc_core.func.slow: func slow 32045 pins, worst 0.442 ns at u_pipe0/clkbuf_0_u_back/u_composite/clk_s8/A, limit 0.380 ns, 56 over
+    FAIL: 6 mode and corner runs have clock pins over their limit
+
+The shift and bist modes read the same. All 14 pins of a partition lie on two
+kinds of net. The clock gates ``u_gate_s5``, ``s6``, ``s8`` and ``s9`` of the
+compositor, each an ``sg13g2_slgcp_1``, the only drive strength, drive two
+``sg13g2_buf_16`` roots up to 260 um apart and read 0.411 to 0.442 ns. The
+class table's A_CLK and A_BIST_CLK read 0.435 ns on a leaf of the SRAM tree
+whose ``sg13g2_buf_8`` drives it and the blue-alpha accumulator over 548 um.
+The top's own worst pin is ``clkbuf_0_clk/A`` at 0.363 ns.
+
+The placement estimate found the gate nets (0.41 to 0.47 ns) but read the
+class table pins under 0.25 ns, because their route detours around the
+macros. The flow's own extraction of the same final layout read 0.440 and
+0.432 ns, within 3 ps of sign-off's. OpenSTA reports none of these pins in
+``report_check_types -max_slew``: it does not check a clock-path limit, so the
+flow's repair never saw them.
+
+Repair in the tree stage
+------------------------
+
+After the tree is built and legalized, every SRAM clock pin's driver is
+upsized to ``sg13g2_buf_16``, and every clock net with a pin over 80% of the
+limit at placement is repaired: a smaller clock buffer is upsized, a clock
+gate or port gets a ``sg13g2_buf_16`` beside it, and a ``sg13g2_buf_16``
+driver gets a repeater halfway to its far loads. The post-route ECO adds the
+clock nets over 90% of the limit, as extracted, to its own repair.
+
+Buffering the gates ahead of the tree was tried first and dropped. The tree
+builder then skipped the gates' nets (CTS-0105, "already has clock buffer"),
+and added 495 delay buffers and 368 more to split nets over the fanout limit.
+
+The partition was rebuilt from synthesis to its final layout with these
+changes on 4 threads. The tree stage upsized four SRAM drivers, put a buffer
+beside each of the four compositor gates, and put a repeater on the clock
+port's net ahead of the two roots farthest from the pin. The slew on the
+final layout, from the flow's extraction, in every mode:
+
+========= ============ ================ ========================================
+Corner    Release      Rebuilt          Worst pin, rebuilt
+========= ============ ================ ========================================
+slow      0.442 ns     0.301 ns         class table A_CLK
+fast      0.248 ns     0.200 ns         class table A_CLK
+========= ============ ================ ========================================
+
+The gates' nets now read under 0.25 ns, and the next pins are the gates
+``u_gate_s7`` and ``u_gradient/u_window_gate`` at 0.269 ns, as before.
+
+Timing
+------
+
+The flow's timing of the partition, release run against the rebuild:
+
+=============================== ================ ================
+Stage, figure                   Release          Rebuilt
+=============================== ================ ================
+tree, before repair, setup slow +0.645 ns        +0.865 ns
+tree, before repair, hold slow  +0.009 ns        -0.057 ns (39)
+tree, before repair, hold fast  -0.142 ns (302)  -0.105 ns (272)
+tree, repaired, setup slow      +0.645 ns        +0.265 ns
+tree, repaired, hold fast       +0.060 ns        +0.060 ns
+hold cells after the tree       428              453
+final, setup slow               +0.147 ns        +0.576 ns
+final, hold slow                +0.225 ns        +0.237 ns
+final, hold fast                +0.046 ns        +0.066 ns
+=============================== ================ ================
+
+After the tree, the worst setup path runs from ``tbl_read`` to the
+reflectance map's address registers, through a hold delay cell that the
+repair placed on the input (0.625 ns). It is met by 0.265 ns, and the final
+layout's worst setup slack is +0.576 ns.
+
+The top's tree stage, on the release run's partition views, buffered both
+clock ports and put a repeater on each of the two new nets. Its worst clock
+pin at placement fell to 0.170 ns, and to 0.159 ns at global route. Its
+slack after the tree was +0.057 ns setup and +0.061 ns hold at the fast
+corner, against +0.082 and +0.061 ns in the release run.
+
+Not checked
+-----------
+
+Sign-off's own extraction of the rebuilt partition was not run, and the top
+was not rebuilt on the rebuilt partition's views. The top's detailed route on
+the release views was stopped after 43 minutes, still at 67 violations after its
+fourth pass, where the release run's took 17 minutes in all, so the top's
+final layout was not measured. ``make verify-clock-slew`` on the final
+layouts of both levels stays to be run in the next release run.
