@@ -214,8 +214,9 @@ run that covers each fault.
        plain stretches routed, so release 1.0's 240 um arm stays.
      - the cut counts in *vrc_core volume ray-casting core*, section *Cuts
        across the arms*, against the global route of each trial in *Channel
-       trials*, section *Units gathered at the centre*, and ``make
-       verify-channels`` on the final layout (still failing)
+       trials*, sections *Units gathered at the centre* and *Table, BIST and
+       scan pins on the horizontal arm*, and ``make verify-channels`` on the
+       release 1.1 run's final layout (180 slices over 50 um, still failing)
    * - R14
      - A cross of 50 um arms has 262,480 um2 of rows. The release's 158,727
        um2 of top cells would fill 60.5% of them, above the top's placement
@@ -238,11 +239,11 @@ run that covers each fault.
      - The option serves only nets that pass a partition whole. It was tried
        at global route only, with an abstract open on TopMetal1 and on Metal5
        corridors, and did not clear the overflow. The partition was not
-       changed, so no top wire runs over a partition and no overlap check
-       is needed in this release.
+       changed, so no top wire runs over a partition, and the overlap check
+       was not written.
      - *Channel trials*, sections *Routing over the partitions on TopMetal1*
-       and *Units gathered at the centre*, and LVS of the top (sign-off
-       ``lvs``)
+       and *Units gathered at the centre*, and LVS of the top in the release
+       1.1 run (sign-off ``lvs``, clean)
    * - R16
      - The partition's west edge in R0 becomes the die's east edge in the
        copies that are mirrored in x. A table pin on the south edge, where
@@ -253,8 +254,9 @@ run that covers each fault.
        south-east corner faces the centre in all four. Every signal pin is on
        the east edge, ordered by distance from that corner, with the table
        and BIST pins beyond the drain.
-     - ``make verify-ring-wires`` (ring port wires of every copy within 200
-       um), and the horizontal arm's cuts in *Channel trials*
+     - ``make verify-ring-wires`` in the release 1.1 run (every copy's ring
+       port wires within 200 um, 120.7 um at most), and the horizontal arm's
+       cuts in *Channel trials*
    * - R17
      - The weight wx of slice z is bits 15 to 8 of z times ``SHEAR_X``, and
        wy and wz follow from ``SHEAR_Y`` and ``WEIGHT_Z``, which the

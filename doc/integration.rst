@@ -95,15 +95,15 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
 north, west     (789.9, 2238.1) to (869.9, 2268.1)   (789.9, 2198.1) to (869.9, 2228.1)   88.6 and 71.7 mA
-north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 89.1 and 74.4 mA
+north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 89.1 and 74.5 mA
 south, west     (789.9, 20.9) to (869.9, 50.9)       (789.9, 60.9) to (869.9, 90.9)       60.0 and 83.3 mA
-south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     61.1 and 86.1 mA
+south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     61.1 and 86.2 mA
 east            (3236.5, 1116.0) to (3316.5, 1146.0) (3229.5, 1156.0) to (3309.5, 1186.0) 45.6 and 36.8 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.3 and 37.3 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.4 and 37.4 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-336.7 mW at the slow corner, which is 389.7 mA
+336.9 mW at the slow corner, which is 389.9 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -331,7 +331,11 @@ resistance the same at every corner. The ``vrc_pipe`` Liberty models carry
 derated setup and hold tables, and the top's constraints add the margins that
 *vrc_core volume ray-casting core*, section *Timing views*, derives. The
 Liberty models time the functional mode, which the bist mode shares, so you
-must time the scan shift with the netlist and the SPEF. The SDC files take
+must time the scan shift with the netlist and the SPEF. The ``vrc_core``
+Liberty models are written by OpenSTA's model writer as they stand, so their
+setup and hold values lack the 5% derate on the paths inside the block, which
+the ``vrc_pipe`` views were found to miss by up to 0.5 ns. Time the block
+flat, with its netlist and SPEF, where its boundary margins are small. The SDC files take
 their port reference from the sign-off command's SDC helper (``sdc.tcl``),
 which your timing tool must read too, or you must replace that reference with
 the insertion delay above.
@@ -357,20 +361,20 @@ the power grid, static IR drop, DRC and LVS. The own checks cover the scan
 shift, the scan data proof behind the func and bist constraints, the
 four-state reset, flat timing across the levels, the IR sum of both levels,
 utilization, the channels of the cross, the ring's latency and wires, the
-macro pin timing and the netlist BIST run.
+clock-tree slew, the macro pin timing and the netlist BIST run.
 
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.040%, 0.048%         0.621%, 0.726%
-worst setup and hold slack      +0.131 ns, +0.048 ns   +0.116 ns, +0.086 ns
-power at the virus workload     81.27 mW               336.7 mW
+static IR drop, VDD and VSS     0.052%, 0.048%         0.621%, 0.726%
+worst setup and hold slack      +0.528 ns, +0.066 ns   +0.207 ns, +0.056 ns
+power at the virus workload     81.26 mW               336.9 mW
 own checks that fail            none                   channels
 =============================== ====================== ======================
 
-The figures are from the release run at commit 486322a (*Release run* in
-runs/), which rebuilt both levels from a clean checkout, and in which
+The figures are from the run of release 1.1, commit 9f5cb66 (*Release 1.1
+run* in runs/), which rebuilt both levels from a clean checkout, and in which
 ``signoff run --release`` also gave SIGNOFF PASS on both. The design is not
 signed off, because the top's channel check fails. ``signoff/pending`` lists
 it with its figure and cause.

@@ -204,16 +204,16 @@ vertical arm held to a strip of its own share, and the main-clock side of the
 register port either at the centre of the vertical arm or along the
 horizontal arm on both sides of it. Each trial was run as in the tenth set.
 
-============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
-Trial                                         Arm (um) Die (mm2) Setup (ns)     Vertical Horiz.   Overflow (Metal2/3/4/5/TopMetal1)     Wire (m) Slices > 50
-============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
-pins moved, port in the 300 um centre         130.56   7.390     -1.329/-1.431  606/470  322/158  14,780 (5,502/2,536/5,379/1,102/261)  1.147    110
-port along the horizontal arm, 400 um a side  123.84   7.375     +0.131/+0.024  303/445  274/158  2,801 (349/1,454/196/801/1)          0.952    54
-same, centre strip of its own share           123.84   7.375     -0.251/+0.376  310/445  296/158  3,245 (453/1,967/179/646/0)          0.968    12
-same, pins at 2.88 um, 600 um a side          123.84   7.375     +0.313/-0.095  310/445  255/158  1,708 (385/973/102/248/0)            0.972    15
-port at the centre of the vertical arm        134.40   7.399     +0.061/-0.103  550/483  221/158  6,081 (3,212/995/1,741/79/54)        1.019    71
-same, pins at 1.44 um                         134.40   7.399     -0.008/-0.298  555/483  199/158  6,161 (3,172/994/1,842/91/62)        1.002    71
-============================================= ======== ========= ============== ======== ======== ===================================== ======== ===========
+============================================ ======== ========= ============= ======== ======= ==================================== ======== ===========
+Trial                                        Arm (um) Die (mm2) Setup (ns)    Vertical Horiz.  Overflow (Metal2/3/4/5/TopMetal1)    Wire (m) Slices > 50
+============================================ ======== ========= ============= ======== ======= ==================================== ======== ===========
+pins moved, port in the 300 um centre        130.56   7.390     -1.329/-1.431 606/470  322/158 14,780 (5,502/2,536/5,379/1,102/261) 1.147    110
+port along the horizontal arm, 400 um a side 123.84   7.375     +0.131/+0.024 303/445  274/158 2,801 (349/1,454/196/801/1)          0.952    54
+same, centre strip of its own share          123.84   7.375     -0.251/+0.376 310/445  296/158 3,245 (453/1,967/179/646/0)          0.968    12
+same, pins at 2.88 um, 600 um a side         123.84   7.375     +0.313/-0.095 310/445  255/158 1,708 (385/973/102/248/0)            0.972    15
+port at the centre of the vertical arm       134.40   7.399     +0.061/-0.103 550/483  221/158 6,081 (3,212/995/1,741/79/54)        1.019    71
+same, pins at 1.44 um                        134.40   7.399     -0.008/-0.298 555/483  199/158 6,161 (3,172/994/1,842/91/62)        1.002    71
+============================================ ======== ========= ============= ======== ======= ==================================== ======== ===========
 
 ``Vertical`` and ``Horiz.`` are the fullest cut of each arm against its
 tracks. With the register port's main-clock side along the horizontal arm,

@@ -93,12 +93,25 @@ pin at placement fell to 0.170 ns, and to 0.159 ns at global route. Its
 slack after the tree was +0.057 ns setup and +0.061 ns hold at the fast
 corner, against +0.082 and +0.061 ns in the release run.
 
-Not checked
+Release 1.1
 -----------
 
-Sign-off's own extraction of the rebuilt partition was not run, and the top
-was not rebuilt on the rebuilt partition's views. The top's detailed route on
-the release views was stopped after 43 minutes, still at 67 violations after its
-fourth pass, where the release run's took 17 minutes in all, so the top's
-final layout was not measured. ``make verify-clock-slew`` on the final
-layouts of both levels stays to be run in the next release run.
+The release 1.1 run (commit 9f5cb66, *Release 1.1 run*) built both levels
+with the limit from a clean clone. ``make verify-clock-slew`` passed with
+``--require`` on the final layouts, from sign-off's netlists and parasitics:
+
+========= ================= ================= =============================================
+Level     Slow, every mode  Fast, every mode  Worst pin
+========= ================= ================= =============================================
+vrc_pipe  0.304 ns, 0 over  0.198 ns, 0 over  class table A_CLK
+vrc_core  0.304 ns, 0 over  0.198 ns, 0 over  u_pipe0's class table A_CLK (7,476 pins a
+                                              partition, 32,123 in all)
+========= ================= ================= =============================================
+
+The partition's tree stage upsized 4 SRAM clock drivers and put 5 repeaters on
+clock nets (the four compositor gates' nets and one leaf of the SRAM tree),
+after which its worst pin at placement read 0.273 ns against the 0.304 ns
+target. The top added 4. ``make verify-clock-slew-refuses`` refused all three
+bad constraint folders on the same layouts. Sign-off's own clock check reads
+84.9 ps (vrc_pipe) and 63.8 ps (vrc_core) at the typical corner, against its
+150 ps bar.

@@ -6,8 +6,8 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last six rows are routed: the
-final layouts of two release runs, with sign-off's slack, DRC and cell area
+placed partition and are estimates. The last eight rows are routed: the
+final layouts of three release runs, with sign-off's slack, DRC and cell area
 and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
@@ -35,7 +35,9 @@ vrc_core  earlier release run 9e609ab, final layout     +0.105    0.000     +0.0
 vrc_pipe  ring delay cells in the floorplan, ECO        +0.648    0.000     -0.073    0         0          488,957        Ring wire trials
 vrc_pipe  release run 486322a, final layout             +0.131    0.000     +0.048    0         0          497,372        Release run
 vrc_core  release run 486322a, final layout             +0.116    0.000     +0.086    0         0          158,727        Release run
-vrc_pipe  clock-path slew repair, final layout         +0.576    0.000     +0.066    0         0          495,836        Clock-path slew
+vrc_pipe  clock-path slew repair, final layout          +0.576    0.000     +0.066    0         0          495,836        Clock-path slew
+vrc_pipe  release 1.1 run 9f5cb66, final layout         +0.528    0.000     +0.066    0         0          495,836        Release 1.1 run
+vrc_core  release 1.1 run 9f5cb66, final layout         +0.207    0.000     +0.056    0         0          161,015        Release 1.1 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -45,9 +47,10 @@ inputs* records the gate's refusals.
 The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_first_pass.rst``), *Second sign-off pass*
 (``signoff_second_pass.rst``), *Third sign-off pass*
-(``signoff_third_pass.rst``) and *Release run* (``signoff_release.rst``),
-with the release run's figures in ``signoff.csv`` and its hand-off manifest
-in ``handoff_manifest.txt``. The top's
+(``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
+1.0) and *Release 1.1 run* (``release_1_1.rst``), with the release 1.1 run's
+figures in ``signoff.csv`` and its hand-off manifest in
+``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
 (``channel_trials.rst``), with the trial of top-level routing over the

@@ -89,3 +89,22 @@ exceptions, clocks, electrical, corners and parasitics checks, and failed
 slack only at scan_out[1] in func and bist (-0.004393 ns), as expected. The
 next build of the top repairs that path with the new views in its flow. The
 typical views were regenerated but not timed.
+
+Release 1.1
+-----------
+
+The release 1.1 run (commit 9f5cb66, *Release 1.1 run*) built both levels with
+the new views and constraints. The top's flow repaired scan_out[1], and the
+worst hierarchical figures are now below the flat ones in each mode:
+
+====== ====== =========================================== ========= =========
+Mode   Corner Check                                       Sign-off  Flat
+====== ====== =========================================== ========= =========
+func   slow   setup, u_pipe1/scan_out[0] to scan_out[4]   +0.207 ns +0.311 ns
+func   fast   hold                                        +0.056 ns +0.066 ns
+shift  slow   setup, rst_n to u_pipe2/rst_n               +1.436 ns +1.712 ns
+====== ====== =========================================== ========= =========
+
+Bist gives the func figures. Sign-off's worst func hold is ``pix_ready`` into
+the pixel collection, a top path, and flat timing's is inside a partition.
+
