@@ -19,6 +19,8 @@
     "rtl/vrc_ring.sv",
     "rtl/vrc_pix_collect.sv",
     "rtl/vrc_cfg_port.sv",
+    "rtl/vrc_frame_regs.sv",
+    "rtl/vrc_table_return.sv",
     "rtl/vrc_seq.sv",
     "rtl/vrc_core.sv"
   ],

@@ -47,8 +47,8 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival clk]
 set top_side 4.167
 
-# Voxel, position flags, ray address and weights from distribution and sequencer
-set beam_in [get_ports {in_valid in_flush in_voxel[*] in_flags[*] in_ray[*] in_wx[*] in_wy[*] in_wz[*]}]
+# Voxel, position flags and weights from distribution
+set beam_in [get_ports {in_valid in_flush in_voxel[*] in_flags[*] in_wx[*] in_wy[*] in_wz[*]}]
 set_input_delay {*}$outside -max $top_side $beam_in
 set_input_delay {*}$outside -min 0.0 $beam_in
 

@@ -17,11 +17,7 @@ module vrc_cfg_port
   input  logic                   scan_en,
 
   output logic                   frame_start,
-  output logic [10:0]            section_count,
-  output logic [9:0]             slice_count,
-  output logic [15:0]            shear_x,
-  output logic [15:0]            shear_y,
-  output logic [WEIGHT_BITS-1:0] weight_z,
+  input  logic                   counts_ok,
   input  logic                   frame_busy,
 
   output logic                   tbl_write,
@@ -29,11 +25,13 @@ module vrc_cfg_port
   output logic                   tbl_select,
   output logic [8:0]             tbl_addr,
   output logic [31:0]            tbl_wdata,
-  input  logic [3:0]             tbl_rvalid,
-  input  logic [3:0][31:0]       tbl_rdata,
+  output logic                   reg_write,
+  output logic                   reg_read,
+  input  logic                   tbl_rvalid,
+  input  logic [31:0]            tbl_rdata,
 
   output logic                   bist_start,
-  input  logic [3:0]             bist_busy,
+  input  logic                   bist_busy,
   input  logic [3:0][4:0]        bist_fail
 );
 
@@ -52,15 +50,6 @@ module vrc_cfg_port
   localparam logic [11:0] ADDR_TABLE_PIPE = 12'h00D;
   localparam logic [8:0]  CLASS_LAST = 9'h0FF;
   localparam logic [8:0]  REFL_LAST = 9'h1FF;
-
-  // Configuration registers behind their own clock gates, at consecutive addresses from SECTION_COUNT
-  localparam int REG_SECTION_COUNT = 0;
-  localparam int REG_SLICE_COUNT = 1;
-  localparam int REG_SHEAR_X = 2;
-  localparam int REG_SHEAR_Y = 3;
-  localparam int REG_WEIGHT_Z = 4;
-  localparam int REG_TABLE_PIPE = 5;
-  localparam int REGS = 6;
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -104,9 +93,10 @@ module vrc_cfg_port
   logic          select_ctrl;
   logic          select_class;
   logic          select_refl;
-  logic [REGS-1:0] write_reg;
-  logic [REGS-1:0] reg_enable;
-  logic [REGS-1:0] reg_clk;
+  logic          frame_reg;
+  logic          write_table_pipe;
+  logic          table_pipe_enable;
+  logic          table_pipe_clk;
 
   logic [1:0]    table_pipe;
   logic          class_valid;
@@ -117,10 +107,10 @@ module vrc_cfg_port
   logic          bist_pending;
   logic          bist_done;
   logic [19:0]   bist_result;
-  logic [3:0]    bist_busy_q;
+  logic          bist_busy_q;
   logic [3:0][4:0] bist_fail_q;
-  logic [3:0]    table_valid_q;
-  logic [3:0][31:0] table_data_q;
+  logic          return_valid_q;
+  logic [31:0]   return_data_q;
 
   logic          exec;
   logic          busy;
@@ -277,7 +267,7 @@ module vrc_cfg_port
           end
         end
         ACCESS_TABLE: begin
-          if (table_valid_q[table_pipe]) begin
+          if (return_valid_q) begin
             ack_level <= 1'b1;
             access_state <= ACCESS_ACK;
           end
@@ -309,26 +299,28 @@ module vrc_cfg_port
   end
 
   // Decode the address
+  assign frame_reg = (access_addr >= ADDR_SECTION_COUNT) & (access_addr <= ADDR_WEIGHT_Z);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_ctrl <= 1'b0;
       select_class <= 1'b0;
       select_refl <= 1'b0;
-      write_reg <= '0;
+      reg_write <= 1'b0;
+      write_table_pipe <= 1'b0;
     end else begin
       select_ctrl <= (access_addr == ADDR_CTRL);
       select_class <= (access_addr[11:8] == 4'h4);
       select_refl <= (access_addr[11:9] == 3'b100);
-      for (int k = 0; k < REGS; k++) begin
-        write_reg[k] <= (access_state == ACCESS_DECODE) & access_we & (access_addr == ADDR_SECTION_COUNT + 12'(k));
-      end
+      reg_write <= (access_state == ACCESS_DECODE) & access_we & frame_reg;
+      write_table_pipe <= (access_state == ACCESS_DECODE) & access_we & (access_addr == ADDR_TABLE_PIPE);
     end
   end
 
   // Judge the access against the state of the core
   assign exec = (access_state == ACCESS_EXEC);
   assign busy = frame_busy | bist_active;
-  assign frame_ok = !busy & class_valid & refl_valid & (section_count != 11'd0) & (slice_count != 10'd0);
+  assign frame_ok = !busy & class_valid & refl_valid & counts_ok;
   assign ctrl_write = exec & access_we & select_ctrl;
   assign start_frame = ctrl_write & access_wdata[0] & frame_ok;
   assign start_bist = ctrl_write & access_wdata[1] & !busy & !start_frame;
@@ -337,62 +329,20 @@ module vrc_cfg_port
   assign table_access = select_class | select_refl;
   assign table_refused = busy;
 
-  // Write the configuration registers through their clock gates
+  // Write TABLE_PIPE through its clock gate
   //
-  // The gates are also open during reset. The registers reset asynchronously, but a simulation that starts
-  // with rst_n already low gives them no reset edge, and a clock edge is then needed to reset them.
-  assign reg_enable = write_reg | {REGS{!rst_n}};
+  // The gate is also open during reset. The register resets asynchronously, but a simulation that starts
+  // with rst_n already low gives it no reset edge, and a clock edge is then needed to reset it.
+  assign table_pipe_enable = write_table_pipe | !rst_n;
 
-  for (genvar k = 0; k < REGS; k++) begin : g_reg_gate
-    vrc_clock_gate u_gate (
-      .clk(clk),
-      .enable(reg_enable[k]),
-      .scan_en(scan_en),
-      .gated_clk(reg_clk[k])
-    );
-  end
+  vrc_clock_gate u_table_pipe_gate (
+    .clk(clk),
+    .enable(table_pipe_enable),
+    .scan_en(scan_en),
+    .gated_clk(table_pipe_clk)
+  );
 
-  always_ff @(posedge reg_clk[REG_SECTION_COUNT] or negedge rst_n) begin
-    if (!rst_n) begin
-      section_count <= 11'd0;
-    end else begin
-      section_count <= access_wdata[10:0];
-    end
-  end
-
-  always_ff @(posedge reg_clk[REG_SLICE_COUNT] or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_count <= 10'd0;
-    end else begin
-      slice_count <= access_wdata[9:0];
-    end
-  end
-
-  always_ff @(posedge reg_clk[REG_SHEAR_X] or negedge rst_n) begin
-    if (!rst_n) begin
-      shear_x <= 16'd0;
-    end else begin
-      shear_x <= access_wdata[15:0];
-    end
-  end
-
-  always_ff @(posedge reg_clk[REG_SHEAR_Y] or negedge rst_n) begin
-    if (!rst_n) begin
-      shear_y <= 16'd0;
-    end else begin
-      shear_y <= access_wdata[15:0];
-    end
-  end
-
-  always_ff @(posedge reg_clk[REG_WEIGHT_Z] or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_z <= '0;
-    end else begin
-      weight_z <= access_wdata[WEIGHT_BITS-1:0];
-    end
-  end
-
-  always_ff @(posedge reg_clk[REG_TABLE_PIPE] or negedge rst_n) begin
+  always_ff @(posedge table_pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pipe <= 2'd0;
     end else begin
@@ -452,46 +402,45 @@ module vrc_cfg_port
     end
   end
 
-  // Drive the table port of every partition
+  // Drive the shared table bus from the held access
+  //
+  // A class table address has bit 8 clear, so the low nine address bits serve both tables. The partitions and
+  // the frame registers take the bus only with their own strobes.
+  assign tbl_select = select_refl;
+  assign tbl_addr = access_addr[8:0];
+  assign tbl_wdata = access_wdata;
+
+  // Read the frame registers for as long as the held access asks
+  //
+  // The answer comes back through the table return within the DECODE cycle, so read_hold takes it at EXEC
+  // like any other register.
+  assign reg_read = frame_reg & !access_we;
+
+  // Strobe the table of every partition
   //
   // Writes go to all four copies, a read only to the copy that TABLE_PIPE names.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_write <= 1'b0;
       tbl_read <= 4'd0;
-      tbl_select <= 1'b0;
-      tbl_addr <= 9'd0;
-      tbl_wdata <= 32'd0;
     end else begin
       tbl_write <= exec & table_access & !table_refused & access_we;
       for (int p = 0; p < 4; p++) begin
         tbl_read[p] <= exec & table_access & !table_refused & !access_we & (table_pipe == 2'(p));
       end
-      if (exec & table_access) begin
-        tbl_select <= select_refl;
-        tbl_addr <= select_refl ? access_addr[8:0] : {1'b0, access_addr[7:0]};
-        tbl_wdata <= access_wdata;
-      end
     end
   end
 
-  // Register every partition's table return
+  // Register the merged table return and BIST state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid_q <= 4'd0;
-      table_data_q <= '0;
-    end else begin
-      table_valid_q <= tbl_rvalid;
-      table_data_q <= tbl_rdata;
-    end
-  end
-
-  // Register every partition's BIST state
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_busy_q <= 4'd0;
+      return_valid_q <= 1'b0;
+      return_data_q <= 32'd0;
+      bist_busy_q <= 1'b0;
       bist_fail_q <= '0;
     end else begin
+      return_valid_q <= tbl_rvalid;
+      return_data_q <= tbl_rdata;
       bist_busy_q <= bist_busy;
       bist_fail_q <= bist_fail;
     end
@@ -512,10 +461,10 @@ module vrc_cfg_port
       bist_done <= 1'b0;
       bist_result <= 20'd0;
     end else if (bist_pending) begin
-      if (|bist_busy_q) begin
+      if (bist_busy_q) begin
         bist_pending <= 1'b0;
       end
-    end else if (bist_active & !(|bist_busy_q)) begin
+    end else if (bist_active & !bist_busy_q) begin
       bist_active <= 1'b0;
       bist_done <= 1'b1;
       bist_result <= bist_fail_q;
@@ -523,6 +472,8 @@ module vrc_cfg_port
   end
 
   // Select the value of a register read
+  //
+  // The frame registers sit beside the sequencer and answer through the table return.
   assign status_value = {
     24'd0,
     start_err,
@@ -541,11 +492,11 @@ module vrc_cfg_port
       ADDR_STATUS: register_value = status_value;
       ADDR_BIST_RESULT: register_value = {12'd0, bist_result};
       ADDR_GEOMETRY: register_value = {16'd0, 8'(SECTION_HEIGHT), 8'(SECTION_WIDTH)};
-      ADDR_SECTION_COUNT: register_value = {21'd0, section_count};
-      ADDR_SLICE_COUNT: register_value = {22'd0, slice_count};
-      ADDR_SHEAR_X: register_value = {16'd0, shear_x};
-      ADDR_SHEAR_Y: register_value = {16'd0, shear_y};
-      ADDR_WEIGHT_Z: register_value = {24'd0, weight_z};
+      ADDR_SECTION_COUNT: register_value = return_data_q;
+      ADDR_SLICE_COUNT: register_value = return_data_q;
+      ADDR_SHEAR_X: register_value = return_data_q;
+      ADDR_SHEAR_Y: register_value = return_data_q;
+      ADDR_WEIGHT_Z: register_value = return_data_q;
       ADDR_TABLE_PIPE: register_value = {30'd0, table_pipe};
       default: register_value = 32'd0;
     endcase
@@ -558,8 +509,8 @@ module vrc_cfg_port
   always_ff @(posedge clk) begin
     if (exec) begin
       read_hold <= (access_we | table_access) ? 32'd0 : register_value;
-    end else if ((access_state == ACCESS_TABLE) & table_valid_q[table_pipe]) begin
-      read_hold <= table_data_q[table_pipe];
+    end else if ((access_state == ACCESS_TABLE) & return_valid_q) begin
+      read_hold <= return_data_q;
     end
   end
 

@@ -36,6 +36,7 @@ module vrc_core
 
   logic                               frame_start;
   logic                               frame_busy;
+  logic                               counts_ok;
   logic [10:0]                        section_count;
   logic [9:0]                         slice_count;
   logic [15:0]                        shear_x;
@@ -45,7 +46,6 @@ module vrc_core
   logic                               beam_valid;
   logic                               beam_flush;
   logic [FLAG_BITS-1:0]               beam_flags;
-  logic [RAY_BITS-1:0]                beam_ray;
   logic [1:0]                         beam_rotation;
   logic [WEIGHT_BITS-1:0]             beam_wx;
   logic [WEIGHT_BITS-1:0]             beam_wy;
@@ -55,7 +55,6 @@ module vrc_core
   logic                               in_flush;
   logic [3:0][VOXEL_BITS-1:0]         in_voxel;
   logic [FLAG_BITS-1:0]               in_flags;
-  logic [RAY_BITS-1:0]                in_ray;
   logic [WEIGHT_BITS-1:0]             in_wx;
   logic [WEIGHT_BITS-1:0]             in_wy;
   logic [WEIGHT_BITS-1:0]             in_wz;
@@ -79,10 +78,21 @@ module vrc_core
   logic [31:0]                        tbl_wdata;
   logic [3:0]                         tbl_rvalid;
   logic [3:0][31:0]                   tbl_rdata;
+  logic                               reg_write;
+  logic                               reg_read;
+  logic                               frame_read_valid;
+  logic [31:0]                        frame_read_data;
 
   logic                               bist_start;
   logic [3:0]                         bist_busy;
   logic [3:0][4:0]                    bist_fail;
+
+  logic                               east_valid;
+  logic [31:0]                        east_data;
+  logic                               east_busy;
+  logic                               return_valid;
+  logic [31:0]                        return_data;
+  logic                               return_busy;
 
   // Synchronise the reset of each domain
   vrc_reset_sync u_main_reset_sync (
@@ -113,22 +123,67 @@ module vrc_core
     .rst_n(main_rst_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
-    .section_count(section_count),
-    .slice_count(slice_count),
-    .shear_x(shear_x),
-    .shear_y(shear_y),
-    .weight_z(weight_z),
+    .counts_ok(counts_ok),
     .frame_busy(frame_busy),
     .tbl_write(tbl_write),
     .tbl_read(tbl_read),
     .tbl_select(tbl_select),
     .tbl_addr(tbl_addr),
     .tbl_wdata(tbl_wdata),
-    .tbl_rvalid(tbl_rvalid),
-    .tbl_rdata(tbl_rdata),
+    .reg_write(reg_write),
+    .reg_read(reg_read),
+    .tbl_rvalid(return_valid),
+    .tbl_rdata(return_data),
     .bist_start(bist_start),
-    .bist_busy(bist_busy),
+    .bist_busy(return_busy),
     .bist_fail(bist_fail)
+  );
+
+  // Frame configuration registers beside the sequencer
+  vrc_frame_regs u_frame_regs (
+    .clk(clk),
+    .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .reg_write(reg_write),
+    .reg_read(reg_read),
+    .tbl_addr(tbl_addr[2:0]),
+    .tbl_wdata(tbl_wdata[15:0]),
+    .read_valid(frame_read_valid),
+    .read_data(frame_read_data),
+    .counts_ok(counts_ok),
+    .section_count(section_count),
+    .slice_count(slice_count),
+    .shear_x(shear_x),
+    .shear_y(shear_y),
+    .weight_z(weight_z)
+  );
+
+  // Merge the table read-back on each side of the vertical arm
+  //
+  // The east side carries the frame registers' answer and hands its result to the west side, whose result is
+  // the only one that the register port sees.
+  vrc_table_return u_return_east (
+    .tbl_rvalid({tbl_rvalid[2], tbl_rvalid[1]}),
+    .tbl_rdata({tbl_rdata[2], tbl_rdata[1]}),
+    .bist_busy({bist_busy[2], bist_busy[1]}),
+    .chain_valid(frame_read_valid),
+    .chain_data(frame_read_data),
+    .chain_busy(1'b0),
+    .return_valid(east_valid),
+    .return_data(east_data),
+    .return_busy(east_busy)
+  );
+
+  vrc_table_return u_return_west (
+    .tbl_rvalid({tbl_rvalid[3], tbl_rvalid[0]}),
+    .tbl_rdata({tbl_rdata[3], tbl_rdata[0]}),
+    .bist_busy({bist_busy[3], bist_busy[0]}),
+    .chain_valid(east_valid),
+    .chain_data(east_data),
+    .chain_busy(east_busy),
+    .return_valid(return_valid),
+    .return_data(return_data),
+    .return_busy(return_busy)
   );
 
   // Section sequencer
@@ -147,7 +202,6 @@ module vrc_core
     .beam_valid(beam_valid),
     .beam_flush(beam_flush),
     .beam_flags(beam_flags),
-    .beam_ray(beam_ray),
     .beam_rotation(beam_rotation),
     .beam_wx(beam_wx),
     .beam_wy(beam_wy),
@@ -166,7 +220,6 @@ module vrc_core
     .beam_valid(beam_valid),
     .beam_flush(beam_flush),
     .beam_flags(beam_flags),
-    .beam_ray(beam_ray),
     .beam_rotation(beam_rotation),
     .beam_wx(beam_wx),
     .beam_wy(beam_wy),
@@ -175,7 +228,6 @@ module vrc_core
     .in_flush(in_flush),
     .in_voxel(in_voxel),
     .in_flags(in_flags),
-    .in_ray(in_ray),
     .in_wx(in_wx),
     .in_wy(in_wy),
     .in_wz(in_wz)
@@ -215,7 +267,6 @@ module vrc_core
     .in_flush(in_flush),
     .in_voxel(in_voxel[0]),
     .in_flags(in_flags),
-    .in_ray(in_ray),
     .in_wx(in_wx),
     .in_wy(in_wy),
     .in_wz(in_wz),
@@ -251,7 +302,6 @@ module vrc_core
     .in_flush(in_flush),
     .in_voxel(in_voxel[1]),
     .in_flags(in_flags),
-    .in_ray(in_ray),
     .in_wx(in_wx),
     .in_wy(in_wy),
     .in_wz(in_wz),
@@ -287,7 +337,6 @@ module vrc_core
     .in_flush(in_flush),
     .in_voxel(in_voxel[2]),
     .in_flags(in_flags),
-    .in_ray(in_ray),
     .in_wx(in_wx),
     .in_wy(in_wy),
     .in_wz(in_wz),
@@ -323,7 +372,6 @@ module vrc_core
     .in_flush(in_flush),
     .in_voxel(in_voxel[3]),
     .in_flags(in_flags),
-    .in_ray(in_ray),
     .in_wx(in_wx),
     .in_wy(in_wy),
     .in_wz(in_wz),

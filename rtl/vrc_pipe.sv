@@ -9,7 +9,6 @@ module vrc_pipe (
   input  logic        in_flush,
   input  logic [11:0] in_voxel,
   input  logic [5:0]  in_flags,
-  input  logic [8:0]  in_ray,
   input  logic [7:0]  in_wx,
   input  logic [7:0]  in_wy,
   input  logic [7:0]  in_wz,
@@ -204,9 +203,9 @@ module vrc_pipe (
   // Scan chains are stitched at layout
   assign scan_out = 4'h0;
 
-  // Leave in_ray unused, because the ray address is rebuilt from the position flags
+  // Leave the scan inputs unused until the chains are stitched
   logic unused_inputs;
 
-  assign unused_inputs = ^{in_ray, scan_in};
+  assign unused_inputs = ^scan_in;
 
 endmodule

@@ -20,7 +20,6 @@ module vrc_seq
 
   output logic                   beam_flush,
   output logic [FLAG_BITS-1:0]   beam_flags,
-  output logic [RAY_BITS-1:0]    beam_ray,
   output logic [1:0]             beam_rotation,
   output logic [WEIGHT_BITS-1:0] beam_wx,
   output logic [WEIGHT_BITS-1:0] beam_wy,
@@ -267,7 +266,6 @@ module vrc_seq
     beam_flags[FLAG_LAST_SLICE] = last_slice & !beam_flush;
   end
 
-  assign beam_ray = ray;
   assign beam_rotation = column[1:0] + slice_phase;
   assign beam_wx = shear_sum_x[15:8];
   assign beam_wy = shear_sum_y[15:8];

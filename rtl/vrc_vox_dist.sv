@@ -13,7 +13,6 @@ module vrc_vox_dist
 
   input  logic                             beam_flush,
   input  logic [FLAG_BITS-1:0]             beam_flags,
-  input  logic [RAY_BITS-1:0]              beam_ray,
   input  logic [1:0]                       beam_rotation,
   input  logic [WEIGHT_BITS-1:0]           beam_wx,
   input  logic [WEIGHT_BITS-1:0]           beam_wy,
@@ -23,7 +22,6 @@ module vrc_vox_dist
   output logic                             in_flush,
   output logic [3:0][VOXEL_BITS-1:0]       in_voxel,
   output logic [FLAG_BITS-1:0]             in_flags,
-  output logic [RAY_BITS-1:0]              in_ray,
   output logic [WEIGHT_BITS-1:0]           in_wx,
   output logic [WEIGHT_BITS-1:0]           in_wy,
   output logic [WEIGHT_BITS-1:0]           in_wz
@@ -48,7 +46,6 @@ module vrc_vox_dist
       in_valid <= 1'b0;
       in_flush <= 1'b0;
       in_flags <= '0;
-      in_ray <= '0;
       in_wx <= '0;
       in_wy <= '0;
       in_wz <= '0;
@@ -56,7 +53,6 @@ module vrc_vox_dist
       in_valid <= beam_valid | beam_flush;
       in_flush <= beam_flush;
       in_flags <= beam_flags;
-      in_ray <= beam_ray;
       in_wx <= beam_wx;
       in_wy <= beam_wy;
       in_wz <= beam_wz;

@@ -68,8 +68,8 @@ reason = "scan flops and chains are inserted after synthesis, and the RTL ties s
 # Inputs of the shared voxel bundle and test port that the partition leaves unread
 [[allow]]
 what = "unread_input"
-names = ["in_ray", "in_flags[5]", "test_mode"]
-reason = "every partition takes the whole voxel bundle that the distributor broadcasts. The ray address is rebuilt from the position flags, a section ends on the drain request rather than the last-slice flag, and the reset bypass that test_mode controls sits in the top's reset synchronisers"
+names = ["in_flags[5]", "test_mode"]
+reason = "every partition takes the whole flag bundle that the distributor broadcasts. A section ends on the drain request rather than the last-slice flag, and the reset bypass that test_mode controls sits in the top's reset synchronisers"
 
 # Partition bench
 #

@@ -59,7 +59,6 @@ module scan_shift_tb;
     .in_flush(1'b0),
     .in_voxel(12'd0),
     .in_flags(6'd0),
-    .in_ray(9'd0),
     .in_wx(8'd0),
     .in_wy(8'd0),
     .in_wz(8'd0),
