@@ -190,37 +190,56 @@ $block setMinRoutingLayer [[$tech findLayer $min_routing_layer] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Place the signal pins in a band on the east edge, ring pins first
+# Place the signal pins in two bands from the south-east corner, each group in
+# its listed order
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   lappend ports [$bterm getName]
 }
-set ordered {}
-foreach pattern $pin_groups {
-  set group [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]
-  foreach name $group {
-    if {[lsearch -exact $ordered $name] < 0} {
-      lappend ordered $name
+set placed {}
+foreach {side layer pitch patterns} $pin_sides {
+  set ordered {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]] {
+      if {[lsearch -exact $ordered $name] < 0 && [lsearch -exact $placed $name] < 0} {
+        lappend ordered $name
+      }
     }
   }
+  if {$side eq "east"} {
+    set first [expr {ceil(($die_margin_y + $pin_corner_offset) / 0.42) * 0.42}]
+  } else {
+    set first [expr {floor(($die_width - $die_margin_x - $pin_corner_offset) / 0.48) * 0.48}]
+  }
+  set position $first
+  foreach name $ordered {
+    if {$side eq "east"} {
+      place_pin -pin_name $name -layer $layer -location [list $die_width $position] -pin_size {0.8 0.2} -force_to_die_boundary
+      set position [expr {$position + $pitch}]
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size {0.2 0.8} -force_to_die_boundary
+      set position [expr {$position - $pitch}]
+    }
+    lappend placed $name
+  }
+  set last [expr {$side eq "east" ? $position - $pitch : $position + $pitch}]
+  set band($side) [list [expr {min($first, $last)}] [expr {max($first, $last)}]]
+  puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um" [llength $ordered] $side {*}$band($side)]
 }
 foreach name $ports {
-  if {[lsearch -exact $ordered $name] < 0} {
-    puts "floorplan: port $name is in no pin group, placed last"
-    lappend ordered $name
+  if {[lsearch -exact $placed $name] < 0} {
+    fail "port $name is in no pin group"
   }
 }
-set pin_y [expr {ceil(($die_margin_y + $pin_corner_offset) / 0.42) * 0.42}]
-set band_bottom $pin_y
-foreach name $ordered {
-  place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {0.8 0.2} -force_to_die_boundary
-  set pin_y [expr {$pin_y + $pin_pitch}]
+
+# Keep the east band below the slice memory and the south band east of the
+# reflectance map, with the pin edge's halo in front of each
+if {[lindex $band(east) 1] > [um [[$macro(slice_memory) getBBox] yMin]] - $macro_pin_halo} {
+  fail "east pin band reaches the slice memory"
 }
-set band_top [expr {$pin_y - $pin_pitch}]
-puts [format "floorplan: %d pins on the east edge from y %.2f to %.2f um" [llength $ordered] $band_bottom $band_top]
-if {$band_top > [um [[$macro(slice_memory) getBBox] yMin]] - $macro_pin_halo} {
-  fail "pin band reaches the slice memory"
+if {[lindex $band(south) 0] < [um [[$macro(refl_map) getBBox] xMax]] + $macro_pin_halo} {
+  fail "south pin band reaches the reflectance map"
 }
 
 # Find the register behind each ring pin, through buffers

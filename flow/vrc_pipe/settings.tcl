@@ -34,20 +34,18 @@ set middle_channel 100.0
 set die_margin_x 4.80
 set die_margin_y 7.56
 
-# Signal pins on the east edge, from the south-east corner up, in this order
-set pin_edge east
-set pin_layer Metal3
-set pin_pitch 1.68
+# Signal pins from the south-east corner, which faces the centre of the top's
+# cross in every copy: the ring, voxel input and drain up the east edge, along
+# the vertical arm, and the table port, BIST and scan westwards along the south
+# edge, on the horizontal arm. Each side lists its layer, pitch and groups.
 set pin_corner_offset 10.0
 set pin_band_depth 200.0
-set pin_groups {
-  ring_east_in* ring_east_out* ring_west_in* ring_west_out*
-  in_valid in_flush in_flags* in_ray* in_voxel* in_wx* in_wy* in_wz*
-  clk rst_n pipe_id*
-  drain_req drain_ray* drain_valid drain_data*
-  tbl_*
-  bist_*
-  scan_en test_mode scan_in* scan_out*
+set pin_sides {
+  east  Metal3 1.68 {ring_east_in* ring_east_out* ring_west_in* ring_west_out*
+                     in_valid in_flush in_flags* in_voxel* in_wx* in_wy* in_wz*
+                     clk rst_n pipe_id*
+                     drain_req drain_ray* drain_valid drain_data*}
+  south Metal2 2.88 {tbl_* bist_* scan_in* scan_out* scan_en test_mode}
 }
 
 # Global-route capacity adjustments, which kept detailed routing short on this kit
