@@ -63,6 +63,42 @@ proc cut_tracks {length direction} {
   return [list $raw [expr {int($total)}]]
 }
 
+# Tracks that the supply straps along the vertical arm take: every track of a
+# vertical layer under a TopMetal1 strap, since its via stack down to the
+# Metal1 rails lands at every rail
+proc strap_tracks {west east} {
+  global routing_adjustments
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$sbox xMin] < $west || [$sbox xMax] > $east || [$sbox getDY] <= [$sbox getDX]} continue
+        lappend straps [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set widths [lmap strap [lsort -unique $straps] {expr {[lindex $strap 1] - [lindex $strap 0]}}]
+  set taken 0.0
+  foreach layer {Metal2 Metal4 TopMetal1} {
+    set pitch [expr {$layer eq "TopMetal1" ? 2.28 : 0.48}]
+    set adjustment 0.0
+    foreach {layers value} $routing_adjustments {
+      if {$layers eq $layer || ([string match *-* $layers] && $layer in {Metal4 Metal5 TopMetal1})} {
+        set adjustment $value
+      }
+    }
+    foreach width [lsort -unique $widths] {
+      set count [llength [lsearch -all $widths $width]]
+      set taken [expr {$taken + $count * ceil([um $width] / $pitch + 1) * (1.0 - $adjustment)}]
+    }
+  }
+  return [list [llength $widths] [expr {int($taken)}]]
+}
+
 # Count, at cuts across each arm, the nets whose terminals lie on both sides,
 # and with global routes the nets whose guides cross the cut inside the arm
 proc report_arm_cuts {{step 50.0}} {
@@ -81,7 +117,10 @@ proc report_arm_cuts {{step 50.0}} {
   }
   lassign [cut_tracks [expr {$east - $west}] VERTICAL] vertical_raw vertical_free
   lassign [cut_tracks [expr {$north - $south}] HORIZONTAL] horizontal_raw horizontal_free
-  puts [format "arm cuts: vertical arm %.2f um, %d tracks across it, %d after adjustment" [um [expr {$east - $west}]] $vertical_raw $vertical_free]
+  lassign [strap_tracks $west $east] straps strap_taken
+  set vertical_free [expr {$vertical_free - $strap_taken}]
+  puts [format "arm cuts: vertical arm %.2f um, %d tracks across it, %d after adjustment and %d TopMetal1 straps" \
+    [um [expr {$east - $west}]] $vertical_raw $vertical_free $straps]
   puts [format "arm cuts: horizontal arm %.2f um, %d tracks across it, %d after adjustment" [um [expr {$north - $south}]] $horizontal_raw $horizontal_free]
   foreach {axis low high arm_low arm_high} [list y [$core yMin] [$core yMax] $west $east x [$core xMin] [$core xMax] $south $north] {
     for {set cut [expr {$low + $step / 2}]} {$cut < $high} {incr cut $step} {

@@ -181,6 +181,7 @@ proc repair_clock_slew {target buffers estimate} {
       set size [expr {$master eq "" ? -1 : [lsearch $buffers [$master getName]]}]
       if {$size >= 0 && [$master getName] ne $largest} {
         replace_cell [[$driver getInst] getName] [lindex $buffers [expr {$size + 1}]]
+        estimate_parasitics $estimate
         puts "clock slew: $name, driver [[$driver getInst] getName] upsized to [lindex $buffers [expr {$size + 1}]]"
         incr resized
         incr changed

@@ -258,37 +258,56 @@ foreach bterm [$block getBTerms] {
   lappend ports [list [$bterm getName] $side $box]
 }
 set misplaced {}
-if {[info exists pin_edge]} {
-  set band_bottom 1e18
-  set band_top -1e18
+if {![info exists partitions]} {
+  set band_low(east) 1e18
+  set band_high(east) -1e18
+  set band_low(south) 1e18
+  set band_high(south) -1e18
   set ring_top -1e18
   set other_bottom 1e18
   foreach port $ports {
     lassign $port name side box
-    if {$side ne $pin_edge} {
-      lappend misplaced "$name on $side"
+    set wanted ""
+    foreach {edge layer pitch patterns} $pin_sides {
+      foreach pattern $patterns {
+        if {$wanted eq "" && [string match $pattern $name]} {
+          set wanted $edge
+        }
+      }
+    }
+    if {$side ne $wanted || $side ni {east south}} {
+      lappend misplaced "$name on $side, not $wanted"
       continue
     }
-    set band_bottom [expr {min($band_bottom, [$box yMin])}]
-    set band_top [expr {max($band_top, [$box yMax])}]
-    if {[string match ring_* $name]} {
-      set ring_top [expr {max($ring_top, [$box yMax])}]
+    if {$side eq "east"} {
+      set band_low(east) [expr {min($band_low(east), [$box yMin])}]
+      set band_high(east) [expr {max($band_high(east), [$box yMax])}]
+      if {[string match ring_* $name]} {
+        set ring_top [expr {max($ring_top, [$box yMax])}]
+      } else {
+        set other_bottom [expr {min($other_bottom, [$box yMin])}]
+      }
     } else {
-      set other_bottom [expr {min($other_bottom, [$box yMin])}]
+      set band_low(south) [expr {min($band_low(south), [$box xMin])}]
+      set band_high(south) [expr {max($band_high(south), [$box xMax])}]
     }
   }
   if {$ring_top > $other_bottom} {
     lappend misplaced "ring pins are not nearest the corner"
   }
   set front_x [expr {[$die xMax] - $pin_band_depth * $scale}]
+  set front_y [expr {[$die yMin] + $pin_band_depth * $scale}]
   foreach macro $macros {
     set box [$macro getBBox]
-    if {[$box xMax] > $front_x && [$box yMin] < $band_top + $macro_halo * $scale && [$box yMax] > $band_bottom - $macro_halo * $scale} {
-      lappend misplaced "[$macro getName] in front of the pin band"
+    if {[$box xMax] > $front_x && [$box yMin] < $band_high(east) + $macro_halo * $scale && [$box yMax] > $band_low(east) - $macro_halo * $scale} {
+      lappend misplaced "[$macro getName] in front of the east pin band"
+    }
+    if {[$box yMin] < $front_y && [$box xMin] < $band_high(south) + $macro_halo * $scale && [$box xMax] > $band_low(south) - $macro_halo * $scale} {
+      lappend misplaced "[$macro getName] in front of the south pin band"
     }
   }
-  set detail [format "%d pins on the %s edge from %.1f to %.1f um, nothing within %.0f um in front" \
-    [llength $ports] $pin_edge [um $band_bottom] [um $band_top] $pin_band_depth]
+  set detail [format "%d pins, east from %.1f to %.1f um and south from %.1f to %.1f um, nothing within %.0f um in front" \
+    [llength $ports] [um $band_low(east)] [um $band_high(east)] [um $band_low(south)] [um $band_high(south)] $pin_band_depth]
 } else {
   foreach {name quadrant orient} $partitions {
     set quadrant_box($quadrant) [[$block findInst $name] getBBox]
@@ -542,6 +561,9 @@ if {[info exists partitions]} {
       south {set ok [expr {$y < -$horizontal_arm && abs($x) <= $vertical_arm}]}
       west {set ok [expr {$x < -$vertical_arm && abs($y) <= $horizontal_arm}]}
       centre {set ok [expr {hypot($x, $y) <= $centre_radius}]}
+      centre_west {set ok [expr {$x < -$vertical_arm / 2 && $x >= -$vertical_arm / 2 - $side_reach && abs($y) <= $horizontal_arm}]}
+      centre_east {set ok [expr {$x > $vertical_arm / 2 && $x <= $vertical_arm / 2 + $side_reach && abs($y) <= $horizontal_arm}]}
+      default {set ok 0}
     }
     if {!$ok} {
       lappend misplaced_units "$unit not $place"

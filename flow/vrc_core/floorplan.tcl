@@ -63,44 +63,12 @@ foreach inst [$block getInsts] {
 set final_area [expr {$scan_area * $final_growth}]
 puts [format "floorplan: top cells %.0f um2, with scan %.0f um2 (%d flops), final estimate %.0f um2" $cell_area $scan_area $flops $final_area]
 
-# Split a unit between two places by clock domain: each register and clock
-# gate by the port that clocks it, each gate by the first register it feeds
-proc clock_domain {inst {depth 0}} {
-  global domain_memo
-  if {[info exists domain_memo([$inst getId])]} {
-    return $domain_memo([$inst getId])
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} {
-    set domain [clock_root $clock_pin]
-  } else {
-    set domain ""
-    if {$depth < 24} {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-          set domain [clock_domain [$load getInst] [expr {$depth + 1}]]
-          if {$domain ne ""} break
-        }
-        if {$domain ne ""} break
-      }
-    }
-  }
-  set domain_memo([$inst getId]) $domain
-  return $domain
-}
-
-# Assign each cell to its place on the cross
+# Assign each cell to its place on the cross by its unit
 set place_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set unit [lindex [split [$inst getName] /] 0]
-  if {[dict exists $unit_split $unit]} {
-    set domain [clock_domain $inst]
-    set places [dict get $unit_split $unit]
-    set place [expr {[dict exists $places $domain] ? [dict get $places $domain] : [lindex $places end]}]
-  } elseif {[dict exists $unit_places $unit]} {
+  if {[dict exists $unit_places $unit]} {
     set place [dict get $unit_places $unit]
   } else {
     set place $glue_place
@@ -121,21 +89,28 @@ foreach inst [$block getInsts] {
   dict incr units_area $place [expr {round($width * double([$cell getHeight]) / pow([$block getDefUnits], 2))}]
 }
 
-# Size the vertical arm so that its fullest stretch is filled at the placement
-# density. The centre also takes the horizontal arm within its radius.
+# Size the vertical arm from its cut, and widen it only where a stretch's
+# cells would not fit it at the placement density
 set horizontal_arm [expr {$horizontal_arm_rows * 3.78}]
 set core_height [expr {2 * $partition_height + $horizontal_arm}]
 set centre_length [expr {2 * $centre_radius + $horizontal_arm}]
 set end_length [expr {$partition_height - $centre_radius}]
 set vertical_arm $vertical_arm_min
-foreach {place length beside} [list north $end_length 0 centre $centre_length [expr {2 * $centre_radius * $horizontal_arm}] south $end_length 0] {
-  set needed [expr {([dict get $units_area $place] / $placement_density - $beside) / $length}]
-  set vertical_arm [expr {max($vertical_arm, $needed)}]
-  puts [format "floorplan: %-6s %6.0f um2 of cells along %6.1f um needs an arm %5.1f um wide" $place [dict get $units_area $place] $length $needed]
+foreach {place length} [list north $end_length centre $centre_length south $end_length] {
+  set strip($place) [expr {[dict get $units_area $place] / $placement_density / $length}]
+  set vertical_arm [expr {max($vertical_arm, $strip($place))}]
+  puts [format "floorplan: %-6s %6.0f um2 of cells along %6.1f um needs a strip %5.1f um wide" $place [dict get $units_area $place] $length $strip($place)]
 }
 set vertical_arm [expr {ceil($vertical_arm / 0.48) * 0.48}]
 set core_width [expr {2 * $partition_width + $vertical_arm}]
 puts [format "floorplan: vertical arm %.2f um, horizontal arm %.2f um, core %.2f x %.2f um" $vertical_arm $horizontal_arm $core_width $core_height]
+
+# Give the register port the west end of the horizontal arm at the density
+set west_length [expr {ceil([dict get $units_area west] / $placement_density / $horizontal_arm / 0.48) * 0.48}]
+if {$west_length > $partition_width - $side_reach} {
+  fail [format "the register port needs %.0f um of the west arm, more than its %.0f um" $west_length [expr {$partition_width - $side_reach}]]
+}
+puts [format "floorplan: west   %6.0f um2 of cells along %6.1f um of the west arm" [dict get $units_area west] $west_length]
 
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
@@ -157,31 +132,24 @@ foreach {name quadrant orient} $partitions {
 }
 check_macros [expr {min($vertical_arm, $horizontal_arm) - 1.0}]
 
-# Keep each unit in its stretch of the cross, the data flow running north to
-# south down the vertical arm and the register port out on the west arm
+# Keep each unit in its stretch of the cross: a strip of each stretch's share
+# centred on the vertical arm, the data flow running north to south, the
+# register port at the west end and each side's table return beside its pins
 set arm_x0 [expr {$die_margin_x + $partition_width}]
 set arm_x1 [expr {$arm_x0 + $vertical_arm}]
 set arm_y0 [expr {$die_margin_y + $partition_height}]
 set arm_y1 [expr {$arm_y0 + $horizontal_arm}]
 set centre_y0 [expr {$die_margin_y + round(($arm_y0 - $centre_radius - $die_margin_y) / 3.78) * 3.78}]
 set centre_y1 [expr {$die_margin_y + round(($arm_y1 + $centre_radius - $die_margin_y) / 3.78) * 3.78}]
-set place_box(north) [list [list $arm_x0 $centre_y1 $arm_x1 [expr {$die_margin_y + $core_height}]]]
-set place_box(centre) [list [list $arm_x0 $centre_y0 $arm_x1 $centre_y1] \
-  [list [expr {$arm_x0 - $centre_radius}] $arm_y0 $arm_x0 $arm_y1] \
-  [list $arm_x1 $arm_y0 [expr {$arm_x1 + $centre_radius}] $arm_y1]]
-set place_box(south) [list [list $arm_x0 $die_margin_y $arm_x1 $centre_y0]]
-set place_box(west) [list [list $die_margin_x $arm_y0 [expr {$arm_x0 - $centre_radius}] $arm_y1]]
-
-# Narrow the ends of the vertical arm to their units' share, centred on the
-# arm, so that the units fill its whole length and leave no plain channel
-foreach place {north south} {
-  lassign [lindex $place_box($place) 0] x0 y0 x1 y1
-  set width [expr {[dict get $units_area $place] / $placement_density / ($y1 - $y0)}]
-  set width [expr {min($x1 - $x0, ceil($width / 0.96) * 0.96)}]
-  set middle [expr {round(($x0 + $x1) / 0.96) * 0.48}]
+set middle [expr {round(($arm_x0 + $arm_x1) / 0.96) * 0.48}]
+foreach {place y0 y1} [list north $centre_y1 [expr {$die_margin_y + $core_height}] centre $centre_y0 $centre_y1 south $die_margin_y $centre_y0] {
+  set width [expr {min($vertical_arm, ceil($strip($place) / 0.96) * 0.96)}]
   set place_box($place) [list [list [expr {$middle - $width / 2}] $y0 [expr {$middle + $width / 2}] $y1]]
 }
-foreach place {north centre south west} {
+set place_box(centre_west) [list [list [expr {$arm_x0 - $side_reach}] $arm_y0 $arm_x0 $arm_y1]]
+set place_box(centre_east) [list [list $arm_x1 $arm_y0 [expr {$arm_x1 + $side_reach}] $arm_y1]]
+set place_box(west) [list [list $die_margin_x $arm_y0 [expr {$die_margin_x + $west_length}] $arm_y1]]
+foreach place {north centre south west centre_west centre_east} {
   set region [odb::dbRegion_create $block region_$place]
   $region setRegionType INCLUSIVE
   foreach box $place_box($place) {
@@ -195,8 +163,8 @@ foreach place {north centre south west} {
       $group addInst $inst
     }
   }
-  puts [format "floorplan: %-6s %5d cells in %d boxes, from (%.0f, %.0f)" $place [llength [$group getInsts]] [llength $place_box($place)] \
-    {*}[lrange [lindex $place_box($place) 0] 0 1]]
+  lassign [lindex $place_box($place) 0] x0 y0 x1 y1
+  puts [format "floorplan: %-11s %5d cells in (%.0f, %.0f) to (%.0f, %.0f)" $place [llength [$group getInsts]] $x0 $y0 $x1 $y1]
 }
 
 # Keep rows only in the cross

@@ -20,7 +20,42 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {4.0 4.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 5.00 -pitch 30.00 -offset 5.00 -spacing 10.00 -extend_to_core_ring
+
+# TopMetal1 straps in VDD and VSS pairs 10 um apart: one pair down the middle
+# of the vertical arm, and pairs at the cross strap pitch along the west arm as
+# far as the register port reaches. The cross's own cells draw little current,
+# and each strap with its via stacks down to the rails takes about 21 tracks,
+# so the arms keep no more straps than the port's rows need.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set arm_west [$core xMin]
+set arm_east [$core xMax]
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+    set arm_west [expr {max($arm_west, [$box xMax])}]
+  } else {
+    set arm_east [expr {min($arm_east, [$box xMin])}]
+  }
+}
+set port_region [$block findRegion region_west]
+if {$port_region eq "NULL"} {
+  fail "no placement region for the register port"
+}
+set port_east [tcl::mathfunc::max {*}[lmap box [$port_region getBoundaries] {$box xMax}]]
+set strap_width 5.0
+set strap_gap 10.0
+set centres [list [expr {[um [expr {($arm_west + $arm_east) / 2 - [$core xMin]}]] - ($strap_width + $strap_gap) / 2}]]
+for {set x [expr {$strap_width / 2 + 5.0}]} {$x + $strap_gap + $strap_width <= [um [expr {$port_east - [$core xMin]}]]} {set x [expr {$x + $cross_strap_pitch}]} {
+  lappend centres $x
+}
+foreach centre $centres {
+  foreach net {VDD VSS} offset [list $centre [expr {$centre + $strap_width + $strap_gap}]] {
+    add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width $strap_width -offset $offset -pitch [expr {2 * [um [$core dx]]}] \
+      -number_of_straps 1 -extend_to_core_ring
+  }
+}
+puts [format "pdn: %d TopMetal1 strap pairs, one in the vertical arm and %d along the register port" [llength $centres] [expr {[llength $centres] - 1}]]
 
 # TopMetal2 mesh: a 30 um bus a net along the south edge, along the horizontal
 # arm and along the north edge, where the taps land, and 18 um fingers between
@@ -30,8 +65,6 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 5.00 -pitch 30.00 -offset 5.00 
 # so the north bus stops 15 um short of the core's edge. Buses stay at 30 um,
 # the widest TopMetal2 that needs no slit (Slt.c.TM2). The south bus keeps
 # the wide-metal spacing of 5 um from the ring.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set arm_bottom [$core yMin]
 set arm_top [$core yMax]
 foreach inst [block_macros] {

@@ -11,33 +11,32 @@ set partitions {
 set partition_master vrc_pipe
 set macro_halo 0.0
 
-# Cross: the horizontal arm is a plain channel east of the register port and may
-# be no wider than 50 um. The vertical arm takes the rest of the top's logic,
-# and the partitions' buses near the centre need it 240 um wide: at 120 um the
-# global route overflowed by 4,586 and at 180 um it routed only by detours.
+# Cross: the horizontal arm is 13 rows, under the 50 um limit for a plain
+# channel. The vertical arm is sized from its fullest cut, north of the centre,
+# with the strap pitch below (doc/plan.rst, Cuts across the arms).
 set horizontal_arm_rows 13
-set vertical_arm_min 240.0
+set vertical_arm_min 112.32
 set arm_gap_limit 50.0
 set target_utilization 0.56
 set utilization_tolerance 0.05
 set utilization_rule ceiling
 set final_growth 1.16
 
-# Top units along the cross; the centre reaches this far (um) from the middle
-set centre_radius 300.0
+# Top units along the cross. The centre reaches this far (um) north and south
+# of the horizontal arm, and each side of the centre reaches as far along the
+# horizontal arm as the partitions' table, BIST and scan pins.
+set centre_radius 100.0
+set side_reach 300.0
 set unit_places {
-  u_vox_dist    north
-  u_seq         centre
-  u_ring        centre
-  u_pix_collect south
-  u_cfg_port    west
-}
-
-# The register port's host side, on cfg_clk, stays on the west arm, and its
-# main-clock side, which fans table data out to the partitions, sits at the
-# centre, so that only the crossing runs along the arm
-set unit_split {
-  u_cfg_port {cfg_clk west clk centre}
+  u_vox_dist       north
+  u_seq            north
+  u_frame_regs     north
+  u_ring           centre
+  u_pix_collect    south
+  u_cfg_port       west
+  u_cfg_reset_sync west
+  u_return_west    centre_west
+  u_return_east    centre_east
 }
 
 # Reset synchronisers and tie cells go with the centre, since the placer
@@ -71,8 +70,12 @@ set scan_band 40.0
 set scan_never_last {{_sync/meta} {reset_sync/stage\\?\[0}}
 set scan_first_chain 16
 
-# Fill every stretch of the arms at this density, which also sizes the vertical arm
+# Fill every stretch of the arms at this density, which also sets each
+# stretch's strip width and the register port's length on the west arm
 set placement_density 0.50
+
+# Pitch (um) of the TopMetal1 strap pairs along the register port
+set cross_strap_pitch 120.0
 
 # Timing-driven placement stops in the resizer (RSZ-2008) once the units have
 # regions, so the top is placed for wire length and repaired afterwards
