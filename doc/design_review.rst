@@ -10,7 +10,8 @@ with its failing case. The fix is now part of *vrc_core volume ray-casting
 core* and *vrc_core interface*. Rows R9 to R12 were found in a second reading
 of the plan while the specification was written. Rows R13 to R17 were found
 in a review of the change that was to narrow the vertical arm after release
-1.0.
+1.0, and rows R18 and R19 in a review of release 1.2's change, which moved
+the partition's table, BIST and scan pins and the register port's read-back.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -268,5 +269,51 @@ run that covers each fault.
      - The weights stay at the top. Dropping ``in_ray`` was measured at
        global route first: it takes 9 to 25 nets off a cut of about 480 and
        reduced the overflow by 9%, which does not decide the route, so the
-       partition's ports are unchanged.
+       partition's ports stayed unchanged in release 1.1. ``in_ray`` left
+       them in release 1.2, with the pin move of R18.
      - the boundary count and the trial *A and B* in *Channel trials*
+   * - R18
+     - The cut across the horizontal arm at the west edge of the vertical arm
+       carries 62 nets wherever the register port sits (shared table write,
+       select, address and BIST start, 44; the west partitions' scan pins,
+       16; ``scan_en`` and ``test_mode``). With the port at the centre, its 81
+       external nets and the west partitions' table and BIST nets bring the
+       cut to 223. With the port on the west arm and the read-back ORed at
+       the centre, the configuration outputs to the sequencer (63), the east
+       partitions' strobes and BIST results (14), the west read-back going to
+       the OR (66) and the merged word coming back (33) bring it to 238.
+       Both exceed the 158 tracks of a 49 um arm.
+     - high
+     - The port stays whole at the west end. Each side merges its own
+       partitions' read-back on its own side of the cut, and the west side
+       merges the east side's word too, so one 33-bit word runs along the
+       arm. The frame registers sit beside the sequencer, written over the
+       table bus and read back through the east return. The cut counts about
+       127 nets by hand and 142 in the global route, so the table write data
+       did not need two beats.
+     - the cut counts in *vrc_core volume ray-casting core*, section *Cuts
+       across the arms*, against the global route in *Channel trials*,
+       section *Release 1.2 arrangement*, and bench run test=regs in the
+       release 1.2 run (every register written and read back, and the
+       table read-back from each of the four partitions), with the
+       acknowledge edge counts unchanged in every run
+   * - R19
+     - The cut budget of release 1.1 left out the top's TopMetal1 straps in
+       the arm, a 5 um pair every 30 um with via stacks, which take about 139
+       of the 445 tracks of a 123.84 um arm. About 306 tracks are left for 303
+       nets, and every trial at that width overflowed Metal2. An arm of 135 to
+       155 um would leave margin, but the north stretch holds only the voxel
+       distribution's 27.84 um strip, so its plain stretches would be 54 to
+       64 um.
+     - high
+     - The straps are counted in the budget (``flow/arm_cuts.tcl`` subtracts
+       them). The vertical arm keeps one strap pair down its middle and the
+       horizontal arm pairs only along the register port, since the cross's
+       cells draw about 12 mW. The sequencer and frame registers join the
+       voxel distribution north of a 100 um centre, so the north strip is
+       62.4 um wide. The arm is 112.32 um, with 273 nets against 361 tracks.
+     - the cut budget with straps against the global route, and the
+       detailed route of the top on the partition's views in *Channel
+       trials*, section *Release 1.2 arrangement* (no overflow, no router
+       violations), and the top's IR drop and ``make verify-channels`` in
+       the release 1.2 run

@@ -263,7 +263,7 @@ Port                                                Dir    Meaning
 clk, rst_n                                          in     main clock, reset already synchronized at the top
 pipe_id[1:0]                                        in     place in the ring, tied at the top
 in_valid, in_flush                                  in     beam valid, flush beat
-in_voxel[11:0], in_flags[5:0], in_ray[8:0]          in     voxel, position flags, ray address g x W + x
+in_voxel[11:0], in_flags[5:0]                       in     voxel, position flags
 in_wx[7:0], in_wy[7:0], in_wz[7:0]                  in     weights of the slice
 ring_east_in[11:0], ring_east_out[11:0]             in/out B(z - 1) to and from the eastern neighbour
 ring_west_in[23:0], ring_west_out[23:0]             in/out {B(z - 1), voxel} to and from the western neighbour
@@ -286,12 +286,31 @@ Top level
 =========
 
 ``vrc_vox_dist`` registers the voxel stream, rotates the lanes and delivers one
-voxel, the flags, the ray address and the weights to each partition with the
-same latency. ``vrc_seq`` holds the section, slice, row-group and column
-counters and starts and ends the frame. ``vrc_pix_collect`` reads the 2048
-finished rays in raster order at each section end and sends one pixel per
-cycle. ``vrc_cfg_port`` holds the registers, crosses to the main clock,
-broadcasts table writes to all four partitions and starts BIST.
+voxel, the flags and the weights to each partition with the same latency. The
+partition rebuilds the ray address from the position flags. ``vrc_seq`` holds
+the section, slice, row-group and column counters and starts and ends the
+frame. ``vrc_pix_collect`` reads the 2048 finished rays in raster order at each
+section end and sends one pixel per cycle. ``vrc_cfg_port`` crosses each
+register access to the main clock, holds the ID, CTRL, STATUS, BIST_RESULT and
+TABLE_PIPE registers, broadcasts table writes to all four partitions and
+starts BIST.
+
+The frame registers (SECTION_COUNT to WEIGHT_Z) sit in ``vrc_frame_regs``
+beside the sequencer, which reads them at frame start. The port writes them
+over the shared table bus (``tbl_addr``, ``tbl_wdata`` and a ``reg_write``
+strobe) and reads them with a ``reg_read`` level. Table read-back returns
+through two ``vrc_table_return`` instances, one on each side of the vertical
+arm, each of which ORs its two partitions' words, gated by ``tbl_rvalid``,
+with the word chained from the other side. ``u_return_east`` takes pipelines 1
+and 2 and the frame registers' answer, and ``u_return_west`` takes pipelines 0
+and 3 and the east result, so one 32-bit word with its valid and a merged BIST
+busy reaches the port, which registers them. At most one source answers at a
+time, because ``tbl_read`` is one-hot from TABLE_PIPE, one access runs at a
+time, and the frame registers answer only while the held access reads them.
+A frame register read passes from the port to ``vrc_frame_regs`` and back
+through both returns within the access's DECODE cycle, so every register
+read keeps the acknowledge timing of *Register port* in the interface
+specification.
 
 Flush and drain
 ---------------
@@ -637,8 +656,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-die is 3,319.68 x 2,302.02 um (7.64 mm2). Each partition is 1,520.64 x
+reason from a report, a review or a failing test, named in its commit.
+Release 1.2 changed the partition's ports and the register port's read-back
+for the channel limit (R18 in *vrc_core design review*). The die is 3,192.00
+x 2,302.02 um (7.35 mm2). Each partition is 1,520.64 x
 1,107.54 um with a core of 1,511.04 x 1,092.42 um, and its final layout
 fills 55.9% of the placement rows (65.3% as sign-off's utilisation_pct) in
 the release run (*Release run*).
@@ -651,10 +672,11 @@ The ring runs clockwise, NW (pipeline 0), NE (1), SE (2) and SW (3), so every
 hop, the wraps included, crosses one arm of the cross near its centre. All
 four copies come from one layout, placed in R0 (NW), MY (NE), MX (SW) and
 R180 (SE), and nothing is rotated by 90 degrees. The vertical arm carries the
-data flow, with ``vrc_vox_dist`` at the north edge, ``vrc_seq`` and ``vrc_ring``
-at the centre and ``vrc_pix_collect`` at the south edge. The horizontal arm
-carries ``vrc_cfg_port`` to the west. Voxels enter on the north edge, pixels
-leave on the south edge, and the register port is on the west edge.
+data flow, with ``vrc_vox_dist``, ``vrc_seq`` and the frame registers north of
+the centre, ``vrc_ring`` at the centre and ``vrc_pix_collect`` south of it. The
+horizontal arm carries ``vrc_cfg_port`` at its west end and a table return on
+each side of the centre. Voxels enter on the north edge, pixels leave on the
+south edge, and the register port is on the west edge.
 
 Both levels have been placed on this floorplan. The figures below come from
 the kept runs in *vrc_pipe floorplan trials* and *vrc_core floorplan trials*
@@ -681,14 +703,14 @@ pin access and the registers and hold cells there, and 20 um on its other
 edges.
 
 In the R0 view the outer edges are north and west, and the signal pins are on
-the east edge. Four macros form a column on the west edge with three strips of
+the east and south edges. Four macros form a column on the west edge with three strips of
 logic in it: shading above the reflectance map, the compositor between the
 facing pin edges of the two accumulators, and classification below the class
 table. The slice memory is placed in the north-east corner, east of a 100 um
 channel that joins the column's strips to the rest of the partition, with its
-pins facing the interpolator and the gradient unit below it. The pin band runs
-up the east edge from the south-east corner and stops well below the slice
-memory.
+pins facing the interpolator and the gradient unit below it. The pin bands run
+up the east edge and west along the south edge from the south-east corner,
+and stop well clear of the slice memory and the reflectance map.
 
 ============== ===================== =========== ====================================
 Macro          Lower-left (um)       Orientation Pin edge faces
@@ -778,16 +800,26 @@ floorplan projects 55.4% rather than 56%.
 Pin band
 --------
 
-The 298 signal pins are on Metal3 at every fourth track (1.68 um), on the
-east edge from 17.6 to 516.6 um above the partition's south edge. The ring
-pins are nearest the south-east corner. The beam inputs follow, then
-``clk``, ``rst_n`` and ``pipe_id``, the drain, table and BIST ports, and scan. The
-band ends 320 um below the slice memory's pin halo, and no macro stands within
-200 um in front of it. After mirroring, every pin faces the vertical arm
-within 541 um of the horizontal arm's centre line. The partition's south-east
-corner faces the centre in all four copies (R0, MY, R180 and MX), so the pins
-keep their order by distance from the centre in every copy, and the table and
-BIST pins lie beyond the drain on the edge along the vertical arm.
+The 289 signal pins lie in two bands that start at the partition's
+south-east corner, which faces the centre of the cross in all four copies (R0,
+MY, R180 and MX):
+
+===== ===== ======= =========== ==================== ====================================================
+Edge  Pins  Layer   Pitch (um)  Extent (um)          Ports, from the corner
+===== ===== ======= =========== ==================== ====================================================
+east  195   Metal3  1.68        y 17.6 to 343.6      ring, beam inputs, ``clk``, ``rst_n``, ``pipe_id``,
+                                                     drain
+south 94    Metal2  2.88        x 1,505.8 to 1,237.9 table port, BIST, ``scan_in``, ``scan_out``,
+                                                     ``scan_en``, ``test_mode``
+===== ===== ======= =========== ==================== ====================================================
+
+After mirroring, the east band faces the vertical arm and the south band the
+horizontal arm, each within 350 um of the centre. The ring pins are nearest
+the corner. The south band ends 796 um east of the reflectance map's
+halo, and no macro stands within 200 um in front of either band. The table,
+BIST and scan ports are on the south edge so that their nets, which serve
+the register port on the west arm and the scan pins on the die's south
+edge, stay out of the vertical arm's cuts (*Cuts across the arms*).
 
 The floorplan fixes each ring port's register in the rows beside its pin,
 and its port cell beside the register in the same row: a hold delay cell in
@@ -799,45 +831,32 @@ band that the ring hop's port budget assumes (*Ring wire trials*).
 Top outline
 -----------
 
-The partitions' pins meet the cross within about 540 um of the centre, so all
-traffic between the partitions and the top's units runs in the arms near the
-centre. The width of the vertical arm is therefore set by routing rather than
-by the top's cells, which need only 130 um at the centre at a placement
-density of 0.5. A global route of the placed top decided it (*vrc_core
-floorplan trials*, section *Routing the cross*):
+The vertical arm is sized by the nets that run along it, not by the top's
+cells (*Cuts across the arms*). Releases 1.0 and 1.1 had a 240 um arm,
+because every narrower arm overflowed at global route while the partitions'
+table, BIST and scan pins shared the edge along the vertical arm and the
+register port's read-back ran along the horizontal arm (*Channel trials*).
+With those pins on the partitions' south edges and the read-back merged by
+side, a 112.32 um arm routes without overflow and keeps every plain stretch
+within 50 um.
 
-=================================================== ============ ========== =========
-Trial                                               Vertical arm Overflow   Wire (m)
-=================================================== ============ ========== =========
-Metal2 and Metal3 adjusted by 0.65 and 0.5          112 um       16,146     not read
-Metal2 and Metal3 adjusted by 0.3                   120 um       2,257      2.14
-register port split by clock                        131 um       4,586      1.93
-same                                                180 um       0          1.76
-same (kept)                                         240 um       0          0.96
-=================================================== ============ ========== =========
-
-The first two trials used earlier partition outlines. Below 180 um the router
-took nets over the partitions, where the top has no tracks. At 180 um the
-route reached zero overflow only by detours, with nearly twice the wire
-length of the 240 um arm, which routed in 11 s.
-
-The horizontal arm is 13 rows, 49.14 um. East of the centre it holds no top
-logic and is a plain channel, which the specification limits to 50 um, so 13
-rows is the widest arm allowed. The west arm holds the register port's host
-side, and the port's 81 pins alternate between Metal3 and Metal5 at 0.42 um,
-so they fit the arm in 33.6 um.
+The horizontal arm is 13 rows, 49.14 um. Between the register port and the
+west table return, and east of the east table return, it holds no top logic
+and is a plain channel, which the specification limits to 50 um, so 13 rows
+is the widest arm allowed. The register port's 81 pins alternate between
+Metal3 and Metal5 at 0.42 um, so they fit the arm in 33.6 um.
 
 ================================================ ================
 Quantity                                         Value
 ================================================ ================
-die width, 2 x 1,520.64 + 240.00 + 2 x 19.20     3,319.68 um
+die width, 2 x 1,520.64 + 112.32 + 2 x 19.20     3,192.00 um
 die height, 2 x 1,107.54 + 49.14 + 2 x 18.90     2,302.02 um
-die area                                         7.64 mm2
+die area                                         7.348 mm2
 partitions                                       6.74 mm2
-placement rows in the cross                      0.693 mm2
+placement rows in the cross                      0.404 mm2
 ================================================ ================
 
-The first estimate was a die of 2,600 x 2,530 um (6.58 mm2), from 1,240 um
+The die is 0.294 mm2 (3.8%) smaller than release 1.1's 7.642 mm2. The first estimate was a die of 2,600 x 2,530 um (6.58 mm2), from 1,240 um
 square partitions and a 120 um vertical arm. The die margins hold the supply
 ring.
 
@@ -845,8 +864,8 @@ ring.
 Instance  Quadrant  Orientation Lower-left (um)
 ========= ========= =========== ====================
 u_pipe0   NW        R0          (19.20, 1,175.58)
-u_pipe1   NE        MY          (1,779.84, 1,175.58)
-u_pipe2   SE        R180        (1,779.84, 18.90)
+u_pipe1   NE        MY          (1,652.16, 1,175.58)
+u_pipe2   SE        R180        (1,652.16, 18.90)
 u_pipe3   SW        MX          (19.20, 18.90)
 ========= ========= =========== ====================
 
@@ -854,34 +873,37 @@ Units along the cross
 ---------------------
 
 Each of the top's units is held in its stretch of the cross by an inclusive
-placement region. Each end of the vertical arm holds its unit in a strip as
-wide as the unit's area needs at a density of 0.5, centred on the arm and
-running its whole length, so every stretch of the vertical arm holds top
-logic.
+placement region. Each stretch of the vertical arm holds its units in a strip
+as wide as their area needs at a density of 0.5, centred on the arm and
+running its whole length, so every stretch holds top logic and no plain
+stretch beside a strip is wider than 50 um. The centre reaches 100 um north
+and south of the horizontal arm, so the strips north and south of it are long
+enough for their units and none is narrower than 60 um.
 
 ============ ==================================================== ============================================ ======
 Region       Extent                                               Units                                        Cells
 ============ ==================================================== ============================================ ======
-north        vertical arm beyond 300 um north of the horizontal   ``vrc_vox_dist``                             433
-             arm, a strip 27.84 um wide
-centre       vertical arm within 300 um of the horizontal arm,    ``vrc_seq``, ``vrc_ring``, main-clock side   2,219
-             and the horizontal arm within 300 um on each side    of ``vrc_cfg_port``, reset synchronizers,
-                                                                  tie cells
-south        vertical arm beyond 300 um south of the horizontal   ``vrc_pix_collect``                          1,869
-             arm, a strip 108.48 um wide
-west         horizontal arm west of the centre, 1,220.6 um long   host side of ``vrc_cfg_port``                330
-none         horizontal arm east of the centre, 1,220.6 um long   plain channel                                0
+north        vertical arm beyond 100 um north of the horizontal   ``vrc_vox_dist``, ``vrc_seq``,               1,446
+             arm, a strip 62.4 um wide                            ``vrc_frame_regs``
+centre       vertical arm within 100 um of the horizontal arm,    ``vrc_ring``, main reset synchronizer, tie   162
+             a strip 76.8 um wide                                 cells
+south        vertical arm beyond 100 um south of the horizontal   ``vrc_pix_collect``                          1,877
+             arm, a strip 87.4 um wide
+centre_west  horizontal arm, 300 um west of the vertical arm      ``u_return_west``                            132
+centre_east  horizontal arm, 300 um east of the vertical arm      ``u_return_east``                            149
+west         horizontal arm from the west core edge, 1,059 um     ``vrc_cfg_port``, its reset synchronizer     947
 ============ ==================================================== ============================================ ======
 
-Cells are counted as assigned at the floorplan, before placement buffers.
+Cells are counted as assigned at the floorplan, before placement buffers. The
+horizontal arm between the register port and ``u_return_west``, and east of
+``u_return_east``, holds no top logic and is a plain channel within the
+specification's 50 um.
 
-The register port is split by clock domain. Each register goes with the
-clock at its clock pin, and each gate with the first register that it feeds.
-The host side, on ``cfg_clk``, is placed in the west region next to the port's
-pins. The main-clock side, which fans table data out to the four partitions
-and gathers their read-back, is placed in the centre. Only the crossing then
-runs along the 49 um arm, and the read-back buses (128 nets) stay at the
-centre.
+The register port is placed whole at the west end of the horizontal arm, next
+to its pins, and its length along the arm follows from its area at the
+placement density. The partitions' table, BIST and scan pins meet the
+horizontal arm within 270 um of the vertical arm, where each side's table
+return merges its two partitions' read-back before it runs along the arm.
 
 ===== ====== ============================ =========== ======== ===========================================
 Edge  Pins   Layers                       Pitch (um)  Span     Ports
@@ -896,50 +918,80 @@ Each group is centred on the arm that meets its edge.
 Cuts across the arms
 --------------------
 
-A narrower vertical arm must carry every net that crosses it lengthwise. The
-count below is taken from the port lists, for a cut just north of the
-horizontal arm, with every unit of the top at the centre except the voxel
-stream's port registers, which stay at the north edge. Only the pins that the
-top connects are counted, so the 32 drain bits per partition that the pixel
-collection never reads are left out.
+Every net that runs along an arm must fit the tracks across it. The count
+below is taken by hand from the port lists, for the fullest cut, just north
+of the horizontal arm, with the units in the regions of *Units along the
+cross*. Only the pins that the top connects are counted, so the 32 drain bits
+per partition that the pixel collection never reads are left out.
 
-========================================================================= =====
-Nets across the cut                                                       Count
-========================================================================= =====
-voxel stream from the north edge (48 lanes, valid, ready), clk, rst_n     52
-each north partition's own pins: voxel lane (12), drain request, valid    188
-and used bytes (34), table read, valid and data (34), BIST busy and fail
-(6), scan in and out (8), 94 for each of the two
-pins shared by all partitions: beam fields (41, ``in_ray`` included),      97
-drain ray (9), table write, select, address and data (43), BIST start,
-scan enable, test mode, main reset
-ring hops between the north and south partitions (12 east, 24 west each)  72
-total                                                                     409
-========================================================================= =====
+=========================================================================== =====
+Nets across the cut north of the horizontal arm                             Count
+=========================================================================== =====
+voxel bundle to the south partitions: shared valid, flush, flags and        56
+weights (32), and their two voxel lanes (24)
+ring hops between the north and south partitions (12 east, 24 west each)    72
+north partitions' drain request, valid and used bytes (2 x 34), drain ray   77
+frame registers: address (3), data (16), ``reg_write``, ``reg_read``,       55
+answer and its valid (33), ``counts_ok``
+frame start and busy, drain start and done                                  4
+``clk``, main reset, ``scan_en``, ``test_mode``                             4
+the top's own scan chains between the stretches                             4
+total                                                                       272
+=========================================================================== =====
 
-The south cut carries the pixel stream (34) instead of the voxel stream and
-the same partition and ring nets, about 390. The horizontal arm east of the
-centre carries no net lengthwise. West of the centre it carries the register
-port's 81 nets, and up to 170 near the centre where the crossing joins them.
+The table, BIST and scan ports no longer cross this cut, because they are on
+the partitions' south edges (*Pin band*). The cut south of the horizontal
+arm carries the partitions' scan pins from the die's south edge (34) in
+place of the frame registers' nets, and the ring pins of the south
+partitions straddle it.
 
-After the global router's capacity adjustments the vertical arm offers about
-3.6 tracks per um across a cut (Metal2 at 70%, Metal4 and TopMetal1 at 85%),
-before the top's TopMetal1 straps take theirs. The 409 nets therefore need an
-arm of at least 114 um with every track in use, and the register placement
-only moves nets between cuts. The horizontal arm offers 158 tracks.
+The horizontal arm's fullest cut is at the west edge of the vertical arm:
 
-The top's cells (158,727 um2 on release 1.0's final layout) need 317,000 um2
-of rows at the placement density of 0.5. A cross with an 80 um vertical arm
-holds about 330,000 um2 of rows, so the cells would have to fill the whole
-cross, ends included, and the ends hold little of the top's logic (the
-streams' port registers, about 3,000 um2). *Channel trials* compares these
-counts and budgets with the global route of each trial. No arrangement of
-the top's units routed without overflow at an arm narrow enough to keep the
-plain stretches within 50 um, so the 240 um arm stays. The closest was a
-123.84 um arm with the table, BIST and scan pins moved, in the abstract only,
-to the partition's edge along the horizontal arm: its vertical cuts fitted
-(303 nets against 445 tracks), but the register port's own nets along the
-49 um horizontal arm overflowed it by 1,708 gcells.
+=========================================================================== =====
+Nets across the horizontal arm at the west edge of the vertical arm         Count
+=========================================================================== =====
+table bus to the east partitions and the frame registers: write, select,    43
+address (9), data (32)
+east table reads (2), BIST start, ``reg_write``, ``reg_read``               5
+east side's merged table return and its valid                               33
+merged BIST busy, east partitions' BIST failures (10)                       11
+frame start, frame busy, ``counts_ok``                                      3
+west partitions' scan in and out (16), ``scan_en``, ``test_mode``           18
+``clk``, main reset                                                         2
+the west partitions' pins east of the cut, the port's scan chains           about 12
+total                                                                       about 127
+=========================================================================== =====
+
+The west partitions' read-back is merged west of the cut, and the port
+registers one merged word, so no per-partition read-back runs along the arm.
+
+Tracks across an arm are counted on the layers that run along it, after the
+global router's capacity adjustments (Metal2 at 70%, Metal4 and TopMetal1 at
+85% for the vertical arm), less the tracks under the supply straps that run
+along it. Each TopMetal1 strap blocks every vertical track beneath it, since
+its via stack lands on every Metal1 rail. The vertical arm keeps one strap
+pair (*Top grid*):
+
+================================= ============ ============ ============
+Arm                               Width (um)   Tracks       Fullest cut
+================================= ============ ============ ============
+vertical, after adjustment        112.32       404          --
+vertical, less one strap pair     112.32       361          273 (76%)
+horizontal                        49.14        158          142 (90%)
+================================= ============ ============ ============
+
+The fullest cuts in the table are those of the global route of the placed
+top (``make congestion-core``, which prints every 50 um cut). They exceed
+the hand counts by the repair buffers and tie cells that the count leaves
+out. The vertical arm was sized from its cut with about 15% of its tracks
+spare, which gave 100.80 um. That arm routed globally without overflow but
+lost 2.2 ns of setup to detours at global route after the clock tree, so the
+arm is 112.32 um, with 24% spare (*Channel trials*, section *Release 1.2
+arrangement*).
+
+The top's cells, 0.151 mm2 after the repair at global route in the trial,
+need 0.30 mm2 of rows at the placement density of 0.5, and the cross with a
+112.32 um vertical arm holds 0.40 mm2 of rows.
 
 Utilization
 -----------
@@ -1005,8 +1057,9 @@ Top grid
 Layer                Shapes                                        Size
 ==================== ============================================= ======================================
 Metal1               rails on every row of the cross               0.44 um
-TopMetal1            vertical straps in the cross                  5.0 um, 30 um pitch, VDD and VSS 10 um
-                                                                   apart
+TopMetal1            vertical straps: one pair down the middle of  5.0 um, VDD and VSS 10 um apart
+                     the vertical arm, and pairs at 120 um along
+                     the register port's stretch of the west arm
 TopMetal1            overlay straps, one on every partition        as the pin, 240 in all
                      TopMetal1 supply pin, shape for shape
 TopMetal2            buses along the south edge, the horizontal    30 um a rail, 10 um apart
@@ -1015,6 +1068,13 @@ TopMetal2            fingers between the buses, across the whole   18 um, 60 um 
                      die and over the partitions                   12 um apart
 TopMetal2, TopMetal1 ring in the die margin, 4 um off the core     5.0 um, 2 um apart
 ==================== ============================================= ======================================
+
+The cross's own cells draw about 12 mW at the workload (release 1.1's
+336.85 mW for the top less four times the partition's 81.26 mW), so its
+TopMetal1 straps are set by their rows' current and by the tracks that they
+take (*Cuts across the arms*), not by the partitions' current, which the
+TopMetal2 mesh carries. Releases 1.0 and 1.1 had a pair every 30 um across
+the whole cross, which took 172 of a 124 um arm's vertical tracks.
 
 The partitions' abstracts block TopMetal1, and the top routes no signal on
 TopMetal2, so the TopMetal2 mesh lies over the partitions. Every TopMetal2

@@ -236,3 +236,62 @@ would need the register port's read-back split by partition side, so that
 each side's table registers merge before they run along the arm, which is an
 RTL change to ``vrc_cfg_port``, and the partition's pins moved as tried here.
 Neither was made in this release.
+
+Release 1.2 arrangement
+-----------------------
+
+Release 1.2 made both changes in the design (*vrc_core volume ray-casting
+core*, sections *Top level*, *Pin band* and *Units along the cross*): the
+partition's table, BIST and scan pins moved to its south edge at 2.88 um,
+``in_ray`` left its ports, each side of the vertical arm merges its own two
+partitions' read-back, the frame registers moved beside the sequencer, and
+the register port sits whole at the west end of the horizontal arm. The
+partition was synthesized and placed with the new pins, and the top was
+synthesized with the new RTL. Each trial below placed the top on the
+partition's views (``make place-core``) and routed it globally
+(``make congestion-core``). The first six used the views of the placed
+partition, whose clock pin reaches its registers in up to 17.5 ns without a
+tree. The last three used views of the partition after its clock tree (0.99
+to 2.21 ns at the slow corner) and went on through the top's clock tree,
+global route with repair and antenna repair, and detailed route. Setup is
+the slow corner's at the placement's global route. The tracks are counted
+after the capacity adjustments and, from the sixth trial on, less the
+TopMetal1 straps along the vertical arm.
+
+======================================================= ======== ========= ====== ======== ======= ======== ======== ===========
+Trial                                                   Arm (um) Die (mm2) Setup  Vertical Horiz.  Overflow Wire (m) Slices > 50
+======================================================= ======== ========= ====== ======== ======= ======== ======== ===========
+units as release 1.1, centre 300 um, straps every 60 um 120.00   7.366     +0.002 315/345  132/158 0        0.780    11
+sequencer and frame registers north, straps every 120   120.00   7.366     -0.220 260/388  141/158 0        0.812    21
+same                                                    112.32   7.348     +0.014 261/361  145/158 0        0.813    18
+same, centre 100 um                                     120.00   7.366     -0.193 271/388  146/158 0        0.790    0
+same                                                    112.32   7.348     -0.223 272/361  140/158 0        0.779    0
+same                                                    100.80   7.321     -0.016 271/319  144/158 0        0.782    0
+same, views after the partition's tree                  100.80   7.321     -0.286 271/319  144/158 0        0.783    0
+same                                                    112.32   7.348     -0.194 272/361  140/158 0        0.779    0
+same, straps only down the arm and along the port       112.32   7.348     +0.002 273/361  142/158 0        0.781    0
+======================================================= ======== ========= ====== ======== ======= ======== ======== ===========
+
+With the sequencer at the centre, the north stretch held only the voxel
+distribution, a strip 26.9 um wide in a 120 um arm, so its plain stretches
+were 46.6 um where the strip was full and up to 60.5 um where it was thin.
+With the sequencer and frame registers north and a 300 um centre, the
+centre held only the ring and its strip was 29.2 um. With a 100 um centre
+every strip is at least 61.4 um wide and no slice was over.
+
+At 100.80 um, the arm sized from its cut with 15% of its tracks spare, the
+global route of the placed top had no overflow, but after the clock tree the
+global route put 6.8 ns of clock arrival on sequencer registers whose
+neighbours had 3.2 ns: setup read -2.243 ns and hold -2.636 ns before
+repair. At 112.32 um the same flow read +0.073 ns and -0.013 ns, and repair
+brought both positive, but antenna repair then stopped on congestion
+(GRT-0232) in three gcells of the horizontal arm 70 um west of the vertical
+arm. A TopMetal1 strap pair of the 120 um pattern crossed the arm there, where
+the west partitions' table pins meet it and the arm's cut is fullest, and
+its via stacks on the 13 rails took the last Metal3 and Metal5 tracks. The
+kept grid has one strap pair down the middle of the vertical arm and pairs
+only along the register port, and the last trial routed globally without
+overflow, with setup +0.117 ns and hold +0.062 ns after repair. Its
+detailed route (``make route-core``) ended with no router violations and no
+antenna violations after 425 s, which confirmed the arm before the
+partition's full flow was started.
