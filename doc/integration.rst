@@ -315,7 +315,8 @@ GDS                        the final DEF, with the kit's cell and SRAM layouts a
 LEF                        abstract of the final database, every used layer blocked over     none
                            the outline
 Liberty                    timing model of the final database with its own extracted         slow, typical, fast
-                           parasitics and the functional constraints, one corner a run
+                           parasitics and the functional constraints, one corner a run,
+                           with measured, derated checks
 netlist                    the final database, without filler cells                          none
 power-pin netlist          the final database, with the VDD and VSS connections              none
 SPEF                       extraction of the final database                                  slow, typical, fast
@@ -325,17 +326,19 @@ SDC                        the constraints of each mode (func, shift, bist), as 
 The corners are the kit's own. Slow is 1.08 V and 125 C, typical 1.20 V and
 25 C, and fast 1.32 V and -40 C for the standard cells (-55 C in the SRAM
 models). The SPEF files come from one extraction with the platform's nominal
-rules, with the capacitance scaled by 1.11 at the slow corner and 0.89 at the
-fast corner (1.12 and 0.88 for ``vrc_pipe``, as sign-off scales them) and the
-resistance the same at every corner. The ``vrc_pipe`` Liberty models carry
-derated setup and hold tables, and the top's constraints add the margins that
-*vrc_core volume ray-casting core*, section *Timing views*, derives. The
-Liberty models time the functional mode, which the bist mode shares, so you
-must time the scan shift with the netlist and the SPEF. The ``vrc_core``
-Liberty models are written by OpenSTA's model writer as they stand, so their
-setup and hold values lack the 5% derate on the paths inside the block, which
-the ``vrc_pipe`` views were found to miss by up to 0.5 ns. Time the block
-flat, with its netlist and SPEF, where its boundary margins are small. The SDC files take
+rules, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast corner, as sign-off scales them, and the resistance the same at every
+corner. The Liberty models of both levels carry setup and hold tables
+measured with the 5% derate on, against the transition at the clock pin and
+at the input, and clock-to-output tables of the late delay against the clock
+transition and the load. Time the ``vrc_core`` models with propagated clocks
+and with their delay arcs derated by 1.05 late and 0.93 early, as the block
+itself reads the ``vrc_pipe`` models (*vrc_core volume ray-casting core*,
+section *Timing views*). So read, they are within 0.005 ns of flat timing of
+the final layout at every port and corner (``make verify-top-views``). With
+ideal clocks your tool would take the models' clock tree paths off every arc
+and check. The Liberty models time the functional mode, which the bist mode
+shares, so you must time the scan shift with the netlist and the SPEF. The SDC files take
 their port reference from the sign-off command's SDC helper (``sdc.tcl``),
 which your timing tool must read too, or you must replace that reference with
 the insertion delay above.

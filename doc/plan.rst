@@ -433,6 +433,25 @@ OpenSTA does not report a clock-path limit among its slew checks, so
 ``make verify-clock-slew`` reads the slew at every pin of the tree in each
 mode at both corners on the final layout, and fails where one is over.
 
+The limit comes from the SRAM clock pins alone. Their Liberty allows 0.38 ns
+at the fast corner, 0.476 ns at the typical and 0.595 ns at the slow one,
+whereas the clock pins of the flops and the clock gates, and the clock
+buffers, are characterised to 2.507 ns at every corner, the end of their
+tables. At the flops and gates the limit therefore protects no cell, and the
+tree stays far below it there, because the insertion delay and the skew grow
+with the slew at every stage. The flop clock pins reach 0.124 ns at the slow
+corner and 0.070 ns at the fast one, the gates' clock pins 0.085 ns and
+0.036 ns, and sign-off's own bar on the flop clock pins, 150 ps at the
+typical corner, reads 84.9 ps. The slowest pins of the tree other than the
+SRAMs' are the outputs of the gates, whose only drive strength gives up to
+0.269 ns, and the buffer inputs after them. As an example of the cost, the
+top's clock-to-output delay at ``vox_ready`` grows by 0.155 ns at the slow
+corner as the transition at ``clk`` rises from 0.02 to 0.4 ns. A tree that
+let its leaves reach 0.38 ns would pass the limit and still add delay at every
+stage that it slows, and skew wherever leaves differ, so you should build the
+tree to the slews that it reaches now, not to the limit (*Clock-path slew*,
+``runs/clock_slew.rst``).
+
 The gates in front of the register port's registers and the BIST engine are
 also open during reset (the BIST engine's from a register that is set while
 ``rst_n`` is asserted, because ``rst_n`` reaches the gate too late after the
@@ -651,6 +670,25 @@ partition pin reads more than 0.003 ns more slack through the views than flat
 in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
 The 0.08 ns and the 2.4 ns hold for the release run's clock trees, so you
 must compare the two again whenever a tree changes.
+
+The top's own views are written the same way (``write_top_model``), with
+three differences, since the chip can drive both clock ports and load every
+output as it likes. Each check is measured against clock transitions from
+0.02 to 0.4 ns on ``clk`` and ``cfg_clk`` and has both data edges. Each
+clock-to-output arc is measured against the same clock transitions and 11
+loads from 0.001 to 1.2 pF outside the port, and the output pins carry no
+capacitance, because OpenSTA would add it to the load. ``rst_n`` and
+``cfg_rst_n`` count their setup from the 8.333 ns bound that
+``set_max_delay`` puts on them, not from a clock edge. One arc serves both
+analyses and carries the late delay, since OpenSTA keeps only the first of
+two timing groups with the same pins and type. When you time the top through
+its views, you must therefore derate their delay arcs late by 1.05 and early
+by 0.93, as the top does with the partition views, and propagate the clocks,
+because with ideal clocks OpenSTA takes the views' clock tree paths off every
+arc and check. ``make verify-top-views`` compares each view with flat timing
+of the final layout at every port and corner in this way, and fails where a
+view is more than 0.005 ns optimistic (*Timing views*,
+``runs/timing_views.rst``).
 
 RTL freeze
 ==========

@@ -53,10 +53,10 @@ $(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/vrc_core/gds.py $(PIPE_GDS) $(
 	$(PYTHON_EXE) verify/gds_cells.py $@ --top vrc_core $(addprefix --reference ,$(SRAM_GDS)) 2>&1 | tee -a $(CORE_DIR)/final_gds.log
 
 # Hand-off views, one corner a session
-$(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
+$(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl flow/timing_model.tcl $(CORE_BACKEND)
 	$(CORE_VIEW_ENV) CORNER=slow $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_slow.log
 
-$(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl $(CORE_BACKEND)
+$(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl flow/timing_model.tcl $(CORE_BACKEND)
 	$(CORE_VIEW_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_$*.log
 
 # Netlist with supply pins for LVS

@@ -1,46 +1,92 @@
-# Partition timing model with derated arcs
+# Block timing models with derated arcs
 
 # Measure the checks at these transitions (ns) at the clock pin and the
 # inputs, which span what the top's tree and port nets deliver
 set model_clock_slews {0.02 0.05 0.1 0.2}
 set model_input_slews {0.02 0.05 0.1 0.2 0.3 0.45 0.6 0.8 1.0 1.25 1.5 2.0}
 
-# Write the clock-to-output arcs at the largest transition that the top's
-# tree delivers at a partition clock pin
+# Write the partition's clock-to-output arcs at the largest transition that
+# the top's tree delivers at a partition clock pin
 set clock_pin_slew {slow 0.09 typ 0.07 fast 0.05}
 
-# Divide the measured late delays by the top's derate, which the top applies
-# to the model's delay arcs again
-set top_late_derate 1.05
+# Measure the top's checks and clock-to-output arcs up to 0.4 ns at its clock
+# ports, since the constraints let a clock path reach 0.38 ns. The arcs take
+# loads (pF) closer together than write_timing_model's, whose first step from
+# 0.001 to 0.094 pF read the delay at 0.02 pF about 0.03 ns late.
+set top_clock_slews {0.02 0.05 0.1 0.2 0.3 0.4}
+set top_loads {0.001 0.01 0.02 0.04 0.07 0.1 0.16 0.26 0.43 0.72 1.2}
+
+# Divide the measured late delays by the derate of the level above, which
+# applies it to the model's delay arcs again
+set model_late_derate 1.05
+
+proc finite {value} {
+  return [expr {$value ne "" && abs($value) < 1e6}]
+}
+
+# Time from which each input's setup requirement counts back: the capturing
+# clock's period, or the bound of a port that set_max_delay alone times
+proc setup_references {inputs} {
+  set references {}
+  foreach port $inputs {
+    set worst ""
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst ne "" && $slack >= $worst} continue
+      set worst $slack
+      if {[$path is_path_delay]} {
+        set reference [sta::time_sta_ui [expr {[$path data_required_time] + [$path margin]}]]
+      } else {
+        set reference [get_property [get_property $path endpoint_clock] period]
+      }
+    }
+    if {$worst ne ""} {
+      dict set references [get_full_name $port] $reference
+    }
+  }
+  return $references
+}
 
 # Setup and hold values of every input at each clock and input transition,
 # with derates on and without uncertainty
-proc measure_input_checks {inputs} {
-  global model_clock_slews model_input_slews
-  set clock [get_clocks clk]
-  set period [get_property $clock period]
+proc measure_input_checks {inputs clock_ports clock_slews} {
+  global model_input_slews
+  set references [setup_references $inputs]
   set checks {}
-  foreach clock_slew $model_clock_slews {
-    set_input_transition $clock_slew [get_ports clk]
+  set counts {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
     set rows {}
     foreach slew $model_input_slews {
       set_input_transition $slew $inputs
       foreach port $inputs {
+        set name [get_full_name $port]
         set pin [sta::get_port_pin $port]
         foreach edge {rise fall} {
           set setup_slack [get_property $pin slack_max_$edge]
           set hold_slack [get_property $pin slack_min_$edge]
-          if {$setup_slack eq "" || abs($setup_slack) > 1e6 || $hold_slack eq "" || abs($hold_slack) > 1e6} continue
-          set name [get_full_name $port]
-          set setup [expr {$period - $setup_slack - [get_property $pin arrival_max_$edge]}]
-          set hold [expr {[get_property $pin arrival_min_$edge] - $hold_slack}]
-          dict lappend rows [list $name setup_rising $edge] [format %.5f $setup]
-          dict lappend rows [list $name hold_rising $edge] [format %.5f $hold]
+          if {[finite $setup_slack] && [dict exists $references $name]} {
+            set setup [expr {[dict get $references $name] - $setup_slack - [get_property $pin arrival_max_$edge]}]
+            dict lappend rows [list $name setup_rising $edge] [format %.5f $setup]
+          }
+          if {[finite $hold_slack]} {
+            set hold [expr {[get_property $pin arrival_min_$edge] - $hold_slack}]
+            dict lappend rows [list $name hold_rising $edge] [format %.5f $hold]
+          }
         }
       }
     }
     dict for {key row} $rows {
       dict lappend checks $key "\"[join $row {, }]\""
+      dict lappend counts $key [llength $row]
+    }
+  }
+
+  # Keep the checks measured at every transition, since a port under case
+  # analysis can read a finite slack at some transitions only
+  dict for {key count} $counts {
+    if {$count ne [lrepeat [llength $clock_slews] [llength $model_input_slews]]} {
+      dict unset checks $key
     }
   }
   return $checks
@@ -76,9 +122,9 @@ proc read_output_arcs {lines} {
 }
 
 # Offset of every output's late clock-to-output delay at its constraint load,
-# less the top's derate, from the written arc at that load
+# less the derate of the level above, from the written arc at that load
 proc measure_output_offsets {arcs} {
-  global top_late_derate
+  global model_late_derate
   set offsets {}
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -88,50 +134,117 @@ proc measure_output_offsets {arcs} {
       set late [get_property $pin arrival_max_$edge]
       if {$late eq "" || abs($late) > 1e6 || ![dict exists $arcs $name $edge]} continue
       lassign [dict get $arcs $name $edge] index values
-      dict set offsets $name $edge [expr {$late / $top_late_derate - [interpolate $index $values $load]}]
+      dict set offsets $name $edge [expr {$late / $model_late_derate - [interpolate $index $values $load]}]
     }
   }
   return $offsets
 }
 
-# Write the partition's Liberty model
+# Late clock-to-output delay, less the derate of the level above, and output
+# transition of every output at each clock transition and load outside the port
+proc measure_output_tables {clock_ports clock_slews loads} {
+  global model_late_derate
+  set constraint_loads [lmap port [all_outputs] {expr {[sta::port_ext_pin_cap $port max] * 1e12}}]
+  set tables {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set rows {}
+    foreach load $loads {
+      set_load $load [all_outputs]
+      foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set pin [sta::get_port_pin $port]
+        foreach edge {rise fall} {
+          set delay [get_property $pin arrival_max_$edge]
+          if {![finite $delay]} continue
+          dict lappend rows [list $name cell_$edge] [format %.5f [expr {$delay / $model_late_derate}]]
+          dict lappend rows [list $name ${edge}_transition] [format %.5f [get_property $pin slew_max_$edge]]
+        }
+      }
+    }
+    dict for {key row} $rows {
+      dict lappend tables $key "\"[join $row {, }]\""
+    }
+  }
+  foreach port [all_outputs] load $constraint_loads {
+    set_load $load $port
+  }
+  return $tables
+}
+
+proc liberty_table {indent name template index_1 index_2 rows} {
+  return [join [list "$indent$name\($template) \{" \
+    "$indent  index_1(\"$index_1\");" \
+    "$indent  index_2(\"$index_2\");" \
+    "$indent  values([join $rows ", \\\n$indent         "]);"] "\n"]
+}
+
+# Write a block's Liberty model
 #
 # write_timing_model leaves out set_timing_derate and the transition at the
-# ports. The top derates the model's delay arcs but no check arc, so its checks
-# would miss the 5% on the partition's data path and clock tree. Each
-# clock-to-output arc is therefore shifted to the measured late delay, and each
-# check is replaced by one measured here as a table against both transitions.
-proc write_partition_model {design corner path} {
-  global model_clock_slews model_input_slews clock_pin_slew
-  set clock_port [get_ports clk]
-  set_input_transition [dict get $clock_pin_slew $corner] $clock_port
+# ports. The level above derates the model's delay arcs but no check arc, so
+# its checks would miss the 5% on the block's data path and clock tree. Every
+# check is therefore replaced by one measured here with the derates on, as a
+# table against the clock and the input transition.
+#
+# Given a clock transition for the arcs, as for the partition, each
+# clock-to-output table is shifted to the late delay measured at that clock
+# transition and the constraint load. Without one the model is complete: every
+# clock-to-output table is measured against the clock transition and the load
+# outside the port, and every measured check gets both data edges. Either way
+# one arc serves the early analysis too, so the level above derates the
+# model's arcs early by more than its own cells (0.93 against 0.95).
+#
+# OpenSTA keeps only the first of two timing groups with the same pins and
+# type, so an early arc of its own cannot be added beside the late one.
+proc write_block_model {design corner path clock_slews {arc_slew ""}} {
+  global model_input_slews top_loads
+  set complete [expr {$arc_slew eq ""}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_ports [get_full_name $source]]
+    }
+  }
+  set_input_transition [expr {$complete ? [lindex $clock_slews 0] : $arc_slew}] $clock_ports
   write_timing_model -library_name ${design}_$corner -cell_name $design $path.model
   set input [open $path.model]
   set lines [split [read $input] "\n"]
   close $input
-  set offsets [measure_output_offsets [read_output_arcs $lines]]
+  if {$complete} {
+    set outputs [measure_output_tables $clock_ports $clock_slews $top_loads]
+    set measured "[llength [lsort -unique [lmap key [dict keys $outputs] {lindex $key 0}]]] outputs against\
+      clock transitions of $clock_slews ns and loads of $top_loads pF"
+  } else {
+    set offsets [measure_output_offsets [read_output_arcs $lines]]
+    set measured "[dict size $offsets] outputs at a clock transition of $arc_slew ns"
+  }
 
-  # Measure the checks without uncertainty, which the top adds
-  set clock [get_clocks clk]
-  set_clock_uncertainty -setup 0 $clock
-  set_clock_uncertainty -hold 0 $clock
+  # Measure the checks without uncertainty, which the level above adds
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold 0 $clock
+  }
+  set clock_names [lmap port $clock_ports {get_full_name $port}]
   set inputs {}
   foreach port [all_inputs] {
-    if {$port ne $clock_port} {
+    if {[get_full_name $port] ni $clock_names} {
       lappend inputs $port
     }
   }
-  set checks [measure_input_checks $inputs]
-  puts "model: measured [dict size $offsets] outputs and the checks of [llength $inputs] inputs"
+  set checks [measure_input_checks $inputs $clock_ports $clock_slews]
+  puts "model: measured $measured, and the checks of [llength $inputs] inputs against [join $clock_names {, }]"
 
   # Rewrite the model
   set output [open $path w]
   set pin ""
+  set direction ""
   set type ""
   set edge ""
-  set checks_replaced 0
+  set replaced {}
   set arcs_shifted 0
-  set clock_index [join $model_clock_slews ", "]
+  set group ""
+  set clock_index [join $clock_slews ", "]
   set input_index [join $model_input_slews ", "]
   for {set i 0} {$i < [llength $lines]} {incr i} {
     set line [lindex $lines $i]
@@ -142,23 +255,53 @@ proc write_partition_model {design corner path} {
       puts $output "    index_1(\"$clock_index\");"
       puts $output "    index_2(\"$input_index\");"
       puts $output "  \}"
+      if {$complete} {
+        puts $output "  lu_table_template(arc_template) \{"
+        puts $output "    variable_1 : input_net_transition;"
+        puts $output "    variable_2 : total_output_net_capacitance;"
+        puts $output "    index_1(\"$clock_index\");"
+        puts $output "    index_2(\"[join $top_loads {, }]\");"
+        puts $output "  \}"
+      }
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*direction : (\w+);} $line -> direction
     regexp {^\s*timing_type : (\w+);} $line -> type
+
+    # Take no output capacitance in a complete model, whose arcs count the
+    # load outside the port only, since a timer adds the pin's own to it
+    if {$complete && $direction eq "output" && [regexp {^(\s*)capacitance : } $line -> indent]} {
+      puts $output "${indent}capacitance : 0.0000;"
+      continue
+    }
+
+    regexp {^(\s*)timing\(\) \{} $line -> group
 
     # Replace a scalar check by its table
     if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge] && [dict exists $checks [list $pin $type $edge]]} {
-      puts $output "$indent${edge}_constraint(check_template) \{"
-      puts $output "$indent  index_1(\"$clock_index\");"
-      puts $output "$indent  index_2(\"$input_index\");"
-      puts $output "$indent  values([join [dict get $checks [list $pin $type $edge]] ", \\\n$indent         "]);"
+      set key [list $pin $type $edge]
+      if {[dict exists $replaced $key]} {
+        fail "$path.model: $pin has $type checks against two clocks, which one measurement cannot tell apart"
+      }
+      dict set replaced $key 1
+      puts $output [liberty_table $indent ${edge}_constraint check_template $clock_index $input_index [dict get $checks $key]]
       incr i
-      incr checks_replaced
+      continue
+    }
+
+    # Replace each table of a clock-to-output arc by the measured one
+    if {$complete && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)} $line -> indent kind] \
+          && [dict exists $outputs [list $pin $kind]]} {
+      puts $output [liberty_table $indent $kind arc_template $clock_index [join $top_loads ", "] [dict get $outputs [list $pin $kind]]]
+      if {[string match cell_* $kind]} {
+        incr arcs_shifted
+      }
+      incr i 2
       continue
     }
 
     # Shift a clock-to-output delay table to the measured delay
-    if {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge] && [dict exists $offsets $pin $edge]} {
+    if {!$complete && [regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge] && [dict exists $offsets $pin $edge]} {
       set shift [dict get $offsets $pin $edge]
       puts $output $line
       puts $output [lindex $lines [incr i]]
@@ -168,12 +311,37 @@ proc write_partition_model {design corner path} {
       incr arcs_shifted
       continue
     }
+
+    # Close a check's timing group with any data edge that it lacks
+    if {$complete && $group ne "" && $line eq "$group\}" && $type in {setup_rising hold_rising}} {
+      foreach edge {rise fall} {
+        set key [list $pin $type $edge]
+        if {[dict exists $checks $key] && ![dict exists $replaced $key]} {
+          dict set replaced $key 1
+          puts $output [liberty_table "$group  " ${edge}_constraint check_template $clock_index $input_index [dict get $checks $key]]
+          puts $output "$group  \}"
+        }
+      }
+    }
     puts $output $line
   }
   close $output
   file delete $path.model
+  set checks_replaced [dict size $replaced]
   if {$checks_replaced == 0 || $arcs_shifted == 0} {
     fail "$path: $checks_replaced checks replaced and $arcs_shifted arcs shifted"
   }
   puts "model: wrote $path with $checks_replaced derated checks and $arcs_shifted measured arcs"
+}
+
+# Partition model, with its arcs at the transition of the top's tree
+proc write_partition_model {design corner path} {
+  global model_clock_slews clock_pin_slew
+  write_block_model $design $corner $path $model_clock_slews [dict get $clock_pin_slew $corner]
+}
+
+# Top model, whose clock ports the chip can drive at any transition up to the limit
+proc write_top_model {design corner path} {
+  global top_clock_slews
+  write_block_model $design $corner $path $top_clock_slews
 }

@@ -115,3 +115,46 @@ target. The top added 4. ``make verify-clock-slew-refuses`` refused all three
 bad constraint folders on the same layouts. Sign-off's own clock check reads
 84.9 ps (vrc_pipe) and 63.8 ps (vrc_core) at the typical corner, against its
 150 ps bar.
+
+Slew by pin class
+-----------------
+
+``verify/clock_slew.tcl`` now also prints the worst slew of each class of
+clock-tree pin in every mode and corner. The classes are the SRAM clock pins,
+the flop clock pins, the clock pins of the clock gates, the pins of buffers and
+inverters, and the rest, which are the gates' outputs and the antenna diodes
+on clock nets. What passes or fails is unchanged. On a copy of the
+release 1.1 build (commit 9f5cb66), from sign-off's netlists and parasitics,
+the three modes read the same:
+
+========= ============ ========== ========== =============================================
+Level     Class        Pins       Slow, fast Worst pin (slow)
+========= ============ ========== ========== =============================================
+vrc_pipe  SRAM         16         0.304,     class table A_CLK
+                                  0.198
+vrc_pipe  flop         4,439      0.124,     ``u_interp/out_last_column``
+                                  0.070
+vrc_pipe  clock gate   18         0.085,     ``u_gradient/u_window_gate``
+                                  0.036
+vrc_pipe  buffer       2,980      0.269,     ``delaybuf_30_clk/A``
+                                  0.120
+vrc_pipe  other        23         0.269,     ``u_back/u_composite/u_gate_s7`` GCLK
+                                  0.148
+vrc_core  SRAM         64         0.304,     u_pipe0's class table A_CLK
+                                  0.198
+vrc_core  flop         19,191     0.124,     u_pipe0's ``u_interp/out_last_column``
+                                  0.070
+vrc_core  clock gate   78         0.085,     u_pipe0's ``u_gradient/u_window_gate``
+                                  0.036
+vrc_core  buffer       12,688     0.269,     u_pipe0's ``delaybuf_30_clk/A``
+                                  0.120
+vrc_core  other        102        0.269,     u_pipe0's ``u_gate_s7`` GCLK
+                                  0.148
+========= ============ ========== ========== =============================================
+
+Slews are in ns. The worst flop clock pin reads 0.124 ns at the slow corner,
+against 0.304 ns at the class table's clock pin, and 0.070 ns against 0.198 ns
+at the fast corner. Its count of 4,439 pins a partition is that of sign-off's
+own clock-pin slew check, which reads 84.9 ps at the typical corner on the
+same flops. The worst fast-corner flop is ``u_back/u_bist/guard[2]``, and
+the worst fast-corner pin of the rest is an antenna diode on a clock net.

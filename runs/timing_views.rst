@@ -108,3 +108,112 @@ shift  slow   setup, rst_n to u_pipe2/rst_n               +1.436 ns +1.712 ns
 Bist gives the func figures. Sign-off's worst func hold is ``pix_ready`` into
 the pixel collection, a top path, and flat timing's is inside a partition.
 
+Top views
+---------
+
+The top's hand-off views (``build/vrc_core/views/vrc_core_{slow,typ,fast}.lib``)
+were still written by plain ``write_timing_model``. An integrator times the
+block with them, so ``make verify-top-views`` (``verify/view_ports.sh``) now
+compares each view with flat timing of the same final layout at the top's
+ports. Flat timing reads both levels' sign-off netlists and parasitics, and the
+view is timed in OpenSTA as the chip would time it, with propagated clocks,
+the arcs derated 5% late and 7% early, and no uncertainty. For every input the
+check compares the setup and the hold requirement counted from the clock edge
+at the clock port, and for every output the late and the early
+clock-to-output delay. Both run at two points, a clock transition of 0.08 ns,
+an input transition of 0.15 ns and a load of 0.03 pF, and 0.25 ns, 0.70 ns
+and 0.08 pF. ``rst_n`` and ``cfg_rst_n``, which ``set_max_delay`` alone
+bounds, count back from the bound. A view fails where it is more than
+0.005 ns optimistic, where a value exists on one side only, or where it does
+not read.
+
+Both runs below used a copy of the release 1.1 build (commit 9f5cb66). The
+views before are release 1.1's own, which the old ``views.tcl`` wrote again
+byte for byte from the copy. The views after were written from the same
+``final.odb`` and partition views with ``write_top_model``.
+
+Cause
+~~~~~
+
+The plain views failed at 1,132 values at the slow corner, 1,087 at the
+typical and 1,088 at the fast one. Some lines of the slow report::
+
+    point port             check  edge        view       flat     excess
+    1     rst_n            setup  rise    -1.62232    1.48091   +3.10323
+    1     pix_ready        setup  rise     0.69495    1.16460   +0.46965
+    0     scan_in[17]      hold   fall     1.25298    1.42146   +0.16848
+    1     scan_out[17]     late   fall     5.70929    5.81869   +0.10940
+
+Every check of the plain view is a scalar, measured without the derates and
+at zero transition, and the reset checks count from a clock edge that the
+tree delays, where the bound ignores the tree. The clock-to-output arcs take the clock port at zero
+transition. Neither reset has a check for its falling edge, which flat timing
+bounds too, so 4 values a corner were missing from the view.
+
+Fixing it showed three more faults of a Liberty model in OpenSTA:
+
+- OpenSTA adds an output pin's own capacitance (up to 0.023 pF in the plain
+  view) to the load, whereas the arc was measured with the port's net
+  inside it. This read ``vox_ready`` about 0.03 ns late at 0.02 pF, and the
+  first step of ``write_timing_model``'s load table, 0.001 to 0.094 pF, did
+  the same again.
+- A clock transition of 0.3 ns read up to 0.006 ns optimistic between table
+  points at 0.2 and 0.4 ns, so 0.3 ns is a table point now.
+- OpenSTA keeps only the first of two timing groups with the same pins and
+  type, so an early clock-to-output arc cannot stand beside the late one.
+  With one arc and a 5% early derate, ``scan_out[12]``, whose path crosses a
+  partition view, read 0.022 ns optimistic. An early derate of 0.944 or less
+  is enough at every corner.
+
+With ideal clocks, OpenSTA takes a view's min and max clock tree paths off
+every arc and check of the view, so you must time the views with propagated
+clocks.
+
+Fix
+~~~
+
+``flow/vrc_core/views.tcl`` now writes each view with ``write_top_model``
+(``flow/timing_model.tcl``), one corner a session, with sign-off's
+capacitance scale (1.12 slow, 0.88 fast). Every check is measured with the
+derates on against clock transitions from 0.02 to 0.4 ns on both clock ports
+and input transitions from 0.02 to 2.0 ns, with both data edges. Every
+clock-to-output arc is measured as the late delay less the 5% derate against
+the same clock transitions and 11 loads from 0.001 to 1.2 pF outside the port,
+and the output pins carry no capacitance. The chip reads the arcs early with
+0.93, as the top reads the partition views. The partition's views are written
+by the same code and are byte for byte those of release 1.1.
+
+Results
+~~~~~~~
+
+Largest excess of each view over flat timing, in ns, over both points. A
+positive excess is optimistic. Before, the setup column also gives the
+largest excess on an input other than a reset.
+
+====== ===== ============================== =========================
+Corner Check Before                         After
+====== ===== ============================== =========================
+slow   setup +3.103 rst_n, +0.470 pix_ready +0.004 scan_in[5]
+slow   hold  +0.168 scan_in[17]             +0.001 scan_in[8]
+slow   late  +0.109 scan_out[17]            +0.002 scan_out[7]
+slow   early -0.064 cfg_rdata[30]           -0.041 cfg_rdata[30]
+typ    setup +2.006 rst_n, +0.311 pix_ready +0.003 scan_in[14]
+typ    hold  +0.100 scan_in[17]             -0.000 vox_data[11]
+typ    late  +0.081 pix_data[26]            +0.001 cfg_rdata[6]
+typ    early -0.045 cfg_ack                 -0.025 cfg_rdata[30]
+fast   setup +1.389 rst_n, +0.214 pix_ready +0.002 scan_in[10]
+fast   hold  +0.066 scan_in[17]             -0.000 scan_in[12]
+fast   late  +0.061 pix_data[26]            +0.001 vox_ready
+fast   early -0.028 cfg_ack                 -0.017 cfg_rdata[30]
+====== ===== ============================== =========================
+
+After, every value lies within 0.005 ns and none is missing, at 468 setup,
+460 hold and 344 late and early values a corner. ``make
+verify-top-views-refuses`` refused a folder without the typical view, one
+with the slow view cut off, and one with every setup value 0.02 ns low.
+
+The views cover func, the mode that they are written from, and the check
+compares no other mode. The views were written from the release 1.1 database
+only, not by a build of the top with them. The late arcs of the outputs behind
+the partitions inherit the partition views' own error, up to 0.025 ns late
+(``scan_out[12]``), which the early derate of 0.93 covers.

@@ -126,6 +126,7 @@ for name in "${runs[@]}"; do
     fail "$name read no parasitics (log $out/$name.log)"
   fi
   echo "$name: ${line#slew: RESULT }"
+  grep '^slew: CLASS' "$out/$name.log" | sed "s/^slew: CLASS [a-z]* [a-z]* /$name:   /"
   [[ $line =~ ,\ ([0-9]+)\ over$ ]] || fail "unparsed result in $out/$name.log: $line"
   if [ "${BASH_REMATCH[1]}" -gt 0 ]; then
     failures=$((failures + 1))

@@ -236,3 +236,23 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS, $(words $(VERIFY_CHECKS)) checks"
+
+# The top's Liberty views against flat timing of the final layout at the
+# top's ports, at every corner, and the same check refusing a missing, a
+# truncated and an optimistic view
+VERIFY_CORE_VIEWS ?= $(VERIFY_ROOT)/build/vrc_core/views
+
+.PHONY: verify-top-views verify-top-views-refuses
+verify-top-views:
+	@[ "$(VERIFY_STAGE)" = final ] || { echo "FAIL: the top's views need both levels' final netlists and parasitics"; exit 1; }
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/view_ports.sh $(VERIFY_BUILD)/view_ports $(VERIFY_CORE_VIEWS) $(SIGNOFF_PIPE_OUT) \
+		$(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/view_ports.log
+
+verify-top-views-refuses:
+	@[ "$(VERIFY_STAGE)" = final ] || { echo "FAIL: the top's views need both levels' final netlists and parasitics"; exit 1; }
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/view_ports_refuses.sh $(VERIFY_BUILD)/view_ports_refuses $(VERIFY_CORE_VIEWS) \
+		$(SIGNOFF_PIPE_OUT) $(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/view_ports_refuses.log
+
+VERIFY_CHECKS += verify-top-views verify-top-views-refuses

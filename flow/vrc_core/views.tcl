@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/timing_model.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 
@@ -15,7 +16,12 @@ require_file $build_dir/final.odb
 read_libraries [list $corner]
 read_db $build_dir/final.odb
 
-# Extract this corner
+# Extract this corner as sign-off does
+#
+# Sign-off scales the parasitics by 1.12 at the slow corner and 0.88 at the
+# fast one, where the flow's own repair uses 1.11 and 0.89, so the views take
+# sign-off's scale, as the partition's views do.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 write_corner_spefs $views/vrc_core [list $corner]
 read_spef $views/vrc_core_$corner.spef
 
@@ -37,7 +43,7 @@ set ::env(SDC_FILE) $sdc_copy
 set ::clock_tree_built 1
 read_constraints
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name vrc_core_$corner -cell_name vrc_core $views/vrc_core_$corner.lib
+write_top_model vrc_core $corner $views/vrc_core_$corner.lib
 file delete $sdc_copy
 puts "views: wrote $views/vrc_core_$corner.lib"
 
