@@ -41,7 +41,9 @@ foreach net [$block getNets] {
 # of each such net's loads behind a buffer. The resizer's own repair is not
 # used here: it sees no parasitics on the nets that it creates, and it takes
 # antenna diodes for fanout. Partition pins stay on their nets, which carry
-# their antenna diodes.
+# their antenna diodes. A net whose one load is an SRAM pin, such as a hold
+# cell's, gets its buffer beside the driver, since the macro's pin halo holds
+# no rows and the legalizer would put a buffer at the pin anywhere.
 remove_fillers
 global_route -start_incremental
 set_max_capacitance [expr {$eco_capacitance_limit * (1 - $eco_electrical_margin / 100.0)}] [current_design]
@@ -85,7 +87,8 @@ dict for {name driver} $drivers {
   set loads {}
   foreach iterm [[$driver getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] || [$master getType] eq "CORE_ANTENNACELL" || [$master isBlock]} continue
+    if {[$iterm isOutputSignal] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    if {[info exists partition_master] && [$master getName] eq $partition_master} continue
     lassign [$iterm getAvgXY] found x y
     lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
   }
@@ -98,13 +101,24 @@ dict for {name driver} $drivers {
   } else {
     set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
   }
-  set pins [lmap load $far {get_pins [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName]}]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-  insert_buffer -buffer_cell $eco_buffer -load_pins $pins -buffer_name eco_split_$split \
-    -net_name eco_net_$split -location [list [um $x] [um $y]]
-  puts "eco: [llength $far] of [llength $loads] loads of [[$driver getInst] getName] put behind a buffer"
-  incr split
+
+  # Give each buffer no more loads than the cells' fanout limit of 8, since a
+  # partition pin may drive more
+  for {set first 0} {$first < [llength $far]} {incr first 8} {
+    set group [lrange $far $first [expr {$first + 7}]]
+    set pins [lmap load $group {get_pins [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName]}]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0 3] getInst] getMaster] isBlock]} {
+      set x $driver_x
+      set y $driver_y
+    } else {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    }
+    insert_buffer -buffer_cell $eco_buffer -load_pins $pins -buffer_name eco_split_$split \
+      -net_name eco_net_$split -location [list [um $x] [um $y]]
+    puts "eco: [llength $group] of [llength $loads] loads of [[$driver getInst] getName] put behind a buffer"
+    incr split
+  }
 }
 
 # Repair hold, then setup, on the extracted layout. The routes read up to
