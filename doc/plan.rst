@@ -665,7 +665,11 @@ views' clock-to-output arcs are derated early by 7%, because the tables take
 the top's wire as a lumped load and read the early delay up to 1.1% late. In
 shift, the partitions' reset pins are bounded to 5.933 ns, the 8.333 ns bound
 less the partition's longest clock insertion (2.31 ns at the slow corner,
-taken as 2.4 ns). The flat run reads none of these margins. With them, no
+taken as 2.4 ns). The top's tree stage drives the four reset pins from a
+buffer of their own on the synchronizer's output, since the flow times only
+the functional mode, and placement had hung them nine buffers deep on the
+reset's fanout tree, 0.416 ns over the bound. The flat run reads none of
+these margins. With them, no
 partition pin reads more than 0.003 ns more slack through the views than flat
 in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
 The 0.08 ns and the 2.4 ns hold for the release run's clock trees, so you
@@ -927,9 +931,10 @@ centre       vertical arm within 100 um of the horizontal arm,    ``vrc_ring``, 
              a strip 76.8 um wide                                 cells
 south        vertical arm beyond 100 um south of the horizontal   ``vrc_pix_collect``                          1,877
              arm, a strip 87.4 um wide
-centre_west  horizontal arm, 300 um west of the vertical arm      ``u_return_west``                            132
-centre_east  horizontal arm, 300 um east of the vertical arm      ``u_return_east``                            149
-west         horizontal arm from the west core edge, 1,059 um     ``vrc_cfg_port``, its reset synchronizer     947
+centre_west  horizontal arm, 260 um west of the vertical arm      ``u_return_west``, the register port's       165
+                                                                  return registers
+centre_east  horizontal arm, 260 um east of the vertical arm      ``u_return_east``                            149
+west         horizontal arm from the west core edge, 1,150.6 um   ``vrc_cfg_port``, its reset synchronizer     914
 ============ ==================================================== ============================================ ======
 
 Cells are counted as assigned at the floorplan, before placement buffers. The
@@ -937,9 +942,17 @@ horizontal arm between the register port and ``u_return_west``, and east of
 ``u_return_east``, holds no top logic and is a plain channel within the
 specification's 50 um.
 
-The register port is placed whole at the west end of the horizontal arm, next
-to its pins, and its length along the arm follows from its area at the
-placement density. The partitions' table, BIST and scan pins meet the
+The register port is placed at the west end of the horizontal arm, next to
+its pins, and its length along the arm follows from its area at the
+placement density in the arm's 11 inner rows. The two rows on the arm's
+edges hold no cells, because the top's TopMetal1 straps must stay 3.28 um
+clear of the partitions and no via stack can reach the rails that lie on the
+partitions' edges: in the first release 1.2 run those rails were fed only
+from the vertical arm and dropped 43 mV (VDD) and 55 mV (VSS) under the
+port's cells. The port's 33 return registers are placed by name with the
+west table return, so that a frame register read, which runs from the port's
+address register to the frame registers and back through both returns within
+one cycle, ends beside ``u_return_west`` instead of 500 um further west. The partitions' table, BIST and scan pins meet the
 horizontal arm within 270 um of the vertical arm, where each side's table
 return merges its two partitions' read-back before it runs along the arm.
 

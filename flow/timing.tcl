@@ -239,3 +239,41 @@ proc repair_clock_slew {target buffers estimate} {
   puts [format "clock slew: %d buffers upsized, %d inserted, worst %.3f ns at %s against a target of %.3f ns" \
     $resized $inserted $worst $pin $target]
 }
+
+# Split each clock net that the tree builder left over the fanout limit into
+# groups by position, each behind its own buffer. The builder repeats a trunk
+# by distance only, so a compact subtree can drive all its branch buffers from
+# its root.
+proc split_clock_fanout {max_fanout buffer} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set x_sum 0
+      set y_sum 0
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lassign $load x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+      }
+      insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clksplit_$split \
+        -net_name clknet_split_$split -location [list [um [expr {$x_sum / [llength $pins]}]] [um [expr {$y_sum / [llength $pins]}]]]
+      incr split
+    }
+  }
+  return $split
+}

@@ -20,9 +20,19 @@ set clock_slew_margin 20
 # insertion delay that their views give
 set partition_clock_pin clk
 
-# Partition outputs whose loads lie farther than this (um) get a buffer at the pin
+# Partitions' reset pin and the buffer that drives the four of them
+set partition_reset_pin rst_n
+set partition_reset_buffer sg13g2_buf_8
+
+# Clock nets are split into groups of at most the cells' fanout limit
+set max_fanout 8
+set clock_split_buffer sg13g2_buf_8
+
+# Partition outputs whose loads lie farther than this (um), or that drive more
+# loads than the cells' fanout limit, get a buffer at the pin
 set partition_output_buffer sg13g2_buf_8
 set partition_output_reach 300.0
+set partition_output_fanout 8
 
 # Electrical repair, with margins on the Liberty limits, since extraction
 # reads long nets up to 45% heavier than their global routes. Nets along the
@@ -68,5 +78,7 @@ set detailed_route_iterations 64
 set eco_capacitance_limit 0.30
 set eco_electrical_margin 10
 set eco_buffer sg13g2_buf_4
-set eco_hold_margin 0.03
+# The ECO's reroute moved a repaired hold path by 0.04 ns, so hold is
+# repaired to the flow's own margin
+set eco_hold_margin 0.06
 set eco_setup_margin 0.10

@@ -29,6 +29,69 @@ puts "cts: $regions placement regions released"
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 detailed_placement
 
+# Drive the partitions' reset pins from a buffer of their own on the reset
+# synchroniser's output. Placement's repair hangs them anywhere on the reset's
+# fanout tree, up to nine buffers deep, and in shift, where test_mode bypasses
+# the synchroniser, the path from rst_n to these pins has 5.933 ns, which no
+# constraint of the flow's functional mode holds.
+set reset_pins {}
+foreach partition [block_macros] {
+  lappend reset_pins [$partition findITerm $partition_reset_pin]
+}
+set net [[lindex $reset_pins 0] getNet]
+for {set depth 0} {$depth < 16} {incr depth} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+}
+if {$driver eq "" || ![string match u_main_reset_sync/* [$driver getName]]} {
+  fail "the partitions' reset pins trace back to [expr {$driver eq "" ? "no driver" : [$driver getName]}], not the reset synchroniser"
+}
+set reset_net [odb::dbNet_create $block partition_reset_net]
+set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_reset_buffer] partition_reset]
+[$reset_buffer findITerm A] connect $net
+[$reset_buffer findITerm X] connect $reset_net
+lassign [$driver getLocation] x y
+$reset_buffer setLocation $x $y
+$reset_buffer setPlacementStatus PLACED
+set old_nets {}
+foreach iterm $reset_pins {
+  lappend old_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $reset_net
+}
+
+# Remove the fanout buffers that drove only those pins
+set removed 0
+while {[llength $old_nets] > 0} {
+  set old_net [$block findNet [lindex $old_nets 0]]
+  set old_nets [lrange $old_nets 1 end]
+  if {$old_net eq "NULL"} continue
+  set sinks 0
+  set source ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0 || [llength [$old_net getBTerms]] > 0 || $source eq ""} continue
+  if {![string match sg13g2_buf* [[$source getMaster] getName]]} continue
+  lappend old_nets [[[$source findITerm A] getNet] getName]
+  odb::dbInst_destroy $source
+  odb::dbNet_destroy $old_net
+  incr removed
+}
+global_connect
+puts "cts: [llength $reset_pins] partition reset pins driven from [$driver getName] through their own buffer, $removed fanout buffers removed"
+detailed_placement
+
 # Read the clock insertion delay that the partition's view gives at its clock pin
 proc view_clock_latency {lib pin} {
   set file [open $lib]
@@ -74,6 +137,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -apply_ndr none {*}$cts_options
+puts "cts: [split_clock_fanout $max_fanout $clock_split_buffer] buffers split clock nets over a fanout of $max_fanout"
 
 # Legalize the tree, then read the constraints again so that port delays
 # count from the registers' mean clock arrival
@@ -123,9 +187,11 @@ report_clock_latency -scenes fast
 report_stage_timing "tree, before repair" $build_dir/4_cts_before
 
 # Buffer each partition output whose loads lie farther than the reach below
-# from its pin. The partition drives its pins from small cells (about 4 kOhm)
-# and repair_timing leaves a net that a block drives as it is, while the drain
-# bus and the scan outputs run 0.7 to 1.8 mm across the top.
+# from its pin, or that has more loads than the fanout limit. The partition
+# drives its pins from small cells (about 4 kOhm) and repair_timing and
+# repair_design leave a net that a block drives as it is, while the drain bus
+# and the scan outputs run 0.7 to 1.8 mm across the top and each table valid
+# gates 32 bits of its partition's read-back.
 set output_buffer [[ord::get_db] findMaster $partition_output_buffer]
 set reach [dbu $partition_output_reach]
 set buffered 0
@@ -144,7 +210,8 @@ foreach partition [block_macros] {
       lassign [$bterm getFirstPinLocation] found load_x load_y
       set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {$far <= $reach} continue
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$far <= $reach && $loads <= $partition_output_fanout} continue
     lassign [outside_partition $box $x $y [$output_buffer getWidth] [$output_buffer getHeight]] x y
     insert_buffer -buffer_cell $partition_output_buffer -net [get_nets -of_objects [get_pins [$partition getName]/[[$iterm getMTerm] getName]]] \
       -location [list [um $x] [um $y]] -buffer_name partition_output_$buffered

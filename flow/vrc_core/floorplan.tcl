@@ -63,18 +63,29 @@ foreach inst [$block getInsts] {
 set final_area [expr {$scan_area * $final_growth}]
 puts [format "floorplan: top cells %.0f um2, with scan %.0f um2 (%d flops), final estimate %.0f um2" $cell_area $scan_area $flops $final_area]
 
-# Assign each cell to its place on the cross by its unit
+# Assign each cell to its place on the cross by its name or its unit
 set place_of [dict create]
+set placed_by_name 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set unit [lindex [split [$inst getName] /] 0]
-  if {[dict exists $unit_places $unit]} {
-    set place [dict get $unit_places $unit]
-  } else {
-    set place $glue_place
+  set name [$inst getName]
+  set unit [lindex [split $name /] 0]
+  set place ""
+  foreach {pattern named_place} $cell_places {
+    if {[string match $pattern $name]} {
+      set place $named_place
+      incr placed_by_name
+    }
+  }
+  if {$place eq ""} {
+    set place [expr {[dict exists $unit_places $unit] ? [dict get $unit_places $unit] : $glue_place}]
   }
   dict set place_of [$inst getId] $place
 }
+if {$placed_by_name == 0} {
+  fail "no cell matches the cell places"
+}
+puts "floorplan: $placed_by_name cells placed by name"
 
 # Estimate each place's scan area along the cross
 set units_area [dict create]
@@ -106,7 +117,7 @@ set core_width [expr {2 * $partition_width + $vertical_arm}]
 puts [format "floorplan: vertical arm %.2f um, horizontal arm %.2f um, core %.2f x %.2f um" $vertical_arm $horizontal_arm $core_width $core_height]
 
 # Give the register port the west end of the horizontal arm at the density
-set west_length [expr {ceil([dict get $units_area west] / $placement_density / $horizontal_arm / 0.48) * 0.48}]
+set west_length [expr {ceil([dict get $units_area west] / $placement_density / (($horizontal_arm_rows - 2) * 3.78) / 0.48) * 0.48}]
 if {$west_length > $partition_width - $side_reach} {
   fail [format "the register port needs %.0f um of the west arm, more than its %.0f um" $west_length [expr {$partition_width - $side_reach}]]
 }
@@ -169,6 +180,28 @@ foreach place {north centre south west centre_west centre_east} {
 
 # Keep rows only in the cross
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Leave the horizontal arm's two outer rows empty beside the partitions. The
+# top's TopMetal1 straps must stay 3.28 um clear of a partition, and no via
+# stack may reach a rail on the partition's edge, so the rails there could be
+# fed only from the vertical arm, over up to 1.5 mm of Metal1.
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != [dbu $arm_y0] && [$box yMax] != [dbu $arm_y1]} continue
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  set orient [$row getOrient]
+  set name [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  odb::dbRow_destroy $row
+  set start [expr {$origin_x + (([dbu $arm_x0] - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+  odb::dbRow_create $block ${name}_arm $site $start $origin_y $orient HORIZONTAL [expr {([dbu $arm_x1] - $start) / $pitch}] $pitch
+  incr removed_rows
+}
+if {$removed_rows != 2} {
+  fail "found $removed_rows outer rows of the horizontal arm, expected 2"
+}
 set rows [row_area]
 puts [format "floorplan: rows %.0f um2, projected final utilization %.1f%%" $rows [expr {100.0 * $final_area / $rows}]]
 

@@ -22,10 +22,14 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {5.0 5.0} -spacings
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # TopMetal1 straps in VDD and VSS pairs 10 um apart: one pair down the middle
-# of the vertical arm, and pairs at the cross strap pitch along the west arm as
-# far as the register port reaches. The cross's own cells draw little current,
-# and each strap with its via stacks down to the rails takes about 21 tracks,
-# so the arms keep no more straps than the port's rows need.
+# of the vertical arm, and pairs at the cross strap pitch along the horizontal
+# arm except within the side reach of the vertical arm, where the partitions'
+# table, BIST and scan pins meet the arm and its cut is fullest. The cross's
+# own cells draw little current, and each strap with its via stacks down to
+# the rails takes about 21 tracks, so the vertical arm keeps one pair. The
+# straps stay 3.28 um clear of the partitions and reach every rail of the
+# horizontal arm but the two on its edges, whose rows the floorplan leaves
+# empty.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set arm_west [$core xMin]
@@ -38,15 +42,16 @@ foreach inst [block_macros] {
     set arm_east [expr {min($arm_east, [$box xMin])}]
   }
 }
-set port_region [$block findRegion region_west]
-if {$port_region eq "NULL"} {
-  fail "no placement region for the register port"
-}
-set port_east [tcl::mathfunc::max {*}[lmap box [$port_region getBoundaries] {$box xMax}]]
 set strap_width 5.0
 set strap_gap 10.0
+set pair_width [expr {2 * $strap_width + $strap_gap}]
 set centres [list [expr {[um [expr {($arm_west + $arm_east) / 2 - [$core xMin]}]] - ($strap_width + $strap_gap) / 2}]]
-for {set x [expr {$strap_width / 2 + 5.0}]} {$x + $strap_gap + $strap_width <= [um [expr {$port_east - [$core xMin]}]]} {set x [expr {$x + $cross_strap_pitch}]} {
+set west_end [expr {[um [expr {$arm_west - [$core xMin]}]] - $side_reach}]
+for {set x [expr {$strap_width / 2 + 5.0}]} {$x + $pair_width <= $west_end} {set x [expr {$x + $cross_strap_pitch}]} {
+  lappend centres $x
+}
+set east_start [expr {[um [expr {$arm_east - [$core xMin]}]] + $side_reach}]
+for {set x [expr {[um [$core dx]] - 5.0 - $pair_width + $strap_width / 2}]} {$x >= $east_start} {set x [expr {$x - $cross_strap_pitch}]} {
   lappend centres $x
 }
 foreach centre $centres {
@@ -55,7 +60,7 @@ foreach centre $centres {
       -number_of_straps 1 -extend_to_core_ring
   }
 }
-puts [format "pdn: %d TopMetal1 strap pairs, one in the vertical arm and %d along the register port" [llength $centres] [expr {[llength $centres] - 1}]]
+puts [format "pdn: %d TopMetal1 strap pairs, one in the vertical arm and %d along the horizontal arm" [llength $centres] [expr {[llength $centres] - 1}]]
 
 # TopMetal2 mesh: a 30 um bus a net along the south edge, along the horizontal
 # arm and along the north edge, where the taps land, and 18 um fingers between

@@ -26,7 +26,7 @@ set final_growth 1.16
 # of the horizontal arm, and each side of the centre reaches as far along the
 # horizontal arm as the partitions' table, BIST and scan pins.
 set centre_radius 100.0
-set side_reach 300.0
+set side_reach 260.0
 set unit_places {
   u_vox_dist       north
   u_seq            north
@@ -37,6 +37,13 @@ set unit_places {
   u_cfg_reset_sync west
   u_return_west    centre_west
   u_return_east    centre_east
+}
+
+# Cells placed apart from their unit, by name. The register port's return
+# registers sit with the west table return, since the frame registers' answer
+# runs from the port to them and back within one cycle.
+set cell_places {
+  u_cfg_port/return_* centre_west
 }
 
 # Reset synchronisers and tie cells go with the centre, since the placer
@@ -74,7 +81,7 @@ set scan_first_chain 16
 # stretch's strip width and the register port's length on the west arm
 set placement_density 0.50
 
-# Pitch (um) of the TopMetal1 strap pairs along the register port
+# Pitch (um) of the TopMetal1 strap pairs along the horizontal arm
 set cross_strap_pitch 120.0
 
 # Timing-driven placement stops in the resizer (RSZ-2008) once the units have
