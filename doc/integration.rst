@@ -125,13 +125,16 @@ Metal4 over their own area.
 Layer       Used by the block
 =========== ======================================================================
 Metal1      cell rails and cell pins, in the cross and in the partitions
-Metal2      signal routing, north and south pins
-Metal3      signal routing, partition pins, west pins
+Metal2      signal routing, north and south pins, the partitions' table, BIST and
+            scan pins
+Metal3      signal routing, the partitions' ring, voxel and drain pins, west pins
 Metal4      signal routing, SRAM supply pins
 Metal5      signal routing, SRAM supply straps in the partitions, west pins
 TopMetal1   top-level signal routing, the partitions' supply stripes, the top's
-            straps over every partition supply stripe and its vertical supply
-            straps in the cross (5 um at a 30 um pitch a rail, and one strap over each partition supply stripe)
+            straps over every partition supply stripe, and its vertical supply
+            straps in the cross (5 um wide: one VDD and VSS pair down the vertical
+            arm, and pairs at 120 um across the horizontal arm outside 260 um of
+            the vertical arm)
 TopMetal2   the top's supply grid (30 um buses along the north and south edges and the horizontal arm, and 18 um fingers at a 60 um pitch a rail between them, over the whole block) and the taps, no signals
 =========== ======================================================================
 
