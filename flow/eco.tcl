@@ -38,7 +38,9 @@ foreach net [$block getNets] {
 
 # Find the drivers over their slew or capacitance limits as extracted, the
 # capacitance limit tightened by a margin for the search only, and put the far half
-# of each such net's loads behind a buffer. The resizer's own repair is not
+# of each such net's loads behind a buffer halfway to them, so that the driver
+# keeps half the wire. A buffer at the far loads left the driver its whole
+# wire, and one driver 310 fF against 300 at sign-off. The resizer's own repair is not
 # used here: it sees no parasitics on the nets that it creates, and it takes
 # antenna diodes for fanout. Partition pins stay on their nets, which carry
 # their antenna diodes. A net whose one load is an SRAM pin, such as a hold
@@ -111,8 +113,8 @@ dict for {name driver} $drivers {
       set x $driver_x
       set y $driver_y
     } else {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]) / 2}]
+      set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]) / 2}]
     }
     insert_buffer -buffer_cell $eco_buffer -load_pins $pins -buffer_name eco_split_$split \
       -net_name eco_net_$split -location [list [um $x] [um $y]]
