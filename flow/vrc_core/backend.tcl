@@ -41,8 +41,10 @@ set partition_output_fanout 8
 set electrical_margin 40
 set max_wire_length 600
 
-# Timing repair after the tree, at the slow and fast corners
-set setup_margin 0.10
+# Timing repair after the tree, at the slow and fast corners. The frame
+# register read crosses the arms twice in one cycle, and its routes read up to
+# 0.9 ns slower than their global routes, so setup is repaired with margin.
+set setup_margin 0.40
 set hold_margin 0.06
 
 # Partition pin protection: the abstract has no antenna figures, so every
@@ -81,4 +83,5 @@ set eco_buffer sg13g2_buf_4
 # The ECO's reroute moved a repaired hold path by 0.04 ns, so hold is
 # repaired to the flow's own margin
 set eco_hold_margin 0.06
-set eco_setup_margin 0.10
+# The ECO's reroute cost the frame register read 0.2 ns after its repair
+set eco_setup_margin 0.30
