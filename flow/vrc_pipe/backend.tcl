@@ -70,7 +70,8 @@ set eco_buffer sg13g2_buf_4
 # final one: a class table BIST address read +0.030 ns in the repair and
 # -0.045 ns at the fast corner on the final layout of one rebuild.
 set eco_hold_margin 0.08
-set eco_setup_margin 0.05
+# The ECO's reroute cost a compositor path 0.15 ns after its repair
+set eco_setup_margin 0.20
 
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
