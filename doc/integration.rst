@@ -18,10 +18,10 @@ The ports, the register map and the behaviour at each port are specified in
 Outline and pins
 ================
 
-The outline is a rectangle of 3,319.68 x 2,302.02 um
-(7.64 mm2), with the origin at its lower-left corner. The partitions
+The outline is a rectangle of 3,192.00 x 2,302.02 um
+(7.35 mm2), with the origin at its lower-left corner. The partitions
 are placed in R0 (north-west), MY (north-east), R180 (south-east) and MX
-(south-west). The vertical arm of the cross is 240.00 um wide, and
+(south-west). The vertical arm of the cross is 112.32 um wide, and
 the horizontal arm is 13 rows (49.14 um) high.
 
 Every signal pin is a rectangle of 0.2 x 0.8 um on the outline, reaching 0.8 um
@@ -47,7 +47,7 @@ pin's exact place.
      - Metal2
      - 0.96 um
      - 48.96 um
-     - x = 1,659.84 um
+     - x = 1,596.00 um
    * - south
      - ``pix_valid``, ``pix_ready``, ``pix_data[31:0]``, ``scan_en``,
        ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
@@ -55,7 +55,7 @@ pin's exact place.
      - Metal2
      - 0.96 um
      - 70.08 um
-     - x = 1,659.84 um
+     - x = 1,596.00 um
    * - west
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_we``,
        ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
@@ -94,16 +94,16 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (789.9, 2238.1) to (869.9, 2268.1)   (789.9, 2198.1) to (869.9, 2228.1)   88.6 and 71.7 mA
-north, east     (2449.8, 2238.1) to (2529.8, 2268.1) (2449.8, 2198.1) to (2529.8, 2228.1) 89.1 and 74.5 mA
-south, west     (789.9, 20.9) to (869.9, 50.9)       (789.9, 60.9) to (869.9, 90.9)       60.0 and 83.3 mA
-south, east     (2449.8, 20.9) to (2529.8, 50.9)     (2449.8, 60.9) to (2529.8, 90.9)     61.1 and 86.2 mA
-east            (3236.5, 1116.0) to (3316.5, 1146.0) (3229.5, 1156.0) to (3309.5, 1186.0) 45.6 and 36.8 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     45.4 and 37.4 mA
+north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.6 mA
+north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.3 and 70.1 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.3 and 83.6 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.5 and 86.6 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.7 and 38.8 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.9 and 41.1 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-336.9 mW at the slow corner, which is 389.9 mA
+335.0 mW at the slow corner, which is 387.8 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -372,18 +372,22 @@ clock-tree slew, the macro pin timing and the netlist BIST run.
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
-sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.052%, 0.048%         0.621%, 0.726%
-worst setup and hold slack      +0.528 ns, +0.066 ns   +0.207 ns, +0.056 ns
-power at the virus workload     81.26 mW               336.9 mW
-own checks that fail            none                   channels
+sign-off verdict                SIGNOFF FAIL (slack)   SIGNOFF FAIL (levels)
+static IR drop, VDD and VSS     0.038%, 0.045%         0.832%, 0.790%
+worst setup and hold slack      -0.096 ns, +0.070 ns   +0.179 ns, +0.036 ns
+power at the virus workload     81.00 mW               335.0 mW
+own checks that fail            flat timing            flat timing, top views
 =============================== ====================== ======================
 
-The figures are from the run of release 1.1, commit 9f5cb66 (*Release 1.1
-run* in runs/), which rebuilt both levels from a clean checkout, and in which
-``signoff run --release`` also gave SIGNOFF PASS on both. The design is not
-signed off, because the top's channel check fails. ``signoff/pending`` lists
-it with its figure and cause.
+The figures are from the run of release 1.2, commit bc3c6d9 (*Release 1.2
+run* in runs/), which rebuilt both levels from a clean checkout. The design
+is not signed off. The partition misses setup by 0.096 ns on one compositor
+path after its post-route ECO, and the top fails only its ``levels`` check,
+because of the partition. Flat timing fails on the same path. The top's
+Liberty views read the late clock-to-output of the 16 partition scan outputs
+up to 0.043 ns early, so add that margin if you time ``scan_out[15:0]``
+through them. ``signoff/pending`` lists each with its figure and cause. The
+channel limit, which release 1.1 missed, is met.
 
 Some limits of the design do not depend on the release run:
 

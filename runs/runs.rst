@@ -6,7 +6,7 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last eight rows are routed: the
+placed partition and are estimates. The last twelve rows are routed: the
 final layouts of three release runs, with sign-off's slack, DRC and cell area
 and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
@@ -38,6 +38,10 @@ vrc_core  release run 486322a, final layout             +0.116    0.000     +0.0
 vrc_pipe  clock-path slew repair, final layout          +0.576    0.000     +0.066    0         0          495,836        Clock-path slew
 vrc_pipe  release 1.1 run 9f5cb66, final layout         +0.528    0.000     +0.066    0         0          495,836        Release 1.1 run
 vrc_core  release 1.1 run 9f5cb66, final layout         +0.207    0.000     +0.056    0         0          161,015        Release 1.1 run
+vrc_pipe  first 1.2 run 0cf30f6, final layout           +0.079    0.000     +0.079    0         0          497,460        Release 1.2 run
+vrc_core  first 1.2 run 0cf30f6, final layout           -0.246    -0.570    +0.038    0         4 shorts   151,830        Release 1.2 run
+vrc_pipe  release 1.2 run bc3c6d9, final layout         -0.096    -0.096    +0.070    0         0          497,710        Release 1.2 run
+vrc_core  release 1.2 run bc3c6d9, final layout         +0.179    0.000     +0.036    0         0          149,069        Release 1.2 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -48,9 +52,9 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_first_pass.rst``), *Second sign-off pass*
 (``signoff_second_pass.rst``), *Third sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
-1.0) and *Release 1.1 run* (``release_1_1.rst``), with the release 1.1 run's
-figures in ``signoff.csv`` and its hand-off manifest in
-``handoff_manifest.txt``. The top's
+1.0), *Release 1.1 run* (``release_1_1.rst``) and *Release 1.2 run*
+(``release_1_2.rst``), with the release 1.2 run's figures in ``signoff.csv``
+and its hand-off manifest in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
 (``channel_trials.rst``), with the trial of top-level routing over the

@@ -217,3 +217,17 @@ compares no other mode. The views were written from the release 1.1 database
 only, not by a build of the top with them. The late arcs of the outputs behind
 the partitions inherit the partition views' own error, up to 0.025 ns late
 (``scan_out[12]``), which the early derate of 0.93 covers.
+
+Release 1.2
+~~~~~~~~~~~
+
+On the second release 1.2 run's final layout (commit 4763917) the check
+failed: every input and every top-driven output was within 0.005 ns, but the
+late clock-to-output of the 16 partition scan outputs read up to 0.037 ns
+earlier through the views than flat (``scan_out[11]``, 5.854 against
+5.891 ns at the slow corner, 64 values a corner). With the partition's scan
+pins on its south edge, each of these paths leaves the partition through a
+pin whose output arc the partition's view takes against a lumped load, and
+the top's model times them through that view. The release 1.2 run (bc3c6d9) read the same, up to 0.043 ns at
+``scan_out[3]`` at the slow corner. The miss stays listed in signoff/pending. Writing the top's model from the flat design, with each
+partition's netlist and parasitics, would remove it and was not done.
