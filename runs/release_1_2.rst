@@ -78,3 +78,128 @@ synchronizer, the top splits clock nets over a fanout of 8, and the straps
 cross the east arm too. The last trial read, in sign-off's slack,
 electrical, routing and ir checks, setup +0.065 ns, hold +0.053 ns, IR 0.32%
 VDD and 0.35% VSS, with every electrical and routing item passing.
+
+Second run
+----------
+
+The second run, at commit 4763917, started at 17:35 UTC. The top passed every
+check that failed in the first run but one: setup missed by 0.145 ns on the
+same frame register read, now from ``access_addr[6]``. The top's global
+route repaired the path to +0.378 ns, its detailed route read -0.545 ns, and
+the ECO's repair to its 0.1 ns margin lost 0.2 ns again in its own reroute.
+IR, routing and electrical passed. The partition failed electrical on one
+driver, ``place6370``, at 310.3 fF against 300 fF: the ECO had put its far
+load behind a buffer at that load, which left the driver its whole wire.
+
+The fixes: each ECO buffer now goes halfway to its loads, the top repairs
+setup with 0.4 ns of margin after the tree and 0.3 ns in the ECO, and the
+partition's ECO repairs setup to 0.2 ns. The partition's ECO rerun on the
+second run's routed partition with the halfway buffers passed every
+electrical item and read -0.096 ns on a compositor path, which its repair to
+0.05 ns had met before the reroute. A third run at 36e717c was stopped to
+add the margins.
+
+Release 1.2 run
+---------------
+
+Release 1.2 is commit bc3c6d9. The run started at 18:31 UTC and had the
+machine to itself from 18:50, after the second run's last checks were
+stopped. ``make signoff`` took 73 minutes (4,374 s) and the whole run 80
+minutes (4,823 s), to 19:51 UTC. The partition reached its sign-off verdict
+37 minutes after the start and the top 54 minutes after it. ``make handoff``
+wrote all 26 views, and its manifest is copied to ``handoff_manifest.txt``.
+The IR check drew the after maps only, so the before maps in runs/ stay
+those of the second sign-off pass (*Second sign-off pass*).
+
+=========== ===================================== =====================================
+Level       ``make signoff`` (--record)           ``signoff run --release``
+=========== ===================================== =====================================
+vrc_pipe    SIGNOFF FAIL, 28 passed, slack failed SIGNOFF FAIL, 29 passed, slack failed
+vrc_core    SIGNOFF FAIL, 29 passed, levels       SIGNOFF FAIL, 30 passed, levels
+            failed (the partition)                failed (the partition)
+=========== ===================================== =====================================
+
+The top passed every check of its own: timing in every mode and corner,
+electrical, routing, IR, DRC, LVS, crossings and the rest. Its only failure
+is the ``levels`` check, which fails because the partition does. The
+partition failed setup on one path in func and bist at the slow corner::
+
+    fail setup/func/slow_1p08V_125C: -0.095771 ns (at least 0),
+      u_back/u_composite/share_s8[0]$_DFF_P_/Q to
+      u_back/u_composite/opacity_s9[12]$_DFF_P_/D; 1 of 9351 endpoints miss
+
+The path read +0.442 ns on the routed partition before the ECO and -0.055 ns
+in the flow's own extraction after it. Its cells are the synthesis netlist's
+and placement's (a ``buf_1`` driving 162 fF, an ``a21oi_1`` 87 fF and an
+``xor2_1`` 84 fF), so the ECO changed its wires, not its cells, and the
+ECO's repair, which sees no wire on the nets that it creates, read no
+violation. Rerunning the ECO on this routed partition with the split buffers
+halfway only for drivers over their capacitance gave the same -0.095771 ns,
+and the second run's ECO, with every buffer at its loads, gave +0.060 ns but
+left ``place6370`` at 310.3 fF. The cause was not found in the time of the
+session, so the partition is not signed off, and neither is the top.
+
+Figures
+~~~~~~~
+
+============================== ========================== ==========================
+Figure                         vrc_pipe                   vrc_core
+============================== ========================== ==========================
+worst setup slack              -0.096 ns                  +0.179 ns
+worst hold slack               +0.070 ns                  +0.036 ns
+power at the virus workload    81.00 mW                   335.04 mW
+static IR drop, VDD            0.038% (0.405 mV)          0.832% (8.99 mV at
+                                                          (1543.2, 1488.9) um)
+static IR drop, VSS            0.045% (0.491 mV)          0.790% (8.53 mV at
+                                                          (1444.1, 1168.0) um)
+IR limit at the workload       0.6%                       1.0%
+cells at synthesis, placed     16,472, 25,501             4,641, 7,849
+cell area, utilisation_pct     497,710 um2, 65.4%         149,069 um2
+outline                        1,684,170 um2              7,348,048 um2
+DRC, LVS                       clean, clean               clean, clean
+coverage, lines and branches   100%, 100%                 99.4%, 98.8%
+mutants, all and control       90.0%, 80.0% (main bench)  96.7%, 90.0%
+============================== ========================== ==========================
+
+Against release 1.1 the die is 0.294 mm2 smaller, the top's setup slack
+fell from +0.207 to +0.179 ns, now on the frame register read, and its IR
+drop rose from 0.621% and 0.726% to 0.832% and 0.790%, at cells in the arms
+away from the strap pairs.
+
+Own checks
+----------
+
+``make own-checks`` on the final layouts:
+
+========================= ======== ==========================================================
+Check                     Result   Figure
+========================= ======== ==========================================================
+verify-scan               pass     19 chains shift
+verify-scan-data          pass     every scan_in of both levels ends only at SCD pins whose
+                                   SCE is scan_en
+verify-xprop              pass     no control output unknown in 2,351 samples after reset
+verify-flat-sta           fail     setup -0.096 ns in func and bist at slow, the partition's
+                                   compositor path on both levels; the top's boundary paths
+                                   +0.247 ns setup and +0.099 ns hold, shift +1.507 ns
+verify-ir-sum             pass     every instance and rail sum within 1.6%
+verify-ir-maps            pass     four after maps, marked at sign-off's worst point
+verify-ir-taps            pass     every rail's taps within 1.0% of its power over the supply
+verify-util               pass     55.9% of the partition's rows
+verify-channels           pass     no slice of 10 um over 50 um; widest plain stretch 32.2 um
+                                   in the vertical arm, 49.1 um across the horizontal arm
+verify-ring               pass     every ring bit takes 2 registers a hop (limit 3)
+verify-clock-slew         pass     0.349 ns at slow and 0.236 ns at fast against 0.38 ns;
+                                   flop clock pins 0.135 and 0.064 ns
+verify-clock-slew-refuses pass     the slew check refused all 3 bad constraint folders
+verify-macro-timing       pass     every macro pin met in func and bist at both corners
+verify-ring-wires         pass     every ring port path within 200 um, longest 113.5 um
+verify-bist               pass     netlist BIST and main resets with assertions at every
+                                   macro port
+verify-ir-overlay         pass     both databases measured on both rails
+verify-gds-cells          pass     every cell of both GDS files defined once
+verify-top-views          fail     the 16 partition scan outputs read up to 0.043 ns early
+                                   (slow corner); every other port within 0.005 ns
+verify-top-views-refuses  pass     the view check refused all 3 bad view folders
+========================= ======== ==========================================================
+
+The two failures stand in signoff/pending with their figures and causes.
