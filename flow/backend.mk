@@ -10,7 +10,7 @@ PIPE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_pipe/settings.tcl flow/
 cts-pipe: $(PIPE_DIR)/4_cts.odb
 groute-pipe: $(PIPE_DIR)/5_groute.odb
 route-pipe: $(PIPE_DIR)/5_route.odb
-eco-pipe: $(PIPE_DIR)/5_eco.odb
+eco-pipe: $(PIPE_DIR)/5_eco2.odb
 final-pipe: $(PIPE_DIR)/final.odb
 gds-pipe: $(PIPE_DIR)/final.gds
 views-pipe-final: $(PIPE_DIR)/views.done
@@ -28,12 +28,18 @@ $(PIPE_DIR)/5_groute.odb: $(PIPE_DIR)/4_cts.odb flow/global_route.tcl $(PIPE_BAC
 $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/5_groute.odb flow/route.tcl $(PIPE_BACKEND)
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PIPE_DIR)/5_route.log
 
-# Post-route repair on the extracted layout
+# Post-route repair on the extracted layout, then a round that only resizes,
+# on the first round's extracted layout: the first round's reroute can
+# lengthen the wires of nearby paths (release 1.2 run: 0.47 ns on one
+# compositor path)
 $(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb flow/eco.tcl flow/route.tcl $(PIPE_BACKEND) $(PIPE_SDC)
-	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco.log
+	$(PIPE_ENV) ECO_EXTRACT=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco.log
+
+$(PIPE_DIR)/5_eco2.odb: $(PIPE_DIR)/5_eco.odb flow/eco.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+	$(PIPE_ENV) ECO_SOURCE=5_eco ECO_TARGET=5_eco2 ECO_SIZING_ONLY=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco2.log
 
 # Final database, netlist, parasitics and extracted timing
-$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_eco.odb flow/finish.tcl $(PIPE_BACKEND) $(PIPE_SDC)
+$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_eco2.odb flow/finish.tcl $(PIPE_BACKEND) $(PIPE_SDC)
 	$(PIPE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PIPE_DIR)/6_final.log
 
 # The database that sign-off reads

@@ -1,26 +1,45 @@
 # Post-route repair on extracted parasitics
+#
+# ECO_SOURCE names the routed stage that is read with its parasitics (default
+# 5_route) and ECO_TARGET the stage written (default 5_eco). With
+# ECO_SIZING_ONLY=1 the setup repair only resizes cells and swaps pins, so
+# that it makes no net without parasitics: that round follows a first ECO,
+# whose reroute can lengthen wires near the cells that it adds. With
+# ECO_EXTRACT=1 the stage also writes its parasitics for such a round.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 
-require_file $build_dir/5_route.odb
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set source_stage [env_or ECO_SOURCE 5_route]
+set target_stage [env_or ECO_TARGET 5_eco]
+set sizing_only [env_or ECO_SIZING_ONLY 0]
+set extract_after [env_or ECO_EXTRACT 0]
+set target $build_dir/$target_stage
+
+require_file $build_dir/$source_stage.odb
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/$source_stage.odb
 set block [ord::get_db_block]
 
 # Time the routed layout as extracted, constraints read after the
-# parasitics. The routing stage extracts it: extraction in this session would
+# parasitics. The stage before extracts it: extraction in this session would
 # drop the router's patches and leave wires that the router cannot read back.
 foreach corner {slow fast} {
-  require_file $build_dir/5_route_$corner.spef
-  read_spef -corner $corner $build_dir/5_route_$corner.spef
+  require_file $build_dir/${source_stage}_$corner.spef
+  read_spef -corner $corner $build_dir/${source_stage}_$corner.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $dont_use_cells
-report_stage_timing "routed, before the ECO" $build_dir/5_eco_before
+report_stage_timing "routed, before the ECO" ${target}_before
 
 # Record every cell and every net's pins, to find what the repair touches
 proc net_pins {net} {
@@ -36,38 +55,62 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
-# Find the drivers over their slew or capacitance limits as extracted, the
-# capacitance limit tightened by a margin for the search only, and put the far half
-# of each such net's loads behind a buffer halfway to them, so that the driver
-# keeps half the wire. A buffer at the far loads left the driver its whole
-# wire, and one driver 310 fF against 300 at sign-off. The resizer's own repair is not
-# used here: it sees no parasitics on the nets that it creates, and it takes
-# antenna diodes for fanout. Partition pins stay on their nets, which carry
-# their antenna diodes. A net whose one load is an SRAM pin, such as a hold
-# cell's, gets its buffer beside the driver, since the macro's pin halo holds
-# no rows and the legalizer would put a buffer at the pin anywhere.
+# Find the drivers over their slew or capacitance limits as extracted, each
+# pin's own limit tightened by a margin for the search only, and put the far
+# half of each such net's loads behind a buffer halfway to them, so that the
+# driver keeps half the wire. A buffer at the far loads left the driver its
+# whole wire, and one driver 310 fF against 300 at sign-off. One limit for
+# every pin, the smallest cells' 0.3 pF, took 84 nets in the release 1.2 run
+# whose drivers were within their own limits (0.6 to 2.4 pF), and their
+# reroute lengthened the wires of a compositor path by 0.47 ns. The
+# resizer's own repair is not used here: it sees no parasitics on the nets
+# that it creates, and it takes antenna diodes for fanout. Partition pins
+# stay on their nets, which carry their antenna diodes. A net whose one load
+# is an SRAM pin, such as a hold cell's, gets its buffer beside the driver,
+# since the macro's pin halo holds no rows and the legalizer would put a
+# buffer at the pin anywhere.
 remove_fillers
 global_route -start_incremental
-set_max_capacitance [expr {$eco_capacitance_limit * (1 - $eco_electrical_margin / 100.0)}] [current_design]
-utl::teeStringBegin
-report_check_types -max_capacitance -max_slew -violators
-set log [utl::teeStringEnd]
+set electrical_share [expr {1 - $eco_electrical_margin / 100.0}]
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -max_count 100000
+set log [sta::redirect_string_end]
+set checked 0
 set drivers {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  if {$iterm eq "NULL"} continue
-  if {![$iterm isOutputSignal]} {
+foreach {line pin limit value} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:VIOLATED|MET)\)} $log] {
+  incr checked
+  if {$value <= $limit * $electrical_share} continue
+
+  # Find the pin through the timer, since the database escapes the brackets
+  # of bus registers' names and would not find those by the reported name
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] == 1} {
+    set iterm [sta::sta_to_db_pin $sta_pin]
     set net [$iterm getNet]
+  } elseif {[set bterm [[ord::get_db_block] findBTerm $pin]] ne "NULL"} {
+    set iterm ""
+    set net [$bterm getNet]
+  } else {
+    fail "eco: $pin from the slew and capacitance report is neither a pin nor a port"
+  }
+  if {$iterm eq "" || ![$iterm isOutputSignal]} {
     set iterm ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set iterm $candidate
       }
     }
-    if {$iterm eq ""} continue
+    if {$iterm eq ""} {
+      puts "eco: $pin at $value against $limit is on a net that no cell drives, left as it is"
+      continue
+    }
   }
-  dict set drivers [[$iterm getNet] getName] $iterm
+  dict set drivers [$net getName] $iterm
 }
+if {$checked == 0} {
+  fail "eco: no pin read from the slew and capacitance report"
+}
+puts "eco: [dict size $drivers] drivers over [expr {round($electrical_share * 100)}]% of a slew or capacitance limit, of $checked pins read"
 
 # Add the clock nets over the constraints' clock-path transition limit, less
 # the margin, since report_check_types leaves that limit out
@@ -126,7 +169,12 @@ dict for {name driver} $drivers {
 # Repair hold, then setup, on the extracted layout. The routes read up to
 # 0.04 ns less hold at the fast corner than the global routes did.
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+if {$sizing_only} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+}
 
 # Give a diode to every partition pin that the repair moved onto a new net
 if {[file exists $::env(FLOW_DIR)/$design/protect.tcl]} {
@@ -182,13 +230,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $unrouted nets unrouted"
+if {$added == 0 && $unrouted == 0} {
+  # Nothing changed: keep the routes as they are, since a detailed route of
+  # an unchanged layout still reruns its first passes
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  save_stage $target.odb
+  if {$extract_after} {
+    write_corner_spefs $target {slow fast}
+  }
+  exit
+}
 
 # Route the changes, protect them from antennas, and fill again
-global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
-set route_options [list -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
+global_route -end_incremental -congestion_report_file ${target}_congestion.rpt
+set route_options [list -output_drc ${target}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_options
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {[check_antennas -report_file $build_dir/5_eco_antennas.rpt] == 0} break
+  if {[check_antennas -report_file ${target}_antennas.rpt] == 0} break
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   check_placement
   detailed_route {*}$route_options
@@ -197,9 +257,15 @@ filler_placement $fill_cells
 check_placement
 global_connect
 check_supply_pins
-set antennas [check_antennas -report_file $build_dir/5_eco_antennas.rpt]
+set antennas [check_antennas -report_file ${target}_antennas.rpt]
 puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
 set named [count_named {hold ANTENNA}]
 puts "eco: hold cells [dict get $named hold], antenna diodes [dict get $named ANTENNA]"
 
-save_stage $build_dir/5_eco.odb
+save_stage $target.odb
+
+# Extract for a further round once the database is written, because
+# extraction drops the router's patches
+if {$extract_after} {
+  write_corner_spefs $target {slow fast}
+}

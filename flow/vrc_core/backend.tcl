@@ -77,7 +77,6 @@ set detailed_route_iterations 64
 
 # Post-route repair on the extracted layout. Sign-off read the table read-back
 # paths along the arms 0.036 ns slower than the flow's own extraction did.
-set eco_capacitance_limit 0.30
 set eco_electrical_margin 10
 set eco_buffer sg13g2_buf_4
 # The ECO's reroute moved a repaired hold path by 0.04 ns, so hold is

@@ -60,10 +60,9 @@ set global_route_setup_limit -0.60
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.11 typ 1.0 fast 0.89}
 
-# Post-route repair on the extracted layout, searched with the kit's output
-# capacitance limit tightened by the margin. Sign-off extracts with 1% more
-# capacitance at the slow corner.
-set eco_capacitance_limit 0.30
+# Post-route repair on the extracted layout, searched with each pin's own
+# slew and capacitance limit tightened by the margin. Sign-off extracts with
+# 1% more capacitance at the slow corner.
 set eco_electrical_margin 10
 set eco_buffer sg13g2_buf_4
 # The hold margin covers the change from the routing stage's extraction to the
