@@ -8,7 +8,9 @@ PIPE_GDS ?= $(PIPE_DIR)/final.gds
 CORE_VIEWS := $(CORE_DIR)/views
 CORE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_core/settings.tcl flow/vrc_core/backend.tcl flow/vrc_core/protect.tcl
 CORE_PIPE_VIEWS = $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
-CORE_VIEW_ENV = $(CORE_ENV) EXTRA_LIBS_TYP=$(PIPE_VIEWS)/vrc_pipe_typ.lib
+CORE_VIEW_ENV = $(CORE_ENV) EXTRA_LIBS_TYP=$(PIPE_VIEWS)/vrc_pipe_typ.lib PIPE_VIEWS=$(PIPE_VIEWS)
+CORE_MODEL := flow/vrc_core/views.tcl flow/vrc_core/flat_model.tcl flow/flat_load.tcl flow/timing_model.tcl \
+	flow/spef_divider.awk $(PIPE_DIR)/views.done
 
 .PHONY: cts-core groute-core route-core eco-core final-core gds-core views-core backend-core
 cts-core: $(CORE_DIR)/4_cts.odb
@@ -53,10 +55,10 @@ $(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/vrc_core/gds.py $(PIPE_GDS) $(
 	$(PYTHON_EXE) verify/gds_cells.py $@ --top vrc_core $(addprefix --reference ,$(SRAM_GDS)) 2>&1 | tee -a $(CORE_DIR)/final_gds.log
 
 # Hand-off views, one corner a session
-$(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl flow/timing_model.tcl $(CORE_BACKEND)
+$(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib &: $(CORE_DIR)/final.odb $(CORE_MODEL) $(CORE_BACKEND)
 	$(CORE_VIEW_ENV) CORNER=slow $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_slow.log
 
-$(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb flow/vrc_core/views.tcl flow/timing_model.tcl $(CORE_BACKEND)
+$(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vrc_core_%.lib: $(CORE_DIR)/final.odb $(CORE_MODEL) $(CORE_BACKEND)
 	$(CORE_VIEW_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/vrc_core/views.tcl 2>&1 | tee $(CORE_DIR)/views_$*.log
 
 # Netlist with supply pins for LVS

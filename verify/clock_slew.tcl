@@ -1,6 +1,6 @@
 # Slew at every clock-tree pin against the SDC's clock-path limit
 
-source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] .. flow flat_load.tcl]
 require_env {MODE SDC LIMIT_NS LIMIT_CLOCKS CLOCK_TREE_BUILT REPORT}
 
 require_file $::env(SDC)

@@ -30,17 +30,7 @@ run_limited() {
 # names escaped, since sta would read those as hierarchy
 rewrite_spef() {
   local source=$1 target=$2
-  awk '
-    /^\*DIVIDER/ { divider = $2; print "*DIVIDER /"; next }
-    /^\*(NAME_MAP|PORTS|D_NET|POWER_NETS|GROUND_NETS)/ { body = 1 }
-    body && /\\\|/ { escaped = 1 }
-    body && !/^\/\// && divider == "|" { gsub("/", "\\/"); gsub("[|]", "/") }
-    { print }
-    END {
-      if (divider != "|" && divider != "/") { print "the divider is neither | nor /" > "/dev/stderr"; exit 1 }
-      if (!body) { print "no name map or nets" > "/dev/stderr"; exit 1 }
-      if (escaped) { print "an escaped divider in a name" > "/dev/stderr"; exit 1 }
-    }' "$source" > "$target" || fail "cannot rewrite $source"
+  awk -f "$(dirname "${BASH_SOURCE[0]}")/../flow/spef_divider.awk" "$source" > "$target" || fail "cannot rewrite $source"
 }
 
 # SRAM models of the kit

@@ -1,6 +1,6 @@
 # Flat timing of one mode and corner
 
-source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] .. flow flat_load.tcl]
 require_env {MODE SDC CLOCK_TREE_BUILT REPORT}
 
 # Read the mode's constraints as sign-off does: after the tree, clocks are

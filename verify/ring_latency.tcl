@@ -1,6 +1,6 @@
 # Ring latency from register to register across the top
 
-source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] .. flow flat_load.tcl]
 require_env {SDC}
 
 # Trace in the functional mode, where case analysis leaves the scan paths out

@@ -1,6 +1,6 @@
 # Scan data unobservable with scan_en low
 
-source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] .. flow flat_load.tcl]
 
 # Find the mux-scan flops in the cell library, whose next state takes SCD only
 # while SCE is high

@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
-source $::env(FLOW_DIR)/timing_model.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 
@@ -23,10 +22,9 @@ read_db $build_dir/final.odb
 # sign-off's scale, as the partition's views do.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 write_corner_spefs $views/vrc_core [list $corner]
-read_spef $views/vrc_core_$corner.spef
 
-# Read the functional constraints with the tree built, without port drivers,
-# which the model would count into every arc, and without source latency
+# Write the functional constraints without port drivers, which the model
+# would count into every arc
 set constraints $::env(SDC_FILE)
 set sdc_in [open $constraints]
 set sdc_text [read $sdc_in]
@@ -39,18 +37,9 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $sdc_out
-set ::env(SDC_FILE) $sdc_copy
-set ::clock_tree_built 1
-read_constraints
-set_clock_latency -source 0 [all_clocks]
-write_top_model vrc_core $corner $views/vrc_core_$corner.lib
-file delete $sdc_copy
-puts "views: wrote $views/vrc_core_$corner.lib"
 
-# Write the abstract, the netlist and the constraints once, with the slow corner
-if {$corner ne "slow"} {
-  exit
-}
+# Measure the model on the flat design, each partition as its own netlist
+# with its own parasitics at this corner, in a timer session of its own
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -58,6 +47,28 @@ foreach lib [[ord::get_db] getLibs] {
       lappend physical [$master getName]
     }
   }
+}
+set core_netlist $views/model_$corner.v
+write_verilog -remove_cells $physical $core_netlist
+set pipe_views $::env(PIPE_VIEWS)
+require_file $pipe_views/vrc_pipe.v
+require_file $pipe_views/vrc_pipe_$corner.spef
+set divider $::env(FLOW_DIR)/spef_divider.awk
+set core_spef $views/model_core_$corner.spef
+set pipe_spef $views/model_pipe_$corner.spef
+exec awk -f $divider $views/vrc_core_$corner.spef > $core_spef
+exec awk -f $divider $pipe_views/vrc_pipe_$corner.spef > $pipe_spef
+set model_env [list CORNER=$corner PIPE_NETLIST=$pipe_views/vrc_pipe.v CORE_NETLIST=$core_netlist \
+  PIPE_SPEF=$pipe_spef CORE_SPEF=$core_spef SDC=$sdc_copy MODEL=$views/vrc_core_$corner.lib]
+if {[catch {exec env {*}$model_env sta -no_splash -exit $::env(FLOW_DIR)/vrc_core/flat_model.tcl >@ stdout 2>@ stderr} message]} {
+  fail "the flat model session failed: $message"
+}
+require_file $views/vrc_core_$corner.lib
+file delete $sdc_copy $core_netlist $core_spef $pipe_spef
+
+# Write the abstract, the netlist and the constraints once, with the slow corner
+if {$corner ne "slow"} {
+  exit
 }
 write_verilog -remove_cells $physical $views/vrc_core.v
 foreach mode {func shift bist} {

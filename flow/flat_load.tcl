@@ -19,7 +19,7 @@ proc require_file {path} {
   }
 }
 
-# Run single-threaded, since flat_sta.sh runs sessions side by side
+# Run single-threaded, since the verification scripts run sessions side by side
 sta::set_thread_count 1
 
 # Read the corner's cell and SRAM libraries
@@ -30,6 +30,10 @@ switch $::env(CORNER) {
   slow {
     set cell_lib sg13g2_stdcell_slow_1p08V_125C
     set sram_lib slow_1p08V_125C
+  }
+  typ {
+    set cell_lib sg13g2_stdcell_typ_1p20V_25C
+    set sram_lib typ_1p20V_25C
   }
   fast {
     set cell_lib sg13g2_stdcell_fast_1p32V_m40C
