@@ -16,7 +16,7 @@ CORE_MODEL := flow/vrc_core/views.tcl flow/vrc_core/flat_model.tcl flow/flat_loa
 cts-core: $(CORE_DIR)/4_cts.odb
 groute-core: $(CORE_DIR)/5_groute.odb
 route-core: $(CORE_DIR)/5_route.odb
-eco-core: $(CORE_DIR)/5_eco.odb
+eco-core: $(CORE_DIR)/5_eco2.odb
 final-core: $(CORE_DIR)/final.odb
 gds-core: $(CORE_DIR)/final.gds
 views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib \
@@ -37,10 +37,15 @@ $(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_groute.odb flow/route.tcl $(CORE_BACKEND)
 
 # Post-route repair on the extracted layout
 $(CORE_DIR)/5_eco.odb: $(CORE_DIR)/5_route.odb flow/eco.tcl flow/route.tcl $(CORE_BACKEND) $(CORE_SDC)
-	$(CORE_ENV) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco.log
+	$(CORE_ENV) ECO_EXTRACT=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco.log
+
+# A round that only resizes, on the first round's extracted layout, as in the
+# partition's back end
+$(CORE_DIR)/5_eco2.odb: $(CORE_DIR)/5_eco.odb flow/eco.tcl $(CORE_BACKEND) $(CORE_SDC)
+	$(CORE_ENV) ECO_SOURCE=5_eco ECO_TARGET=5_eco2 ECO_SIZING_ONLY=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco2.log
 
 # Final database, netlist, parasitics and extracted timing
-$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_eco.odb flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC)
+$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_eco2.odb flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC)
 	$(CORE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(CORE_DIR)/6_final.log
 
 # The database that sign-off reads, once the partition pins are seen protected

@@ -169,12 +169,31 @@ dict for {name driver} $drivers {
 # Repair hold, then setup, on the extracted layout. The routes read up to
 # 0.04 ns less hold at the fast corner than the global routes did.
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-if {$sizing_only} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-} else {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+
+# Repair setup. The resizer can stop on a net whose global route it cannot
+# rebuild from the router's incremental state (RSZ-0074, "found route to 1
+# pins, expected 4", in the top's ECO of one release 1.2 run, on a net that
+# its own moves had changed). Run again, it stops on the same net at once,
+# and keeping the net out of the repair does not help. The moves made until
+# then stay, the stop is reported, and the stage goes on without timing the
+# layout again, which would stop on the same net; the round after it (5_eco2)
+# repairs what is left by sizing.
+proc repair_setup_keeping_moves {options} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup {*}$options -verbose} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  if {![regexp {RSZ-0074} $message] ||
+      ![regexp {Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $log -> stuck]} {
+    fail "eco: setup repair stopped: $message"
+  }
+  puts "eco: setup repair stopped on net $stuck (RSZ-0074), its moves kept"
 }
+set setup_options [list -setup_margin $eco_setup_margin -repair_tns 100]
+if {$sizing_only} {
+  lappend setup_options -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+repair_setup_keeping_moves $setup_options
 
 # Give a diode to every partition pin that the repair moved onto a new net
 if {[file exists $::env(FLOW_DIR)/$design/protect.tcl]} {
@@ -229,8 +248,8 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, $unrouted nets unrouted"
-if {$added == 0 && $unrouted == 0} {
+puts "eco: $added cells added, [dict size $touched] nets touched, $unrouted of them unrouted here"
+if {$added == 0 && [dict size $touched] == 0} {
   # Nothing changed: keep the routes as they are, since a detailed route of
   # an unchanged layout still reruns its first passes
   filler_placement $fill_cells
