@@ -59,10 +59,11 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # Margin on clk port budgets with the partition views
 #
-# The mean arrival of clk then counts only the top's own registers. Their mean is 0.08 ns later than that of all the
-# core's registers, most of them inside the partitions, at the slow corner and 0.03 ns earlier at the fast corner.
-# Every clk port budget is tightened by 0.08 ns on both edges.
-set clk_margin [expr {[llength $pipe_views] ? 0.08 : 0.0}]
+# The mean arrival of clk then counts only the top's own registers. On the release 1.2 trees their mean is
+# 0.211 ns later than that of all the core's registers, most of them inside the partitions, at the slow corner and
+# 0.058 ns later at the fast one (flat sessions on the final layouts of commit 14d1f8f). Every clk port budget is
+# tightened by 0.22 ns on both edges.
+set clk_margin [expr {[llength $pipe_views] ? 0.22 : 0.0}]
 
 # Voxel stream
 set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports {vox_valid vox_data[*]}]

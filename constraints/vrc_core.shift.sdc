@@ -57,10 +57,11 @@ set tester_side 10.0
 
 # Margin on clk port budgets with the partition views
 #
-# The mean arrival of clk then counts only the top's own registers. Their mean is 0.08 ns later than that of all the
-# core's registers, most of them inside the partitions, at the slow corner and 0.03 ns earlier at the fast corner.
-# Every clk port budget is tightened by 0.08 ns on both edges.
-set clk_margin [expr {[llength $pipe_views] ? 0.08 : 0.0}]
+# The mean arrival of clk then counts only the top's own registers. On the release 1.2 trees their mean is
+# 0.211 ns later than that of all the core's registers, most of them inside the partitions, at the slow corner and
+# 0.058 ns later at the fast one (flat sessions on the final layouts of commit 14d1f8f). Every clk port budget is
+# tightened by 0.22 ns on both edges.
+set clk_margin [expr {[llength $pipe_views] ? 0.22 : 0.0}]
 
 # Scan chains, 0 to 17 on clk and 18 on cfg_clk
 set clk_scan_in {}
