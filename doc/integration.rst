@@ -94,16 +94,16 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.6 mA
-north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.3 and 70.1 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.3 and 83.6 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.5 and 86.6 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.7 and 38.8 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.9 and 41.1 mA
+north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   92.9 and 67.4 mA
+north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.1 and 70.0 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 83.4 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 86.4 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.6 and 38.7 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.8 and 41.0 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-335.0 mW at the slow corner, which is 387.8 mA
+334.3 mW at the slow corner, which is 386.9 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -372,22 +372,24 @@ clock-tree slew, the macro pin timing and the netlist BIST run.
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
-sign-off verdict                SIGNOFF FAIL (slack)   SIGNOFF FAIL (levels)
-static IR drop, VDD and VSS     0.038%, 0.045%         0.832%, 0.790%
-worst setup and hold slack      -0.096 ns, +0.070 ns   +0.179 ns, +0.036 ns
-power at the virus workload     81.00 mW               335.0 mW
-own checks that fail            flat timing            flat timing, top views
+sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
+static IR drop, VDD and VSS     0.037%, 0.045%         0.821%, 0.786%
+worst setup and hold slack      +0.379 ns, +0.079 ns   +0.257 ns, +0.062 ns
+power at the virus workload     80.82 mW               334.3 mW
+own checks that fail            none                   none
 =============================== ====================== ======================
 
-The figures are from the run of release 1.2, commit bc3c6d9 (*Release 1.2
-run* in runs/), which rebuilt both levels from a clean checkout. The design
-is not signed off. The partition misses setup by 0.096 ns on one compositor
-path after its post-route ECO, and the top fails only its ``levels`` check,
-because of the partition. Flat timing fails on the same path. The top's
-Liberty views read the late clock-to-output of the 16 partition scan outputs
-up to 0.043 ns early, so add that margin if you time ``scan_out[15:0]``
-through them. ``signoff/pending`` lists each with its figure and cause. The
-channel limit, which release 1.1 missed, is met.
+The figures are from the run of release 1.2, commit 14d1f8f (*Release 1.2
+run* in runs/), which rebuilt both levels from a clean checkout and passed
+sign-off on both, under the release bars too, with all 19 own checks. The
+channel limit, which release 1.1 missed, is met. One target is not met: the
+top's sign-off on the partition views reads ``scan_out[11]`` at +0.340 ns
+where flat timing reads +0.164 ns, because the top's clk port budgets with
+views carry a margin of 0.08 ns for a mean clock arrival that moved by
+0.211 ns with the release 1.2 trees. This does not touch the top's own
+Liberty views, which are measured on the flat design and agree with flat
+timing within 0.005 ns at every port. ``signoff/pending`` lists it with its
+figure and cause.
 
 Some limits of the design do not depend on the release run:
 

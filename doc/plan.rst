@@ -673,11 +673,19 @@ these margins. With them, no
 partition pin reads more than 0.003 ns more slack through the views than flat
 in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
 The 0.08 ns and the 2.4 ns hold for the release run's clock trees, so you
-must compare the two again whenever a tree changes.
+must compare the two again whenever a tree changes. On the release 1.2 trees
+the top's mean is 0.211 ns later than the mean over all registers at the slow
+corner and 0.058 ns later at the fast one, so the 0.08 ns no longer covers
+it (*Release 1.2 run*, section *Sign-off on the views against flat timing*,
+and ``views-vs-flat`` in signoff/pending).
 
 The top's own views are written the same way (``write_top_model``), with
-three differences, since the chip can drive both clock ports and load every
-output as it likes. Each check is measured against clock transitions from
+four differences, the first three since the chip can drive both clock ports
+and load every output as it likes. The model is measured on the flat design,
+every partition read as its own netlist with its own parasitics
+(``flow/vrc_core/flat_model.tcl``): measured through the partitions' views,
+whose output arcs take the top's wire as a lumped load, the 16 scan outputs
+read up to 0.043 ns early against flat timing. Each check is measured against clock transitions from
 0.02 to 0.4 ns on ``clk`` and ``cfg_clk`` and has both data edges. Each
 clock-to-output arc is measured against the same clock transitions and 11
 loads from 0.001 to 1.2 pF outside the port, and the output pins carry no

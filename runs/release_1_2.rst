@@ -99,10 +99,10 @@ electrical item and read -0.096 ns on a compositor path, which its repair to
 0.05 ns had met before the reroute. A third run at 36e717c was stopped to
 add the margins.
 
-Release 1.2 run
----------------
+Third run
+---------
 
-Release 1.2 is commit bc3c6d9. The run started at 18:31 UTC and had the
+The third run, at commit bc3c6d9, started at 18:31 UTC and had the
 machine to itself from 18:50, after the second run's last checks were
 stopped. ``make signoff`` took 73 minutes (4,374 s) and the whole run 80
 minutes (4,823 s), to 19:51 UTC. The partition reached its sign-off verdict
@@ -136,11 +136,18 @@ ECO's repair, which sees no wire on the nets that it creates, read no
 violation. Rerunning the ECO on this routed partition with the split buffers
 halfway only for drivers over their capacitance gave the same -0.095771 ns,
 and the second run's ECO, with every buffer at its loads, gave +0.060 ns but
-left ``place6370`` at 310.3 fF. The cause was not found in the time of the
-session, so the partition is not signed off, and neither is the top.
+left ``place6370`` at 310.3 fF. The partition was not signed off, and
+neither was the top. The cause was found afterwards: the ECO's search set
+one limit of 0.27 pF (the smallest cells' 0.3 pF less the 10% margin) on
+every pin, so it split 84 nets whose drivers, mostly ``buf_4`` and ``buf_8``,
+were within their own limits of 0.6 to 2.4 pF. Extracted again, four of the
+path's nets had gained load in that reroute, in the flow's own timing: the
+``buf_1`` from 145 to 161 fF, the first ``a21oi_1`` from 81 to 87 fF, one
+``nand2_1`` from 23 to 34 fF and the ``xor2_1`` from 69 to 83 fF. The
+fix is in *Release 1.2 run*.
 
-Figures
-~~~~~~~
+Third run's figures
+~~~~~~~~~~~~~~~~~~~
 
 ============================== ========================== ==========================
 Figure                         vrc_pipe                   vrc_core
@@ -166,10 +173,10 @@ fell from +0.207 to +0.179 ns, now on the frame register read, and its IR
 drop rose from 0.621% and 0.726% to 0.832% and 0.790%, at cells in the arms
 away from the strap pairs.
 
-Own checks
-----------
+Third run's own checks
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make own-checks`` on the final layouts:
+``make own-checks`` on the third run's final layouts:
 
 ========================= ======== ==========================================================
 Check                     Result   Figure
@@ -203,3 +210,151 @@ verify-top-views-refuses  pass     the view check refused all 3 bad view folders
 ========================= ======== ==========================================================
 
 The two failures stand in signoff/pending with their figures and causes.
+
+Fourth run
+----------
+
+The fourth run, at commit f44cc16, started at 20:39 UTC and carried two
+changes:
+
+- The ECO's search reads each pin's own slew and capacitance limit, less the
+  10% margin, and finds pins through the timer, since the database escapes
+  the brackets of bus registers' names and its search by name had skipped
+  those pins without a word. On the third run's routed partition it split 13
+  nets in place of 84, and the compositor path kept +0.416 ns in the flow's
+  extraction after the ECO. The partition's ECO also writes its parasitics,
+  and a second round (``5_eco2``) repairs setup by sizing only on them.
+- The top's Liberty model is measured on the flat design, every partition
+  read as its own netlist with its own parasitics. On the third run's
+  layouts ``make verify-top-views`` then passed at every port and corner, the
+  worst late arc +0.003 ns against the 0.005 ns tolerance.
+
+The partition gave SIGNOFF PASS 34 minutes after the start, with setup
++0.379 ns and hold +0.079 ns, and SIGNOFF PASS under ``--release``. Its second ECO round found nothing to
+repair. The top's ECO stopped 39 minutes after the start: its setup repair
+ended with RSZ-0074, since the resizer could not rebuild the global route of
+``u_pix_collect/net606`` (found route to 1 pins, expected 4), a net that
+its own earlier moves had changed. Run again in the same session, it stopped
+at once on the same net, even with the net set ``dont_touch``. The ECO now
+keeps the moves made up to such a stop and goes on, and the top gets the
+partition's sizing round too. A trial of that on this run's routed top first
+left 31 nets unrouted: the router's incremental callbacks remove the wires
+of resized cells' nets themselves, so the ECO's test for an unchanged
+layout, no wire left to remove, was wrong. It now tests for touched nets.
+The trial then read, in sign-off's slack, electrical and routing checks,
+setup +0.257 ns and hold +0.062 ns, with every item passing.
+
+Release 1.2 run
+---------------
+
+Release 1.2 is commit 14d1f8f. The run started at 21:55 UTC on 25 December
+2026. ``make signoff`` took 68 minutes (4,105 s) and the whole run 76
+minutes (4,535 s), to 23:10 UTC. The partition reached its sign-off verdict
+31 minutes after the start and the top 50 minutes after it. ``make
+handoff`` found all 26
+views built by ``make signoff``, and its manifest is copied to
+``handoff_manifest.txt``. The IR check drew the after maps only, so the
+before maps in runs/ stay those of the second sign-off pass (*Second sign-off
+pass*).
+
+=========== ===================================== =====================================
+Level       ``make signoff`` (--record)           ``signoff run --release``
+=========== ===================================== =====================================
+vrc_pipe    SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+vrc_core    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+=========== ===================================== =====================================
+
+The partition's layout is the fourth run's: every stage up to its sign-off
+read the same figures. The top's ECO stopped its first round on RSZ-0074 at
+``u_pix_collect/net606`` as in the trial, kept 11 resized cells, and rerouted
+31 nets. The flow's setup went from -0.708 ns before the ECO to +0.160 ns on
+the first round's extraction, and the sizing round took it to +0.296 ns.
+
+Figures
+~~~~~~~
+
+============================== ========================== ==========================
+Figure                         vrc_pipe                   vrc_core
+============================== ========================== ==========================
+worst setup slack              +0.379 ns                  +0.257 ns
+worst hold slack               +0.079 ns                  +0.062 ns
+power at the virus workload    80.82 mW                   334.30 mW
+static IR drop, VDD            0.037% (0.403 mV)          0.821% (8.87 mV at
+                                                          (1543.2, 1488.9) um)
+static IR drop, VSS            0.045% (0.485 mV)          0.786% (8.49 mV at
+                                                          (1444.1, 1168.0) um)
+IR limit at the workload       0.6%                       1.0%
+cells at synthesis, placed     16,472, 25,238             4,641, 7,796
+cell area, utilisation_pct     495,632 um2, 65.2%         148,534 um2
+outline                        1,684,170 um2              7,348,048 um2
+DRC, LVS                       clean, clean               clean, clean
+coverage, lines and branches   100%, 100%                 99.4%, 98.8%
+mutants, all and control       90.0%, 80.0% (main bench)  96.7%, 90.0%
+============================== ========================== ==========================
+
+Against release 1.1 the die is 0.294 mm2 smaller, the top's setup slack
+rose from +0.207 to +0.257 ns, and its IR drop rose from 0.621% and 0.726% to
+0.821% and 0.786%, at cells in the arms away from the strap pairs.
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` on the final layouts passed all 19 checks:
+
+========================= ======== ==========================================================
+Check                     Result   Figure
+========================= ======== ==========================================================
+verify-scan               pass     19 chains shift, 3,899 bits compared
+verify-scan-data          pass     every scan_in of both levels ends only at SCD pins whose
+                                   SCE is scan_en
+verify-xprop              pass     no control output unknown in 2,351 samples after reset
+verify-flat-sta           pass     setup and hold met on both levels in every mode at both
+                                   corners; the top +0.164 ns setup (func and bist, slow,
+                                   at ``scan_out[11]``) and +0.062 ns hold, shift +1.432 ns
+verify-ir-sum             pass     every instance and rail sum within 1.6%
+verify-ir-maps            pass     four after maps, marked at sign-off's worst point
+verify-ir-taps            pass     every rail's taps within 1.0% of its power over the supply
+verify-util               pass     55.7% of the partition's rows
+verify-channels           pass     no slice of 10 um over 50 um; widest plain stretch 32.2 um
+                                   in the vertical arm, 49.1 um across the horizontal arm
+verify-ring               pass     every ring bit takes 2 registers a hop (limit 3)
+verify-clock-slew         pass     0.289 ns at slow and 0.187 ns at fast against 0.38 ns;
+                                   flop clock pins 0.132 and 0.062 ns
+verify-clock-slew-refuses pass     the slew check refused all 3 bad constraint folders
+verify-macro-timing       pass     every macro pin met in func and bist at both corners
+verify-ring-wires         pass     every ring port path within 200 um, longest 113.5 um
+verify-bist               pass     netlist BIST and main resets with assertions at every
+                                   macro port
+verify-ir-overlay         pass     both databases measured on both rails
+verify-gds-cells          pass     every cell of both GDS files defined once
+verify-top-views          pass     every view within 0.005 ns of flat timing at every port and
+                                   corner
+verify-top-views-refuses  pass     the view check refused all 3 bad view folders
+========================= ======== ==========================================================
+
+Sign-off on the views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst flat setup path, +0.164 ns at the slow corner, runs from
+``u_pipe2``'s last flop on its ``scan_out[3]`` chain
+(``u_gradient/line_beam[0][447]``) to the top's ``scan_out[11]``. Sign-off, which
+times the partitions as their views, reads +0.340 ns on the same port, 0.176
+ns more. Of that, 0.037 ns is the arrival (6.242 against 6.279 ns), the
+partition view's lumped-load arc at its scan output, and 0.139 ns is the
+required time. The port budgets count back from the register nearest the
+mean clock arrival. With the partitions as views that mean counts only the
+top's 1,144 registers, and flat timing counts all 18,932. Measured in flat
+sessions on this run's layouts, the top's mean is 2.934 ns against 2.724 ns
+for all registers at the slow corner (0.211 ns later), and 1.239 against
+1.181 ns at the fast corner (0.058 ns later). The constraints tighten every
+clk port budget with views by 0.08 ns, which release 1.1's trees set (0.08 ns
+later at slow, 0.03 ns earlier at fast). The top's new trees, with the
+sequencer north of the centre, moved its registers' mean, and *vrc_core
+volume ray-casting core*, section *Timing views*, requires the margin to be
+measured again when a tree changes. So the target that sign-off on the views
+reads no more slack than flat timing is not met at the clk ports: by
+0.176 ns at ``scan_out[11]``, with flat timing itself met by +0.164 ns. The
+other ports were not compared one by one.
+verify-flat-sta checks that flat timing is met, and no own check compares
+the two figures port by port. A margin of 0.22 ns, measured as above,
+is the fix; it changes the top's constraints and needs a new run of the top.

@@ -228,6 +228,19 @@ earlier through the views than flat (``scan_out[11]``, 5.854 against
 5.891 ns at the slow corner, 64 values a corner). With the partition's scan
 pins on its south edge, each of these paths leaves the partition through a
 pin whose output arc the partition's view takes against a lumped load, and
-the top's model times them through that view. The release 1.2 run (bc3c6d9) read the same, up to 0.043 ns at
-``scan_out[3]`` at the slow corner. The miss stays listed in signoff/pending. Writing the top's model from the flat design, with each
-partition's netlist and parasitics, would remove it and was not done.
+the top's model times them through that view. The third release 1.2 run (bc3c6d9) read the same, up to 0.043 ns at
+``scan_out[3]`` at the slow corner.
+
+The top's model is now measured on the flat design, every partition read as
+its own netlist with its own parasitics at the view's corner
+(``flow/vrc_core/flat_model.tcl``, run by ``flow/vrc_core/views.tcl`` in a
+timer session of its own, about 80 s a corner). On the third run's layouts
+the check then passed, the worst late arc +0.003 ns. In the release 1.2 run
+(14d1f8f) ``make verify-top-views`` passed at every port and corner, and
+``make verify-top-views-refuses`` refused all three bad view folders.
+
+The same run found a different gap, between the top's sign-off on the
+partition views and flat timing, in the port budgets rather than the views:
+the clk port budgets with views are tightened by 0.08 ns for a mean clock
+arrival that moved by 0.211 ns with the release 1.2 trees. *Release 1.2 run*,
+section *Sign-off on the views against flat timing*, gives the figures.

@@ -8,26 +8,26 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.2 is commit bc3c6d9, and its run is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and runs/signoff.csv. It narrows the top's vertical arm from 240 um to 112.32 um, so that every plain channel between the partitions stays within 50 um: the partition's table, BIST and scan pins moved to its south edge, the register port's read-back is merged on each side of the arm, and the frame registers sit beside the sequencer. The die shrank from 7.642 to 7.348 mm2. `make signoff` rebuilt both levels from a clean clone with an empty build folder, and `make handoff` collected every hand-off view. The top gives SIGNOFF FAIL only on its `levels` check, because the partition fails; every other check of the top passes. The partition fails sign-off on one path: setup -0.096 ns at the slow corner in func and bist, from `share_s8[0]` to `opacity_s9[12]` in the compositor, after the post-route ECO. So release 1.2 is not signed off.
+Release 1.2 is commit 14d1f8f, and its run is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and runs/signoff.csv. It narrows the top's vertical arm from 240 um to 112.32 um, so that every plain channel between the partitions stays within 50 um: the partition's table, BIST and scan pins moved to its south edge, the register port's read-back is merged on each side of the arm, and the frame registers sit beside the sequencer. The die shrank from 7.642 to 7.348 mm2. `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 19 of the project's own checks passed. One target is not met: sign-off on the partition views reads 0.176 ns more slack than flat timing at `scan_out[11]`, because the views' port-budget margin of 0.08 ns predates the release 1.2 trees (Status).
 
 | target | specification | measured (release 1.2) | run |
 |---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup -0.096 ns on one compositor path (fails), hold +0.070 ns; vrc_core setup +0.179 ns, hold +0.036 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | fails on the partition's one compositor path (-0.096 ns in func and bist at slow, on both levels); the top's boundary paths read +0.247 ns setup and +0.099 ns hold, and shift +1.507 ns | `make verify-flat-sta` |
-| clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.349 ns at slow and 0.236 ns at fast at the class table's clock pin; flop clock pins 0.135 and 0.064 ns | `make verify-clock-slew` |
+| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.379 ns, hold +0.079 ns; vrc_core setup +0.257 ns, hold +0.062 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | flat timing met: the top +0.164 ns setup in func and bist (at `scan_out[11]`), +0.062 ns hold, shift +1.432 ns; the partition +0.379 ns and +0.079 ns. Not met: sign-off on the views reads +0.340 ns at `scan_out[11]`, 0.176 ns more than flat (signoff/pending) | `make verify-flat-sta` |
+| clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.289 ns at slow and 0.187 ns at fast at the class table's clock pin; flop clock pins 0.132 and 0.062 ns | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
 | pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | `signoff run` bench and gatesim |
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 90.0%; partition 90.0% and 80.0% by the main bench alone, which binds at release | `signoff run` mutants |
-| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,501 placed | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,641 at synthesis, 7,849 placed | vrc_core sign-off |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,238 placed | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,641 at synthesis, 7,796 placed | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | `signoff run` goals |
-| partition row utilization | 56% | 55.9% on the final layout (65.4% as sign-off's utilisation_pct) | `make verify-util` |
+| partition row utilization | 56% | 55.7% on the final layout (65.2% as sign-off's utilisation_pct) | `make verify-util` |
 | plain channels between partitions | 50 um at most | met: vertical arm 112.32 um, horizontal arm 49.14 um, no slice of 10 um over 50 um without top logic (widest plain stretch 32.2 um in the vertical arm) | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.038% VDD, 0.045% VSS at 81.00 mW; vrc_core 0.832% VDD and 0.790% VSS at 335.0 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.037% VDD, 0.045% VSS at 80.82 mW; vrc_core 0.821% VDD and 0.786% VSS at 334.3 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | fails at the 16 partition scan outputs, whose late clock-to-output reads up to 0.043 ns early (slow corner); every other port within 0.005 ns | `make verify-top-views` |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met: the model is measured on the flat design, and every port is within 0.005 ns at every corner | `make verify-top-views` |
 
 Release 1.1 is commit 9f5cb66 ([runs/release_1_1.rst](runs/release_1_1.rst)): SIGNOFF PASS on both levels, also under `--release`, with setup +0.528 and +0.207 ns, hold +0.066 and +0.056 ns, IR 0.052% and 0.726%, power 81.26 and 336.85 mW, a 240 um vertical arm and the channel check failing (180 slices over 50 um). Release 1.0 is commit 486322a (runs/signoff_release.rst), with the same failing channel check. Both stay buildable from their commits.
 
@@ -37,23 +37,25 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 | level | outline | core | utilization |
 |---|---|---|---|
-| vrc_core die | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 149,069 um2 of top cells in release 1.2 |
-| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.9% of the placement rows in release 1.2 |
+| vrc_core die | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 148,534 um2 of top cells in release 1.2 |
+| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.7% of the placement rows in release 1.2 |
 
 ## Status
 
-Release 1.2 is not signed off. The partition misses setup by 0.096 ns on one compositor path after the ECO (runs/release_1_2.rst), and the top's hand-off views read the 16 partition scan outputs up to 0.043 ns early (signoff/pending). Every limit of the specification that the project can meet is met in the release 1.2 run except those, frame time (R3) and the section seam (R2): the channel limit, which no earlier release met, passes.
+Release 1.2 is signed off: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of 14d1f8f, with all 19 own checks passing (runs/release_1_2.rst). Every limit of the specification that the project can meet is met except frame time (R3) and the section seam (R2); the channel limit, which no earlier release met, passes. One target of the timing method is not met: sign-off on the partition views must read no more slack than flat timing, and at `scan_out[11]` it reads +0.340 ns against flat +0.164 ns. The top's constraints tighten each clk port budget by 0.08 ns for the mean clock arrival of the top's own registers, which the views leave as the only registers, and on the release 1.2 trees that mean is 0.211 ns later than the mean over all registers at the slow corner. Flat timing, which reads every partition's own netlist and parasitics, is met. A margin of 0.22 ns is the fix and needs a new run of the top (signoff/pending).
 
 Closed in release 1.2:
 
 - Channels (verify-channels). The vertical arm is 112.32 um, sized from its fullest cut (273 nets against 361 tracks after its one strap pair), with a strip of top logic along every stretch at least 61 um wide. `make verify-channels` passes on the release 1.2 run's final layout: no slice of 10 um holds more than 50 um without top logic, and the widest plain stretch is 32.2 um in the vertical arm and 49.1 um across the horizontal arm. The trials that led there are in runs/channel_trials.rst, the cut counts in doc/plan.rst (Cuts across the arms), and the review of the change in doc/design_review.rst (R18, R19).
-- The top's own Liberty views are written with measured, derated checks and arcs, as the partition's are, and `make verify-top-views` compares them with flat timing at every port and corner (runs/timing_views.rst). Time them with propagated clocks and derates of 1.05 late and 0.93 early (doc/integration.rst).
+- The top's own Liberty views are written with measured, derated checks and arcs, as the partition's are, measured on the flat design with every partition's own netlist and parasitics, and `make verify-top-views` passes: every port within 0.005 ns of flat timing at every corner (runs/timing_views.rst). Time them with propagated clocks and derates of 1.05 late and 0.93 early (doc/integration.rst).
+- The post-route ECO searches each pin's own slew and capacitance limit, and a sizing round follows it on its extracted result, on both levels. The third release 1.2 run's compositor miss (-0.096 ns) came from the ECO splitting 84 nets whose drivers were within their own limits (runs/release_1_2.rst).
 - `make verify-clock-slew` gives the worst slew at each class of clock pin: the flops' clock pins read 0.124 ns at slow and 0.070 ns at fast in release 1.1 against the SRAM pins' 0.304 and 0.198 ns (runs/clock_slew.rst, doc/plan.rst Clocks, resets and modes).
 
 Closed in earlier releases: the clock-path transition limit with trees built to it, the partitions' timing views, the IR maps marked at sign-off's worst point, the top's TopMetal2 grid, flat timing on both levels, GDS cells defined once, the partition's mutant survivors, the contention runs, the ring port wires and the hand-off views (runs/release_1_1.rst, runs/runs.rst).
 
 Open, each with its cause (signoff/pending lists each with its figure):
 
+- Sign-off on the views against flat timing at the clk ports (views-vs-flat in signoff/pending): 0.176 ns more slack at `scan_out[11]` through the views, from the stale 0.08 ns port-budget margin. The other ports were not compared one by one.
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Top mutant survivors. Three in the top's draws (one over all modules, two in control logic) change nothing that the ports can show in a fault-free simulation, and are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
@@ -78,10 +80,10 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make core` | the same for vrc_core, on the partition's views |
 | `make views-pipe` | the partition's LEF abstract and Liberty at slow, typical and fast |
 | `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `place-pipe` | one stage of the partition (likewise `-core`) |
-| `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
+| `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO in two rounds, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums |
 | `make images-final` | the final layout pictures in runs/ |
 
-Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the release 1.2 run on 8 threads, the partition reached its sign-off verdict 37 minutes after the start and the top 54 minutes after it, and `make signoff` ended with the own checks after 73 minutes (release 1.1's took 108, with the wider top).
+Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the release 1.2 run on 8 threads, the partition reached its sign-off verdict 31 minutes after the start and the top 50 minutes after it, and `make signoff` ended with the own checks after 68 minutes (release 1.1's took 108, with the wider top).
