@@ -23,7 +23,7 @@ proc require_file {path} {
 sta::set_thread_count 1
 
 # Read the corner's cell and SRAM libraries
-require_env {CORNER PIPE_NETLIST}
+require_env CORNER
 set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch $::env(CORNER) {
@@ -53,12 +53,32 @@ foreach path $libraries {
 }
 
 # Link the top with the partitions as modules of their own netlist, or the
-# partition alone where LEVEL names it
+# partition alone where LEVEL names it, or the top with the partitions as
+# their Liberty view (PIPE_LIB) where LEVEL is vrc_core_views
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "vrc_core"}]
-require_file $::env(PIPE_NETLIST)
-read_verilog $::env(PIPE_NETLIST)
+if {$level eq "vrc_core_views"} {
+  require_env {PIPE_LIB CORE_NETLIST}
+  require_file $::env(PIPE_LIB)
+  read_liberty $::env(PIPE_LIB)
+} else {
+  require_env PIPE_NETLIST
+  require_file $::env(PIPE_NETLIST)
+  read_verilog $::env(PIPE_NETLIST)
+}
 set partitions {}
-if {$level eq "vrc_pipe"} {
+if {$level eq "vrc_core_views"} {
+  require_file $::env(CORE_NETLIST)
+  read_verilog $::env(CORE_NETLIST)
+  if {![link_design vrc_core]} {
+    fail "vrc_core does not link"
+  }
+  foreach partition {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
+    set cell [get_cells -quiet $partition]
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne "vrc_pipe" || [llength [get_cells -quiet $partition/*]] > 0} {
+      fail "$partition is not an instance of the vrc_pipe view"
+    }
+  }
+} elseif {$level eq "vrc_pipe"} {
   if {![link_design vrc_pipe]} {
     fail "vrc_pipe does not link"
   }
@@ -120,6 +140,10 @@ if {$level eq "vrc_pipe" && [info exists ::env(PIPE_SPEF)] && $::env(PIPE_SPEF) 
   read_parasitics $::env(PIPE_SPEF)
   set parasitics 1
   puts "flat: parasitics from $::env(PIPE_SPEF)"
+} elseif {$level eq "vrc_core_views" && [info exists ::env(CORE_SPEF)] && $::env(CORE_SPEF) ne ""} {
+  read_parasitics $::env(CORE_SPEF)
+  set parasitics 1
+  puts "flat: parasitics from $::env(CORE_SPEF), the partitions as their views"
 } elseif {$level ne "vrc_pipe" && [info exists ::env(CORE_SPEF)] && $::env(CORE_SPEF) ne ""} {
   require_env PIPE_SPEF
   read_parasitics $::env(CORE_SPEF)

@@ -256,3 +256,17 @@ verify-top-views-refuses:
 		$(SIGNOFF_PIPE_OUT) $(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/view_ports_refuses.log
 
 VERIFY_CHECKS += verify-top-views verify-top-views-refuses
+
+# The top's sign-off on the partition views against flat timing, port by
+# port, in every mode at both corners: the views may read no more slack than
+# flat timing, within 0.005 ns
+VERIFY_PIPE_VIEWS ?= $(VERIFY_ROOT)/build/vrc_pipe/views
+
+.PHONY: verify-views-flat
+verify-views-flat:
+	@[ "$(VERIFY_STAGE)" = final ] || { echo "FAIL: the comparison needs both levels' final netlists and parasitics"; exit 1; }
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/views_flat.sh $(VERIFY_BUILD)/views_flat $(VERIFY_PIPE_VIEWS) $(SIGNOFF_PIPE_OUT) \
+		$(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/views_flat.log
+
+VERIFY_CHECKS += verify-views-flat
