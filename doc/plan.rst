@@ -660,7 +660,7 @@ The views are now written as follows (``flow/timing_model.tcl``, from
 
 Three limits of a Liberty view remain, and the top's constraints cover them
 only where the partitions are read as views. Each clk port budget is
-tightened by 0.08 ns on both edges for the registers that the view hides. The
+tightened by 0.22 ns on both edges for the registers that the view hides. The
 views' clock-to-output arcs are derated early by 7%, because the tables take
 the top's wire as a lumped load and read the early delay up to 1.1% late. In
 shift, the partitions' reset pins are bounded to 5.933 ns, the 8.333 ns bound
@@ -669,15 +669,19 @@ taken as 2.4 ns). The top's tree stage drives the four reset pins from a
 buffer of their own on the synchronizer's output, since the flow times only
 the functional mode, and placement had hung them nine buffers deep on the
 reset's fanout tree, 0.416 ns over the bound. The flat run reads none of
-these margins. With them, no
+these margins. With them, on release 1.1's layouts, no
 partition pin reads more than 0.003 ns more slack through the views than flat
 in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
-The 0.08 ns and the 2.4 ns hold for the release run's clock trees, so you
-must compare the two again whenever a tree changes. On the release 1.2 trees
-the top's mean is 0.211 ns later than the mean over all registers at the slow
-corner and 0.058 ns later at the fast one, so the 0.08 ns no longer covers
-it (*Release 1.2 run*, section *Sign-off on the views against flat timing*,
-and ``views-vs-flat`` in signoff/pending).
+The margin and the 2.4 ns hold for a release run's clock trees, so you must
+compare the two again whenever a tree changes; ``make verify-views-flat``
+does so port by port. Release 1.1's trees needed 0.08 ns. On the release 1.2
+trees of the fifth run (14d1f8f) the top's mean was 0.211 ns later than the
+mean over all registers at the slow corner and 0.058 ns at the fast one, so
+the margin is now 0.22 ns. On the release run's trees (7ee6a58) the mean
+moved again, to 0.237 ns, and with the partition views' lumped-load arcs at
+the scan outputs the top's clk outputs read up to 0.055 ns more slack through
+the views than flat (*Release 1.2 run*, and ``verify-views-flat`` in
+signoff/pending).
 
 The top's own views are written the same way (``write_top_model``), with
 four differences, the first three since the chip can drive both clock ports

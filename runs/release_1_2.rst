@@ -244,10 +244,10 @@ layout, no wire left to remove, was wrong. It now tests for touched nets.
 The trial then read, in sign-off's slack, electrical and routing checks,
 setup +0.257 ns and hold +0.062 ns, with every item passing.
 
-Release 1.2 run
----------------
+Fifth run
+---------
 
-Release 1.2 is commit 14d1f8f. The run started at 21:55 UTC on 25 December
+The fifth run, at commit 14d1f8f, started at 21:55 UTC on 25 December
 2026. ``make signoff`` took 68 minutes (4,105 s) and the whole run 76
 minutes (4,535 s), to 23:10 UTC. The partition reached its sign-off verdict
 31 minutes after the start and the top 50 minutes after it. ``make
@@ -270,8 +270,8 @@ read the same figures. The top's ECO stopped its first round on RSZ-0074 at
 31 nets. The flow's setup went from -0.708 ns before the ECO to +0.160 ns on
 the first round's extraction, and the sizing round took it to +0.296 ns.
 
-Figures
-~~~~~~~
+Fifth run's figures
+~~~~~~~~~~~~~~~~~~~
 
 ============================== ========================== ==========================
 Figure                         vrc_pipe                   vrc_core
@@ -296,10 +296,10 @@ Against release 1.1 the die is 0.294 mm2 smaller, the top's setup slack
 rose from +0.207 to +0.257 ns, and its IR drop rose from 0.621% and 0.726% to
 0.821% and 0.786%, at cells in the arms away from the strap pairs.
 
-Own checks
-~~~~~~~~~~
+Fifth run's own checks
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make own-checks`` on the final layouts passed all 19 checks:
+``make own-checks`` on the fifth run's final layouts passed all 19 checks:
 
 ========================= ======== ==========================================================
 Check                     Result   Figure
@@ -355,6 +355,134 @@ measured again when a tree changes. So the target that sign-off on the views
 reads no more slack than flat timing is not met at the clk ports: by
 0.176 ns at ``scan_out[11]``, with flat timing itself met by +0.164 ns. The
 other ports were not compared one by one.
-verify-flat-sta checks that flat timing is met, and no own check compares
-the two figures port by port. A margin of 0.22 ns, measured as above,
-is the fix; it changes the top's constraints and needs a new run of the top.
+verify-flat-sta checks that flat timing is met, and no own check compared
+the two figures port by port. ``make verify-views-flat`` now does (*Release
+1.2 run* below); run by hand on this run's layouts it failed, with 360
+values over its 0.005 ns tolerance, the worst 0.170 ns at ``scan_out[11]``
+in setup and 0.115 ns at ``scan_in[15]`` in hold, both at the slow corner,
+and none at the fast corner.
+
+Release 1.2 run
+---------------
+
+Release 1.2 is commit 7ee6a58. It adds one change to the fifth run's
+commit: the top's constraints, where the partitions are views, tighten every
+clk port budget by 0.22 ns in place of 0.08 ns, the fifth run's measured
+0.211 ns rounded up. The run started at 23:15 UTC on 25 December 2026.
+``make signoff`` took 78 minutes (4,684 s), to 00:34 UTC on 26 December,
+and the whole run 87 minutes (5,222 s), to 00:43 UTC.
+The partition reached its sign-off verdict 34 minutes after the start and
+the top 56 minutes after it. Other sessions (a CI run on 8 threads,
+and checks of 1 to 4 threads on the fifth run's layouts) shared the machine
+for part of it.
+``make handoff`` found all 26 views built by ``make signoff``, and its
+manifest is copied to ``handoff_manifest.txt``. The IR check drew the after
+maps only, so the before maps in runs/ stay those of the second sign-off
+pass (*Second sign-off pass*).
+
+=========== ===================================== =====================================
+Level       ``make signoff`` (--record)           ``signoff run --release``
+=========== ===================================== =====================================
+vrc_pipe    SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+vrc_core    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+=========== ===================================== =====================================
+
+The partition's layout is the fifth run's, since its constraints did not
+change. The top's ECO took the flow's setup from -0.850 ns before it to
++0.240 ns on its first round's extraction, without a resizer stop this time,
+and the sizing round left +0.202 ns.
+
+Figures
+~~~~~~~
+
+============================== ========================== ==========================
+Figure                         vrc_pipe                   vrc_core
+============================== ========================== ==========================
+worst setup slack              +0.379 ns                  +0.162 ns
+worst hold slack               +0.079 ns                  +0.056 ns
+power at the virus workload    80.82 mW                   334.39 mW
+static IR drop, VDD            0.037% (0.403 mV)          0.826% (8.92 mV at
+                                                          (1543.2, 1488.9) um)
+static IR drop, VSS            0.045% (0.485 mV)          0.830% (8.96 mV at
+                                                          (1434.7, 1167.8) um)
+IR limit at the workload       0.6%                       1.0%
+cells at synthesis, placed     16,472, 25,238             4,641, 7,868
+cell area, utilisation_pct     495,632 um2, 65.2%         149,577 um2
+outline                        1,684,170 um2              7,348,048 um2
+DRC, LVS                       clean, clean               clean, clean
+coverage, lines and branches   100%, 100%                 99.4%, 98.8%
+mutants, all and control       90.0%, 80.0% (main bench)  96.7%, 90.0%
+============================== ========================== ==========================
+
+Against release 1.1 the die is 0.294 mm2 smaller, the top's setup slack
+fell from +0.207 to +0.162 ns, and its IR drop rose from 0.621% and 0.726% to
+0.826% and 0.830%, at cells in the arms away from the strap pairs.
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` on the final layouts passed all 19 checks:
+
+========================= ======== ==========================================================
+Check                     Result   Figure
+========================= ======== ==========================================================
+verify-scan               pass     19 chains shift
+verify-scan-data          pass     every scan_in of both levels ends only at SCD pins whose
+                                   SCE is scan_en
+verify-xprop              pass     no control output unknown in 2,351 samples after reset
+verify-flat-sta           pass     setup and hold met on both levels in every mode at both
+                                   corners; the top +0.162 ns setup (func and bist, slow)
+                                   and +0.062 ns hold, its boundary paths +0.375 ns and
+                                   +0.095 ns, shift +1.281 ns
+verify-ir-sum             pass     every instance and rail sum within 1.6%
+verify-ir-maps            pass     four after maps, marked at sign-off's worst point
+verify-ir-taps            pass     every rail's taps within 1.0% of its power over the supply
+verify-util               pass     55.7% of the partition's rows
+verify-channels           pass     no slice of 10 um over 50 um; widest plain stretch 32.2 um
+                                   in the vertical arm, 49.1 um across the horizontal arm
+verify-ring               pass     every ring bit takes 2 registers a hop (limit 3)
+verify-clock-slew         pass     0.289 ns at slow and 0.187 ns at fast against 0.38 ns;
+                                   flop clock pins 0.132 and 0.062 ns
+verify-clock-slew-refuses pass     the slew check refused all 3 bad constraint folders
+verify-macro-timing       pass     every macro pin met in func and bist at both corners
+verify-ring-wires         pass     every ring port path within 200 um, longest 113.5 um
+verify-bist               pass     netlist BIST and main resets with assertions at every
+                                   macro port
+verify-ir-overlay         pass     both databases measured on both rails
+verify-gds-cells          pass     every cell of both GDS files defined once
+verify-top-views          pass     every view within 0.005 ns of flat timing at every port and
+                                   corner
+verify-top-views-refuses  pass     the view check refused all 3 bad view folders
+========================= ======== ==========================================================
+
+Sign-off on the views against flat timing, port by port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make verify-views-flat`` was written after this run started, and is not
+in its ``make own-checks``. It was run by hand on this run's sign-off
+outputs and partition views, with the constraints of 7ee6a58, and fails:
+
+====== ====== ==== ======== ======== ============== ========= =========
+Mode   Corner Kind Compared Excess   Port           Views ns  Flat ns
+====== ====== ==== ======== ======== ============== ========= =========
+func   slow   max  184      +0.055   scan_out[11]   +0.431    +0.375
+func   slow   min  201      0.000    cfg_addr[10]   +0.297    +0.297
+func   fast   max  184      0.000    cfg_addr[4]    +11.494   +11.494
+func   fast   min  201      0.000    cfg_addr[10]   +0.085    +0.085
+====== ====== ==== ======== ======== ============== ========= =========
+
+Shift and bist give the same worst excess. 156 values are over the 0.005 ns
+tolerance, all setup at the slow corner. Two causes add up:
+
+- On this run's trees the top's mean clock arrival is 0.237 ns later than
+  the mean over all registers at the slow corner (0.069 ns at the fast
+  one), measured in flat sessions as before. The tree moved again with the
+  new constraints, so the 0.22 ns leaves 0.017 ns: every clk output, such as
+  ``pix_data``, reads about that much more slack through the views.
+- The partition views' late clock-to-output arcs take the top's wire as a
+  lumped load and read the 16 scan outputs up to 0.038 ns early, as the top's
+  own views did before they were measured on the flat design.
+
+The fifth run's layouts, with 0.08 ns, read 0.170 ns at ``scan_out[11]`` and
+0.115 ns in hold at ``scan_in[15]`` (*Fifth run*). The check stays failing in
+signoff/pending. Flat timing itself is met on both runs.

@@ -239,8 +239,11 @@ the check then passed, the worst late arc +0.003 ns. In the release 1.2 run
 (14d1f8f) ``make verify-top-views`` passed at every port and corner, and
 ``make verify-top-views-refuses`` refused all three bad view folders.
 
-The same run found a different gap, between the top's sign-off on the
+The fifth run found a different gap, between the top's sign-off on the
 partition views and flat timing, in the port budgets rather than the views:
-the clk port budgets with views are tightened by 0.08 ns for a mean clock
-arrival that moved by 0.211 ns with the release 1.2 trees. *Release 1.2 run*,
-section *Sign-off on the views against flat timing*, gives the figures.
+the clk port budgets with views were tightened by 0.08 ns for a mean clock
+arrival that moved by 0.211 ns with the release 1.2 trees. The margin is now
+0.22 ns, and ``make verify-views-flat`` compares the two port by port. On
+the release 1.2 run's layouts (7ee6a58) it still reads up to 0.055 ns more
+setup slack through the views at the slow corner, at ``scan_out[11]``.
+*Release 1.2 run* gives the figures and causes.
