@@ -59,11 +59,13 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # Margin on clk port budgets with the partition views
 #
-# The mean arrival of clk then counts only the top's own registers. On the release 1.2 trees their mean is
-# 0.211 ns later than that of all the core's registers, most of them inside the partitions, at the slow corner and
-# 0.058 ns later at the fast one (flat sessions on the final layouts of commit 14d1f8f). Every clk port budget is
-# tightened by 0.22 ns on both edges.
-set clk_margin [expr {[llength $pipe_views] ? 0.22 : 0.0}]
+# The mean arrival of clk then counts only the top's own registers, most of the core's being inside the partitions.
+# At the slow corner their mean was 0.211 ns later than that of all the core's registers on the final layouts of
+# commit 14d1f8f, and 0.237 ns on those of commit 7ee6a58, where a margin of 0.22 ns left every clk output 0.021 ns
+# short against flat timing. At the fast corner it was 0.058 and 0.069 ns. The trees move with each layout, so every
+# clk port budget is tightened by 0.30 ns on both edges, and make verify-views-flat checks each layout against flat
+# timing port by port.
+set clk_margin [expr {[llength $pipe_views] ? 0.30 : 0.0}]
 
 # Voxel stream
 set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports {vox_valid vox_data[*]}]

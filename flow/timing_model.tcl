@@ -5,14 +5,11 @@
 set model_clock_slews {0.02 0.05 0.1 0.2}
 set model_input_slews {0.02 0.05 0.1 0.2 0.3 0.45 0.6 0.8 1.0 1.25 1.5 2.0}
 
-# Write the partition's clock-to-output arcs at the largest transition that
-# the top's tree delivers at a partition clock pin
-set clock_pin_slew {slow 0.09 typ 0.07 fast 0.05}
-
 # Measure the top's checks and clock-to-output arcs up to 0.4 ns at its clock
-# ports, since the constraints let a clock path reach 0.38 ns. The arcs take
-# loads (pF) closer together than write_timing_model's, whose first step from
-# 0.001 to 0.094 pF read the delay at 0.02 pF about 0.03 ns late.
+# ports, since the constraints let a clock path reach 0.38 ns. The arcs of
+# both levels take loads (pF) closer together than write_timing_model's,
+# whose first step from 0.001 to 0.094 pF read the delay at 0.02 pF about
+# 0.03 ns late.
 set top_clock_slews {0.02 0.05 0.1 0.2 0.3 0.4}
 set top_loads {0.001 0.01 0.02 0.04 0.07 0.1 0.16 0.26 0.43 0.72 1.2}
 
@@ -92,54 +89,6 @@ proc measure_input_checks {inputs clock_ports clock_slews} {
   return $checks
 }
 
-proc interpolate {index values x} {
-  set n [llength $index]
-  for {set i 1} {$i < $n - 1 && $x > [lindex $index $i]} {incr i} {}
-  set x0 [lindex $index $i-1]
-  set x1 [lindex $index $i]
-  set y0 [lindex $values $i-1]
-  set y1 [lindex $values $i]
-  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
-}
-
-proc numbers {line} {
-  regexp {\("([^"]*)"\)} $line -> text
-  return [lmap word [split $text ,] {string trim $word}]
-}
-
-# Clock-to-output delay tables of the written model, by pin and edge
-proc read_output_arcs {lines} {
-  set arcs {}
-  set pin ""
-  for {set i 0} {$i < [llength $lines]} {incr i} {
-    set line [lindex $lines $i]
-    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    if {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge]} {
-      dict set arcs $pin $edge [list [numbers [lindex $lines $i+1]] [numbers [lindex $lines $i+2]]]
-    }
-  }
-  return $arcs
-}
-
-# Offset of every output's late clock-to-output delay at its constraint load,
-# less the derate of the level above, from the written arc at that load
-proc measure_output_offsets {arcs} {
-  global model_late_derate
-  set offsets {}
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin $port]
-    set load [expr {[sta::port_ext_pin_cap $port max] * 1e12}]
-    foreach edge {rise fall} {
-      set late [get_property $pin arrival_max_$edge]
-      if {$late eq "" || abs($late) > 1e6 || ![dict exists $arcs $name $edge]} continue
-      lassign [dict get $arcs $name $edge] index values
-      dict set offsets $name $edge [expr {$late / $model_late_derate - [interpolate $index $values $load]}]
-    }
-  }
-  return $offsets
-}
-
 # Late clock-to-output delay, less the derate of the level above, and output
 # transition of every output at each clock transition and load outside the port
 proc measure_output_tables {clock_ports clock_slews loads} {
@@ -185,40 +134,35 @@ proc liberty_table {indent name template index_1 index_2 rows} {
 # ports. The level above derates the model's delay arcs but no check arc, so
 # its checks would miss the 5% on the block's data path and clock tree. Every
 # check is therefore replaced by one measured here with the derates on, as a
-# table against the clock and the input transition.
+# table against the clock and the input transition, and every measured check
+# gets both data edges.
 #
-# Given a clock transition for the arcs, as for the partition, each
-# clock-to-output table is shifted to the late delay measured at that clock
-# transition and the constraint load. Without one the model is complete: every
-# clock-to-output table is measured against the clock transition and the load
-# outside the port, and every measured check gets both data edges. Either way
-# one arc serves the early analysis too, so the level above derates the
-# model's arcs early by more than its own cells (0.93 against 0.95).
+# Every clock-to-output table is measured as well, against the clock
+# transition and the load outside the port. write_timing_model's own tables
+# step from 0.001 to 0.094 pF, and a partition view whose tables were only
+# shifted to the delay at the constraint load read the scan outputs up to
+# 0.038 ns early under the top's wires. One arc serves the early analysis
+# too, so the level above derates the model's arcs early by more than its own
+# cells (0.93 against 0.95).
 #
 # OpenSTA keeps only the first of two timing groups with the same pins and
 # type, so an early arc of its own cannot be added beside the late one.
-proc write_block_model {design corner path clock_slews {arc_slew ""}} {
+proc write_block_model {design corner path clock_slews} {
   global model_input_slews top_loads
-  set complete [expr {$arc_slew eq ""}]
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_ports [get_full_name $source]]
     }
   }
-  set_input_transition [expr {$complete ? [lindex $clock_slews 0] : $arc_slew}] $clock_ports
+  set_input_transition [lindex $clock_slews 0] $clock_ports
   write_timing_model -library_name ${design}_$corner -cell_name $design $path.model
   set input [open $path.model]
   set lines [split [read $input] "\n"]
   close $input
-  if {$complete} {
-    set outputs [measure_output_tables $clock_ports $clock_slews $top_loads]
-    set measured "[llength [lsort -unique [lmap key [dict keys $outputs] {lindex $key 0}]]] outputs against\
-      clock transitions of $clock_slews ns and loads of $top_loads pF"
-  } else {
-    set offsets [measure_output_offsets [read_output_arcs $lines]]
-    set measured "[dict size $offsets] outputs at a clock transition of $arc_slew ns"
-  }
+  set outputs [measure_output_tables $clock_ports $clock_slews $top_loads]
+  set measured "[llength [lsort -unique [lmap key [dict keys $outputs] {lindex $key 0}]]] outputs against\
+    clock transitions of $clock_slews ns and loads of $top_loads pF"
 
   # Measure the checks without uncertainty, which the level above adds
   foreach clock [all_clocks] {
@@ -255,22 +199,20 @@ proc write_block_model {design corner path clock_slews {arc_slew ""}} {
       puts $output "    index_1(\"$clock_index\");"
       puts $output "    index_2(\"$input_index\");"
       puts $output "  \}"
-      if {$complete} {
-        puts $output "  lu_table_template(arc_template) \{"
-        puts $output "    variable_1 : input_net_transition;"
-        puts $output "    variable_2 : total_output_net_capacitance;"
-        puts $output "    index_1(\"$clock_index\");"
-        puts $output "    index_2(\"[join $top_loads {, }]\");"
-        puts $output "  \}"
-      }
+      puts $output "  lu_table_template(arc_template) \{"
+      puts $output "    variable_1 : input_net_transition;"
+      puts $output "    variable_2 : total_output_net_capacitance;"
+      puts $output "    index_1(\"$clock_index\");"
+      puts $output "    index_2(\"[join $top_loads {, }]\");"
+      puts $output "  \}"
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {^\s*direction : (\w+);} $line -> direction
     regexp {^\s*timing_type : (\w+);} $line -> type
 
-    # Take no output capacitance in a complete model, whose arcs count the
-    # load outside the port only, since a timer adds the pin's own to it
-    if {$complete && $direction eq "output" && [regexp {^(\s*)capacitance : } $line -> indent]} {
+    # Take no output capacitance, since the arcs count the load outside the
+    # port only and a timer adds the pin's own to it
+    if {$direction eq "output" && [regexp {^(\s*)capacitance : } $line -> indent]} {
       puts $output "${indent}capacitance : 0.0000;"
       continue
     }
@@ -290,7 +232,7 @@ proc write_block_model {design corner path clock_slews {arc_slew ""}} {
     }
 
     # Replace each table of a clock-to-output arc by the measured one
-    if {$complete && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)} $line -> indent kind] \
+    if {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)} $line -> indent kind] \
           && [dict exists $outputs [list $pin $kind]]} {
       puts $output [liberty_table $indent $kind arc_template $clock_index [join $top_loads ", "] [dict get $outputs [list $pin $kind]]]
       if {[string match cell_* $kind]} {
@@ -300,20 +242,8 @@ proc write_block_model {design corner path clock_slews {arc_slew ""}} {
       continue
     }
 
-    # Shift a clock-to-output delay table to the measured delay
-    if {!$complete && [regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge] && [dict exists $offsets $pin $edge]} {
-      set shift [dict get $offsets $pin $edge]
-      puts $output $line
-      puts $output [lindex $lines [incr i]]
-      regexp {^(\s*values\(")[^"]*("\);)} [lindex $lines [incr i]] -> head tail
-      set values [lmap value [numbers [lindex $lines $i]] {format %.5f [expr {$value + $shift}]}]
-      puts $output "$head[join $values ,]$tail"
-      incr arcs_shifted
-      continue
-    }
-
     # Close a check's timing group with any data edge that it lacks
-    if {$complete && $group ne "" && $line eq "$group\}" && $type in {setup_rising hold_rising}} {
+    if {$group ne "" && $line eq "$group\}" && $type in {setup_rising hold_rising}} {
       foreach edge {rise fall} {
         set key [list $pin $type $edge]
         if {[dict exists $checks $key] && ![dict exists $replaced $key]} {
@@ -334,10 +264,11 @@ proc write_block_model {design corner path clock_slews {arc_slew ""}} {
   puts "model: wrote $path with $checks_replaced derated checks and $arcs_shifted measured arcs"
 }
 
-# Partition model, with its arcs at the transition of the top's tree
+# Partition model, over the transitions that the top's tree delivers at a
+# partition clock pin
 proc write_partition_model {design corner path} {
-  global model_clock_slews clock_pin_slew
-  write_block_model $design $corner $path $model_clock_slews [dict get $clock_pin_slew $corner]
+  global model_clock_slews
+  write_block_model $design $corner $path $model_clock_slews
 }
 
 # Top model, whose clock ports the chip can drive at any transition up to the limit
