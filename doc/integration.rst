@@ -98,12 +98,12 @@ north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 
 north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.1 and 70.0 mA
 south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 83.4 mA
 south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 86.4 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.6 and 38.7 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.5 and 38.7 mA
 west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.8 and 41.0 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.4 mW at the slow corner, which is 387.0 mA
+334.3 mW at the slow corner, which is 386.9 mA
 per rail at 1.25 times that power.
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -367,29 +367,25 @@ the power grid, static IR drop, DRC and LVS. The own checks cover the scan
 shift, the scan data proof behind the func and bist constraints, the
 four-state reset, flat timing across the levels, the IR sum of both levels,
 utilization, the channels of the cross, the ring's latency and wires, the
-clock-tree slew, the macro pin timing and the netlist BIST run.
+clock-tree slew, the macro pin timing, the netlist BIST run, the top's
+Liberty views against flat timing, and the top's sign-off on the partition
+views against flat timing.
 
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.037%, 0.045%         0.826%, 0.830%
-worst setup and hold slack      +0.379 ns, +0.079 ns   +0.162 ns, +0.056 ns
-power at the virus workload     80.82 mW               334.4 mW
-own checks that fail            none                   views against flat
+static IR drop, VDD and VSS     0.037%, 0.045%         0.815%, 0.782%
+worst setup and hold slack      +0.379 ns, +0.079 ns   +0.213 ns, +0.060 ns
+power at the virus workload     80.82 mW               334.3 mW
+own checks that fail            none                   none
 =============================== ====================== ======================
 
-The figures are from the run of release 1.2, commit 7ee6a58 (*Release 1.2
+The figures are from the run of release 1.2, commit e374eef (*Release 1.2
 run* in runs/), which rebuilt both levels from a clean checkout and passed
-sign-off on both, under the release bars too, with the 19 own checks of that
-run. The channel limit, which release 1.1 missed, is met. One target is not
-met: the top's sign-off on the partition views reads up to 0.055 ns more
-setup slack than flat timing at its clk outputs at the slow corner
-(``scan_out[11]``: +0.431 against +0.375 ns), which ``make
-verify-views-flat``, written after the run, reports. This does not touch the
-top's own Liberty views, which are measured on the flat design and agree
-with flat timing within 0.005 ns at every port. ``signoff/pending`` lists it
-with its figure and cause.
+sign-off on both, under the release bars too, with all 20 own checks. The
+channel limit, which release 1.1 missed, is met, and the top's sign-off on
+the partition views reads no more slack than flat timing at any port.
 
 Some limits of the design do not depend on the release run:
 

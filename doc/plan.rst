@@ -652,15 +652,19 @@ The views are now written as follows (``flow/timing_model.tcl``, from
 ``flow/views.tcl`` and ``flow/vrc_pipe/abstract.tcl``):
 
 - The parasitics are scaled as sign-off scales them.
-- The clock pin gets 0.09 ns of transition at the slow corner and 0.05 ns
-  at the fast one, and each clock-to-output table is shifted to the
-  measured late delay less the top's derate.
+- Every clock-to-output arc is measured as the late delay less the top's
+  derate, against clock transitions from 0.02 to 0.2 ns at the clock pin
+  and 11 loads from 0.001 to 1.2 pF outside the port. Release 1.1's views
+  shifted ``write_timing_model``'s own tables to the delay measured at
+  0.09 ns and the constraint load. Those tables step from 0.001 to
+  0.094 pF, and on the release 1.2 layouts (7ee6a58) the 16 scan outputs
+  read up to 0.038 ns early under the top's wires.
 - Every setup and hold value is measured with the derates on and is written
   as a table against the clock and the input transition.
 
 Three limits of a Liberty view remain, and the top's constraints cover them
 only where the partitions are read as views. Each clk port budget is
-tightened by 0.22 ns on both edges for the registers that the view hides. The
+tightened by 0.30 ns on both edges for the registers that the view hides. The
 views' clock-to-output arcs are derated early by 7%, because the tables take
 the top's wire as a lumped load and read the early delay up to 1.1% late. In
 shift, the partitions' reset pins are bounded to 5.933 ns, the 8.333 ns bound
@@ -675,21 +679,20 @@ in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
 The margin and the 2.4 ns hold for a release run's clock trees, so you must
 compare the two again whenever a tree changes; ``make verify-views-flat``
 does so port by port. Release 1.1's trees needed 0.08 ns. On the release 1.2
-trees of the fifth run (14d1f8f) the top's mean was 0.211 ns later than the
-mean over all registers at the slow corner and 0.058 ns at the fast one, so
-the margin is now 0.22 ns. On the release run's trees (7ee6a58) the mean
-moved again, to 0.237 ns, and with the partition views' lumped-load arcs at
-the scan outputs the top's clk outputs read up to 0.055 ns more slack through
-the views than flat (*Release 1.2 run*, and ``verify-views-flat`` in
-signoff/pending).
+floorplan the top's mean lay 0.211 ns (14d1f8f), 0.237 ns (7ee6a58) and
+about 0.135 ns (e374eef) after the mean over all registers at the slow
+corner, and 0.058, 0.069 and 0.020 ns at the fast one. The margin is 0.30 ns,
+above the largest of these with 0.06 ns for the trees to move. In the
+release 1.2 run the clk outputs read 0.165 ns less setup slack through the
+views than flat at the slow corner, and no port more (*Release 1.2 run*).
 
 The top's own views are written the same way (``write_top_model``), with
 four differences, the first three since the chip can drive both clock ports
 and load every output as it likes. The model is measured on the flat design,
 every partition read as its own netlist with its own parasitics
-(``flow/vrc_core/flat_model.tcl``): measured through the partitions' views,
-whose output arcs take the top's wire as a lumped load, the 16 scan outputs
-read up to 0.043 ns early against flat timing. Each check is measured against clock transitions from
+(``flow/vrc_core/flat_model.tcl``). Measured through the third release 1.2
+run's partition views, whose output tables were only shifted, the 16 scan
+outputs read up to 0.043 ns early against flat timing. Each check is measured against clock transitions from
 0.02 to 0.4 ns on ``clk`` and ``cfg_clk`` and has both data edges. Each
 clock-to-output arc is measured against the same clock transitions and 11
 loads from 0.001 to 1.2 pF outside the port, and the output pins carry no
@@ -1325,13 +1328,18 @@ the edge itself races the port's input registers in Verilator.
 Known mutant survivors
 ----------------------
 
-Sign-off's mutant draw (``--only coverage,mutants``) catches 29 of 30 mutants
-over all modules and 18 of 20 in control logic, with one more of each proved
-equivalent. The bench simulates the SRAMs with the project's own models
-(``tb/sram_models.sv``), which stop a run on an access in the cycle before or
-after an A_BIST_EN edge. The survivors below change nothing that the ports of
-``vrc_core`` can show in a fault-free simulation, except the one now caught
-by that check.
+Sign-off's mutant draw (``--only coverage,mutants``) catches 30 of 30 mutants
+over all modules and 18 of 20 in control logic, with one more over all
+modules and two more in control logic proved equivalent. The bench simulates
+the SRAMs with the project's own models (``tb/sram_models.sv``). They stop a
+run on an access in the cycle before or after an A_BIST_EN edge, and on a
+BIST session, not cut by a reset, that reads or writes some word more often
+than word 0. The mutants below change nothing that the ports of ``vrc_core``
+can show in a fault-free simulation. Two of them are caught by those checks.
+The two survivors change only reads whose data nothing uses. Sign-off sets
+such a mutant aside when its analysis ends, as it did for an unreset BIST
+write enable in the partition's own draw, but at the top's size that
+analysis does not finish.
 
 .. list-table::
    :header-rows: 1
@@ -1347,9 +1355,10 @@ by that check.
        for the full 2,061 cycles. Only a macro fault that the descending read
        alone finds would show it. The same change in all four partitions
        shortens BIST_BUSY, and test=bist fails on it.
-     - ``make verify-bist``, which times each partition's ``bist_busy``
-       (2,058 cycles). Its monitor, run by hand on an RTL build with this
-       mutant, read 1,802 cycles and failed
+     - caught: the SRAM models' count of accesses per BIST session stops
+       test=bist on word 256 of the reflectance map, read once against
+       twice for word 0. Also ``make verify-bist``, which times each
+       partition's ``bist_busy`` (2,058 cycles)
    * - ``vrc_bist``, pipeline 3: ``guard >= 3'd2`` stuck at 0 in
        ``mem_bist_en``
      - A_BIST_EN rises in the same cycle as BIST_MEN instead of two cycles

@@ -144,7 +144,7 @@ were within their own limits of 0.6 to 2.4 pF. Extracted again, four of the
 path's nets had gained load in that reroute, in the flow's own timing: the
 ``buf_1`` from 145 to 161 fF, the first ``a21oi_1`` from 81 to 87 fF, one
 ``nand2_1`` from 23 to 34 fF and the ``xor2_1`` from 69 to 83 fF. The
-fix is in *Release 1.2 run*.
+fix is in *Fourth run*.
 
 Third run's figures
 ~~~~~~~~~~~~~~~~~~~
@@ -356,16 +356,16 @@ reads no more slack than flat timing is not met at the clk ports: by
 0.176 ns at ``scan_out[11]``, with flat timing itself met by +0.164 ns. The
 other ports were not compared one by one.
 verify-flat-sta checks that flat timing is met, and no own check compared
-the two figures port by port. ``make verify-views-flat`` now does (*Release
-1.2 run* below); run by hand on this run's layouts it failed, with 360
+the two figures port by port. ``make verify-views-flat`` now does (*Sixth run*
+below); run by hand on this run's layouts it failed, with 360
 values over its 0.005 ns tolerance, the worst 0.170 ns at ``scan_out[11]``
 in setup and 0.115 ns at ``scan_in[15]`` in hold, both at the slow corner,
 and none at the fast corner.
 
-Release 1.2 run
----------------
+Sixth run
+---------
 
-Release 1.2 is commit 7ee6a58. It adds one change to the fifth run's
+The sixth run, at commit 7ee6a58, adds one change to the fifth run's
 commit: the top's constraints, where the partitions are views, tighten every
 clk port budget by 0.22 ns in place of 0.08 ns, the fifth run's measured
 0.211 ns rounded up. The run started at 23:15 UTC on 25 December 2026.
@@ -392,8 +392,8 @@ change. The top's ECO took the flow's setup from -0.850 ns before it to
 +0.240 ns on its first round's extraction, without a resizer stop this time,
 and the sizing round left +0.202 ns.
 
-Figures
-~~~~~~~
+Sixth run's figures
+~~~~~~~~~~~~~~~~~~~
 
 ============================== ========================== ==========================
 Figure                         vrc_pipe                   vrc_core
@@ -418,8 +418,8 @@ Against release 1.1 the die is 0.294 mm2 smaller, the top's setup slack
 fell from +0.207 to +0.162 ns, and its IR drop rose from 0.621% and 0.726% to
 0.826% and 0.830%, at cells in the arms away from the strap pairs.
 
-Own checks
-~~~~~~~~~~
+Sixth run's own checks
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make own-checks`` on the final layouts passed all 19 checks:
 
@@ -455,8 +455,8 @@ verify-top-views          pass     every view within 0.005 ns of flat timing at 
 verify-top-views-refuses  pass     the view check refused all 3 bad view folders
 ========================= ======== ==========================================================
 
-Sign-off on the views against flat timing, port by port
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sixth run's views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make verify-views-flat`` was written after this run started, and is not
 in its ``make own-checks``. It was run by hand on this run's sign-off
@@ -484,5 +484,138 @@ tolerance, all setup at the slow corner. Two causes add up:
   own views did before they were measured on the flat design.
 
 The fifth run's layouts, with 0.08 ns, read 0.170 ns at ``scan_out[11]`` and
-0.115 ns in hold at ``scan_in[15]`` (*Fifth run*). The check stays failing in
-signoff/pending. Flat timing itself is met on both runs.
+0.115 ns in hold at ``scan_in[15]`` (*Fifth run*). Flat timing itself is
+met on both runs. *Measured partition arcs* in ``runs/timing_views.rst``
+gives the trials on this run's layouts that set the next run's views and
+margin.
+
+Release 1.2 run
+---------------
+
+Release 1.2 is commit e374eef. It adds two changes to the sixth run's
+commit:
+
+- The partition views measure every clock-to-output table against the
+  clock transition and the load outside the port, and the top's clk port
+  budgets with views are tightened by 0.30 ns in place of 0.22 ns (0e930f8).
+  *Measured partition arcs* in ``runs/timing_views.rst`` gives the trials
+  on the sixth run's layouts that chose both.
+- The SRAM models count the reads and writes of every word in each BIST
+  session, and stop a run when a session that no reset cut leaves them
+  unequal (e374eef). This catches the ``vrc_bist`` mutant that survived the
+  top's draw (doc/plan.rst, *Known mutant survivors*).
+
+The run started at 01:31 UTC on 26 December 2026. ``make signoff`` took
+81 minutes (4,867 s), to 02:52 UTC, and the whole run 89 minutes
+(5,321 s), to 03:00 UTC. The partition reached its sign-off verdict 35
+minutes after the start and the top 59 minutes after it. No other run
+shared the machine. ``make handoff`` found all 26 views built by ``make
+signoff``, and its manifest is copied to ``handoff_manifest.txt``.
+
+=========== ===================================== =====================================
+Level       ``make signoff`` (--record)           ``signoff run --release``
+=========== ===================================== =====================================
+vrc_pipe    SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+vrc_core    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+=========== ===================================== =====================================
+
+The partition's RTL, constraints and flow did not change, so its layout and
+figures are the sixth run's. The top's flow read +0.331 ns of setup at
+global route, and the detailed route left -0.974 ns on the frame register
+read. The ECO's first round took it to +0.110 ns on its extraction, and the
+sizing round to +0.253 ns.
+
+Figures
+~~~~~~~
+
+============================== ========================== ==========================
+Figure                         vrc_pipe                   vrc_core
+============================== ========================== ==========================
+worst setup slack              +0.379 ns                  +0.213 ns
+worst hold slack               +0.079 ns                  +0.060 ns
+power at the virus workload    80.82 mW                   334.33 mW
+static IR drop, VDD            0.037% (0.403 mV)          0.815% (8.80 mV at
+                                                          (1433.0, 1171.3) um)
+static IR drop, VSS            0.045% (0.485 mV)          0.782% (8.45 mV at
+                                                          (1444.1, 1168.0) um)
+IR limit at the workload       0.6%                       1.0%
+cells at synthesis, placed     16,472, 25,238             4,641, 7,867
+cell area, utilisation_pct     495,632 um2, 65.2%         149,548 um2
+outline                        1,684,170 um2              7,348,048 um2
+DRC, LVS                       clean, clean               clean, clean
+coverage, lines and branches   100%, 100%                 99.4%, 98.8%
+mutants, all and control       90.0%, 80.0% (main bench)  100%, 90.0%
+============================== ========================== ==========================
+
+Against the sixth run the top's setup slack rose from +0.162 to +0.213 ns
+and its hold slack from +0.056 to +0.060 ns. The worst setup path is still
+the frame register read (``u_cfg_port/access_addr[5]`` to
+``return_data_q[6]``). The worst hold path is the ``pix_data[22]`` output at
+the fast corner, where the margin on the output's hold budget reads 0.318 ns
+less slack than flat timing (+0.063 ns at the top's worst flat hold path).
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` on the final layouts passed all 20 checks:
+
+========================= ======== ==========================================================
+Check                     Result   Figure
+========================= ======== ==========================================================
+verify-scan               pass     19 chains shift
+verify-scan-data          pass     every scan_in of both levels ends only at SCD pins whose
+                                   SCE is scan_en
+verify-xprop              pass     no control output unknown in 2,351 samples after reset
+verify-flat-sta           pass     setup and hold met on both levels in every mode at both
+                                   corners; the top +0.213 ns setup (func and bist, slow)
+                                   and +0.063 ns hold, its boundary paths +0.571 ns and
+                                   +0.131 ns, shift +1.179 ns
+verify-ir-sum             pass     every instance and rail sum within 1.6%
+verify-ir-maps            pass     four after maps, marked at sign-off's worst point
+verify-ir-taps            pass     every rail's taps within 1.0% of its power over the supply
+verify-util               pass     55.7% of the partition's rows
+verify-channels           pass     no slice of 10 um over 50 um; widest plain stretch 32.2 um
+                                   in the vertical arm, 49.1 um across the horizontal arm
+verify-ring               pass     every ring bit takes 2 registers a hop (limit 3)
+verify-clock-slew         pass     0.289 ns at slow and 0.187 ns at fast against 0.38 ns;
+                                   flop clock pins 0.132 and 0.062 ns
+verify-clock-slew-refuses pass     the slew check refused all 3 bad constraint folders
+verify-macro-timing       pass     every macro pin met in func and bist at both corners
+verify-ring-wires         pass     every ring port path within 200 um, longest 113.5 um
+verify-bist               pass     netlist BIST and main resets with assertions at every
+                                   macro port
+verify-ir-overlay         pass     both databases measured on both rails
+verify-gds-cells          pass     every cell of both GDS files defined once
+verify-top-views          pass     every view within 0.005 ns of flat timing at every port and
+                                   corner
+verify-top-views-refuses  pass     the view check refused all 3 bad view folders
+verify-views-flat         pass     no port reads more than 0.005 ns more slack through the
+                                   partition views than flat, in any mode at either corner
+========================= ======== ==========================================================
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk ports now read less slack through the views than flat, by the
+margin less the move of the top registers' mean clock arrival. In func at
+the slow corner:
+
+================================ ================= =================
+Ports                            Setup, views-flat Hold, views-flat
+================================ ================= =================
+``pix_data``, ``pix_valid``,     -0.165 ns         -0.422 ns
+``vox_ready``
+``vox_data``, ``vox_valid``,     -0.435 ns         -0.178 ns
+``pix_ready``
+``scan_out[0]`` to ``[17]``      -0.187 ns at most -0.476 ns at most
+register port, resets            0.000 ns          0.000 ns
+================================ ================= =================
+
+At the fast corner the clk outputs read 0.280 ns less setup slack. So on
+this layout the top registers' mean lies about 0.135 ns after the mean over
+all registers at the slow corner (the 0.30 ns margin less 0.165 ns) and
+0.020 ns at the fast one, where the sixth run's trees gave 0.237 and
+0.069 ns. The mean moved by 0.10 ns between two runs of the same floorplan.
+The scan outputs read within 0.022 ns of the other clk outputs (-0.187
+against -0.165 ns), where the sixth run's shifted partition arcs read them up
+to 0.038 ns early.

@@ -6,9 +6,9 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last fifteen rows are routed: the
-final layouts of three release runs and four release 1.2 runs (the release
-1.2 run's partition is the fifth run's), with sign-off's slack, DRC and cell area
+placed partition and are estimates. The last sixteen rows are routed: the
+final layouts of three release runs and five release 1.2 runs (the sixth
+run's partition and the release 1.2 run's are the fifth run's), with sign-off's slack, DRC and cell area
 and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
@@ -45,7 +45,8 @@ vrc_pipe  third 1.2 run bc3c6d9, final layout           -0.096    -0.096    +0.0
 vrc_core  third 1.2 run bc3c6d9, final layout           +0.179    0.000     +0.036    0         0          149,069        Release 1.2 run
 vrc_pipe  fifth 1.2 run 14d1f8f, final layout           +0.379    0.000     +0.079    0         0          495,632        Release 1.2 run
 vrc_core  fifth 1.2 run 14d1f8f, final layout           +0.257    0.000     +0.062    0         0          148,534        Release 1.2 run
-vrc_core  release 1.2 run 7ee6a58, final layout         +0.162    0.000     +0.056    0         0          149,577        Release 1.2 run
+vrc_core  sixth 1.2 run 7ee6a58, final layout           +0.162    0.000     +0.056    0         0          149,577        Release 1.2 run
+vrc_core  release 1.2 run e374eef, final layout         +0.213    0.000     +0.060    0         0          149,548        Release 1.2 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the

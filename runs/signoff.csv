@@ -3,19 +3,19 @@ vrc_core,bench_cycles,20100
 vrc_core,bench_msamples_per_s,480.02
 vrc_core,bench_virus_end_ns,304095
 vrc_core,bench_virus_start_ns,163292
-vrc_core,cell_area_um2,149577
+vrc_core,cell_area_um2,149548
 vrc_core,core_area_um2,7.14044e+06
 vrc_core,die_area_um2,7.34805e+06
-vrc_core,excepted_endpoints,2466
+vrc_core,excepted_endpoints,2462
 vrc_core,exceptions,27
-vrc_core,hold_slack_ns,0.056132
+vrc_core,hold_slack_ns,0.059505
 vrc_core,max_delays_ns,14.266
 vrc_core,period_ns,8.333
-vrc_core,power_mw,334.386
-vrc_core,setup_slack_ns,0.16186
+vrc_core,power_mw,334.326
+vrc_core,setup_slack_ns,0.213011
 vrc_core,synth_cells,4641
-vrc_core,timed_endpoints,12389
-vrc_core,wire_length_um,732626
+vrc_core,timed_endpoints,12387
+vrc_core,wire_length_um,732961
 vrc_pipe,bench_cycles,20100
 vrc_pipe,bench_msamples_per_s,480.02
 vrc_pipe,bench_virus_end_ns,304095

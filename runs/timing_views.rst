@@ -245,5 +245,38 @@ the clk port budgets with views were tightened by 0.08 ns for a mean clock
 arrival that moved by 0.211 ns with the release 1.2 trees. The margin is now
 0.22 ns, and ``make verify-views-flat`` compares the two port by port. On
 the release 1.2 run's layouts (7ee6a58) it still reads up to 0.055 ns more
-setup slack through the views at the slow corner, at ``scan_out[11]``.
-*Release 1.2 run* gives the figures and causes.
+setup slack through the views at the slow corner, at ``scan_out[11]``
+(*Sixth run* in ``runs/release_1_2.rst``).
+
+Measured partition arcs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition views now measure every clock-to-output table, as the top's
+do, where they had shifted ``write_timing_model``'s tables to the delay at
+the constraint load. Both changes were judged on the sixth run's layouts
+(7ee6a58) before the next release run: the partition views were written
+again from its ``final.odb`` with ``flow/views.tcl``, and
+``verify/views_flat.sh`` compared the top's sign-off on them with flat
+timing, with each margin in the constraints.
+
+====================== ====== ============ ========================== ======
+Partition views        Margin Worst excess Port                       Result
+====================== ====== ============ ========================== ======
+shifted (sixth run)    0.22   +0.055 ns    ``scan_out[11]``           fail
+measured               0.22   +0.021 ns    ``pix_data[2]``, every clk fail
+                                           output alike
+measured               0.30   0.000 ns     none over                  pass
+====================== ====== ============ ========================== ======
+
+All at the slow corner in setup. Hold and the fast corner read no excess in
+any of the three. With measured arcs the scan outputs read no more than the
+top's own clk outputs, and the remaining 0.021 ns is the mean clock arrival
+alone (0.237 ns on these trees, against the 0.22 ns margin). The margin is
+now 0.30 ns, which leaves 0.06 ns for the trees to move.
+
+In the release 1.2 run (e374eef), built with both changes, ``make
+verify-views-flat`` passed in every mode at both corners. Its trees put the
+top registers' mean about 0.135 ns after the mean over all registers at the
+slow corner, so the clk outputs read 0.165 ns less setup slack through the
+views than flat, and the scan outputs within 0.022 ns of them (*Release 1.2
+run* in ``runs/release_1_2.rst``).
