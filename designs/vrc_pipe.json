@@ -27,6 +27,7 @@
       "rtl/vrc_vox_dist.sv",
       "rtl/vrc_ring.sv",
       "rtl/vrc_pix_collect.sv",
+      "rtl/vrc_metal_rev.sv",
       "rtl/vrc_cfg_port.sv",
       "rtl/vrc_frame_regs.sv",
       "rtl/vrc_table_return.sv",

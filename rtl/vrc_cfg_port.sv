@@ -35,7 +35,8 @@ module vrc_cfg_port
   input  logic [3:0][4:0]        bist_fail
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5652_4301;
+  localparam logic [23:0] ID_VALUE = 24'h56_5243;
+  localparam logic [7:0]  METAL_REVISION = 8'h01;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h001;
@@ -124,6 +125,7 @@ module vrc_cfg_port
   logic          table_refused;
   logic [31:0]   status_value;
   logic [31:0]   register_value;
+  logic [7:0]    revision;
 
   // Register the port inputs
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -486,9 +488,15 @@ module vrc_cfg_port
     frame_busy
   };
 
+  vrc_metal_rev #(
+    .VALUE(METAL_REVISION)
+  ) u_metal_rev (
+    .revision(revision)
+  );
+
   always_comb begin
     case (access_addr)
-      ADDR_ID: register_value = ID_VALUE;
+      ADDR_ID: register_value = {ID_VALUE, revision};
       ADDR_STATUS: register_value = status_value;
       ADDR_BIST_RESULT: register_value = {12'd0, bist_result};
       ADDR_GEOMETRY: register_value = {16'd0, 8'(SECTION_HEIGHT), 8'(SECTION_WIDTH)};

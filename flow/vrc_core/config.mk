@@ -13,6 +13,9 @@ export VERILOG_FILES ?= $(RTL_FILES)
 export SDC_FILE ?= $(REPO)/constraints/vrc_core.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# Map the metal revision bits to kit tie cells
+export VERILOG_DEFINES = -D VRC_KIT_TIES
+
 # The partitions are hardened apart and enter the top as their abstracts. The
 # frontend still resolves the SRAMs inside them, so their views are read too.
 export SYNTH_BLACKBOXES = vrc_pipe

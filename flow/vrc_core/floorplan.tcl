@@ -25,6 +25,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "floorplan: synthesis gives %d cells, %.0f um2, without the ABC buffers" $logic_cells [cell_area]]
 
+# Keep the metal revision's tie cells as synthesis named them
+set revision_ties [get_cells -hierarchical u_cfg_port/u_metal_rev/*]
+if {[llength $revision_ties] != 8} {
+  fail "the metal revision has [llength $revision_ties] tie cells, not 8"
+}
+set_dont_touch $revision_ties
+
 # Give every tied pin its own tie cell, so that the area below counts them
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
