@@ -36,6 +36,9 @@ set_dont_touch $revision_ties
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
+# Free the revision's tie cells again, because global_connect skips a dont_touch cell
+unset_dont_touch $revision_ties
+
 # Find the partitions
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $partition_master]
