@@ -34,16 +34,16 @@ set partition_output_buffer sg13g2_buf_8
 set partition_output_reach 300.0
 set partition_output_fanout 8
 
-# Electrical repair, with margins on the Liberty limits, since extraction
-# reads long nets up to 45% heavier than their global routes. Nets along the
-# arms read three times heavier (cfg_wdata[30] over 1.1 mm: 0.106 pF at
-# global route, 0.324 pF extracted), so they get repeaters every 600 um.
+# Electrical repair, with margins on the Liberty limits. The global route
+# reads each layer as extracted (layer_rc.tcl), but not the coupling within
+# the buses along the arms, which puts some of their nets up to 1.6 times
+# their estimate once routed. Nets along the arms get repeaters every 600 um.
 set electrical_margin 40
 set max_wire_length 600
 
 # Timing repair after the tree, at the slow and fast corners. The frame
-# register read crosses the arms twice in one cycle, and its routes read up to
-# 0.9 ns slower than their global routes, so setup is repaired with margin.
+# register read crosses the arms twice in one cycle, so setup is repaired with
+# margin.
 set setup_margin 0.40
 set hold_margin 0.06
 
@@ -64,7 +64,9 @@ set routing_adjustments {Metal2-TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
-set global_route_setup_limit -0.60
+# With the layers read as extracted, release 1.2's tree read -0.89 ns before
+# the repair at global route, which then recovered 1.29 ns
+set global_route_setup_limit -1.00
 
 # Extraction: the platform's nominal rules, with the spread of the kit's
 # minimum and maximum rule sets, as in the partition

@@ -5,9 +5,13 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 source $::env(FLOW_DIR)/vrc_core/protect.tcl
+source $::env(FLOW_DIR)/vrc_core/layer_rc.tcl
 
 load_built_stage $build_dir/4_cts.odb -placement
 set_dont_use $dont_use_cells
+
+# Estimate the routes with each layer's figures as extracted
+set_extracted_layer_rc
 
 # Route with the level's layers and capacity adjustments, and stop on any
 # overflow
