@@ -47,6 +47,13 @@ set max_wire_length 600
 set setup_margin 0.40
 set hold_margin 0.06
 
+# Setup repair at global route. With the layers read as extracted, the frame
+# register read still routed 0.28 ns slower than its global route, 0.22 ns of
+# it on the return bus, whose 32 bits run side by side on Metal3 across the
+# vertical arm from nand3_1 gates, the kit's only size. The repair therefore
+# aims 0.30 ns past that.
+set global_route_setup_margin 0.60
+
 # Partition pin protection: the abstract has no antenna figures, so every
 # partition input and every gate that a partition drives gets a diode. The
 # pins stand 1.68 um apart, and beside the ring pins, where the centre's

@@ -31,7 +31,7 @@ if {$setup_worst < $global_route_setup_limit} {
 }
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Protect the partition pins and gates that the repair moved onto new nets
