@@ -72,7 +72,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 # With the layers read as extracted, release 1.2's tree read -0.89 ns before
-# the repair at global route, which then recovered 1.29 ns
+# the repair at global route, which brought it to +0.46 ns
 set global_route_setup_limit -1.00
 
 # Extraction: the platform's nominal rules, with the spread of the kit's
