@@ -4,9 +4,9 @@
 # extraction reads 0.210, and the long nets along the arms run on Metal5. The
 # global route therefore read them at less than half their capacitance, and
 # the frame register read 1.8 ns faster than routed. These figures are
-# scripts/layer_rc_fit.py's fit to release 1.2's routed top (kOhm/um and
-# pF/um, nominal), except TopMetal1's resistance, which is the extraction
-# rules' own, since too few nets use the layer to fit it.
+# scripts/layer_rc_fit.py's fit to release 1.2's routed top (kOhm/um, pF/um
+# and kOhm a cut, nominal). TopMetal1's resistance is the extraction rules'
+# own and TopVia1's the technology LEF's, since too few nets use them to fit.
 set layer_rc {
   Metal2    0.44e-3  1.71e-4
   Metal3    0.44e-3  2.06e-4
