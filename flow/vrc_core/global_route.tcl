@@ -5,9 +5,13 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 source $::env(FLOW_DIR)/vrc_core/protect.tcl
+source $::env(FLOW_DIR)/vrc_core/layer_rc.tcl
 
 load_built_stage $build_dir/4_cts.odb -placement
 set_dont_use $dont_use_cells
+
+# Estimate the routes with each layer's figures as extracted
+set_extracted_layer_rc
 
 # Route with the level's layers and capacity adjustments, and stop on any
 # overflow
@@ -27,7 +31,7 @@ if {$setup_worst < $global_route_setup_limit} {
 }
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Protect the partition pins and gates that the repair moved onto new nets
