@@ -71,9 +71,11 @@ set routing_adjustments {Metal2-TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
-# With the layers read as extracted, release 1.2's tree read -0.89 ns before
-# the repair at global route, which brought it to +0.46 ns
-set global_route_setup_limit -1.00
+# Stop at global route below -1.30 ns. With the layers read as extracted,
+# release 1.2's tree read -0.89 ns before the repair there, which brought it
+# to +0.46 ns, and the tree stage still reads every layer at the platform's
+# one wire figure, so a new tree may read a few tenths worse.
+set global_route_setup_limit -1.30
 
 # Extraction: the platform's nominal rules, with the spread of the kit's
 # minimum and maximum rule sets, as in the partition
