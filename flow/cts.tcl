@@ -4,11 +4,15 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 load_stage $build_dir/3_place.odb
 free_scan_enable
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# Join the spare flops to their clock, so that the tree balances them
+join_spare_clocks
 
 proc new_buffer {master name input output x y} {
   set block [ord::get_db_block]
@@ -313,5 +317,6 @@ if {$hold_cells > $hold_cell_budget} {
   puts "cts: $hold_cells hold cells, over the budget of $hold_cell_budget"
 }
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
+report_spares cts
 
 save_stage $build_dir/4_cts.odb

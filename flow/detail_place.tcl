@@ -3,7 +3,18 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 
+source $::env(FLOW_DIR)/spares.tcl
+
 load_stage $build_dir/3_gplace.odb
+
+# Place the spare clusters by the placed registers, and at the top the spare
+# ties beside the metal revision, before the legalizer places everything
+place_spares $spare_reach $spare_control_reach $spare_control_patterns
+if {[info exists spare_revision_pattern]} {
+  place_revision_spares $spare_revision_pattern 8
+}
+global_connect
+hold_spares
 
 # Give the nearest region's group every buffer and tie cell that belongs to
 # none, moving it into the region if it lies outside (port buffers sit at the
@@ -52,6 +63,7 @@ set log [utl::teeStringEnd]
 if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $log]} {
   fail "placement is not legal"
 }
+check_spare_coverage $spare_limit
 
 # Every cell now sits on a rail
 check_supply_pins
@@ -65,6 +77,7 @@ foreach net {VDD VSS} {
 set cells [cell_area]
 set rows [row_area]
 puts [format "place: cell area %.0f um2, rows %.0f um2, row utilization %.1f%%" $cells $rows [expr {100.0 * $cells / $rows}]]
+report_spares place
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 3

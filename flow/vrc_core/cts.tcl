@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 source $::env(FLOW_DIR)/vrc_core/protect.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 load_stage $build_dir/3_place.odb
 read_flow_constraints
@@ -23,6 +24,9 @@ foreach region [$block getRegions] {
   incr regions
 }
 puts "cts: $regions placement regions released"
+
+# Join the spare flops to their clock, so that the tree balances them
+join_spare_clocks
 
 # Buffer the nets that placement left unrepaired because the constraints
 # hold them constant, scan_en above all, which reaches every flop
@@ -247,5 +251,6 @@ report_stage_timing "tree, repaired" $build_dir/4_cts
 set added [count_named {clkbuf clkload delaybuf clkslew hold rebuffer split partition_output partition_diode}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
+report_spares cts
 
 save_stage $build_dir/4_cts.odb

@@ -87,3 +87,15 @@ set cross_strap_pitch 120.0
 # Timing-driven placement stops in the resizer (RSZ-2008) once the units have
 # regions, so the top is placed for wire length and repaired afterwards
 set placement_timing_driven 0
+
+# Spare clusters: every register within the limit of a cluster's centre,
+# planned within the reach of a site (short of the limit for the legalizer's
+# moves) and the control registers within the closer reach
+set spare_limit 150.0
+set spare_reach 145.0
+set spare_control_reach 100.0
+set spare_control_patterns {
+  {^u_seq/}
+  {^u_cfg_port/}
+}
+set spare_revision_pattern u_cfg_port/u_metal_rev/*

@@ -62,3 +62,15 @@ set scan_never_last {}
 set scan_first_chain 0
 set placement_density_margin 0.08
 set placement_timing_driven 1
+
+# Spare clusters: every register within the limit of a cluster's centre,
+# planned within the reach of a site (short of the limit for the legalizer's
+# moves) and the control registers within the closer reach
+set spare_limit 150.0
+set spare_reach 145.0
+set spare_control_reach 100.0
+set spare_control_patterns {
+  {^u_back/u_bist/}
+  {^u_back/u_composite/(live|first|ray|drain_pipe|drain_valid)}
+  {^u_back/u_shade/live}
+}
