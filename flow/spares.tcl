@@ -2,14 +2,16 @@
 
 source $::env(FLOW_DIR)/stitch.tcl
 
-# Cluster contents by role. Each gate input is tied to the cluster's own tie
-# net that the role names here, and the flop's data and reset take the values
-# that hold it cleared.
+# Cluster contents by role. The control logic has as many O21AI as NOR2
+# (scripts/control_histogram.py), so one NOR2 of the plan is an O21AI, which
+# with B1 high is a NOR2 itself. Each gate input is tied to the cluster's own
+# tie net that the role names here, and the flop's data and reset take the
+# values that hold it cleared.
 set ::spare_roles {
   nand2_0 sg13g2_nand2_1
   nand2_1 sg13g2_nand2_1
   nor2_0  sg13g2_nor2_1
-  nor2_1  sg13g2_nor2_1
+  o21ai   sg13g2_o21ai_1
   inv_0   sg13g2_inv_1
   inv_1   sg13g2_inv_1
   mux2    sg13g2_mux2_1
@@ -22,8 +24,8 @@ set ::spare_roles {
   diode_1 sg13g2_antennanp
 }
 set ::spare_ties {
-  nand2_0 one  nand2_1 one  mux2 one
-  nor2_0 zero  nor2_1 zero  inv_0 zero  inv_1 zero  a21oi zero  buf4 zero
+  nand2_0 one  nand2_1 one  mux2 one  o21ai one
+  nor2_0 zero  inv_0 zero  inv_1 zero  a21oi zero  buf4 zero
 }
 
 proc is_function_register {inst} {
