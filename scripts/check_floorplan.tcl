@@ -406,13 +406,14 @@ proc scan_successor {net out {depth 0}} {
   return ""
 }
 
+# Count scan and plain flops, spare flops apart since they stay out of the chains
 set scan_flops {}
 set plain 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
-  } elseif {[string match sg13g2_df* $master]} {
+  } elseif {[string match sg13g2_df* $master] && ![string match spare_* [$inst getName]]} {
     incr plain
   }
 }

@@ -270,3 +270,27 @@ verify-views-flat:
 		$(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/views_flat.log
 
 VERIFY_CHECKS += verify-views-flat
+
+# Spare clusters on both levels: every register within reach of a cluster,
+# inputs on the cluster's ties, gates dont_touch, flops on their domain's
+# tree and out of the chains; and the check refusing a layout with a cluster
+# removed. Each level's clusters are listed for the hand-off guide.
+VERIFY_SPARE_REACH_UM ?= 150
+
+.PHONY: verify-spares verify-spares-refuses
+verify-spares: $(VERIFY_PIPE_ODB) $(VERIFY_CORE_ODB)
+	@mkdir -p $(VERIFY_BUILD)
+	@rm -f $(VERIFY_BUILD)/spares.log
+	set -o pipefail; failed=""; \
+	for level in vrc_pipe:$(VERIFY_PIPE_ODB) vrc_core:$(VERIFY_CORE_ODB); do \
+		ODB=$${level#*:} LIMIT=$(VERIFY_SPARE_REACH_UM) LIST=$(VERIFY_BUILD)/spares_$${level%%:*}.txt \
+			$(VERIFY_OPENROAD) $(VERIFY_DIR)/spares.tcl 2>&1 | tee -a $(VERIFY_BUILD)/spares.log || failed="$$failed $${level%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: spare clusters of$$failed"; exit 1; fi
+
+verify-spares-refuses: $(VERIFY_PIPE_ODB)
+	@mkdir -p $(VERIFY_BUILD)
+	set -o pipefail; $(VERIFY_DIR)/spares_refuses.sh $(VERIFY_BUILD)/spares_refuses $< $(VERIFY_SPARE_REACH_UM) \
+		2>&1 | tee $(VERIFY_BUILD)/spares_refuses.log
+
+VERIFY_CHECKS += verify-spares verify-spares-refuses
