@@ -59,15 +59,21 @@ foreach tag [lsort [array names alone]] {
   }
 }
 
-# Remove its cells and tie nets
-foreach inst $members($chosen) {
-  odb::dbInst_destroy $inst
-}
+# Remove its cells and tie nets, which are dont_touch
+set nets {}
 foreach value {one zero} {
   set net [$block findNet ${chosen}_$value]
   if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
+    $net setDoNotTouch 0
+    lappend nets $net
   }
+}
+foreach inst $members($chosen) {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net $nets {
+  odb::dbNet_destroy $net
 }
 write_db $::env(OUT)
 puts "remove: $chosen removed, the only cluster within $::env(LIMIT) um of $alone($chosen) registers, written to $::env(OUT)"
