@@ -11,9 +11,6 @@ free_scan_enable
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Join the spare flops to their clock, so that the tree balances them
-join_spare_clocks
-
 proc new_buffer {master name input output x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -16,6 +16,11 @@ if {[info exists spare_revision_pattern]} {
 global_connect
 hold_spares
 
+# Join the spare flops to their clock now, ahead of the tree, which then
+# balances them. A flop left unclocked until the tree fails the early
+# sign-off run on the placed database.
+join_spare_clocks
+
 # Give the nearest region's group every buffer and tie cell that belongs to
 # none, moving it into the region if it lies outside (port buffers sit at the
 # pins, and long-wire buffers can land on a partition), because the legalizer

@@ -25,9 +25,6 @@ foreach region [$block getRegions] {
 }
 puts "cts: $regions placement regions released"
 
-# Join the spare flops to their clock, so that the tree balances them
-join_spare_clocks
-
 # Buffer the nets that placement left unrepaired because the constraints
 # hold them constant, scan_en above all, which reaches every flop
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
