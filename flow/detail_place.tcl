@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
-
 source $::env(FLOW_DIR)/spares.tcl
 
 load_stage $build_dir/3_gplace.odb
