@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 load_stage $build_dir/3_place.odb
 free_scan_enable
@@ -313,5 +314,6 @@ if {$hold_cells > $hold_cell_budget} {
   puts "cts: $hold_cells hold cells, over the budget of $hold_cell_budget"
 }
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
+report_spares cts
 
 save_stage $build_dir/4_cts.odb
