@@ -270,3 +270,26 @@ verify-views-flat:
 		$(SIGNOFF_CORE_OUT) 2>&1 | tee $(VERIFY_BUILD)/views_flat.log
 
 VERIFY_CHECKS += verify-views-flat
+
+# Decap per level, counted in the final databases, against the charge that
+# each level draws per cycle at its sign-off power, with the cells'
+# capacitance simulated on the kit's models. VERIFY_DECAP_LEVELS narrows the
+# levels, as for a partition alone.
+VERIFY_DECAP_LEVELS ?= vrc_pipe vrc_core
+VERIFY_DECAP := $(VERIFY_BUILD)/decap
+verify_level = $(if $(filter vrc_pipe,$(1)),$(VERIFY_PIPE_$(2)),$(VERIFY_CORE_$(2)))
+SIGNOFF_vrc_pipe_OUT = $(SIGNOFF_PIPE_OUT)
+SIGNOFF_vrc_core_OUT = $(SIGNOFF_CORE_OUT)
+
+.PHONY: verify-decap
+verify-decap: $(foreach level,$(VERIFY_DECAP_LEVELS),$(call verify_level,$(level),ODB))
+	@mkdir -p $(VERIFY_DECAP)
+	@rm -f $(VERIFY_DECAP)/*.txt $(VERIFY_DECAP)/decap.tsv
+	set -o pipefail; { $(VERIFY_DIR)/decap_cap.sh $(VERIFY_DECAP) && \
+		$(foreach level,$(VERIFY_DECAP_LEVELS),ODB=$(call verify_level,$(level),ODB) OUT=$(VERIFY_DECAP)/$(level).txt \
+			$(VERIFY_OPENROAD) $(VERIFY_DIR)/decap_count.tcl &&) \
+		$(VERIFY_PYTHON) $(VERIFY_DIR)/decap_figure.py --capacitance $(VERIFY_DECAP)/decap_cap.txt --out $(VERIFY_DECAP)/decap.tsv \
+			$(foreach level,$(VERIFY_DECAP_LEVELS),--level $(VERIFY_DECAP)/$(level).txt $(SIGNOFF_$(level)_OUT) \
+				$(VERIFY_ROOT)/signoff/$(level).limits.toml); } 2>&1 | tee $(VERIFY_BUILD)/decap.log
+
+VERIFY_CHECKS += verify-decap
