@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/decap.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -69,6 +70,7 @@ foreach net [$block getNets] {
 # is an SRAM pin, such as a hold cell's, gets its buffer beside the driver,
 # since the macro's pin halo holds no rows and the legalizer would put a
 # buffer at the pin anywhere.
+set decap_before [record_decap]
 remove_fillers
 global_route -start_incremental
 set electrical_share [expr {1 - $eco_electrical_margin / 100.0}]
@@ -251,7 +253,10 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, [dict size $touched] nets touched, $unrouted of them unrouted here"
 if {$added == 0 && [dict size $touched] == 0} {
   # Nothing changed: keep the routes as they are, since a detailed route of
-  # an unchanged layout still reruns its first passes
+  # an unchanged layout still reruns its first passes. The decap goes back
+  # where it was routed around, since new decap next to routed vias could
+  # break Metal1 spacing.
+  restore_decap $decap_before
   filler_placement $fill_cells
   check_placement
   global_connect
@@ -262,17 +267,18 @@ if {$added == 0 && [dict size $touched] == 0} {
   exit
 }
 
-# Route the changes, protect them from antennas, and fill again
+# Place decap and fill again, route the changes, and protect them from antennas
 global_route -end_incremental -congestion_report_file ${target}_congestion.rpt
+place_decap $fill_cells
 set route_options [list -output_drc ${target}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_options
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {[check_antennas -report_file ${target}_antennas.rpt] == 0} break
+  remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  check_placement
+  place_decap $fill_cells
   detailed_route {*}$route_options
 }
-filler_placement $fill_cells
 check_placement
 global_connect
 check_supply_pins
@@ -280,6 +286,8 @@ set antennas [check_antennas -report_file ${target}_antennas.rpt]
 puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
 set named [count_named {hold ANTENNA}]
 puts "eco: hold cells [dict get $named hold], antenna diodes [dict get $named ANTENNA]"
+set decap [decap_counts]
+puts "eco: [dict get $decap sg13g2_decap_8] sg13g2_decap_8, [dict get $decap sg13g2_decap_4] sg13g2_decap_4, [format %.3f [decap_nf $decap]] nF"
 
 save_stage $target.odb
 

@@ -7,11 +7,12 @@ file mkdir $views
 require_file $build_dir/final.odb
 read_db $build_dir/final.odb
 
-# Leave out the fillers, which hold no devices, as in the plain netlist
+# Leave out the fill cells, which hold no devices. The decap cells are
+# spacer cells too, but hold transistors that LVS extracts, so they stay.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[$master isFiller]} {
+    if {[$master isFiller] && ![string match sg13g2_decap_* [$master getName]]} {
       lappend physical [$master getName]
     }
   }

@@ -4,15 +4,17 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/decap.tcl
 
 require_file $build_dir/5_groute.odb
 read_libraries
 read_db $build_dir/5_groute.odb
+set ::clock_tree_built 1
+read_flow_constraints
 
-# Fill the rows before routing, with plain fill cells only: the kit's decap
-# cells break the Metal1 spacing rule M1.b
-filler_placement $fill_cells
-check_placement
+# Fill the rows before routing, decap first, so that the router keeps its
+# vias clear of the decap cells' Metal1
+place_decap $fill_cells
 
 # Route
 set route_options [list -output_drc $build_dir/5_route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
@@ -24,8 +26,7 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {[check_antennas -report_file $build_dir/5_route_antennas.rpt] == 0} break
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
-  check_placement
+  place_decap $fill_cells
   detailed_route {*}$route_options
 }
 global_connect
@@ -35,6 +36,8 @@ check_supply_pins
 set antennas [check_antennas -report_file $build_dir/5_route_antennas.rpt]
 set markers [detailed_route_num_drvs]
 puts "route: $markers router violations, $antennas antenna violations"
+set decap [decap_counts]
+puts "route: [dict get $decap sg13g2_decap_8] sg13g2_decap_8, [dict get $decap sg13g2_decap_4] sg13g2_decap_4, [format %.3f [decap_nf $decap]] nF"
 report_design_area
 
 save_stage $build_dir/5_route.odb
