@@ -4,27 +4,32 @@
 # fF, from verify/decap_cap.cir
 set ::decap_cells {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}
 
-# Place the kit's decap cells in the rows' free space, the gaps nearest the
-# grid's worst drop first, connect them, and fill what is left. Call it where
+# Place the kit's decap cells in the rows' free space, at first in the gaps
+# nearest the grid's worst drop, connect them, and fill what is left. Call it where
 # fill is out and before the detailed route, because the kit's decap cells
 # are spacer cells that remove_fillers takes out with the fill. The target is
 # more than the rows can hold, so the gaps decide how many fit.
 proc place_decap {fill_cells} {
-  set block [ord::get_db_block]
   set largest [[ord::get_db] findMaster [lindex $::decap_cells 0]]
   set target [expr {[row_area] / ([um [$largest getWidth]] * [um [$largest getHeight]]) * [lindex $::decap_cells 1]}]
 
   # Check first, which also has the placer read the rows as they are now
   check_placement
-  analyze_power_grid -net VDD -corner slow
-  insert_decap -target_cap $target -cells $::decap_cells -net VDD
 
-  # Give every gap that insert_decap left a decap cell where one fits, and
-  # the narrower fill cells the rest. A second insert_decap in one session,
-  # as after an antenna round, filled only half the gaps that the first did
-  # (14,735 cells against 29,826 in the partition). Check the placement
-  # before filling, because filler_placement otherwise reuses the placer's
-  # grid from before the insertion and puts cells over it.
+  # Run insert_decap once a session. In the partition's ECO, a second run
+  # after an antenna round filled only half the gaps that the first did
+  # (14,593 cells against 29,733), and a third put 7 cells over the cells
+  # that the round had moved.
+  if {![info exists ::decap_inserted]} {
+    analyze_power_grid -net VDD -corner slow
+    insert_decap -target_cap $target -cells $::decap_cells -net VDD
+    set ::decap_inserted 1
+  }
+
+  # Give every gap that is left a decap cell where one fits, and the
+  # narrower fill cells the rest. Check the placement before filling,
+  # because filler_placement otherwise reuses the placer's grid from before
+  # the insertion and puts cells over it.
   set narrowest [tcl::mathfunc::min {*}[lmap {master capacitance} $::decap_cells {[[ord::get_db] findMaster $master] getWidth}]]
   set narrow_fill [lmap master $fill_cells {
     expr {[[[ord::get_db] findMaster $master] getWidth] < $narrowest ? $master : [continue]}
