@@ -169,6 +169,9 @@ congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
 # Back end of the top level
 -include flow/backend_core.mk
 
+# Metal-only change on each level's final database
+-include flow/metal.mk
+
 # Every level to GDS, the sign-off command on each, then the project's own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 # Each part runs even when an earlier one fails, and the target fails at the end.

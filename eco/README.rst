@@ -1,0 +1,42 @@
+Metal-only changes
+==================
+
+A metal-only change rewires a level's final database without moving, adding or removing a cell, so that only the metal and via masks change. It connects spare cells and their ties, reroutes the nets whose pins changed, and writes a new final database, DEF, GDS and views into a folder of its own under ``build/metal/``. Fill and decap stay where they are, and the new routes run over them.
+
+Each level has one patch here, named ``<level>_trial.patch``. You run it with::
+
+    make metal-trial-pipe
+    make metal-trial-core
+
+and sign it off with ``signoff run signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``. Those configurations hold the level's own limits, modes, budgets and benches, and add a ``[frozen]`` table with the release's final database as the start, which keeps the base layers, pins, ports and outline. The top's change is made on the release's partition views.
+
+Patch format
+------------
+
+A patch is a text file of one edit per line, applied in order. A ``#`` starts a comment.
+
+=============================  ======================================================================
+Line                           Effect
+=============================  ======================================================================
+``expect INST MASTER``         Stops the stage unless the start database holds INST of that master.
+``connect INST/PIN NET``       Takes the pin off its net, if any, and puts it on NET.
+``disconnect INST/PIN``        Leaves an output pin open. An input is refused.
+``net NET COUNT``              Stops the stage unless NET holds COUNT cell pins after the edits.
+=============================  ======================================================================
+
+The stage refuses a patch that leaves a net with two drivers, a net with loads and no driver, or an input of a patched cell open, and any patch whose edits change a cell.
+
+Rebuilding a gate
+-----------------
+
+To move a gate's function to a spare, put the spare's inputs on the gate's input nets, open the gate's output, and put the spare's output on the gate's output net. The replaced gate stays placed, because the base layers are frozen. Its inputs stay on their nets: they are never left floating, and moving them to a tie would add a net from a tie cell to a cell that may be far from any cluster. Their load is part of the extracted timing that the change is signed off on.
+
+``flow/metal_patch.tcl`` drafts such a patch. With ``GATE`` set it lists the free spares of the gate's master by distance, and with ``SPARE`` set as well it writes the patch to ``METAL_PATCH``::
+
+    DESIGN=vrc_pipe BUILD_DIR=build/metal/vrc_pipe METAL_START=build/vrc_pipe/final.odb \
+      GATE=<gate> openroad -exit -no_splash flow/metal_patch.tcl
+
+Antennas
+--------
+
+A patch net can be long, and the rows cannot take a new diode. After the detailed route, the stage checks antennas and repairs a violation first with a jump to a higher metal near the gate (``repair_antennas -jumper_only``), so that the higher metal reaches the gate last. Where that is not enough, it connects the nearest free cluster diode (``spare_<NN>_diode_0`` or ``_1``) to the net and routes it again. A violation on a net that the patch did not change stops the stage.
