@@ -375,6 +375,16 @@ set ::clock_tree_built 1
 read_flow_constraints
 report_stage_timing "metal-only change, extracted" $build_dir/final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
+
+# Report the worst paths through each changed net
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set pins [get_pins -quiet [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  if {[llength $pins] == 0} {
+    fail "the timer finds no pin of $name"
+  }
+  puts "metal: through $name, setup slow [worst_slack slow max -through $pins] ns, hold fast [worst_slack fast min -through $pins] ns"
+}
 step_done "extraction and timing"
 
 if {$markers > 0 || $antennas > 0} {
