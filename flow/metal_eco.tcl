@@ -344,8 +344,7 @@ proc def_wire_lengths {def names} {
   set units [expr {[regexp {UNITS DISTANCE MICRONS (\d+)} $text -> per_micron] ? $per_micron : 1000}]
   set nets [string range $text [string first "\nNETS " $text] end]
   foreach name $names {
-    set escaped [string map {[ \\[ ] \\]} $name]
-    set begin [string first " - $escaped " $nets]
+    set begin [string first " - $name " $nets]
     if {$begin < 0} {
       fail "[file tail $def] has no net $name"
     }
