@@ -24,14 +24,14 @@ Line                           Effect
 ``net NET COUNT``              Stops the stage unless NET holds COUNT cell pins after the edits.
 =============================  ======================================================================
 
-The stage refuses a patch that leaves a net with two drivers, a net with loads and no driver, or an input of a patched cell open, and any patch whose edits change a cell.
+The stage refuses a patch that leaves a net with two drivers, a net with loads and no driver, a net over the fanout limit (tie nets aside), or an input of a patched cell open, and any patch whose edits change a cell.
 
 Rebuilding a gate
 -----------------
 
-To move a gate's function to a spare, put the spare's inputs on the gate's input nets, open the gate's output, and put the spare's output on the gate's output net. The replaced gate stays placed, because the base layers are frozen. Its inputs stay on their nets: they are never left floating, and moving them to a tie would add a net from a tie cell to a cell that may be far from any cluster. Their load is part of the extracted timing that the change is signed off on.
+To move a gate's function to a spare, put the spare's inputs on the gate's input nets, open the gate's output, and put the spare's output on the gate's output net. The replaced gate stays placed, because the base layers are frozen. Its inputs move to the tie-low net of the cluster nearest to it, so every input net keeps its number of loads, and the gate stops switching. Left on their nets, the gate's inputs would add one load to each, and a net whose driver is already at the kit's fanout limit of 8 would then fail sign-off's electrical check. The stage refuses such a patch.
 
-``flow/metal_patch.tcl`` drafts such a patch. With ``GATE`` set it lists the free spares of the gate's master by distance, and with ``SPARE`` set as well it writes the patch to ``METAL_PATCH``::
+``flow/metal_patch.tcl`` drafts such a patch. With ``GATE`` set it lists the free spares of the gate's master by distance, and with ``SPARE`` set as well it writes the patch to ``METAL_PATCH``, with the context lines that the stage checks::
 
     DESIGN=vrc_pipe BUILD_DIR=build/metal/vrc_pipe METAL_START=build/vrc_pipe/final.odb \
       GATE=<gate> openroad -exit -no_splash flow/metal_patch.tcl

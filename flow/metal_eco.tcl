@@ -179,8 +179,8 @@ if {$cells_changed > 0 || [llength [$block getInsts]] != [array size cell_before
   fail "the patch changed $cells_changed cells, where only connections may change"
 }
 
-# Check every net that the patch changed: one driver at most, and a patched
-# cell's inputs all on nets
+# Check every net that the patch changed: one driver at most, the fanout
+# limit, and a patched cell's inputs all on nets
 proc drivers_of {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -203,8 +203,40 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+proc loads_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A tie cell, which has no input, may drive any number of pins
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isInputSignal]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 dict for {name unused} $touched {
   set net [$block findNet $name]
+  if {[loads_of $net] > $max_fanout && ![tie_driven $net]} {
+    fail "net $name drives [loads_of $net] pins after the patch, over the fanout limit of $max_fanout"
+  }
   if {[drivers_of $net] > 1} {
     fail "net $name has [drivers_of $net] drivers after the patch"
   }

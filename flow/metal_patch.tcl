@@ -1,8 +1,8 @@
 # Draft of a patch that rebuilds one gate from a spare
 #
 # GATE names the gate, METAL_START the final database. With SPARE unset, the
-# clusters that hold a free spare of the gate's master are listed by distance.
-# With SPARE set, the patch is written to METAL_PATCH.
+# free spares of the gate's master are listed by distance. With SPARE set,
+# the patch is written to METAL_PATCH.
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -51,26 +51,60 @@ if {$spare eq "NULL" || [[$spare getMaster] getName] ne $master || ![is_free $sp
 }
 lassign [$spare getLocation] spare_x spare_y
 
-# Move each input net to the spare's same pin, and the output net from the
-# gate to the spare. The gate's inputs stay on their nets.
+# Find the tie-low net of the cluster nearest the gate
+set tie_net ""
+set tie_distance 1e18
+foreach inst [$block getInsts] {
+  if {![string match spare_*_tielo [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  foreach iterm [signal_iterms $inst] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $distance < $tie_distance} {
+      set tie_net [$iterm getNet]
+      set tie_distance $distance
+    }
+  }
+}
+if {$tie_net eq ""} {
+  fail "no spare tie-low cell drives a net"
+}
+
+# Move the gate's input pins to the spare and the gate's own inputs to the
+# tie, so that every input net keeps its fanout, then move the output net
+# from the gate to the spare
 set lines {}
 set nets {}
-foreach iterm [signal_iterms $gate] {
-  set pin [[$iterm getMTerm] getName]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  if {[$iterm isOutputSignal]} {
-    lappend lines "disconnect [$gate getName]/$pin"
-    lappend lines "connect [$spare getName]/$pin [$net getName]"
-  } else {
-    lappend lines "connect [$spare getName]/$pin [$net getName]"
-    dict set nets [$net getName] [expr {[llength [$net getITerms]] + 1}]
+foreach iterm [signal_iterms $spare] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    dict incr nets [[$iterm getNet] getName] -1
   }
 }
 foreach iterm [signal_iterms $gate] {
-  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-    dict set nets [[$iterm getNet] getName] [llength [[$iterm getNet] getITerms]]
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+  lappend lines "connect [$spare getName]/$pin [$net getName]"
+  lappend lines "connect [$gate getName]/$pin [$tie_net getName]"
+  dict incr nets [$tie_net getName]
+}
+foreach iterm [signal_iterms $gate] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+  lappend lines "disconnect [$gate getName]/[[$iterm getMTerm] getName]"
+  lappend lines "connect [$spare getName]/[[$iterm getMTerm] getName] [$net getName]"
+}
+foreach iterm [signal_iterms $gate] {
+  if {[$iterm getNet] ne "NULL"} {
+    dict incr nets [[$iterm getNet] getName] 0
   }
+}
+foreach iterm [signal_iterms $spare] {
+  if {[$iterm getNet] ne "NULL"} {
+    dict incr nets [[$iterm getNet] getName] 0
+  }
+}
+dict for {name change} $nets {
+  dict set nets $name [expr {[llength [[$block findNet $name] getITerms]] + $change}]
 }
 
 set output [open $::env(METAL_PATCH) w]
@@ -80,7 +114,8 @@ puts $output "# Check the start database"
 puts $output "expect [$gate getName] $master"
 puts $output "expect [$spare getName] $master"
 puts $output ""
-puts $output [format "# Move the gate's function to the spare, %.1f um away" [um [expr {abs($spare_x - $gate_x) + abs($spare_y - $gate_y)}]]]
+puts $output [format "# Move the gate's function to the spare, %.1f um away. The gate stays placed, its" [um [expr {abs($spare_x - $gate_x) + abs($spare_y - $gate_y)}]]]
+puts $output [format "# output open and its inputs on the nearest cluster's tie-low, %.1f um away." [um $tie_distance]]
 foreach line $lines {
   puts $output $line
 }
