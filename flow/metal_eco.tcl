@@ -308,8 +308,9 @@ if {$antennas > 0} {
       fail "antenna violation on $name, which the patch did not change"
     }
     set net [$block findNet $name]
-    set gates [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    lassign [[lindex $gates 0] getAvgXY] found gate_x gate_y
+
+    # Take the free diode nearest to any gate of the net, which on a long
+    # patch net is the spare's own cluster diode beside its inputs
     set best ""
     set best_distance 1e18
     foreach inst [$block getInsts] {
@@ -317,10 +318,14 @@ if {$antennas > 0} {
       set pin [lindex [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}}] 0]
       if {[$pin getNet] ne "NULL"} continue
       lassign [$pin getAvgXY] found x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$distance < $best_distance} {
-        set best $pin
-        set best_distance $distance
+      foreach gate [$net getITerms] {
+        if {![$gate isInputSignal]} continue
+        lassign [$gate getAvgXY] found gate_x gate_y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best_distance} {
+          set best $pin
+          set best_distance $distance
+        }
       }
     }
     if {$best eq ""} {
