@@ -152,7 +152,7 @@ are ignored. Unused bits read 0.
 ================= =================== ============ ==================================================
 Address           Name                Access       Fields
 ================= =================== ============ ==================================================
-000h              ID                  RO           5652_4301h
+000h              ID                  RO           5652_4301h, bits 7:0 the metal revision (01h)
 001h              CTRL                WO, pulse    bit 0 FRAME_START, bit 1 BIST_START,
                                                    bit 2 CLEAR_ERRORS, reads 0
 002h              STATUS              RO           see below
@@ -169,6 +169,10 @@ Address           Name                Access       Fields
 800h to 9FFh      REFL_MAP            RW when idle {diffuse[15:0], specular[15:0]} of normal index
                                                    (address - 800h)
 ================= =================== ============ ==================================================
+
+ID bits 31:8 are fixed in the logic. Bits 7:0 come from eight tie cells,
+each placed beside a spare tie of the other value, so that a metal-only
+change can set the revision without a new base layer set.
 
 After ``rst_n`` every RW register reads 0, STATUS reads 0 (no frame or BIST
 running, BIST_DONE, both valid flags and both error flags clear) and

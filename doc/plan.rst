@@ -1059,13 +1059,143 @@ The top's cells, 0.151 mm2 after the repair at global route in the trial,
 need 0.30 mm2 of rows at the placement density of 0.5, and the cross with a
 112.32 um vertical arm holds 0.40 mm2 of rows.
 
+Routed estimate
+---------------
+
+The top's global route estimates each net's parasitics from its routed
+layers, and the repair at global route is the last one that may add cells
+freely, so the estimate must read the layers as the extraction does. In
+release 1.2 it did not. The platform's layer figures, which
+``estimate_parasitics -global_routing`` uses, differ from the flow's own
+extraction rules as follows (nominal corner, extracted figures fitted over
+the 2,853 nets of 20 um or more of release 1.2's routed top by
+``scripts/layer_rc_fit.py``):
+
+========== ============ ============ ============ ============
+Layer      Estimate R   Extracted R  Estimate C   Extracted C
+           (ohm/um)     (ohm/um)     (fF/um)      (fF/um)
+========== ============ ============ ============ ============
+Metal2     2.54         0.44         0.169        0.171
+Metal3     1.54         0.44         0.183        0.206
+Metal4     0.63         0.44         0.166        0.168
+Metal5     0.68         0.44         0.086        0.210
+TopMetal1  0            0.011        0            0.131
+Via1-Via4  2 a cut      20 a cut
+========== ============ ============ ============ ============
+
+The estimate also carries no corner scale, where the slow corner's
+extraction is read at 1.11 times its capacitance. Metal5 is therefore read
+at 37% of its slow-corner capacitance, and the long nets of the frame
+register read run on Metal5 along both arms.
+
+The global and the detailed route agree on the route itself. No net of the
+path is longer routed than globally routed, every net over 400 um keeps its
+length within 10% and its main layer, and no net detours. Only the
+parasitics differ. The table lists the nets of
+the worst path, ``u_cfg_port/access_addr[2]`` to
+``u_cfg_port/return_data_q[6]``, in release 1.2 (global route of
+``5_groute.odb`` rerun for the figures, detailed route ``5_route.odb`` with
+``5_route_slow.spef``; R summed over the net, C without pins, slow corner).
+The stage delay runs from the previous driver's output to this driver's
+output. Nets under 100 um are left out.
+
+====================== ======================= ===== ==================== ==== ===== ===== ==================== ==== ===== ===== =====
+Driver                 Net                     GR um GR layers            GR R GR fF DR um DR layers            DR R DR fF GR ns DR ns
+====================== ======================= ===== ==================== ==== ===== ===== ==================== ==== ===== ===== =====
+fanout1133             ``net1130``             173   M3 67% M2 33%        305  24    124   M3 59% M2 38%        416  27    0.33  0.37 
+wire1223               ``net1220``             684   M5 86% M4 11%        506  63    614   M5 89% M3 8%         712  146   0.46  0.82 
+u_cfg_port/_0626_      ``u_cfg_port/_0281_``   151   M3 81% M2 19%        290  25    131   M3 78% M2 18%        399  30    0.32  0.50 
+u_cfg_port/_0639_      ``u_cfg_port/_0291_``   101   M3 71% M2 29%        175  15    72    M3 80% M2 20%        193  20    0.14  0.15 
+u_cfg_port/fanout662   ``u_cfg_port/net659``   166   M3 70% M2 30%        363  28    138   M3 71% M2 29%        562  32    0.37  0.39 
+u_cfg_port/_0669_      ``reg_read``            410   M5 100%              311  36    408   M5 99%               340  117   0.27  0.47 
+wire1163               ``net1160``             598   M5 76% M4 24%        451  63    584   M5 74% M4 23%        518  131   0.44  0.77 
+u_frame_regs/fanout601 ``u_frame_regs/net598`` 259   M2 69% M3 31%        568  39    206   M4 67% M3 20% M2 13% 492  33    0.37  0.36 
+u_frame_regs/fanout600 ``u_frame_regs/net597`` 158   M2 68% M3 32%        277  19    99    M2 40% M4 28% M3 27% 425  21    0.35  0.35 
+u_frame_regs/fanout599 ``u_frame_regs/net596`` 130   M2 67% M3 33%        284  19    92    M2 60% M3 40%        442  20    0.35  0.37 
+u_frame_regs/_185_     ``frame_read_data[6]``  432   M4 80% M3 10% M5 10% 323  67    416   M4 82% M3 9% M5 9%   343  87    0.46  0.54 
+u_return_east/_213_    ``east_data[6]``        202   M3 100%              331  37    202   M3 99%               169  55    0.55  0.75 
+u_return_west/_213_    ``return_data[6]``      194   M3 100%              324  36    192   M3 98%               205  50    0.54  0.70 
+====================== ======================= ===== ==================== ==== ===== ===== ==================== ==== ===== ===== =====
+
+The path read +0.857 ns at global route and -0.974 ns routed. Of the
+1.83 ns, 1.11 ns lie in the stages that drive the three Metal5 nets
+(``net1220``, ``reg_read`` and ``net1160``) and the stages that they feed,
+0.37 ns on the table return bus (``east_data[6]`` and ``return_data[6]``),
+and 0.19 ns in the launching flop and the capturing flop's setup time. ``wire1223`` and ``wire1163``
+are drive-1 buffers that the tree stage's repair inserted for wire length,
+and the repair at global route left them at drive 1 because it read their
+nets at 63 fF. They drive 146 fF and 131 fF routed. The twelve
+``return_data_q`` paths that failed routed by 0.25 to 0.97 ns all read
++0.86 to +1.82 ns at global route, 1.37 to 2.29 ns apart. Extracted against
+estimated capacitance, the median net of over 30 fF reads 1.20 times its
+estimate, one in ten over 2.0 times, and ``reg_read`` 3.3 times.
+
+The top's global route therefore sets each layer's resistance and
+capacitance from the fit, scaled by each corner's capacitance factor
+(``flow/vrc_core/layer_rc.tcl``). On release 1.2's clock-tree database and
+partition views, the global route then reads the path to
+``return_data_q[9]`` at -0.887 ns before its repair, where release 1.2 routed
+it at -0.913 ns, and the repair upsizes the path's wire buffers and gates
+instead of leaving it to the ECO. In the run with margin 0.40 below, nets of
+over 30 fF read a median 0.98 times their estimate routed, one in ten over
+1.15 times, and at most 1.61 times. The rest of the gap is coupling within
+the buses along the arms, which the per-layer figures cannot show. It is
+largest on the table return bus, whose bits run side by side on Metal3
+across the vertical arm, each from a ``sg13g2_nand3_1``, which the kit has
+in no larger size. That bus cost the frame register read 0.22 ns of the
+0.28 ns by which it still routed slower than its global route, so the
+repair at global route aims at 0.60 ns of setup slack (0.30 ns past that
+gap), while the tree stage keeps 0.40 ns.
+
+The same path after the fix (worst frame register read, from
+``u_cfg_port/access_addr[6]`` to ``return_data_q[9]``):
+
+====================== ======================= ===== ==================== ==== ===== ===== =================== ==== ===== ===== =====
+Driver                 Net                     GR um GR layers            GR R GR fF DR um DR layers           DR R DR fF GR ns DR ns
+====================== ======================= ===== ==================== ==== ===== ===== =================== ==== ===== ===== =====
+wire1998               ``net1995``             598   M5 89% M3 7%         637  135   591   M5 88% M3 6%        640  111   0.23  0.22 
+u_cfg_port/_0621_      ``u_cfg_port/_0276_``   166   M3 91% M2 9%         230  36    153   M3 93% M2 7%        228  39    0.16  0.17 
+u_cfg_port/fanout710   ``u_cfg_port/net707``   115   M3 62% M2 38%        464  21    71    M3 55% M2 45%       431  16    0.29  0.28 
+u_cfg_port/_0639_      ``u_cfg_port/_0291_``   101   M3 71% M2 29%        217  18    73    M3 80% M2 20%       193  19    0.17  0.17 
+u_cfg_port/fanout662   ``u_cfg_port/net659``   173   M3 71% M2 29%        491  34    138   M3 69% M2 29%       562  33    0.41  0.40 
+u_cfg_port/_0669_      ``reg_read``            410   M5 100%              381  95    416   M5 96%              383  106   0.45  0.47 
+wire1163               ``net1160``             598   M5 61% M4 24% M3 14% 539  130   581   M5 75% M4 23%       516  129   0.40  0.41 
+u_frame_regs/fanout601 ``u_frame_regs/net598`` 259   M2 69% M3 31%        519  44    204   M4 75% M3 19% M2 6% 471  32    0.38  0.32 
+u_frame_regs/fanout600 ``u_frame_regs/net597`` 158   M2 68% M3 32%        369  22    105   M2 63% M3 37%       347  18    0.38  0.35 
+u_frame_regs/fanout599 ``u_frame_regs/net596`` 137   M2 68% M3 32%        431  23    107   M2 62% M3 38%       488  23    0.48  0.47 
+u_frame_regs/_155_     ``frame_read_data[9]``  454   M4 75% M3 14% M5 11% 429  85    425   M4 75% M5 24%       387  102   0.44  0.48 
+u_return_east/_201_    ``east_data[9]``        245   M3 94% M2 6%         223  53    235   M3 88% M5 9%        264  50    0.69  0.65 
+u_return_west/_201_    ``return_data[9]``      223   M5 74% M3 19% M4 6%  288  46    196   M3 97%              207  53    0.64  0.70 
+====================== ======================= ===== ==================== ==== ===== ===== =================== ==== ===== ===== =====
+
+========================================= ============= ============= ============= ============
+Top on release 1.2's tree and views       Global route, Global route, Routed,       Final
+                                          before repair repaired      before ECO
+========================================= ============= ============= ============= ============
+release 1.2, platform layer figures       +0.331        +0.331        -0.974        +0.253
+layer figures as extracted, margin 0.40   -0.887        +0.399        +0.327        +0.195
+layer figures as extracted, margin 0.60   -0.887        +0.457        +0.462        +0.323
+========================================= ============= ============= ============= ============
+
+The table gives setup WNS in ns at the slow corner in func mode. Release 1.2
+failed 12 endpoints routed, and the two trials none at any stage. At global route before the repair, release 1.2's worst path was
+a scan input; the frame register read read +0.857 ns there. Routed before
+the ECO, the frame register read reads +0.327 ns at margin 0.40 and
++0.469 ns at margin 0.60, and both runs hold +0.224 and +0.230 ns at the
+slow corner and -0.002 and -0.001 ns at the fast corner on the
+``pix_data[23]`` output, which the ECO repairs (release 1.2 read -0.003 ns
+there). In both trials the final worst path is no longer the frame
+register read (+0.33 and +0.47 ns final) but ``pix_ready`` into
+``u_pix_collect``, where the ECO's hold repair to 0.06 ns put a
+``sg13g2_dlygate4sd3_1`` of 0.61 to 0.64 ns on the input.
+
 Utilization
 -----------
 
 Partition utilization is the standard-cell area (taps, clock tree and repair
 buffers included, fill and decap excluded) over the area of the placement
 rows, which is the core less the macros, their halos and any hard placement
-blockage. The target is 56% on the final layout. Sign-off's
+blockage. Spare cells count as cells. The target is 56% on the final layout. Sign-off's
 ``utilisation_pct``, which counts cells and macros over the whole core, is
 reported beside it.
 
