@@ -71,20 +71,29 @@ proc find_iterm {path line_number} {
   return $iterm
 }
 
-# Move a pin to a net, or leave it open. Spare cells are dont_touch, which
-# the database enforces on their pins too, so the flag is lifted for the edit
-# and set again: a spare in use still must not be resized.
+# Move a pin to a net, or leave it open. Spare cells and the clusters' tie
+# nets are dont_touch, which the database enforces on their pins too, so each
+# flag is lifted for the edit and set again: a spare in use still must not be
+# resized, nor a tie net buffered.
 proc touch_pin {iterm nets} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
+  set objects [list [$iterm getInst]]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend objects [$iterm getNet]
+  }
+  lappend objects {*}$nets
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   foreach net $nets {
     $iterm connect $net
   }
-  $inst setDoNotTouch $kept
+  foreach object $objects flag $kept {
+    $object setDoNotTouch $flag
+  }
 }
 
 set input [open $patch_file]
