@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/vrc_core/backend.tcl
 source $::env(FLOW_DIR)/vrc_core/protect.tcl
 source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/vrc_core/supply_reach.tcl
 
 load_stage $build_dir/3_place.odb
 read_flow_constraints
@@ -150,6 +151,7 @@ read_flow_constraints
 # Repair the clock pins over the constraints' transition limit, less a margin
 repair_clock_slew [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}] \
   [concat $cts_buffers $cts_root_buffer] -placement
+place_near_rail_feeds $feed_reach_masters $feed_reach
 detailed_placement
 estimate_parasitics -placement
 
