@@ -16,16 +16,14 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # transition limit at placement, as in the partition
 set clock_slew_margin 20
 
-# Cells of these masters are moved within this reach (um) of the via stacks
-# that feed both their rails (flow/vrc_core/supply_reach.tcl). The list is
-# empty, so the pass moves nothing. In release 1.3's first run two slew
-# repeaters (sg13g2_buf_16) on one rail 50 um east of the vertical arm's
-# stacks dropped VDD 11.1 mV, 1.03%, where the rest of the arm read 7.6 to
-# 8.6 mV. A trial of the top from that run's placement with every
-# sg13g2_buf_16 in the list (4 threads) moved 103 of 147, some by over
-# 300 um, and read 0.904%, with one of the two repeaters still 42 um from
-# the stacks, so the pass is not yet fit to turn on.
-set feed_reach_masters {}
+# The clock slew repeaters are moved within this reach (um) of the via
+# stacks that feed both their rails (flow/vrc_core/supply_reach.tcl). In
+# release 1.3's first run two of them (sg13g2_buf_16), placed over u_pipe1
+# and legalized to the east edge of the vertical arm, 50 um from its stacks,
+# dropped VDD 11.1 mV, 1.03%, where the rest of the arm read 7.6 to 8.6 mV.
+# A trial of the top from that run's placement with this pass (4 threads)
+# read 0.824% (8.89 mV).
+set feed_reach_cells {clkslew_*}
 set feed_reach 20.0
 
 # The partitions' clock pins are balanced by the tree builder against the

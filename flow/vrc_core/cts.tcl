@@ -151,7 +151,7 @@ read_flow_constraints
 # Repair the clock pins over the constraints' transition limit, less a margin
 repair_clock_slew [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}] \
   [concat $cts_buffers $cts_root_buffer] -placement
-place_near_rail_feeds $feed_reach_masters $feed_reach
+place_near_rail_feeds $feed_reach_cells $feed_reach
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,13 +1,16 @@
-# Keep the largest clock buffers near the points where their rails are fed
+# Keep the clock slew repeaters near the points where their rails are fed
 #
 # The cross's Metal1 rails reach TopMetal1 only through the via stacks where
 # a strap crosses them: down the middle of the vertical arm, and every 120 um
-# across the horizontal arm. The rails are 0.44 um wide, so a buffer that
-# draws the current of a long clock net 50 um along a rail from the nearest
-# stack drops several mV more than its neighbours. Each cell of the masters
-# named is moved along its row to midway between the nearest VDD and VSS via
-# stacks on its own rails, where those lie farther than the reach, and is
-# legalized by the next detailed placement.
+# across the horizontal arm. The slew repair puts a repeater halfway to the
+# far loads of a net, which at the top often lies over a partition, and the
+# legalizer then moves it to the nearest row, at the arm's edge: the point of
+# the rails farthest from the stacks. The rails are 0.44 um wide, so a
+# repeater of drive 16 there drops several mV more than its neighbours. Each
+# cell named by the patterns is moved along its row to midway between the
+# nearest VDD and VSS via stacks on the rails within a row height of it,
+# where those lie farther than the reach, and is legalized by the next
+# detailed placement.
 
 # Points where a supply net's rails reach its straps: the centre of each
 # Metal1-to-Metal2 via of its grid, as x and y
@@ -45,16 +48,17 @@ proc nearest_feed {feeds x y0 y1} {
   return $best
 }
 
-proc place_near_rail_feeds {masters reach} {
+proc place_near_rail_feeds {patterns reach} {
   set block [ord::get_db_block]
   set vdd [rail_feeds VDD]
   set vss [rail_feeds VSS]
-  set margin [dbu 0.5]
+  set margin [dbu 4.0]
   set limit [dbu $reach]
   set moved 0
   set checked 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $masters || [$inst isFixed]} continue
+    set name [$inst getName]
+    if {[$inst isFixed] || ![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
     incr checked
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -70,6 +74,6 @@ proc place_near_rail_feeds {masters reach} {
     $inst setLocation $target [$box yMin]
     incr moved
   }
-  puts "supply reach: $moved of $checked cells of [join $masters {, }] moved within $reach um of both rail feeds"
+  puts "supply reach: $moved of $checked cells named [join $patterns {, }] moved within $reach um of both rail feeds"
   return $moved
 }
