@@ -10,8 +10,10 @@ with its failing case. The fix is now part of *vrc_core volume ray-casting
 core* and *vrc_core interface*. Rows R9 to R12 were found in a second reading
 of the plan while the specification was written. Rows R13 to R17 were found
 in a review of the change that was to narrow the vertical arm after release
-1.0, and rows R18 and R19 in a review of release 1.2's change, which moved
-the partition's table, BIST and scan pins and the register port's read-back.
+1.0, rows R18 and R19 in a review of release 1.2's change, which moved
+the partition's table, BIST and scan pins and the register port's read-back,
+and rows R20 to R24 in a review of release 1.3's change, which added spare
+cells, the metal revision field, decap and the metal-only stage.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -317,3 +319,77 @@ run that covers each fault.
        trials*, section *Release 1.2 arrangement* (no overflow, no router
        violations), and the top's IR drop and ``make verify-channels`` in
        the release 1.2 run
+   * - R20
+     - The kit's decap cells are spacer cells in its LEF, the same class as
+       fill. Decap inserted before detailed routing would be removed by the
+       antenna rounds and by both ECO rounds, which call
+       ``remove_fillers`` and refill with plain fill cells, so the final
+       databases would carry no decap and a stated nF figure would be
+       false.
+     - high
+     - Every stage that removes fill before a detailed route inserts decap
+       again before that route (``flow/decap.tcl``, from the route stage's
+       antenna rounds and both ECO rounds), and the figure is taken from
+       the final database.
+     - ``make verify-decap`` in the release 1.3 run: the partition holds 24,773 ``sg13g2_decap_8`` and 5,322
+       ``sg13g2_decap_4`` (0.974 nF) and the top 16,022 and 1,539
+       (0.596 nF) in the final databases, and sign-off's DRC passed on both
+       GDS files with the decap in
+   * - R21
+     - A trial netlist whose ID reads 5652_4302h fails the locked bench,
+       which checks 5652_4301h in the gate simulation of the final netlist,
+       and fails equivalence with the release netlist. The revision sits in
+       the top, so the partition's trial would patch nothing.
+     - high
+     - The trial patch in each level rebuilds one existing control gate
+       from a spare in another cluster, so the function, every bench and
+       equivalence hold, and its sign-off checks the frozen base layers. A
+       metal release that changes the function, the revision included, is
+       a change of its own, with the RTL and the bench patched together.
+     - the metal-only trial's sign-off on each level
+       (``signoff/vrc_pipe_metal.toml``, ``signoff/vrc_core_metal.toml``)
+       on release 1.3's first run: SIGNOFF PASS on the partition (30 checks, ``frozen`` and
+       ``equiv`` among them). The top's trial passed ``frozen``, ``equiv``,
+       the benches and every other check but ``ir``, whose 1.032% it takes
+       from the release run's top (*Release 1.3 run*)
+   * - R22
+     - A spare flop with tied clock and scan pins is a scan cell outside
+       every chain, so the scan check's count of the level's scan flops
+       exceeds the chains' length and fails. A flop whose clock pin is tied
+       has no clock, which the flow's and sign-off's constraint checks
+       report as an unclocked register.
+     - high
+     - Spare flops are the non-scan ``sg13g2_dfrbp_1``. Their clock pins
+       join the clock port that clocks the nearest registers before the
+       tree is built, and their data and reset pins are tied. The placed
+       scan check counts them apart.
+     - ``make verify-scan`` on both final layouts and sign-off's
+       ``constrained`` and ``clocks`` checks in release 1.3's first run:
+       4 and 19 chains shifted through, the spare flops counted
+       apart, and ``constrained`` and ``clocks`` passed on both levels
+   * - R23
+     - A patch net of about 150 um from a spare's NAND2 input to an
+       existing net can exceed the antenna ratio of a 0.24 um2 gate, and
+       the flow's only repair adds diodes and refills rows, which changes
+       the base layers that the frozen check holds.
+     - medium
+     - Every cluster holds two antenna diodes. The metal-only stage
+       repairs a violation first by a jump to a higher metal near the gate,
+       then with the nearest free cluster diode, and stops on a violation
+       on a net that the patch did not change.
+     - sign-off's antenna check on the trial's layouts: no violation on either level, with no cluster diode used,
+       and 0 antenna violations after the stage's first route
+   * - R24
+     - The top's registers run along about 1,000 um of each stretch of the
+       vertical arm and 1,150 um of the west arm, so clusters of about
+       300 um reach each cannot cover them with ten.
+     - medium
+     - The top's spare count follows from the 150 um coverage, not from a
+       share of the cells: sites are chosen until every register lies
+       within 145 um of one.
+     - ``make verify-spares`` on both final layouts and
+       ``make verify-spares-refuses`` (one cluster removed) in release
+       1.3's first run: every register within 139.6 um (partition, 28
+       clusters) and 142.5 um (top, 19 clusters) of a cluster, and with
+       ``spare_24`` removed 217 partition registers over 150 um, which the
+       check refuses

@@ -94,17 +94,25 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.0 and 67.4 mA
-north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.1 and 70.0 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 83.4 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 86.4 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 41.5 and 38.7 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.8 and 41.0 mA
+north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.2 mA
+north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.2 and 69.6 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.4 and 83.5 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.5 and 86.6 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.2 and 40.3 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     42.0 and 41.2 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.3 mW at the slow corner, which is 386.9 mA
-per rail at 1.25 times that power.
+335.65 mW at the slow corner, which is 388.5 mA per rail at 1.25 times that
+power. The tap currents are from the static IR analysis of the first
+release 1.3 run (``make verify-ir-taps``).
+
+The block carries its own decap in the rows' free space: 0.974 nF in each
+partition and 0.596 nF in the cross, 4.49 nF in all, small-signal at 1.2 V
+from a simulation of the kit's decap cells with its typical models, so an
+estimate. At the virus power the block draws 2.59 nC a cycle, and the decap
+holds 5.39 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
+(*vrc_core volume ray-casting core*, section *Decap*).
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
 the taps to every cell. It is shared 1.25% to the top level and 0.75% to the
@@ -173,9 +181,37 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.89 ns    1.20 ns
-cfg_clk  0.93 ns    0.38 ns
+clk      2.96 ns                      1.25 ns
+cfg_clk  0.66 ns                      0.27 ns
 ======== ============================ ============================
+
+These are sign-off's mean clock arrivals over the block's registers of each
+clock, in the first release 1.3 run.
+
+Clock latency that the views assume
+-----------------------------------
+
+Every view of the block takes each clock as ideal at the block's own clock
+pin, with no source latency: the Liberty models' arcs and checks count from
+the edge at ``clk`` or ``cfg_clk``, and the block's clock tree lies inside
+them. The latency of your chip's tree up to the pin is yours, and adds to
+every arc as for any macro, so you check it against the partner registers
+outside, not against a figure inside the block.
+
+Inside the block the same holds one level down. The partition's views
+count from the partition's ``clk`` pin. In the first release 1.3 run the
+top's tree reaches the four partitions' ``clk`` pins 0.981 to 0.993 ns
+after the block's ``clk`` pin at the slow corner (0.513 to 0.524 ns at the
+fast corner), the partitions' registers lie 0.821 to 2.106 ns (0.372 to
+0.930 ns) behind their pin by the views, and the top's own 1,160 registers
+on ``clk`` average 3.144 ns (1.461 ns) after the block's pin, from the tree
+stage's report. The top's port budgets count from that mean, and those on
+``clk`` are tightened by 0.30 ns where the partitions are read as views,
+since the views hide the partitions' registers from the mean. ``make
+verify-views-flat`` compares sign-off on the views with flat timing port by
+port, and no port read more slack through the views than flat in that run.
+If your flow times the block flat, with the partitions' netlists and
+parasitics, it needs none of these margins.
 
 Resets
 ======
@@ -303,6 +339,114 @@ Bits 31 to 20 read 0. BIST_RESULT and BIST_DONE hold until the next accepted
 BIST_START or ``rst_n``. *vrc_core interface*, section *Memory BIST*, gives
 the march and the pattern that it leaves.
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells for a change in the metal layers
+alone. Every cluster holds the same 14 cells, 161.5 um2: two
+``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, one ``sg13g2_o21ai_1``, two
+``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1``, one
+``sg13g2_buf_4``, one ``sg13g2_dfrbp_1``, one ``sg13g2_tiehi``, one
+``sg13g2_tielo`` and two ``sg13g2_antennanp``. The cells of cluster NN are
+named ``spare_NN_<role>`` (``nand2_0``, ``nand2_1``, ``nor2_0``, ``o21ai``,
+``inv_0``, ``inv_1``, ``mux2``, ``a21oi``, ``buf4``, ``flop``, ``tiehi``,
+``tielo``, ``diode_0``, ``diode_1``), and its tie nets ``spare_NN_one`` and
+``spare_NN_zero``. The gates' inputs are on the tie nets (NAND2, MUX2 and
+O21AI high, the rest low), their outputs are open, and the gates and tie
+nets are ``dont_touch``. The flop's clock is on the clock of the registers
+nearest to it (in the partition always ``clk``), its D low and RESET_B
+high. Every register of each level lies within 150 um of a cluster's
+centre. A change is a patch of pin connections (``eco/README.rst``),
+applied to a level's final database by ``flow/metal_eco.tcl`` and signed
+off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
+
+The places below are the centres of each cluster's cells in the first
+release 1.3 run (``make verify-spares`` lists them), in each level's own
+coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
+(19.20, 1175.58) um unturned (R0), ``u_pipe1`` at (1652.16, 1175.58)
+mirrored about the y axis (MY), ``u_pipe2`` at (1652.16, 18.90) turned by
+180 degrees (R180) and ``u_pipe3`` at (19.20, 18.90) mirrored about the x
+axis (MX), each placed by the lower left corner of its outline.
+
+The partition's 28 clusters:
+
+========== ========== ========== ============
+Cluster    x (um)     y (um)     w x h (um)
+========== ========== ========== ============
+spare_00   1009.9     121.0      22.1 x 30.2
+spare_01   1222.3     291.1      34.1 x 22.7
+spare_02   1176.0     504.6      23.0 x 26.5
+spare_03   1087.7     763.6      28.8 x 30.2
+spare_04   536.9      1001.7     25.4 x 30.2
+spare_05   1393.4     85.0       20.2 x 18.9
+spare_06   747.4      642.6      23.0 x 22.7
+spare_07   571.2      196.6      31.7 x 30.2
+spare_08   306.2      584.0      25.0 x 41.6
+spare_09   128.6      909.1      27.8 x 18.9
+spare_10   501.4      580.2      28.3 x 34.0
+spare_11   839.3      824.0      23.5 x 22.7
+spare_12   126.5      258.9      25.4 x 34.0
+spare_13   1401.4     776.8      24.5 x 18.9
+spare_14   1197.1     94.5       22.1 x 22.7
+spare_15   827.8      68.0       23.5 x 22.7
+spare_16   354.0      251.4      67.7 x 18.9
+spare_17   1435.9     281.6      27.4 x 26.5
+spare_18   352.6      911.0      20.6 x 22.7
+spare_19   698.4      1018.7     24.0 x 18.9
+spare_20   103.0      591.6      31.2 x 26.5
+spare_21   588.0      28.4       22.1 x 18.9
+spare_22   1419.8     516.0      20.2 x 18.9
+spare_23   803.0      455.5      37.4 x 34.0
+spare_24   996.2      334.5      24.5 x 26.5
+spare_25   983.0      612.4      24.0 x 22.7
+spare_26   733.0      311.9      30.7 x 26.5
+spare_27   1248.7     706.9      22.6 x 22.7
+========== ========== ========== ============
+
+The cross's 19 clusters:
+
+========== ========== ========== ============
+Cluster    x (um)     y (um)     w x h (um)
+========== ========== ========== ============
+spare_00   1605.4     931.8      27.4 x 18.9
+spare_01   1514.4     1152.9     25.9 x 22.7
+spare_02   1587.1     2164.1     25.4 x 18.9
+spare_03   91.7       1145.3     94.1 x 30.2
+spare_04   1616.9     1840.9     24.5 x 22.7
+spare_05   1595.0     155.0      30.7 x 30.2
+spare_06   409.9      1141.6     28.8 x 22.7
+spare_07   1106.9     1156.7     30.7 x 30.2
+spare_08   1591.7     1496.9     32.6 x 22.7
+spare_09   751.7      1143.5     24.0 x 26.5
+spare_10   267.4      1162.3     20.2 x 18.9
+spare_11   1616.9     1661.3     19.7 x 18.9
+spare_12   1602.5     691.7      26.4 x 30.2
+spare_13   1353.8     1154.8     31.2 x 26.5
+spare_14   583.4      1141.6     47.5 x 22.7
+spare_15   1594.1     2001.5     27.8 x 18.9
+spare_16   1585.7     434.7      25.4 x 30.2
+spare_17   938.6      1137.8     33.1 x 15.1
+spare_18   1612.6     1345.7     21.6 x 22.7
+========== ========== ========== ============
+
+ID bits 7:0, the metal revision (01h), come from eight tie cells in the
+register port, ``u_cfg_port/u_metal_rev/g_bit[N].g_one.u_tie`` or
+``g_zero.u_tie``. Beside each lies a spare tie of the other value, so that
+a metal-only change can set any revision by moving the bit's load to it:
+
+=========== ========== ========== ================
+Spare tie   x (um)     y (um)     Master
+=========== ========== ========== ================
+spare_rev_0 911.0      1160.5     ``sg13g2_tielo``
+spare_rev_1 919.2      1141.6     ``sg13g2_tiehi``
+spare_rev_2 833.3      1164.2     ``sg13g2_tiehi``
+spare_rev_3 907.7      1164.2     ``sg13g2_tiehi``
+spare_rev_4 831.4      1164.2     ``sg13g2_tiehi``
+spare_rev_5 888.5      1168.0     ``sg13g2_tiehi``
+spare_rev_6 836.6      1160.5     ``sg13g2_tiehi``
+spare_rev_7 831.8      1156.7     ``sg13g2_tiehi``
+=========== ========== ========== ================
+
 Hand-off views
 ==============
 
@@ -374,18 +518,27 @@ views against flat timing.
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
-sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.037%, 0.045%         0.815%, 0.782%
-worst setup and hold slack      +0.379 ns, +0.079 ns   +0.213 ns, +0.060 ns
-power at the virus workload     80.82 mW               334.3 mW
+sign-off verdict                SIGNOFF PASS           SIGNOFF FAIL (ir)
+static IR drop, VDD and VSS     0.154%, 0.048%         1.032%, 0.707%
+worst setup and hold slack      +0.643 ns, +0.079 ns   +0.160 ns, +0.062 ns
+power at the virus workload     80.96 mW               335.65 mW
+decap                           0.974 nF               0.596 nF
+spare clusters                  28                     19, and 8 revision
+                                                       spare ties
 own checks that fail            none                   none
 =============================== ====================== ======================
 
-The figures are from the run of release 1.2, commit e374eef (*Release 1.2
-run* in runs/), which rebuilt both levels from a clean checkout and passed
-sign-off on both, under the release bars too, with all 20 own checks. The
-channel limit, which release 1.1 missed, is met, and the top's sign-off on
-the partition views reads no more slack than flat timing at any port.
+The figures are from the first run of release 1.3, commit ed6163e
+(*Release 1.3 run* in runs/), which rebuilt both levels from a clean
+checkout. The partition is signed off, under the release bars too. The top
+failed one sign-off check: its static VDD drop reads 1.032% against the 1.0%
+limit, at two clock slew repeaters at the east edge of the vertical arm,
+and a change in the tree stage that moves the slew repeaters next to their
+rails' via stacks awaits its release run. All 23 own checks passed,
+among them the IR sum of both levels, which holds every partition cell and
+the top's own cells within 1.6%. Until a release 1.3 run signs the top off,
+the signed-off block is release 1.2, commit e374eef, which has no spare
+cells, no revision field and no decap.
 
 Some limits of the design do not depend on the release run:
 

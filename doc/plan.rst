@@ -1362,6 +1362,51 @@ rail, or about 52 mA per tap.
 ``make verify-ir-sum`` adds the two levels' drops for every partition cell
 and also holds the top's own cells to the same 1.6%.
 
+Decap
+-----
+
+The power-virus load switches every multiplier and the five macros of each
+partition in the same cycle, so both levels store charge beside the logic
+in the kit's decap cells, ``sg13g2_decap_8`` and ``sg13g2_decap_4``. They
+go into the rows' free space after the clock tree and the repair at global
+route, before the detailed route (``flow/decap.tcl``). ``insert_decap``
+places them first in the gaps nearest the grid's worst drop, from the
+grid's own analysis at the slow corner, and every gap that is left takes a
+decap cell where one fits and plain fill where none does.
+
+The kit's decap cells are spacer cells, the same class as fill, so every
+stage that takes fill out before a detailed route (the antenna rounds and
+both ECO rounds) puts decap in again before its own route. The supply
+netlist keeps them, so LVS and the power analysis see them. The kit's
+documents give no capacitance for these cells, so it is taken from a
+simulation of each cell's netlist with the kit's transistor models at the
+typical corner and 1.2 V (``verify/decap_cap.cir``, run by ``make
+verify-decap``): 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
+``sg13g2_decap_4``, small-signal between VDD and VSS. These are estimates
+from the typical model only.
+
+``make verify-decap`` counts the cells in each final database and sets
+the sum against the charge that the level draws from the supply in one
+cycle at the power-virus power, P / (V f). In the first release 1.3 run (ed6163e):
+
+============= ============= ============= ========== ================ ===============
+Level         decap_8       decap_4       Decap      Virus power      Charge a cycle
+============= ============= ============= ========== ================ ===============
+vrc_pipe      24,773           5,322           0.974 nF    80.96 mW          0.625 nC
+vrc_core      16,022           1,539           0.596 nF    335.65 mW          2.590 nC
+============= ============= ============= ========== ================ ===============
+
+The charge a cycle is the power over the slow corner's 1.08 V and
+120 MHz. The partition's decap holds 1.169 nC at 1.2 V, 1.87 cycles of its
+own charge. The top's figure counts the four partitions, each with its own
+decap; its own cells draw 11.8 mW, 0.091 nC a cycle, against 0.715 nC in
+its decap. The decap fills 90.4% of the partition's free row space and
+95.2% of the top's, and the rest takes plain fill where no decap cell
+fits. Its leakage, 22.0 uW in the partition and 13.5 uW in the top by the
+same simulation, is in the power and IR analyses, which read every cell of
+the final database. Sign-off's DRC passed on both levels with the decap in
+(*Release 1.3 run*, first run).
+
 Sizes
 =====
 
@@ -1412,6 +1457,158 @@ placed                                            433,919        128,552
 
 The final estimate includes about 400 hold cells per partition at the macro
 pins.
+
+Spare cells and metal-only changes
+==================================
+
+Release 1.3 readies both levels for a change in the metal layers alone:
+clusters of spare cells that such a change can wire up, a revision field
+that it can set, and a flow stage that applies a written patch to a level's
+final database.
+
+Spare clusters
+--------------
+
+Each cluster holds 14 cells, 161.5 um2, placed in three rows:
+
+============================ =============== ===============================================
+Cells                        Count           Connection
+============================ =============== ===============================================
+``sg13g2_nand2_1``           2               inputs on the cluster's tie-high net
+``sg13g2_nor2_1``            1               inputs on the cluster's tie-low net
+``sg13g2_o21ai_1``           1               inputs on the tie-high net, a NOR2 with B1 high
+``sg13g2_inv_1``             2               input on the tie-low net
+``sg13g2_mux2_1``            1               inputs on the tie-high net
+``sg13g2_a21oi_1``           1               inputs on the tie-low net
+``sg13g2_buf_4``             1               input on the tie-low net
+``sg13g2_dfrbp_1``           1               clock on its domain's clock net, D low,
+                                             RESET_B high
+``sg13g2_tiehi``             1               drives the cluster's tie-high net
+``sg13g2_tielo``             1               drives the cluster's tie-low net
+``sg13g2_antennanp``         2               open, for a patch net's antenna
+============================ =============== ===============================================
+
+Outputs are open. The gates and the two tie nets are ``dont_touch``, so no
+repair resizes, buffers or removes them. The flop is not, since the tree
+builder cannot move a ``dont_touch`` sink (ODB-0370). It is the non-scan
+reset flop, so it joins no scan chain, and its clock pin joins the clock
+port that clocks the registers nearest to it before the tree is built, so
+that the tree balances it and no register is left unclocked. The scan
+check counts the spare flops apart, and the flow reports spares apart from
+the function's cells. Spares count in the row utilization.
+
+The mix is the plan's, checked against the cell histogram of the control
+logic (``scripts/control_histogram.py``: the BIST, the compositor's and
+shading's control registers and their fan-in, the sequencer and the
+register port). O21AI is as common there as NOR2, so one NOR2 of the plan
+is an O21AI, which with B1 high is a NOR2, for 1.8 um2 more a cluster. In
+the synthesis netlists of the first release 1.3 run (ed6163e), counting
+every cell of the BIST, the sequencer and the register port and the cones
+of the compositor's and shading's control registers:
+
+=============== ======= ===================== =================
+Class           Cells   Share of 2,003 gates  Cluster (9 gates)
+=============== ======= ===================== =================
+NAND2           468     23.4%                 2 (22%)
+inverter        296     14.8%                 2 (22%)
+NOR2            253     12.6%                 1 (11%)
+O21AI           234     11.7%                 1 (11%)
+buffer          136     6.8%                  1 (11%)
+MUX2            125     6.2%                  1 (11%)
+NAND3, NAND4    122     6.1%                  none
+AOI21           105     5.2%                  1 (11%)
+NOR3, NOR4      93      4.6%                  none
+XOR, XNOR       82      4.1%                  none
+other AOI, OAI  76      3.8%                  none
+flop            585                           1
+=============== ======= ===================== =================
+
+The clusters are placed at the start of detailed placement, after global
+placement, by query of the placed registers (``flow/spare_sites.py``). A
+greedy cover chooses sites on registers until every register lies within
+145 um of a site and every control register within 100 um, and each site
+then moves towards its farthest register. The 145 um leaves 5 um of the
+150 um limit to the legalizer, which then places the clusters with the
+rest. The stage fails if any register lies more than 150 um from the centre
+of every cluster's cells, and ``make verify-spares`` checks the same on
+both final layouts, with ``make verify-spares-refuses`` seen to fail on a
+layout with one cluster removed. Distances are straight lines from the
+register's centre. In the release 1.3 run:
+
+========= ======== ============== ======= ========== ========= ===================
+Level     Clusters Revision ties  Cells   Area (um2) Registers Farthest register
+========= ======== ============== ======= ========== ========= ===================
+vrc_pipe  28       none           392     4,521.5    4,439     139.6 um
+vrc_core  19       8              274     3,126.2    1,278     142.5 um
+========= ======== ============== ======= ========== ========= ===================
+
+The partition's clusters take 0.51% of its rows. The top's 19 spare flops
+are 16 on ``clk`` and 3 on ``cfg_clk``. *vrc_core integration*, section
+*Spare cells*, lists each cluster's place.
+
+Metal revision
+--------------
+
+ID bits 7:0 are the metal revision, 01h in release 1.3, from
+``vrc_metal_rev`` in the register port: one kit tie cell per bit, its value
+the parameter ``REVISION``. The flow keeps the eight cells through the tie
+repair, and places a spare tie of the other value beside each
+(``spare_rev_0`` to ``spare_rev_7``), next to the register port's read
+mux. A metal-only change sets any revision by moving a bit's load to the
+spare tie. Simulation of the RTL reads the parameter as constants, and the
+bench and the netlists read ID as 5652_4301h.
+
+Metal-only stage
+----------------
+
+``flow/metal_eco.tcl`` applies a patch in ``eco/`` (format in
+``eco/README.rst``) to a level's final database and writes a new final
+database, DEF, GDS and views in ``build/metal/<level>/``. It moves no
+cell: it reconnects pins, destroys the wires of the nets whose pins
+changed, routes them incrementally over the existing fill and decap, checks
+antennas and repairs a violation by a jump to a higher metal near the gate,
+or else with the nearest free cluster diode, and refuses a patch that
+changes a cell, leaves a net with two drivers or none, or breaks the
+fanout limit. The sign-off configurations ``signoff/vrc_pipe_metal.toml``
+and ``signoff/vrc_core_metal.toml`` add ``[frozen]`` with the release's
+final database as the start, keeping the base layers, pins, ports and
+outline.
+
+The stage was tried on release 1.3's final databases. In each level the
+trial patch rebuilds one gate of the control logic from a spare of the same
+kind in the second-nearest cluster, so the function, the benches and the
+equivalence with the release's netlist hold. The replaced gate stays placed
+with its output open and its inputs on the nearest cluster's tie-low. The
+trial is recorded, not released:
+
+============================== ================================ ================================
+Item                           vrc_pipe                         vrc_core
+============================== ================================ ================================
+gate rebuilt                   ``u_back/u_bist/_0656_``, a      ``u_seq/_0711_``, a NAND2 of
+                               NAND2 of the BIST                the sequencer
+spare used, distance           ``spare_03_nand2_0``, 140.1 um   ``spare_02_nand2_1``, 138.6 um
+gate's inputs moved to         ``spare_25_zero``, 99.7 um       ``spare_15_zero``, 27.5 um
+pin edits                      6                                6
+cells added, removed, moved    none (sign-off's ``frozen``)     none (sign-off's ``frozen``)
+nets rerouted                  5                                5
+changed net with most wire     ``u_back/u_bist/phase[4]``,      ``u_seq/ray[4]``, 158.5 um, of
+                               270.8 um, of it 102.5 on Metal4  it 138.6 on Metal4
+antenna                        no violation, no diode used      no violation, no diode used
+router violations              0                                0
+slack through the changed nets setup 3.73 ns, hold 0.33 ns      setup 0.94 ns, hold 0.30 ns
+stage time on 4 threads        787 s                            178 s
+sign-off                       SIGNOFF PASS, 30 checks: setup   SIGNOFF FAIL on ``ir`` alone
+                                                                (1.032%, from the run); the
+                                                                other 30 checks pass: setup
+                                                                +0.160 ns, hold +0.062 ns
+                               +0.642 ns, hold +0.079 ns
+============================== ================================ ================================
+
+Both patches were drafted with ``flow/metal_patch.tcl`` on the first
+release 1.3 run's final databases (ed6163e, 8 threads), and name its cells
+and nets, so they hold for a build of that commit on 8 threads. The trial's
+sign-off figures are in ``runs/signoff.csv`` as ``vrc_pipe_metal`` and
+``vrc_core_metal`` (*Release 1.3 run*).
 
 Verification
 ============

@@ -2,34 +2,43 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz.
 
-![vrc_core final layout of release 1.2: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of release 1.3's first run: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Release 1.2 is commit e374eef, and its run is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and runs/signoff.csv. It narrows the top's vertical arm from 240 um to 112.32 um, so that every plain channel between the partitions stays within 50 um: the partition's table, BIST and scan pins moved to its south edge, the register port's read-back is merged on each side of the arm, and the frame registers sit beside the sequencer. The die shrank from 7.642 to 7.348 mm2. `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 20 of the project's own checks in that run passed.
+| release | commit | what it brought | sign-off | record |
+|---|---|---|---|---|
+| 1.0 | 486322a | first release, 240 um vertical arm | SIGNOFF PASS on both levels; channel check failing | [runs/signoff_release.rst](runs/signoff_release.rst) |
+| 1.1 | 9f5cb66 | clock-path transition limit with trees built to it, measured partition timing views | SIGNOFF PASS on both levels, also `--release`; channel check failing | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | e374eef | 112.32 um vertical arm, every channel within 50 um | SIGNOFF PASS on both levels, also `--release`, all 20 own checks | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | not yet: first run ed6163e | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | vrc_pipe SIGNOFF PASS, also `--release`; vrc_core SIGNOFF FAIL on static IR (1.032% VDD against 1.0%); all 23 own checks pass | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
-| target | specification | measured (release 1.2) | run |
+Release 1.2, commit e374eef, is the signed-off release: `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 20 of the project's own checks in that run passed. Its figures are in [runs/release_1_2.rst](runs/release_1_2.rst). Release 1.3 is not yet signed off. Its first run, at commit ed6163e, gave SIGNOFF PASS on the partition, also under `--release`, and failed the top on one check, static IR drop (below); every other check of both levels and all 23 own checks passed. Release 1.0 and 1.1 stay buildable from their commits, and so does 1.2.
+
+The table gives the first release 1.3 run (ed6163e, [runs/release_1_3.rst](runs/release_1_3.rst), runs/signoff.csv).
+
+| target | specification | measured (release 1.3, first run) | run |
 |---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.379 ns, hold +0.079 ns; vrc_core setup +0.213 ns, hold +0.060 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.213 ns setup and +0.063 ns hold, its boundary paths +0.571 ns and +0.131 ns, shift +1.179 ns; the partition +0.379 ns and +0.079 ns. No top port reads more slack through the partition views than flat in any mode at either corner; the clk outputs read 0.165 ns less at the slow corner | `make verify-flat-sta`, `make verify-views-flat` |
-| clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.289 ns at slow and 0.187 ns at fast at the class table's clock pin; flop clock pins 0.132 and 0.062 ns | `make verify-clock-slew` |
+| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.643 ns, hold +0.079 ns; vrc_core setup +0.160 ns, hold +0.062 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.160 ns setup and +0.062 ns hold, its boundary paths +0.615 ns and +0.135 ns, shift +2.722 ns; the partition +0.645 ns and +0.078 ns. No top port reads more slack through the partition views than flat in any mode at either corner | `make verify-flat-sta`, `make verify-views-flat` |
+| clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.210 ns at slow and 0.130 ns at fast at the SRAM clock pins; flop clock pins 0.133 and 0.060 ns | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
 | pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | `signoff run` bench and gatesim |
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90.0%; partition 90.0% and 80.0% by the main bench alone, which binds at release | `signoff run` mutants |
-| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,238 placed | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,641 at synthesis, 7,867 placed | vrc_core sign-off |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,589 placed, 392 of them spares | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,251 placed, 274 of them spares | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | `signoff run` goals |
-| partition row utilization | 56% | 55.7% on the final layout (65.2% as sign-off's utilisation_pct) | `make verify-util` |
-| plain channels between partitions | 50 um at most | met: vertical arm 112.32 um, horizontal arm 49.14 um, no slice of 10 um over 50 um without top logic (widest plain stretch 32.2 um in the vertical arm) | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.037% VDD, 0.045% VSS at 80.82 mW; vrc_core 0.815% VDD and 0.782% VSS at 334.3 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
-| DRC and LVS | clean, no waiver | both levels clean (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met: the model is measured on the flat design, and every port is within 0.005 ns at every corner | `make verify-top-views` |
-
-Release 1.1 is commit 9f5cb66 ([runs/release_1_1.rst](runs/release_1_1.rst)): SIGNOFF PASS on both levels, also under `--release`, with setup +0.528 and +0.207 ns, hold +0.066 and +0.056 ns, IR 0.052% and 0.726%, power 81.26 and 336.85 mW, a 240 um vertical arm and the channel check failing (180 slices over 50 um). Release 1.0 is commit 486322a (runs/signoff_release.rst), with the same failing channel check. Both stay buildable from their commits.
+| partition row utilization | 56% | 56.1% on the final layout, spares counted (65.5% as sign-off's utilisation_pct) | `make verify-util` |
+| plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.154% VDD, 0.048% VSS at 80.96 mW; vrc_core **1.032% VDD (fails)** and 0.707% VSS at 335.65 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
+| DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met | `make verify-top-views` |
+| spare cells | every register within about 150 um of a cluster | vrc_pipe 28 clusters, farthest register 139.6 um; vrc_core 19 clusters and 8 revision spares, 142.5 um | `make verify-spares` |
+| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.974 nF against 0.625 nC a cycle; vrc_core 0.596 nF against 0.091 nC for its own cells (estimates from the typical model) | `make verify-decap` |
 
 ## RTL freeze
 
@@ -42,7 +51,21 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 ## Status
 
-Release 1.2 is signed off: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of e374eef, with all 20 own checks of that run passing (runs/release_1_2.rst). Every limit of the specification that the project can meet is met except frame time (R3) and the section seam (R2); the channel limit, which no earlier release met, passes.
+Release 1.2 is the signed-off release: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of e374eef, with all 20 own checks of that run passing (runs/release_1_2.rst). Every limit of the specification that the project can meet is met there except frame time (R3) and the section seam (R2).
+
+Release 1.3 is not yet signed off. Its first run (ed6163e, runs/release_1_3.rst) signed the partition off with spares, decap and its metal-only trial, and failed the top on static IR alone. Done in that run:
+
+- Spare cells (doc/plan.rst, Spare cells and metal-only changes; doc/integration.rst, Spare cells). 28 clusters in the partition and 19 in the cross, 14 cells each, every register within 150 um of one (`make verify-spares`, seen to fail with one cluster removed). Spare flops are clocked, tied and outside the scan chains.
+- Metal revision. ID bits 7:0 (01h) come from eight tie cells of `vrc_metal_rev`, each beside a spare tie of the other value. ID reads 5652_4301h and the locked bench passes bit-exact.
+- Decap. 0.974 nF per partition and 0.596 nF in the cross, put in again before every detailed route, with sign-off's DRC clean on both levels (`make verify-decap`, doc/plan.rst Decap). The cells' capacitance is from an ngspice run of the kit's cell netlists with its typical models, an estimate.
+- The metal-only stage (`make metal-trial`, eco/README.rst). Its trial on the first run's databases rebuilt one control gate in each level from a spare in another cluster. The partition's trial gave SIGNOFF PASS under `signoff/vrc_pipe_metal.toml`, frozen base layers included; the top's trial failed only the IR check that it inherits from the run.
+- The routed estimate at global route (doc/plan.rst, Routed estimate). The top's global route reads each layer's resistance and capacitance as the extraction does, which took release 1.2's frame register read from -0.974 ns routed to +0.46 ns in a trial on release 1.2's tree.
+
+Open in release 1.3, each in signoff/pending:
+
+- The top's static IR drop, 1.032% VDD against 1.0%, at two clock slew repeaters that the legalizer put at the east edge of the vertical arm, 50 um along one rail from its via stacks. The tree stage now moves the slew repeaters next to their rails' stacks (flow/vrc_core/supply_reach.tcl, commit 1bff65a). A trial of the top from the first run's placement read 0.824% VDD with it, but a release run has still to show it.
+- The frame register read after detailed route, before the ECO: +0.13 ns in the first run against the 0.3 ns asked, +0.160 ns at sign-off. The repair at global route stopped at +0.29 ns against its 0.60 ns aim, and the path's capture clock arrives 0.46 ns before its launch clock.
+- The top's metal-only trial has to be made again on the release's top once the IR fix is in.
 
 Closed in release 1.2:
 
@@ -55,12 +78,11 @@ Closed in release 1.2:
 
 Closed in earlier releases: the clock-path transition limit with trees built to it, the partitions' timing views, the IR maps marked at sign-off's worst point, the top's TopMetal2 grid, flat timing on both levels, GDS cells defined once, the partition's mutant survivors, the contention runs, the ring port wires and the hand-off views (runs/release_1_1.rst, runs/runs.rst).
 
-Open, each with its cause (signoff/pending lists each with its figure):
+Open since earlier releases, each with its cause (signoff/pending lists each with its figure):
 
 - Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Top mutant survivors. Two in the top's control-logic draw (an unreset read enable in one accumulator, and the slice memory read on flush beats) change only reads whose data nothing uses, which no check of the ports or the SRAM models can see. They are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
-- The frame register read crosses both arms in one cycle and is the top's tightest path, and the flow's global route reads it up to 0.9 ns faster than the detailed route; the top's repair margins cover that, and you should watch it after any change to the cross.
 - The kit's single-port SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid. Sign-off treats the SRAMs as black boxes, so no run shows it, but a flat DRC of the whole chip will. The kit's files are used as shipped.
 
 ## Tools
@@ -83,8 +105,9 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `place-pipe` | one stage of the partition (likewise `-core`) |
 | `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO in two rounds, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing) |
+| `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing, spare coverage and its refused bad layout, decap per level) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums |
 | `make images-final` | the final layout pictures in runs/ |
+| `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`) |
 
-Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the release 1.2 run on 8 threads, the partition reached its sign-off verdict 35 minutes after the start and the top 59 minutes after it, and `make signoff` ended with the own checks after 81 minutes (release 1.1's took 108, with the wider top).
+Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the first release 1.3 run on 8 threads, with other runs on the machine from its 69th minute, the partition reached its sign-off verdict 94 minutes after the start and the top 130 minutes after it, and `make signoff` ended with the own checks after 152 minutes (release 1.2's took 81); the decap cells slow the detailed routes most.
