@@ -1189,6 +1189,21 @@ register read (+0.33 and +0.47 ns final) but ``pix_ready`` into
 ``u_pix_collect``, where the ECO's hold repair to 0.06 ns put a
 ``sg13g2_dlygate4sd3_1`` of 0.61 to 0.64 ns on the input.
 
+The figures fell short in the first release 1.3 run (ed6163e), with the
+spares, the decap and a new tree in. The path read -0.82 ns at global route
+before the repair, as in the trials, but the repair stopped at +0.29 ns
+against its 0.60 ns aim (RSZ-0062), and the path read +0.13 ns routed
+before the ECO and +0.160 ns at sign-off, short of the 0.3 ns asked. The
+estimate held: from the repaired global route to the detailed route
+``return_data_q[6]`` lost 0.23 ns, against the 1.83 ns of release 1.2. The
+rest is the clock. In the routed path the capturing register's clock
+arrives at 2.763 ns and the launching register's at 3.226 ns at the slow
+corner, 0.46 ns against the path, which runs from the register port at
+the west end of the horizontal arm to the frame registers north of the
+centre and back (*Release 1.3 run*). A tree that clocks the return
+registers no earlier than the access registers is the next step; it is
+not in the flow.
+
 Utilization
 -----------
 
