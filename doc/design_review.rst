@@ -331,8 +331,9 @@ run that covers each fault.
        again before that route (``flow/decap.tcl``, from the route stage's
        antenna rounds and both ECO rounds), and the figure is taken from
        the final database.
-     - ``make verify-decap`` in the release 1.3 run: the partition holds 24,773 ``sg13g2_decap_8`` and 5,322
-       ``sg13g2_decap_4`` (0.974 nF) and the top 16,022 and 1,539
+     - ``make verify-decap`` in the release 1.3 run (1bff65a): the
+       partition holds 24,773 ``sg13g2_decap_8`` and 5,322
+       ``sg13g2_decap_4`` (0.974 nF) and the top 16,025 and 1,518
        (0.596 nF) in the final databases, and sign-off's DRC passed on both
        GDS files with the decap in
    * - R21
@@ -348,10 +349,9 @@ run that covers each fault.
        a change of its own, with the RTL and the bench patched together.
      - the metal-only trial's sign-off on each level
        (``signoff/vrc_pipe_metal.toml``, ``signoff/vrc_core_metal.toml``)
-       on release 1.3's first run: SIGNOFF PASS on the partition (30 checks, ``frozen`` and
-       ``equiv`` among them). The top's trial passed ``frozen``, ``equiv``,
-       the benches and every other check but ``ir``, whose 1.032% it takes
-       from the release run's top (*Release 1.3 run*)
+       on release 1.3's databases: SIGNOFF PASS on both, 30 checks on
+       the partition and 31 on the top, ``frozen`` and ``equiv`` among
+       them (*Release 1.3 run*)
    * - R22
      - A spare flop with tied clock and scan pins is a scan cell outside
        every chain, so the scan check's count of the level's scan flops
@@ -364,8 +364,8 @@ run that covers each fault.
        tree is built, and their data and reset pins are tied. The placed
        scan check counts them apart.
      - ``make verify-scan`` on both final layouts and sign-off's
-       ``constrained`` and ``clocks`` checks in release 1.3's first run:
-       4 and 19 chains shifted through, the spare flops counted
+       ``constrained`` and ``clocks`` checks in the release 1.3 run
+       (1bff65a): 4 and 19 chains shifted through, the spare flops counted
        apart, and ``constrained`` and ``clocks`` passed on both levels
    * - R23
      - A patch net of about 150 um from a spare's NAND2 input to an
@@ -377,8 +377,9 @@ run that covers each fault.
        repairs a violation first by a jump to a higher metal near the gate,
        then with the nearest free cluster diode, and stops on a violation
        on a net that the patch did not change.
-     - sign-off's antenna check on the trial's layouts: no violation on either level, with no cluster diode used,
-       and 0 antenna violations after the stage's first route
+     - sign-off's antenna check on the trial's layouts: no violation on
+       either level, with no cluster diode used, and 0 antenna violations
+       after the stage's first route
    * - R24
      - The top's registers run along about 1,000 um of each stretch of the
        vertical arm and 1,150 um of the west arm, so clusters of about
@@ -388,8 +389,8 @@ run that covers each fault.
        share of the cells: sites are chosen until every register lies
        within 145 um of one.
      - ``make verify-spares`` on both final layouts and
-       ``make verify-spares-refuses`` (one cluster removed) in release
-       1.3's first run: every register within 139.6 um (partition, 28
+       ``make verify-spares-refuses`` (one cluster removed) in the release
+       1.3 run (1bff65a): every register within 139.6 um (partition, 28
        clusters) and 142.5 um (top, 19 clusters) of a cluster, and with
        ``spare_24`` removed 217 partition registers over 150 um, which the
        check refuses

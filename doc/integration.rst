@@ -94,18 +94,18 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.2 mA
-north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.2 and 69.6 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.4 and 83.5 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.5 and 86.6 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.2 and 40.3 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     42.0 and 41.2 mA
+north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.4 mA
+north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.2 and 69.8 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.4 and 83.6 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.6 and 86.6 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.1 and 39.8 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     42.1 and 41.3 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-335.65 mW at the slow corner, which is 388.5 mA per rail at 1.25 times that
-power. The tap currents are from the static IR analysis of the first
-release 1.3 run (``make verify-ir-taps``).
+335.64 mW at the slow corner, which is 388.5 mA per rail at 1.25 times that
+power. The tap currents are from the static IR analysis of the release 1.3
+run (``make verify-ir-taps``).
 
 The block carries its own decap in the rows' free space: 0.974 nF in each
 partition and 0.596 nF in the cross, 4.49 nF in all, small-signal at 1.2 V
@@ -181,12 +181,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.96 ns                      1.25 ns
-cfg_clk  0.66 ns                      0.27 ns
+clk      2.91 ns                      1.23 ns
+cfg_clk  0.67 ns                      0.27 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the first release 1.3 run.
+clock, in the release 1.3 run.
 
 Clock latency that the views assume
 -----------------------------------
@@ -199,12 +199,12 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the first release 1.3 run the
+count from the partition's ``clk`` pin. In the release 1.3 run the
 top's tree reaches the four partitions' ``clk`` pins 0.981 to 0.993 ns
 after the block's ``clk`` pin at the slow corner (0.513 to 0.524 ns at the
 fast corner), the partitions' registers lie 0.821 to 2.106 ns (0.372 to
 0.930 ns) behind their pin by the views, and the top's own 1,160 registers
-on ``clk`` average 3.144 ns (1.461 ns) after the block's pin, from the tree
+on ``clk`` average 3.150 ns (1.466 ns) after the block's pin, from the tree
 stage's report. The top's port budgets count from that mean, and those on
 ``clk`` are tightened by 0.30 ns where the partitions are read as views,
 since the views hide the partitions' registers from the mean. ``make
@@ -360,8 +360,8 @@ centre. A change is a patch of pin connections (``eco/README.rst``),
 applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
-The places below are the centres of each cluster's cells in the first
-release 1.3 run (``make verify-spares`` lists them), in each level's own
+The places below are the centres of each cluster's cells in the release
+1.3 run (``make verify-spares`` lists them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
 (19.20, 1175.58) um unturned (R0), ``u_pipe1`` at (1652.16, 1175.58)
 mirrored about the y axis (MY), ``u_pipe2`` at (1652.16, 18.90) turned by
@@ -415,7 +415,7 @@ spare_03   91.7       1145.3     94.1 x 30.2
 spare_04   1616.9     1840.9     24.5 x 22.7
 spare_05   1595.0     155.0      30.7 x 30.2
 spare_06   409.9      1141.6     28.8 x 22.7
-spare_07   1106.9     1156.7     30.7 x 30.2
+spare_07   1106.9     1154.8     30.7 x 34.0
 spare_08   1591.7     1496.9     32.6 x 22.7
 spare_09   751.7      1143.5     24.0 x 26.5
 spare_10   267.4      1162.3     20.2 x 18.9
@@ -426,7 +426,7 @@ spare_14   583.4      1141.6     47.5 x 22.7
 spare_15   1594.1     2001.5     27.8 x 18.9
 spare_16   1585.7     434.7      25.4 x 30.2
 spare_17   938.6      1137.8     33.1 x 15.1
-spare_18   1612.6     1345.7     21.6 x 22.7
+spare_18   1612.8     1345.7     21.1 x 22.7
 ========== ========== ========== ============
 
 ID bits 7:0, the metal revision (01h), come from eight tie cells in the
@@ -518,27 +518,22 @@ views against flat timing.
 =============================== ====================== ======================
 Item                            vrc_pipe               vrc_core
 =============================== ====================== ======================
-sign-off verdict                SIGNOFF PASS           SIGNOFF FAIL (ir)
-static IR drop, VDD and VSS     0.154%, 0.048%         1.032%, 0.707%
-worst setup and hold slack      +0.643 ns, +0.079 ns   +0.160 ns, +0.062 ns
-power at the virus workload     80.96 mW               335.65 mW
+sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
+static IR drop, VDD and VSS     0.154%, 0.048%         0.824%, 0.691%
+worst setup and hold slack      +0.643 ns, +0.079 ns   +0.342 ns, +0.070 ns
+power at the virus workload     80.96 mW               335.64 mW
 decap                           0.974 nF               0.596 nF
 spare clusters                  28                     19, and 8 revision
                                                        spare ties
 own checks that fail            none                   none
 =============================== ====================== ======================
 
-The figures are from the first run of release 1.3, commit ed6163e
-(*Release 1.3 run* in runs/), which rebuilt both levels from a clean
-checkout. The partition is signed off, under the release bars too. The top
-failed one sign-off check: its static VDD drop reads 1.032% against the 1.0%
-limit, at two clock slew repeaters at the east edge of the vertical arm,
-and a change in the tree stage that moves the slew repeaters next to their
-rails' via stacks awaits its release run. All 23 own checks passed,
-among them the IR sum of both levels, which holds every partition cell and
-the top's own cells within 1.6%. Until a release 1.3 run signs the top off,
-the signed-off block is release 1.2, commit e374eef, which has no spare
-cells, no revision field and no decap.
+The figures are from the run of release 1.3, commit 1bff65a (*Release 1.3
+run* in runs/, second run), which rebuilt both levels from a clean checkout
+and passed sign-off on both, under the release bars too, with all 23 own
+checks. A first run at ed6163e had failed the top's static IR at 1.032%,
+at two clock slew repeaters at the east edge of the vertical arm, which
+the tree stage now moves next to their rails' via stacks.
 
 Some limits of the design do not depend on the release run:
 

@@ -1189,20 +1189,21 @@ register read (+0.33 and +0.47 ns final) but ``pix_ready`` into
 ``u_pix_collect``, where the ECO's hold repair to 0.06 ns put a
 ``sg13g2_dlygate4sd3_1`` of 0.61 to 0.64 ns on the input.
 
-The figures fell short in the first release 1.3 run (ed6163e), with the
-spares, the decap and a new tree in. The path read -0.82 ns at global route
-before the repair, as in the trials, but the repair stopped at +0.29 ns
-against its 0.60 ns aim (RSZ-0062), and the path read +0.13 ns routed
-before the ECO and +0.160 ns at sign-off, short of the 0.3 ns asked. The
+The figures fell short in the release 1.3 runs, with the spares, the decap
+and a new tree in. In the release run (1bff65a) the path read -0.75 ns at
+global route before the repair, as in the trials, the repair stopped at
++0.34 ns on it against its 0.60 ns aim, and the path read +0.05 ns routed
+before the ECO and +0.382 ns at sign-off, short of the 0.3 ns asked before
+the ECO. The first run (ed6163e) read +0.36, +0.13 and +0.160 ns there. The
 estimate held: from the repaired global route to the detailed route
-``return_data_q[6]`` lost 0.23 ns, against the 1.83 ns of release 1.2. The
-rest is the clock. In the routed path the capturing register's clock
-arrives at 2.763 ns and the launching register's at 3.226 ns at the slow
-corner, 0.46 ns against the path, which runs from the register port at
-the west end of the horizontal arm to the frame registers north of the
-centre and back (*Release 1.3 run*). A tree that clocks the return
-registers no earlier than the access registers is the next step; it is
-not in the flow.
+``return_data_q[6]`` lost 0.29 and 0.23 ns, against the 1.83 ns of release
+1.2. The rest is the clock. In the routed path of the release run the
+capturing register's clock arrives at 2.688 ns and the launching
+register's at 3.144 ns at the slow corner, 0.46 ns against the path, which
+runs from the register port at the west end of the horizontal arm to the
+frame registers north of the centre and back (*Release 1.3 run*). A tree
+that clocks the return registers no earlier than the access registers is
+the next step; it is not in the flow.
 
 Utilization
 -----------
@@ -1402,13 +1403,13 @@ from the typical model only.
 
 ``make verify-decap`` counts the cells in each final database and sets
 the sum against the charge that the level draws from the supply in one
-cycle at the power-virus power, P / (V f). In the first release 1.3 run (ed6163e):
+cycle at the power-virus power, P / (V f). In the release 1.3 run (1bff65a):
 
 ============= ============= ============= ========== ================ ===============
 Level         decap_8       decap_4       Decap      Virus power      Charge a cycle
 ============= ============= ============= ========== ================ ===============
-vrc_pipe      24,773           5,322           0.974 nF    80.96 mW          0.625 nC
-vrc_core      16,022           1,539           0.596 nF    335.65 mW          2.590 nC
+vrc_pipe      24,773        5,322         0.974 nF   80.96 mW         0.625 nC
+vrc_core      16,025        1,518         0.596 nF   335.64 mW        2.590 nC
 ============= ============= ============= ========== ================ ===============
 
 The charge a cycle is the power over the slow corner's 1.08 V and
@@ -1420,7 +1421,7 @@ its decap. The decap fills 90.4% of the partition's free row space and
 fits. Its leakage, 22.0 uW in the partition and 13.5 uW in the top by the
 same simulation, is in the power and IR analyses, which read every cell of
 the final database. Sign-off's DRC passed on both levels with the decap in
-(*Release 1.3 run*, first run).
+(*Release 1.3 run*).
 
 Sizes
 =====
@@ -1517,7 +1518,7 @@ logic (``scripts/control_histogram.py``: the BIST, the compositor's and
 shading's control registers and their fan-in, the sequencer and the
 register port). O21AI is as common there as NOR2, so one NOR2 of the plan
 is an O21AI, which with B1 high is a NOR2, for 1.8 um2 more a cluster. In
-the synthesis netlists of the first release 1.3 run (ed6163e), counting
+the synthesis netlists of the release 1.3 runs, counting
 every cell of the BIST, the sequencer and the register port and the cones
 of the compositor's and shading's control registers:
 
@@ -1606,22 +1607,19 @@ gate's inputs moved to         ``spare_25_zero``, 99.7 um       ``spare_15_zero`
 pin edits                      6                                6
 cells added, removed, moved    none (sign-off's ``frozen``)     none (sign-off's ``frozen``)
 nets rerouted                  5                                5
-changed net with most wire     ``u_back/u_bist/phase[4]``,      ``u_seq/ray[4]``, 158.5 um, of
-                               270.8 um, of it 102.5 on Metal4  it 138.6 on Metal4
+changed net with most wire     ``u_back/u_bist/phase[4]``,      ``u_seq/ray[3]``, 180.2 um, of
+                               270.8 um, of it 102.5 on Metal4  it 140.3 on Metal4
 antenna                        no violation, no diode used      no violation, no diode used
 router violations              0                                0
-slack through the changed nets setup 3.73 ns, hold 0.33 ns      setup 0.94 ns, hold 0.30 ns
-stage time on 4 threads        787 s                            178 s
-sign-off                       SIGNOFF PASS, 30 checks: setup   SIGNOFF FAIL on ``ir`` alone
-                                                                (1.032%, from the run); the
-                                                                other 30 checks pass: setup
-                                                                +0.160 ns, hold +0.062 ns
-                               +0.642 ns, hold +0.079 ns
+slack through the changed nets setup 3.73 ns, hold 0.33 ns      setup 0.95 ns, hold 0.27 ns
+stage time on 4 threads        787 s                            146 s
+sign-off                       SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks
 ============================== ================================ ================================
 
-Both patches were drafted with ``flow/metal_patch.tcl`` on the first
-release 1.3 run's final databases (ed6163e, 8 threads), and name its cells
-and nets, so they hold for a build of that commit on 8 threads. The trial's
+Both patches were drafted with ``flow/metal_patch.tcl`` on the release 1.3
+run's final databases (8 threads), and name their cells and nets, so they
+hold for a build of the release on 8 threads. The first run's partition
+was the same, and its top gave the same top patch. The trial's
 sign-off figures are in ``runs/signoff.csv`` as ``vrc_pipe_metal`` and
 ``vrc_core_metal`` (*Release 1.3 run*).
 

@@ -25,9 +25,8 @@ The first run, at commit ed6163e, started at 06:00 UTC on 26 December
 2026. ``make signoff`` took 152 minutes (9,144 s), against 81 for release
 1.2. From its 69th minute the machine also ran the metal-only trial and a
 trial of the top (below) on 4 threads each, so the time is not the flow's
-alone. The partition took 70 minutes to its final database, against about
-30 in release 1.2, most of it in the detailed routes, which now route
-among the decap cells. ``make handoff`` then collected the views.
+alone. The partition took 70 minutes to its final database. ``make
+handoff`` then collected the views.
 
 The partition is signed off. The top failed one sign-off check, static IR
 drop, by 0.03% of the supply:
@@ -136,8 +135,8 @@ top registers' mean clock arrival on   3.144 ns, 1.461 ns    3.150 ns, 1.466 ns
 ``clk``, slow and fast (tree stage)
 ====================================== ===================== =====================
 
-The trial ran on 4 threads and was not a release run: the release run at
-commit 1bff65a has still to show the figure.
+The trial ran on 4 threads. The second run below, at commit 1bff65a on 8
+threads, built the same top, to the same final DEF.
 
 The frame register read
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,12 +171,74 @@ figures (on release 1.2's tree, before spares and decap) had routed it at
 +0.462 ns. The cause that remains open is the clock skew against the path
 and the repair's stall, not the estimate of the wires.
 
+Second run
+----------
+
+The second run, at commit 1bff65a, started at 09:10 UTC on 26 December
+2026, with the tree stage's move of the slew repeaters, and took the same
+commands. ``make signoff`` took 120 minutes (7,218 s) and the whole run,
+with ``make handoff`` and both release sign-offs, 141 minutes, with nothing else
+on the machine but the metal-only trial of its top and a CI run of the
+project's tests (4 threads each). The partition reached its final
+database after 45 minutes and its verdict after 65, the top its verdict
+after 91. Of the partition's 45 minutes, its detailed route took 1,347 s
+and its two ECO rounds, each with a detailed route among the decap cells,
+346 and 563 s. The partition's final DEF is identical to the first run's, and the top's to
+the second trial's above.
+
+Both levels are signed off:
+
+=================================== ================================ ================================
+Item                                vrc_pipe                         vrc_core
+=================================== ================================ ================================
+sign-off verdict                    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks
+``--release``                       SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks
+setup and hold slack                +0.643 ns, +0.079 ns             +0.342 ns, +0.070 ns
+power at the virus workload         80.96 mW                         335.64 mW
+static IR drop, VDD and VSS         0.154% (1.66 mV), 0.048%         0.824% (8.89 mV), 0.691%
+                                    (0.52 mV)                        (7.46 mV)
+cells at synthesis, placed          16,472, 25,589                   4,681, 8,243
+cell area (sign-off)                499,472 um2                      155,431 um2
+coverage, lines and branches        100%, 100%                       99.4%, 98.8%
+mutants, all and control, by the    90.0%, 80.0%                     100%, 90.0%
+main bench alone
+DRC and LVS                         clean, clean                     clean, clean
+=================================== ================================ ================================
+
+All 23 own checks passed. Their figures are the first run's, except:
+
+- ``verify-decap``: the top holds 16,025 ``sg13g2_decap_8`` and 1,518
+  ``sg13g2_decap_4``, 0.596 nF, in 95.2% of its free row space.
+- ``verify-spares``: the same clusters, two of the top's a little moved by
+  legalization (``spare_07`` and ``spare_18``); farthest registers 139.6
+  and 142.5 um as before.
+- ``verify-flat-sta``: the top +0.382 ns setup and +0.070 ns hold flat, its
+  boundary paths +0.723 and +0.145 ns, shift +2.766 ns.
+- ``verify-ir-sum``: the worst partition cell's sum 9.38 mV (0.868%) in
+  ``u_pipe1`` as before; the top's own cells at 0.824%.
+- ``verify-views-flat``, ``verify-top-views``, ``verify-channels``,
+  ``verify-util`` (56.1%), ``verify-scan`` (389 and 3,899 bits) and
+  ``verify-clock-slew`` (0.133 and 0.060 ns at flop clock pins) as in the
+  first run.
+
+The top's worst setup path at sign-off is now ``pix_ready`` into
+``u_pix_collect/pix_data[4]`` (+0.342 ns), through the hold repair's
+``sg13g2_dlygate4sd3_1`` on the input. The frame register read
+(``return_data_q[6]``) reads, at the slow corner in func mode: +0.11 ns
+after the tree, -0.75 ns at global route before the repair, +0.34 ns
+repaired, +0.05 ns routed before the ECO, -0.04 ns before the second ECO
+round's repair, and +0.382 ns at sign-off. It still closes only in the ECO.
+
 Metal-only trial
 ----------------
 
 The metal-only stage (``make metal-trial-pipe``, ``make metal-trial-core``)
-ran on this run's final databases, in a build folder of its own, with the
-patches ``eco/vrc_pipe_trial.patch`` and ``eco/vrc_core_trial.patch``. The
+ran on the release's final databases, each level in a build folder of its
+own, with the patches ``eco/vrc_pipe_trial.patch`` and
+``eco/vrc_core_trial.patch``. The partition's trial ran on the first run's
+partition, which the second run rebuilt to the same final DEF. The top's
+trial ran first on the first run's top and again on the second run's, with
+the same patch, which ``flow/metal_patch.tcl`` drafted alike on both. The
 first trial on the partition stopped at its first edit: the clusters' tie
 nets are ``dont_touch`` and the stage lifted the flag only on the spare
 cells. The stage now lifts it on the nets too (commit 66158af).
@@ -196,35 +257,31 @@ gate's inputs moved to         ``spare_25_zero``, 99.7 um       ``spare_15_zero`
 pin edits                      6                                6
 cells added, removed, moved    none (sign-off's ``frozen``)     none (sign-off's ``frozen``)
 nets rerouted                  5                                5
-changed net with most wire     ``u_back/u_bist/phase[4]``,      ``u_seq/ray[4]``, 158.5 um, of
-                               270.8 um, of it 102.5 on Metal4  it 138.6 on Metal4
+changed net with most wire     ``u_back/u_bist/phase[4]``,      ``u_seq/ray[3]``, 180.2 um, of
+                                                                it 140.3 on Metal4
+                               270.8 um, of it 102.5 on Metal4
 antenna                        no violation, no diode used      no violation, no diode used
 router violations              0                                0
-slack through the changed nets setup 3.73 ns, hold 0.33 ns      setup 0.94 ns, hold 0.30 ns
-stage time on 4 threads        787 s                            178 s
-sign-off                       SIGNOFF PASS, 30 checks: setup   SIGNOFF FAIL on ``ir`` alone
-                                                                (1.032%, from the run); the
-                                                                other 30 checks pass: setup
-                                                                +0.160 ns, hold +0.062 ns
-                               +0.642 ns, hold +0.079 ns
+slack through the changed nets setup 3.73 ns, hold 0.33 ns      setup 0.95 ns, hold 0.27 ns
+stage time on 4 threads        787 s                            146 s
+sign-off                       SIGNOFF PASS, 30 checks          SIGNOFF PASS, 31 checks
 ============================== ================================ ================================
 
-The partition's trial is signed off under ``signoff/vrc_pipe_metal.toml``,
-with the frozen base layers, pins, ports and outline of the release's
-database, equivalence with the release's synthesis netlist and every bench
-on the trial's netlist. Its wire grew by 545 um (1,470,872 to
-1,471,417 um). The top's trial failed sign-off's IR check with the run's
-own 1.032%, which the patch does not change, and passed every other check,
-``frozen``, ``equiv``, ``antenna``, ``drc`` and ``lvs`` among them. Both
-sign-offs ran with ``--record`` and are in ``runs/signoff.csv``; they are
+Sign-off checked each trial with the frozen base layers, pins, ports and
+outline of the release's database, equivalence with the release's
+synthesis netlist and every bench on the trial's netlist. The partition's
+wire grew by 545 um (1,470,872 to 1,471,417 um), and its setup and hold
+slack stayed at +0.642 and +0.079 ns. The top's grew by 409 um (744,075 to 744,484 um), its setup slack went from +0.342 to +0.344 ns and its hold stayed at +0.070 ns. On the first run's top
+the same patch passed every check but ``ir``, whose 1.032% it took from
+that run. The sign-offs ran with ``--record`` and are in
+``runs/signoff.csv`` as ``vrc_pipe_metal`` and ``vrc_core_metal``; they are
 not released.
 
 Open
 ----
 
-- The top's static IR drop, 1.032% VDD against 1.0%: the fix is in the
-  tree stage (above), and a release run has still to show it.
-- The frame register read after detailed route, before the ECO: +0.13 ns
-  against the 0.3 ns asked.
-- The top's metal-only trial was made on this run's top, whose IR fix will
-  change the tree; the trial has to be made again on the release's top.
+- The frame register read after detailed route, before the ECO: +0.05 ns
+  in the second run against the 0.3 ns asked (+0.382 ns at sign-off). The
+  layer figures at global route closed most of release 1.2's gap; the
+  clock skew against the path and the repair's stall at global route
+  remain (*vrc_core volume ray-casting core*, section *Routed estimate*).

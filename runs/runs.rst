@@ -6,10 +6,10 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last eighteen rows are routed: the
+placed partition and are estimates. The last twenty rows are routed: the
 final layouts of three release runs, five release 1.2 runs (the sixth
-run's partition and the release 1.2 run's are the fifth run's) and the
-first release 1.3 run, with sign-off's slack, DRC and cell area
+run's partition and the release 1.2 run's are the fifth run's) and two
+release 1.3 runs, with sign-off's slack, DRC and cell area
 and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
@@ -50,6 +50,8 @@ vrc_core  sixth 1.2 run 7ee6a58, final layout           +0.162    0.000     +0.0
 vrc_core  release 1.2 run e374eef, final layout         +0.213    0.000     +0.060    0         0          149,548        Release 1.2 run
 vrc_pipe  first 1.3 run ed6163e, final layout           +0.643    0.000     +0.079    0         0          499,472        Release 1.3 run
 vrc_core  first 1.3 run ed6163e, final layout           +0.160    0.000     +0.062    0         0          155,316        Release 1.3 run
+vrc_pipe  release 1.3 run 1bff65a, final layout         +0.643    0.000     +0.079    0         0          499,472        Release 1.3 run
+vrc_core  release 1.3 run 1bff65a, final layout         +0.342    0.000     +0.070    0         0          155,431        Release 1.3 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -62,7 +64,7 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``) and *Release 1.3 run* (``release_1_3.rst``), with the
-first release 1.3 run's figures and those of its metal-only trial in
+release 1.3 run's figures and those of its metal-only trial in
 ``signoff.csv`` and its hand-off manifest in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*

@@ -3,36 +3,36 @@ vrc_core,bench_cycles,20100
 vrc_core,bench_msamples_per_s,480.02
 vrc_core,bench_virus_end_ns,304095
 vrc_core,bench_virus_start_ns,163292
-vrc_core,cell_area_um2,155316
+vrc_core,cell_area_um2,155431
 vrc_core,core_area_um2,7.14044e+06
 vrc_core,die_area_um2,7.34805e+06
-vrc_core,excepted_endpoints,2458
+vrc_core,excepted_endpoints,2456
 vrc_core,exceptions,27
-vrc_core,hold_slack_ns,0.061647
+vrc_core,hold_slack_ns,0.069555
 vrc_core,max_delays_ns,14.266
 vrc_core,period_ns,8.333
-vrc_core,power_mw,335.653
-vrc_core,setup_slack_ns,0.160103
+vrc_core,power_mw,335.643
+vrc_core,setup_slack_ns,0.342036
 vrc_core,synth_cells,4681
-vrc_core,timed_endpoints,12385
-vrc_core,wire_length_um,744241
+vrc_core,timed_endpoints,12384
+vrc_core,wire_length_um,744075
 vrc_core_metal,bench_cycles,20100
 vrc_core_metal,bench_msamples_per_s,480.02
 vrc_core_metal,bench_virus_end_ns,304095
 vrc_core_metal,bench_virus_start_ns,163292
-vrc_core_metal,cell_area_um2,155316
+vrc_core_metal,cell_area_um2,155431
 vrc_core_metal,core_area_um2,7.14044e+06
 vrc_core_metal,die_area_um2,7.34805e+06
-vrc_core_metal,excepted_endpoints,2458
+vrc_core_metal,excepted_endpoints,2456
 vrc_core_metal,exceptions,27
-vrc_core_metal,hold_slack_ns,0.061647
+vrc_core_metal,hold_slack_ns,0.069555
 vrc_core_metal,max_delays_ns,14.266
 vrc_core_metal,period_ns,8.333
-vrc_core_metal,power_mw,335.655
-vrc_core_metal,setup_slack_ns,0.160103
+vrc_core_metal,power_mw,335.644
+vrc_core_metal,setup_slack_ns,0.34423
 vrc_core_metal,synth_cells,4681
-vrc_core_metal,timed_endpoints,12385
-vrc_core_metal,wire_length_um,744649
+vrc_core_metal,timed_endpoints,12384
+vrc_core_metal,wire_length_um,744484
 vrc_pipe,bench_cycles,20100
 vrc_pipe,bench_msamples_per_s,480.02
 vrc_pipe,bench_virus_end_ns,304095

@@ -2,7 +2,7 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz.
 
-![vrc_core final layout of release 1.3's first run: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of release 1.3: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
@@ -13,16 +13,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.0 | 486322a | first release, 240 um vertical arm | SIGNOFF PASS on both levels; channel check failing | [runs/signoff_release.rst](runs/signoff_release.rst) |
 | 1.1 | 9f5cb66 | clock-path transition limit with trees built to it, measured partition timing views | SIGNOFF PASS on both levels, also `--release`; channel check failing | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | e374eef | 112.32 um vertical arm, every channel within 50 um | SIGNOFF PASS on both levels, also `--release`, all 20 own checks | [runs/release_1_2.rst](runs/release_1_2.rst) |
-| 1.3 | not yet: first run ed6163e | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | vrc_pipe SIGNOFF PASS, also `--release`; vrc_core SIGNOFF FAIL on static IR (1.032% VDD against 1.0%); all 23 own checks pass | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.3 | 1bff65a | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | SIGNOFF PASS on both levels, also `--release`, all 23 own checks (a first run at ed6163e failed the top's IR) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
-Release 1.2, commit e374eef, is the signed-off release: `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 20 of the project's own checks in that run passed. Its figures are in [runs/release_1_2.rst](runs/release_1_2.rst). Release 1.3 is not yet signed off. Its first run, at commit ed6163e, gave SIGNOFF PASS on the partition, also under `--release`, and failed the top on one check, static IR drop (below); every other check of both levels and all 23 own checks passed. Release 1.0 and 1.1 stay buildable from their commits, and so does 1.2.
+Release 1.3, commit 1bff65a, is the signed-off release: `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 23 of the project's own checks in that run passed (its second run; the first, at ed6163e, failed the top's static IR at 1.032%, runs/release_1_3.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels with the base layers frozen. Releases 1.0 to 1.2 stay buildable from their commits; release 1.2's figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-The table gives the first release 1.3 run (ed6163e, [runs/release_1_3.rst](runs/release_1_3.rst), runs/signoff.csv).
+The table gives the release 1.3 run (1bff65a, [runs/release_1_3.rst](runs/release_1_3.rst), runs/signoff.csv).
 
-| target | specification | measured (release 1.3, first run) | run |
+| target | specification | measured (release 1.3) | run |
 |---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.643 ns, hold +0.079 ns; vrc_core setup +0.160 ns, hold +0.062 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.160 ns setup and +0.062 ns hold, its boundary paths +0.615 ns and +0.135 ns, shift +2.722 ns; the partition +0.645 ns and +0.078 ns. No top port reads more slack through the partition views than flat in any mode at either corner | `make verify-flat-sta`, `make verify-views-flat` |
+| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.643 ns, hold +0.079 ns; vrc_core setup +0.342 ns, hold +0.070 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.382 ns setup and +0.070 ns hold, its boundary paths +0.723 ns and +0.145 ns, shift +2.766 ns; the partition +0.645 ns and +0.078 ns. No top port reads more slack through the partition views than flat in any mode at either corner | `make verify-flat-sta`, `make verify-views-flat` |
 | clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.210 ns at slow and 0.130 ns at fast at the SRAM clock pins; flop clock pins 0.133 and 0.060 ns | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
@@ -30,11 +30,11 @@ The table gives the first release 1.3 run (ed6163e, [runs/release_1_3.rst](runs/
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90.0%; partition 90.0% and 80.0% by the main bench alone, which binds at release | `signoff run` mutants |
 | cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,589 placed, 392 of them spares | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,251 placed, 274 of them spares | vrc_core sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,243 placed, 274 of them spares | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | `signoff run` goals |
 | partition row utilization | 56% | 56.1% on the final layout, spares counted (65.5% as sign-off's utilisation_pct) | `make verify-util` |
 | plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.154% VDD, 0.048% VSS at 80.96 mW; vrc_core **1.032% VDD (fails)** and 0.707% VSS at 335.65 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.154% VDD, 0.048% VSS at 80.96 mW; vrc_core 0.824% VDD and 0.691% VSS at 335.64 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
 | top's hand-off views against flat timing | within 0.005 ns at every port and corner | met | `make verify-top-views` |
 | spare cells | every register within about 150 um of a cluster | vrc_pipe 28 clusters, farthest register 139.6 um; vrc_core 19 clusters and 8 revision spares, 142.5 um | `make verify-spares` |
@@ -51,23 +51,22 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 ## Status
 
-Release 1.2 is the signed-off release: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of e374eef, with all 20 own checks of that run passing (runs/release_1_2.rst). Every limit of the specification that the project can meet is met there except frame time (R3) and the section seam (R2).
+Release 1.3 is signed off: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of 1bff65a, with all 23 own checks of that run passing (runs/release_1_3.rst). Every limit of the specification that the project can meet is met except frame time (R3) and the section seam (R2).
 
-Release 1.3 is not yet signed off. Its first run (ed6163e, runs/release_1_3.rst) signed the partition off with spares, decap and its metal-only trial, and failed the top on static IR alone. Done in that run:
+Closed in release 1.3:
 
 - Spare cells (doc/plan.rst, Spare cells and metal-only changes; doc/integration.rst, Spare cells). 28 clusters in the partition and 19 in the cross, 14 cells each, every register within 150 um of one (`make verify-spares`, seen to fail with one cluster removed). Spare flops are clocked, tied and outside the scan chains.
 - Metal revision. ID bits 7:0 (01h) come from eight tie cells of `vrc_metal_rev`, each beside a spare tie of the other value. ID reads 5652_4301h and the locked bench passes bit-exact.
 - Decap. 0.974 nF per partition and 0.596 nF in the cross, put in again before every detailed route, with sign-off's DRC clean on both levels (`make verify-decap`, doc/plan.rst Decap). The cells' capacitance is from an ngspice run of the kit's cell netlists with its typical models, an estimate.
-- The metal-only stage (`make metal-trial`, eco/README.rst). Its trial on the first run's databases rebuilt one control gate in each level from a spare in another cluster. The partition's trial gave SIGNOFF PASS under `signoff/vrc_pipe_metal.toml`, frozen base layers included; the top's trial failed only the IR check that it inherits from the run.
-- The routed estimate at global route (doc/plan.rst, Routed estimate). The top's global route reads each layer's resistance and capacitance as the extraction does, which took release 1.2's frame register read from -0.974 ns routed to +0.46 ns in a trial on release 1.2's tree.
+- The metal-only stage (`make metal-trial`, eco/README.rst). Its trial on the release's databases rebuilt one control gate in each level from a spare in another cluster and gave SIGNOFF PASS under `signoff/vrc_pipe_metal.toml` and `signoff/vrc_core_metal.toml`, base layers, pins, ports and outline frozen.
+- The top's static IR drop. The first release 1.3 run read 1.032% VDD at two clock slew repeaters that the legalizer had put at the east edge of the vertical arm, 50 um along one rail from its via stacks. The tree stage now moves the slew repeaters next to their rails' stacks (flow/vrc_core/supply_reach.tcl), and the release reads 0.824%.
+- The routed estimate at global route (doc/plan.rst, Routed estimate). The top's global route reads each layer's resistance and capacitance as the extraction does, so the frame register read lost 0.29 ns from the repaired global route to the detailed route in the release, against 1.83 ns in release 1.2.
 
-Open in release 1.3, each in signoff/pending:
+Open in release 1.3 (signoff/pending):
 
-- The top's static IR drop, 1.032% VDD against 1.0%, at two clock slew repeaters that the legalizer put at the east edge of the vertical arm, 50 um along one rail from its via stacks. The tree stage now moves the slew repeaters next to their rails' stacks (flow/vrc_core/supply_reach.tcl, commit 1bff65a). A trial of the top from the first run's placement read 0.824% VDD with it, but a release run has still to show it.
-- The frame register read after detailed route, before the ECO: +0.13 ns in the first run against the 0.3 ns asked, +0.160 ns at sign-off. The repair at global route stopped at +0.29 ns against its 0.60 ns aim, and the path's capture clock arrives 0.46 ns before its launch clock.
-- The top's metal-only trial has to be made again on the release's top once the IR fix is in.
+- The frame register read still closes only in the post-route ECO: +0.05 ns after detailed route in the release against the 0.3 ns asked, +0.382 ns at sign-off. The repair at global route stops short of its 0.60 ns aim, and the path's capture clock arrives about 0.46 ns before its launch clock.
 
-Closed in release 1.2:
+Closed in release 1.2 (commit e374eef, SIGNOFF PASS on both levels, runs/release_1_2.rst):
 
 - Channels (verify-channels). The vertical arm is 112.32 um, sized from its fullest cut (273 nets against 361 tracks after its one strap pair), with a strip of top logic along every stretch at least 61 um wide. `make verify-channels` passes on the release 1.2 run's final layout: no slice of 10 um holds more than 50 um without top logic, and the widest plain stretch is 32.2 um in the vertical arm and 49.1 um across the horizontal arm. The trials that led there are in runs/channel_trials.rst, the cut counts in doc/plan.rst (Cuts across the arms), and the review of the change in doc/design_review.rst (R18, R19).
 - The top's own Liberty views are written with measured, derated checks and arcs, as the partition's are, measured on the flat design with every partition's own netlist and parasitics, and `make verify-top-views` passes: every port within 0.005 ns of flat timing at every corner (runs/timing_views.rst). Time them with propagated clocks and derates of 1.05 late and 0.93 early (doc/integration.rst).
@@ -110,4 +109,4 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`) |
 
-Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the first release 1.3 run on 8 threads, with other runs on the machine from its 69th minute, the partition reached its sign-off verdict 94 minutes after the start and the top 130 minutes after it, and `make signoff` ended with the own checks after 152 minutes (release 1.2's took 81); the decap cells slow the detailed routes most.
+Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the release 1.3 run on 8 threads, the partition reached its final database 45 minutes after the start and its sign-off verdict after 65, the top its verdict after 91, and `make signoff` ended with the own checks after 120 minutes (release 1.2's took 81). Of the partition's 45 minutes, 37 go to its detailed route and the two ECO rounds, which route among the decap cells.
