@@ -19,6 +19,11 @@ PIPE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open
 CORE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/common.tcl
 
+# Main clock period that the flow synthesizes, places, repairs and routes against: the 125 MHz speed grade's 8.0 ns,
+# so that one layout serves both grades. The constraints read it from VRC_CLK_PERIOD, and sign-off sets it per grade.
+FLOW_CLK_PERIOD ?= 8.0
+FLOW_CLK_PERIOD_PS := $(shell awk 'BEGIN { printf "%d", $(FLOW_CLK_PERIOD) * 1000 + 0.5 }')
+
 export FLOW_DIR := $(REPO)/flow
 export THREADS
 
@@ -42,11 +47,14 @@ gate-cases: $(PIPE_DIR)/2_pdn.odb
 	scripts/flow_gate_cases.sh 2>&1 | tee $(PIPE_DIR)/gate_cases.log
 
 # Synthesis through ORFS
-ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
-	NUM_CORES=$(THREADS) SDC_FILE=$(3) $(2)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+#
+# ORFS takes ABC's clock period from the SDC's first period, which here is a variable: it is given as a number.
+ORFS_SYNTH = VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk \
+	WORK_HOME=$(2)/orfs NUM_CORES=$(THREADS) SDC_FILE=$(3) ABC_CLOCK_PERIOD_IN_PS=$(FLOW_CLK_PERIOD_PS) \
+	$(2)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
 
 # Partition
-PIPE_ENV = DESIGN=vrc_pipe BUILD_DIR=$(PIPE_DIR) SDC_FILE=$(PIPE_SDC)
+PIPE_ENV = DESIGN=vrc_pipe BUILD_DIR=$(PIPE_DIR) SDC_FILE=$(PIPE_SDC) VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD)
 
 $(PIPE_DIR)/synth.v: $(PIPE_RTL) flow/vrc_pipe/config.mk $(PIPE_SDC)
 	@mkdir -p $(@D)/orfs
@@ -89,8 +97,8 @@ $(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vr
 views-pipe: $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
 
 # Top level, with the partition's views
-CORE_ENV = DESIGN=vrc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_SDC) EXTRA_LEFS=$(PIPE_VIEWS)/vrc_pipe.lef \
-	EXTRA_LIBS_SLOW=$(PIPE_VIEWS)/vrc_pipe_slow.lib EXTRA_LIBS_FAST=$(PIPE_VIEWS)/vrc_pipe_fast.lib
+CORE_ENV = DESIGN=vrc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_SDC) VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) \
+	EXTRA_LEFS=$(PIPE_VIEWS)/vrc_pipe.lef EXTRA_LIBS_SLOW=$(PIPE_VIEWS)/vrc_pipe_slow.lib EXTRA_LIBS_FAST=$(PIPE_VIEWS)/vrc_pipe_fast.lib
 
 $(CORE_DIR)/synth.v: $(CORE_RTL) flow/vrc_core/config.mk $(CORE_SDC)
 	@mkdir -p $(@D)/orfs

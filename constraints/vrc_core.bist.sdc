@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
-# Main clock, 120 MHz
-create_clock -name clk -period 8.333 [get_ports clk]
+# Main clock period
+#
+# 8.333 ns is the specification's 120 MHz. The 125 MHz speed grade's sign-off, and the flow that builds the one
+# layout for both grades, set VRC_CLK_PERIOD to 8.0. Bounds that the main period sets follow it.
+set clk_period [expr {[info exists ::env(VRC_CLK_PERIOD)] ? $::env(VRC_CLK_PERIOD) : 8.333}]
+
+# Main clock, 120 MHz, or 125 MHz in that speed grade
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -118,7 +124,7 @@ if {![info exists ::flow_session]} {
 #
 # Bound each reset from its pin to the synchroniser that releases it, within one main-clock period and without
 # clock latency. Both resets assert asynchronously and no register samples them as data, so hold is cut.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Crossings between clk and cfg_clk
@@ -126,7 +132,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The clocks are asynchronous. Every crossing is a level through a two-flop synchroniser or data held stable
 # by the register port's handshake, so each path is bounded to one main-clock period without clock latency, and
 # hold is cut.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -2,6 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# Main clock period of the functional modes
+#
+# It bounds the resets and crossings here as in the functional mode: 8.333 ns, the specification's 120 MHz, or
+# 8.0 ns where the 125 MHz speed grade's sign-off or the flow sets VRC_CLK_PERIOD.
+set clk_period [expr {[info exists ::env(VRC_CLK_PERIOD)] ? $::env(VRC_CLK_PERIOD) : 8.333}]
+
 # Tester clocks, 25 MHz on both
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -102,7 +108,7 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_out
 # Test mode bypasses the reset synchronisers, so each reset reaches its domain's registers straight from the
 # pin. The tester holds both inactive while it shifts. Bound each to one main-clock period without clock
 # latency, as in the functional mode, and cut hold.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Partition resets with the partition views
@@ -111,7 +117,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # still credit the tree's insertion delay of up to 2.4 ns at the slow corner. The partitions' reset pins are bounded
 # that much tighter.
 if {[llength $pipe_views]} {
-    set_max_delay [expr {8.333 - 2.4}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_pipe*/rst_n]
+    set_max_delay [expr {$clk_period - 2.4}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_pipe*/rst_n]
 }
 
 # Crossings between clk and cfg_clk
@@ -119,7 +125,7 @@ if {[llength $pipe_views]} {
 # The functional crossings keep their bound in shift, where the chains never cross between the clocks. Every
 # crossing is a level through a two-flop synchroniser or data held stable by the register port's handshake,
 # so each path is bounded to one main-clock period without clock latency, and hold is cut.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
-# Main clock, 120 MHz
-create_clock -name clk -period 8.333 [get_ports clk]
+# Main clock period
+#
+# 8.333 ns is the specification's 120 MHz. The 125 MHz speed grade's sign-off, and the flow that builds the one
+# layout for both grades, set VRC_CLK_PERIOD to 8.0. Bounds that the main period sets follow it.
+set clk_period [expr {[info exists ::env(VRC_CLK_PERIOD)] ? $::env(VRC_CLK_PERIOD) : 8.333}]
+
+# Main clock, 120 MHz, or 125 MHz in that speed grade
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -42,10 +48,11 @@ set_load 0.020 [all_outputs]
 #
 # Every path across the partition edge starts or ends at a register of the top (the ring's own stage per hop,
 # distribution, collection or the register port). The top's side of the hop, that register with the wire and
-# buffers across the cross, gets half the period, 4.167 ns against the partition's mean clock arrival. The
-# partition keeps the other 3.917 ns, after uncertainty, for the path between the pin and its own register.
+# buffers across the cross, gets half the period, rounded up to the picosecond, against the partition's mean
+# clock arrival: 4.167 ns at 120 MHz, 4.0 ns at 125 MHz. The partition keeps the other half, after uncertainty,
+# for the path between the pin and its own register.
 set outside [at_mean_arrival clk]
-set top_side 4.167
+set top_side [expr {ceil($clk_period * 500.0) / 1000.0}]
 
 # Voxel, position flags and weights from distribution
 set beam_in [get_ports {in_valid in_flush in_voxel[*] in_flags[*] in_wx[*] in_wy[*] in_wz[*]}]
