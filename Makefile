@@ -49,7 +49,7 @@ gate-cases: $(PIPE_DIR)/2_pdn.odb
 # Synthesis through ORFS
 #
 # ORFS takes ABC's clock period from the SDC's first period, which here is a variable: it is given as a number.
-ORFS_SYNTH = VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk \
+ORFS_SYNTH = env VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk \
 	WORK_HOME=$(2)/orfs NUM_CORES=$(THREADS) SDC_FILE=$(3) ABC_CLOCK_PERIOD_IN_PS=$(FLOW_CLK_PERIOD_PS) \
 	$(2)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
 
