@@ -180,23 +180,49 @@ congestion-core: $(CORE_DIR)/3_place.odb flow/congestion.tcl
 # Metal-only change on each level's final database
 -include flow/metal.mk
 
-# Every level to GDS, the sign-off command on each, then the project's own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
-# Each part runs even when an earlier one fails, and the target fails at the end.
-.PHONY: signoff signoff-pipe signoff-core
-signoff-pipe: backend-pipe
-	@mkdir -p build/signoff
-	signoff run signoff/vrc_pipe.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/vrc_pipe.log
+# Every level to GDS, the sign-off command on each level at each speed grade, then the project's own checks at
+# each grade. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
+#
+# Both grades judge the one layout. Once the partition is built, its two sign-offs run one after the other beside
+# the top's back end, each grade's partition before its top (the top counts that run's verdict and power), then
+# the two tops, then the two grades' checks side by side. Sign-offs of one level run in turn, since a recording
+# run rewrites runs/signoff.csv. Each part runs even when an earlier one fails, and the target fails at the end.
+SIGNOFF_GRADES := 120 125
+grade_config = $(1)$(if $(filter 125,$(2)),_125)
 
-signoff-core: backend-core
+.PHONY: signoff $(foreach level,pipe core,$(foreach grade,$(SIGNOFF_GRADES),signoff-$(level)-$(grade))) \
+	signoff-pipe signoff-core own-checks-125
+$(foreach grade,$(SIGNOFF_GRADES),signoff-pipe-$(grade)): signoff-pipe-%: backend-pipe
 	@mkdir -p build/signoff
-	signoff run signoff/vrc_core.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/vrc_core.log
+	signoff run signoff/$(call grade_config,vrc_pipe,$*).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 \
+		| tee build/signoff/$(call grade_config,vrc_pipe,$*).log
+
+$(foreach grade,$(SIGNOFF_GRADES),signoff-core-$(grade)): signoff-core-%: backend-core
+	@mkdir -p build/signoff
+	signoff run signoff/$(call grade_config,vrc_core,$*).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 \
+		| tee build/signoff/$(call grade_config,vrc_core,$*).log
+
+signoff-pipe: signoff-pipe-120
+signoff-core: signoff-core-120
+
+own-checks-125:
+	$(MAKE) own-checks VERIFY_GRADE=125
+
+# Run the named entries side by side, each a list of targets joined by + and run in turn, and fail if any failed
+define side_by_side
+	pids=""; for targets in $(1); do \
+		{ failed=0; for target in $${targets//+/ }; do $(MAKE) $$target || failed=1; done; exit $$failed; } & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done
+endef
 
 signoff:
 	@status=0; \
-	$(MAKE) signoff-pipe || status=1; \
-	$(MAKE) signoff-core || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) backend-pipe || status=1; \
+	$(call side_by_side,signoff-pipe-120+signoff-pipe-125 backend-core); \
+	$(call side_by_side,signoff-core-120+signoff-core-125); \
+	$(call side_by_side,own-checks own-checks-125); \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

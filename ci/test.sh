@@ -58,12 +58,35 @@ signoff_step() {
 step model-selftest python3 model/vrc_model.py --selftest
 step cases-current python3 tests/cases/gen_cases.py --check
 
+# The 125 MHz grade's design files and configurations equal what their generator writes from the 120 MHz ones,
+# and the comparison refuses a stale copy
+grades_refuse() {
+  local copy
+  copy=$(mktemp -d)
+  mkdir -p "$copy/designs" "$copy/signoff"
+  cp design.json "$copy/"
+  cp designs/*.json "$copy/designs/"
+  cp signoff/*.toml "$copy/signoff/"
+  sed -i 's/"period_ns": 8.0/"period_ns": 8.333/' "$copy/designs/vrc_pipe_125.json"
+  if python3 scripts/grade_designs.py --check --root "$copy"; then
+    echo "FAIL: a stale designs/vrc_pipe_125.json passed the comparison"
+    return 1
+  fi
+  echo "PASS: the comparison refuses a stale designs/vrc_pipe_125.json"
+}
+step grades-current python3 scripts/grade_designs.py --check
+step grades-refuses grades_refuse
+
 # Scan data proof, shown refusing a netlist with observable scan data
 step scan-data-refuses make -f verify/verify.mk verify-scan-data-refuses
 
 # Function: lock, design, bench, coverage, mutants
 step signoff-function signoff_step function signoff/vrc_core.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_function"
+
+# The locked bench at the 125 MHz grade's 8.0 ns, where clk and cfg_clk edges coincide every 40 ns
+step signoff-bench-125 signoff_step bench-125 signoff/vrc_core_125.toml \
+  --only design,bench -j "$THREADS" --out "$OUT/so_bench_125"
 
 # Partition flow through placement, with its gates, the floorplan check and the refused bad inputs
 step flow-pipe make THREADS="$THREADS" ci

@@ -5,6 +5,8 @@ design = "design.json"
 # The partition's hand-off views; an early run may point this at views of a placed partition
 [vars]
 pipe_views = "build/vrc_pipe/views"
+# The partition's sign-off at this grade, whose verdict and power the top counts
+pipe_report = "build/signoff/vrc_pipe/report.json"
 # The top's final database; the overlay-strap IR comparison points it at a copy without the straps
 core_odb = "build/vrc_core/final.odb"
 
@@ -13,18 +15,21 @@ synth = "build/vrc_core/synth.v"
 odb = "$core_odb"
 gds = "build/vrc_core/final.gds"
 
-# Modes
+# Modes, at the specification's 120 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/vrc_core.func.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vrc_core.shift.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/vrc_core.bist.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 # Memories inside the partitions, simulated by the project's models, which check the BIST_EN rule
 [[macro]]
@@ -45,6 +50,7 @@ name = "vrc_pipe"
 lef = "$pipe_views/vrc_pipe.lef"
 gds = "$pipe_views/vrc_pipe.gds"
 lib = { slow = "$pipe_views/vrc_pipe_slow.lib", typical = "$pipe_views/vrc_pipe_typ.lib", fast = "$pipe_views/vrc_pipe_fast.lib" }
+report = "$pipe_report"
 
 # Runs of the top-level bench where requests meet on one address or resource, listed here because
 # design.json holds the bench's limit of twelve runs

@@ -8,6 +8,8 @@ design = "design.json"
 start = "build/vrc_core/final.odb"
 trial = "build/metal/vrc_core"
 pipe_views = "build/vrc_pipe/views"
+# The partition's sign-off at this grade, whose verdict and power the top counts
+pipe_report = "build/signoff/vrc_pipe/report.json"
 
 [files]
 synth = "build/vrc_core/synth.v"
@@ -20,18 +22,21 @@ start = "$start"
 keep = ["base_layers", "pins", "ports", "outline"]
 reason = "a metal-only change reconnects spare cells and ties and reroutes the nets that it touches, so the base layers, pins, ports and outline must equal the release's"
 
-# Modes
+# Modes, at the specification's 120 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/vrc_core.func.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vrc_core.shift.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/vrc_core.bist.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 # Memories inside the partitions, simulated by the project's models, which check the BIST_EN rule
 [[macro]]
@@ -52,6 +57,7 @@ name = "vrc_pipe"
 lef = "$pipe_views/vrc_pipe.lef"
 gds = "$pipe_views/vrc_pipe.gds"
 lib = { slow = "$pipe_views/vrc_pipe_slow.lib", typical = "$pipe_views/vrc_pipe_typ.lib", fast = "$pipe_views/vrc_pipe_fast.lib" }
+report = "$pipe_report"
 
 # Runs of the top-level bench where requests meet on one address or resource, listed here because
 # design.json holds the bench's limit of twelve runs

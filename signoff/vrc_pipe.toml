@@ -7,18 +7,21 @@ synth = "build/vrc_pipe/synth.v"
 odb = "build/vrc_pipe/final.odb"
 gds = "build/vrc_pipe/final.gds"
 
-# Modes
+# Modes, at the specification's 120 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/vrc_pipe.func.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vrc_pipe.shift.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/vrc_pipe.bist.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 # Port budgets
 #

@@ -18,18 +18,21 @@ start = "$start"
 keep = ["base_layers", "pins", "ports", "outline"]
 reason = "a metal-only change reconnects spare cells and ties and reroutes the nets that it touches, so the base layers, pins, ports and outline must equal the release's"
 
-# Modes
+# Modes, at the specification's 120 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/vrc_pipe.func.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vrc_pipe.shift.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/vrc_pipe.bist.sdc"]
+vars = { VRC_CLK_PERIOD = "8.333" }
 
 # Port budgets
 #

@@ -7,11 +7,26 @@ VERIFY_DIR := $(VERIFY_ROOT)/verify
 # Check the final layout, or with VERIFY_STAGE=place the placed databases and
 # their netlists, where flat timing has no parasitics and no clock tree
 VERIFY_STAGE ?= final
-VERIFY_BUILD := $(VERIFY_ROOT)/build/verify/$(VERIFY_STAGE)
+
+# Speed grade: 120 (the specification's 120 MHz) or 125 (the 125 MHz grade). A grade's checks time the layout at
+# its main clock period, read that grade's sign-off runs and write to a folder of their own. Both grades judge
+# the one layout, so the 125 MHz grade runs only the checks that read timing or power (VERIFY_GRADE_CHECKS).
+VERIFY_GRADE ?= 120
+ifeq ($(VERIFY_GRADE),120)
+VERIFY_CLK_PERIOD := 8.333
+VERIFY_GRADE_SUFFIX :=
+else ifeq ($(VERIFY_GRADE),125)
+VERIFY_CLK_PERIOD := 8.0
+VERIFY_GRADE_SUFFIX := _125
+else
+$(error VERIFY_GRADE must be 120 or 125)
+endif
+
+VERIFY_BUILD := $(VERIFY_ROOT)/build/verify/$(VERIFY_STAGE)$(VERIFY_GRADE_SUFFIX)
 VERIFY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VERIFY_OPENROAD := timeout 1800 openroad -exit -no_splash
-SIGNOFF_PIPE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_pipe
-SIGNOFF_CORE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_core
+SIGNOFF_PIPE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_pipe$(VERIFY_GRADE_SUFFIX)
+SIGNOFF_CORE_OUT ?= $(VERIFY_ROOT)/build/signoff/vrc_core$(VERIFY_GRADE_SUFFIX)
 
 # Databases and synthesized netlists, as the sign-off configurations name them
 verify_file = $(VERIFY_ROOT)/$(or $(shell $(VERIFY_PYTHON) -c 'import string, tomllib; config = tomllib.load(open("$(VERIFY_ROOT)/signoff/$(1).toml", "rb")); print(string.Template(config["files"]["$(2)"]).substitute(config.get("vars", {})))'),$(error signoff/$(1).toml names no [files] $(2)))
@@ -228,14 +243,19 @@ VERIFY_CHECKS := verify-scan verify-scan-data verify-xprop verify-flat-sta verif
 	verify-ring verify-clock-slew verify-clock-slew-refuses verify-macro-timing verify-ring-wires verify-bist verify-ir-overlay \
 	verify-gds-cells
 
+# Checks that read timing or power, which each speed grade runs
+VERIFY_GRADE_CHECKS := verify-flat-sta verify-ir-sum verify-ir-maps verify-ir-taps verify-ring verify-clock-slew \
+	verify-macro-timing verify-top-views verify-views-flat verify-decap
+VERIFY_RUN_CHECKS = $(if $(VERIFY_GRADE_SUFFIX),$(filter $(VERIFY_GRADE_CHECKS),$(VERIFY_CHECKS)),$(VERIFY_CHECKS))
+
 own-checks:
 	@failed=""; \
-	for check in $(VERIFY_CHECKS); do \
-		echo "own-checks: $$check ($(VERIFY_STAGE))"; \
+	for check in $(VERIFY_RUN_CHECKS); do \
+		echo "own-checks: $$check ($(VERIFY_STAGE), $(VERIFY_GRADE) MHz)"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS, $(words $(VERIFY_CHECKS)) checks"
+	echo "own-checks: PASS, $(words $(VERIFY_RUN_CHECKS)) checks at $(VERIFY_GRADE) MHz"
 
 # The top's Liberty views against flat timing of the final layout at the
 # top's ports, at every corner, and the same check refusing a missing, a
@@ -317,3 +337,6 @@ verify-decap: $(foreach level,$(VERIFY_DECAP_LEVELS),$(call verify_level,$(level
 				$(VERIFY_ROOT)/signoff/$(level).limits.toml); } 2>&1 | tee $(VERIFY_BUILD)/decap.log
 
 VERIFY_CHECKS += verify-decap
+
+# Every check's constraints at the grade's main clock period, whatever the caller's environment holds
+$(VERIFY_CHECKS) own-checks: export VRC_CLK_PERIOD := $(VERIFY_CLK_PERIOD)
