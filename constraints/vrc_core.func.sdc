@@ -60,27 +60,33 @@ set_load 0.020 [all_outputs]
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# Margin on clk port budgets with the partition views
+# Margins on clk port budgets with the partition views
 #
-# The mean arrival of clk then counts only the top's own registers, most of the core's being inside the partitions.
-# At the slow corner their mean was 0.211 ns later than that of all the core's registers on the final layouts of
-# commit 14d1f8f, and 0.237 ns on those of commit 7ee6a58, where a margin of 0.22 ns left every clk output 0.021 ns
-# short against flat timing. At the fast corner it was 0.058 and 0.069 ns. The trees move with each layout, so every
-# clk port budget is tightened by 0.30 ns on both edges, and make verify-views-flat checks each layout against flat
-# timing port by port.
-set clk_margin [expr {[llength $pipe_views] ? 0.30 : 0.0}]
+# The mean arrival of clk then counts only the top's own registers, and every partition register is clocked
+# ahead of them, so the views' reference point lies later than flat timing's. Input setup and output hold then
+# read no more slack than flat timing and need no margin, while output setup and input hold need the difference.
+# At the slow corner it was 0.211 ns on the final layouts of commit 14d1f8f and 0.237 ns on those of commit
+# 7ee6a58, where a margin of 0.22 ns left every clk output 0.021 ns short against flat timing. At the fast
+# corner it was 0.058 and 0.069 ns. Output setup is tightened by 0.30 ns. Input hold is tightened by 0.30 ns,
+# or by 0.13 ns where sign-off times the fast corner alone (SIGNOFF_ROLE), because sessions that load both
+# corners, as the flow's do, apply one figure to both. make verify-views-flat checks each layout against flat
+# timing port by port at each corner.
+set clk_views [llength $pipe_views]
+set clk_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+set clk_setup_margin [expr {$clk_views ? 0.30 : 0.0}]
+set clk_hold_margin [expr {!$clk_views ? 0.0 : $clk_role eq "fast" ? 0.13 : 0.30}]
 
 # Voxel stream
-set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports {vox_valid vox_data[*]}]
-set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports {vox_valid vox_data[*]}]
-set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports vox_ready]
-set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports vox_ready]
+set_input_delay {*}$clk_outside -max 4.5 [get_ports {vox_valid vox_data[*]}]
+set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports {vox_valid vox_data[*]}]
+set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_setup_margin}] [get_ports vox_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports vox_ready]
 
 # Pixel stream
-set_input_delay {*}$clk_outside -max [expr {3.75 + $clk_margin}] [get_ports pix_ready]
-set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports pix_ready]
-set_output_delay {*}$clk_outside -max [expr {3.75 + $clk_margin}] [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$clk_outside -max 3.75 [get_ports pix_ready]
+set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports pix_ready]
+set_output_delay {*}$clk_outside -max [expr {3.75 + $clk_setup_margin}] [get_ports {pix_valid pix_data[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {pix_valid pix_data[*]}]
 
 # Register port
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
@@ -97,10 +103,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports $clk_scan_in]
-set_input_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_margin}] [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min [expr {-$clk_margin}] [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_setup_margin}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
 set_input_delay {*}$cfg_outside -max 4.5 [get_ports {scan_in[18]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$cfg_outside -max 4.5 [get_ports {scan_out[18]}]

@@ -46,8 +46,8 @@ for run in "${runs[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
-  settings=(CORNER="$corner" SDC="$repo/constraints/vrc_core.$mode.sdc" CORE_NETLIST="$core/layout/final.v"
-    CORE_SPEF="$out/parasitics/vrc_core.$corner.spef")
+  settings=(CORNER="$corner" SIGNOFF_ROLE="$corner" SDC="$repo/constraints/vrc_core.$mode.sdc"
+    CORE_NETLIST="$core/layout/final.v" CORE_SPEF="$out/parasitics/vrc_core.$corner.spef")
   if [ "$side" = flat ]; then
     settings+=(LEVEL=vrc_core PIPE_NETLIST="$pipe/layout/final.v" PIPE_SPEF="$out/parasitics/vrc_pipe.$corner.spef")
   else

@@ -26,6 +26,15 @@ set clock_slew_margin 20
 set feed_reach_cells {clkslew_*}
 set feed_reach 20.0
 
+# Useful skew on the frame register read: its capture registers are clocked
+# no earlier than its latest launch register at the slow corner, within the
+# tolerance (ns), by up to this many buffers in front of each leaf net
+set capture_skew_launch {u_cfg_port/access_addr*}
+set capture_skew_capture {u_cfg_port/return_data_q*}
+set capture_skew_buffer sg13g2_buf_2
+set capture_skew_stages 6
+set capture_skew_tolerance 0.05
+
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay that their views give
 set partition_clock_pin clk

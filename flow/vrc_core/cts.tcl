@@ -155,6 +155,61 @@ place_near_rail_feeds $feed_reach_cells $feed_reach
 detailed_placement
 estimate_parasitics -placement
 
+# Clock the frame register read's capture registers no earlier than its launch registers
+#
+# The tree builder balances the top's registers only coarsely, and in release 1.3 it clocked the capture
+# registers 0.46 ns ahead of the launch registers on the one path that crosses both arms in a cycle. Each leaf
+# net of the capture registers gets buffers in front of them, one at a time, until their slow-corner arrival
+# reaches the latest launch arrival or the stage limit.
+proc register_clock_pins {pattern} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no register matches $pattern"
+  }
+  return $pins
+}
+set launch_arrival 0.0
+foreach pin [register_clock_pins $capture_skew_launch] {
+  set launch_arrival [expr {max($launch_arrival, [lindex [clock_arrival $pin] 0])}]
+}
+set skew_buffers 0
+for {set stage 0} {$stage < $capture_skew_stages} {incr stage} {
+  set early {}
+  foreach pin [register_clock_pins $capture_skew_capture] {
+    set arrival [lindex [clock_arrival $pin] 0]
+    if {$arrival < $launch_arrival - $capture_skew_tolerance} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {[dict size $early] == 0} break
+  dict for {net pins} $early {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    insert_buffer -buffer_cell $capture_skew_buffer -load_pins $pins -buffer_name capture_skew_$skew_buffers \
+      -net_name clknet_capture_skew_$skew_buffers \
+      -location [list [um [expr {$x_sum / [llength $pins]}]] [um [expr {$y_sum / [llength $pins]}]]]
+    incr skew_buffers
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set capture_arrival {}
+foreach pin [register_clock_pins $capture_skew_capture] {
+  lappend capture_arrival [lindex [clock_arrival $pin] 0]
+}
+puts [format "cts: frame register read, %d skew buffers, launch clock %.3f ns, capture clock %.3f to %.3f ns at the slow corner" \
+  $skew_buffers $launch_arrival [tcl::mathfunc::min {*}$capture_arrival] [tcl::mathfunc::max {*}$capture_arrival]]
+
 # Compare the partitions' registers, at the clock pin plus the view's latency,
 # with the mean clock arrival at the top's own registers on clk
 set registers {}
@@ -247,7 +302,7 @@ check_supply_pins
 # Report timing, the added cells and the area
 estimate_parasitics -placement
 report_stage_timing "tree, repaired" $build_dir/4_cts
-set added [count_named {clkbuf clkload delaybuf clkslew hold rebuffer split partition_output partition_diode}]
+set added [count_named {clkbuf clkload delaybuf clkslew capture_skew hold rebuffer split partition_output partition_diode}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
 report_spares cts
