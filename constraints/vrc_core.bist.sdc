@@ -70,14 +70,15 @@ set cfg_outside [at_mean_arrival cfg_clk]
 # read no more slack than flat timing and need no margin, while output setup and input hold need the difference.
 # At the slow corner it was 0.211 ns on the final layouts of commit 14d1f8f and 0.237 ns on those of commit
 # 7ee6a58, where a margin of 0.22 ns left every clk output 0.021 ns short against flat timing. At the fast
-# corner it was 0.058 and 0.069 ns. Output setup is tightened by 0.30 ns. Input hold is tightened by 0.30 ns,
-# or by 0.13 ns where sign-off times the fast corner alone (SIGNOFF_ROLE), because sessions that load both
-# corners, as the flow's do, apply one figure to both. make verify-views-flat checks each layout against flat
-# timing port by port at each corner.
+# corner it was 0.058 and 0.069 ns. Output setup is tightened by 0.30 ns, and input hold by 0.30 ns at the slow
+# and typical corners and 0.13 ns at the fast one. Sign-off times one corner a session (SIGNOFF_ROLE). The flow's
+# sessions load both corners and take the fast figure, since input hold binds only there: on the 8.0 ns trial's
+# global route the clk inputs kept over 1.1 ns of hold slack at the slow corner. make verify-views-flat checks
+# each layout against flat timing port by port at each corner.
 set clk_views [llength $pipe_views]
 set clk_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
 set clk_setup_margin [expr {$clk_views ? 0.30 : 0.0}]
-set clk_hold_margin [expr {!$clk_views ? 0.0 : $clk_role eq "fast" ? 0.13 : 0.30}]
+set clk_hold_margin [expr {!$clk_views ? 0.0 : $clk_role in {slow typical} ? 0.30 : 0.13}]
 
 # Voxel stream
 set_input_delay {*}$clk_outside -max 4.5 [get_ports {vox_valid vox_data[*]}]

@@ -10,6 +10,11 @@ import sys
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "bist"]
 
+# Speed grades beyond the specification's 120 MHz, each with its main clock period. The constraints take the
+# period from VRC_CLK_PERIOD, 8.333 ns by default, so a grade's copy has its own default.
+GRADES = {"125": "8.0"}
+PERIOD_DEFAULT = ": 8.333}]"
+
 
 def fail(message):
     print(f"handoff: FAIL: {message}")
@@ -99,7 +104,25 @@ def main():
             target = os.path.join(folder, name)
             shutil.copy2(path, target)
             lines.append(f"{design + '/' + name:<34} {corner:<7} {sha256(target)}  {source}")
-        print(f"handoff: {design}: {len(views)} files in {folder}")
+        written = len(views)
+
+        # Write each grade's constraints with the grade's period as the default
+        for grade, period in GRADES.items():
+            for mode in MODES:
+                original = os.path.join(args.constraints, f"{design}.{mode}.sdc")
+                with open(original) as stream:
+                    text = stream.read()
+                # A mode without the main period, such as the partition's scan shift, is copied as it is
+                if text.count(PERIOD_DEFAULT) > 1:
+                    fail(f"{original} sets the main clock period's default more than once")
+                name = f"{design}_{grade}.{mode}.sdc"
+                target = os.path.join(folder, name)
+                with open(target, "w") as stream:
+                    stream.write(text.replace(PERIOD_DEFAULT, f": {period}}}]"))
+                source = f"constraints/{design}.{mode}.sdc, mode {mode}, {grade} MHz ({period} ns)"
+                lines.append(f"{design + '/' + name:<34} {'-':<7} {sha256(target)}  {source}")
+                written += 1
+        print(f"handoff: {design}: {written} files in {folder}")
     manifest = os.path.join(args.out, "manifest.txt")
     with open(manifest, "w") as output:
         output.write("\n".join(lines) + "\n")
