@@ -27,6 +27,8 @@ FLOW_CLK_PERIOD_PS := $(shell awk 'BEGIN { printf "%d", $(FLOW_CLK_PERIOD) * 100
 export FLOW_DIR := $(REPO)/flow
 export THREADS
 
+include flow/stamps.mk
+
 .PHONY: all pipe core ci ci-flow check-pipe check-core images clean-pipe clean-core
 all: pipe core
 pipe: place-pipe check-pipe image-pipe
@@ -56,26 +58,26 @@ ORFS_SYNTH = env VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) $(MAKE) -C $(FLOW_HOME) DESIG
 # Partition
 PIPE_ENV = DESIGN=vrc_pipe BUILD_DIR=$(PIPE_DIR) SDC_FILE=$(PIPE_SDC) VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD)
 
-$(PIPE_DIR)/synth.v: $(PIPE_RTL) flow/vrc_pipe/config.mk $(PIPE_SDC)
+$(PIPE_DIR)/synth.v: $(call content,pipe-synth,$(PIPE_RTL) flow/vrc_pipe/config.mk $(PIPE_SDC))
 	@mkdir -p $(@D)/orfs
 	rm -f $(@D)/orfs/results/ihp-sg13g2/vrc_pipe/base/1_*
 	$(TIME) $(call ORFS_SYNTH,vrc_pipe,$(PIPE_DIR),$(PIPE_SDC)) > $(@D)/synth.log 2>&1
 	cp $(@D)/orfs/results/ihp-sg13g2/vrc_pipe/base/1_2_yosys.v $@
 	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_pipe/base/synth_stat.txt $(@D)/synth_stat.txt
 
-$(PIPE_DIR)/2_floorplan.odb: $(PIPE_DIR)/synth.v $(COMMON) flow/vrc_pipe/settings.tcl flow/vrc_pipe/floorplan.tcl $(PIPE_SDC)
+$(PIPE_DIR)/2_floorplan.odb: $(PIPE_DIR)/synth.v $(call content,pipe-floorplan,$(COMMON) flow/vrc_pipe/settings.tcl flow/vrc_pipe/floorplan.tcl $(PIPE_SDC))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/vrc_pipe/floorplan.tcl 2>&1 | tee $(PIPE_DIR)/2_floorplan.log
 
-$(PIPE_DIR)/2_scan.odb: $(PIPE_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON) $(PIPE_SDC)
+$(PIPE_DIR)/2_scan.odb: $(PIPE_DIR)/2_floorplan.odb $(call content,pipe-scan,flow/scan.tcl $(COMMON) $(PIPE_SDC))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(PIPE_DIR)/2_scan.log
 
-$(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/2_scan.odb flow/vrc_pipe/pdn.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+$(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/2_scan.odb $(call content,pipe-pdn,flow/vrc_pipe/pdn.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/vrc_pipe/pdn.tcl 2>&1 | tee $(PIPE_DIR)/2_pdn.log
 
-$(PIPE_DIR)/3_gplace.odb: $(PIPE_DIR)/2_pdn.odb flow/global_place.tcl flow/stitch.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+$(PIPE_DIR)/3_gplace.odb: $(PIPE_DIR)/2_pdn.odb $(call content,pipe-gplace,flow/global_place.tcl flow/stitch.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(PIPE_DIR)/3_gplace.log
 
-$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_gplace.odb flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON)
+$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_gplace.odb $(call content,pipe-place,flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PIPE_DIR)/3_place.log
 
 .PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe gplace-pipe place-pipe
@@ -87,10 +89,12 @@ gplace-pipe: $(PIPE_DIR)/3_gplace.odb
 place-pipe: $(PIPE_DIR)/3_place.odb
 
 # Partition views for the top, one corner a session
-$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl flow/timing_model.tcl
+$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb \
+		$(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
 	$(PIPE_ENV) CORNER=slow $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_slow.log
 
-$(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb flow/vrc_pipe/abstract.tcl flow/timing_model.tcl
+$(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb \
+		$(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
 	$(PIPE_ENV) CORNER=$* $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_$*.log
 
 .PHONY: views-pipe
@@ -100,27 +104,28 @@ views-pipe: $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VI
 CORE_ENV = DESIGN=vrc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_SDC) VRC_CLK_PERIOD=$(FLOW_CLK_PERIOD) \
 	EXTRA_LEFS=$(PIPE_VIEWS)/vrc_pipe.lef EXTRA_LIBS_SLOW=$(PIPE_VIEWS)/vrc_pipe_slow.lib EXTRA_LIBS_FAST=$(PIPE_VIEWS)/vrc_pipe_fast.lib
 
-$(CORE_DIR)/synth.v: $(CORE_RTL) flow/vrc_core/config.mk $(CORE_SDC)
+$(CORE_DIR)/synth.v: $(call content,core-synth,$(CORE_RTL) flow/vrc_core/config.mk $(CORE_SDC))
 	@mkdir -p $(@D)/orfs
 	rm -f $(@D)/orfs/results/ihp-sg13g2/vrc_core/base/1_*
 	$(TIME) $(call ORFS_SYNTH,vrc_core,$(CORE_DIR),$(CORE_SDC)) > $(@D)/synth.log 2>&1
 	cp $(@D)/orfs/results/ihp-sg13g2/vrc_core/base/1_2_yosys.v $@
 	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_core/base/synth_stat.txt $(@D)/synth_stat.txt
 
-$(CORE_DIR)/2_floorplan.odb: $(CORE_DIR)/synth.v $(COMMON) flow/stitch.tcl flow/vrc_core/settings.tcl flow/vrc_core/floorplan.tcl $(CORE_SDC) \
+$(CORE_DIR)/2_floorplan.odb: $(CORE_DIR)/synth.v \
+		$(call content,core-floorplan,$(COMMON) flow/stitch.tcl flow/vrc_core/settings.tcl flow/vrc_core/floorplan.tcl $(CORE_SDC)) \
 		$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/floorplan.tcl 2>&1 | tee $(CORE_DIR)/2_floorplan.log
 
-$(CORE_DIR)/2_scan.odb: $(CORE_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON) $(CORE_SDC)
+$(CORE_DIR)/2_scan.odb: $(CORE_DIR)/2_floorplan.odb $(call content,core-scan,flow/scan.tcl $(COMMON) $(CORE_SDC))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(CORE_DIR)/2_scan.log
 
-$(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_scan.odb flow/vrc_core/pdn.tcl flow/vrc_core/settings.tcl $(COMMON)
+$(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_scan.odb $(call content,core-pdn,flow/vrc_core/pdn.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/pdn.tcl 2>&1 | tee $(CORE_DIR)/2_pdn.log
 
-$(CORE_DIR)/3_gplace.odb: $(CORE_DIR)/2_pdn.odb flow/global_place.tcl flow/stitch.tcl flow/vrc_core/settings.tcl $(COMMON)
+$(CORE_DIR)/3_gplace.odb: $(CORE_DIR)/2_pdn.odb $(call content,core-gplace,flow/global_place.tcl flow/stitch.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(CORE_DIR)/3_gplace.log
 
-$(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_gplace.odb flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON)
+$(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_gplace.odb $(call content,core-place,flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(CORE_DIR)/3_place.log
 
 .PHONY: synth-core floorplan-core scan-core pdn-core gplace-core place-core
@@ -144,7 +149,7 @@ images: image-pipe image-core
 image-pipe: runs/vrc_pipe_place.png
 image-core: runs/vrc_core_place.png
 
-runs/%_place.png: $(REPO)/build/%/3_place.odb scripts/layout_dump.tcl scripts/layout_image.py
+runs/%_place.png: $(REPO)/build/%/3_place.odb $(call content,layout-image,scripts/layout_dump.tcl scripts/layout_image.py)
 	ODB=$< DUMP=$(REPO)/build/$*/layout.txt $(OPENROAD) scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(REPO)/build/$*/layout.txt $@ --width 800
 
@@ -152,7 +157,7 @@ runs/%_place.png: $(REPO)/build/%/3_place.odb scripts/layout_dump.tcl scripts/la
 .PHONY: images-final
 images-final: runs/vrc_pipe_final.png runs/vrc_core_final.png
 
-runs/%_final.png: $(REPO)/build/%/final.odb scripts/layout_dump.tcl scripts/layout_image.py
+runs/%_final.png: $(REPO)/build/%/final.odb $(call content,layout-image,scripts/layout_dump.tcl scripts/layout_image.py)
 	ODB=$< DUMP=$(REPO)/build/$*/layout_final.txt $(OPENROAD) scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(REPO)/build/$*/layout_final.txt $@ --width 800
 

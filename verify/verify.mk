@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 VERIFY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VERIFY_DIR := $(VERIFY_ROOT)/verify
+include $(VERIFY_ROOT)/flow/stamps.mk
 
 # Check the final layout, or with VERIFY_STAGE=place the placed databases and
 # their netlists, where flat timing has no parasitics and no clock tree
@@ -56,11 +57,11 @@ $(VERIFY_CELLS): $(VERIFY_LIBERTY)
 VERIFY_PIPE_NETLIST := $(VERIFY_BUILD)/netlists/vrc_pipe.v
 VERIFY_CORE_NETLIST := $(VERIFY_BUILD)/netlists/vrc_core.v
 
-$(VERIFY_PIPE_NETLIST): $(VERIFY_PIPE_ODB) $(VERIFY_DIR)/write_netlist.tcl
+$(VERIFY_PIPE_NETLIST): $(VERIFY_PIPE_ODB) $(call content,verify-netlist,$(VERIFY_DIR)/write_netlist.tcl)
 	@mkdir -p $(@D)
 	ODB=$< NETLIST=$@ $(VERIFY_OPENROAD) $(VERIFY_DIR)/write_netlist.tcl
 
-$(VERIFY_CORE_NETLIST): $(VERIFY_CORE_ODB) $(VERIFY_DIR)/write_netlist.tcl
+$(VERIFY_CORE_NETLIST): $(VERIFY_CORE_ODB) $(call content,verify-netlist,$(VERIFY_DIR)/write_netlist.tcl)
 	@mkdir -p $(@D)
 	ODB=$< NETLIST=$@ $(VERIFY_OPENROAD) $(VERIFY_DIR)/write_netlist.tcl
 

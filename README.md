@@ -109,4 +109,6 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`) |
 
-Each stage reads the previous stage's database and writes its own, and is rebuilt when its inputs are newer. In the release 1.3 run on 8 threads, the partition reached its final database 45 minutes after the start and its sign-off verdict after 65, the top its verdict after 91, and `make signoff` ended with the own checks after 120 minutes (release 1.2's took 81). Of the partition's 45 minutes, 37 go to its detailed route and the two ECO rounds, which route among the decap cells.
+Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.3 run on 8 threads, the partition reached its final database 45 minutes after the start and its sign-off verdict after 65, the top its verdict after 91, and `make signoff` ended with the own checks after 120 minutes (release 1.2's took 81). Of the partition's 45 minutes, 37 go to its detailed route and the two ECO rounds, which route among the decap cells.
+
+Make keeps the checksums of each stage's committed inputs in `build/stamps/` and rewrites a stamp only when a checksum differs, so a stamp's date is that of the last change to its files. A fresh clone over a kept build folder (a link or a copy) rebuilds nothing, although the clone gives every file a new date. A build folder without stamps rebuilds every stage once. Undoing an edit that a build or `make -n` has already seen reruns the stage once more, because the stamp holds the edited content. The PDK and ORFS files count by their dates. `make -n` runs the stamp checks as well and lists them among the commands. To rerun a stage whose inputs have not changed, delete its database.
