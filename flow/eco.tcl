@@ -169,7 +169,11 @@ dict for {name driver} $drivers {
 }
 
 # Repair hold, then setup, on the extracted layout. The routes read up to
-# 0.04 ns less hold at the fast corner than the global routes did.
+# 0.04 ns less hold at the fast corner than the global routes did. A level
+# may keep its longest delay cells out of these residual repairs.
+if {[info exists residual_hold_dont_use]} {
+  set_dont_use $residual_hold_dont_use
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Repair setup. The resizer can stop on a net whose global route it cannot

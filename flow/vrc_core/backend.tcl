@@ -66,6 +66,9 @@ set max_wire_length 600
 set setup_margin 0.40
 set hold_margin 0.06
 
+# Delay cells left out of hold repair after the tree
+set residual_hold_dont_use {sg13g2_dlygate4sd3_1}
+
 # Setup repair at global route. With the layers read as extracted, the frame
 # register read still routed 0.28 ns slower than its global route, 0.22 ns of
 # it on the return bus, whose 32 bits run side by side on Metal3 across the

@@ -32,6 +32,11 @@ if {$setup_worst < $global_route_setup_limit} {
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -verbose
+
+# Mend the few hold misses left after the tree with the shorter delay cells. The tree's usual
+# sg13g2_dlygate4sd3_1 adds 0.26 ns at the fast corner and 0.67 ns at the slow one, and one of them put in
+# for a 0.04 ns miss on pix_ready took the pixel port's setup from +0.55 to -0.01 ns in an 8.0 ns trial.
+set_dont_use $residual_hold_dont_use
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Protect the partition pins and gates that the repair moved onto new nets
