@@ -167,6 +167,27 @@ clk      north      120 MHz (8.333 ns)  25 MHz (40 ns)      0.25 ns and 0.05 ns
 cfg_clk  west       50 MHz (20 ns)      25 MHz (40 ns)      0.25 ns and 0.05 ns
 ======== ========== =================== =================== ============================
 
+Speed grades
+------------
+
+The one layout is signed off at two speed grades of ``clk``. Only the main
+clock's period differs between them. ``cfg_clk``, the shift clocks, the
+uncertainties, the derates and the port budgets in ns stay as above.
+
+=========== ================== ====================== ===================== ==========================
+Grade       ``clk``            Within-section rate    256-cubed frame        Constraints
+=========== ================== ====================== ===================== ==========================
+120 MHz     8.333 ns           480 M samples/s        35.53 ms               ``vrc_core.MODE.sdc``
+125 MHz     8.0 ns             500 M samples/s        34.11 ms               ``vrc_core_125.MODE.sdc``
+=========== ================== ====================== ===================== ==========================
+
+A frame along an axis takes 4,264,126 cycles at either grade. The 125 MHz
+grade meets the 35 ms frame time where the voxel source delivers 500 M
+samples/s. The constraint files of the two grades differ only in the
+default of ``VRC_CLK_PERIOD``, the period that every bound on ``clk`` follows.
+With the 120 MHz files you may also set that variable in the timer's
+environment to time the 125 MHz grade.
+
 Timing inside the block was closed with these uncertainties and a derate of
 5% on every cell and net delay, so your clock's jitter must fit inside the
 uncertainty. In shift both clocks may come from one tester source, because no
@@ -205,11 +226,14 @@ after the block's ``clk`` pin at the slow corner (0.513 to 0.524 ns at the
 fast corner), the partitions' registers lie 0.821 to 2.106 ns (0.372 to
 0.930 ns) behind their pin by the views, and the top's own 1,160 registers
 on ``clk`` average 3.150 ns (1.466 ns) after the block's pin, from the tree
-stage's report. The top's port budgets count from that mean, and those on
-``clk`` are tightened by 0.30 ns where the partitions are read as views,
-since the views hide the partitions' registers from the mean. ``make
-verify-views-flat`` compares sign-off on the views with flat timing port by
-port, and no port read more slack through the views than flat in that run.
+stage's report. The top's port budgets count from that mean. Where the
+partitions are read as views, the mean leaves out the partitions' registers,
+which are all clocked ahead of the top's, so it lies later than the mean
+over every register. Input setup and output hold then read no more slack
+than flat timing. Output setup on ``clk`` is tightened by 0.30 ns, and input
+hold by 0.30 ns at the slow and typical corners and 0.13 ns at the fast
+corner. ``make verify-views-flat`` compares sign-off on the views with flat
+timing port by port at both corners.
 If your flow times the block flat, with the partitions' netlists and
 parasitics, it needs none of these margins.
 
@@ -238,8 +262,8 @@ before both domains are up waits and is then performed once. After every
 ``rst_n`` the contents of the SRAM macros are not defined and both table valid
 flags are clear, so the host must write both tables before the next frame.
 
-Inside the block each reset reaches its synchronizer within 8.333 ns of the
-pin. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
+Inside the block each reset reaches its synchronizer within one ``clk``
+period of the pin (8.333 ns, or 8.0 ns at the 125 MHz grade). In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
 reset pins drive the flops' resets directly, so the tester must hold both
 resets inactive while it shifts.
 
@@ -249,20 +273,20 @@ Port budgets
 The budgets are those of the specification, as the constraints of each mode
 write them. In the functional and BIST modes:
 
-========================= =================================== ========= =================== ===================
-Interface                 Ports                               Clock     Outside the block   Inside the block
-========================= =================================== ========= =================== ===================
-voxel stream, in          ``vox_valid``, ``vox_data``         clk       4.5 ns              3.83 ns
-voxel stream, out         ``vox_ready``                       clk       4.5 ns              3.83 ns
-pixel stream, in          ``pix_ready``                       clk       3.75 ns             4.58 ns
-pixel stream, out         ``pix_valid``, ``pix_data``         clk       3.75 ns             4.58 ns
-register port, in         ``cfg_req``, ``cfg_we``,            cfg_clk   8 ns                12 ns
+========================= =================================== ========= =================== =================== ===================
+Interface                 Ports                               Clock     Outside the block   Inside, 120 MHz     Inside, 125 MHz
+========================= =================================== ========= =================== =================== ===================
+voxel stream, in          ``vox_valid``, ``vox_data``         clk       4.5 ns              3.83 ns             3.5 ns
+voxel stream, out         ``vox_ready``                       clk       4.5 ns              3.83 ns             3.5 ns
+pixel stream, in          ``pix_ready``                       clk       3.75 ns             4.58 ns             4.25 ns
+pixel stream, out         ``pix_valid``, ``pix_data``         clk       3.75 ns             4.58 ns             4.25 ns
+register port, in         ``cfg_req``, ``cfg_we``,            cfg_clk   8 ns                12 ns               12 ns
                           ``cfg_addr``, ``cfg_wdata``
-register port, out        ``cfg_ack``, ``cfg_rdata``          cfg_clk   8 ns                12 ns
-scan chains 0 to 17       ``scan_in``, ``scan_out`` bits      clk       4.5 ns              3.83 ns
+register port, out        ``cfg_ack``, ``cfg_rdata``          cfg_clk   8 ns                12 ns               12 ns
+scan chains 0 to 17       ``scan_in``, ``scan_out`` bits      clk       4.5 ns              3.83 ns             3.5 ns
                           0 to 17
-scan chain 18             ``scan_in[18]``, ``scan_out[18]``   cfg_clk   4.5 ns              15.5 ns
-========================= =================================== ========= =================== ===================
+scan chain 18             ``scan_in[18]``, ``scan_out[18]``   cfg_clk   4.5 ns              15.5 ns             15.5 ns
+========================= =================================== ========= =================== =================== ===================
 
 An input budget outside the block is the latest arrival after the clock edge,
 and an output budget is the time that the outside logic needs before the next

@@ -109,6 +109,15 @@ def main():
                 power_mw, volts, source = read_power(Path(folder))
             mhz = main_clock_mhz(Path(limits))
 
+            # Take the main clock that sign-off ran at, which a speed grade's run sets below the limits' period
+            report = Path(folder) / "report.json"
+            if report.is_file():
+                with open(report) as handle:
+                    period = json.load(handle).get("figures", {}).get("period_ns")
+                if not isinstance(period, (int, float)) or not math.isfinite(period) or period <= 0:
+                    raise InputError(f"{report} has no figure period_ns")
+                mhz = 1e3 / float(period)
+
             for cell in sorted(counts):
                 print(f"decap: {design}: {counts[cell]} {cell}, {capacitance[cell]['small_signal_f'] * 1e15:.2f} fF each")
             small_nf = sum(n * capacitance[cell]["small_signal_f"] for cell, n in counts.items()) * 1e9
