@@ -73,3 +73,10 @@ $(CORE_VIEWS)/vrc_core_typ.lib $(CORE_VIEWS)/vrc_core_fast.lib: $(CORE_VIEWS)/vr
 # Netlist with supply pins for LVS
 $(CORE_VIEWS)/vrc_core.pg.v: $(CORE_DIR)/final.odb $(call content,pg-netlist,flow/pg_netlist.tcl flow/common.tcl)
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/pg_netlist.tcl 2>&1 | tee $(CORE_DIR)/pg_netlist.log
+
+# Frame register read at each stage, with the clock arrivals at its launch and capture registers
+.PHONY: frame-read-core
+frame-read-core: $(CORE_DIR)/final.odb scripts/frame_read_stages.tcl
+	for stage in 4_cts 5_groute 5_route 6_final; do \
+		$(CORE_ENV) STAGE=$$stage $(OPENROAD) scripts/frame_read_stages.tcl 2>&1 | grep '^frame read' || exit 1; \
+	done | tee $(CORE_DIR)/frame_read_stages.txt
