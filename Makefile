@@ -89,12 +89,16 @@ gplace-pipe: $(PIPE_DIR)/3_gplace.odb
 place-pipe: $(PIPE_DIR)/3_place.odb
 
 # Partition views for the top, one corner a session
+#
+# The routed partition's views (flow/backend.mk) overwrite these in the same folder, so the scripts are
+# order-only here. A stamp that is first made after the routed views are written would otherwise be newer
+# than them and put the placed partition's abstract back in their place, as it did in a release run.
 $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb \
-		$(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
+		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
 	$(PIPE_ENV) CORNER=slow $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_slow.log
 
 $(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb \
-		$(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
+		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
 	$(PIPE_ENV) CORNER=$* $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_$*.log
 
 .PHONY: views-pipe
