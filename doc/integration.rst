@@ -492,6 +492,8 @@ netlist                    the final database, without filler cells             
 power-pin netlist          the final database, with the VDD and VSS connections              none
 SPEF                       extraction of the final database                                  slow, typical, fast
 SDC                        the constraints of each mode (func, shift, bist), as signed off   every corner
+                           at 120 MHz (``<level>.<mode>.sdc``) and at 125 MHz
+                           (``<level>_125.<mode>.sdc``)
 ========================== ================================================================= =====================
 
 The corners are the kit's own. Slow is 1.08 V and 125 C, typical 1.20 V and
@@ -561,10 +563,11 @@ the tree stage now moves next to their rails' via stacks.
 
 Some limits of the design do not depend on the release run:
 
-- A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms,
-  because the 2,048-cycle drain of each section cannot overlap the next
-  section with the stated macros and one pixel per cycle. The within-section
-  rate of 480 M samples/s is held.
+- A 256-cubed frame along an axis takes 35.5 ms at 120 MHz against the
+  stated 35 ms, because the 2,048-cycle drain of each section cannot overlap
+  the next section with the stated macros and one pixel per cycle. The
+  within-section rate of 480 M samples/s is held. At the 125 MHz grade the
+  frame takes 34.11 ms.
 - Sections are rendered independently, so every section edge shows a seam of
   up to one voxel.
 - DRC and LVS of the block treat the SRAM macros as black boxes, so the

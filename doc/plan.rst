@@ -385,10 +385,16 @@ Case (W = 32, 120 MHz)                      Rx x Ry  Sections  Cycles       Time
 =========================================== ======== ========= ============ =========
 
 A 256-cubed frame along an axis takes 35.5 ms against 35.0 ms at the peak
-rate. The 35 ms frame time is a listed miss. Its cause is the drain, 2048
-cycles per section, which cannot overlap the next section with the stated 20
-macros and one pixel per cycle. The throughput that the core is held to is
-the within-section rate of 480 M samples/s.
+rate. The 35 ms frame time is a listed miss at 120 MHz. Its cause is the
+drain, 2048 cycles per section, which cannot overlap the next section with
+the stated 20 macros and one pixel per cycle. The throughput that the core
+is held to is the within-section rate of 480 M samples/s.
+
+The same layout is also signed off at a 125 MHz speed grade (*Clocks,
+resets and modes*). The cycle counts above hold at either grade, so at
+125 MHz the core renders 500 M samples/s within a section, and the
+256-cubed frame along an axis takes 34.11 ms, within the 35 ms, where the
+voxel source can deliver that rate.
 
 Clocks, resets and modes
 ========================
@@ -396,6 +402,19 @@ Clocks, resets and modes
 ``clk`` (120 MHz, 8.333 ns) runs the whole datapath, the tables and the
 registers. ``cfg_clk`` (50 MHz, 20 ns) runs only the host side of the register
 port. The two are asynchronous.
+
+The layout is built against 8.0 ns and signed off twice, at the
+specification's 120 MHz and at a 125 MHz speed grade. The period of ``clk``
+is one variable of the constraints, ``VRC_CLK_PERIOD`` (8.333 ns unless
+set), and every bound that follows the main period follows it: the
+crossings' and resets' ``set_max_delay`` and the partition's port budgets,
+half the period. The port budgets of the top stay in ns, so the inside of a
+voxel or pixel path has 0.333 ns less at 125 MHz. ``cfg_clk``, the shift
+period, the uncertainties and the derates are the same at both grades. At
+8.0 ns the ``clk`` and ``cfg_clk`` edges coincide every 40 ns. The locked
+bench at 8.0 ns sees every register access acknowledged 5 ``cfg_clk`` edges
+after its request and every table read 8 edges after it (5 and 6 edges at
+8.333 ns).
 
 ====== ========== ========== =====================================================
 Mode   clk        cfg_clk    Held by case analysis
@@ -591,7 +610,7 @@ voxel stream (vox\_)         4.5 ns outside the core, each way         clk
 pixel stream (pix\_)         3.75 ns outside the core, each way        clk
 register port (cfg\_)        8 ns outside the core, each way           cfg_clk
 ring hop                     2 cycles register to register (limit 3)   clk
-clk and cfg_clk crossings    set_max_delay 8.333 ns, no hold check     both
+clk and cfg_clk crossings    set_max_delay one clk period, no hold     both
 scan_in in func and bist     no setup check, hold checked              clk, cfg_clk
 ============================ ========================================= ==========
 
@@ -663,13 +682,19 @@ The views are now written as follows (``flow/timing_model.tcl``, from
   as a table against the clock and the input transition.
 
 Three limits of a Liberty view remain, and the top's constraints cover them
-only where the partitions are read as views. Each clk port budget is
-tightened by 0.30 ns on both edges for the registers that the view hides. The
+only where the partitions are read as views. The clk port budgets count from
+the top's own registers, which the tree clocks after every partition
+register, so the mean lies later than flat timing's. Input setup and output
+hold then read no more slack than flat. Output setup is tightened by 0.30 ns,
+and input hold by 0.30 ns at the slow and typical corners and 0.13 ns at the
+fast one, where sign-off times a corner alone. The flow's sessions, which
+load both corners, take 0.13 ns, since input hold binds only at the fast
+corner (*Frame register read and pixel port*). The
 views' clock-to-output arcs are derated early by 7%, because the tables take
 the top's wire as a lumped load and read the early delay up to 1.1% late. In
-shift, the partitions' reset pins are bounded to 5.933 ns, the 8.333 ns bound
-less the partition's longest clock insertion (2.31 ns at the slow corner,
-taken as 2.4 ns). The top's tree stage drives the four reset pins from a
+shift, the partitions' reset pins are bounded to the main period less the
+partition's longest clock insertion (2.31 ns at the slow corner, taken as
+2.4 ns), 5.933 ns at 120 MHz and 5.6 ns at 125 MHz. The top's tree stage drives the four reset pins from a
 buffer of their own on the synchronizer's output, since the flow times only
 the functional mode, and placement had hung them nine buffers deep on the
 reset's fanout tree, 0.416 ns over the bound. The flat run reads none of
@@ -681,8 +706,9 @@ compare the two again whenever a tree changes; ``make verify-views-flat``
 does so port by port. Release 1.1's trees needed 0.08 ns. On the release 1.2
 floorplan the top's mean lay 0.211 ns (14d1f8f), 0.237 ns (7ee6a58) and
 about 0.135 ns (e374eef) after the mean over all registers at the slow
-corner, and 0.058, 0.069 and 0.020 ns at the fast one. The margin is 0.30 ns,
-above the largest of these with 0.06 ns for the trees to move. In the
+corner, and 0.058, 0.069 and 0.020 ns at the fast one. The margins are
+0.30 ns and 0.13 ns, above the largest of these at each corner with 0.06 ns
+for the trees to move. In the
 release 1.2 run the clk outputs read 0.165 ns less setup slack through the
 views than flat at the slow corner, and no port more (*Release 1.2 run*).
 
@@ -1203,7 +1229,62 @@ register's at 3.144 ns at the slow corner, 0.46 ns against the path, which
 runs from the register port at the west end of the horizontal arm to the
 frame registers north of the centre and back (*Release 1.3 run*). A tree
 that clocks the return registers no earlier than the access registers is
-the next step; it is not in the flow.
+the next step. Release 1.4 takes it (*Frame register read and pixel port*).
+
+Frame register read and pixel port
+----------------------------------
+
+At 8.0 ns the top's two tightest paths are the frame register read and the
+pixel stream's input ``pix_ready``. Both are closed before the ECO by the
+tree and the repair, not by the ECO.
+
+The tree stage balances the frame register read. After the tree is built,
+each leaf net of the capture registers (``u_cfg_port/return_data_q``) gets
+an ``sg13g2_buf_2`` in front of its capture registers, one at a time, until
+their clock arrives at the slow corner no earlier than the latest launch
+register's (``u_cfg_port/access_addr``), within 0.05 ns
+(``flow/vrc_core/cts.tcl``). The capture registers' only loads are the
+read-back mux into ``read_hold``, a short path in the same unit, so the skew
+costs nothing there, and hold repair covers the inputs.
+
+The pixel port needs the opposite care. ``pix_ready`` loads 33 port
+registers next to the pins and their enable logic up the vertical arm, so
+its input path holds both the longest setup path of the stream and the
+shortest hold path, and a delay cell put in for hold costs about 2.6 times
+its fast-corner delay in setup at the slow corner. Two changes keep delay off
+it:
+
+- The top's port margins follow their cause (*Timing views*). Input setup
+  needs no margin, and input hold needs 0.13 ns at the fast corner, where
+  hold binds, instead of 0.30 ns.
+- After the tree, the hold repairs at global route and in the ECO do without
+  ``sg13g2_dlygate4sd3_1`` (0.26 ns fast, 0.67 ns slow), so a residual miss
+  of a few tens of ps gets a shorter cell.
+
+The trials ran the top on release 1.3's partition views at 8.0 ns on 4
+threads, from synthesis through detailed route. Setup WNS in ns at the slow
+corner in func mode, with the worst path's start:
+
+=============================================== ============== ============== ============== ==============
+Top at 8.0 ns on release 1.3's partition views  Tree, repaired GR, before     GR, repaired   Routed,
+                                                               repair                        before ECO
+=============================================== ============== ============== ============== ==============
+release 1.3's flow                              +0.018 pixel   -0.620 frame   +0.160 frame   +0.091 frame
+capture clock balanced                          +0.018 pixel   -0.542 frame   -0.010 pixel   not routed
+and margins by side, 0.30 ns input hold         +0.205 frame   -0.569 frame   +0.004 pixel   not routed
+and 0.13 ns input hold in the flow              +0.205 frame   -0.569 frame   -0.009 pixel   stopped
+and shorter delay cells after the tree          +0.205 frame   -0.569 frame   +0.271 pixel   +0.390 pixel
+=============================================== ============== ============== ============== ==============
+
+At the tree stage of release 1.3's flow the launch registers were clocked
+3.220 to 3.525 ns after the ``clk`` pin and the capture registers 2.967 to
+2.988 ns, 0.54 ns against the path. Balanced, the capture registers read
+3.498 to 3.537 ns, with 35 buffers. The frame register read then read
++0.55 ns at the repaired global route and +0.492 ns routed before the ECO,
+where release 1.3's flow read +0.091 ns. Without the shorter cells, one
+``sg13g2_dlygate4sd3_1`` put in at global route for a 0.04 ns hold miss on
+``pix_ready`` took the pixel path from +0.55 to -0.009 ns. With them, the
+ECO found nothing to repair.
 
 Utilization
 -----------

@@ -1,6 +1,6 @@
 # vrc_core: volume ray-casting core
 
-`vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz.
+`vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz. The same layout is also signed off at a 125 MHz speed grade, at which it renders 500 M samples/s.
 
 ![vrc_core final layout of release 1.3: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
@@ -92,7 +92,7 @@ The project needs the `signoff` command, which is the project's sign-off: only i
 
     make test
 
-This runs the reference model's self-test, checks that the committed test cases match the model, shows the scan data proof refusing a bad netlist, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants`, takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
+This runs the reference model's self-test, checks that the committed test cases match the model and that the 125 MHz design files and configurations match their generator (and that the comparison refuses a stale one), shows the scan data proof refusing a bad netlist, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants` and the locked bench at 8.0 ns (`signoff/vrc_core_125.toml --only design,bench`), takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
 
 ## Build
 
@@ -103,12 +103,16 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make views-pipe` | the partition's LEF abstract and Liberty at slow, typical and fast |
 | `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `place-pipe` | one stage of the partition (likewise `-core`) |
 | `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO in two rounds, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level at 120 MHz (`signoff/vrc_pipe.toml`, `signoff/vrc_core.toml`) and at 125 MHz (`signoff/vrc_pipe_125.toml`, `signoff/vrc_core_125.toml`), each grade's partition before its top, then `make own-checks` and `make own-checks-125`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing, spare coverage and its refused bad layout, decap per level) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums |
+| `make own-checks-125` | the own checks that read timing or power, at 125 MHz on the 125 MHz sign-off runs (`make own-checks VERIFY_GRADE=125`) |
+| `make frame-read-core` | the frame register read's worst slack and the clock arrivals at its launch and capture registers at each stage of the top |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums, and the constraints of each speed grade |
 | `make images-final` | the final layout pictures in runs/ |
-| `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`) |
+| `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz) |
 
 Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.3 run on 8 threads, the partition reached its final database 45 minutes after the start and its sign-off verdict after 65, the top its verdict after 91, and `make signoff` ended with the own checks after 120 minutes (release 1.2's took 81). Of the partition's 45 minutes, 37 go to its detailed route and the two ECO rounds, which route among the decap cells.
+
+The flow builds against the 125 MHz grade's 8.0 ns (`FLOW_CLK_PERIOD`), and the constraints take the main clock's period from `VRC_CLK_PERIOD`, 8.333 ns unless set. The 125 MHz design files (`designs/*_125.json`) and sign-off configurations (`signoff/*_125.toml`) are written from the 120 MHz ones by `scripts/grade_designs.py`. Edit the 120 MHz files and run the script, since `make test` fails where they differ.
 
 Make keeps the checksums of each stage's committed inputs in `build/stamps/` and rewrites a stamp only when a checksum differs, so a stamp's date is that of the last change to its files. A fresh clone over a kept build folder (a link or a copy) rebuilds nothing, although the clone gives every file a new date. A build folder without stamps rebuilds every stage once. Undoing an edit that a build or `make -n` has already seen reruns the stage once more, because the stamp holds the edited content. The PDK and ORFS files count by their dates. `make -n` runs the stamp checks as well and lists them among the commands. To rerun a stage whose inputs have not changed, delete its database.
