@@ -12,8 +12,10 @@ of the plan while the specification was written. Rows R13 to R17 were found
 in a review of the change that was to narrow the vertical arm after release
 1.0, rows R18 and R19 in a review of release 1.2's change, which moved
 the partition's table, BIST and scan pins and the register port's read-back,
-and rows R20 to R24 in a review of release 1.3's change, which added spare
-cells, the metal revision field, decap and the metal-only stage.
+rows R20 to R24 in a review of release 1.3's change, which added spare
+cells, the metal revision field, decap and the metal-only stage, and rows
+R25 to R28 in a review of release 1.4's change, which signs the layout off
+at a 125 MHz speed grade as well.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -394,3 +396,71 @@ run that covers each fault.
        clusters) and 142.5 um (top, 19 clusters) of a cluster, and with
        ``spare_24`` removed 217 partition registers over 150 um, which the
        check refuses
+   * - R25
+     - Both grades sign off the same partition GDS. Without a named report
+       on the ``vrc_pipe`` macro, the top's sign-off takes the newest
+       complete partition run for that GDS, so a 125 MHz top run after the
+       120 MHz partition run counts each partition at its 120 MHz power
+       (about 336 mW for the top instead of about 349 mW) and passes its
+       ``levels`` check on the 120 MHz verdict.
+     - high
+     - Every top configuration, the metal-only ones included, names its
+       own grade's partition report on the ``vrc_pipe`` macro
+       (``pipe_report``). ``make signoff`` signs each grade's partition
+       off before its top, and ``verify-ir-sum`` reads the two sign-off
+       folders of one grade (``VERIFY_GRADE``).
+     - the release 1.4 run (3745ef1): the ``levels`` check of
+       ``vrc_core_125`` reads ``build/signoff/vrc_pipe_125/report.json
+       says PASS``, and the top's 348.76 mW is four partitions at that
+       run's 84.12 mW and 12.29 mW of its own cells (334.83 mW, 80.75 and
+       11.82 mW at 120 MHz). ``make own-checks-125`` read the 125 MHz pair
+       in ``verify-ir-sum``: every sum within 1.6%, worst 0.898%
+   * - R26
+     - With one design file, sign-off passes 8.333 ns to every bench run.
+       Runs given 8.0 ns by hand fail the bench's clock item, and 8.0 ns in
+       ``design.json`` moves the 120 MHz sign-off to 8.0 ns. Left at the
+       default, the bench reads 480.02 M samples/s against the grade's 500.
+     - medium
+     - The 125 MHz configurations name design files of their own,
+       ``designs/vrc_core_125.json`` and ``designs/vrc_pipe_125.json``,
+       with ``clk`` at 8.0 ns for period and target, generated with the
+       configurations by ``scripts/grade_designs.py`` and checked in CI.
+     - both 125 MHz sign-offs in the release 1.4 run (3745ef1), SIGNOFF
+       PASS: every bench run at 8.0 ns, ``bench_msamples_per_s`` 500,
+       ``period_ns`` 8.0, and the power check's item ``period/clk`` reads
+       that the workload runs ``clk`` at 8 ns and the mode signs it off at
+       8 ns
+   * - R27
+     - The pixel port registers load on ``pix_ready`` and drive the pixel
+       outputs, so their input and output hold add up to a sum that their
+       clock arrival cannot move. With 0.30 ns of port margin on both
+       sides, input hold needed an ``sg13g2_dlygate4sd3_1`` on
+       ``pix_ready`` (0.26 ns fast, 0.67 ns slow), which took the pixel
+       path's setup at 8.0 ns.
+     - medium
+     - The margins follow their cause. Every partition register is clocked
+       ahead of the top's, so input setup and output hold need none, output
+       setup keeps 0.30 ns, and input hold takes 0.30 ns at the slow and
+       typical corners and 0.13 ns at the fast one. After the tree, hold
+       repair does without ``sg13g2_dlygate4sd3_1``.
+     - ``make verify-views-flat`` at both corners with the per-corner
+       margin in both grades of the release 1.4 run (3745ef1): no port
+       reads more than 0.005 ns more slack through the views than flat.
+       Sign-off's hold on the pixel ports of ``vrc_core_125`` at the fast
+       corner: +0.192 ns on ``pix_ready`` and +0.198 ns on the outputs,
+       and setup on ``pix_ready`` +0.558 ns
+   * - R28
+     - At 8.0 ns the ``clk`` and ``cfg_clk`` edges coincide every 40 ns,
+       which the 8.333 ns runs never showed. A table read takes 10
+       ``clk`` periods, exactly 4 ``cfg_clk`` periods, so its acknowledge
+       at the 8th ``cfg_clk`` edge rests on the flops' own delays.
+     - low
+     - None in the design. The register port's crossings are synchronized,
+       and the acknowledge counts are checked at the new period before any
+       flow work.
+     - the locked bench at 8.0 ns in CI (``signoff/vrc_core_125.toml
+       --only design,bench``) and in both 125 MHz sign-offs of the release
+       1.4 run (3745ef1) on the RTL, the synthesis netlist and the final
+       netlist: every run passes, the register accesses acknowledged 5
+       ``cfg_clk`` edges after their request and the table reads 8 (5 or
+       6, and 8, at 8.333 ns)

@@ -94,24 +94,25 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   93.1 and 67.4 mA
-north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.2 and 69.8 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.4 and 83.6 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.6 and 86.6 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.1 and 39.8 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     42.1 and 41.3 mA
+north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   92.8 and 67.2 mA
+north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.0 and 69.7 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 83.4 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 86.4 mA
+east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.2 and 39.6 mA
+west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.9 and 41.2 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-335.64 mW at the slow corner, which is 388.5 mA per rail at 1.25 times that
-power. The tap currents are from the static IR analysis of the release 1.3
-run (``make verify-ir-taps``).
+334.83 mW at the slow corner at 120 MHz, which is 387.5 mA per rail at 1.25
+times that power. The tap currents are from the static IR analysis of the
+release 1.4 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 348.76 mW and every tap 4.2% more.
 
-The block carries its own decap in the rows' free space: 0.974 nF in each
-partition and 0.596 nF in the cross, 4.49 nF in all, small-signal at 1.2 V
+The block carries its own decap in the rows' free space: 0.979 nF in each
+partition and 0.597 nF in the cross, 4.51 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
-estimate. At the virus power the block draws 2.59 nC a cycle, and the decap
-holds 5.39 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
+estimate. At the virus power the block draws 2.58 nC a cycle at either
+grade, and the decap holds 5.41 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
 (*vrc_core volume ray-casting core*, section *Decap*).
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -202,12 +203,13 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.91 ns                      1.23 ns
-cfg_clk  0.67 ns                      0.27 ns
+clk      2.87 ns                      1.22 ns
+cfg_clk  0.62 ns                      0.25 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.3 run.
+clock, in the release 1.4 run. They are the same at both speed grades,
+since the grades share one layout.
 
 Clock latency that the views assume
 -----------------------------------
@@ -220,12 +222,12 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.3 run the
-top's tree reaches the four partitions' ``clk`` pins 0.981 to 0.993 ns
-after the block's ``clk`` pin at the slow corner (0.513 to 0.524 ns at the
-fast corner), the partitions' registers lie 0.821 to 2.106 ns (0.372 to
-0.930 ns) behind their pin by the views, and the top's own 1,160 registers
-on ``clk`` average 3.150 ns (1.466 ns) after the block's pin, from the tree
+count from the partition's ``clk`` pin. In the release 1.4 run the
+top's tree reaches the four partitions' ``clk`` pins 0.982 to 0.995 ns
+after the block's ``clk`` pin at the slow corner (0.513 to 0.525 ns at the
+fast corner), the partitions' registers lie 0.835 to 2.021 ns (0.378 to
+0.897 ns) behind their pin by the views, and the top's own 1,160 registers
+on ``clk`` average 3.070 ns (1.435 ns) after the block's pin, from the tree
 stage's report. The top's port budgets count from that mean. Where the
 partitions are read as views, the mean leaves out the partitions' registers,
 which are all clocked ahead of the top's, so it lies later than the mean
@@ -527,8 +529,10 @@ it, but a flat DRC of your chip will report it.
 Sign-off status
 ===============
 
-A level is signed off when the ``signoff`` command gives SIGNOFF PASS on it
-in the release run and the project's own checks (``make own-checks``) pass.
+A level is signed off at a grade when the ``signoff`` command gives SIGNOFF
+PASS on it at that grade in the release run and the project's own checks
+(``make own-checks``, and ``make own-checks-125`` for the 125 MHz grade)
+pass.
 The command checks the testbench on the RTL and the netlists, coverage and
 mutants, equivalence, the clock-domain crossings, setup and hold in every mode
 at the slow, typical and fast corners with extracted parasitics and 5% OCV,
@@ -541,25 +545,23 @@ clock-tree slew, the macro pin timing, the netlist BIST run, the top's
 Liberty views against flat timing, and the top's sign-off on the partition
 views against flat timing.
 
-=============================== ====================== ======================
-Item                            vrc_pipe               vrc_core
-=============================== ====================== ======================
-sign-off verdict                SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.154%, 0.048%         0.824%, 0.691%
-worst setup and hold slack      +0.643 ns, +0.079 ns   +0.342 ns, +0.070 ns
-power at the virus workload     80.96 mW               335.64 mW
-decap                           0.974 nF               0.596 nF
-spare clusters                  28                     19, and 8 revision
-                                                       spare ties
-own checks that fail            none                   none
-=============================== ====================== ======================
+=============================== ====================== ====================== ====================== ======================
+Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
+=============================== ====================== ====================== ====================== ======================
+sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
+static IR drop, VDD and VSS     0.149%, 0.047%         0.155%, 0.049%         0.827%, 0.698%         0.862%, 0.727%
+worst setup and hold slack      +0.737 ns, +0.080 ns   +0.446 ns, +0.080 ns   +0.509 ns, +0.063 ns   +0.176 ns, +0.063 ns
+power at the virus workload     80.75 mW               84.12 mW               334.83 mW              348.76 mW
+decap                           0.979 nF               0.979 nF               0.597 nF               0.597 nF
+spare clusters                  28                     28                     19, and 8 revision     19, and 8 revision
+                                                                              spare ties             spare ties
+own checks that fail            none                   none                   none                   none
+=============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.3, commit 1bff65a (*Release 1.3
-run* in runs/, second run), which rebuilt both levels from a clean checkout
-and passed sign-off on both, under the release bars too, with all 23 own
-checks. A first run at ed6163e had failed the top's static IR at 1.032%,
-at two clock slew repeaters at the east edge of the vertical arm, which
-the tree stage now moves next to their rails' via stacks.
+The figures are from the run of release 1.4, commit 3745ef1 (*Release 1.4
+run* in runs/), which rebuilt both levels from a clean checkout and passed
+sign-off on both at both grades, under the release bars too, with all 23
+own checks at 120 MHz and the 10 that read timing or power at 125 MHz.
 
 Some limits of the design do not depend on the release run:
 

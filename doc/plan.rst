@@ -1286,6 +1286,14 @@ where release 1.3's flow read +0.091 ns. Without the shorter cells, one
 ``pix_ready`` took the pixel path from +0.55 to -0.009 ns. With them, the
 ECO found nothing to repair.
 
+In the release 1.4 run (3745ef1), on the release's own partition views, the
+frame register read read +0.462 ns after the tree, +0.468 ns at the repaired
+global route and +0.199 ns routed before the ECO, with the capture
+registers clocked 0.21 to 0.41 ns after the launch registers, and it is the
+top's worst path at sign-off: +0.176 ns at 125 MHz and +0.509 ns at
+120 MHz. ``pix_ready`` reads +0.558 and +0.891 ns, with +0.192 ns of input
+hold at the fast corner (*Release 1.4 run*).
+
 Utilization
 -----------
 

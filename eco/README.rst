@@ -8,7 +8,7 @@ Each level has one patch here, named ``<level>_trial.patch``. You run it with::
     make metal-trial-pipe
     make metal-trial-core
 
-and sign it off with ``signoff run signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``. Those configurations hold the level's own limits, modes, budgets and benches, and add a ``[frozen]`` table with the release's final database as the start, which keeps the base layers, pins, ports and outline. The top's change is made on the release's partition views.
+and sign it off with ``signoff run signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``, and at the 125 MHz grade with ``signoff/vrc_pipe_metal_125.toml`` or ``signoff/vrc_core_metal_125.toml``. Those configurations hold the level's own limits, modes, budgets and benches, and add a ``[frozen]`` table with the release's final database as the start, which keeps the base layers, pins, ports and outline. The top's change is made on the release's partition views, and each top configuration counts the release's partition run of its own grade, so sign the partition off at a grade before the top.
 
 Patch format
 ------------

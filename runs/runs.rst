@@ -6,15 +6,19 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last twenty rows are routed: the
-final layouts of three release runs, five release 1.2 runs (the sixth
-run's partition and the release 1.2 run's are the fifth run's) and two
-release 1.3 runs, with sign-off's slack, DRC and cell area
+placed partition and are estimates. The last twenty-seven rows are routed:
+the final layouts of three release runs, five release 1.2 runs (the sixth
+run's partition and the release 1.2 run's are the fifth run's), two
+release 1.3 runs and the release 1.4 run at each grade, with sign-off's
+slack, DRC and cell area
 and the flow's global-route overflow, the ring wire trial's partition after its
 ECO, with the flow's own timing of the routed layout ahead of the ECO's
 repair, the router's violation count after it, and the cell area after the
-tree, and the partition rebuilt with the clock-path slew repair, with the
-flow's own timing and the router's violation count on its final layout.
+tree, the partition rebuilt with the clock-path slew repair, with the
+flow's own timing and the router's violation count on its final layout,
+and release 1.4's trials at 8.0 ns, with the flow's own timing routed
+before the ECO, the router's violation count and the cell area at global
+route. The top's trials ran on release 1.3's partition views.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -52,6 +56,13 @@ vrc_pipe  first 1.3 run ed6163e, final layout           +0.643    0.000     +0.0
 vrc_core  first 1.3 run ed6163e, final layout           +0.160    0.000     +0.062    0         0          155,316        Release 1.3 run
 vrc_pipe  release 1.3 run 1bff65a, final layout         +0.643    0.000     +0.079    0         0          499,472        Release 1.3 run
 vrc_core  release 1.3 run 1bff65a, final layout         +0.342    0.000     +0.070    0         0          155,431        Release 1.3 run
+vrc_pipe  8.0 ns trial 7ab44b3, before the ECO          +0.494    0.000     +0.020    0         0          496,890        Release 1.4 run
+vrc_core  8.0 ns, release 1.3's flow, before the ECO    +0.091    0.000     +0.023    0         0          156,496        Release 1.4 run
+vrc_core  8.0 ns, release 1.4's flow, before the ECO    +0.390    0.000     +0.067    0         0          155,044        Release 1.4 run
+vrc_pipe  release 1.4 run 3745ef1, final, 120 MHz       +0.737    0.000     +0.080    0         0          497,933        Release 1.4 run
+vrc_pipe  release 1.4 run 3745ef1, final, 125 MHz       +0.446    0.000     +0.080    0         0          497,933        Release 1.4 run
+vrc_core  release 1.4 run 3745ef1, final, 120 MHz       +0.509    0.000     +0.063    0         0          155,019        Release 1.4 run
+vrc_core  release 1.4 run 3745ef1, final, 125 MHz       +0.176    0.000     +0.063    0         0          155,019        Release 1.4 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
@@ -63,9 +74,10 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_second_pass.rst``), *Third sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
-(``release_1_2.rst``) and *Release 1.3 run* (``release_1_3.rst``), with the
-release 1.3 run's figures and those of its metal-only trial in
-``signoff.csv`` and its hand-off manifest in ``handoff_manifest.txt``. The top's
+(``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
+*Release 1.4 run* (``release_1_4.rst``), with the release 1.4 run's figures
+at both grades and those of its metal-only trial in ``signoff.csv`` and its
+hand-off manifest in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
 (``channel_trials.rst``), with the trial of top-level routing over the
