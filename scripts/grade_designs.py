@@ -89,6 +89,19 @@ def render(design: dict) -> str:
     return text + "\n"
 
 
+def settle(root: pathlib.Path, target: pathlib.Path, text: str, source: str, check: bool) -> bool:
+    """Write the file, or compare it with what would be written. False where a committed copy is stale."""
+    name = target.relative_to(root)
+    if not check:
+        target.write_text(text)
+        print(f"wrote {name} from {source}")
+        return True
+    if target.exists() and target.read_text() == text:
+        print(f"PASS: {name} is {source} at the grade's period")
+        return True
+    return False
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", default=".", help="the project's root")
@@ -100,25 +113,14 @@ def main() -> int:
         for level, source in LEVELS.items():
             text = render(graded(json.loads((root / source).read_text()), period))
             target = root / "designs" / f"{level}_{grade}.json"
-            if args.check:
-                if not target.exists() or target.read_text() != text:
-                    stale.append(str(target.relative_to(root)))
-                else:
-                    print(f"PASS: {target.relative_to(root)} is {source} at {period} ns")
-            else:
-                target.write_text(text)
-                print(f"wrote {target.relative_to(root)}: {source} with {MAIN_CLOCK} at {period} ns")
+            if not settle(root, target, text, source, args.check):
+                stale.append(str(target.relative_to(root)))
         for level in CONFIGS:
-            text = config_text((root / "signoff" / f"{level}.toml").read_text(), level, grade, period)
+            source = f"signoff/{level}.toml"
+            text = config_text((root / source).read_text(), level, grade, period)
             target = root / "signoff" / f"{level}_{grade}.toml"
-            if args.check:
-                if not target.exists() or target.read_text() != text:
-                    stale.append(str(target.relative_to(root)))
-                else:
-                    print(f"PASS: {target.relative_to(root)} is signoff/{level}.toml at {period} ns")
-            else:
-                target.write_text(text)
-                print(f"wrote {target.relative_to(root)}: signoff/{level}.toml at {period} ns")
+            if not settle(root, target, text, source, args.check):
+                stale.append(str(target.relative_to(root)))
     if stale:
         print(f"FAIL: {', '.join(stale)} differ from what scripts/grade_designs.py writes")
         return 1
