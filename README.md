@@ -2,7 +2,7 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz. The same layout is also signed off at a 125 MHz speed grade, at which it renders 500 M samples/s.
 
-![vrc_core final layout of release 1.3: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of release 1.4: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
@@ -14,31 +14,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.1 | 9f5cb66 | clock-path transition limit with trees built to it, measured partition timing views | SIGNOFF PASS on both levels, also `--release`; channel check failing | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | e374eef | 112.32 um vertical arm, every channel within 50 um | SIGNOFF PASS on both levels, also `--release`, all 20 own checks | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 1bff65a | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | SIGNOFF PASS on both levels, also `--release`, all 23 own checks (a first run at ed6163e failed the top's IR) | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | 3745ef1 | 125 MHz speed grade of the same layout, frame register read balanced in the tree, port margins by side and corner, rebuilds on content | SIGNOFF PASS on all four configurations (both levels at 120 and 125 MHz), also `--release`, all own checks at both grades | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
-Release 1.3, commit 1bff65a, is the signed-off release: `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on both, `signoff run --release` passed on each, `make handoff` collected every hand-off view, and all 23 of the project's own checks in that run passed (its second run; the first, at ed6163e, failed the top's static IR at 1.032%, runs/release_1_3.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels with the base layers frozen. Releases 1.0 to 1.2 stay buildable from their commits; release 1.2's figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.4, commit 3745ef1, is the signed-off release: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (30 checks on each partition configuration, 31 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_4.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen. Releases 1.0 to 1.3 stay buildable from their commits; release 1.3's figures are in [runs/release_1_3.rst](runs/release_1_3.rst).
 
-The table gives the release 1.3 run (1bff65a, [runs/release_1_3.rst](runs/release_1_3.rst), runs/signoff.csv).
+The table gives the release 1.4 run (3745ef1, [runs/release_1_4.rst](runs/release_1_4.rst), runs/signoff.csv). Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
 
-| target | specification | measured (release 1.3) | run |
-|---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns), setup and hold met | vrc_pipe setup +0.643 ns, hold +0.079 ns; vrc_core setup +0.342 ns, hold +0.070 ns; func, shift and bist at slow, typical and fast | `signoff run` slack check, both levels |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.382 ns setup and +0.070 ns hold, its boundary paths +0.723 ns and +0.145 ns, shift +2.766 ns; the partition +0.645 ns and +0.078 ns. No top port reads more slack through the partition views than flat in any mode at either corner | `make verify-flat-sta`, `make verify-views-flat` |
-| clock-path transition | the SDC's 0.38 ns (the SRAM clock pins' fast-corner limit) at every clock-tree pin, every mode and corner | 0.210 ns at slow and 0.130 ns at fast at the SRAM clock pins; flop clock pins 0.133 and 0.060 ns | `make verify-clock-slew` |
-| within-section throughput | 480 M samples/s | 480.02 M samples/s | bench run test=virus |
-| frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame) | doc/plan.rst, Throughput; open (R3) |
-| pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | `signoff run` bench and gatesim |
-| RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | `signoff run` coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90.0%; partition 90.0% and 80.0% by the main bench alone, which binds at release | `signoff run` mutants |
-| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,589 placed, 392 of them spares | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,243 placed, 274 of them spares | vrc_core sign-off |
-| outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | `signoff run` goals |
-| partition row utilization | 56% | 56.1% on the final layout, spares counted (65.5% as sign-off's utilisation_pct) | `make verify-util` |
-| plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.154% VDD, 0.048% VSS at 80.96 mW; vrc_core 0.824% VDD and 0.691% VSS at 335.64 mW; the per-instance sum of both levels within 1.6%, the top's own cells included | `signoff run` ir, `make verify-ir-sum` |
-| DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met | `make verify-top-views` |
-| spare cells | every register within about 150 um of a cluster | vrc_pipe 28 clusters, farthest register 139.6 um; vrc_core 19 clusters and 8 revision spares, 142.5 um | `make verify-spares` |
-| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.974 nF against 0.625 nC a cycle; vrc_core 0.596 nF against 0.091 nC for its own cells (estimates from the typical model) | `make verify-decap` |
+| target | specification | measured at 120 MHz | measured at 125 MHz | run |
+|---|---|---|---|---|
+| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.737 ns, hold +0.080 ns; vrc_core setup +0.509 ns, hold +0.063 ns | vrc_pipe +0.446 ns, +0.080 ns; vrc_core +0.176 ns, +0.063 ns | `signoff run` slack check, each configuration |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.509 ns setup and +0.063 ns hold, its boundary paths +1.032 and +0.162 ns, shift +2.705 ns; the partition +0.739 and +0.080 ns. No top port reads more slack through the partition views than flat in any mode at either corner | the top +0.176 ns setup and +0.063 ns hold, its boundary paths +0.699 and +0.162 ns, shift +2.372 ns; the partition +0.446 and +0.080 ns; no port reads more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
+| clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.339 ns at slow and 0.225 ns at fast; flop clock pins 0.139 and 0.057 ns | the same tree: SRAM clock pins 0.225 ns at fast, flop clock pins 0.057 ns at fast | `make verify-clock-slew` |
+| within-section throughput | 480 M samples/s (500 for the grade) | 480.02 M samples/s | 500 M samples/s | bench run test=virus |
+| frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame); open (R3) | 34.11 ms | doc/plan.rst, Throughput |
+| pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | the same at 8.0 ns, with every register access acknowledged 5 `cfg_clk` edges after its request and every table read 8 | `signoff run` bench and gatesim |
+| RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | the same | `signoff run` coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%; partition 100% and 100% | the same | `signoff run` mutants |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,413 placed | the same layout | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,200 placed | the same layout | vrc_core sign-off |
+| outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | the same layout | `signoff run` goals |
+| partition row utilization | 56% | 55.9% on the final layout, spares counted (65.4% as sign-off's utilisation_pct) | the same layout | `make verify-util` |
+| plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | the same layout | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.149% VDD, 0.047% VSS at 80.75 mW; vrc_core 0.827% VDD, 0.698% VSS at 334.83 mW; per-instance sum within 1.6%, worst 0.862% (u_pipe1's cells, VDD) | vrc_pipe 0.155%, 0.049% at 84.12 mW; vrc_core 0.862%, 0.727% at 348.76 mW; per-instance sum within 1.6%, worst 0.898% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
+| DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | the same layout | `signoff run` drc and lvs |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met, at most 0.002 ns | met, at most 0.002 ns | `make verify-top-views` |
+| spare cells | every register within about 150 um of a cluster | vrc_pipe 28 clusters, farthest register 148.5 um; vrc_core 19 clusters and 8 revision spares, 142.5 um | the same layout | `make verify-spares` |
+| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.979 nF against 0.623 nC a cycle at 80.75 mW; vrc_core 0.597 nF (estimates from the typical model) | vrc_pipe 0.623 nC a cycle at 84.12 mW; the same cells | `make verify-decap` |
 
 ## RTL freeze
 
@@ -51,20 +52,17 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 ## Status
 
-Release 1.3 is signed off: SIGNOFF PASS on both levels, also under `--release`, from one `make signoff` in a clean clone of 1bff65a, with all 23 own checks of that run passing (runs/release_1_3.rst). Every limit of the specification that the project can meet is met except frame time (R3) and the section seam (R2).
+Release 1.4 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 3745ef1, with every own check of that run passing (runs/release_1_4.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- Spare cells (doc/plan.rst, Spare cells and metal-only changes; doc/integration.rst, Spare cells). 28 clusters in the partition and 19 in the cross, 14 cells each, every register within 150 um of one (`make verify-spares`, seen to fail with one cluster removed). Spare flops are clocked, tied and outside the scan chains.
-- Metal revision. ID bits 7:0 (01h) come from eight tie cells of `vrc_metal_rev`, each beside a spare tie of the other value. ID reads 5652_4301h and the locked bench passes bit-exact.
-- Decap. 0.974 nF per partition and 0.596 nF in the cross, put in again before every detailed route, with sign-off's DRC clean on both levels (`make verify-decap`, doc/plan.rst Decap). The cells' capacitance is from an ngspice run of the kit's cell netlists with its typical models, an estimate.
-- The metal-only stage (`make metal-trial`, eco/README.rst). Its trial on the release's databases rebuilt one control gate in each level from a spare in another cluster and gave SIGNOFF PASS under `signoff/vrc_pipe_metal.toml` and `signoff/vrc_core_metal.toml`, base layers, pins, ports and outline frozen.
-- The top's static IR drop. The first release 1.3 run read 1.032% VDD at two clock slew repeaters that the legalizer had put at the east edge of the vertical arm, 50 um along one rail from its via stacks. The tree stage now moves the slew repeaters next to their rails' stacks (flow/vrc_core/supply_reach.tcl), and the release reads 0.824%.
-- The routed estimate at global route (doc/plan.rst, Routed estimate). The top's global route reads each layer's resistance and capacitance as the extraction does, so the frame register read lost 0.29 ns from the repaired global route to the detailed route in the release, against 1.83 ns in release 1.2.
+- The 125 MHz speed grade (doc/plan.rst, Clocks, resets and modes; doc/integration.rst, Speed grades). The flow builds against 8.0 ns, the period is one variable of the constraints, and `signoff/vrc_pipe_125.toml` and `signoff/vrc_core_125.toml` sign the same layout off at 8.0 ns with design files of their own, each top counting its own grade's partition run. At 125 MHz the core renders 500 M samples/s and a 256-cubed frame takes 34.11 ms.
+- The frame register read closes before the ECO. The tree stage clocks its capture registers no earlier than its launch registers, and it reads +0.199 ns at 8.0 ns routed before the ECO (+0.532 ns at 8.333 ns, against the 0.3 ns asked in release 1.3), where release 1.3 read +0.05 ns at 8.333 ns with the capture clock 0.46 ns early.
+- The pixel port. The top's port margins for the partition views follow their cause (none on input setup and output hold, 0.13 ns of input hold at the fast corner), and hold repair after the tree does without the longest delay cell, so `pix_ready` reads +0.558 ns at 125 MHz and +0.891 ns at 120 MHz, where release 1.3 read +0.342 ns through a delay cell.
+- Make rebuilds a stage when the content of a committed input changes, not its date (Build, below).
+- The metal-only trial on release 1.4's databases, with the same gates and spares, gave SIGNOFF PASS on both levels at both grades.
 
-Open in release 1.3 (signoff/pending):
-
-- The frame register read still closes only in the post-route ECO: +0.05 ns after detailed route in the release against the 0.3 ns asked, +0.382 ns at sign-off. The repair at global route stops short of its 0.60 ns aim, and the path's capture clock arrives about 0.46 ns before its launch clock.
+Closed in release 1.3 (commit 1bff65a, runs/release_1_3.rst): spare cells, the metal revision field, decap, the metal-only stage, the top's static IR drop at two clock slew repeaters, and the routed estimate at global route.
 
 Closed in release 1.2 (commit e374eef, SIGNOFF PASS on both levels, runs/release_1_2.rst):
 
@@ -79,7 +77,7 @@ Closed in earlier releases: the clock-path transition limit with trees built to 
 
 Open since earlier releases, each with its cause (signoff/pending lists each with its figure):
 
-- Frame time (R3). A 256-cubed frame along an axis takes 35.5 ms against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate.
+- Frame time (R3). A 256-cubed frame along an axis takes 35.53 ms at 120 MHz against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate. At the 125 MHz grade the frame takes 34.11 ms, where the voxel source can deliver 500 M samples/s.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
 - Top mutant survivors. Two in the top's control-logic draw (an unreset read enable in one accumulator, and the slice memory read on flush beats) change only reads whose data nothing uses, which no check of the ports or the SRAM models can see. They are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
 - The kit's single-port SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid. Sign-off treats the SRAMs as black boxes, so no run shows it, but a flat DRC of the whole chip will. The kit's files are used as shipped.
@@ -111,7 +109,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz) |
 
-Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.3 run on 8 threads, the partition reached its final database 45 minutes after the start and its sign-off verdict after 65, the top its verdict after 91, and `make signoff` ended with the own checks after 120 minutes (release 1.2's took 81). Of the partition's 45 minutes, 37 go to its detailed route and the two ECO rounds, which route among the decap cells.
+Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.4 run on 8 threads, with metal-only trials beside it on 4 threads, the partition reached its final database 47 minutes after the start and its two sign-off verdicts after 72 and 91, the top its two verdicts after 103 and 113, and `make signoff` ended with the own checks of both grades after 150 minutes (release 1.3's, with one grade, took 120). Of the partition's 47 minutes, 40 go to its detailed route and the two ECO rounds, which route among the decap cells.
 
 The flow builds against the 125 MHz grade's 8.0 ns (`FLOW_CLK_PERIOD`), and the constraints take the main clock's period from `VRC_CLK_PERIOD`, 8.333 ns unless set. The 125 MHz design files (`designs/*_125.json`) and sign-off configurations (`signoff/*_125.toml`) are written from the 120 MHz ones by `scripts/grade_designs.py`. Edit the 120 MHz files and run the script, since `make test` fails where they differ.
 
