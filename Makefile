@@ -35,8 +35,8 @@ pipe: place-pipe check-pipe image-pipe
 core: place-core check-core image-core
 
 # Continuous integration: the partition through placement, held to its floorplan and scan targets,
-# and the gate shown refusing bad inputs
-ci: ci-flow check-pipe gate-cases
+# and the gate and the floorplan check shown refusing bad inputs
+ci: ci-flow check-pipe gate-cases check-cases-pipe
 
 # The project's test suite, as CI runs it
 .PHONY: test
@@ -65,7 +65,7 @@ $(PIPE_DIR)/synth.v: $(call content,pipe-synth,$(PIPE_RTL) flow/vrc_pipe/config.
 	cp $(@D)/orfs/results/ihp-sg13g2/vrc_pipe/base/1_2_yosys.v $@
 	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_pipe/base/synth_stat.txt $(@D)/synth_stat.txt
 
-$(PIPE_DIR)/2_floorplan.odb: $(PIPE_DIR)/synth.v $(call content,pipe-floorplan,$(COMMON) flow/vrc_pipe/settings.tcl flow/vrc_pipe/floorplan.tcl $(PIPE_SDC))
+$(PIPE_DIR)/2_floorplan.odb: $(PIPE_DIR)/synth.v $(call content,pipe-floorplan,$(COMMON) flow/ties.tcl flow/vrc_pipe/settings.tcl flow/vrc_pipe/floorplan.tcl $(PIPE_SDC))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/vrc_pipe/floorplan.tcl 2>&1 | tee $(PIPE_DIR)/2_floorplan.log
 
 $(PIPE_DIR)/2_scan.odb: $(PIPE_DIR)/2_floorplan.odb $(call content,pipe-scan,flow/scan.tcl $(COMMON) $(PIPE_SDC))
@@ -77,15 +77,19 @@ $(PIPE_DIR)/2_pdn.odb: $(PIPE_DIR)/2_scan.odb $(call content,pipe-pdn,flow/vrc_p
 $(PIPE_DIR)/3_gplace.odb: $(PIPE_DIR)/2_pdn.odb $(call content,pipe-gplace,flow/global_place.tcl flow/stitch.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(PIPE_DIR)/3_gplace.log
 
-$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_gplace.odb $(call content,pipe-place,flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON))
+$(PIPE_DIR)/3_ties.odb: $(PIPE_DIR)/3_gplace.odb $(call content,pipe-ties,flow/tie_merge.tcl flow/ties.tcl flow/vrc_pipe/settings.tcl $(COMMON))
+	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/tie_merge.tcl 2>&1 | tee $(PIPE_DIR)/3_ties.log
+
+$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_ties.odb $(call content,pipe-place,flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PIPE_DIR)/3_place.log
 
-.PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe gplace-pipe place-pipe
+.PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe gplace-pipe ties-pipe place-pipe
 synth-pipe: $(PIPE_DIR)/synth.v
 floorplan-pipe: $(PIPE_DIR)/2_floorplan.odb
 scan-pipe: $(PIPE_DIR)/2_scan.odb
 pdn-pipe: $(PIPE_DIR)/2_pdn.odb
 gplace-pipe: $(PIPE_DIR)/3_gplace.odb
+ties-pipe: $(PIPE_DIR)/3_ties.odb
 place-pipe: $(PIPE_DIR)/3_place.odb
 
 # Partition views for the top, one corner a session
@@ -116,7 +120,7 @@ $(CORE_DIR)/synth.v: $(call content,core-synth,$(CORE_RTL) flow/vrc_core/config.
 	cp $(@D)/orfs/reports/ihp-sg13g2/vrc_core/base/synth_stat.txt $(@D)/synth_stat.txt
 
 $(CORE_DIR)/2_floorplan.odb: $(CORE_DIR)/synth.v \
-		$(call content,core-floorplan,$(COMMON) flow/stitch.tcl flow/vrc_core/settings.tcl flow/vrc_core/floorplan.tcl $(CORE_SDC)) \
+		$(call content,core-floorplan,$(COMMON) flow/stitch.tcl flow/ties.tcl flow/vrc_core/settings.tcl flow/vrc_core/floorplan.tcl $(CORE_SDC)) \
 		$(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/floorplan.tcl 2>&1 | tee $(CORE_DIR)/2_floorplan.log
 
@@ -129,15 +133,19 @@ $(CORE_DIR)/2_pdn.odb: $(CORE_DIR)/2_scan.odb $(call content,core-pdn,flow/vrc_c
 $(CORE_DIR)/3_gplace.odb: $(CORE_DIR)/2_pdn.odb $(call content,core-gplace,flow/global_place.tcl flow/stitch.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(CORE_DIR)/3_gplace.log
 
-$(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_gplace.odb $(call content,core-place,flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON))
+$(CORE_DIR)/3_ties.odb: $(CORE_DIR)/3_gplace.odb $(call content,core-ties,flow/tie_merge.tcl flow/ties.tcl flow/vrc_core/settings.tcl $(COMMON))
+	$(CORE_ENV) $(TIME) $(OPENROAD) flow/tie_merge.tcl 2>&1 | tee $(CORE_DIR)/3_ties.log
+
+$(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_ties.odb $(call content,core-place,flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(CORE_DIR)/3_place.log
 
-.PHONY: synth-core floorplan-core scan-core pdn-core gplace-core place-core
+.PHONY: synth-core floorplan-core scan-core pdn-core gplace-core ties-core place-core
 synth-core: $(CORE_DIR)/synth.v
 floorplan-core: $(CORE_DIR)/2_floorplan.odb
 scan-core: $(CORE_DIR)/2_scan.odb
 pdn-core: $(CORE_DIR)/2_pdn.odb
 gplace-core: $(CORE_DIR)/3_gplace.odb
+ties-core: $(CORE_DIR)/3_ties.odb
 place-core: $(CORE_DIR)/3_place.odb
 
 # Floorplan and scan targets on the placed levels
@@ -146,6 +154,26 @@ check-pipe: $(PIPE_DIR)/3_place.odb scripts/check_floorplan.tcl
 
 check-core: $(CORE_DIR)/3_place.odb scripts/check_floorplan.tcl
 	DESIGN=vrc_core ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CORE_DIR)/check_floorplan.log
+
+# The floorplan check shown refusing a placed partition with an overloaded tie
+.PHONY: check-cases-pipe
+check-cases-pipe: $(PIPE_DIR)/3_place.odb scripts/check_floorplan.tcl scripts/check_floorplan_cases.sh
+	scripts/check_floorplan_cases.sh vrc_pipe 2>&1 | tee $(PIPE_DIR)/check_cases.log
+
+# Congestion map of a globally routed level (an estimate beside the router's overflow figures)
+runs/%_groute_congestion.png: $(REPO)/build/%/5_groute.odb scripts/congestion_dump.tcl scripts/congestion_image.py
+	DESIGN=$* ODB=$< DUMP=$(REPO)/build/$*/congestion.txt $(OPENROAD) scripts/congestion_dump.tcl
+	python3 scripts/congestion_image.py $(REPO)/build/$*/congestion.txt $@
+
+# Tie cells by class at each saved stage
+.PHONY: tie-counts-pipe tie-counts-core
+TIE_STAGES := 2_floorplan 2_scan 3_gplace 3_ties 3_place 4_cts 5_groute 5_route 5_eco 5_eco2 final
+tie-counts-pipe tie-counts-core:
+	@level=vrc_$(@:tie-counts-%=%); dir=$(REPO)/build/$$level; found=0; for stage in $(TIE_STAGES); do \
+		if [ -f $$dir/$$stage.odb ]; then found=1; \
+			DESIGN=$$level BUILD_DIR=$$dir STAGE=$$stage $(OPENROAD) scripts/tie_counts.tcl 2>&1 | grep -E '^(ties|FAIL)|: ties ' || exit 1; \
+		else echo "$$stage: not built"; fi; \
+	done; [ $$found = 1 ] || { echo "FAIL: no stage database in $$dir"; exit 1; }
 
 # Layout pictures
 images: image-pipe image-core

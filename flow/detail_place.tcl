@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/spares.tcl
 
-load_stage $build_dir/3_gplace.odb
+load_stage $build_dir/3_ties.odb
 
 # Place the spare clusters by the placed registers, and at the top the spare
 # ties beside the metal revision, before the legalizer places everything

@@ -573,6 +573,114 @@ if {[info exists partitions]} {
   result unit_places [expr {[llength $misplaced_units] == 0}] "[join $where {, }][expr {[llength $misplaced_units] ? "; [join $misplaced_units {, }]" : ""}]"
 }
 
+# Ties: every tie cell outside the classes that the settings leave out by
+# name drives at most tie_max_loads pins, and its net's half-perimeter stays
+# within the limit of its class, logic or macro (a load on a macro's or a
+# partition's pin). The timer holds a tie's net constant and sign-off's
+# electrical check does not count its loads, so this is the rule's only check.
+set tie_errors {}
+foreach name {tie_max_loads tie_length_limit tie_exclude_insts tie_exclude_pins} {
+  if {![info exists $name]} {
+    lappend tie_errors "setting $name missing"
+  }
+}
+proc tie_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set tie_stats [dict create]
+foreach class {logic macro excluded} {
+  dict set tie_stats $class [dict create ties 0 loads 0 most 0 longest 0.0 name -]
+}
+if {[llength $tie_errors] == 0} {
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      lappend tie_errors "$name drives no net"
+      continue
+    }
+    set net [$output getNet]
+    set class logic
+    foreach pattern $tie_exclude_insts {
+      if {[string match $pattern $name]} {
+        set class excluded
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lappend loads $iterm
+      set load_inst [$iterm getInst]
+      set pin "[string map {\\ {}} [$load_inst getName]]/[[$iterm getMTerm] getName]"
+      foreach pattern $tie_exclude_pins {
+        if {[string match $pattern $pin]} {
+          set class excluded
+        }
+      }
+      if {$class eq "logic" && [[$load_inst getMaster] isBlock]} {
+        set class macro
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set class excluded
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [concat [list $output] $loads] {
+      lassign [tie_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set stats [dict get $tie_stats $class]
+    dict incr stats ties
+    dict incr stats loads [llength $loads]
+    dict set stats most [expr {max([dict get $stats most], [llength $loads])}]
+    if {$length > [dict get $stats longest]} {
+      dict set stats longest $length
+      dict set stats name [$net getName]
+    }
+    dict set tie_stats $class $stats
+    if {$class eq "excluded"} continue
+    if {[llength $loads] == 0} {
+      lappend tie_errors "$name drives no load"
+    } elseif {[llength $loads] > $tie_max_loads} {
+      lappend tie_errors "$name drives [llength $loads] loads"
+    }
+    if {$length > [dict get $tie_length_limit $class]} {
+      lappend tie_errors [format "%s net %s is %.1f um long" $name [$net getName] $length]
+    }
+  }
+  if {[dict get $tie_stats logic ties] + [dict get $tie_stats macro ties] == 0} {
+    lappend tie_errors "no shared tie cells found"
+  }
+}
+set tie_detail {}
+dict for {class stats} $tie_stats {
+  set limit "no limit"
+  if {$class ne "excluded" && [info exists tie_length_limit]} {
+    set limit [format "limit %.0f um" [dict get $tie_length_limit $class]]
+  }
+  lappend tie_detail [format "%s %d ties, %d loads, at most %d on one, longest net %.1f um (%s, %s)" $class \
+    [dict get $stats ties] [dict get $stats loads] [dict get $stats most] [dict get $stats longest] [dict get $stats name] $limit]
+}
+if {[info exists tie_max_loads]} {
+  lappend tie_detail "at most $tie_max_loads loads"
+}
+result ties [expr {[llength $tie_errors] == 0}] [expr {[llength $tie_errors] ? "[llength $tie_errors] errors: [join [lrange $tie_errors 0 9] {, }]" : [join $tie_detail {; }]}]
+
 if {$failures > 0} {
   puts "check: $failures checks failed"
   exit 1

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/vrc_core/settings.tcl
 source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/ties.tcl
 
 # Load the netlist with the partition's abstract
 read_lefs
@@ -58,8 +59,10 @@ if {[llength [block_macros]] != [llength $partitions] / 3} {
 }
 puts [format "floorplan: partition %.2f x %.2f um" $partition_width $partition_height]
 
-# Estimate the top's own final cell area from the scan netlist
-set cell_area [cell_area]
+# Estimate the top's own final cell area from the scan netlist, with the ties
+# shared after global placement (flow/ties.tcl) counted one per eight pins
+lassign [tie_sharing_estimate] tie_saving shared_ties
+set cell_area [expr {[cell_area] - $tie_saving}]
 set scan_area $cell_area
 set flops 0
 foreach inst [$block getInsts] {
@@ -97,7 +100,10 @@ if {$placed_by_name == 0} {
 }
 puts "floorplan: $placed_by_name cells placed by name"
 
-# Estimate each place's scan area along the cross
+# Estimate each place's scan area along the cross, a shared tie as an eighth
+foreach tie $shared_ties {
+  set is_shared([$tie getId]) 1
+}
 set units_area [dict create]
 foreach inst [$block getInsts] {
   set cell [$inst getMaster]
@@ -107,7 +113,11 @@ foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_(df\w+)$} [$cell getName] -> base] && [[ord::get_db] findMaster sg13g2_s$base] ne "NULL"} {
     set width [[[ord::get_db] findMaster sg13g2_s$base] getWidth]
   }
-  dict incr units_area $place [expr {round($width * double([$cell getHeight]) / pow([$block getDefUnits], 2))}]
+  set area [expr {$width * double([$cell getHeight]) / pow([$block getDefUnits], 2)}]
+  if {[info exists is_shared([$inst getId])]} {
+    set area [expr {$area / $tie_max_loads}]
+  }
+  dict incr units_area $place [expr {round($area)}]
 }
 
 # Size the vertical arm from its cut, and widen it only where a stretch's

@@ -99,3 +99,12 @@ set spare_control_patterns {
   {^u_cfg_port/}
 }
 set spare_revision_pattern u_cfg_port/u_metal_rev/*
+
+# Shared ties (flow/ties.tcl), as in the partition. The spare clusters' ties,
+# the metal revision's tie cells and the ties on the partitions' pipe_id pins
+# stay one to a pin, since a metal-only change rewires them one at a time.
+set tie_max_loads 8
+set tie_group_span {logic 80.0 macro 48.0}
+set tie_length_limit {logic 100.0 macro 110.0}
+set tie_exclude_insts {spare_* u_cfg_port/u_metal_rev/*}
+set tie_exclude_pins {u_pipe*/pipe_id*}

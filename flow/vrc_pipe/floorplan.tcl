@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/vrc_pipe/settings.tcl
+source $::env(FLOW_DIR)/ties.tcl
 
 # Load the netlist
 read_lefs
@@ -51,8 +52,10 @@ if {[llength [block_macros]] != [llength [array names macro]]} {
   fail "design has [llength [block_macros]] macros, settings name [llength [array names macro]]"
 }
 
-# Estimate the final cell area from the scan netlist
-set cell_area [cell_area]
+# Estimate the final cell area from the scan netlist, with the ties shared
+# after global placement (flow/ties.tcl) counted one per eight pins
+lassign [tie_sharing_estimate] tie_saving
+set cell_area [expr {[cell_area] - $tie_saving}]
 set scan_area $cell_area
 set flops 0
 foreach inst [$block getInsts] {
@@ -65,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {$scan_area * $final_growth}]
 set row_target [expr {$final_area / $target_utilization}]
-puts [format "floorplan: cells %.0f um2, with scan %.0f um2 (%d flops), final estimate %.0f um2" $cell_area $scan_area $flops $final_area]
+puts [format "floorplan: cells %.0f um2 with the ties shared (%.0f um2 less), with scan %.0f um2 (%d flops), final estimate %.0f um2" $cell_area $tie_saving $scan_area $flops $final_area]
 
 # Macro outlines with their halos, pin edge first: south for R0, north for MX
 proc halo_box {role x y} {
@@ -84,18 +87,45 @@ proc orientation {role} {
   }
 }
 
-# Arrange the macros in a core of the given size: the west column from the
-# south holds the reflectance map, the accumulators around the compositor and
-# the class table, and the slice memory sits in the north-east corner above the
-# pin band, east of a channel that joins the column's strips to the rest
+# Arrange the macros in a core of the given size. The slice memory sits in the
+# north-east corner above the pin band, east of a channel that joins the west
+# column's strips to the rest. In the column arrangement the west column holds
+# from the south the reflectance map, the accumulators around the compositor
+# and the class table. In the south pair the class table stands beside the
+# reflectance map on the south edge, both pin edges north, with a channel of two
+# halos between them, so that classification and shading share one strip and
+# the column's height is the accumulators' and the map's.
 proc arrange {core_width core_height} {
-  global width height macro_halo macro_pin_halo shading_strip classify_strip
+  global width height macro_halo macro_pin_halo shading_strip classify_strip compositor_strip macro_arrangement
   set place(refl_map) [list 0 0]
   set place(accumulator_ba) [list 0 [expr {$height(refl_map) + $macro_pin_halo + $shading_strip + $macro_halo}]]
-  set place(class_table) [list 0 [expr {$core_height - $height(class_table)}]]
-  set place(accumulator_rg) [list 0 [expr {$core_height - $height(class_table) - $macro_pin_halo - $classify_strip - $macro_halo - $height(accumulator_rg)}]]
+  switch $macro_arrangement {
+    column {
+      set place(class_table) [list 0 [expr {$core_height - $height(class_table)}]]
+      set place(accumulator_rg) [list 0 [expr {$core_height - $height(class_table) - $macro_pin_halo - $classify_strip - $macro_halo - $height(accumulator_rg)}]]
+    }
+    south_pair {
+      set base [expr {max($height(refl_map), $height(class_table))}]
+      set place(class_table) [list [expr {$width(refl_map) + 2 * $macro_halo}] [expr {$base - $height(class_table)}]]
+      set place(accumulator_ba) [list 0 [expr {$base + $macro_pin_halo + $shading_strip + $macro_halo}]]
+      set place(accumulator_rg) [list 0 [expr {[lindex $place(accumulator_ba) 1] + $height(accumulator_ba) + 2 * $macro_pin_halo + $compositor_strip}]]
+    }
+    default {
+      fail "unknown macro arrangement $macro_arrangement"
+    }
+  }
   set place(slice_memory) [list [expr {$core_width - $width(slice_memory)}] [expr {$core_height - $height(slice_memory)}]]
   return [array get place]
+}
+
+# Height of the west column with its halos and strips
+proc stack_height {} {
+  global width height macro_halo macro_pin_halo shading_strip classify_strip compositor_strip macro_arrangement
+  set accumulators [expr {$height(accumulator_ba) + $height(accumulator_rg) + 2 * $macro_pin_halo + $compositor_strip}]
+  if {$macro_arrangement eq "column"} {
+    return [expr {$height(refl_map) + $accumulators + $height(class_table) + 2 * $macro_pin_halo + 2 * $macro_halo + $shading_strip + $classify_strip}]
+  }
+  return [expr {max($height(refl_map), $height(class_table)) + $accumulators + $macro_pin_halo + 2 * $macro_halo + $shading_strip}]
 }
 
 # Area outside the rows: every halo box clipped to the core, plus a row lost at each cut edge
@@ -118,10 +148,9 @@ set core_width [expr {$width(accumulator_rg) + 2 * $macro_halo + $middle_channel
 set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 set area_height [expr {($row_target + [blocked_area $core_width 1000.0]) / $core_width}]
 set area_height [expr {($row_target + [blocked_area $core_width $area_height]) / $core_width}]
-set stack_height [expr {$height(refl_map) + $height(accumulator_ba) + $height(accumulator_rg) + $height(class_table) +
-                        4 * $macro_pin_halo + 2 * $macro_halo + $shading_strip + $compositor_strip + $classify_strip}]
+set stack_height [stack_height]
 set core_height [expr {ceil(max($area_height, $stack_height) / 3.78) * 3.78}]
-puts [format "floorplan: core %.2f x %.2f um (area needs %.0f um, west stack %.0f um)" $core_width $core_height $area_height $stack_height]
+puts [format "floorplan: %s arrangement, core %.2f x %.2f um (area needs %.0f um, west stack %.0f um)" $macro_arrangement $core_width $core_height $area_height $stack_height]
 
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
@@ -234,12 +263,15 @@ foreach name $ports {
 }
 
 # Keep the east band below the slice memory and the south band east of the
-# reflectance map, with the pin edge's halo in front of each
+# macros on the south edge, with the pin edge's halo in front of each
 if {[lindex $band(east) 1] > [um [[$macro(slice_memory) getBBox] yMin]] - $macro_pin_halo} {
   fail "east pin band reaches the slice memory"
 }
-if {[lindex $band(south) 0] < [um [[$macro(refl_map) getBBox] xMax]] + $macro_pin_halo} {
-  fail "south pin band reaches the reflectance map"
+foreach role {refl_map class_table} {
+  set box [$macro($role) getBBox]
+  if {[um [$box yMin]] - $die_margin_y < $pin_band_depth && [lindex $band(south) 0] < [um [$box xMax]] + $macro_pin_halo} {
+    fail "south pin band reaches the $role"
+  }
 }
 
 # Find the register behind each ring pin, through buffers

@@ -1,11 +1,14 @@
 # Partition floorplan and scan settings
 
 # Row utilization on the final layout, and the growth from the scan netlist to
-# the final layout (clock tree, repair and about 400 hold cells, 0.38 to 0.44 mm2)
+# the final layout (clock tree, repair and about 500 hold cells). With the ties
+# shared, the floorplan trial that was kept grew from 394,053 um2 (scan
+# netlist, ties counted one per eight pins) to 464,924 um2 at global route,
+# and release 1.4 added about 1,000 um2 after global route: 1.183.
 set target_utilization 0.56
 set utilization_tolerance 0.03
 set utilization_rule target
-set final_growth 1.16
+set final_growth 1.183
 
 # Placement keep-out around every macro, in um: wider on the pin edge for pin
 # access and the registers and hold cells there
@@ -24,11 +27,17 @@ set macro_roles {
 # Logic strips between the halos of the west column, in um: shading above the
 # reflectance map, classification below the class table, the compositor
 # between the accumulators (at least), and the channel between the column and
-# the slice memory that joins the strips to the rest
-set shading_strip 40.0
-set classify_strip 40.0
+# the slice memory that joins the strips to the rest. The shading and
+# classification strips were 40 um up to release 1.4, when the column's stack
+# set the core's height; at 20 um the row area sets it (runs/release_1_5.rst,
+# floorplan trials).
+set shading_strip 20.0
+set classify_strip 20.0
 set compositor_strip 60.0
 set middle_channel 100.0
+
+# Macro arrangement (flow/vrc_pipe/floorplan.tcl): column or south_pair
+set macro_arrangement column
 
 # Die margin around the core, on the placement grid
 set die_margin_x 4.80
@@ -74,3 +83,15 @@ set spare_control_patterns {
   {^u_back/u_composite/(live|first|ray|drain_pipe|drain_valid)}
   {^u_back/u_shade/live}
 }
+
+# Shared ties (flow/ties.tcl): at most this many loads on a tie, as the kit's
+# default maximum fanout, grouped within these spans (um, half-perimeter of the
+# loads) for logic and for macro pin edges, where eight bit-mask pins span
+# about 32 um; the check's length limits allow for the tie's own place, which
+# lies beyond the 40 um pin halo at a macro. The spare clusters' ties stay as
+# they are.
+set tie_max_loads 8
+set tie_group_span {logic 80.0 macro 48.0}
+set tie_length_limit {logic 100.0 macro 110.0}
+set tie_exclude_insts {spare_*}
+set tie_exclude_pins {}
