@@ -185,30 +185,39 @@ proc merge_ties {stage} {
   foreach class {logic macro} {
     set span [dbu [dict get $::tie_group_span $class]]
 
-    # Group the loads by value and unit, keeping each value's ties to reuse
+    # Group the loads by value and unit, each with the tie that drives it
     set groups [dict create]
-    set spare_ties [dict create]
+    set unused [dict create]
     foreach entry [dict get $census $class] {
       lassign $entry tie loads
       set value [[$tie getMaster] getName]
-      dict lappend spare_ties $value $tie
+      dict set unused $tie 1
       incr before_ties
       foreach iterm $loads {
         set inst [$iterm getInst]
         set unit [expr {[[$inst getMaster] isBlock] ? [string map {\\ {}} [$inst getName]] : [tie_load_unit $inst]}]
-        dict lappend groups [list $value $unit] [concat [tie_pin_xy $iterm] [list $iterm]]
+        dict lappend groups [list $value $unit] [concat [tie_pin_xy $iterm] [list $iterm $tie]]
       }
     }
 
-    # One tie for each part of each group, taken from the ties of that
-    # value; the rest are removed with their nets
+    # One tie for each part of each group: the first unused tie among the
+    # part's own, so that it stays in its loads' unit and placement region.
+    # The ties left unused are removed with their nets.
     set made 0
     foreach key [lsort [dict keys $groups]] {
       lassign $key value unit
       foreach part [split_loads [dict get $groups $key] $::tie_max_loads $span] {
-        set pool [dict get $spare_ties $value]
-        set tie [lindex $pool 0]
-        dict set spare_ties $value [lrange $pool 1 end]
+        set tie ""
+        foreach point $part {
+          if {[dict exists $unused [lindex $point 3]]} {
+            set tie [lindex $point 3]
+            break
+          }
+        }
+        if {$tie eq ""} {
+          fail "no unused tie among the loads of a group of [llength $part] in $unit"
+        }
+        dict unset unused $tie
         set net [[tie_output $tie] getNet]
         set sum_x 0
         set sum_y 0
@@ -231,18 +240,16 @@ proc merge_ties {stage} {
       }
     }
     set removed 0
-    dict for {value pool} $spare_ties {
-      foreach tie $pool {
-        set net [[tie_output $tie] getNet]
-        foreach iterm [$net getITerms] {
-          if {[$iterm getInst] ne $tie} {
-            fail "tie [$tie getName] left with load [[$iterm getInst] getName]"
-          }
+    foreach tie [dict keys $unused] {
+      set net [[tie_output $tie] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $tie} {
+          fail "tie [$tie getName] left with load [[$iterm getInst] getName]"
         }
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr removed
       }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
     }
     incr after_ties $made
     puts [format "%s: %s ties %d to %d (%d removed), at most %d loads within %.1f um each" \

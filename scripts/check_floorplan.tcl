@@ -607,17 +607,21 @@ if {[llength $tie_errors] == 0} {
         set output $iterm
       }
     }
-    if {$output eq "" || [$output getNet] eq "NULL"} {
-      lappend tie_errors "$name drives no net"
-      continue
-    }
-    set net [$output getNet]
     set class logic
     foreach pattern $tie_exclude_insts {
       if {[string match $pattern $name]} {
         set class excluded
       }
     }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      if {$class eq "excluded"} {
+        dict set tie_stats excluded ties [expr {[dict get $tie_stats excluded ties] + 1}]
+        continue
+      }
+      lappend tie_errors "$name drives no net"
+      continue
+    }
+    set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $output} continue
