@@ -165,6 +165,11 @@ runs/%_groute_congestion.png: $(REPO)/build/%/5_groute.odb scripts/congestion_du
 	DESIGN=$* ODB=$< DUMP=$(REPO)/build/$*/congestion.txt $(OPENROAD) scripts/congestion_dump.tcl
 	python3 scripts/congestion_image.py $(REPO)/build/$*/congestion.txt $@
 
+# Placed cells by class on the final layout
+.PHONY: cell-classes-pipe cell-classes-core
+cell-classes-pipe cell-classes-core:
+	ODB=$(REPO)/build/vrc_$(@:cell-classes-%=%)/final.odb $(OPENROAD) scripts/cell_classes.tcl 2>&1 | grep -E '^(cells|FAIL)'
+
 # Tie cells by class at each saved stage
 .PHONY: tie-counts-pipe tie-counts-core
 TIE_STAGES := 2_floorplan 2_scan 3_gplace 3_ties 3_place 4_cts 5_groute 5_route 5_eco 5_eco2 final
