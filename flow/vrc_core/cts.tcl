@@ -132,6 +132,67 @@ if {[lindex $view_latency(slow) 0] == 0.0} {
   puts "cts: the partition view has ideal clocks, so the tree takes no insertion delay from it"
 }
 
+# Feed the registers on clk on each side of the vertical arm from a root buffer
+# of their own at the horizontal arm's inner end, so that no branch of the tree
+# serves two arms. The tree builder cuts its region in halves, and the first
+# cut runs down the vertical arm: in release 1.5's first run a buffer that it
+# put in the west arm, 890 um from the vertical arm, fed the south arm's pixel
+# port registers over a 1,103 um net, and the slew repeaters on it clocked
+# them 0.67 ns after the top's mean, over the 0.5 ns that sign-off allows a
+# port register.
+set west_edge ""
+set east_edge ""
+set south_edge ""
+set north_edge ""
+set core_box [$block getCoreArea]
+set core_middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set core_middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+foreach partition [block_macros] {
+  set box [$partition getBBox]
+  if {[$box xMax] < $core_middle_x} {
+    set west_edge [expr {$west_edge eq "" ? [$box xMax] : max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {$east_edge eq "" ? [$box xMin] : min($east_edge, [$box xMin])}]
+  }
+  if {[$box yMax] < $core_middle_y} {
+    set south_edge [expr {$south_edge eq "" ? [$box yMax] : max($south_edge, [$box yMax])}]
+  } else {
+    set north_edge [expr {$north_edge eq "" ? [$box yMin] : min($north_edge, [$box yMin])}]
+  }
+}
+if {$west_edge eq "" || $east_edge eq "" || $south_edge eq "" || $north_edge eq ""} {
+  fail "the partitions do not enclose a cross"
+}
+set clock_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+set root_width [[[ord::get_db] findMaster $cts_root_buffer] getWidth]
+set arm_y [expr {($south_edge + $north_edge) / 2}]
+foreach side {west east} {
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {($side eq "west" && $x < $west_edge) || ($side eq "east" && $x > $east_edge)} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set arm_net [odb::dbNet_create $block clk_arm_$side]
+  $arm_net setSigType CLOCK
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clk_arm_root_$side]
+  [$root findITerm A] connect $clock_net
+  [$root findITerm X] connect $arm_net
+  set x [expr {$side eq "west" ? $west_edge - $root_width - [dbu 2.0] : $east_edge + [dbu 2.0]}]
+  $root setLocation $x $arm_y
+  $root setPlacementStatus PLACED
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $arm_net
+  }
+  puts [format "cts: %s arm, %d sinks of clk fed from a root at (%.0f, %.0f) um" $side [llength $sinks] [um $x] [um $arm_y]]
+}
+global_connect
+detailed_placement
+
 # Build the trees of clk and cfg_clk. The trunk's default non-default rule
 # stopped incremental global routing in the repair that follows (GRT-0183,
 # heap underflow on a net of the insertion delay chain), so none is applied.
