@@ -163,7 +163,7 @@ check-cases-pipe: $(PIPE_DIR)/3_place.odb scripts/check_floorplan.tcl scripts/ch
 # Congestion map of a globally routed level (an estimate beside the router's overflow figures)
 runs/%_groute_congestion.png: $(REPO)/build/%/5_groute.odb scripts/congestion_dump.tcl scripts/congestion_image.py
 	DESIGN=$* ODB=$< DUMP=$(REPO)/build/$*/congestion.txt $(OPENROAD) scripts/congestion_dump.tcl
-	python3 scripts/congestion_image.py $(REPO)/build/$*/congestion.txt $@
+	python3 scripts/congestion_image.py $(REPO)/build/$*/congestion.txt $@ --pixels $(if $(filter vrc_core,$*),2,4)
 
 # Placed cells by class on the final layout
 .PHONY: cell-classes-pipe cell-classes-core

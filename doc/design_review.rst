@@ -15,7 +15,8 @@ the partition's table, BIST and scan pins and the register port's read-back,
 rows R20 to R24 in a review of release 1.3's change, which added spare
 cells, the metal revision field, decap and the metal-only stage, and rows
 R25 to R28 in a review of release 1.4's change, which signs the layout off
-at a 125 MHz speed grade as well.
+at a 125 MHz speed grade as well, and rows R29 to R32 in a review of release
+1.5's change, which shares the tie cells and gives their area back as die.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -464,3 +465,71 @@ run that covers each fault.
        netlist: every run passes, the register accesses acknowledged 5
        ``cfg_clk`` edges after their request and the table reads 8 (5 or
        6, and 8, at 8.333 ns)
+   * - R29
+     - The installed ``repair_tie_fanout`` parses ``-max_fanout`` and
+       passes only the separation on, so it makes one tie per load pin:
+       with ``-max_fanout 8`` the partition still gets 4,716
+       ``sg13g2_tiehi`` and 242 ``sg13g2_tielo``, before scan and
+       placement, where no location exists to group by.
+     - high
+     - One tie per pin through global placement, then a stage of the
+       flow's own (``flow/tie_merge.tcl``) that groups each value's loads
+       by class, unit and placed location, at most 8 to a tie, keeps one
+       of the group's own ties at its centre and reconnects. The spare
+       clusters' ties, the metal revision's and the ``pipe_id`` ties are
+       left out by name. The floorplans count one tie per eight pins.
+     - ``make tie-counts-pipe`` and ``tie-counts-core`` on the release 1.5
+       run (25f7a2e): the partition has 4,138 logic and 754 macro ties, one
+       per pin, from the floorplan through global placement, and 749 and
+       135 from the merge stage to the final layout, with 54 spare cluster
+       ties apart; the top has 361 logic ties through global placement and
+       60 after, with the 16 revision and ``pipe_id`` ties one per pin
+   * - R30
+     - The floorplan takes the width from the macros, halos and middle
+       channel and the height from the west column's stack (1,090 um),
+       which already exceeds the rows' height, so the unchanged script
+       rebuilds the same core, now at 52.4%. Taking the area from the
+       width narrows the only route out of the region north of the upper
+       accumulator from 140 to 88 um.
+     - high
+     - The shading and classification strips of the west column go from
+       40 to 20 um, so that the column is 1,050 um and the rows set the
+       height (1,054.62 um). Three arrangements were globally routed: the
+       shorter strips, 25 um pin halos (the column still sets the height,
+       55.5% projected) and the class table beside the reflectance map
+       (the weakest timing, the tallest core). All three routed without
+       overflow.
+     - the three arrangements' global routes in runs/release_1_5.rst
+       (*Outline trials*): no overflow after 13, 14 and 13 extra
+       iterations, with their congestion maps; the release 1.5 run's
+       partition routed without overflow (15) on a core of 1,511.04 x
+       1,054.62 um, and ``make verify-util`` on its final layout reads
+       56.2% of the placement rows (65.9% as sign-off's
+       ``utilisation_pct``); its sign-off passed at both grades
+   * - R31
+     - Sign-off's electrical check holds a tie's net constant and does not
+       count its loads: release 1.4 passed it with every spare cluster's
+       tie-high net at 11 loads and its tie-low net at 9. A merge that left
+       300 ``RESET_B`` pins on one tie would pass as well.
+     - low
+     - Eight loads is the team's rule, the kit's default maximum fanout.
+       The floorplan check counts the loads and the half-perimeter of every
+       tie net outside the excluded classes and fails above the rule.
+     - ``make check-pipe`` (in ``make ci``) passes on the placed
+       partition with at most 8 loads a tie, and ``make check-cases-pipe``
+       refuses the same placement with 11 loads moved onto one tie (``ties
+       FAIL ... drives 12 loads``), in CI and on release 1.4's placement
+   * - R32
+     - 754 tied pins are SRAM pins (``A_DLY``, ``B_DLY`` and the bit masks:
+       520 high, 234 low) on the macros' pin edges behind the 40 um halo,
+       so a single length limit set for the logic fails at every macro
+       group.
+     - low
+     - Separate limits: groups within 80 um (logic) and 48 um (macro pins)
+       of half-perimeter, and tie nets within 100 um and 110 um, the tie
+       standing beyond the pin halo at a macro. The floorplan check
+       reports the longest net of each class.
+     - the floorplan check on the release 1.5 run's placed partition:
+       longest logic tie net 82.6 um (limit 100 um), longest macro tie net
+       96.8 um (limit 110 um); at the final layout 83.8 and 101.8 um
+       (``make tie-counts-pipe``)

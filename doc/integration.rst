@@ -73,7 +73,15 @@ pin's exact place.
      -
 
 The west pins alternate between Metal3 and Metal5, so that 81 pins fit the
-horizontal arm. The pin sides follow the chip's data flow, with the memory
+horizontal arm.
+
+These notes describe release 1.4, the signed-off release. Release 1.5, not
+yet signed off, shares the tie cells and makes each partition 37.80 um
+lower: its outline is 3,192.00 x 2,226.42 um (7.11 mm2), with every pin group
+in the same order and pitch, the north and south groups centred at
+x = 1,596.00 um as now and the west group at y = 1,113.21 um. Its
+partitions are 1,520.64 x 1,069.74 um, with their pins at the same places
+from their south-east corner (*Release 1.5 run*). The pin sides follow the chip's data flow, with the memory
 controller to the north, the warp engine to the south and the host interface
 to the west.
 

@@ -741,11 +741,14 @@ RTL freeze
 The RTL is frozen at commit 91be2eb. After freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 Release 1.2 changed the partition's ports and the register port's read-back
-for the channel limit (R18 in *vrc_core design review*). The die is 3,192.00
-x 2,302.02 um (7.35 mm2). Each partition is 1,520.64 x
-1,107.54 um with a core of 1,511.04 x 1,092.42 um, and its final layout
-fills 55.9% of the placement rows (65.3% as sign-off's utilisation_pct) in
-the release run (*Release run*).
+for the channel limit (R18 in *vrc_core design review*). Since release 1.5,
+which shares the tie cells, the die is 3,192.00 x 2,226.42 um (7.11 mm2).
+Each partition is 1,520.64 x 1,069.74 um with a core of 1,511.04 x 1,054.62
+um, and its final layout fills 56.2% of the placement rows (65.9% as
+sign-off's utilisation_pct) in the release 1.5 run at 25f7a2e, which signed
+the partition off at both grades but not the top (*Release 1.5 run*).
+Release 1.4's die was 3,192.00 x 2,302.02 um with 1,520.64 x 1,107.54 um
+partitions.
 
 Floorplan
 =========
@@ -789,7 +792,9 @@ In the R0 view the outer edges are north and west, and the signal pins are on
 the east and south edges. Four macros form a column on the west edge with three strips of
 logic in it: shading above the reflectance map, the compositor between the
 facing pin edges of the two accumulators, and classification below the class
-table. The slice memory is placed in the north-east corner, east of a 100 um
+table. Since release 1.5 the shading and classification strips are 20 um
+(40 um before), so that the row area, not the column, sets the core's height
+(*Release 1.5 run*, section *Outline trials*). The slice memory is placed in the north-east corner, east of a 100 um
 channel that joins the column's strips to the rest of the partition, with its
 pins facing the interpolator and the gradient unit below it. The pin bands run
 up the east edge and west along the south edge from the south-east corner,
@@ -798,11 +803,11 @@ and stop well clear of the slice memory and the reflectance map.
 ============== ===================== =========== ====================================
 Macro          Lower-left (um)       Orientation Pin edge faces
 ============== ===================== =========== ====================================
-class table    (4.80, 979.02)        R0          south, classification strip
-accumulator RG (4.80, 657.72)        R0          south, compositor
-accumulator BA (4.80, 298.62)        MX          north, compositor
+class table    (4.80, 941.22)        R0          south, classification strip
+accumulator RG (4.80, 642.60)        R0          south, compositor
+accumulator BA (4.80, 275.94)        MX          north, compositor
 reflectance    (4.80, 7.56)          MX          north, shading strip
-slice memory   (829.92, 876.96)      R0          south, interpolator and gradient
+slice memory   (829.92, 839.16)      R0          south, interpolator and gradient
 ============== ===================== =========== ====================================
 
 The first arrangement, a square core with the slice memory beside the class
@@ -819,8 +824,15 @@ square, slice memory over the accumulators      1,281 x 1,281     4,516
 same, 60 um channel under the slice memory      1,281 x 1,281     248
 slice memory east of the column, 60 um channel  1,471 x 1,115     228
 same, 100 um channel                            1,511 x 1,111     0
-same, compositor strip 60 um (kept)             1,511 x 1,092     0
+same, compositor strip 60 um (release 1.4)      1,511 x 1,092     0
+ties shared, shading and classification strips  1,511 x 1,055     0
+20 um (release 1.5)
 =============================================== ================= =========
+
+Release 1.5 tried two other arrangements at global route, 25 um pin halos
+and the class table beside the reflectance map on the south edge; both
+routed, but the first still let the column set the height and the second had
+the weakest timing (*Release 1.5 run*, section *Outline trials*).
 
 The core width is the accumulator column, the channel and the slice memory
 side by side. The column's west halo and the slice memory's east halo lie
@@ -838,16 +850,17 @@ sum, on the 0.48 um site grid       1,511.04
 =================================== ============
 
 The core height is the larger of what the rows need and what the west
-column needs. The rows must hold the final cell estimate of 0.493 mm2 (see
-*Sizes*) at 56%, or 0.880 mm2, which takes 1,085 um at this width. The
-column, from south to north, takes 1,090 um, so it sets the height:
+column needs. The rows must hold the final cell estimate of 0.466 mm2 (see
+*Sizes*) at 56%, or 0.832 mm2, which takes 1,054 um at this width. The
+column, from south to north, takes 1,050 um, so the rows set the height
+(release 1.4's column, with 40 um strips, took 1,090 um and set it):
 
 =================================== ============
 Height                              um
 =================================== ============
 reflectance map                     191.34
 its pin halo                        40.00
-shading strip                       40.00
+shading strip                       20.00
 accumulator BA back halo            20.00
 accumulator BA                      219.77
 its pin halo                        40.00
@@ -855,10 +868,11 @@ compositor strip                    60.00
 accumulator RG pin halo             40.00
 accumulator RG                      219.77
 its back halo                       20.00
-classification strip                40.00
+classification strip                20.00
 class table pin halo                40.00
 class table                         118.78
-sum, in whole 3.78 um rows (289)    1,092.42
+sum                                 1,049.66
+rows' need, in whole 3.78 um rows   1,054.62 (279 rows)
 =================================== ============
 
 A die margin of 4.80 um in x and 7.56 um in y, on the placement grid, gives
@@ -867,18 +881,17 @@ the partition's outline:
 ================================================ ==============================
 Quantity                                         Value
 ================================================ ==============================
-core                                             1,511.04 x 1,092.42 um, 1.651 mm2
-partition outline                                1,520.64 x 1,107.54 um, 1.684 mm2
+core                                             1,511.04 x 1,054.62 um, 1.594 mm2
+partition outline                                1,520.64 x 1,069.74 um, 1.627 mm2
 macros                                           0.581 mm2
-halos and cut row ends inside the core           0.180 mm2
-placement rows                                   0.890 mm2
-final cell estimate over the rows                55.4%
+halos and cut row ends inside the core           0.179 mm2
+placement rows                                   0.833 mm2
+final cell estimate over the rows                55.9%
 ================================================ ==============================
 
-The core is 0.113 mm2 larger than the 1.538 mm2 of the first estimate, and
-almost all of that is rows for the larger cell estimate. Because the column
-sets the height, the rows are 5 um taller than the area needs, and the
-floorplan projects 55.4% rather than 56%.
+The partition is 0.057 mm2 (3.4%) smaller than release 1.4's 1.684 mm2,
+whose rows also held a tie cell for every tied pin and whose column set the
+height 5 um above the rows' need (55.4% projected).
 
 Pin band
 --------
@@ -933,21 +946,23 @@ Metal3 and Metal5 at 0.42 um, so they fit the arm in 33.6 um.
 Quantity                                         Value
 ================================================ ================
 die width, 2 x 1,520.64 + 112.32 + 2 x 19.20     3,192.00 um
-die height, 2 x 1,107.54 + 49.14 + 2 x 18.90     2,302.02 um
-die area                                         7.348 mm2
-partitions                                       6.74 mm2
+die height, 2 x 1,069.74 + 49.14 + 2 x 18.90     2,226.42 um
+die area                                         7.107 mm2
+partitions                                       6.51 mm2
 placement rows in the cross                      0.404 mm2
 ================================================ ================
 
-The die is 0.294 mm2 (3.8%) smaller than release 1.1's 7.642 mm2. The first estimate was a die of 2,600 x 2,530 um (6.58 mm2), from 1,240 um
+The die is 0.241 mm2 (3.3%) smaller than release 1.4's 7.348 mm2, because
+the partitions are 37.80 um lower (release 1.5), and 0.535 mm2 (7.0%)
+smaller than release 1.1's 7.642 mm2. The first estimate was a die of 2,600 x 2,530 um (6.58 mm2), from 1,240 um
 square partitions and a 120 um vertical arm. The die margins hold the supply
 ring.
 
 ========= ========= =========== ====================
 Instance  Quadrant  Orientation Lower-left (um)
 ========= ========= =========== ====================
-u_pipe0   NW        R0          (19.20, 1,175.58)
-u_pipe1   NE        MY          (1,652.16, 1,175.58)
+u_pipe0   NW        R0          (19.20, 1,137.78)
+u_pipe1   NE        MY          (1,652.16, 1,137.78)
 u_pipe2   SE        R180        (1,652.16, 18.90)
 u_pipe3   SW        MX          (19.20, 18.90)
 ========= ========= =========== ====================
@@ -1237,6 +1252,16 @@ Frame register read and pixel port
 At 8.0 ns the top's two tightest paths are the frame register read and the
 pixel stream's input ``pix_ready``. Both are closed before the ECO by the
 tree and the repair, not by the ECO.
+
+Since release 1.5 the registers on ``clk`` on each side of the vertical arm
+hang from a root buffer of their own at the horizontal arm's inner end
+(``clk_arm_root_west``; no register on ``clk`` lies east of the arm), so
+that the tree builder builds the west arm's tree apart from the vertical
+arm's. Its first cut runs down the vertical arm, and in the release 1.5 run
+at 25f7a2e a buffer it put in the west arm, 890 um from the vertical arm,
+fed the pixel port's registers at the south end; they were clocked 0.670 ns
+after the top's mean arrival, over the 0.5 ns that sign-off allows a port
+register, and the top failed its sign-off (*Release 1.5 run*).
 
 The tree stage balances the frame register read. After the tree is built,
 each leaf net of the capture registers (``u_cfg_port/return_data_q``) gets
@@ -1562,6 +1587,15 @@ placed                                            433,919        128,552
 
 The final estimate includes about 400 hold cells per partition at the macro
 pins.
+
+Since release 1.5 the ties are shared after global placement, at most eight
+loads to a tie (``flow/tie_merge.tcl``; *vrc_core design review*, R29 to
+R32), and the floorplan counts one tie per eight pins. The partition's
+estimate falls to 394,053 um2 with scan and 466,165 um2 on the final layout
+(x 1.183), and the release 1.5 run placed 21,559 cells in the partition
+(884 ties outside the spare clusters, against 4,892) and 8,100 at the top,
+94,336 in the chip against release 1.4's 109,852 (*Release 1.5 run*, section
+*Before and after*).
 
 Spare cells and metal-only changes
 ==================================

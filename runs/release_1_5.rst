@@ -122,3 +122,233 @@ pair's timing is the weakest), and it routes with fewer hot gcells and
 fewer extra iterations than release 1.4. With the growth set from its
 global route (1.183, from 394,053 um2 to 464,924 um2 plus release 1.4's
 1,000 um2 after global route), the core is 1,511.04 x 1,054.62 um.
+
+Release run at 25f7a2e
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of
+25f7a2e with an empty build folder, started at 18:15 UTC. The partition
+reached its final database 56 minutes after the start and both its
+sign-off verdicts; the top failed its 120 MHz sign-off on one item, so
+release 1.5 is not signed off by this run.
+
+Partition, flow stages at 8.0 ns (slow corner setup, fast corner hold, func
+mode, from the stage reports):
+
+========================== ========== ========== =========================================
+Stage                      Setup (ns) Hold (ns)  Note
+========================== ========== ========== =========================================
+placed                     +0.073     not read   ideal clocks
+tree, repaired             +0.252     +0.060     462 hold cells
+global route, repaired     +0.288     +0.053     no overflow after 15 extra iterations
+routed, before the ECO     +0.559     -0.020     0 router violations; 0.928 nF decap
+final (extracted)          +0.149     +0.081     after both ECO rounds
+========================== ========== ========== =========================================
+
+The routed partition met 8.0 ns before its ECO. The ECO's first round added
+143 cells (hold at two endpoints, six drivers near their slew or load limit)
+and rerouted 137 nets; with its extraction the reset's recovery path from
+``rst_n`` into ``u_back/u_composite/live_s4`` read -0.291 ns, and the
+sizing round upsized one buffer on it (+0.245 ns in its own report). The
+final layout's worst path at 120 MHz is that reset path (+0.300 ns, through
+five ``sg13g2_buf_1`` fanout buffers and a hold buffer); release 1.4's was
++0.737 ns.
+
+The top at 8.0 ns on the partition's routed views:
+
+========================== ========== ========== =========================================
+Stage                      Setup (ns) Hold (ns)  Note
+========================== ========== ========== =========================================
+tree, repaired             +0.212     +0.060     378 hold cells, 88 clock slew repeaters
+global route, repaired     +0.246     +0.062     no overflow
+routed, before the ECO     +0.394     +0.009     0 router violations; 0.565 nF decap
+final (extracted)          +0.394     +0.064
+========================== ========== ========== =========================================
+
+The frame register read (``make frame-read-core``) read +0.414, +0.448,
++0.468 and +0.468 ns at the tree, global route, routed and final stages
+(release 1.4: +0.462, +0.468, +0.199, +0.219).
+
+Sign-off:
+
+=============================== ================ ================ ================ ================
+Figure                          vrc_pipe         vrc_pipe_125     vrc_core         vrc_core_125
+=============================== ================ ================ ================ ================
+verdict                         SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF FAIL     SIGNOFF FAIL
+                                29 checks        29 checks        (clocks)         (clocks)
+setup slack                     +0.300 ns        +0.134 ns        +0.722 ns        +0.389 ns
+hold slack                      +0.081 ns        +0.081 ns        +0.067 ns        +0.067 ns
+power at the virus workload     80.01 mW         83.34 mW         333.09 mW        346.95 mW
+static IR drop (worst rail)     0.204%           0.212%           0.791%           0.824%
+port registers' clock spread    within the limit within the limit 0.670 ns         0.670 ns
+=============================== ================ ================ ================ ================
+
+The top's ``clocks`` check failed at the slow corner in func and bist mode:
+``port_skew ... 0.67006 ns (at most 0.5), u_pix_collect/pix_data[0]
+CLK at 3.943, mean 3.273; 19 of 94 port registers over``. Every other check
+of the top passed.
+
+The cause is the top's tree. The tree builder divides its region in
+halves, and its first cut runs down the vertical arm. A level-5 buffer
+that it put in the west arm at (706, 1092) um, 890 um from the vertical
+arm, fed the pixel port's registers at the south end of the vertical arm
+over a net of 1,103 um half-perimeter. ``repair_clock_slew`` then chained
+88 repeaters on such nets (12 in release 1.4, whose tree fed the same
+registers from a buffer in the vertical arm) and ended with 0.698 ns at a
+leaf buffer's input against its 0.304 ns target, and the pixel port's
+registers were clocked up to 0.670 ns after the mean of the top's
+registers. The top's mean arrival rose from 3.070 to 3.456 ns at the tree
+stage, and hold repair added 378 cells (273 in release 1.4). The partition's
+views give its registers 0.813 to 2.275 ns behind its clock pin at the slow
+corner (0.835 to 2.021 ns in release 1.4).
+
+Ties by stage
+-------------
+
+``make tie-counts-pipe`` and ``tie-counts-core`` on the release run's
+databases, by stage database (ties, with their loads in brackets, and the
+longest net of the class):
+
+=========== ============================= ============================= ============================= =============================
+Stage       vrc_pipe logic                vrc_pipe macro pins           vrc_pipe excluded             vrc_core logic (excluded)
+=========== ============================= ============================= ============================= =============================
+2_floorplan 4,138 (4,138), unplaced       754 (754), unplaced           4, scan outputs               361 (361); 19
+3_gplace    4,138 (4,138), 9.9 um         754 (754), 133.9 um           none                          361 (361), 3.6 um; 16
+3_ties      749 (4,138), 79.9 um          135 (754), 91.6 um            none                          60 (361), 78.6 um; 16
+3_place     749 (4,138), 82.6 um          135 (754), 96.8 um            54 (540), spare clusters      60 (361), 80.8 um; 58
+final       749 (4,138), 83.8 um          135 (754), 101.8 um           54 (540), 75.6 um             60 (361), 79.9 um; 58
+=========== ============================= ============================= ============================= =============================
+
+The counts hold through every stage in between (scan, tree, global route,
+route and both ECO rounds); only the longest nets move, as the tree's and
+the repairs' legalization moves cells. The top's excluded ties are the eight revision bits and the eight
+``pipe_id`` pins, and from placement the spare clusters' and the revision's
+spare ties. The floorplan check passed on both placed levels (partition:
+longest logic net 82.6 um of 100 um, macro net 96.8 um of 110 um; top:
+80.8 um). Sharing leaves no tie with more than 8 loads; the spare clusters'
+tie nets, which the rule leaves out, hold 11 and 9.
+
+Pictures
+--------
+
+The release run's final layouts and global-route congestion maps, made in
+its clone by ``make images-final`` and the congestion map rule:
+``release_1_5_vrc_pipe_final.png``, ``release_1_5_vrc_core_final.png``,
+``release_1_5_vrc_pipe_groute_congestion.png`` and
+``release_1_5_vrc_core_groute_congestion.png``. The top's map shows the
+cross only, since the partitions' abstracts block every layer. The
+pictures named ``vrc_*_final.png`` stay those of release 1.4, the
+signed-off release.
+
+Before and after
+----------------
+
+Release 1.4's run (3745ef1) against the release 1.5 run (25f7a2e). Cells
+are counted on each level's final database by ``make cell-classes-pipe``
+and ``cell-classes-core`` (fill, decap and taps left out); the chip is four
+partitions and the top.
+
+============================== ================== ================== ================== ==================
+Placed cells                   vrc_pipe, 1.4      vrc_pipe, 1.5 run  vrc_core, 1.4      vrc_core, 1.5 run
+============================== ================== ================== ================== ==================
+logic                          11,732             11,698             3,150              3,146
+flops and latches              4,439              4,439              1,278              1,278
+ties (spare clusters apart)    4,892              884                377                76
+clock tree                     1,110              1,086              381                476
+repair buffers                 2,095              2,195              1,503              1,499
+hold cells                     634                702                185                321
+spares                         392                378                274                246
+antenna diodes                 119                177                1,052              1,058
+all                            25,413             21,559             8,200              8,100
+cell area                      497,933 um2        468,674 um2        155,019 um2        158,562 um2
+============================== ================== ================== ================== ==================
+
+In the chip that is 109,852 placed cells in release 1.4 and 94,336 in the
+release 1.5 run, against the specification's estimate of about 80,000
+(17,000 a partition and 12,000 at the top); the cell area falls from
+2,146,751 to 2,033,258 um2. The partition has 27 spare clusters (28), and
+the top 17 and the eight revision spare ties (19 and eight).
+
+=================================== ================================= =================================
+Figure                              release 1.4 (3745ef1)             release 1.5 run (25f7a2e)
+=================================== ================================= =================================
+partition core                      1,511.04 x 1,092.42 um            1,511.04 x 1,054.62 um
+partition outline                   1,520.64 x 1,107.54 um, 1.684 mm2 1,520.64 x 1,069.74 um, 1.627 mm2
+partition placement rows            890,420 um2                       833,303 um2
+partition row utilization, final    55.9%                             56.2%
+sign-off's utilisation_pct          65.4%                             65.9%
+die                                 3,192.00 x 2,302.02 um, 7.348 mm2 3,192.00 x 2,226.42 um, 7.107 mm2
+vrc_pipe setup, 120 / 125 MHz       +0.737 / +0.446 ns                +0.300 / +0.134 ns
+vrc_pipe hold                       +0.080 ns                         +0.081 ns
+vrc_core setup, 120 / 125 MHz       +0.509 / +0.176 ns                +0.722 / +0.389 ns
+vrc_core hold                       +0.063 ns                         +0.067 ns
+vrc_core port registers' spread     0.346 ns                          0.670 ns (fails, limit 0.5)
+power, vrc_pipe, 120 / 125 MHz      80.75 / 84.12 mW                  80.01 / 83.34 mW
+power, vrc_core, 120 / 125 MHz      334.83 / 348.76 mW                333.09 / 346.95 mW
+IR drop, vrc_pipe (worst rail)      0.149% / 0.155%                   0.204% / 0.212%
+IR drop, vrc_core (worst rail)      0.827% / 0.862%                   0.791% / 0.824%
+decap, vrc_pipe / vrc_core          0.979 / 0.597 nF                  0.921 / 0.565 nF
+=================================== ================================= =================================
+
+The partition's row utilization is ``make verify-util``'s on the final
+layout (cells over rows, spares counted; 55.9% for release 1.4). The die is 0.241 mm2 (3.3%) smaller and the partition
+0.057 mm2 (3.4%); the locked die-area goals (1,684,200 and 7,642,000 um2)
+are ceilings that both outlines lie under. The decap figures are estimates
+from the kit's typical models (*vrc_core volume ray-casting core*, section
+*Decap*).
+
+The top's tree fix
+------------------
+
+Since 1f9d137 the top's tree stage hangs the registers on ``clk`` west of
+the vertical arm (184 of them, the register port's) from a root buffer of
+their own at the horizontal arm's inner end, so that the tree builder
+builds their tree apart from the vertical arm's (``flow/vrc_core/cts.tcl``;
+*vrc_core volume ray-casting core*, section *Frame register read and pixel
+port*). The top was rerun with it from the release run's placed top
+(``3_place.odb``) on the same partition views, 8 threads, and signed off
+without ``--record``:
+
+=============================== ===================== =====================
+Figure                          release 1.5 run       arm roots, rerun
+=============================== ===================== =====================
+slew repeaters, hold cells      88, 378               2, 125
+  at the tree stage
+mean clock arrival (slow, tree) 3.456 ns              3.022 ns
+frame register read at the tree launch 4.191, capture launch 3.185, capture
+                                3.699 to 3.769 ns     3.170 to 3.190 ns, no
+                                                      skew buffer
+global route, repaired          +0.246 / +0.062 ns    +0.283 / +0.070 ns
+routed, before the ECO          +0.394 / +0.009 ns    +0.356 / +0.064 ns
+sign-off, 120 MHz               SIGNOFF FAIL (clocks) every check but record
+                                                      passes
+port registers' spread          0.670 ns              0.092 ns
+setup, hold at 120 MHz          +0.722, +0.067 ns     +0.650, +0.037 ns
+power, IR drop at 120 MHz       333.09 mW, 0.791%     331.22 mW, 0.799%
+placed cells, cell area         8,100, 158,562 um2    7,668, 149,378 um2
+=============================== ===================== =====================
+
+The flow's figures are at 8.0 ns (setup at slow, hold at fast). The
+rerun's ``record`` check failed because it compares with release 1.4's
+recorded figures (``runs/signoff.csv``), from which the die area (7.107
+against 7.348 mm2), the core area, the cell area, the wire length and the
+excepted endpoints (2,456 against 2,458) differ; a release run renews that
+record (``SIGNOFF_FLAGS=--record``). TOP125_LINE
+
+Metal-only trial
+----------------
+
+The partition's patch was redrafted on the release run's final database
+(8a0dd21): the same BIST gate, ``u_back/u_bist/_0656_``, rebuilt from the
+nearest free spare, ``spare_19_nand2_0`` at 66.4 um, since the clusters
+are sited from the new placement and release 1.4's ``spare_03`` is now
+1,171 um away; the gate's inputs go to ``spare_19_zero``, 79.6 um away.
+The stage (4 threads, 794 s) changed 5 nets with 6 pin edits, routed them
+with no router or antenna violation and no cluster diode, and grew the
+wire by 258 um; the slack through the changed nets is 4.20 ns setup and
+0.32 ns hold. ``vrc_pipe_metal`` and ``vrc_pipe_metal_125`` gave SIGNOFF
+PASS with 30 checks each, the slack unchanged (+0.300 and +0.134 ns setup,
++0.081 ns hold). The top's patch was redrafted too (fe2b1be: the same
+sequencer gate, ``u_seq/_0711_``, from ``spare_11_nand2_1`` at 79.3 um),
+and its stage ran clean (260 s, 0 violations), but its sign-off was not
+run, since the top it patches fails sign-off. Neither is released.

@@ -6,7 +6,8 @@ with ideal clocks at the slow corner for setup and the fast corner for hold.
 Their overflow is from a global route of the placed design (``make
 congestion-pipe``, ``congestion-core``), and they were not detail-routed, so
 they have no DRC count. Their top-level figures rest on abstracts of the
-placed partition and are estimates. The last twenty-seven rows are routed:
+placed partition and are estimates. The twenty-seven rows after them, up to
+release 1.4, are routed:
 the final layouts of three release runs, five release 1.2 runs (the sixth
 run's partition and the release 1.2 run's are the fifth run's), two
 release 1.3 runs and the release 1.4 run at each grade, with sign-off's
@@ -18,7 +19,10 @@ tree, the partition rebuilt with the clock-path slew repair, with the
 flow's own timing and the router's violation count on its final layout,
 and release 1.4's trials at 8.0 ns, with the flow's own timing routed
 before the ECO, the router's violation count and the cell area at global
-route. The top's trials ran on release 1.3's partition views.
+route. The top's trials ran on release 1.3's partition views. The last
+eight rows are release 1.5's: three outline trials of the partition at
+global route, not routed, and the sign-off figures of the release 1.5 run
+and of the top's tree fix.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -63,7 +67,20 @@ vrc_pipe  release 1.4 run 3745ef1, final, 120 MHz       +0.737    0.000     +0.0
 vrc_pipe  release 1.4 run 3745ef1, final, 125 MHz       +0.446    0.000     +0.080    0         0          497,933        Release 1.4 run
 vrc_core  release 1.4 run 3745ef1, final, 120 MHz       +0.509    0.000     +0.063    0         0          155,019        Release 1.4 run
 vrc_core  release 1.4 run 3745ef1, final, 125 MHz       +0.176    0.000     +0.063    0         0          155,019        Release 1.4 run
+vrc_pipe  1.5 trial, 20 um strips, global route         +0.150    0.000     +0.061    0         not routed 464,924        Release 1.5 run
+vrc_pipe  1.5 trial, 25 um pin halos, global route      +0.209    0.000     +0.058    0         not routed 467,830        Release 1.5 run
+vrc_pipe  1.5 trial, south pair, global route           +0.065    0.000     -0.013    0         not routed 464,789        Release 1.5 run
+vrc_pipe  release 1.5 run 25f7a2e, final, 120 MHz       +0.300    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_pipe  release 1.5 run 25f7a2e, final, 125 MHz       +0.134    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_core  release 1.5 run 25f7a2e, final, 120 MHz (a)   +0.722    0.000     +0.067    0         0          158,562        Release 1.5 run
+vrc_core  release 1.5 run 25f7a2e, final, 125 MHz (a)   +0.389    0.000     +0.067    0         0          158,562        Release 1.5 run
+vrc_core  1.5 top with arm roots 1f9d137, 120 MHz       +0.650    0.000     +0.037    0         0          149,378        Release 1.5 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
+
+(a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
+0.5 ns allowed. The release 1.5 trials' figures are at 8.0 ns from the
+flow's repaired global route; the release 1.5 run's and the arm roots' top
+are sign-off's, the latter rerun from the run's placed top.
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad
@@ -75,7 +92,9 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
-*Release 1.4 run* (``release_1_4.rst``), with the release 1.4 run's figures
+*Release 1.5 run* (``release_1_5.rst``), with the tie sharing, the outline
+trials and their congestion maps, the release 1.5 run and the top's tree fix,
+and *Release 1.4 run* (``release_1_4.rst``), with the release 1.4 run's figures
 at both grades and those of its metal-only trial in ``signoff.csv`` and its
 hand-off manifest in ``handoff_manifest.txt``. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),

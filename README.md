@@ -15,8 +15,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.2 | e374eef | 112.32 um vertical arm, every channel within 50 um | SIGNOFF PASS on both levels, also `--release`, all 20 own checks | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 1bff65a | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | SIGNOFF PASS on both levels, also `--release`, all 23 own checks (a first run at ed6163e failed the top's IR) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 3745ef1 | 125 MHz speed grade of the same layout, frame register read balanced in the tree, port margins by side and corner, rebuilds on content | SIGNOFF PASS on all four configurations (both levels at 120 and 125 MHz), also `--release`, all own checks at both grades | [runs/release_1_4.rst](runs/release_1_4.rst) |
+| 1.5 (not signed off) | 25f7a2e (run) | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56% | SIGNOFF PASS on vrc_pipe and vrc_pipe_125; SIGNOFF FAIL on vrc_core: 19 of 94 port registers clocked up to 0.670 ns after the mean, over the 0.5 ns allowed. The tree fix that follows it has not had a release run | [runs/release_1_5.rst](runs/release_1_5.rst) |
 
-Release 1.4, commit 3745ef1, is the signed-off release: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (30 checks on each partition configuration, 31 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_4.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen. Releases 1.0 to 1.3 stay buildable from their commits; release 1.3's figures are in [runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.4, commit 3745ef1, is the signed-off release. Release 1.5 (tie cells shared and the outline derived again, 3.3% less die) is not: its run at 25f7a2e signed the partition off at both grades but failed the top's port clock skew, and the tree fix that follows it (arm roots, below) has been run on the top only (runs/release_1_5.rst). Release 1.4: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (30 checks on each partition configuration, 31 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_4.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen. Releases 1.0 to 1.3 stay buildable from their commits; release 1.3's figures are in [runs/release_1_3.rst](runs/release_1_3.rst).
 
 The table gives the release 1.4 run (3745ef1, [runs/release_1_4.rst](runs/release_1_4.rst), runs/signoff.csv). Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
 
@@ -49,10 +50,19 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 |---|---|---|---|
 | vrc_core die | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 149,548 um2 of top cells in release 1.2 |
 | vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.7% of the placement rows in release 1.2 |
+| vrc_core die, release 1.5 run (not signed off) | 3,192.00 x 2,226.42 um (7.107 mm2) | 6.90 mm2 | 158,562 um2 of top cells |
+| vrc_pipe, release 1.5 run (signed off at both grades) | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 56.2% of the placement rows |
 
 ## Status
 
 Release 1.4 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 3745ef1, with every own check of that run passing (runs/release_1_4.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
+
+Release 1.5, in progress (runs/release_1_5.rst):
+
+- Tie cells are shared after global placement, at most 8 loads a tie (`flow/tie_merge.tcl`), and the floorplan counts one tie per eight pins. The partition's ties fall from 4,892 to 884 (135 of them on SRAM pins), its cell area from 497,933 to 468,674 um2, and the chip's placed cells from 109,852 to 94,336, against the estimate of about 80,000. The floorplan check counts every tie's loads and net length by class (logic 100 um, SRAM pins 110 um) and is shown refusing a tie with 12 loads (`make check-cases-pipe`, in CI).
+- The partition's shading and classification strips are 20 um, so that the row area sets the core's height: 1,511.04 x 1,054.62 um, outline 1,520.64 x 1,069.74 um (1.627 mm2, 3.4% less), die 3,192.00 x 2,226.42 um (7.107 mm2, 3.3% less), with every pin in the same place from the partition's south-east corner. Three arrangements were routed globally without overflow; this one is the only one whose height follows the rows at 56%.
+- The release run at 25f7a2e gave SIGNOFF PASS on vrc_pipe (+0.300 ns setup) and vrc_pipe_125 (+0.134 ns), and SIGNOFF FAIL on vrc_core and vrc_core_125 on one item: the tree builder fed the pixel port's registers from a buffer in the west arm, and they were clocked 0.670 ns after the top's mean, over the 0.5 ns allowed a port register. That run's records are kept as a listed miss.
+- The top's west-arm registers now hang from a root of their own (1f9d137). Rerun from that run's placed top, the top's sign-off at 120 MHz passed every check but the comparison with release 1.4's recorded figures (die area, cell area and wire length, which the change moves by design): port registers within 0.092 ns of the mean, setup +0.650 ns, hold +0.037 ns. A release run from a clean checkout of the fix has not been made, so release 1.5 is not signed off.
 
 Closed in release 1.4:
 
@@ -90,7 +100,7 @@ The project needs the `signoff` command, which is the project's sign-off: only i
 
     make test
 
-This runs the reference model's self-test, checks that the committed test cases match the model and that the 125 MHz design files and configurations match their generator (and that the comparison refuses a stale one), shows the scan data proof refusing a bad netlist, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants` and the locked bench at 8.0 ns (`signoff/vrc_core_125.toml --only design,bench`), takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
+This runs the reference model's self-test, checks that the committed test cases match the model and that the 125 MHz design files and configurations match their generator (and that the comparison refuses a stale one), shows the scan data proof refusing a bad netlist, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants` and the locked bench at 8.0 ns (`signoff/vrc_core_125.toml --only design,bench`), takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, shows the floorplan check refusing a tie with 12 loads, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
 
 ## Build
 
@@ -99,7 +109,10 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make pipe` | vrc_pipe synthesised, floorplanned, scan-replaced, power grid, placed, checked and pictured under `build/vrc_pipe/` |
 | `make core` | the same for vrc_core, on the partition's views |
 | `make views-pipe` | the partition's LEF abstract and Liberty at slow, typical and fast |
-| `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `place-pipe` | one stage of the partition (likewise `-core`) |
+| `make synth-pipe`, `floorplan-pipe`, `scan-pipe`, `pdn-pipe`, `gplace-pipe`, `ties-pipe`, `place-pipe` | one stage of the partition (likewise `-core`); `ties` shares the tie cells after global placement |
+| `make tie-counts-pipe`, `tie-counts-core` | the tie cells by class (logic, SRAM or partition pins, excluded by name) in every saved stage |
+| `make cell-classes-pipe`, `cell-classes-core` | the final layout's placed cells by class (logic, flops, ties, clock tree, repair buffers, hold cells, spares, diodes) |
+| `make runs/vrc_pipe_groute_congestion.png` | a congestion map of the globally routed level (likewise `vrc_core`), an estimate beside the router's overflow |
 | `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO in two rounds, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level at 120 MHz (`signoff/vrc_pipe.toml`, `signoff/vrc_core.toml`) and at 125 MHz (`signoff/vrc_pipe_125.toml`, `signoff/vrc_core_125.toml`), each grade's partition before its top, then `make own-checks` and `make own-checks-125`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing, spare coverage and its refused bad layout, decap per level) |
