@@ -13,21 +13,6 @@ read_flow_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Hold the spare clusters on the sites that placement gave them. Each spare
-# flop took the clock of its nearest register there, and the own spare check
-# reads the nearest register from the cluster's centre on the final layout.
-# Moved by this stage's legalizations, spare_05's cells shifted the cluster's
-# centre from a cfg_clk register to a clk one 10 um away, and the check failed
-# on the top's rerun with the arm roots.
-set held 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    incr held
-  }
-}
-puts "cts: $held spare cells held on their placed sites"
-
 # Release the units' placement regions. Every unit is placed by now, and the
 # legalizer keeps cells that join no group, as the tree, repair and diode cells
 # do, out of every region, which covers nearly every row of the cross.
