@@ -188,6 +188,22 @@ The top's ``clocks`` check failed at the slow corner in func and bist mode:
 CLK at 3.943, mean 3.273; 19 of 94 port registers over``. Every other check
 of the top passed.
 
+``make signoff`` ended after 9,547 s (159 minutes) with the top's two
+failures. Every own check passed on this run's layouts: all 23 at 120 MHz
+and the 10 that read timing or power at 125 MHz. Among them,
+``verify-util`` read 56.2% of the partition's rows, ``verify-ir-sum`` a
+worst per-instance sum of 0.905% at 120 MHz and 0.943% at 125 MHz
+(``u_pipe1``'s cells, VDD; limit 1.6%), ``verify-spares`` every register
+within 145.9 um of a cluster in the partition (27 clusters) and 136.4 um at
+the top (17 clusters and 8 revision spare ties), ``verify-decap`` 0.921 nF
+in each partition against 0.617 nC a cycle and 0.565 nF in the cross (both
+estimates from the typical model), ``verify-channels`` no plain stretch
+over 50 um (widest 49.1 um), and ``verify-top-views`` and
+``verify-views-flat`` their ports within 0.005 ns. ``make handoff`` then
+collected the views of both levels (32 files), and ``signoff run
+--release`` gave SIGNOFF PASS on ``vrc_pipe`` and ``vrc_pipe_125`` (30
+checks each, 171 minutes after the start).
+
 The cause is the top's tree. The tree builder divides its region in
 halves, and its first cut runs down the vertical arm. A level-5 buffer
 that it put in the west arm at (706, 1092) um, 890 um from the vertical
@@ -333,7 +349,46 @@ rerun's ``record`` check failed because it compares with release 1.4's
 recorded figures (``runs/signoff.csv``), from which the die area (7.107
 against 7.348 mm2), the core area, the cell area, the wire length and the
 excepted endpoints (2,456 against 2,458) differ; a release run renews that
-record (``SIGNOFF_FLAGS=--record``). TOP125_LINE
+record (``SIGNOFF_FLAGS=--record``). At 125 MHz the rerun read the same:
+every check but ``record`` passed, with the port registers within 0.092 ns
+of the mean, setup +0.317 ns (release 1.5 run +0.389, release 1.4 +0.176),
+hold +0.037 ns, 345.00 mW and 0.833% of IR drop.
+
+The own checks on that rerun (``make own-checks``, 120 MHz, with the
+release run's partition) passed 22 of 23, among them flat timing,
+``verify-top-views`` and ``verify-views-flat`` (every port within 0.005
+ns), ``verify-ir-sum`` and the clock-tree slew, and failed one,
+``verify-spares``: ``spare_05_flop is clocked from cfg_clk, and its
+nearest register u_cfg_port/tbl_wdata[30] from clk``. Placement had joined
+the flop to the clock of the register nearest it (``cfg_rdata[24]``, on
+``cfg_clk``), and the check reads the nearest register from the cluster's
+centre on the final layout; the tree stage's legalizations moved eight of
+the cluster's fourteen cells by up to 9 um, which brought a ``clk``
+register 10 um away closer to the centre. The release run's own tree had
+moved them differently, and its check passed. Of the 125 MHz own checks,
+flat timing and the IR sum passed before the rest was stopped to make room
+for the next rerun.
+
+Spare clusters held: tried and taken back
+-----------------------------------------
+
+A second change (fcc177e) held every spare cell of the top (246) on the
+site that placement gave it (``FIRM``) from the tree stage on, so that the
+later legalizations would leave the clusters, and the clock their flops
+took, as placement made them; the release run's placed top passes the
+spare check as it stands. Rerun once more from the release run's placed top
+with both changes (8 threads), the tree stage read as before within 0.002
+ns (+0.154 ns setup, +0.060 ns hold, 127 hold cells, 2 slew repeaters), the
+routed top +0.505 ns setup and +0.070 ns hold at 8.0 ns with 71 hold cells
+(7,676 placed cells, 149,465 um2), and ``verify/spares.tcl`` passed on the
+final layout. Its sign-off at 120 MHz, however, failed the parasitics check
+on one net, the cluster's tie-high net ``spare_10_one`` (``1 of 6930
+loaded nets have no or partial parasitics``), at every corner; every other
+check that had finished (slack, clocks, electrical, bench, gatesim, ir,
+lvs and 17 more) passed, and the run was stopped there. The rerun without
+the hold had no such net, so the change was taken back (d3ad0f5): the
+top's tree stage is that of 1f9d137, and its spare check miss stays open.
+Why holding the cells left that net partly unextracted was not found.
 
 Metal-only trial
 ----------------
@@ -352,3 +407,26 @@ PASS with 30 checks each, the slack unchanged (+0.300 and +0.134 ns setup,
 sequencer gate, ``u_seq/_0711_``, from ``spare_11_nand2_1`` at 79.3 um),
 and its stage ran clean (260 s, 0 violations), but its sign-off was not
 run, since the top it patches fails sign-off. Neither is released.
+
+Left open
+---------
+
+- Release 1.5 is not signed off. It needs one ``make signoff`` from a
+  clean checkout of a head with the top's tree fix, ``signoff run
+  --release`` on all four configurations, ``make handoff`` and the top's
+  metal-only sign-off; the release run above took 159 minutes to the end of
+  ``make signoff`` and 190 minutes with ``--release``.
+- The top's spare check miss on the tree fix's rerun (``spare_05``'s flop
+  on ``cfg_clk`` while a ``clk`` register lies nearer its cluster's centre
+  after the tree stage's legalization). Holding the cells left a tie net
+  partly unextracted; the flop's clock could instead be chosen by the
+  check's own rule after the last stage that moves the cluster.
+- The partition's setup at 125 MHz fell from +0.446 to +0.134 ns; the worst
+  path is the ``rst_n`` recovery path through ``sg13g2_buf_1`` fanout
+  buffers into the compositor.
+- The top's hold slack on the tree fix's rerun is +0.037 ns (release 1.4:
+  +0.063 ns).
+- The doc/integration.rst figures, the README's target table and the
+  hand-off stay those of release 1.4 until release 1.5 is signed off. The
+  locked die-area goals (1,684,200 and 7,642,000 um2) are ceilings that both
+  outlines lie under.
