@@ -62,7 +62,7 @@ Release 1.5, in progress (runs/release_1_5.rst):
 - Tie cells are shared after global placement, at most 8 loads a tie (`flow/tie_merge.tcl`), and the floorplan counts one tie per eight pins. The partition's ties fall from 4,892 to 884 (135 of them on SRAM pins), its cell area from 497,933 to 468,674 um2, and the chip's placed cells from 109,852 to 94,336, against the estimate of about 80,000. The floorplan check counts every tie's loads and net length by class (logic 100 um, SRAM pins 110 um) and is shown refusing a tie with 12 loads (`make check-cases-pipe`, in CI).
 - The partition's shading and classification strips are 20 um, so that the row area sets the core's height: 1,511.04 x 1,054.62 um, outline 1,520.64 x 1,069.74 um (1.627 mm2, 3.4% less), die 3,192.00 x 2,226.42 um (7.107 mm2, 3.3% less), with every pin in the same place from the partition's south-east corner. Three arrangements were routed globally without overflow; this one is the only one whose height follows the rows at 56%.
 - The release run at 25f7a2e gave SIGNOFF PASS on vrc_pipe (+0.300 ns setup) and vrc_pipe_125 (+0.134 ns), also under `--release`, every own check passed at both grades, and SIGNOFF FAIL on vrc_core and vrc_core_125 on one item: the tree builder fed the pixel port's registers from a buffer in the west arm, and they were clocked 0.670 ns after the top's mean, over the 0.5 ns allowed a port register. That run's records are kept as a listed miss.
-- The top's west-arm registers now hang from a root of their own (1f9d137). Rerun from that run's placed top, the top's sign-off passed every check at both grades but the comparison with release 1.4's recorded figures (die area, cell area and wire length, which the change moves by design): port registers within 0.092 ns of the mean, setup +0.650 ns at 120 MHz and +0.317 ns at 125 MHz, hold +0.037 ns. Its own checks passed but one: the tree stage's legalization moved a spare cluster so that its flop's clock no longer matched its nearest register's (`verify-spares`). Holding the spare cells on their placed sites from the tree stage on passed that check but left one spare tie net partly unextracted at sign-off, so it was taken back; the spare clock miss is open.
+- The top's west-arm registers now hang from a root of their own (1f9d137). Rerun from that run's placed top, the top's sign-off passed every check at both grades but the comparison with release 1.4's recorded figures (die area, cell area and wire length, which the change moves by design): port registers within 0.092 ns of the mean, setup +0.650 ns at 120 MHz and +0.317 ns at 125 MHz, hold +0.037 ns. Its own checks at 120 MHz passed but one (two of the ten at 125 MHz were run, and passed): the tree stage's legalization moved a spare cluster so that its flop's clock no longer matched its nearest register's (`verify-spares`). Holding the spare cells on their placed sites from the tree stage on passed that check but left one spare tie net partly unextracted at sign-off, so it was taken back; the spare clock miss is open.
 - A release run from a clean checkout of the fix has not been made, so release 1.5 is not signed off.
 
 Closed in release 1.4:
