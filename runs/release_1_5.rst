@@ -388,7 +388,12 @@ check that had finished (slack, clocks, electrical, bench, gatesim, ir,
 lvs and 17 more) passed, and the run was stopped there. The rerun without
 the hold had no such net, so the change was taken back (d3ad0f5): the
 top's tree stage is that of 1f9d137, and its spare check miss stays open.
-Why holding the cells left that net partly unextracted was not found.
+In that run's slow-corner SPEF the net's resistor network has two parts:
+the tie's output, the flop's ``RESET_B`` and a wire ending in an open node
+in one, the mux, NAND2 and O21AI inputs in the other. Its LVS passed on the
+same layout, so the two parts meet in metal that the extraction did not
+take as a connection; which shape that is, and why holding the cells led
+to it, was not found.
 
 Metal-only trial
 ----------------
