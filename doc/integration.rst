@@ -387,8 +387,8 @@ named ``spare_NN_<role>`` (``nand2_0``, ``nand2_1``, ``nor2_0``, ``o21ai``,
 ``tielo``, ``diode_0``, ``diode_1``), and its tie nets ``spare_NN_one`` and
 ``spare_NN_zero``. The gates' inputs are on the tie nets (NAND2, MUX2 and
 O21AI high, the rest low), their outputs are open, and the gates and tie
-nets are ``dont_touch``. The flop's clock is on the clock of the registers
-nearest to it (in the partition always ``clk``), its D low and RESET_B
+nets are ``dont_touch``. The flop's clock is that of the register
+nearest to its cluster's centre (in the partition always ``clk``), its D low and RESET_B
 high. Every register of each level lies within 150 um of a cluster's
 centre. A change is a patch of pin connections (``eco/README.rst``),
 applied to a level's final database by ``flow/metal_eco.tcl`` and signed

@@ -1631,8 +1631,13 @@ Outputs are open. The gates and the two tie nets are ``dont_touch``, so no
 repair resizes, buffers or removes them. The flop is not, since the tree
 builder cannot move a ``dont_touch`` sink (ODB-0370). It is the non-scan
 reset flop, so it joins no scan chain, and its clock pin joins the clock
-port that clocks the registers nearest to it before the tree is built, so
-that the tree balances it and no register is left unclocked. The scan
+port that clocks the register nearest to its cluster's centre before the
+tree is built, so that the tree balances it and no register is left
+unclocked. The tree stage's legalizations can move a cluster's cells and so
+its centre: after the last of them, a flop whose nearest register now has
+the other clock moves onto the leaf net of the nearest register of that
+clock that drives fewer than eight clock pins (``rejoin_spare_clocks`` in
+``flow/spares.tcl``). The scan
 check counts the spare flops apart, and the flow reports spares apart from
 the function's cells. Spares count in the row utilization.
 

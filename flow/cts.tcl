@@ -295,6 +295,10 @@ report_stage_timing "tree, before repair" $build_dir/4_cts_before
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
+
+# The legalizations of this stage can move a spare cluster's cells, and with
+# them the point from which the spare check finds the nearest register
+rejoin_spare_clocks $cts_cluster_size
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]

@@ -228,29 +228,66 @@ proc place_revision_spares {pattern bits} {
   puts "spares: $bits revision ties of the other value beside [string trimright $pattern *]"
 }
 
-# Join each spare flop to the clock port that clocks the registers nearest to
-# it, ahead of the tree, so that the tree balances it
-proc join_spare_clocks {} {
-  set block [ord::get_db_block]
+# Centre of a spare cluster's bounding box, the point from which the spare
+# check measures the nearest register
+proc spare_cluster_centre {block number} {
+  set x0 ""
+  foreach inst [$block getInsts] {
+    if {![string match spare_${number}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Function registers, nearest first, from a point
+proc registers_by_distance {registers x y} {
+  set rows {}
+  foreach inst $registers {
+    lassign [inst_centre $inst] rx ry
+    lappend rows [list [expr {hypot($rx - $x, $ry - $y)}] $inst]
+  }
+  return [lmap row [lsort -real -index 0 $rows] {lindex $row 1}]
+}
+
+proc function_registers {block} {
   set registers {}
   foreach inst [$block getInsts] {
     if {[is_function_register $inst]} {
       lappend registers $inst
     }
   }
-  set joined {}
-  foreach flop [$block getInsts] {
-    if {![regexp {^spare_\d+_flop$} [$flop getName]]} continue
-    lassign [inst_centre $flop] x y
-    set nearest ""
-    foreach inst $registers {
-      lassign [inst_centre $inst] rx ry
-      set distance [expr {hypot($rx - $x, $ry - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $inst
-        set best $distance
-      }
+  return $registers
+}
+
+proc spare_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_flop$} [$inst getName] -> number]} {
+      lappend flops $number $inst
     }
+  }
+  if {[llength $flops] == 0} {
+    fail "no spare flop to join to a clock"
+  }
+  return $flops
+}
+
+# Join each spare flop to the clock port that clocks the register nearest to
+# its cluster's centre, ahead of the tree, so that the tree balances it
+proc join_spare_clocks {} {
+  set block [ord::get_db_block]
+  set registers [function_registers $block]
+  set joined {}
+  foreach {number flop} [spare_flops $block] {
+    lassign [spare_cluster_centre $block $number] x y
+    set nearest [lindex [registers_by_distance $registers $x $y] 0]
     set port [clock_root [$nearest findITerm CLK]]
     if {$port eq ""} {
       fail "cannot trace the clock of [$nearest getName], nearest to [$flop getName]"
@@ -260,10 +297,46 @@ proc join_spare_clocks {} {
     [$flop findITerm CLK] connect [$clock getNet]
     dict incr joined $port
   }
-  if {[dict size $joined] == 0} {
-    fail "no spare flop to join to a clock"
-  }
   puts "spares: flops joined to [join [lmap {port count} $joined {format "%s %d" $port $count}] {, }]"
+}
+
+# After the tree stage's last legalization, which can move a cluster's cells
+# and so its centre, move any spare flop whose nearest register now has
+# another clock onto a leaf net of that clock: the leaf of the nearest
+# register of that clock that drives fewer than max_sinks clock pins
+proc rejoin_spare_clocks {max_sinks} {
+  set block [ord::get_db_block]
+  set registers [function_registers $block]
+  set moved 0
+  foreach {number flop} [spare_flops $block] {
+    lassign [spare_cluster_centre $block $number] x y
+    set by_distance [registers_by_distance $registers $x $y]
+    set port [clock_root [[lindex $by_distance 0] findITerm CLK]]
+    set own [clock_root [$flop findITerm CLK]]
+    if {$port eq "" || $own eq ""} {
+      fail "cannot trace the clock of [$flop getName] or of its nearest register"
+    }
+    if {$port eq $own} continue
+    set leaf ""
+    foreach inst $by_distance {
+      set net [[$inst findITerm CLK] getNet]
+      if {[clock_root [$inst findITerm CLK]] ne $port || [llength [$net getBTerms]] > 0} continue
+      set sinks [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+      if {$sinks < $max_sinks} {
+        set leaf $net
+        break
+      }
+    }
+    if {$leaf eq ""} {
+      fail "no leaf net of $port with room for [$flop getName]"
+    }
+    set old [[$flop findITerm CLK] getNet]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $leaf
+    puts "spares: [$flop getName] moved from $own ([$old getName]) to $port ([$leaf getName])"
+    incr moved
+  }
+  puts "spares: $moved flops joined again after the tree's legalization"
 }
 
 # Count the spares apart from the function's cells

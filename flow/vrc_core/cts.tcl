@@ -352,6 +352,10 @@ detailed_placement
 puts "cts: [protect_partition_pins] diodes at partition pins and at the gates that partitions drive"
 global_connect
 detailed_placement
+
+# The legalizations of this stage can move a spare cluster's cells, and with
+# them the point from which the spare check finds the nearest register
+rejoin_spare_clocks $cts_cluster_size
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]
