@@ -478,8 +478,10 @@ run that covers each fault.
        of the group's own ties at its centre and reconnects. The spare
        clusters' ties, the metal revision's and the ``pipe_id`` ties are
        left out by name. The floorplans count one tie per eight pins.
-     - ``make tie-counts-pipe`` and ``tie-counts-core`` on the release 1.5
-       run (25f7a2e): the partition has 4,138 logic and 754 macro ties, one
+     - ``make tie-counts-pipe`` and ``tie-counts-core`` on the first release
+       1.5 run (25f7a2e), whose partition the release run at 2e56504
+       repeated, and ``tie-counts-core`` on the top of the release run at
+       2e56504, with the same counts: the partition has 4,138 logic and 754 macro ties, one
        per pin, from the floorplan through global placement, and 749 and
        135 from the merge stage to the final layout, with 54 spare cluster
        ties apart; the top has 361 logic ties through global placement and
@@ -501,11 +503,13 @@ run that covers each fault.
        overflow.
      - the three arrangements' global routes in runs/release_1_5.rst
        (*Outline trials*): no overflow after 13, 14 and 13 extra
-       iterations, with their congestion maps; the release 1.5 run's
-       partition routed without overflow (15) on a core of 1,511.04 x
-       1,054.62 um, and ``make verify-util`` on its final layout reads
-       56.2% of the placement rows (65.9% as sign-off's
-       ``utilisation_pct``); its sign-off passed at both grades
+       iterations, with their congestion maps; the release 1.5 runs'
+       partition (25f7a2e, repeated stage by stage at 2e56504) routed
+       without overflow (15) on a core of 1,511.04 x 1,054.62 um, and
+       ``make verify-util`` on the release run's final layout (2e56504)
+       reads 56.2% of the placement rows (65.9% as sign-off's
+       ``utilisation_pct``); its sign-off passed at both grades, also
+       under ``--release``
    * - R31
      - Sign-off's electrical check holds a tie's net constant and does not
        count its loads: release 1.4 passed it with every spare cluster's
@@ -529,7 +533,8 @@ run that covers each fault.
        of half-perimeter, and tie nets within 100 um and 110 um, the tie
        standing beyond the pin halo at a macro. The floorplan check
        reports the longest net of each class.
-     - the floorplan check on the release 1.5 run's placed partition:
+     - the floorplan check on the first release 1.5 run's placed
+       partition (25f7a2e; the release run at 2e56504 placed the same):
        longest logic tie net 82.6 um (limit 100 um), longest macro tie net
        96.8 um (limit 110 um); at the final layout 83.8 and 101.8 um
        (``make tie-counts-pipe``)

@@ -18,8 +18,8 @@ The ports, the register map and the behaviour at each port are specified in
 Outline and pins
 ================
 
-The outline is a rectangle of 3,192.00 x 2,302.02 um
-(7.35 mm2), with the origin at its lower-left corner. The partitions
+The outline is a rectangle of 3,192.00 x 2,226.42 um
+(7.11 mm2), with the origin at its lower-left corner. The partitions
 are placed in R0 (north-west), MY (north-east), R180 (south-east) and MX
 (south-west). The vertical arm of the cross is 112.32 um wide, and
 the horizontal arm is 13 rows (49.14 um) high.
@@ -63,7 +63,7 @@ pin's exact place.
      - Metal3 and Metal5 in turn
      - 0.42 um
      - 33.60 um
-     - y = 1,151.01 um
+     - y = 1,113.21 um
    * - east
      - none
      - 0
@@ -75,13 +75,7 @@ pin's exact place.
 The west pins alternate between Metal3 and Metal5, so that 81 pins fit the
 horizontal arm.
 
-These notes describe release 1.4, the signed-off release. Release 1.5, not
-yet signed off, shares the tie cells and makes each partition 37.80 um
-lower: its outline is 3,192.00 x 2,226.42 um (7.11 mm2), with every pin group
-in the same order and pitch, the north and south groups centred at
-x = 1,596.00 um as now and the west group at y = 1,113.21 um. Its
-partitions are 1,520.64 x 1,069.74 um, with their pins at the same places
-from their south-east corner (*Release 1.5 run*). The pin sides follow the chip's data flow, with the memory
+The pin sides follow the chip's data flow, with the memory
 controller to the north, the warp engine to the south and the host interface
 to the west.
 
@@ -102,25 +96,25 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2238.1) to (838.0, 2268.1)   (758.0, 2198.1) to (838.0, 2228.1)   92.8 and 67.2 mA
-north, east     (2354.0, 2238.1) to (2434.0, 2268.1) (2354.0, 2198.1) to (2434.0, 2228.1) 91.0 and 69.7 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 83.4 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 86.4 mA
-east            (3108.8, 1116.0) to (3188.8, 1146.0) (3101.8, 1156.0) to (3181.8, 1186.0) 42.2 and 39.6 mA
-west            (3.2, 1116.0) to (83.2, 1146.0)      (10.2, 1156.0) to (90.2, 1186.0)     41.9 and 41.2 mA
+north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   92.4 and 66.9 mA
+north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 90.5 and 69.3 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 81.2 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 84.1 mA
+east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 40.6 and 40.7 mA
+west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.4 and 41.1 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.83 mW at the slow corner at 120 MHz, which is 387.5 mA per rail at 1.25
+331.22 mW at the slow corner at 120 MHz, which is 383.3 mA per rail at 1.25
 times that power. The tap currents are from the static IR analysis of the
-release 1.4 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
-the workload draws 348.76 mW and every tap 4.2% more.
+release 1.5 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 345.00 mW and every tap 4.2% more.
 
-The block carries its own decap in the rows' free space: 0.979 nF in each
-partition and 0.597 nF in the cross, 4.51 nF in all, small-signal at 1.2 V
+The block carries its own decap in the rows' free space: 0.921 nF in each
+partition and 0.590 nF in the cross, 4.27 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
-estimate. At the virus power the block draws 2.58 nC a cycle at either
-grade, and the decap holds 5.41 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
+estimate. At the virus power the block draws 2.56 nC a cycle at either
+grade, and the decap holds 5.13 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
 (*vrc_core volume ray-casting core*, section *Decap*).
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -211,12 +205,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.87 ns                      1.22 ns
-cfg_clk  0.62 ns                      0.25 ns
+clk      2.93 ns                      1.27 ns
+cfg_clk  0.70 ns                      0.29 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.4 run. They are the same at both speed grades,
+clock, in the release 1.5 run. They are the same at both speed grades,
 since the grades share one layout.
 
 Clock latency that the views assume
@@ -230,12 +224,12 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.4 run the
-top's tree reaches the four partitions' ``clk`` pins 0.982 to 0.995 ns
-after the block's ``clk`` pin at the slow corner (0.513 to 0.525 ns at the
-fast corner), the partitions' registers lie 0.835 to 2.021 ns (0.378 to
-0.897 ns) behind their pin by the views, and the top's own 1,160 registers
-on ``clk`` average 3.070 ns (1.435 ns) after the block's pin, from the tree
+count from the partition's ``clk`` pin. In the release 1.5 run the
+top's tree reaches the four partitions' ``clk`` pins 0.845 to 0.865 ns
+after the block's ``clk`` pin at the slow corner (0.416 to 0.434 ns at the
+fast corner), the partitions' registers lie 0.813 to 2.275 ns (0.367 to
+1.020 ns) behind their pin by the views, and the top's own 1,158 registers
+on ``clk`` average 3.022 ns (1.273 ns) after the block's pin, from the tree
 stage's report. The top's port budgets count from that mean. Where the
 partitions are read as views, the mean leaves out the partitions' registers,
 which are all clocked ahead of the top's, so it lies later than the mean
@@ -324,7 +318,7 @@ Chain      Pins                Clock     Flops              Where
 4 to 7     bits 4 to 7         clk       1,109 to 1,110     ``u_pipe1``
 8 to 11    bits 8 to 11        clk       1,109 to 1,110     ``u_pipe2``
 12 to 15   bits 12 to 15       clk       1,109 to 1,110     ``u_pipe3``
-16 and 17  bits 16 and 17      clk       650 and 651        top level
+16 and 17  bits 16 and 17      clk       572 and 572        top level
 18         bit 18              cfg_clk   134                top level
 ========== =================== ========= ================== ==============
 
@@ -395,72 +389,69 @@ applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
 The places below are the centres of each cluster's cells in the release
-1.3 run (``make verify-spares`` lists them), in each level's own
+1.5 run (``make verify-spares`` lists them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
-(19.20, 1175.58) um unturned (R0), ``u_pipe1`` at (1652.16, 1175.58)
+(19.20, 1137.78) um unturned (R0), ``u_pipe1`` at (1652.16, 1137.78)
 mirrored about the y axis (MY), ``u_pipe2`` at (1652.16, 18.90) turned by
 180 degrees (R180) and ``u_pipe3`` at (19.20, 18.90) mirrored about the x
 axis (MX), each placed by the lower left corner of its outline.
 
-The partition's 28 clusters:
+The partition's 27 clusters:
 
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1009.9     121.0      22.1 x 30.2
-spare_01   1222.3     291.1      34.1 x 22.7
-spare_02   1176.0     504.6      23.0 x 26.5
-spare_03   1087.7     763.6      28.8 x 30.2
-spare_04   536.9      1001.7     25.4 x 30.2
-spare_05   1393.4     85.0       20.2 x 18.9
-spare_06   747.4      642.6      23.0 x 22.7
-spare_07   571.2      196.6      31.7 x 30.2
-spare_08   306.2      584.0      25.0 x 41.6
-spare_09   128.6      909.1      27.8 x 18.9
-spare_10   501.4      580.2      28.3 x 34.0
-spare_11   839.3      824.0      23.5 x 22.7
-spare_12   126.5      258.9      25.4 x 34.0
-spare_13   1401.4     776.8      24.5 x 18.9
-spare_14   1197.1     94.5       22.1 x 22.7
-spare_15   827.8      68.0       23.5 x 22.7
-spare_16   354.0      251.4      67.7 x 18.9
-spare_17   1435.9     281.6      27.4 x 26.5
-spare_18   352.6      911.0      20.6 x 22.7
-spare_19   698.4      1018.7     24.0 x 18.9
-spare_20   103.0      591.6      31.2 x 26.5
-spare_21   588.0      28.4       22.1 x 18.9
-spare_22   1419.8     516.0      20.2 x 18.9
-spare_23   803.0      455.5      37.4 x 34.0
-spare_24   996.2      334.5      24.5 x 26.5
-spare_25   983.0      612.4      24.0 x 22.7
-spare_26   733.0      311.9      30.7 x 26.5
-spare_27   1248.7     706.9      22.6 x 22.7
+spare_00   1224.2     510.3      25.4 x 30.2
+spare_01   1436.9     442.3      25.4 x 22.7
+spare_02   800.2      37.8       36.5 x 30.2
+spare_03   1149.6     327.0      22.1 x 26.5
+spare_04   1388.9     710.6      25.4 x 15.1
+spare_05   564.0      77.5       22.1 x 18.9
+spare_06   876.7      742.8      25.4 x 26.5
+spare_07   785.8      387.4      30.7 x 26.5
+spare_08   321.8      553.8      22.6 x 26.5
+spare_09   708.0      979.0      24.0 x 22.7
+spare_10   1029.1     585.9      21.1 x 15.1
+spare_11   1182.0     115.3      23.5 x 26.5
+spare_12   556.1      567.0      24.5 x 22.7
+spare_13   116.6      567.0      21.1 x 22.7
+spare_14   660.5      204.1      37.4 x 30.2
+spare_15   338.6      892.1      37.9 x 15.1
+spare_16   732.2      533.0      25.4 x 22.7
+spare_17   159.4      247.6      33.6 x 11.3
+spare_18   1134.0     773.0      21.6 x 26.5
+spare_19   550.6      965.8      22.1 x 18.9
+spare_20   1403.0     240.0      28.8 x 26.5
+spare_21   411.1      243.8      68.6 x 18.9
+spare_22   1003.4     126.6      29.3 x 26.5
+spare_23   98.9       892.1      28.8 x 15.1
+spare_24   918.5      370.4      22.6 x 37.8
+spare_25   1382.9     81.3       22.1 x 18.9
+spare_26   732.7      793.8      39.8 x 37.8
 ========== ========== ========== ============
 
-The cross's 19 clusters:
+The cross's 17 clusters:
 
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1605.4     931.8      27.4 x 18.9
-spare_01   1514.4     1152.9     25.9 x 22.7
-spare_02   1587.1     2164.1     25.4 x 18.9
-spare_03   91.7       1145.3     94.1 x 30.2
-spare_04   1616.9     1840.9     24.5 x 22.7
-spare_05   1595.0     155.0      30.7 x 30.2
-spare_06   409.9      1141.6     28.8 x 22.7
-spare_07   1106.9     1154.8     30.7 x 34.0
-spare_08   1591.7     1496.9     32.6 x 22.7
-spare_09   751.7      1143.5     24.0 x 26.5
-spare_10   267.4      1162.3     20.2 x 18.9
-spare_11   1616.9     1661.3     19.7 x 18.9
-spare_12   1602.5     691.7      26.4 x 30.2
-spare_13   1353.8     1154.8     31.2 x 26.5
-spare_14   583.4      1141.6     47.5 x 22.7
-spare_15   1594.1     2001.5     27.8 x 18.9
-spare_16   1585.7     434.7      25.4 x 30.2
-spare_17   938.6      1137.8     33.1 x 15.1
-spare_18   1612.8     1345.7     21.1 x 22.7
+spare_00   1600.8     875.1      28.8 x 26.5
+spare_01   1596.7     155.0      26.4 x 30.2
+spare_02   1595.8     1496.9     25.4 x 22.7
+spare_03   1576.8     2071.4     25.0 x 22.7
+spare_04   134.4      1113.2     59.5 x 41.6
+spare_05   500.9      1122.7     32.2 x 22.7
+spare_06   1064.9     1120.8     24.5 x 26.5
+spare_07   1584.5     395.0      24.0 x 18.9
+spare_08   1359.4     1115.1     26.9 x 30.2
+spare_09   1585.2     627.5      22.6 x 30.2
+spare_10   310.6      1105.7     49.0 x 26.5
+spare_11   1594.1     1878.7     25.9 x 22.7
+spare_12   894.7      1101.9     20.2 x 18.9
+spare_13   1597.0     1332.5     36.5 x 34.0
+spare_14   1566.7     1100.0     25.9 x 30.2
+spare_15   1587.1     1689.7     26.4 x 22.7
+spare_16   691.0      1122.7     20.6 x 22.7
 ========== ========== ========== ============
 
 ID bits 7:0, the metal revision (01h), come from eight tie cells in the
@@ -471,14 +462,14 @@ a metal-only change can set any revision by moving the bit's load to it:
 =========== ========== ========== ================
 Spare tie   x (um)     y (um)     Master
 =========== ========== ========== ================
-spare_rev_0 911.0      1160.5     ``sg13g2_tielo``
-spare_rev_1 919.2      1141.6     ``sg13g2_tiehi``
-spare_rev_2 833.3      1164.2     ``sg13g2_tiehi``
-spare_rev_3 907.7      1164.2     ``sg13g2_tiehi``
-spare_rev_4 831.4      1164.2     ``sg13g2_tiehi``
-spare_rev_5 888.5      1168.0     ``sg13g2_tiehi``
-spare_rev_6 836.6      1160.5     ``sg13g2_tiehi``
-spare_rev_7 831.8      1156.7     ``sg13g2_tiehi``
+spare_rev_0 840.5      1122.7     ``sg13g2_tielo``
+spare_rev_1 827.0      1126.4     ``sg13g2_tiehi``
+spare_rev_2 767.5      1107.5     ``sg13g2_tiehi``
+spare_rev_3 810.7      1122.7     ``sg13g2_tiehi``
+spare_rev_4 784.8      1126.4     ``sg13g2_tiehi``
+spare_rev_5 830.9      1126.4     ``sg13g2_tiehi``
+spare_rev_6 782.9      1126.4     ``sg13g2_tiehi``
+spare_rev_7 775.7      1130.2     ``sg13g2_tiehi``
 =========== ========== ========== ================
 
 Hand-off views
@@ -557,17 +548,17 @@ views against flat timing.
 Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
 =============================== ====================== ====================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.149%, 0.047%         0.155%, 0.049%         0.827%, 0.698%         0.862%, 0.727%
-worst setup and hold slack      +0.737 ns, +0.080 ns   +0.446 ns, +0.080 ns   +0.509 ns, +0.063 ns   +0.176 ns, +0.063 ns
-power at the virus workload     80.75 mW               84.12 mW               334.83 mW              348.76 mW
-decap                           0.979 nF               0.979 nF               0.597 nF               0.597 nF
-spare clusters                  28                     28                     19, and 8 revision     19, and 8 revision
+static IR drop, VDD and VSS     0.204%, 0.091%         0.212%, 0.095%         0.799%, 0.650%         0.832%, 0.677%
+worst setup and hold slack      +0.300 ns, +0.081 ns   +0.134 ns, +0.081 ns   +0.704 ns, +0.034 ns   +0.371 ns, +0.034 ns
+power at the virus workload     80.01 mW               83.34 mW               331.22 mW              345.00 mW
+decap                           0.921 nF               0.921 nF               0.590 nF               0.590 nF
+spare clusters                  27                     27                     17, and 8 revision     17, and 8 revision
                                                                               spare ties             spare ties
 own checks that fail            none                   none                   none                   none
 =============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.4, commit 3745ef1 (*Release 1.4
-run* in runs/), which rebuilt both levels from a clean checkout and passed
+The figures are from the run of release 1.5, commit 2e56504 (*Release 1.5
+run* in runs/, section *Release run at 2e56504*), which rebuilt both levels from a clean checkout and passed
 sign-off on both at both grades, under the release bars too, with all 23
 own checks at 120 MHz and the 10 that read timing or power at 125 MHz.
 

@@ -745,8 +745,8 @@ for the channel limit (R18 in *vrc_core design review*). Since release 1.5,
 which shares the tie cells, the die is 3,192.00 x 2,226.42 um (7.11 mm2).
 Each partition is 1,520.64 x 1,069.74 um with a core of 1,511.04 x 1,054.62
 um, and its final layout fills 56.2% of the placement rows (65.9% as
-sign-off's utilisation_pct) in the release 1.5 run at 25f7a2e, which signed
-the partition off at both grades but not the top (*Release 1.5 run*).
+sign-off's utilisation_pct) in the release 1.5 run at 2e56504, which signed
+both levels off at both grades (*Release 1.5 run*).
 Release 1.4's die was 3,192.00 x 2,302.02 um with 1,520.64 x 1,107.54 um
 partitions.
 
@@ -1261,7 +1261,9 @@ arm's. Its first cut runs down the vertical arm, and in the release 1.5 run
 at 25f7a2e a buffer it put in the west arm, 890 um from the vertical arm,
 fed the pixel port's registers at the south end; they were clocked 0.670 ns
 after the top's mean arrival, over the 0.5 ns that sign-off allows a port
-register, and the top failed its sign-off (*Release 1.5 run*).
+register, and the top failed its sign-off (*Release 1.5 run*). With the
+west arm's root, the release 1.5 run at 2e56504 clocked every port register
+within 0.087 ns of the mean at the slow corner in func.
 
 The tree stage balances the frame register read. After the tree is built,
 each leaf net of the capture registers (``u_cfg_port/return_data_q``) gets
@@ -1592,10 +1594,11 @@ Since release 1.5 the ties are shared after global placement, at most eight
 loads to a tie (``flow/tie_merge.tcl``; *vrc_core design review*, R29 to
 R32), and the floorplan counts one tie per eight pins. The partition's
 estimate falls to 394,053 um2 with scan and 466,165 um2 on the final layout
-(x 1.183), and the release 1.5 run placed 21,559 cells in the partition
-(884 ties outside the spare clusters, against 4,892) and 8,100 at the top,
-94,336 in the chip against release 1.4's 109,852 (*Release 1.5 run*, section
-*Before and after*).
+(x 1.183), and the release 1.5 run at 2e56504 placed 21,559 cells in the
+partition (884 ties outside the spare clusters, against 4,892, and 468,674
+um2 of cells) and 7,674 at the top (149,410 um2), 93,910 in the chip against
+release 1.4's 109,852 and the estimate of about 80,000 (*Release 1.5 run*,
+section *Before and after*).
 
 Spare cells and metal-only changes
 ==================================
@@ -1677,17 +1680,17 @@ rest. The stage fails if any register lies more than 150 um from the centre
 of every cluster's cells, and ``make verify-spares`` checks the same on
 both final layouts, with ``make verify-spares-refuses`` seen to fail on a
 layout with one cluster removed. Distances are straight lines from the
-register's centre. In the release 1.3 run:
+register's centre. In the release 1.5 run at 2e56504:
 
 ========= ======== ============== ======= ========== ========= ===================
 Level     Clusters Revision ties  Cells   Area (um2) Registers Farthest register
 ========= ======== ============== ======= ========== ========= ===================
-vrc_pipe  28       none           392     4,521.5    4,439     139.6 um
-vrc_core  19       8              274     3,126.2    1,278     142.5 um
+vrc_pipe  27       none           378     4,360.0    4,439     145.9 um
+vrc_core  17       8              246     2,803.2    1,278     135.9 um
 ========= ======== ============== ======= ========== ========= ===================
 
-The partition's clusters take 0.51% of its rows. The top's 19 spare flops
-are 16 on ``clk`` and 3 on ``cfg_clk``. *vrc_core integration*, section
+The partition's clusters take 0.52% of its rows. The top's 17 spare flops
+are 15 on ``clk`` and 2 on ``cfg_clk``. *vrc_core integration*, section
 *Spare cells*, lists each cluster's place.
 
 Metal revision

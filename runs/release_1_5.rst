@@ -7,6 +7,13 @@ those of release 1.4 (*vrc_core volume ray-casting core*, section *Change
 for release 1.5*). Release 1.4 stays buildable from its commit (3745ef1),
 and its records are unchanged.
 
+Release 1.5 is signed off by the release run at 2e56504 (*Release run at
+2e56504*, below): SIGNOFF PASS on ``vrc_pipe``, ``vrc_pipe_125``,
+``vrc_core`` and ``vrc_core_125``, also under ``--release``, with every own
+check passing at both grades. The first release run, at 25f7a2e, failed
+the top's port clock skew; it is kept below as a listed miss, with the two
+fixes that followed it.
+
 The changes to the flow:
 
 - Ties are shared. The floorplan still gives every tied pin a tie of its
@@ -123,8 +130,8 @@ fewer extra iterations than release 1.4. With the growth set from its
 global route (1.183, from 394,053 um2 to 464,924 um2 plus release 1.4's
 1,000 um2 after global route), the core is 1,511.04 x 1,054.62 um.
 
-Release run at 25f7a2e
-----------------------
+First release run at 25f7a2e
+----------------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of
 25f7a2e with an empty build folder, started at 18:15 UTC. The partition
@@ -218,101 +225,6 @@ stage, and hold repair added 378 cells (273 in release 1.4). The partition's
 views give its registers 0.813 to 2.275 ns behind its clock pin at the slow
 corner (0.835 to 2.021 ns in release 1.4).
 
-Ties by stage
--------------
-
-``make tie-counts-pipe`` and ``tie-counts-core`` on the release run's
-databases, by stage database (ties, with their loads in brackets, and the
-longest net of the class):
-
-=========== ============================= ============================= ============================= =============================
-Stage       vrc_pipe logic                vrc_pipe macro pins           vrc_pipe excluded             vrc_core logic (excluded)
-=========== ============================= ============================= ============================= =============================
-2_floorplan 4,138 (4,138), unplaced       754 (754), unplaced           4, scan outputs               361 (361); 19
-3_gplace    4,138 (4,138), 9.9 um         754 (754), 133.9 um           none                          361 (361), 3.6 um; 16
-3_ties      749 (4,138), 79.9 um          135 (754), 91.6 um            none                          60 (361), 78.6 um; 16
-3_place     749 (4,138), 82.6 um          135 (754), 96.8 um            54 (540), spare clusters      60 (361), 80.8 um; 58
-final       749 (4,138), 83.8 um          135 (754), 101.8 um           54 (540), 75.6 um             60 (361), 79.9 um; 58
-=========== ============================= ============================= ============================= =============================
-
-The counts hold through every stage in between (scan, tree, global route,
-route and both ECO rounds); only the longest nets move, as the tree's and
-the repairs' legalization moves cells. The top's excluded ties are the eight revision bits and the eight
-``pipe_id`` pins, and from placement the spare clusters' and the revision's
-spare ties. The floorplan check passed on both placed levels (partition:
-longest logic net 82.6 um of 100 um, macro net 96.8 um of 110 um; top:
-80.8 um). Sharing leaves no tie with more than 8 loads; the spare clusters'
-tie nets, which the rule leaves out, hold 11 and 9.
-
-Pictures
---------
-
-The release run's final layouts and global-route congestion maps, made in
-its clone by ``make images-final`` and the congestion map rule:
-``release_1_5_vrc_pipe_final.png``, ``release_1_5_vrc_core_final.png``,
-``release_1_5_vrc_pipe_groute_congestion.png`` and
-``release_1_5_vrc_core_groute_congestion.png``. The top's map shows the
-cross only, since the partitions' abstracts block every layer. The
-pictures named ``vrc_*_final.png`` stay those of release 1.4, the
-signed-off release.
-
-Before and after
-----------------
-
-Release 1.4's run (3745ef1) against the release 1.5 run (25f7a2e). Cells
-are counted on each level's final database by ``make cell-classes-pipe``
-and ``cell-classes-core`` (fill, decap and taps left out); the chip is four
-partitions and the top.
-
-============================== ================== ================== ================== ==================
-Placed cells                   vrc_pipe, 1.4      vrc_pipe, 1.5 run  vrc_core, 1.4      vrc_core, 1.5 run
-============================== ================== ================== ================== ==================
-logic                          11,732             11,698             3,150              3,146
-flops and latches              4,439              4,439              1,278              1,278
-ties (spare clusters apart)    4,892              884                377                76
-clock tree                     1,110              1,086              381                476
-repair buffers                 2,095              2,195              1,503              1,499
-hold cells                     634                702                185                321
-spares                         392                378                274                246
-antenna diodes                 119                177                1,052              1,058
-all                            25,413             21,559             8,200              8,100
-cell area                      497,933 um2        468,674 um2        155,019 um2        158,562 um2
-============================== ================== ================== ================== ==================
-
-In the chip that is 109,852 placed cells in release 1.4 and 94,336 in the
-release 1.5 run, against the specification's estimate of about 80,000
-(17,000 a partition and 12,000 at the top); the cell area falls from
-2,146,751 to 2,033,258 um2. The partition has 27 spare clusters (28), and
-the top 17 and the eight revision spare ties (19 and eight).
-
-=================================== ================================= =================================
-Figure                              release 1.4 (3745ef1)             release 1.5 run (25f7a2e)
-=================================== ================================= =================================
-partition core                      1,511.04 x 1,092.42 um            1,511.04 x 1,054.62 um
-partition outline                   1,520.64 x 1,107.54 um, 1.684 mm2 1,520.64 x 1,069.74 um, 1.627 mm2
-partition placement rows            890,420 um2                       833,303 um2
-partition row utilization, final    55.9%                             56.2%
-sign-off's utilisation_pct          65.4%                             65.9%
-die                                 3,192.00 x 2,302.02 um, 7.348 mm2 3,192.00 x 2,226.42 um, 7.107 mm2
-vrc_pipe setup, 120 / 125 MHz       +0.737 / +0.446 ns                +0.300 / +0.134 ns
-vrc_pipe hold                       +0.080 ns                         +0.081 ns
-vrc_core setup, 120 / 125 MHz       +0.509 / +0.176 ns                +0.722 / +0.389 ns
-vrc_core hold                       +0.063 ns                         +0.067 ns
-vrc_core port registers' spread     0.346 ns                          0.670 ns (fails, limit 0.5)
-power, vrc_pipe, 120 / 125 MHz      80.75 / 84.12 mW                  80.01 / 83.34 mW
-power, vrc_core, 120 / 125 MHz      334.83 / 348.76 mW                333.09 / 346.95 mW
-IR drop, vrc_pipe (worst rail)      0.149% / 0.155%                   0.204% / 0.212%
-IR drop, vrc_core (worst rail)      0.827% / 0.862%                   0.791% / 0.824%
-decap, vrc_pipe / vrc_core          0.979 / 0.597 nF                  0.921 / 0.565 nF
-=================================== ================================= =================================
-
-The partition's row utilization is ``make verify-util``'s on the final
-layout (cells over rows, spares counted; 55.9% for release 1.4). The die is 0.241 mm2 (3.3%) smaller and the partition
-0.057 mm2 (3.4%); the locked die-area goals (1,684,200 and 7,642,000 um2)
-are ceilings that both outlines lie under. The decap figures are estimates
-from the kit's typical models (*vrc_core volume ray-casting core*, section
-*Decap*).
-
 The top's tree fix
 ------------------
 
@@ -395,43 +307,295 @@ same layout, so the two parts meet in metal that the extraction did not
 take as a connection; which shape that is, and why holding the cells led
 to it, was not found.
 
+Spare flops joined again after the tree stage
+---------------------------------------------
+
+Since 2e56504 placement joins each spare flop to the clock of the register
+nearest its cluster's centre, the spare check's own rule (it took the
+register nearest the flop), and the tree stage joins a flop again after its
+last legalization (``rejoin_spare_clocks`` in ``flow/spares.tcl``, called by
+``flow/cts.tcl`` and ``flow/vrc_core/cts.tcl``): a flop whose nearest
+register now has the other clock moves onto the leaf net of the nearest
+register of that clock with fewer than eight clock pins. With the new rule
+placement gave a top ``3_place.odb`` byte for byte that of the release run
+at 25f7a2e.
+
+The top was rerun from that placed top with 2e56504's scripts on the same
+partition views (8 threads). The tree stage moved one flop: ``spares:
+spare_05_flop moved from cfg_clk (clknet_5_31__leaf_cfg_clk) to clk
+(clknet_5_6_0_clk_arm_west_regs)``. The tree stage read +0.154 ns setup
+and +0.061 ns hold, the routed top +0.409 ns and +0.066 ns before its ECO
+and the same after it, at 8.0 ns. ``verify/spares.tcl`` passed on the final
+layout (17 clusters and 8 revision ties, 246 cells, 2,803.2 um2; 15 flops
+on ``clk`` and 2 on ``cfg_clk``; the farthest register 135.9 um from a
+cluster's centre). Sign-off without ``--record`` passed every check but
+``record`` at both grades (setup +0.704 and +0.371 ns, hold +0.034 ns,
+331.22 and 345.00 mW, IR drop 0.799% and 0.832%, port registers within
+0.102 ns of the mean). The own checks of that rerun were cut off when the
+machine stopped; the release run below ran them all.
+
+Release run at 2e56504
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of
+2e56504 with an empty build folder, started at 23:03 UTC, followed by
+``make handoff`` and ``signoff run --release`` on each of the four
+configurations (``--out RELEASE/<configuration>``). The partition's
+metal-only trial ran beside it on 4 threads from the 73rd minute (*Metal-only
+trial*, below). It gave SIGNOFF PASS on all four configurations and every
+own check passed at both grades, so it is the release run of release 1.5.
+
+The partition's scripts changed since 25f7a2e only by the spare rejoin,
+which moved no flop there (``spares: 0 flops joined again``), and its flow
+repeated that run's figures stage by stage: the same 462 hold cells at the
+tree stage, +0.559 and -0.020 ns routed before the ECO, 143 and 2 cells
+added by the ECO rounds, +0.149 and +0.081 ns on the final extraction, and
+the same sign-off figures (table below). The top at 8.0 ns on the
+partition's routed views:
+
+========================== ========== ========== =========================================
+Stage                      Setup (ns) Hold (ns)  Note
+========================== ========== ========== =========================================
+tree, repaired             +0.154     +0.061     68 hold cells, 2 clock slew repeaters;
+                                                 one spare flop joined again
+global route, repaired     +0.283     +0.070     no overflow after 4 extra iterations;
+                                                 1 hold cell
+routed, before the ECO     +0.409     +0.066     0 router violations; 0.590 nF decap
+final (extracted)          +0.409     +0.066     neither ECO round found a violation or
+                                                 added a cell
+========================== ========== ========== =========================================
+
+The tree stage moved ``spare_05_flop`` from ``cfg_clk`` to a leaf of
+``clk``, as in the rerun above, and fed the 184 west-arm registers from their
+own root at (1526, 1113) um. The partition's views give its registers
+0.813 to 2.275 ns (0.367 to 1.020 ns at the fast corner) behind its clock
+pin, as in the first run. The frame register read (``make
+frame-read-core``, run in the clone after the release run) read +0.419,
++0.424, +0.409 and +0.409 ns at the tree, global route, routed and final
+stages at 8.0 ns, with its launch and capture clocks between 3.161 and 3.194 ns
+at the slow corner; it is the top's worst setup path.
+
+Sign-off (``build/signoff/<configuration>/report.json``):
+
+=============================== ================ ================ ================ ================
+Figure                          vrc_pipe         vrc_pipe_125     vrc_core         vrc_core_125
+=============================== ================ ================ ================ ================
+verdict                         SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                                28 checks        28 checks        29 checks        29 checks
+setup slack                     +0.300 ns        +0.134 ns        +0.704 ns        +0.371 ns
+hold slack                      +0.081 ns        +0.081 ns        +0.034 ns        +0.034 ns
+power at the virus workload     80.01 mW         83.34 mW         331.22 mW        345.00 mW
+static IR drop, VDD and VSS     0.204%, 0.091%   0.212%, 0.095%   0.799%, 0.650%   0.832%, 0.677%
+port registers' clock spread    within the limit within the limit 0.087 ns (func)  0.087 ns (func)
+placed cells, cell area         21,559,          21,559,          7,674,           7,674,
+                                468,674 um2      468,674 um2      149,410 um2      149,410 um2
+=============================== ================ ================ ================ ================
+
+The partition's worst setup path is the reset's recovery path from
+``rst_n`` into ``u_back/u_composite/live_s4``, as in the first run. The
+top's worst setup path is ``u_cfg_port/access_addr[0]`` to
+``return_data_q[6]``; its worst hold is at the typical corner, from the
+input ``vox_data[44]`` into ``u_vox_dist/lanes_q[44]`` (+0.034 ns; +0.067 ns
+at the fast corner). The checks not applicable in these runs were lock
+(the clone has no lock beside it), frozen, rebuilt, faults and record (the
+run wrote the record), and levels on the partition. Mean clock arrivals over
+the top's registers: ``clk`` 2.929 ns at the slow corner and 1.270 ns at the
+fast corner, ``cfg_clk`` 0.698 and 0.286 ns.
+
+The partition reached its final database 65 minutes after the start and
+its sign-off verdicts after 93 (120 MHz) and 114 minutes (125 MHz); the top
+reached its final database after 93 minutes and its verdicts after 127 and
+139. ``make signoff`` ended after 182 minutes with ``make signoff: passed``:
+``own-checks: PASS, 23 checks at 120 MHz`` and ``PASS, 10 checks at 125
+MHz``. ``make handoff`` then collected 32 files (16 a level) with the
+constraints of both grades (``runs/handoff_manifest.txt``), and
+``signoff run --release`` gave SIGNOFF PASS on all four
+configurations, 29 checks on each partition configuration and 30 on each
+top (``record`` now compared each with the run's own record, and passed),
+227 minutes after the start; not applicable were lock, frozen, rebuilt and
+faults, and levels on the partition.
+
+The own checks, among them:
+
+============================== ================================================ ================================================
+Check                          120 MHz                                          125 MHz
+============================== ================================================ ================================================
+``verify-flat-sta``            top +0.704 / +0.067 ns (boundary +1.162 /        top +0.371 / +0.067 ns (boundary +0.829 /
+                               +0.087), shift +2.366; partition +0.302 /        +0.087), shift +2.033; partition +0.136 /
+                               +0.081 ns                                        +0.081 ns
+``verify-views-flat``          no port more than 0.005 ns optimistic            the same
+``verify-top-views``           every port within 0.005 ns (largest excess       the same
+                               +0.004 ns)
+``verify-ir-sum``              worst 0.905% (``u_pipe1``'s cells, VDD)          worst 0.943%
+``verify-clock-slew``          SRAM clock pins 0.250 ns slow, 0.158 ns fast;    passes
+                               flop clock pins 0.110 and 0.057 ns
+``verify-decap``               0.921 nF a partition against 0.617 nC a cycle;   the same cells; 0.617 nC a cycle at 83.34 mW
+                               0.590 nF in the cross (estimates, typical model)
+``verify-util``                56.2% of the partition's rows (65.9% as          one layout
+                               ``utilisation_pct``)
+``verify-channels``            no plain stretch over 50 um (widest 49.1 um)     one layout
+``verify-spares``              partition 27 clusters, farthest register         one layout
+                               145.9 um; top 17 clusters and 8 revision ties,
+                               135.9 um, flops on ``clk`` 15 and ``cfg_clk`` 2
+============================== ================================================ ================================================
+
+Ties by stage
+-------------
+
+``make tie-counts-pipe`` on the first release run's partition (25f7a2e),
+which the run at 2e56504 repeated, and ``make tie-counts-core`` on both
+runs' tops, which gave the same counts, by stage database (ties, with their loads in brackets, and the
+longest net of the class):
+
+=========== ============================= ============================= ============================= =============================
+Stage       vrc_pipe logic                vrc_pipe macro pins           vrc_pipe excluded             vrc_core logic (excluded)
+=========== ============================= ============================= ============================= =============================
+2_floorplan 4,138 (4,138), unplaced       754 (754), unplaced           4, scan outputs               361 (361); 19
+3_gplace    4,138 (4,138), 9.9 um         754 (754), 133.9 um           none                          361 (361), 3.6 um; 16
+3_ties      749 (4,138), 79.9 um          135 (754), 91.6 um            none                          60 (361), 78.6 um; 16
+3_place     749 (4,138), 82.6 um          135 (754), 96.8 um            54 (540), spare clusters      60 (361), 80.8 um; 58
+final       749 (4,138), 83.8 um          135 (754), 101.8 um           54 (540), 75.6 um             60 (361), 79.9 um; 58
+=========== ============================= ============================= ============================= =============================
+
+The counts hold through every stage in between (scan, tree, global route,
+route and both ECO rounds); only the longest nets move, as the tree's and
+the repairs' legalization moves cells. The top's excluded ties are the eight revision bits and the eight
+``pipe_id`` pins, and from placement the spare clusters' and the revision's
+spare ties. The floorplan check passed on both placed levels (partition:
+longest logic net 82.6 um of 100 um, macro net 96.8 um of 110 um; top:
+80.8 um). Sharing leaves no tie with more than 8 loads; the spare clusters'
+tie nets, which the rule leaves out, hold 11 and 9.
+
+Pictures
+--------
+
+The final layouts of the release run at 2e56504, made in its clone by
+``make images-final``, are ``vrc_pipe_final.png`` and
+``vrc_core_final.png``, and the IR maps of its sign-off
+(``ir_<level>_<rail>_before.png`` and ``_after.png``) are from the same run.
+The first release run's final layouts and global-route congestion maps,
+made in its clone by ``make images-final`` and the congestion map rule, are
+``release_1_5_vrc_pipe_final.png``, ``release_1_5_vrc_core_final.png``,
+``release_1_5_vrc_pipe_groute_congestion.png`` and
+``release_1_5_vrc_core_groute_congestion.png``. The top's map shows the
+cross only, since the partitions' abstracts block every layer. The
+first run's partition is the release's; its top is the one that failed the
+port clock skew.
+
+Before and after
+----------------
+
+Release 1.4's run (3745ef1) against release 1.5's run (2e56504). Cells
+are counted on each level's final database by ``make cell-classes-pipe``
+and ``cell-classes-core`` (fill, decap and taps left out); the chip is four
+partitions and the top.
+
+============================== ================== ================== ================== ==================
+Placed cells                   vrc_pipe, 1.4      vrc_pipe, 1.5      vrc_core, 1.4      vrc_core, 1.5
+============================== ================== ================== ================== ==================
+logic                          11,732             11,698             3,150              3,122
+flops and latches              4,439              4,439              1,278              1,278
+ties (spare clusters apart)    4,892              884                377                76
+clock tree                     1,110              1,086              381                332
+repair buffers                 2,095              2,195              1,503              1,506
+hold cells                     634                702                185                69
+spares                         392                378                274                246
+antenna diodes                 119                177                1,052              1,045
+all                            25,413             21,559             8,200              7,674
+cell area                      497,933 um2        468,674 um2        155,019 um2        149,410 um2
+============================== ================== ================== ================== ==================
+
+In the chip that is 109,852 placed cells in release 1.4 and 93,910 in
+release 1.5, against the specification's estimate of about 80,000 (17,000
+a partition and 12,000 at the top); the cell area falls from 2,146,751 to
+2,024,106 um2. The first run's top had 8,100 cells and 158,562 um2 (476
+clock tree cells and 321 hold cells, where the tree fix's top has 332 and
+69). The partition has 27 spare clusters (28), and
+the top 17 and the eight revision spare ties (19 and eight).
+
+=================================== ================================= ================================= =================================
+Figure                              release 1.4 (3745ef1)             first 1.5 run (25f7a2e)           release 1.5 (2e56504)
+=================================== ================================= ================================= =================================
+partition core                      1,511.04 x 1,092.42 um            1,511.04 x 1,054.62 um            1,511.04 x 1,054.62 um
+partition outline                   1,520.64 x 1,107.54 um, 1.684 mm2 1,520.64 x 1,069.74 um, 1.627 mm2 1,520.64 x 1,069.74 um, 1.627 mm2
+partition placement rows            890,420 um2                       833,303 um2                       833,303 um2
+partition row utilization, final    55.9%                             56.2%                             56.2%
+sign-off's utilisation_pct          65.4%                             65.9%                             65.9%
+die                                 3,192.00 x 2,302.02 um, 7.348 mm2 3,192.00 x 2,226.42 um, 7.107 mm2 3,192.00 x 2,226.42 um, 7.107 mm2
+vrc_pipe setup, 120 / 125 MHz       +0.737 / +0.446 ns                +0.300 / +0.134 ns                +0.300 / +0.134 ns
+vrc_pipe hold                       +0.080 ns                         +0.081 ns                         +0.081 ns
+vrc_core setup, 120 / 125 MHz       +0.509 / +0.176 ns                +0.722 / +0.389 ns                +0.704 / +0.371 ns
+vrc_core hold                       +0.063 ns                         +0.067 ns                         +0.034 ns
+vrc_core port registers' spread     0.346 ns                          0.670 ns (fails, limit 0.5)       0.087 ns
+power, vrc_pipe, 120 / 125 MHz      80.75 / 84.12 mW                  80.01 / 83.34 mW                  80.01 / 83.34 mW
+power, vrc_core, 120 / 125 MHz      334.83 / 348.76 mW                333.09 / 346.95 mW                331.22 / 345.00 mW
+IR drop, vrc_pipe (worst rail)      0.149% / 0.155%                   0.204% / 0.212%                   0.204% / 0.212%
+IR drop, vrc_core (worst rail)      0.827% / 0.862%                   0.791% / 0.824%                   0.799% / 0.832%
+decap, vrc_pipe / vrc_core          0.979 / 0.597 nF                  0.921 / 0.565 nF                  0.921 / 0.590 nF
+=================================== ================================= ================================= =================================
+
+The partition's row utilization is ``make verify-util``'s on the final
+layout (cells over rows, spares counted; 55.9% for release 1.4). The die is 0.241 mm2 (3.3%) smaller and the partition
+0.057 mm2 (3.4%); the locked die-area goals (1,684,200 and 7,642,000 um2)
+are ceilings that both outlines lie under. The decap figures are estimates
+from the kit's typical models (*vrc_core volume ray-casting core*, section
+*Decap*).
+
 Metal-only trial
 ----------------
 
-The partition's patch was redrafted on the release run's final database
-(8a0dd21): the same BIST gate, ``u_back/u_bist/_0656_``, rebuilt from the
-nearest free spare, ``spare_19_nand2_0`` at 66.4 um, since the clusters
-are sited from the new placement and release 1.4's ``spare_03`` is now
-1,171 um away; the gate's inputs go to ``spare_19_zero``, 79.6 um away.
-The stage (4 threads, 794 s) changed 5 nets with 6 pin edits, routed them
-with no router or antenna violation and no cluster diode, and grew the
-wire by 258 um; the slack through the changed nets is 4.20 ns setup and
-0.32 ns hold. ``vrc_pipe_metal`` and ``vrc_pipe_metal_125`` gave SIGNOFF
-PASS with 30 checks each, the slack unchanged (+0.300 and +0.134 ns setup,
-+0.081 ns hold). The top's patch was redrafted too (fe2b1be: the same
-sequencer gate, ``u_seq/_0711_``, from ``spare_11_nand2_1`` at 79.3 um),
-and its stage ran clean (260 s, 0 violations), but its sign-off was not
-run, since the top it patches fails sign-off. Neither is released.
+The patches were drafted on the first release run's final databases
+(8a0dd21 and fe2b1be) and applied unchanged to those of the release run at
+2e56504, whose partition is the first run's and whose top was placed the
+same; the distances in the patches' comments are measured on the first
+run's layouts. The partition's patch rebuilds the BIST gate
+``u_back/u_bist/_0656_`` from ``spare_19_nand2_0``, 66.4 um away, since the
+clusters are sited from the new placement and release 1.4's ``spare_03`` is
+now 1,171 um away, with the gate's inputs on ``spare_19_zero``. The top's
+rebuilds the sequencer gate ``u_seq/_0711_`` from ``spare_11_nand2_1``, 79.3
+um away. Each level ran in a copy of the release run's build folder on 4
+threads (``make metal-trial-pipe``, ``metal-trial-core``), and each
+sign-off ran with ``--record`` on the release run's record:
+
+============================== ================================ ================================
+Item                           vrc_pipe                         vrc_core
+============================== ================================ ================================
+pin edits, nets changed        6, 5                             6, 5
+antenna, router violations     none, no cluster diode; 0        none, no cluster diode; 0
+slack through the changed nets setup 4.20 ns, hold 0.32 ns      setup 1.44 ns, hold 0.30 ns
+level's slack at 8.0 ns        +0.149 / +0.081 ns, as before    +0.409 / +0.066 ns, as before
+wire added                     257 um                           290 um
+stage time on 4 threads        898 s                            214 s
+sign-off, 120 MHz              SIGNOFF PASS, 29 checks, setup   SIGNOFF PASS, 30 checks, setup
+                               +0.300 ns, hold +0.081 ns        +0.704 ns, hold +0.034 ns
+sign-off, 125 MHz              SIGNOFF PASS, 29 checks, setup   SIGNOFF PASS, 30 checks, setup
+                               +0.134 ns, hold +0.081 ns        +0.371 ns, hold +0.034 ns
+============================== ================================ ================================
+
+Each sign-off's ``frozen`` check found no change to the base layers, pins,
+ports or outline. The checks not applicable were lock (the copy has no lock
+beside it), rebuilt, faults and record (the runs wrote the record), and
+levels on the partition. A first run of ``vrc_pipe_metal`` without
+``--record`` compared with release 1.4's recorded figures and failed
+``record`` on the cell area, core and die area, setup slack and wire length,
+which the release moves by design; every other check passed. The trial is
+recorded in ``runs/signoff.csv`` and not released.
 
 Left open
 ---------
 
-- Release 1.5 is not signed off. It needs one ``make signoff`` from a
-  clean checkout of a head with the top's tree fix, ``signoff run
-  --release`` on all four configurations, ``make handoff`` and the top's
-  metal-only sign-off; the release run above took 159 minutes to the end of
-  ``make signoff`` and 190 minutes with ``--release``.
-- The top's spare check miss on the tree fix's rerun (``spare_05``'s flop
-  on ``cfg_clk`` while a ``clk`` register lies nearer its cluster's centre
-  after the tree stage's legalization). Holding the cells left a tie net
-  partly unextracted; the flop's clock could instead be chosen by the
-  check's own rule after the last stage that moves the cluster.
-- The partition's setup at 125 MHz fell from +0.446 to +0.134 ns; the worst
-  path is the ``rst_n`` recovery path through ``sg13g2_buf_1`` fanout
-  buffers into the compositor.
-- The top's hold slack on the tree fix's rerun is +0.037 ns (release 1.4:
-  +0.063 ns).
-- The doc/integration.rst figures, the README's target table and the
-  hand-off stay those of release 1.4 until release 1.5 is signed off. The
-  locked die-area goals (1,684,200 and 7,642,000 um2) are ceilings that both
-  outlines lie under.
+- The top's worst hold slack is +0.034 ns, at the typical corner from the
+  input ``vox_data[44]`` into ``u_vox_dist/lanes_q[44]`` (+0.067 ns at the
+  fast corner; release 1.4 +0.063 ns). It passes, with less margin.
+- The partition's setup at 125 MHz is +0.134 ns (release 1.4 +0.446 ns);
+  the worst path is the ``rst_n`` recovery path through ``sg13g2_buf_1``
+  fanout buffers into the compositor.
+- The partition's tree stage added 462 hold cells, over the flow's budget
+  of 400 (``cts: 462 hold cells, over the budget of 400``), and the final
+  partition holds 702.
+- The chip places 93,910 cells against the specification's estimate of
+  about 80,000.
+- The cause of the partly unextracted spare tie net in the trial that held
+  the spare cells was not found; that change is not in the release.
+- The locked die-area goals (1,684,200 and 7,642,000 um2) are ceilings that
+  both outlines lie under.

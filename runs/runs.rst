@@ -20,9 +20,10 @@ flow's own timing and the router's violation count on its final layout,
 and release 1.4's trials at 8.0 ns, with the flow's own timing routed
 before the ECO, the router's violation count and the cell area at global
 route. The top's trials ran on release 1.3's partition views. The last
-eight rows are release 1.5's: three outline trials of the partition at
-global route, not routed, and the sign-off figures of the release 1.5 run
-and of the top's tree fix.
+thirteen rows are release 1.5's: three outline trials of the partition at
+global route, not routed, and the sign-off figures of the first release 1.5
+run (25f7a2e), of the top's tree fix and spare rejoin, each rerun from that
+run's placed top, and of the release run at 2e56504 at each grade.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -70,17 +71,22 @@ vrc_core  release 1.4 run 3745ef1, final, 125 MHz       +0.176    0.000     +0.0
 vrc_pipe  1.5 trial, 20 um strips, global route         +0.150    0.000     +0.061    0         not routed 464,924        Release 1.5 run
 vrc_pipe  1.5 trial, 25 um pin halos, global route      +0.209    0.000     +0.058    0         not routed 467,830        Release 1.5 run
 vrc_pipe  1.5 trial, south pair, global route           +0.065    0.000     -0.013    0         not routed 464,789        Release 1.5 run
-vrc_pipe  release 1.5 run 25f7a2e, final, 120 MHz       +0.300    0.000     +0.081    0         0          468,674        Release 1.5 run
-vrc_pipe  release 1.5 run 25f7a2e, final, 125 MHz       +0.134    0.000     +0.081    0         0          468,674        Release 1.5 run
-vrc_core  release 1.5 run 25f7a2e, final, 120 MHz (a)   +0.722    0.000     +0.067    0         0          158,562        Release 1.5 run
-vrc_core  release 1.5 run 25f7a2e, final, 125 MHz (a)   +0.389    0.000     +0.067    0         0          158,562        Release 1.5 run
+vrc_pipe  first 1.5 run 25f7a2e, final, 120 MHz         +0.300    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_pipe  first 1.5 run 25f7a2e, final, 125 MHz         +0.134    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_core  first 1.5 run 25f7a2e, final, 120 MHz (a)     +0.722    0.000     +0.067    0         0          158,562        Release 1.5 run
+vrc_core  first 1.5 run 25f7a2e, final, 125 MHz (a)     +0.389    0.000     +0.067    0         0          158,562        Release 1.5 run
 vrc_core  1.5 top with arm roots 1f9d137, 120 MHz       +0.650    0.000     +0.037    0         0          149,378        Release 1.5 run
+vrc_core  1.5 top, spare rejoin 2e56504, 120 MHz        +0.704    0.000     +0.034    0         0          149,410        Release 1.5 run
+vrc_pipe  release 1.5 2e56504, final, 120 MHz           +0.300    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_pipe  release 1.5 2e56504, final, 125 MHz           +0.134    0.000     +0.081    0         0          468,674        Release 1.5 run
+vrc_core  release 1.5 2e56504, final, 120 MHz           +0.704    0.000     +0.034    0         0          149,410        Release 1.5 run
+vrc_core  release 1.5 2e56504, final, 125 MHz           +0.371    0.000     +0.034    0         0          149,410        Release 1.5 run
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
 0.5 ns allowed. The release 1.5 trials' figures are at 8.0 ns from the
-flow's repaired global route; the release 1.5 run's and the arm roots' top
-are sign-off's, the latter rerun from the run's placed top.
+flow's repaired global route; the other release 1.5 rows are sign-off's,
+the two reruns' at 120 MHz without ``--record``.
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad
@@ -93,10 +99,12 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
 *Release 1.5 run* (``release_1_5.rst``), with the tie sharing, the outline
-trials and their congestion maps, the release 1.5 run and the top's tree fix,
+trials and their congestion maps, the first release 1.5 run, the top's tree
+fix and the release 1.5 run at 2e56504 at both grades, whose figures and
+those of its metal-only trial are in ``signoff.csv`` and its hand-off
+manifest in ``handoff_manifest.txt``,
 and *Release 1.4 run* (``release_1_4.rst``), with the release 1.4 run's figures
-at both grades and those of its metal-only trial in ``signoff.csv`` and its
-hand-off manifest in ``handoff_manifest.txt``. The top's
+at both grades. The top's
 power grid rework is in *Top power grid rework* (``top_power_grid.rst``),
 the floorplans tried for a narrower vertical arm in *Channel trials*
 (``channel_trials.rst``), with the trial of top-level routing over the

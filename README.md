@@ -2,7 +2,7 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz. The same layout is also signed off at a 125 MHz speed grade, at which it renders 500 M samples/s.
 
-![vrc_core final layout of release 1.4: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of release 1.5: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
@@ -15,32 +15,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.2 | e374eef | 112.32 um vertical arm, every channel within 50 um | SIGNOFF PASS on both levels, also `--release`, all 20 own checks | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 1bff65a | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | SIGNOFF PASS on both levels, also `--release`, all 23 own checks (a first run at ed6163e failed the top's IR) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 3745ef1 | 125 MHz speed grade of the same layout, frame register read balanced in the tree, port margins by side and corner, rebuilds on content | SIGNOFF PASS on all four configurations (both levels at 120 and 125 MHz), also `--release`, all own checks at both grades | [runs/release_1_4.rst](runs/release_1_4.rst) |
-| 1.5 (not signed off) | 25f7a2e (run) | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56% | SIGNOFF PASS on vrc_pipe and vrc_pipe_125; SIGNOFF FAIL on vrc_core: 19 of 94 port registers clocked up to 0.670 ns after the mean, over the 0.5 ns allowed. The tree fix that follows it has not had a release run | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.5 | 2e56504 | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56%; the top's west-arm registers on a root of their own; spare flops joined by their cluster's nearest register | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at 25f7a2e failed the top's port clock skew) | [runs/release_1_5.rst](runs/release_1_5.rst) |
 
-Release 1.4, commit 3745ef1, is the signed-off release. Release 1.5 (tie cells shared and the outline derived again, 3.3% less die) is not: its run at 25f7a2e signed the partition off at both grades but failed the top's port clock skew, and the tree fix that follows it (arm roots, below) has been run on the top only (runs/release_1_5.rst). Release 1.4: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (30 checks on each partition configuration, 31 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_4.rst). The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen. Releases 1.0 to 1.3 stay buildable from their commits; release 1.3's figures are in [runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.5, commit 2e56504, is the signed-off release: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (29 checks on each partition configuration, 30 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_5.rst). It shares the tie cells and derives the outline again, for 3.3% less die than release 1.4. The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen; it is recorded, not released. Releases 1.0 to 1.4 stay buildable from their commits; release 1.4's figures are in [runs/release_1_4.rst](runs/release_1_4.rst).
 
-The table gives the release 1.4 run (3745ef1, [runs/release_1_4.rst](runs/release_1_4.rst), runs/signoff.csv). Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
+The table gives the release 1.5 run (2e56504, [runs/release_1_5.rst](runs/release_1_5.rst), runs/signoff.csv). Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
 
 | target | specification | measured at 120 MHz | measured at 125 MHz | run |
 |---|---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.737 ns, hold +0.080 ns; vrc_core setup +0.509 ns, hold +0.063 ns | vrc_pipe +0.446 ns, +0.080 ns; vrc_core +0.176 ns, +0.063 ns | `signoff run` slack check, each configuration |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.509 ns setup and +0.063 ns hold, its boundary paths +1.032 and +0.162 ns, shift +2.705 ns; the partition +0.739 and +0.080 ns. No top port reads more slack through the partition views than flat in any mode at either corner | the top +0.176 ns setup and +0.063 ns hold, its boundary paths +0.699 and +0.162 ns, shift +2.372 ns; the partition +0.446 and +0.080 ns; no port reads more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
-| clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.339 ns at slow and 0.225 ns at fast; flop clock pins 0.139 and 0.057 ns | the same tree: SRAM clock pins 0.225 ns at fast, flop clock pins 0.057 ns at fast | `make verify-clock-slew` |
+| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.300 ns, hold +0.081 ns; vrc_core setup +0.704 ns, hold +0.034 ns | vrc_pipe +0.134 ns, +0.081 ns; vrc_core +0.371 ns, +0.034 ns | `signoff run` slack check, each configuration |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.704 ns setup and +0.067 ns hold, its boundary paths +1.162 and +0.087 ns, shift +2.366 ns; the partition +0.302 and +0.081 ns. No top port reads more slack through the partition views than flat in any mode at either corner | the top +0.371 ns setup and +0.067 ns hold, its boundary paths +0.829 and +0.087 ns, shift +2.033 ns; the partition +0.136 and +0.081 ns; no port reads more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
+| clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.250 ns at slow and 0.158 ns at fast; flop clock pins 0.110 and 0.057 ns | the same tree: SRAM clock pins 0.158 ns at fast, flop clock pins 0.057 ns at fast | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s (500 for the grade) | 480.02 M samples/s | 500 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame); open (R3) | 34.11 ms | doc/plan.rst, Throughput |
 | pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | the same at 8.0 ns, with every register access acknowledged 5 `cfg_clk` edges after its request and every table read 8 | `signoff run` bench and gatesim |
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | the same | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%; partition 100% and 100% | the same | `signoff run` mutants |
-| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 25,413 placed | the same layout | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 8,200 placed | the same layout | vrc_core sign-off |
-| outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,107.54 um (1,684,170 um2); vrc_core 3,192.00 x 2,302.02 um (7,348,048 um2) | the same layout | `signoff run` goals |
-| partition row utilization | 56% | 55.9% on the final layout, spares counted (65.4% as sign-off's utilisation_pct) | the same layout | `make verify-util` |
+| cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 21,559 placed | the same layout | vrc_pipe sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 7,674 placed | the same layout | vrc_core sign-off |
+| outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,069.74 um (1,626,689 um2); vrc_core 3,192.00 x 2,226.42 um (7,106,733 um2) | the same layout | `signoff run` goals |
+| partition row utilization | 56% | 56.2% on the final layout, spares counted (65.9% as sign-off's utilisation_pct) | the same layout | `make verify-util` |
 | plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | the same layout | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.149% VDD, 0.047% VSS at 80.75 mW; vrc_core 0.827% VDD, 0.698% VSS at 334.83 mW; per-instance sum within 1.6%, worst 0.862% (u_pipe1's cells, VDD) | vrc_pipe 0.155%, 0.049% at 84.12 mW; vrc_core 0.862%, 0.727% at 348.76 mW; per-instance sum within 1.6%, worst 0.898% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.204% VDD, 0.091% VSS at 80.01 mW; vrc_core 0.799% VDD, 0.650% VSS at 331.22 mW; per-instance sum within 1.6%, worst 0.905% (u_pipe1's cells, VDD) | vrc_pipe 0.212%, 0.095% at 83.34 mW; vrc_core 0.832%, 0.677% at 345.00 mW; per-instance sum within 1.6%, worst 0.943% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | the same layout | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met, at most 0.002 ns | met, at most 0.002 ns | `make verify-top-views` |
-| spare cells | every register within about 150 um of a cluster | vrc_pipe 28 clusters, farthest register 148.5 um; vrc_core 19 clusters and 8 revision spares, 142.5 um | the same layout | `make verify-spares` |
-| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.979 nF against 0.623 nC a cycle at 80.75 mW; vrc_core 0.597 nF (estimates from the typical model) | vrc_pipe 0.623 nC a cycle at 84.12 mW; the same cells | `make verify-decap` |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met, at most 0.004 ns | met, at most 0.004 ns | `make verify-top-views` |
+| spare cells | every register within about 150 um of a cluster | vrc_pipe 27 clusters, farthest register 145.9 um; vrc_core 17 clusters and 8 revision spares, 135.9 um | the same layout | `make verify-spares` |
+| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.921 nF against 0.617 nC a cycle at 80.01 mW; vrc_core 0.590 nF (estimates from the typical model) | vrc_pipe 0.617 nC a cycle at 83.34 mW; the same cells | `make verify-decap` |
 
 ## RTL freeze
 
@@ -48,22 +48,28 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 | level | outline | core | utilization |
 |---|---|---|---|
-| vrc_core die | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 149,548 um2 of top cells in release 1.2 |
-| vrc_pipe, four copies | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.7% of the placement rows in release 1.2 |
-| vrc_core die, release 1.5 run (not signed off) | 3,192.00 x 2,226.42 um (7.107 mm2) | 6.90 mm2 | 158,562 um2 of top cells |
-| vrc_pipe, release 1.5 run (signed off at both grades) | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 56.2% of the placement rows |
+| vrc_core die | 3,192.00 x 2,226.42 um (7.107 mm2) | 3,153.60 x 2,188.62 um (6.90 mm2) | 149,410 um2 of top cells in release 1.5 |
+| vrc_pipe, four copies | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 56.2% of the placement rows in release 1.5 |
+| vrc_core die, release 1.4 | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 155,019 um2 of top cells |
+| vrc_pipe, release 1.4 | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.9% of the placement rows |
 
 ## Status
 
-Release 1.4 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 3745ef1, with every own check of that run passing (runs/release_1_4.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
+Release 1.5 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 2e56504, with every own check of that run passing (runs/release_1_5.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
 
-Release 1.5, in progress (runs/release_1_5.rst):
+Closed in release 1.5:
 
-- Tie cells are shared after global placement, at most 8 loads a tie (`flow/tie_merge.tcl`), and the floorplan counts one tie per eight pins. The partition's ties fall from 4,892 to 884 (135 of them on SRAM pins), its cell area from 497,933 to 468,674 um2, and the chip's placed cells from 109,852 to 94,336, against the estimate of about 80,000. The floorplan check counts every tie's loads and net length by class (logic 100 um, SRAM pins 110 um) and is shown refusing a tie with 12 loads (`make check-cases-pipe`, in CI).
-- The partition's shading and classification strips are 20 um, so that the row area sets the core's height: 1,511.04 x 1,054.62 um, outline 1,520.64 x 1,069.74 um (1.627 mm2, 3.4% less), die 3,192.00 x 2,226.42 um (7.107 mm2, 3.3% less), with every pin in the same place from the partition's south-east corner. Three arrangements were routed globally without overflow; this one is the only one whose height follows the rows at 56%.
-- The release run at 25f7a2e gave SIGNOFF PASS on vrc_pipe (+0.300 ns setup) and vrc_pipe_125 (+0.134 ns), also under `--release`, every own check passed at both grades, and SIGNOFF FAIL on vrc_core and vrc_core_125 on one item: the tree builder fed the pixel port's registers from a buffer in the west arm, and they were clocked 0.670 ns after the top's mean, over the 0.5 ns allowed a port register. That run's records are kept as a listed miss.
-- The top's west-arm registers now hang from a root of their own (1f9d137). Rerun from that run's placed top, the top's sign-off passed every check at both grades but the comparison with release 1.4's recorded figures (die area, cell area and wire length, which the change moves by design): port registers within 0.092 ns of the mean, setup +0.650 ns at 120 MHz and +0.317 ns at 125 MHz, hold +0.037 ns. Its own checks at 120 MHz passed but one (two of the ten at 125 MHz were run, and passed): the tree stage's legalization moved a spare cluster so that its flop's clock no longer matched its nearest register's (`verify-spares`). Holding the spare cells on their placed sites from the tree stage on passed that check but left one spare tie net partly unextracted at sign-off, so it was taken back; the spare clock miss is open.
-- A release run from a clean checkout of the fix has not been made, so release 1.5 is not signed off.
+- Tie cells are shared after global placement, at most 8 loads a tie (`flow/tie_merge.tcl`), and the floorplan counts one tie per eight pins. The partition's ties fall from 4,892 to 884 (135 of them on SRAM pins), its cell area from 497,933 to 468,674 um2, and the chip's placed cells from 109,852 to 93,910, against the estimate of about 80,000. The floorplan check counts every tie's loads and net length by class (logic 100 um, SRAM pins 110 um) and is shown refusing a tie with 12 loads (`make check-cases-pipe`, in CI).
+- The partition's shading and classification strips are 20 um, so that the row area sets the core's height: 1,511.04 x 1,054.62 um, outline 1,520.64 x 1,069.74 um (1.627 mm2, 3.4% less), die 3,192.00 x 2,226.42 um (7.107 mm2, 3.3% less), with every pin in the same place from the partition's south-east corner. Three arrangements were routed globally without overflow; this one is the only one whose height follows the rows at 56%. `make verify-util` reads 56.2% of the partition's rows on the final layout.
+- The top's west-arm registers hang from a root of their own (1f9d137), so that the tree builder no longer feeds the pixel port's registers from a buffer in the west arm: the port registers lie within 0.087 ns of the top's mean clock arrival at the slow corner in func, where the first release 1.5 run (25f7a2e) failed with 0.670 ns against the 0.5 ns allowed. That run's records are kept as a listed miss.
+- Each spare flop takes the clock of the register nearest its cluster's centre, the spare check's rule, and is joined again after the tree stage's last legalization (2e56504).
+- The metal-only trial on release 1.5's databases, with the same gates rebuilt from the nearest spares, gave SIGNOFF PASS on both levels at both grades (`signoff/vrc_pipe_metal*.toml`, `signoff/vrc_core_metal*.toml`).
+
+Open in release 1.5:
+
+- The top's worst hold slack is +0.034 ns, at the typical corner from the input `vox_data[44]` (release 1.4: +0.063 ns); it passes.
+- The partition's setup at 125 MHz is +0.134 ns (release 1.4: +0.446 ns); its worst path is the `rst_n` recovery path through `sg13g2_buf_1` fanout buffers into the compositor.
+- The partition's tree stage adds 462 hold cells against the flow's budget of 400, and the chip's 93,910 placed cells stay above the estimate of about 80,000.
 
 Closed in release 1.4:
 
@@ -123,7 +129,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz) |
 
-Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.4 run on 8 threads, with metal-only trials beside it on 4 threads, the partition reached its final database 47 minutes after the start and its two sign-off verdicts after 72 and 91, the top its two verdicts after 103 and 113, and `make signoff` ended with the own checks of both grades after 150 minutes (release 1.3's, with one grade, took 120). Of the partition's 47 minutes, 40 go to its detailed route and the two ECO rounds, which route among the decap cells.
+Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells.
 
 The flow builds against the 125 MHz grade's 8.0 ns (`FLOW_CLK_PERIOD`), and the constraints take the main clock's period from `VRC_CLK_PERIOD`, 8.333 ns unless set. The 125 MHz design files (`designs/*_125.json`) and sign-off configurations (`signoff/*_125.toml`) are written from the 120 MHz ones by `scripts/grade_designs.py`. Edit the 120 MHz files and run the script, since `make test` fails where they differ.
 
