@@ -14,6 +14,7 @@
     "rtl/vrc_composite.sv",
     "rtl/vrc_bist.sv",
     "rtl/vrc_back.sv",
+    "rtl/vrc_pipe_reset_check.sv",
     "rtl/vrc_pipe.sv",
     "rtl/vrc_vox_dist.sv",
     "rtl/vrc_ring.sv",

@@ -2,6 +2,7 @@
   "top": "vrc_pipe",
   "files": [
     "rtl/vrc_pkg.sv",
+    "rtl/vrc_reset_sync.sv",
     "rtl/vrc_clock_gate.sv",
     "rtl/vrc_sram_2p.sv",
     "rtl/vrc_sram_1p.sv",
@@ -12,6 +13,7 @@
     "rtl/vrc_composite.sv",
     "rtl/vrc_bist.sv",
     "rtl/vrc_back.sv",
+    "rtl/vrc_pipe_reset_check.sv",
     "rtl/vrc_pipe.sv"
   ],
   "inc": [],
@@ -23,7 +25,6 @@
     "top": "vrc_core_tb",
     "files": [
       "rtl/vrc_sync.sv",
-      "rtl/vrc_reset_sync.sv",
       "rtl/vrc_vox_dist.sv",
       "rtl/vrc_ring.sv",
       "rtl/vrc_pix_collect.sv",

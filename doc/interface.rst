@@ -338,6 +338,13 @@ domain is in reset, ``cfg_ack`` is low while the port is in reset, and the
 port starts no access while the main domain is in reset. Both clocks must
 run while either reset is asserted.
 
+Inside the main domain the four pipeline partitions leave reset one ``clk``
+edge after the rest of the core, on the third edge after ``rst_n`` rises.
+You cannot see this at the ports. Every transfer that you start reaches a
+partition at least four edges after the partition's release, so the
+acknowledge counts of *Register port* and the cases below hold as for the
+rest of the core.
+
 ================================================== =========================================================================
 Case                                               Outcome
 ================================================== =========================================================================
@@ -387,7 +394,7 @@ Test pins
 
 In operation ``scan_en`` and ``test_mode`` are 0. In scan shift both are 1
 and both clocks run at 25 MHz. ``test_mode`` bypasses the two reset
-synchronizers, so ``rst_n`` and ``cfg_rst_n`` reach the flops directly. The
-19 chains do not cross clock domains. Chains 0 to 17 shift on ``clk`` and
-chain 18 on ``cfg_clk``. ``scan_out`` is not defined in
-operation.
+synchronizers and the partitions' release registers, so ``rst_n`` and
+``cfg_rst_n`` reach the flops directly. The 19 chains do not cross clock
+domains. Chains 0 to 17 shift on ``clk`` and chain 18 on ``cfg_clk``.
+``scan_out`` is not defined in operation.

@@ -41,6 +41,21 @@ module vrc_pipe (
   output logic [3:0]  scan_out
 );
 
+  // Release the partition one edge after the top
+  //
+  // The units take their reset from this register, not from the pin, so recovery and removal inside the
+  // partition are timed from a flop on clk. Assertion stays asynchronous and test mode bypasses the register.
+  logic released_rst_n;
+
+  vrc_reset_sync #(
+    .STAGES(1)
+  ) u_reset_release (
+    .clk(clk),
+    .test_mode(test_mode),
+    .rst_n_in(rst_n),
+    .rst_n_out(released_rst_n)
+  );
+
   // Decode the position strap
   logic first_pipe;
   logic last_pipe;
@@ -71,7 +86,7 @@ module vrc_pipe (
 
   vrc_interp u_interp (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(released_rst_n),
     .scan_en(scan_en),
     .first_pipe(first_pipe),
     .last_pipe(last_pipe),
@@ -113,7 +128,7 @@ module vrc_pipe (
 
   vrc_sram_2p u_slice_memory (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(released_rst_n),
     .rd_en(slice_rd_en),
     .rd_addr(slice_rd_addr),
     .rd_data(slice_rd_data),
@@ -138,7 +153,7 @@ module vrc_pipe (
 
   vrc_gradient u_gradient (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(released_rst_n),
     .scan_en(scan_en),
     .first_pipe(first_pipe),
     .last_pipe(last_pipe),
@@ -168,7 +183,7 @@ module vrc_pipe (
   // Classification, shading, compositing, tables and BIST
   vrc_back u_back (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(released_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .smp_valid(smp_valid),
@@ -198,6 +213,19 @@ module vrc_pipe (
     .sm_bist_addr(sm_bist_addr),
     .sm_bist_din(sm_bist_din),
     .sm_rd_data(slice_rd_data)
+  );
+
+  // Check that nothing reaches the partition while it is held in reset
+  vrc_pipe_reset_check u_reset_check (
+    .clk(clk),
+    .rst_n(released_rst_n),
+    .test_mode(test_mode),
+    .in_valid(in_valid),
+    .in_flush(in_flush),
+    .tbl_write(tbl_write),
+    .tbl_read(tbl_read),
+    .drain_req(drain_req),
+    .bist_start(bist_start)
   );
 
   // Scan chains are stitched at layout

@@ -71,8 +71,8 @@ reason = "scan flops and chains are inserted after synthesis, and the RTL ties s
 # Inputs of the shared voxel bundle and test port that the partition leaves unread
 [[allow]]
 what = "unread_input"
-names = ["in_flags[5]", "test_mode"]
-reason = "every partition takes the whole flag bundle that the distributor broadcasts. A section ends on the drain request rather than the last-slice flag, and the reset bypass that test_mode controls sits in the top's reset synchronisers"
+names = ["in_flags[5]"]
+reason = "every partition takes the whole flag bundle that the distributor broadcasts. A section ends on the drain request rather than the last-slice flag"
 
 # Partition bench
 #
@@ -86,6 +86,19 @@ files = ["tb/vrc_pipe_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["SRAM_STRICT_BIST_EN"]
 plusargs = ["+test=bist", "+test=reset", "+test=weights", "+test=bist_fault +sram_stuck=u_map:300:2:0"]
+
+# Partition release bench
+#
+# It starts a table access, a drain and BIST on the partition's first sampling edge after a reset, in operation
+# and with test mode bypassing the release register, and pulses reset between two clock edges in test mode. In
+# operation the release register keeps at least one clock edge inside every reset, which hides a register that
+# the reset itself does not clear, so only the bypass shows one.
+[[extra_bench]]
+top = "vrc_pipe_release_tb"
+files = ["tests/vrc_pipe_release_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["SRAM_STRICT_BIST_EN"]
+plusargs = ["+test=release", "+test=bypass", "+test=pulse"]
 
 # Power on the top's power-virus run, over its measured window
 [power]

@@ -26,7 +26,7 @@ fi
 require "${sources[@]}" "$here/xprop_tb.sv" "$here/clock_gates.v" $SRAM_FILES
 
 echo "xprop: building the $name simulation"
-run_limited 600 "$out/$name.build.log" iverilog -g2012 -DFUNCTIONAL -o "$out/$name.vvp" -s xprop_tb \
+run_limited 600 "$out/$name.build.log" iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/$name.vvp" -s xprop_tb \
   "$here/xprop_tb.sv" "${sources[@]}" "$here/clock_gates.v" $SRAM_FILES \
   || { tail -20 "$out/$name.build.log"; fail "the $name simulation does not build"; }
 
