@@ -499,6 +499,19 @@ asserts asynchronously and is released through a two-flop synchronizer in its
 own domain. In test mode the synchronizers are bypassed, so the tester
 controls reset. Both clocks must run while either reset is asserted.
 
+Each partition releases its own registers from a release register on
+``clk``, ``u_reset_release`` (``vrc_reset_sync`` with ``STAGES`` = 1), whose
+input is the partition's ``rst_n`` pin, the top's synchronized main reset.
+The pin clears it asynchronously, so an assertion still reaches every
+register of the partition at once, and it rises on the first ``clk`` edge
+after the pin rises. The partitions therefore
+leave reset one ``clk`` edge after the top's registers, on the third edge
+after ``rst_n`` rises. Test mode bypasses the release register as it does the
+synchronizers, so in scan ``rst_n`` reaches every register of the partition
+directly. In operation, recovery and removal inside the partition are
+register-to-register checks on one clock tree, with a full period for
+recovery.
+
 ======================= ============================================================ =============================================
 Reset                   Clears                                                       Other domain
 ======================= ============================================================ =============================================
@@ -518,6 +531,57 @@ reload both tables after a main reset before the next frame start. The
 memories themselves are never cleared. The slice memory and the accumulators
 do not need it, because of the first-slice rules above.
 
+Transfers at the partitions' release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let R be the ``clk`` edge at which the top's registers first sample after a
+main reset, the third edge after ``rst_n`` rises. The partitions first sample
+at R + 1, so a transfer that reached a partition at R would be lost. At R
+every input of a partition still carries its reset value, which is idle,
+because each input is driven by a register of the top that was held in reset
+up to R, or by logic of such registers alone (``tbl_select``, ``tbl_addr`` and
+``tbl_wdata`` come from the held access). No top port and no ``cfg_clk``
+register reaches a partition without a main-domain register in between. The
+table gives the earliest edge at which each path can bring a partition a
+transfer, counted in the RTL, where each synchronizer takes exactly two
+edges.
+
+================================= ==================================== ========== ==============================================
+Path from the top's ports         Partition pins                       Earliest   Why
+================================= ==================================== ========== ==============================================
+frame start and voxel beams       ``in_valid``, ``in_flush``,          R + 9      ``vox_ready`` resets low and rises only in the
+(``vox_valid``, ``vox_data``)     ``in_voxel``, ``in_flags``,                     sequencer's setup after an accepted frame
+                                  ``in_wx``, ``in_wy``, ``in_wz``                 start (``frame_start`` at R + 4 at the
+                                                                                  earliest). A beam then passes the port
+                                                                                  register and the delivery register of
+                                                                                  ``vrc_vox_dist``. A frame start also needs
+                                                                                  both tables reloaded after the reset
+table writes and reads on the     ``tbl_write``, ``tbl_read``, with    R + 5      the request crosses the two-flop synchronizer,
+register port                     ``tbl_select``, ``tbl_addr``,                   seen after R + 1 even if it was already
+                                  ``tbl_wdata``                                   waiting at its input, then takes DECODE, EXEC
+                                                                                  and the strobe register. The port starts no
+                                                                                  access before it has seen the main domain up,
+                                                                                  so a real access comes later still
+BIST start (a write to CTRL)      ``bist_start``                       R + 5      a one-cycle pulse from the port's register,
+                                                                                  set in the EXEC cycle, as for a table access
+drain requests                    ``drain_req``, ``drain_ray``         after the  ``vrc_pix_collect`` requests only after the
+                                                                       beams      sequencer's drain start, which follows a
+                                                                                  section's last beam, its flush and settling
+ring between partitions           ``ring_east_in``, ``ring_west_in``   none       the hop registers of ``vrc_ring`` are reset
+                                                                                  with the top and at R load the partitions'
+                                                                                  reset values. All four partitions sample the
+                                                                                  same reset at R and leave reset together, and
+                                                                                  each receiver qualifies the ring with its own
+                                                                                  delayed valid
+================================= ==================================== ========== ==============================================
+
+In the other direction the top samples the partitions' outputs at R while
+they still carry their reset values (``tbl_rvalid``, ``drain_valid`` and
+``bist_busy`` low, ``bist_fail`` 0). These are the values that the top sees
+in reset, and no partition output is a ready, so the top takes nothing from a
+partition in reset either. An assertion clears the top and the partitions at
+once, and in test mode both are bypassed and release together.
+
 Minimum reset lengths
 ---------------------
 
@@ -530,6 +594,16 @@ path. A two-flop synchronizer shows a change after at most three edges of its
 clock (one to the first edge, one more if the first flop resolves the old
 way, one for the second flop).
 
+The partitions add no bound of their own. Their release registers take the
+top's synchronized reset, which stays low from the assertion of ``rst_n`` until
+the second ``clk`` edge after it rises, so a pulse of any length holds every
+partition register in reset over at least three ``clk`` edges, one more than
+the top's registers. No crossing ends in a partition, and no transfer from
+the register port reaches one before R + 5 (*Transfers at the partitions'
+release*), four edges after its release. Both derivations below therefore
+concern the register port and the top's main domain alone, and the later
+release of the partitions changes neither figure.
+
 **rst_n, 100 ns.** The port must lower its internal request before the main
 domain, once released, samples that request again. Otherwise the main domain
 would take the old request for a new one and repeat the access.
@@ -539,9 +613,11 @@ would take the old request for a new one and repeat the access.
    pending access with read data 0 and lowers its request.
 2. The low request reaches the main domain's synchronizer within
    T\ :sub:`x`.
-3. The main domain leaves reset on the second ``clk`` edge after ``rst_n``
-   rises and first samples the request one edge later, no sooner than
-   2 T\ :sub:`c` after the rise.
+3. The top's main domain, which holds the request synchronizer, leaves reset
+   on the second ``clk`` edge after ``rst_n`` rises and first samples the
+   request one edge later, no sooner than 2 T\ :sub:`c` after the rise. The
+   partitions leave reset one edge later still and never sample the
+   request.
 
 The reset must therefore last at least T\ :sub:`f` + T\ :sub:`x` -
 2 T\ :sub:`c` = 11.7 ns. The port's view also follows the main domain's *up*
@@ -563,7 +639,8 @@ and complete the new access with the old access's data.
    one cycle. The longest access is a table read, whose acknowledge rises 9
    cycles after the request is seen (decode, execute, the table request
    register, ``TABLE_READ_LATENCY``, the return register and the acknowledge
-   register).
+   register). ``cfg_rst_n`` does not reset the main domain, so the partition
+   that serves the read is up throughout and its release does not enter.
 3. The acknowledge reaches the port within T\ :sub:`x`.
 
 The old acknowledge is therefore over at the port 2 T\ :sub:`x` +
@@ -576,6 +653,10 @@ from the second edge after the release on. That sample comes no sooner than
 3 T\ :sub:`f` = 60 ns after ``cfg_rst_n`` rises. The reset must therefore last
 at least 108.3 - 60 = 48.3 ns, and the specified minimum is 60 ns, three
 ``cfg_clk`` periods.
+
+At the 125 MHz grade T\ :sub:`c` and T\ :sub:`x` are 8.0 ns, and the same
+steps give 12.0 ns and 80 ns for ``rst_n`` and 104 - 60 = 44.0 ns for
+``cfg_rst_n``, so both minimums hold at either grade.
 
 Timing budgets
 ==============
@@ -595,9 +676,9 @@ corner and about 0.38 ns at the fast corner, while the enables need 0.24 to
 0.97 ns of setup at the slow corner. The macro clock pins are clocked ahead
 of their registers, which pays for part of the read path and the slow-corner
 hold. The advance is buffer delay and shrinks at the fast corner, so it is
-set from timing at both corners after the clock tree, not before. The
-remaining hold is repaired with delay cells at the pins, and you should
-budget about 400 hold cells per partition for it.
+set from timing at both corners after the clock tree, not before. Hold that
+the advance leaves is repaired with delay cells at the pins, within the
+budget that *Hold cells* below gives them.
 
 All other paths, the multipliers included, are pipelined to about 6.5 ns at
 the slow corner after placement, with scan flops, clock gates, 5% derate and
@@ -634,6 +715,82 @@ constraints. Shift mode times the scan inputs in full. Without the cut, flat
 timing of the third sign-off pass missed setup by 0.069 ns at three partition
 scan inputs in func and bist, through hold delay cells that the partition's
 shift-mode hold repair places at its scan inputs.
+
+Hold cells
+----------
+
+Hold repair names its delay cells hold<N>. The partition's tree stage counts
+them by the class of the endpoints they delay and compares each class with
+its own budget. ``make hold-classes-pipe`` gives the same counts at the tree
+stage, after global route and on the final layout, with one list of cells a
+class (``HOLD_DIR`` points it at another build). Each cell is followed
+forward through buffers, delay cells and logic to its endpoints, and it takes
+the first class in the table that one of them matches. A cell whose input
+leads back through buffers and delay cells alone to an input port counts as a
+port cell unless it reaches a reset or SRAM pin. A cell that reaches no endpoint, or a pin of
+another kind, stops the count with a failure.
+
+====================== ============================ ====== ====== ====== ======
+Class                  Endpoint                     Tree   Route  Final  Budget
+====================== ============================ ====== ====== ====== ======
+reset removal          RESET_B or SET_B             0      0      1      0
+SRAM input pins        any SRAM input               0      73     73     0
+ring and other ports   output port, or input start  1      3      51     4
+scan data              SCD                          382    400    467    10
+other                  D, SCE or GATE               79     87     110    10
+total                                               462    563    702    24
+====================== ============================ ====== ====== ====== ======
+
+The counts are release 1.5's, read from the databases of its release run at
+2e56504 (tree stage, global route and final layout). The tree stage repairs
+hold with scan_en free, so the shift paths are repaired there. The budgets
+apply at the tree stage. The stage prints every class that is over its budget
+and fails when any cell sits on reset removal. A class that is over is fixed
+at its cause, never by raising its budget.
+
+Reset removal is budgeted at zero, because the reset tree is kept out of hold
+repair. The one cell on release 1.5's final layout (hold8882, a
+``sg13g2_buf_1`` on ``rst_n``) came from the ECO.
+
+The SRAM inputs need 0.34 ns (address), 0.32 to 0.36 ns (data and mask) and
+0.17 to 0.19 ns (enables) of hold at the fast corner, read from the kit's
+fast Liberty at 0.066 ns slews on both pins. The macro clock advance at the
+fast corner was 0.40 to 0.54 ns on release 1.5, and the driving register's
+clock-to-output delay (0.13 ns) covers the 0.05 ns hold uncertainty and the
+0.06 ns repair margin. The worst SRAM input read 0.094 ns of hold slack at
+the fast corner before repair, so the budget is zero. Global route added 73
+cells at SRAM pins (worst failure -0.325 ns at the reflectance map's
+A_ADDR[0]), which this budget does not cover.
+
+Every port has a minimum delay of 0.0 ns against the partition's mean clock
+arrival. An output needs a cell only when its register is clocked more than
+0.077 ns before the mean at the fast corner (clock-to-output 0.129 ns and
+port buffer 0.058 ns, less the uncertainty and the margin). Four output
+registers were on release 1.5's tree, and one of them (``drain_valid``) took
+a cell. No input needed one, because each crosses its port buffer and the
+wire from the pin edge, or a ring port delay cell of 0.235 ns. The budget is
+4. The other 48 port cells of the final layout were added after global
+route.
+
+A shift path needs a cell when its capture flop is clocked later than its
+launch flop by more than about 0.07 ns at the fast corner (clock-to-output,
+less the SCD hold of -0.096 ns, the uncertainty and the margin). On release
+1.5, 6 of the 3,552 chain links whose two flops are both free-running or
+both gated exceeded it. The
+gated branches arrived 0.105 ns later on average than the free-running branch
+at the fast corner (1.043 against 0.938 ns), and the chains, ordered by
+location only, stepped 441 times from a free-running flop to a gated one.
+377 of the 382 scan data cells sit on those steps. The budget allows one such
+step a chain (4) and the 6 links within a branch, 10 in all. Stitching each
+chain with its gated flops ahead of its free-running ones leaves one step a
+chain, from gated to free-running, where the capture clock is early. On the
+tree stage's placement this lengthens the scan wiring from about 85 to 104 mm
+(estimate), and the flow does not stitch this way yet. The other class
+has the same cause: 73 of its 79 cells are on register paths from the
+free-running branch into a gated one. With the gated branches balanced to
+the free-running one, about 19 of the 414 steps over the window would remain
+(estimate, from the links' skew moved by 0.105 ns), so about 3 of the 73
+functional paths, and the budget for other is 10 (estimate).
 
 Timing views
 ============
