@@ -6,7 +6,7 @@
 
 PIPE_GDS ?= $(PIPE_DIR)/final.gds
 CORE_VIEWS := $(CORE_DIR)/views
-CORE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_core/settings.tcl flow/vrc_core/backend.tcl flow/vrc_core/protect.tcl
+CORE_BACKEND := flow/common.tcl flow/timing.tcl flow/reset_tree.tcl flow/vrc_core/settings.tcl flow/vrc_core/backend.tcl flow/vrc_core/protect.tcl
 CORE_PIPE_VIEWS = $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib
 CORE_VIEW_ENV = $(CORE_ENV) EXTRA_LIBS_TYP=$(PIPE_VIEWS)/vrc_pipe_typ.lib PIPE_VIEWS=$(PIPE_VIEWS)
 CORE_MODEL := flow/vrc_core/views.tcl flow/vrc_core/flat_model.tcl flow/flat_load.tcl flow/timing_model.tcl \

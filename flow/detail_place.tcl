@@ -20,6 +20,14 @@ hold_spares
 # sign-off run on the placed database.
 join_spare_clocks
 
+# Build the reset network in place of the buffers that placement repair put
+# on it, ahead of the legalizer. Its nets are dont_touch from here, so that the
+# tree stage's repairs leave them alone.
+if {[info exists reset_tree_groups]} {
+  source $::env(FLOW_DIR)/reset_tree.tcl
+  build_reset_tree
+}
+
 # Give the nearest region's group every buffer and tie cell that belongs to
 # none, moving it into the region if it lies outside (port buffers sit at the
 # pins, and long-wire buffers can land on a partition), because the legalizer

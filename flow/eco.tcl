@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
 source $::env(FLOW_DIR)/decap.tcl
 
 proc env_or {name default} {
@@ -279,7 +280,7 @@ detailed_route {*}$route_options
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {[check_antennas -report_file ${target}_antennas.rpt] == 0} break
   remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  repair_antennas_around_reset_tree $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   place_decap $fill_cells
   detailed_route {*}$route_options
 }

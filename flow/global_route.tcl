@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
 
 load_built_stage $build_dir/4_cts.odb -placement
 set_dont_use $dont_use_cells
@@ -32,7 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_groute_repair_congestion.rpt
 
 # Protect gates on long wires with diodes
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas_around_reset_tree $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
 
 set start_odb $::env(METAL_START)
 set patch_file $::env(METAL_PATCH)
@@ -303,7 +304,7 @@ proc antenna_nets {report} {
 lassign [antenna_nets $build_dir/metal_antennas.rpt] antennas antenna_list
 puts "metal: $antennas antenna violations after the first route"
 if {$antennas > 0} {
-  repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
+  repair_antennas_around_reset_tree $antenna_diode -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_options
   lassign [antenna_nets $build_dir/metal_antennas.rpt] antennas antenna_list
   puts "metal: $antennas antenna violations after jumpers to a higher metal"
