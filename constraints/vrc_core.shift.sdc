@@ -120,11 +120,36 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Partition resets with the partition views
 #
-# A view checks rst_n against the partition's own clock tree, so the bound above, which ignores clock latency, would
-# still credit the tree's insertion delay of up to 2.4 ns at the slow corner. The partitions' reset pins are bounded
-# that much tighter.
+# In shift rst_n runs on from a partition's pin through the partition's bypass and reset tree to every register
+# there, while the view, written with test_mode at 0, checks the pin against the release register alone. The
+# partition's flow measures the rest of the path, from the pin to the farthest RESET_B with recovery, at each corner
+# and writes it beside the view, with the smallest value of the view's own check on the pin. The reset pins are
+# bounded to the period less that delay, at the corner of the views read, so the bound above holds to every
+# register. The timer takes the view's check (the release register's recovery less its clock latency) off the
+# bound again, so the bound adds it back.
 if {[llength $pipe_views]} {
-    set_max_delay [expr {$clk_period - 2.4}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_pipe*/rst_n]
+    set pipe_reset_bound $clk_period
+    foreach view $pipe_views {
+        set library [get_property $view library]
+        if {![regexp {_(slow|typ|fast)$} [get_name $library] -> corner]} {
+            error "the partition view [get_name $library] names no corner"
+        }
+        set reset_file [file dirname [get_property $library filename]]/vrc_pipe_reset_$corner.txt
+        if {![file readable $reset_file]} {
+            error "no test-mode reset delay $reset_file beside the partition view; write the views again"
+        }
+        set stream [open $reset_file]
+        set reset_text [read $stream]
+        close $stream
+        if {![regexp -line {^delay ([0-9]+\.[0-9]+)$} $reset_text -> delay]
+            || ![regexp -line {^check (-?[0-9]+\.[0-9]+)$} $reset_text -> check]} {
+            error "$reset_file states no delay or no check"
+        }
+        set pipe_reset_bound [expr {min($pipe_reset_bound, $clk_period - $delay + $check)}]
+    }
+
+    # Bound the reset pins by the tightest corner read
+    set_max_delay $pipe_reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_pipe*/rst_n]
 }
 
 # Crossings between clk and cfg_clk

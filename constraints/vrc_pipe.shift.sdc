@@ -2,6 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# Main clock period of the functional modes
+#
+# It bounds the reset here as in the functional mode: 8.333 ns, the specification's 120 MHz, or 8.0 ns where the
+# 125 MHz speed grade's sign-off or the flow sets VRC_CLK_PERIOD.
+set clk_period [expr {[info exists ::env(VRC_CLK_PERIOD)] ? $::env(VRC_CLK_PERIOD) : 8.333}]
+
 # Tester clock, 25 MHz
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -43,8 +49,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $tester_side [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# Functional inputs, reset and strap
-set data_in [get_ports {rst_n pipe_id[*] in_* ring_east_in[*] ring_west_in[*] drain_req drain_ray[*] tbl_write tbl_read
+# Functional inputs and strap
+set data_in [get_ports {pipe_id[*] in_* ring_east_in[*] ring_west_in[*] drain_req drain_ray[*] tbl_write tbl_read
     tbl_select tbl_addr[*] tbl_wdata[*] bist_start}]
 set_input_delay {*}$outside -max $tester_side $data_in
 set_input_delay {*}$outside -min 0.0 $data_in
@@ -54,3 +60,14 @@ set data_out [get_ports {ring_east_out[*] ring_west_out[*] drain_valid drain_dat
     bist_fail[*]}]
 set_output_delay {*}$outside -max $tester_side $data_out
 set_output_delay {*}$outside -min 0.0 $data_out
+
+# Asynchronous reset
+#
+# Test mode bypasses the release register, so rst_n reaches every RESET_B straight from the pin through the
+# bypass and the reset tree. The tester holds it inactive while it shifts, and the top bounds it from its own
+# port to every register within one main-clock period without clock latency, cutting hold. The partition keeps
+# that period less the top's share, the top's path from its port through its own bypass to this pin. The share
+# read 2.023 ns at the slow corner and 0.733 ns at the fast one on release 1.5's final layout (signed-off
+# parasitics, partitions as their views), so 2.1 ns is taken at every corner.
+set_max_delay [expr {$clk_period - 2.1}] -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -50,6 +50,11 @@ def views_of(design, build):
     for mode in MODES:
         result.append((f"{design}.{mode}.sdc", os.path.join(views, f"{design}.{mode}.sdc"),
                        f"constraints/{design}.{mode}.sdc, mode {mode}", "-"))
+    # The top's shift constraints read the partition's test-mode reset delay beside its Liberty views
+    if design == "vrc_pipe":
+        for corner in CORNERS:
+            result.append((f"{design}_reset_{corner}.txt", os.path.join(views, f"{design}_reset_{corner}.txt"),
+                           f"{final}, test-mode reset delay and view check", corner))
     return result
 
 
@@ -112,7 +117,7 @@ def main():
                 original = os.path.join(args.constraints, f"{design}.{mode}.sdc")
                 with open(original) as stream:
                     text = stream.read()
-                # A mode without the main period, such as the partition's scan shift, is copied as it is
+                # A mode without the main period is copied as it is
                 if text.count(PERIOD_DEFAULT) > 1:
                     fail(f"{original} sets the main clock period's default more than once")
                 name = f"{design}_{grade}.{mode}.sdc"

@@ -76,14 +76,19 @@ for mode in $modes; do
         continue
       fi
       while IFS= read -r line; do
-        if [[ $line =~ ^views_flat:\ PORT\ ([^ ]+)\ (max|min)\ (-?[0-9]+\.[0-9]+)$ ]]; then
-          value[$side.${BASH_REMATCH[1]}.${BASH_REMATCH[2]}]=${BASH_REMATCH[3]}
+        if [[ $line =~ ^views_flat:\ (PORT|PIN)\ ([^ ]+)\ (max|min)\ (-?[0-9]+\.[0-9]+)$ ]]; then
+          value[$side.${BASH_REMATCH[2]}.${BASH_REMATCH[3]}]=${BASH_REMATCH[4]}
         elif [[ ! $line =~ ^views_flat:\ DONE\ [0-9]+$ ]]; then
           problems+=("unparsed line in $log: $line")
         fi
       done < <(grep '^views_flat:' "$log")
     done
     [ "$ok" = 1 ] || continue
+    if [ "$mode" = shift ]; then
+      for pin in u_pipe0/rst_n u_pipe1/rst_n u_pipe2/rst_n u_pipe3/rst_n; do
+        [ -n "${value[flat.$pin.max]:-}" ] || problems+=("shift $corner: no path from rst_n through $pin in flat timing")
+      done
+    fi
     for kind in max min; do
       compared=0
       worst=""
@@ -127,4 +132,4 @@ if [ ${#problems[@]} -gt 0 ]; then
   [ ${#problems[@]} -le 40 ] || echo "views_flat: ... ${#problems[@]} problems in all"
   fail "sign-off on the partition views reads more slack than flat timing, or the comparison is incomplete (logs in $out)"
 fi
-echo "views_flat: PASS, no port reads more than $tolerance ns more slack through the partition views than flat, in any mode at either corner"
+echo "views_flat: PASS, no port or partition reset pin reads more than $tolerance ns more slack through the partition views than flat, in any mode at either corner"
