@@ -145,6 +145,14 @@ puts [format "floorplan: west   %6.0f um2 of cells along %6.1f um of the west ar
 
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
+
+# Hold the die to the stated outline, the specification's area limit
+lassign $die_outline stated_width stated_height
+if {abs($die_width - $stated_width) > 0.005 || abs($die_height - $stated_height) > 0.005} {
+  fail [format "the partitions and arms give a die of %.2f x %.2f um, not the stated %.2f x %.2f um" \
+    $die_width $die_height $stated_width $stated_height]
+}
+puts [format "floorplan: die %.2f x %.2f um, as stated" $die_width $die_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]

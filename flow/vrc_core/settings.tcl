@@ -16,6 +16,9 @@ set macro_halo 0.0
 # with the strap pitch below (doc/plan.rst, Cuts across the arms).
 set horizontal_arm_rows 13
 set vertical_arm_min 112.32
+
+# Die outline of release 1.5 (um), the specification's area limit
+set die_outline {3192.00 2226.42}
 set arm_gap_limit 50.0
 set target_utilization 0.56
 set utilization_tolerance 0.05
@@ -76,6 +79,7 @@ set scan_chains {clk 2 cfg_clk 1}
 set scan_band 40.0
 set scan_never_last {{_sync/meta} {reset_sync/stage\\?\[0}}
 set scan_first_chain 16
+set scan_gated_first 0
 
 # Fill every stretch of the arms at this density, which also sets each
 # stretch's strip width and the register port's length on the west arm

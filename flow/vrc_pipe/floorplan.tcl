@@ -149,11 +149,22 @@ set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 set area_height [expr {($row_target + [blocked_area $core_width 1000.0]) / $core_width}]
 set area_height [expr {($row_target + [blocked_area $core_width $area_height]) / $core_width}]
 set stack_height [stack_height]
-set core_height [expr {ceil(max($area_height, $stack_height) / 3.78) * 3.78}]
-puts [format "floorplan: %s arrangement, core %.2f x %.2f um (area needs %.0f um, west stack %.0f um)" $macro_arrangement $core_width $core_height $area_height $stack_height]
+set derived_height [expr {ceil(max($area_height, $stack_height) / 3.78) * 3.78}]
+puts [format "floorplan: %s arrangement, derived core %.2f x %.2f um (area needs %.0f um, west stack %.0f um)" $macro_arrangement $core_width $derived_height $area_height $stack_height]
 
-set die_width [expr {$core_width + 2 * $die_margin_x}]
-set die_height [expr {$core_height + 2 * $die_margin_y}]
+# Take the stated outline. The derivation above only reports how the estimate
+# compares, because the outline is one of the specification's limits.
+lassign $partition_outline die_width die_height
+set stated_width [expr {$die_width - 2 * $die_margin_x}]
+set core_height [expr {$die_height - 2 * $die_margin_y}]
+if {abs($stated_width - $core_width) > 0.005} {
+  fail [format "the stated outline leaves a core %.2f um wide, the macros and channel need %.2f um" $stated_width $core_width]
+}
+if {$stack_height > $core_height} {
+  fail [format "the west column needs %.0f um, more than the stated core's %.2f um" $stack_height $core_height]
+}
+puts [format "floorplan: stated outline %.2f x %.2f um, core %.2f x %.2f um, %+.2f um against the derived height" \
+  $die_width $die_height $core_width $core_height [expr {$core_height - $derived_height}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
