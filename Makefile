@@ -80,7 +80,7 @@ $(PIPE_DIR)/3_gplace.odb: $(PIPE_DIR)/2_pdn.odb $(call content,pipe-gplace,flow/
 $(PIPE_DIR)/3_ties.odb: $(PIPE_DIR)/3_gplace.odb $(call content,pipe-ties,flow/tie_merge.tcl flow/ties.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/tie_merge.tcl 2>&1 | tee $(PIPE_DIR)/3_ties.log
 
-$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_ties.odb $(call content,pipe-place,flow/detail_place.tcl flow/vrc_pipe/settings.tcl $(COMMON))
+$(PIPE_DIR)/3_place.odb: $(PIPE_DIR)/3_ties.odb $(call content,pipe-place,flow/detail_place.tcl flow/reset_tree.tcl flow/spares.tcl flow/vrc_pipe/settings.tcl $(COMMON))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PIPE_DIR)/3_place.log
 
 .PHONY: synth-pipe floorplan-pipe scan-pipe pdn-pipe gplace-pipe ties-pipe place-pipe
@@ -179,6 +179,19 @@ tie-counts-pipe tie-counts-core:
 			DESIGN=$$level BUILD_DIR=$$dir STAGE=$$stage $(OPENROAD) scripts/tie_counts.tcl 2>&1 | grep -E '^(ties|FAIL)|: ties ' || exit 1; \
 		else echo "$$stage: not built"; fi; \
 	done; [ $$found = 1 ] || { echo "FAIL: no stage database in $$dir"; exit 1; }
+
+# Hold cells by endpoint class at the tree stage, after global route and on the final layout, with one
+# list a class and stage. HOLD_DIR reads another build's databases, such as a release's.
+.PHONY: hold-classes-pipe
+HOLD_STAGES := 4_cts 5_groute final
+HOLD_DIR ?= $(PIPE_DIR)
+HOLD_LISTS ?= $(PIPE_DIR)/hold_classes
+hold-classes-pipe:
+	@found=0; for stage in $(HOLD_STAGES); do \
+		if [ -f $(HOLD_DIR)/$$stage.odb ]; then found=1; \
+			ODB=$(HOLD_DIR)/$$stage.odb LISTS=$(HOLD_LISTS)/$$stage $(OPENROAD) scripts/hold_classes.tcl 2>&1 | grep -E '^(hold|FAIL)' || exit 1; \
+		else echo "$$stage: not built"; fi; \
+	done; [ $$found = 1 ] || { echo "FAIL: no stage database in $(HOLD_DIR)"; exit 1; }
 
 # Layout pictures
 images: image-pipe image-core

@@ -4,7 +4,7 @@
 # OPENROAD, TIME and PYTHON_EXE it uses.
 
 KLAYOUT ?= klayout
-PIPE_BACKEND := flow/common.tcl flow/timing.tcl flow/vrc_pipe/settings.tcl flow/vrc_pipe/backend.tcl
+PIPE_BACKEND := flow/common.tcl flow/timing.tcl flow/reset_tree.tcl flow/vrc_pipe/settings.tcl flow/vrc_pipe/backend.tcl
 
 .PHONY: cts-pipe groute-pipe route-pipe eco-pipe final-pipe gds-pipe views-pipe-final backend-pipe
 cts-pipe: $(PIPE_DIR)/4_cts.odb
@@ -17,8 +17,9 @@ views-pipe-final: $(PIPE_DIR)/views.done
 backend-pipe: gds-pipe views-pipe-final
 
 # Clock tree and post-tree repair
-$(PIPE_DIR)/4_cts.odb: $(PIPE_DIR)/3_place.odb $(call content,pipe-cts,flow/cts.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(PIPE_DIR)/4_cts.odb: $(PIPE_DIR)/3_place.odb $(call content,pipe-cts,flow/cts.tcl flow/spares.tcl flow/reset_shift.tcl flow/reset_shift_report.tcl scripts/hold_classes.tcl constraints/vrc_pipe.shift.sdc $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PIPE_DIR)/4_cts.log
+	$(PIPE_ENV) $(OPENROAD) flow/reset_shift_report.tcl 2>&1 | tee $(PIPE_DIR)/4_cts_reset_shift.log
 
 # Global route, repair on the routed estimate, antenna diodes
 $(PIPE_DIR)/5_groute.odb: $(PIPE_DIR)/4_cts.odb $(call content,pipe-groute,flow/global_route.tcl $(PIPE_BACKEND) $(PIPE_SDC))
@@ -76,7 +77,7 @@ $(PIPE_DIR)/final.gds: $(PIPE_DIR)/final.odb $(PIPE_DIR)/srams.gds $(call conten
 
 # Hand-off views in the views folder, one corner a session: Liberty and SPEF
 # at each corner, and with the slow one the LEF abstract, netlist and SDC
-$(PIPE_DIR)/views_%.done: $(PIPE_DIR)/final.odb $(call content,pipe-views,flow/views.tcl flow/timing_model.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(PIPE_DIR)/views_%.done: $(PIPE_DIR)/final.odb $(call content,pipe-views,flow/views.tcl flow/timing_model.tcl flow/reset_shift.tcl constraints/vrc_pipe.shift.sdc $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) CORNER=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(PIPE_DIR)/views_$*.log
 	touch $@
 

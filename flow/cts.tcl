@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
 
 load_stage $build_dir/3_place.odb
 free_scan_enable
@@ -236,8 +237,33 @@ puts "cts: $upsized SRAM clock drivers upsized to $cts_root_buffer"
 estimate_parasitics -placement
 repair_clock_slew [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}] \
   [concat $cts_buffers $cts_root_buffer] -placement
+
+# Bring every root on the port buffer's net behind the repeater that the slew
+# repair put there. It drives only the far roots, and the near one left ahead
+# of it was clocked 0.1 ns early at the fast corner, so that every path from
+# it into a gated branch or an SRAM took hold cells.
+set port_buffer [$block findInst [get_full_name [get_cells clk_port_buffer*]]]
+set port_buffer_net [[$port_buffer findITerm X] getNet]
+set repeater ""
+foreach iterm [$port_buffer_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clkslew_* [[$iterm getInst] getName]]} {
+    set repeater [$iterm getInst]
+  }
+}
+if {$repeater ne ""} {
+  set repeater_net [[$repeater findITerm X] getNet]
+  foreach iterm [$port_buffer_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $repeater} continue
+    puts "cts: [[$iterm getInst] getName] moved behind the port repeater [$repeater getName]"
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+}
 detailed_placement
 estimate_parasitics -placement
+
+# Read the constraints again, so that port delays count from the finished tree
+read_flow_constraints
 
 # Measure each SRAM's clock advance over the registers that drive its inputs
 # and capture its outputs, and the slack on both sides of the SRAM
@@ -289,6 +315,9 @@ if {[dict size $macro_clocks] > 0} {
 }
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
+if {[info exists reset_tree_groups]} {
+  report_reset_tree "after the clock tree"
+}
 report_stage_timing "tree, before repair" $build_dir/4_cts_before
 
 # Repair setup, then hold, at both corners
@@ -313,9 +342,24 @@ estimate_parasitics -placement
 report_stage_timing "tree, repaired" $build_dir/4_cts
 set added [count_named {hold clkbuf clkload delaybuf clksplit clkslew rebuffer split}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
-set hold_cells [dict get $added hold]
-if {$hold_cells > $hold_cell_budget} {
-  puts "cts: $hold_cells hold cells, over the budget of $hold_cell_budget"
+
+# Compare the hold cells of each endpoint class with its budget
+source $::env(FLOW_DIR)/../scripts/hold_classes.tcl
+if {[lsort [dict keys $hold_cell_budgets]] ne [lsort $hold_class_names]} {
+  fail "hold_cell_budgets names [dict keys $hold_cell_budgets], not the classes $hold_class_names"
+}
+set hold_counts [hold_classes $build_dir/4_cts_hold]
+set classified [tcl::mathop::+ {*}[dict values $hold_counts]]
+if {$classified != [dict get $added hold]} {
+  fail "$classified hold cells classified of the [dict get $added hold] named hold"
+}
+dict for {class budget} $hold_cell_budgets {
+  set count [dict get $hold_counts $class]
+  puts [format "cts: hold cells, %-20s %4d of a budget of %d%s" [dict get $hold_class_titles $class] $count $budget \
+    [expr {$count > $budget ? ", over" : ""}]]
+}
+if {[dict get $hold_counts reset] > 0} {
+  fail "[dict get $hold_counts reset] hold cells on reset removal, listed in $build_dir/4_cts_hold_reset.txt"
 }
 puts [format "cts: cell area %.0f um2, row utilization %.1f%%" [cell_area] [expr {100.0 * [cell_area] / [row_area]}]]
 report_spares cts

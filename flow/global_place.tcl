@@ -36,7 +36,7 @@ if {$placement_timing_driven} {
 global_placement {*}$drivers -density $density -pad_left 1 -pad_right 1
 
 # Stitch the scan chains along the placement, then hold the constraints to the gate
-stitch_chains $scan_chains $scan_band $scan_never_last $scan_first_chain
+stitch_chains $scan_chains $scan_band $scan_never_last $scan_first_chain $scan_gated_first
 check_constraints
 
 # Buffer the ports, long and high-fanout nets, then size for setup. The port

@@ -35,7 +35,7 @@ $(METAL_PIPE_DIR)/final.gds: $(METAL_PIPE_DIR)/final.odb $(PIPE_DIR)/srams.gds $
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/final_gds.log
 	$(PYTHON_EXE) verify/gds_cells.py $@ --top vrc_pipe $(addprefix --reference ,$(SRAM_GDS)) 2>&1 | tee -a $(@D)/final_gds.log
 
-$(METAL_PIPE_DIR)/views_%.done: $(METAL_PIPE_DIR)/final.odb $(call content,pipe-views,flow/views.tcl flow/timing_model.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(METAL_PIPE_DIR)/views_%.done: $(METAL_PIPE_DIR)/final.odb $(call content,pipe-views,flow/views.tcl flow/timing_model.tcl flow/reset_shift.tcl constraints/vrc_pipe.shift.sdc $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) BUILD_DIR=$(@D) CORNER=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 	touch $@
 

@@ -37,6 +37,35 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Tell whether a flop's clock passes a clock gate on its way from the port
+proc behind_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[regexp -- $pattern $name]} {
@@ -61,8 +90,12 @@ proc port_net {block name} {
 
 # Give each clock domain its share of the chains, order its flops in a
 # serpentine over horizontal bands, and cut the order into equal chains. The
-# patterns (regular expressions) name flops that may not end a chain.
-proc stitch_chains {chains_per_clock band_height never_last {first_chain 0}} {
+# patterns (regular expressions) name flops that may not end a chain. With
+# gated_first, the flops behind clock gates come ahead of the free-running
+# ones: the gated branches arrive later at the fast corner, so a link from a
+# free-running flop into a gated one needs a hold cell. In this order a single
+# link steps between the two, from gated to free-running.
+proc stitch_chains {chains_per_clock band_height never_last {first_chain 0} {gated_first 0}} {
   set block [ord::get_db_block]
   set band [dbu $band_height]
 
@@ -93,8 +126,18 @@ proc stitch_chains {chains_per_clock band_height never_last {first_chain 0}} {
       lappend keyed [list $row $key $inst]
     }
     set ordered {}
+    set free {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered [lindex $item 2]
+      set inst [lindex $item 2]
+      if {$gated_first && ![behind_gate [$inst findITerm CLK]]} {
+        lappend free $inst
+      } else {
+        lappend ordered $inst
+      }
+    }
+    if {$gated_first} {
+      puts "scan: $clock has [llength $ordered] flops behind clock gates, stitched ahead of [llength $free] free-running"
+      set ordered [concat $ordered $free]
     }
 
     # Cut into equal chains and connect them

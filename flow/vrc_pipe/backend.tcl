@@ -34,10 +34,15 @@ set macro_setup_margin 0.5
 # read up to 45% more capacitance than the global routes on long nets
 set electrical_margin 40
 
-# Timing repair after the tree, at the slow and fast corners
-set setup_margin 0.10
+# Timing repair after the tree, at the slow and fast corners. The setup
+# margin is the partition's target slack at 8.0 ns with a 0.1 ns allowance for
+# extraction, so that repair works on every path short of it.
+set setup_margin 0.50
 set hold_margin 0.06
-set hold_cell_budget 400
+
+# Hold cells allowed at the tree stage, by endpoint class (scripts/hold_classes.tcl).
+# The stage prints a class over its budget and fails on any cell on reset removal.
+set hold_cell_budgets {sram 0 reset 0 scan 10 port 4 other 10}
 
 # Global routing
 #
@@ -69,8 +74,9 @@ set eco_buffer sg13g2_buf_4
 # final one: a class table BIST address read +0.030 ns in the repair and
 # -0.045 ns at the fast corner on the final layout of one rebuild.
 set eco_hold_margin 0.08
-# The ECO's reroute cost a compositor path 0.15 ns after its repair
-set eco_setup_margin 0.20
+# The ECO holds the target slack, because its reroute cost a compositor path
+# 0.15 ns after its repair
+set eco_setup_margin 0.45
 
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -43,6 +43,10 @@ set macro_arrangement column
 set die_margin_x 4.80
 set die_margin_y 7.56
 
+# Partition outline of release 1.5 (um), the specification's area limit. The
+# floorplan states it and reports the height that the area estimate derives.
+set partition_outline {1520.64 1069.74}
+
 # Signal pins from the south-east corner, which faces the centre of the top's
 # cross in every copy: the ring, voxel input and drain up the east edge, along
 # the vertical arm, and the table port, BIST and scan westwards along the south
@@ -69,6 +73,7 @@ set scan_chains {clk 4}
 set scan_band 40.0
 set scan_never_last {}
 set scan_first_chain 0
+set scan_gated_first 1
 set placement_density_margin 0.08
 set placement_timing_driven 1
 
@@ -83,6 +88,25 @@ set spare_control_patterns {
   {^u_back/u_composite/(live|first|ray|drain_pipe|drain_valid)}
   {^u_back/u_shade/live}
 }
+
+# Reset network (flow/reset_tree.tcl), built at detailed placement in place
+# of the buffers that repair put on it: a branch per unit region, the west
+# units after the east ones, each load group by the prefix of its instance
+# names, the first match taken. Leaves hold at most the kit's fanout limit of
+# 8, and a region with more than 8 leaves gets a middle level.
+set reset_tree_groups {
+  interpolator {u_interp/ u_slice_memory/}
+  gradient     {u_gradient/}
+  compositor   {u_back/u_composite/}
+  bist         {u_back/u_bist/}
+  back_end     {u_back/}
+  partition    {{}}
+}
+set reset_tree_root_buffer sg13g2_buf_16
+set reset_tree_branch_buffer sg13g2_buf_8
+set reset_tree_middle_buffer sg13g2_buf_8
+set reset_tree_leaf_buffer sg13g2_buf_4
+set reset_tree_max_fanout 8
 
 # Shared ties (flow/ties.tcl): at most this many loads on a tie, as the kit's
 # default maximum fanout, grouped within these spans (um, half-perimeter of the
