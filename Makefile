@@ -98,11 +98,11 @@ place-pipe: $(PIPE_DIR)/3_place.odb
 # order-only here. A stamp that is first made after the routed views are written would otherwise be newer
 # than them and put the placed partition's abstract back in their place, as it did in a release run.
 $(PIPE_VIEWS)/vrc_pipe.lef $(PIPE_VIEWS)/vrc_pipe_slow.lib &: $(PIPE_DIR)/3_place.odb \
-		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
+		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl flow/reset_shift.tcl constraints/vrc_pipe.shift.sdc)
 	$(PIPE_ENV) CORNER=slow $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_slow.log
 
 $(PIPE_VIEWS)/vrc_pipe_typ.lib $(PIPE_VIEWS)/vrc_pipe_fast.lib: $(PIPE_VIEWS)/vrc_pipe_%.lib: $(PIPE_DIR)/3_place.odb \
-		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl)
+		| $(call content,pipe-abstract,flow/vrc_pipe/abstract.tcl flow/timing_model.tcl flow/reset_shift.tcl constraints/vrc_pipe.shift.sdc)
 	$(PIPE_ENV) CORNER=$* $(OPENROAD) flow/vrc_pipe/abstract.tcl 2>&1 | tee $(PIPE_DIR)/abstract_$*.log
 
 .PHONY: views-pipe

@@ -276,3 +276,27 @@ proc write_top_model {design corner path} {
   global top_clock_slews
   write_block_model $design $corner $path $top_clock_slews
 }
+
+# Write the test-mode reset delay beside a view at one corner
+#
+# In scan shift rst_n reaches every RESET_B through the bypass, while the view,
+# timed with test_mode at 0, checks the pin against the release register only.
+# The top's shift constraints bound the partition's reset pin by the delay,
+# and add back the view's own check on the pin, which the timer subtracts from
+# that bound again. Both are rounded to the safe side.
+proc write_shift_reset {views design corner} {
+  set reset [dict get [shift_reset_paths [list $corner]] $corner]
+  set check [view_check_minimum $views/${design}_$corner.lib rst_n setup_rising]
+  if {$check eq ""} {
+    fail "$views/${design}_$corner.lib has no setup check on rst_n, so the top could not bound the pin"
+  }
+  set output [open $views/${design}_reset_$corner.txt w]
+  puts $output "# $design at the $corner corner, in ns: rst_n to the farthest RESET_B in scan shift with recovery,"
+  puts $output "# and the smallest setup check on rst_n in ${design}_$corner.lib"
+  puts $output [format "delay %.3f" [expr {ceil([dict get $reset delay] * 1000.0) / 1000.0}]]
+  puts $output [format "check %.3f" [expr {floor($check * 1000.0) / 1000.0}]]
+  puts $output "endpoint [dict get $reset endpoint]"
+  close $output
+  puts [format "views: wrote %s, rst_n to %s in %.3f ns with recovery, view check from %.3f ns" \
+    $views/${design}_reset_$corner.txt [dict get $reset endpoint] [dict get $reset delay] $check]
+}

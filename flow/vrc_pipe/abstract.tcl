@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing_model.tcl
+source $::env(FLOW_DIR)/reset_shift.tcl
 
 set corner $::env(CORNER)
 set views $build_dir/views
@@ -18,6 +19,7 @@ read_db $build_dir/3_place.odb
 set sdc_in [open $::env(SDC_FILE)]
 set sdc_text [read $sdc_in]
 close $sdc_in
+set sdc_functional $::env(SDC_FILE)
 set sdc_copy $views/abstract_$corner.sdc
 set sdc_out [open $sdc_copy w]
 foreach line [split $sdc_text "\n"] {
@@ -32,6 +34,11 @@ set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
 write_partition_model vrc_pipe $corner $views/vrc_pipe_$corner.lib
 puts "abstract: wrote $views/vrc_pipe_$corner.lib"
+
+# Write the test-mode reset delay beside the view, timed from the shift
+# constraints beside the functional ones
+set ::env(SDC_FILE) $sdc_functional
+write_shift_reset $views vrc_pipe $corner
 
 # Block every routing layer that the partition uses, as the top must not route
 # there, but leave the supply stripes open as the routed partition's views do
