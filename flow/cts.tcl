@@ -262,6 +262,294 @@ if {$repeater ne ""} {
 detailed_placement
 estimate_parasitics -placement
 
+# Register clock pins below a clock net, through clock buffers and gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set output [$inst findITerm GCLK]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } elseif {[$inst findITerm CLK] eq $iterm} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Nearest clock gate or strip root above a clock pin, or "port"
+proc clock_branch {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} {
+      return port
+    }
+    if {[$driver findITerm GCLK] ne "NULL" || [string match clk_strip_root* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return port
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean early clock arrival at the fast corner
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc branch_offsets {branches mean} {
+  set offsets {}
+  dict for {name iterms} $branches {
+    dict set offsets $name [expr {[mean_arrival $iterms] - $mean}]
+  }
+  return $offsets
+}
+
+proc delay_buffers {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
+      lappend delays $inst
+    }
+  }
+  return $delays
+}
+
+# Measure each branch's arrival and the tree builder's delay step
+set register_clocks [clock_sinks [$port getNet]]
+set branches {}
+foreach iterm $register_clocks {
+  dict lappend branches [clock_branch $iterm] $iterm
+}
+set before [branch_offsets $branches [mean_arrival $register_clocks]]
+set delays [delay_buffers]
+set delay_master [[[lindex $delays 0] getMaster] getName]
+set step [expr {([mean_arrival [lmap inst $delays {$inst findITerm X}]] - \
+  [mean_arrival [lmap inst $delays {$inst findITerm A}]])}]
+puts [format "cts: %d branches, %d delay buffers of %.3f ns at the fast corner" [dict size $branches] [llength $delays] $step]
+
+# Take out the delay buffer nearest the root whose branches all arrive late
+# by more than most of its delay, one at a time. The tree builder balanced
+# the latencies before the slew repair, which moved some branches by a step.
+set removed 0
+while {1} {
+  set mean [mean_arrival $register_clocks]
+  set best ""
+  set best_size 0
+  foreach inst [delay_buffers] {
+    set below [clock_sinks [[$inst findITerm X] getNet]]
+    set groups {}
+    foreach iterm $below {
+      dict lappend groups [clock_branch $iterm] $iterm
+    }
+    set lateness [tcl::mathfunc::min {*}[dict values [branch_offsets $groups $mean]]]
+    if {$lateness > 0.6 * $step && [llength $below] > $best_size} {
+      set best $inst
+      set best_size [llength $below]
+    }
+  }
+  if {$best eq ""} break
+  puts "cts: [$best getName] taken out ahead of $best_size late clock pins"
+  set input [[$best findITerm A] getNet]
+  set output [[$best findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $best} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  incr removed
+}
+
+# Put delay buffers ahead of each clock gate whose branch arrives early
+set inserted 0
+foreach gate $gates {
+  set name [$gate getName]
+  if {![dict exists $branches $name]} continue
+  set offset [dict get [branch_offsets [dict create $name [dict get $branches $name]] \
+    [mean_arrival $register_clocks]] $name]
+  if {$offset > -0.6 * $step} continue
+  set clock [$gate findITerm CLK]
+  lassign [$clock getAvgXY] found x y
+  set count [expr {max(1, round(-$offset / $step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [new_clock_net clknet_delay_$inserted]
+    new_buffer $delay_master clkdelay_$inserted [$clock getNet] $net $x $y
+    $clock disconnect
+    $clock connect $net
+    incr inserted
+  }
+  puts [format "cts: %s arrives %.3f ns early, %d delay buffers put ahead of it" $name [expr {-$offset}] $count]
+  estimate_parasitics -placement
+}
+
+# Trim each group of branches left more than a fifth of a step to one side of
+# the mean by resizing the delay buffer nearest the root above them alone,
+# to the size that brings them closest to the mean
+set resized 0
+foreach inst [lsort -command {apply {{a b} {
+    expr {[llength [clock_sinks [[$b findITerm X] getNet]]] - [llength [clock_sinks [[$a findITerm X] getNet]]]}}}} \
+    [delay_buffers]] {
+  set groups {}
+  foreach iterm [clock_sinks [[$inst findITerm X] getNet]] {
+    dict lappend groups [clock_branch $iterm] $iterm
+  }
+  set offsets [dict values [branch_offsets $groups [mean_arrival $register_clocks]]]
+  if {[tcl::mathfunc::max {*}$offsets] > -0.2 * $step && [tcl::mathfunc::min {*}$offsets] < 0.2 * $step} continue
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_error 1e9
+  foreach master [concat $cts_buffers $cts_root_buffer] {
+    replace_cell [$inst getName] $master
+    estimate_parasitics -placement
+    set error 0.0
+    dict for {name offset} [branch_offsets $groups [mean_arrival $register_clocks]] {
+      set error [expr {$error + [llength [dict get $groups $name]] * $offset * $offset}]
+    }
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell [$inst getName] $best
+  estimate_parasitics -placement
+  if {$best ne $original} {
+    puts "cts: [$inst getName] resized from $original to $best, ahead of [join [dict keys $groups] {, }]"
+    incr resized
+  }
+}
+
+# Report the balance
+set after [branch_offsets $branches [mean_arrival $register_clocks]]
+puts "cts: branch                                   clock pins  from the mean before  after"
+dict for {name offset} $before {
+  puts [format "cts: %-40s %4d  %+6.3f  %+6.3f" $name [llength [dict get $branches $name]] $offset [dict get $after $name]]
+}
+puts "cts: $removed delay buffers taken out, $inserted put ahead of early clock gates, $resized resized"
+
+# Find the registers that capture input ports with too little hold margin.
+# Every port's minimum delay counts from the mean clock arrival, so that a
+# register clocked at the mean keeps only its data path.
+read_flow_constraints
+set port_clocks {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $hold_margin \
+                -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$pin eq "NULL" || [[$pin getMTerm] getName] ni {D SCD}} continue
+  set clock [[$pin getInst] findITerm CLK]
+  if {$clock eq "NULL" || [clock_branch $clock] ne "port" || $clock in $port_clocks} continue
+  lappend port_clocks $clock
+}
+
+# Take the release register as well, because its removal from the rst_n pin
+# is an input port's hold check. Routing left it +0.03 ns on the first trial,
+# and the ECO then put a hold cell on the pin.
+if {[info exists reset_tree_groups]} {
+  set release [reset_tree_release_register [dict get [reset_tree_network] source]]
+  if {$release eq ""} {
+    fail "the reset network has no release register"
+  }
+  set clock [[$release getInst] findITerm CLK]
+  if {$clock ni $port_clocks} {
+    lappend port_clocks $clock
+  }
+}
+
+# Clock them ahead of the mean from a tap of their own on the free-running
+# trunk, with its root at their centre. The tap is taken from the deepest net
+# of their clock path that still has room for a load, through a delay buffer
+# beside that net's driver so that the net's other loads keep their arrival,
+# and more delay buffers are added down to the advance.
+if {[llength $port_clocks] > 0} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $port_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set tap_points {}
+  set net [[lindex $port_clocks 0] getNet]
+  while {[set driver [driver_of $net]] ne "" && [$driver findITerm A] ne "NULL"} {
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] <= $max_fanout} {
+      lappend tap_points $net
+    }
+  }
+  set tap_net [new_clock_net clknet_port]
+  set delay_net [new_clock_net clknet_port_delay_0]
+  set tap_root [new_buffer $cts_root_buffer clkport_root $delay_net $tap_net \
+    [expr {$x_sum / [llength $port_clocks]}] [expr {$y_sum / [llength $port_clocks]}]]
+  foreach iterm $port_clocks {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set tap_head [new_buffer $delay_master clkport_delay_0 [lindex $tap_points 0] $delay_net 0 0]
+  estimate_parasitics -placement
+  split_clock_fanout $max_fanout $clock_split_buffer
+  foreach net $tap_points {
+    lassign [[driver_of $net] getLocation] x y
+    $tap_head setLocation $x $y
+    [$tap_head findITerm A] disconnect
+    [$tap_head findITerm A] connect $net
+    estimate_parasitics -placement
+    set advance [expr {[mean_arrival $register_clocks] - [mean_arrival $port_clocks]}]
+    if {$advance >= $port_clock_advance} break
+  }
+  set delays 1
+  while {$advance - $step > $port_clock_advance} {
+    set delay_net [new_clock_net clknet_port_delay_$delays]
+    new_buffer $delay_master clkport_delay_$delays [[$tap_head findITerm A] getNet] $delay_net $x $y
+    [$tap_head findITerm A] disconnect
+    [$tap_head findITerm A] connect $delay_net
+    estimate_parasitics -placement
+    set advance [expr {[mean_arrival $register_clocks] - [mean_arrival $port_clocks]}]
+    incr delays
+  }
+
+  # Size the tap's head, then its root, for the smallest advance that still
+  # reaches the target within the slew target
+  set slew_target [expr {[clock_slew_limit] * (1 - $clock_slew_margin / 100.0)}]
+  foreach inst [list $tap_head $tap_root] {
+    set best [[$inst getMaster] getName]
+    set best_advance $advance
+    foreach master $cts_buffers {
+      replace_cell [$inst getName] $master
+      estimate_parasitics -placement
+      set advance [expr {[mean_arrival $register_clocks] - [mean_arrival $port_clocks]}]
+      if {$advance >= $port_clock_advance && $advance < $best_advance && [lindex [worst_clock_slew] 0] <= $slew_target} {
+        set best $master
+        set best_advance $advance
+      }
+    }
+    replace_cell [$inst getName] $best
+    estimate_parasitics -placement
+    set advance [expr {[mean_arrival $register_clocks] - [mean_arrival $port_clocks]}]
+    puts [format "cts: %s sized to %s, %.3f ns ahead" [$inst getName] $best $advance]
+  }
+  puts [format "cts: %d registers on input ports clocked %.3f ns ahead of the mean, tapped from %s through %d delay buffers" \
+    [llength $port_clocks] $advance [$net getName] $delays]
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [worst_clock_slew] slew pin
+puts [format "cts: worst clock pin slew %.3f ns at %s" $slew $pin]
+
 # Read the constraints again, so that port delays count from the finished tree
 read_flow_constraints
 
@@ -340,7 +628,7 @@ check_supply_pins
 # Report timing, the repair cells and the area
 estimate_parasitics -placement
 report_stage_timing "tree, repaired" $build_dir/4_cts
-set added [count_named {hold clkbuf clkload delaybuf clksplit clkslew rebuffer split}]
+set added [count_named {hold clkbuf clkload delaybuf clkdelay clkport clksplit clkslew rebuffer split}]
 puts "cts: cells added [join [lmap {prefix count} $added {format "%s %d" $prefix $count}] {, }]"
 
 # Compare the hold cells of each endpoint class with its budget

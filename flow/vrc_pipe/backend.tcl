@@ -30,6 +30,14 @@ set macro_clock_masters $sram_masters
 set macro_clock_root_buffer sg13g2_buf_16
 set macro_setup_margin 0.5
 
+# Input registers' clock advance
+#
+# The registers that capture input ports are clocked this far (ns, fast
+# corner) ahead of the mean, from a tap of their own. Their ports' minimum
+# delay of 0.0 ns counts from the mean, and the worst of these paths read
+# -0.010 ns before the tap, so 0.07 ns reaches the hold margin.
+set port_clock_advance 0.08
+
 # Electrical repair, with margins on the Liberty limits because extraction
 # read up to 45% more capacitance than the global routes on long nets
 set electrical_margin 40
