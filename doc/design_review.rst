@@ -15,8 +15,10 @@ the partition's table, BIST and scan pins and the register port's read-back,
 rows R20 to R24 in a review of release 1.3's change, which added spare
 cells, the metal revision field, decap and the metal-only stage, and rows
 R25 to R28 in a review of release 1.4's change, which signs the layout off
-at a 125 MHz speed grade as well, and rows R29 to R32 in a review of release
-1.5's change, which shares the tie cells and gives their area back as die.
+at a 125 MHz speed grade as well, rows R29 to R32 in a review of release
+1.5's change, which shares the tie cells and gives their area back as die,
+and rows R33 and R34 in a review of release 1.6's change, which releases each
+partition from a register of its own and designs its reset network.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -538,3 +540,50 @@ run that covers each fault.
        longest logic tie net 82.6 um (limit 100 um), longest macro tie net
        96.8 um (limit 110 um); at the final layout 83.8 and 101.8 um
        (``make tie-counts-pipe``)
+   * - R33
+     - The partition's views are written with ``test_mode`` at 0, so the
+       only check that they keep on ``rst_n`` is the release register's
+       recovery. In shift the bypass takes ``rst_n`` from the top's port
+       to every ``RESET_B``, more than 1 mm past the partition's pin, while
+       the top bounds only the pin and no partition check bounds the rest:
+       the views would read several tenths of a nanosecond more slack than
+       flat timing.
+     - medium
+     - The partition's shift constraints bound ``rst_n`` to every register
+       that it resets at the main period less the top's 2.1 ns, the tree
+       stage reports that path at both corners, and each corner's view run
+       writes the path's delay with recovery beside the view. The top's
+       shift constraints bound each partition's reset pin by that figure
+       and fail when the file is missing. ``verify-views-flat`` compares the
+       paths through the partitions' reset pins as well as the ports.
+     - on release 1.5's layouts ``make verify-views-flat`` in all three
+       modes at the slow and fast corners and at 8.333 and 8.0 ns passes
+       with 207 rows in shift (203 ports, 4 reset pins), and refuses a view
+       figure made 2.0 ns wrong (3.703 ns through the views against 3.085
+       flat). On the first release 1.6 trial the tree stage reads
+       ``rst_n`` in shift at 2.359 ns (slow) and 1.241 ns (fast) with
+       recovery against 5.900 ns, and sign-off of ``vrc_pipe`` times the
+       bound (6.233 ns at 8.333 ns). ``verify-views-flat`` and
+       ``verify-flat-sta`` on the new layouts at both grades are not run
+       yet
+   * - R34
+     - One budget of about 400 hold cells cannot be met by removing reset
+       removal alone: release 1.5 added 462 at the tree stage, 0 of them on
+       reset removal, 382 on scan data and 79 on other register paths.
+     - low
+     - The tree stage counts hold cells by endpoint class (reset removal,
+       SRAM input pins, ring and other ports, scan data, other) against a
+       budget per class (0, 0, 4, 10 and 10) and fails on any cell on reset
+       removal. The causes found were fixed there: the scan chains stitch
+       the gated flops ahead of the free-running ones, the root that the
+       slew repair left ahead of its port repeater goes behind it, the
+       gated branches are balanced from measured arrivals, and the
+       registers on input ports, with the release register, are clocked
+       ahead of the mean from a tap of their own.
+     - ``make hold-classes-pipe`` on release 1.5's databases (2e56504):
+       0/0/1/382/79 at the tree stage, 0/73/3/400/87 after global route
+       and 1/73/51/467/110 on the final layout (reset, SRAM, port, scan,
+       other). On the first release 1.6 trial: 0/55/48/59/142 at the tree
+       stage, 0/0/48/58/37 with the port repeater fix, and 1/21/52/117/52
+       on its final layout, the one reset cell on the release register's
+       removal from the pin. The second trial is in runs/release_1_6.rst

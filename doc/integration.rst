@@ -267,9 +267,14 @@ before both domains are up waits and is then performed once. After every
 flags are clear, so the host must write both tables before the next frame.
 
 Inside the block each reset reaches its synchronizer within one ``clk``
-period of the pin (8.333 ns, or 8.0 ns at the 125 MHz grade). In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
-reset pins drive the flops' resets directly, so the tester must hold both
-resets inactive while it shifts.
+period of the pin (8.333 ns, or 8.0 ns at the 125 MHz grade). The four
+partitions release their own registers from a release register on ``clk``,
+one edge after the top, which no port shows: every transfer into a partition
+passes at least one register of the top after the release. In test mode
+(``test_mode`` = 1) the synchronizers and the release registers are
+bypassed and the reset pins drive the flops' resets directly, within one
+``clk`` period of the pin, so the tester must hold both resets inactive while
+it shifts.
 
 Port budgets
 ============

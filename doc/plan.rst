@@ -781,16 +781,31 @@ gated branches arrived 0.105 ns later on average than the free-running branch
 at the fast corner (1.043 against 0.938 ns), and the chains, ordered by
 location only, stepped 441 times from a free-running flop to a gated one.
 377 of the 382 scan data cells sit on those steps. The budget allows one such
-step a chain (4) and the 6 links within a branch, 10 in all. Stitching each
-chain with its gated flops ahead of its free-running ones leaves one step a
-chain, from gated to free-running, where the capture clock is early. On the
-tree stage's placement this lengthens the scan wiring from about 85 to 104 mm
-(estimate), and the flow does not stitch this way yet. The other class
-has the same cause: 73 of its 79 cells are on register paths from the
+step a chain (4) and the 6 links within a branch, 10 in all. The other
+class has the same cause: 73 of its 79 cells are on register paths from the
 free-running branch into a gated one. With the gated branches balanced to
 the free-running one, about 19 of the 414 steps over the window would remain
 (estimate, from the links' skew moved by 0.105 ns), so about 3 of the 73
 functional paths, and the budget for other is 10 (estimate).
+
+The flow removes these causes at the tree stage:
+
+- The scan chains are stitched with the flops behind clock gates ahead of
+  the free-running ones, so a chain steps between the two once, from gated
+  to free-running, where the capture clock is early. The scan wiring grows
+  from about 85 to 104 mm (estimate, on release 1.5's placement).
+- The slew repair's repeater on the clock port buffer's net drives every
+  root there, and the constraints are read again after the last change to
+  the tree, so that port delays count from the finished tree's mean.
+- The branches are balanced from their measured arrivals at the fast
+  corner. A delay buffer whose branches all run late is taken out, delay
+  buffers are put ahead of a clock gate that runs early, and the delay
+  buffer above a group of branches still off the mean is resized.
+- The registers that capture input ports with less than the hold margin,
+  and the release register, whose removal from ``rst_n`` is a port's hold
+  check, are clocked 0.08 ns ahead of the mean at the fast corner from a
+  tap of their own, because every port's minimum delay of 0.0 ns counts
+  from the mean.
 
 Timing views
 ============

@@ -23,7 +23,9 @@ route. The top's trials ran on release 1.3's partition views. The last
 thirteen rows are release 1.5's: three outline trials of the partition at
 global route, not routed, and the sign-off figures of the first release 1.5
 run (25f7a2e), of the top's tree fix and spare rejoin, each rerun from that
-run's placed top, and of the release run at 2e56504 at each grade.
+run's placed top, and of the release run at 2e56504 at each grade. The rows
+after them are release 1.6's trials, built stage by stage in the working
+build folder and signed off at 120 MHz without ``--record``.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -81,12 +83,16 @@ vrc_pipe  release 1.5 2e56504, final, 120 MHz           +0.300    0.000     +0.0
 vrc_pipe  release 1.5 2e56504, final, 125 MHz           +0.134    0.000     +0.081    0         0          468,674        Release 1.5 run
 vrc_core  release 1.5 2e56504, final, 120 MHz           +0.704    0.000     +0.034    0         0          149,410        Release 1.5 run
 vrc_core  release 1.5 2e56504, final, 125 MHz           +0.371    0.000     +0.034    0         0          149,410        Release 1.5 run
+vrc_pipe  first 1.6 trial, final, 120 MHz                +0.837    0.000     +0.083    0         0          464,575        Release 1.6 runs
+vrc_core  first 1.6 trial, final, 120 MHz (b)            +0.816    0.000     +0.068    0         0          149,298        Release 1.6 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
 0.5 ns allowed. The release 1.5 trials' figures are at 8.0 ns from the
 flow's repaired global route; the other release 1.5 rows are sign-off's,
-the two reruns' at 120 MHz without ``--record``.
+the two reruns' at 120 MHz without ``--record``. (b) SIGNOFF FAIL:
+sign-off extracted the top spare tie net ``spare_14_one`` in two parts
+(*Release 1.6 runs*).
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad
@@ -98,6 +104,8 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
+*Release 1.6 runs* (``release_1_6.rst``), with release 1.5's hold cells by
+class and the trials of the reset network and the balanced tree,
 *Release 1.5 run* (``release_1_5.rst``), with the tie sharing, the outline
 trials and their congestion maps, the first release 1.5 run, the top's tree
 fix and the release 1.5 run at 2e56504 at both grades, whose figures and

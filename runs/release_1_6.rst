@@ -1,0 +1,176 @@
+Release 1.6 runs
+================
+
+Release 1.6 designs the partition's reset network and gives its timing
+margin back. Each partition releases its registers from a release register
+of its own on ``clk`` (``u_reset_release``, the one-stage form of
+``vrc_reset_sync``), cleared by the ``rst_n`` pin and bypassed in test mode,
+so that the partitions leave reset one edge after the top. The flow builds
+the register's buffer tree before the clock tree and keeps it out of every
+repair, the partition's shift constraints bound ``rst_n`` to every register
+it resets, and the tree stage counts hold cells by endpoint class against a
+budget per class (*vrc_core volume ray-casting core*, sections *Resets*,
+*Minimum reset lengths* and *Timing budgets*). The outline, floorplan, grid,
+ties, spares, decap, revision field, register map and acknowledge timing are
+release 1.5's. Release 1.5 stays buildable from its commit (2e56504), and
+its records are unchanged.
+
+Release 1.6 is not signed off yet: no release run has been made. The two
+trials below were built in the working build folder on 8 threads, stage by
+stage, and signed off at 120 MHz only. The 125 MHz sign-offs, the own
+checks, ``--release`` and the metal-only trial were not run on them.
+
+Release 1.5's hold cells and reset network
+------------------------------------------
+
+``make hold-classes-pipe HOLD_DIR=<release 1.5 build>`` on the databases of
+release 1.5's release run (2e56504):
+
+====================== ========== ============ ======
+Class                  Tree stage Global route Final
+====================== ========== ============ ======
+reset removal          0          0            1
+SRAM input pins        0          73           73
+ring and other ports   1          3            51
+scan data              382        400          467
+other                  79         87           110
+total                  462        563          702
+====================== ========== ============ ======
+
+The final layout's one reset cell (``hold8882``, a ``sg13g2_buf_1`` from the
+ECO) sat on ``rst_n`` ahead of 31 ``RESET_B`` pins, ``live_s4`` among them.
+377 of the 382 scan data cells sat on chain links from a free-running flop
+into a flop behind a clock gate: the gated branches arrived 0.105 ns later
+on average at the fast corner, and the chains, ordered by location only,
+stepped 441 times from one to the other.
+
+Release 1.5's reset network was 57 ``sg13g2_buf_1`` at depths 1 to 6, built
+by repair from the pin. On its placed database the insertion from the pin
+read 0.551 to 3.325 ns (slow) and 0.274 to 1.440 ns (fast), with recovery
++0.073 ns (slow) and removal +0.312 ns (fast).
+
+First trial
+-----------
+
+The first trial built the partition from the new RTL through its final
+database and the top on its views. The reset tree stage of the flow
+(``flow/reset_tree.tcl``, in the placement stage) removed the 50
+``sg13g2_buf_1`` that repair had built and placed the release register at
+the centre of the 310 ``RESET_B`` pins:
+
+================== ===================== ============================
+Level of the tree  Cells                 Placed at
+================== ===================== ============================
+root               1 ``sg13g2_buf_16``   centre of all loads
+branch             5 ``sg13g2_buf_8``    centre of each unit region
+middle             4 ``sg13g2_buf_8``    regions of more than 8 leaves
+leaf               41 ``sg13g2_buf_4``   centre of at most 8 loads
+================== ===================== ============================
+
+The regions were the back end (57 loads), BIST (29), gradient (51),
+compositor (86) and interpolator (87). After the clock tree the insertion
+from the release register read 0.802 to 1.646 ns (slow) and 0.331 to 0.891
+ns (fast), recovery +5.113 ns (slow) and removal +0.552 ns (fast). In shift
+the tree stage timed ``rst_n`` to the farthest ``RESET_B``
+(``u_back/u_classify/valid_pipe[0]``) at 2.369 ns (slow) and 1.245 ns (fast)
+with recovery, against the bound of 5.900 ns at 8.0 ns.
+
+The tree stage first added 304 hold cells (SRAM 55, scan 59, port 48,
+other 142). The scan chains already stitched the gated flops ahead of the
+free-running ones, which took the scan class from 382 to 59. The clock tree
+showed the rest:
+
+- The slew repair had put a repeater on the clock port buffer's net ahead of
+  the far roots only, so the root of the 1,378 free-running registers
+  ran 0.1 ns early at the fast corner against every gated branch and every
+  SRAM.
+- The stage read the constraints before that repair, so port delays
+  counted from a mean clock arrival 0.06 ns (fast) and 0.15 ns (slow) too
+  early.
+
+With the root behind the repeater and the constraints read again after the
+last change to the tree, the tree stage added 143 (SRAM 0, scan 58, port
+48, other 37). Setup repair worked to 0.50 ns at the tree stage and global
+route, the target slack at 8.0 ns, where release 1.5 used 0.10 ns, and to
+0.45 ns in the ECO (0.20 ns).
+
+==================================== =========== =========== ===========
+Partition at 8.0 ns, slow corner     Release 1.5 First trial Second trial
+==================================== =========== =========== ===========
+global route, repaired               +0.288      +0.516      +0.484
+routed, before the ECO               +0.559      +0.237
+final                                +0.149      +0.563
+==================================== =========== =========== ===========
+
+The first trial's worst path before the ECO was a compositor path,
+``u_back/u_composite/share_s8[3]`` to ``opacity_s9[14]``, through an
+``sg13g2_xnor2_1`` driving 0.120 pF at a 1.54 ns transition; the ECO's
+repair recovered it. On the final layout the worst path is the same pair
+at +0.563 ns, the worst reset recovery is +2.34 ns (the release register
+from the pin) and +5.20 ns in the tree, and the worst removal in the tree is
++0.47 ns at the fast corner.
+
+Sign-off at 120 MHz, without ``--record``:
+
+=========================== ============== ================= =================
+Figure                      Release 1.5    First trial       Change
+=========================== ============== ================= =================
+``vrc_pipe`` setup, hold    +0.300, +0.081 +0.837, +0.083    +0.537, +0.002
+``vrc_pipe`` power, IR      80.01 mW,      80.75 mW, 0.138%  +0.74 mW
+                            0.204%
+``vrc_pipe`` placed cells,  21,559,        21,188,           -371 cells
+cell area                   468,674 um2    464,575 um2
+``vrc_core`` setup, hold    +0.704, +0.034 +0.816, +0.068    +0.112, +0.034
+``vrc_core`` power, IR      331.22 mW,     334.16 mW, 0.827%
+                            0.799%
+=========================== ============== ================= =================
+
+``vrc_pipe`` passed every check but ``record``, which listed the new figure
+``max_delays_ns`` (6.233 ns, the shift bound on ``rst_n``). ``vrc_core``
+failed three: ``record`` and ``levels`` for the same reason, and
+``parasitics``, where one net of a top spare cluster, the tie-high net
+``spare_14_one`` (12 pins), was extracted as two unconnected parts, the tie
+with three ``sg13g2_mux2_1`` pins and a flop's ``RESET_B`` with the
+``nand2`` and ``o21ai`` pins. LVS passed in the same run. This is the split
+seen once before on a partition spare tie net, whose cause was not found.
+
+The final layout held 243 hold cells by class: reset 1, SRAM 21, port 52,
+scan 117, other 52. The reset cell sat on the ``rst_n`` pin ahead of the
+release register. Its removal from the pin read +0.03 ns routed, under the
+ECO's hold margin of 0.08 ns.
+
+Second trial
+------------
+
+The second trial changed the tree stage only, from the first trial's
+placement:
+
+- The branches are balanced from measured arrivals after the slew repair.
+  Delay buffers whose branches all run late are taken out, delay buffers
+  go ahead of clock gates that run early, and the delay buffer above a
+  group of branches still off the mean is resized.
+- The registers that capture input ports with less than the hold margin,
+  and the release register, are clocked ahead of the mean from a tap of
+  their own (``port_clock_advance``, 0.08 ns at the fast corner), because
+  every port's minimum delay counts from the mean.
+
+At the tree stage the balance took out 3 delay buffers, put 4 ahead of
+the compositor's and the shader's early gates, and resized 1. The tap
+clocked 48 registers 0.091 ns ahead of the mean, and the worst clock pin
+transition read 0.245 ns against the target of 0.304 ns. The tree stage
+added 19 hold cells: SRAM 0, reset 0, scan 11 (budget 10), port 3 (4) and
+other 5 (10). Global route read +0.050 ns before repair and +0.484 ns after
+it.
+
+Left open
+---------
+
+- No release run: release 1.6 is not signed off.
+- The scan data class is one cell over its budget at the second trial's
+  tree stage. Seven of the cells sit on the early input registers' own scan
+  links.
+- The top's sign-off failed its parasitics check on ``spare_14_one`` in the
+  first trial.
+- ``verify-views-flat``, ``verify-flat-sta`` and the other own checks were
+  not run on either trial.
+- The metal-only trial was not redrafted.

@@ -57,6 +57,8 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 Release 1.5 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 2e56504, with every own check of that run passing (runs/release_1_5.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
 
+Release 1.6 is in progress and not signed off (runs/release_1_6.rst). Each partition now releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair. The tree stage counts hold cells by endpoint class against a budget per class, and the partition's shift constraints bound `rst_n` to every register it resets. On its first trial the partition signed off at 120 MHz with +0.837 ns of setup slack (release 1.5: +0.300 ns), and the top failed only sign-off's parasitics check, on one spare tie net extracted in two parts, and the record of the new shift bound. No release run, 125 MHz sign-off or own check has been run on the new design yet.
+
 Closed in release 1.5:
 
 - Tie cells are shared after global placement, at most 8 loads a tie (`flow/tie_merge.tcl`), and the floorplan counts one tie per eight pins. The partition's ties fall from 4,892 to 884 (135 of them on SRAM pins), its cell area from 497,933 to 468,674 um2, and the chip's placed cells from 109,852 to 93,910, against the estimate of about 80,000. The floorplan check counts every tie's loads and net length by class (logic 100 um, SRAM pins 110 um) and is shown refusing a tie with 12 loads (`make check-cases-pipe`, in CI).
