@@ -4,6 +4,7 @@
 # OPENROAD, TIME and PYTHON_EXE it uses.
 
 KLAYOUT ?= klayout
+SPLIT_WIRES := flow/split_wires.tcl flow/split_check.tcl
 PIPE_BACKEND := flow/common.tcl flow/timing.tcl flow/reset_tree.tcl flow/vrc_pipe/settings.tcl flow/vrc_pipe/backend.tcl
 
 .PHONY: cts-pipe groute-pipe route-pipe eco-pipe final-pipe gds-pipe views-pipe-final backend-pipe
@@ -26,21 +27,21 @@ $(PIPE_DIR)/5_groute.odb: $(PIPE_DIR)/4_cts.odb $(call content,pipe-groute,flow/
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(PIPE_DIR)/5_groute.log
 
 # Fill and detailed route
-$(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/5_groute.odb $(call content,pipe-route,flow/route.tcl $(PIPE_BACKEND))
+$(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/5_groute.odb $(call content,pipe-route,flow/route.tcl $(SPLIT_WIRES) $(PIPE_BACKEND))
 	$(PIPE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PIPE_DIR)/5_route.log
 
 # Post-route repair on the extracted layout, then a round that only resizes,
 # on the first round's extracted layout: the first round's reroute can
 # lengthen the wires of nearby paths (release 1.2 run: 0.47 ns on one
 # compositor path)
-$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb $(call content,pipe-eco,flow/eco.tcl flow/route.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/5_route.odb $(call content,pipe-eco,flow/eco.tcl flow/route.tcl $(SPLIT_WIRES) $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) ECO_EXTRACT=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco.log
 
-$(PIPE_DIR)/5_eco2.odb: $(PIPE_DIR)/5_eco.odb $(call content,pipe-eco2,flow/eco.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(PIPE_DIR)/5_eco2.odb: $(PIPE_DIR)/5_eco.odb $(call content,pipe-eco2,flow/eco.tcl $(SPLIT_WIRES) $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) ECO_SOURCE=5_eco ECO_TARGET=5_eco2 ECO_SIZING_ONLY=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PIPE_DIR)/5_eco2.log
 
 # Final database, netlist, parasitics and extracted timing
-$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_eco2.odb $(call content,pipe-finish,flow/finish.tcl $(PIPE_BACKEND) $(PIPE_SDC))
+$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/5_eco2.odb $(call content,pipe-finish,flow/finish.tcl $(SPLIT_WIRES) $(PIPE_BACKEND) $(PIPE_SDC))
 	$(PIPE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PIPE_DIR)/6_final.log
 
 # The database that sign-off reads

@@ -33,20 +33,20 @@ $(CORE_DIR)/5_groute.odb: $(CORE_DIR)/4_cts.odb $(call content,core-groute,flow/
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/global_route.tcl 2>&1 | tee $(CORE_DIR)/5_groute.log
 
 # Fill and detailed route
-$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_groute.odb $(call content,core-route,flow/route.tcl $(CORE_BACKEND))
+$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_groute.odb $(call content,core-route,flow/route.tcl $(SPLIT_WIRES) $(CORE_BACKEND))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(CORE_DIR)/5_route.log
 
 # Post-route repair on the extracted layout
-$(CORE_DIR)/5_eco.odb: $(CORE_DIR)/5_route.odb $(call content,core-eco,flow/eco.tcl flow/route.tcl $(CORE_BACKEND) $(CORE_SDC))
+$(CORE_DIR)/5_eco.odb: $(CORE_DIR)/5_route.odb $(call content,core-eco,flow/eco.tcl flow/route.tcl $(SPLIT_WIRES) $(CORE_BACKEND) $(CORE_SDC))
 	$(CORE_ENV) ECO_EXTRACT=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco.log
 
 # A round that only resizes, on the first round's extracted layout, as in the
 # partition's back end
-$(CORE_DIR)/5_eco2.odb: $(CORE_DIR)/5_eco.odb $(call content,core-eco2,flow/eco.tcl $(CORE_BACKEND) $(CORE_SDC))
+$(CORE_DIR)/5_eco2.odb: $(CORE_DIR)/5_eco.odb $(call content,core-eco2,flow/eco.tcl $(SPLIT_WIRES) $(CORE_BACKEND) $(CORE_SDC))
 	$(CORE_ENV) ECO_SOURCE=5_eco ECO_TARGET=5_eco2 ECO_SIZING_ONLY=1 $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORE_DIR)/5_eco2.log
 
 # Final database, netlist, parasitics and extracted timing
-$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_eco2.odb $(call content,core-finish,flow/finish.tcl $(CORE_BACKEND) $(CORE_SDC))
+$(CORE_DIR)/6_final.odb: $(CORE_DIR)/5_eco2.odb $(call content,core-finish,flow/finish.tcl $(SPLIT_WIRES) $(CORE_BACKEND) $(CORE_SDC))
 	$(CORE_ENV) FINAL_SOURCE=$< $(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(CORE_DIR)/6_final.log
 
 # The database that sign-off reads, once the partition pins are seen protected

@@ -13,6 +13,7 @@ source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 source $::env(FLOW_DIR)/reset_tree.tcl
 source $::env(FLOW_DIR)/decap.tcl
+source $::env(FLOW_DIR)/split_wires.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -293,6 +294,9 @@ set named [count_named {hold ANTENNA}]
 puts "eco: hold cells [dict get $named hold], antenna diodes [dict get $named ANTENNA]"
 set decap [decap_counts]
 puts "eco: [dict get $decap sg13g2_decap_8] sg13g2_decap_8, [dict get $decap sg13g2_decap_4] sg13g2_decap_4, [format %.3f [decap_nf $decap]] nF"
+
+# Rewrite the wires that extraction would split
+repair_split_wires $target.wires.odb
 
 save_stage $target.odb
 

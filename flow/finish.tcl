@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
+source $::env(FLOW_DIR)/split_wires.tcl
 
 set source_odb [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$build_dir/5_route.odb"}]
 require_file $source_odb
@@ -11,6 +12,10 @@ read_libraries
 read_db $source_odb
 global_connect
 check_supply_pins
+
+# Rewrite the wires that extraction would split, in case the source stage
+# left one
+repair_split_wires $build_dir/6_final.wires.odb
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches
@@ -28,6 +33,13 @@ write_verilog -remove_cells $physical $build_dir/6_final.v
 
 # Extract every corner
 write_corner_spefs $build_dir/6_final {slow typ fast}
+
+# Fail on a net that the extraction split
+set split [split_nets]
+if {[llength $split] > 0} {
+  fail "[llength $split] nets extracted in parts: [join $split {, }]"
+}
+puts "finish: every routed net extracted whole"
 
 # Time the extracted layout at the slow and fast corners, with the
 # constraints read after the parasitics as at sign-off

@@ -12,7 +12,7 @@ METAL_PIPE_START ?= $(PIPE_DIR)/final.odb
 METAL_CORE_START ?= $(CORE_DIR)/final.odb
 METAL_PIPE_PATCH ?= eco/vrc_pipe_trial.patch
 METAL_CORE_PATCH ?= eco/vrc_core_trial.patch
-METAL_STAGE := flow/metal_eco.tcl
+METAL_STAGE := flow/metal_eco.tcl $(SPLIT_WIRES)
 
 .PHONY: metal-trial-pipe metal-trial-core metal-trial
 metal-trial: metal-trial-pipe metal-trial-core

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 source $::env(FLOW_DIR)/reset_tree.tcl
+source $::env(FLOW_DIR)/split_wires.tcl
 
 set start_odb $::env(METAL_START)
 set patch_file $::env(METAL_PATCH)
@@ -368,6 +369,9 @@ check_supply_pins
 set markers [detailed_route_num_drvs]
 puts "metal: $markers router violations, $antennas antenna violations, [llength $diodes_used] cluster diodes used"
 
+# Rewrite the wires that extraction would split
+repair_split_wires $build_dir/final.wires.odb
+
 # Write the database and the DEF before extraction, which drops the
 # router's patches, then the netlist
 write_db $build_dir/final.odb
@@ -414,6 +418,13 @@ def_wire_lengths $build_dir/final.def [lsort [dict keys $touched]]
 
 # Time the extracted layout at the slow and fast corners
 write_corner_spefs $build_dir/final {slow typ fast}
+
+# Fail on a net that the extraction split
+set split [split_nets]
+if {[llength $split] > 0} {
+  fail "[llength $split] nets extracted in parts: [join $split {, }]"
+}
+puts "metal: every routed net extracted whole"
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final_$corner.spef
 }

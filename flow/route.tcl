@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/$design/settings.tcl
 source $::env(FLOW_DIR)/$design/backend.tcl
 source $::env(FLOW_DIR)/reset_tree.tcl
 source $::env(FLOW_DIR)/decap.tcl
+source $::env(FLOW_DIR)/split_wires.tcl
 
 require_file $build_dir/5_groute.odb
 read_libraries
@@ -40,6 +41,9 @@ puts "route: $markers router violations, $antennas antenna violations"
 set decap [decap_counts]
 puts "route: [dict get $decap sg13g2_decap_8] sg13g2_decap_8, [dict get $decap sg13g2_decap_4] sg13g2_decap_4, [format %.3f [decap_nf $decap]] nF"
 report_design_area
+
+# Rewrite the wires that extraction would split
+repair_split_wires $build_dir/5_route.wires.odb
 
 save_stage $build_dir/5_route.odb
 
