@@ -563,9 +563,10 @@ run that covers each fault.
        flat). On the first release 1.6 trial the tree stage reads
        ``rst_n`` in shift at 2.359 ns (slow) and 1.241 ns (fast) with
        recovery against 5.900 ns, and sign-off of ``vrc_pipe`` times the
-       bound (6.233 ns at 8.333 ns). ``verify-views-flat`` and
-       ``verify-flat-sta`` on the new layouts at both grades are not run
-       yet
+       bound (6.233 ns at 8.333 ns); the second trial's views give the
+       delay as 2.269 ns (slow) and 0.912 ns (fast) with recovery.
+       ``verify-views-flat`` and ``verify-flat-sta`` on the new layouts at
+       both grades are not run yet
    * - R34
      - One budget of about 400 hold cells cannot be met by removing reset
        removal alone: release 1.5 added 462 at the tree stage, 0 of them on
@@ -586,4 +587,7 @@ run that covers each fault.
        other). On the first release 1.6 trial: 0/55/48/59/142 at the tree
        stage, 0/0/48/58/37 with the port repeater fix, and 1/21/52/117/52
        on its final layout, the one reset cell on the release register's
-       removal from the pin. The second trial is in runs/release_1_6.rst
+       removal from the pin. On the second trial, with the branches
+       balanced and the early tap: 0/0/3/11/5 at the tree stage (scan one
+       over its budget), 0/33/7/16/17 after global route and 0/37/12/69/88
+       on the final layout (runs/release_1_6.rst)

@@ -98,8 +98,8 @@ route, the target slack at 8.0 ns, where release 1.5 used 0.10 ns, and to
 Partition at 8.0 ns, slow corner     Release 1.5 First trial Second trial
 ==================================== =========== =========== ===========
 global route, repaired               +0.288      +0.516      +0.484
-routed, before the ECO               +0.559      +0.237
-final                                +0.149      +0.563
+routed, before the ECO               +0.559      +0.237      +0.786
+final                                +0.149      +0.563      +0.806
 ==================================== =========== =========== ===========
 
 The first trial's worst path before the ECO was a compositor path,
@@ -131,8 +131,8 @@ failed three: ``record`` and ``levels`` for the same reason, and
 ``parasitics``, where one net of a top spare cluster, the tie-high net
 ``spare_14_one`` (12 pins), was extracted as two unconnected parts, the tie
 with three ``sg13g2_mux2_1`` pins and a flop's ``RESET_B`` with the
-``nand2`` and ``o21ai`` pins. LVS passed in the same run. This is the split
-seen once before on a partition spare tie net, whose cause was not found.
+``nand2`` and ``o21ai`` pins. LVS passed in the same run. The cause is in *Split spare tie nets*,
+below.
 
 The final layout held 243 hold cells by class: reset 1, SRAM 21, port 52,
 scan 117, other 52. The reset cell sat on the ``rst_n`` pin ahead of the
@@ -155,22 +155,100 @@ placement:
   every port's minimum delay counts from the mean.
 
 At the tree stage the balance took out 3 delay buffers, put 4 ahead of
-the compositor's and the shader's early gates, and resized 1. The tap
-clocked 48 registers 0.091 ns ahead of the mean, and the worst clock pin
-transition read 0.245 ns against the target of 0.304 ns. The tree stage
-added 19 hold cells: SRAM 0, reset 0, scan 11 (budget 10), port 3 (4) and
-other 5 (10). Global route read +0.050 ns before repair and +0.484 ns after
-it.
+the compositor's and the shader's early gates (the compositor's ``s9`` gate
+ran 0.095 ns early at the fast corner) and resized 6. The tap clocked 48
+registers 0.091 ns ahead of the mean, and the worst clock pin transition
+read 0.245 ns against the target of 0.304 ns. The tree stage added 19 hold
+cells:
+
+====================== ====== ========== ============ ======
+Class                  Budget Tree stage Global route Final
+====================== ====== ========== ============ ======
+reset removal          0      0          0            0
+SRAM input pins        0      0          33           37
+ring and other ports   4      3          7            12
+scan data              10     11         16           69
+other                  10     5          17           88
+total                  24     19         73           206
+====================== ====== ========== ============ ======
+
+Global route read +0.050 ns before repair and +0.484 ns after it, the
+routed layout +0.786 ns before the ECO, and the final layout +0.806 ns at
+8.0 ns (slow corner), so the ECO's two rounds left setup where routing
+left it. The worst path on the final layout runs from the input
+``tbl_read`` into ``u_back/u_classify/u_table/ren_q``. The worst reset
+recovery is +2.66 ns, the release register's from the pin, and +5.56 ns in
+the tree. Removal is +0.19 ns at the release register and at least +0.34 ns
+in the tree at the fast corner, with no hold cell on either. The views give
+the test-mode reset delay from the pin to ``u_back/u_classify/valid_pipe[0]``
+as 2.269 ns (slow), 1.399 ns (typical) and 0.912 ns (fast) with recovery.
+
+Sign-off of the second trial at 120 MHz, without ``--record``:
+
+=========================== ============== ================= =================
+Figure                      Release 1.5    Second trial      Change
+=========================== ============== ================= =================
+``vrc_pipe`` setup, hold    +0.300, +0.081 +0.958, +0.055    +0.658, -0.026
+``vrc_pipe`` power, IR      80.01 mW,      80.82 mW, 0.126%  +0.81 mW
+                            0.204%
+``vrc_pipe`` placed cells,  21,559,        21,167,           -392 cells
+cell area                   468,674 um2    464,232 um2
+``vrc_pipe`` port skew                     0.442 ns          (0.162 ns in the
+                                                             first trial)
+``vrc_core`` setup, hold    +0.704, +0.034 +0.746, +0.062    +0.042, +0.028
+``vrc_core`` power, IR      331.22 mW,     334.42 mW, 0.827%
+                            0.799%
+=========================== ============== ================= =================
+
+``vrc_pipe`` again passed every check but ``record``. The port registers
+now lie up to 0.442 ns from the mean clock arrival, against the 0.5 ns that
+sign-off allows a level with macros, because the input registers are
+clocked early on their tap. ``vrc_core`` failed ``record``, ``levels`` and
+``parasitics`` as in the first trial, now on the spare tie net
+``spare_10_one``.
+
+The second trial's final partition is drawn in
+``release_1_6_trial_vrc_pipe_final.png`` (``scripts/layout_dump.tcl`` and
+``scripts/layout_image.py`` on its ``final.odb``).
+
+Split spare tie nets
+--------------------
+
+Both tops extracted one spare tie net in two parts, with LVS clean. The
+cause is in the installed OpenROAD's wire ordering, which extraction runs
+first. The router writes every segment, via and patch of a net as a path of
+its own, joined to the others by geometry only. Where four segment ends of
+a net and a pin via meet at one point, as at an ``sg13g2_o21ai_1`` of a
+spare cluster with its three inputs tied, some orders of those paths lose
+the joint (12 of the 120 orders of the five shapes, none of any four), and
+the net is extracted as two networks with no resistor between them.
+Release 1.5's top held the same point on ``spare_04_one`` and passed by the
+order alone.
+
+The route, ECO, finishing and metal-only stages now check each saved
+database with an extraction in a session of their own, write a split net's
+paths reversed and then shuffled until it extracts whole, and the finishing
+stage fails on a split net that remains (``flow/split_wires.tcl``). On a
+copy of the second trial's top, the finishing stage rewrote ``spare_10_one``
+once (``wires: path order 1 of the rewritten nets leaves 0 split``), and
+sign-off's ``parasitics``, ``routing`` and ``antenna`` checks passed on it.
+On the first trial's top the same repair rewrote ``spare_14_one`` and the
+three checks passed. No partition database of either trial held a split
+net. Neither trial's layout was rebuilt with the repair in its flow.
 
 Left open
 ---------
 
-- No release run: release 1.6 is not signed off.
+- No release run: release 1.6 is not signed off, and the 125 MHz
+  sign-offs, ``--release``, ``make handoff``, the own checks
+  (``verify-views-flat`` and ``verify-flat-sta`` in shift among them) and
+  the metal-only trial were not run on the new design. The metal-only
+  patches were not redrafted. The partition's patch names cells and nets
+  that the second trial's final database still holds.
 - The scan data class is one cell over its budget at the second trial's
-  tree stage. Seven of the cells sit on the early input registers' own scan
-  links.
-- The top's sign-off failed its parasitics check on ``spare_14_one`` in the
-  first trial.
-- ``verify-views-flat``, ``verify-flat-sta`` and the other own checks were
-  not run on either trial.
-- The metal-only trial was not redrafted.
+  tree stage (11 against 10). Seven of the cells sit on the early input
+  registers' own scan links.
+- The partition's port registers lie within 0.442 ns of the mean, 0.058 ns
+  inside sign-off's allowance.
+- The repair of split wires was shown on copies of the two trials' tops
+  only.

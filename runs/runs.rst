@@ -85,14 +85,16 @@ vrc_core  release 1.5 2e56504, final, 120 MHz           +0.704    0.000     +0.0
 vrc_core  release 1.5 2e56504, final, 125 MHz           +0.371    0.000     +0.034    0         0          149,410        Release 1.5 run
 vrc_pipe  first 1.6 trial, final, 120 MHz                +0.837    0.000     +0.083    0         0          464,575        Release 1.6 runs
 vrc_core  first 1.6 trial, final, 120 MHz (b)            +0.816    0.000     +0.068    0         0          149,298        Release 1.6 runs
+vrc_pipe  second 1.6 trial, final, 120 MHz               +0.958    0.000     +0.055    0         0          464,232        Release 1.6 runs
+vrc_core  second 1.6 trial, final, 120 MHz (b)           +0.746    0.000     +0.062    0         0          149,381        Release 1.6 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
 0.5 ns allowed. The release 1.5 trials' figures are at 8.0 ns from the
 flow's repaired global route; the other release 1.5 rows are sign-off's,
 the two reruns' at 120 MHz without ``--record``. (b) SIGNOFF FAIL:
-sign-off extracted the top spare tie net ``spare_14_one`` in two parts
-(*Release 1.6 runs*).
+sign-off extracted one top spare tie net in two parts, ``spare_14_one``
+and ``spare_10_one`` (*Release 1.6 runs*, *Split spare tie nets*).
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad

@@ -57,7 +57,7 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 Release 1.5 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 2e56504, with every own check of that run passing (runs/release_1_5.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
 
-Release 1.6 is in progress and not signed off (runs/release_1_6.rst). Each partition now releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair. The tree stage counts hold cells by endpoint class against a budget per class, and the partition's shift constraints bound `rst_n` to every register it resets. On its first trial the partition signed off at 120 MHz with +0.837 ns of setup slack (release 1.5: +0.300 ns), and the top failed only sign-off's parasitics check, on one spare tie net extracted in two parts, and the record of the new shift bound. No release run, 125 MHz sign-off or own check has been run on the new design yet.
+Release 1.6 is in progress and not signed off (runs/release_1_6.rst). Each partition now releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair. The tree stage counts hold cells by endpoint class against a budget per class and balances the clock branches from measured arrivals, and the partition's shift constraints bound `rst_n` to every register it resets. On the second trial the tree stage added 19 hold cells (release 1.5: 462), and the partition signed off at 120 MHz with +0.958 ns of setup slack (release 1.5: +0.300 ns) and +0.806 ns at 8.0 ns in the flow's own timing, except for the record of the new shift bound. Both trials' tops failed sign-off's parasitics check on one spare tie net that the installed OpenROAD's wire ordering splits. The flow now rewrites such a net's wire in another order, which passed the check on copies of both tops. No release run, 125 MHz sign-off or own check has been run on the new design yet.
 
 Closed in release 1.5:
 
