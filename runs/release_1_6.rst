@@ -247,7 +247,16 @@ Left open
   that the second trial's final database still holds.
 - The scan data class is one cell over its budget at the second trial's
   tree stage (11 against 10). Seven of the cells sit on the early input
-  registers' own scan links.
+  registers' own scan links. A tree-stage trial on a copy of the flow,
+  from the second trial's power grid on 8 threads, stitched the 109 flops
+  whose data input comes from an input port through buffers after the
+  free-running ones, at the end of the chains. Its tree stage added 11 hold
+  cells, every class within its budget (SRAM 0, reset 0, scan 5, port 2,
+  other 4), but ``u_back/table_pipe[0]`` was left off the early tap (47
+  registers), so a hold cell went back onto ``tbl_read`` and setup after
+  repair read +0.085 ns (+0.601 ns before it). The tap should take the
+  input registers by structure, as the stitching does, before that order
+  is adopted.
 - The partition's port registers lie within 0.442 ns of the mean, 0.058 ns
   inside sign-off's allowance.
 - The repair of split wires was shown on copies of the two trials' tops
