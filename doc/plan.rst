@@ -792,7 +792,9 @@ The flow removes these causes at the tree stage:
 
 - The scan chains are stitched with the flops behind clock gates ahead of
   the free-running ones, so a chain steps between the two once, from gated
-  to free-running, where the capture clock is early. The scan wiring grows
+  to free-running, where the capture clock is early. The free-running flops
+  that capture an input port through buffers alone come last, so that the
+  registers clocked early (below) link mostly among themselves. The scan wiring grows
   from about 85 to 104 mm (estimate, on release 1.5's placement).
 - The slew repair's repeater on the clock port buffer's net drives every
   root there, and the constraints are read again after the last change to
@@ -801,11 +803,17 @@ The flow removes these causes at the tree stage:
   corner. A delay buffer whose branches all run late is taken out, delay
   buffers are put ahead of a clock gate that runs early, and the delay
   buffer above a group of branches still off the mean is resized.
-- The registers that capture input ports with less than the hold margin,
-  and the release register, whose removal from ``rst_n`` is a port's hold
-  check, are clocked 0.08 ns ahead of the mean at the fast corner from a
-  tap of their own, because every port's minimum delay of 0.0 ns counts
-  from the mean.
+- Registers that capture input ports are clocked ahead of the mean from a
+  tap of their own, because every port's minimum delay of 0.0 ns counts from
+  the mean. A candidate captures an input port through buffers alone, or
+  misses the hold margin from one. It is taken when its hold slack from its
+  ports lies within the margin plus the advance (0.06 + 0.08 ns) and every
+  path that it launches, scan links aside, keeps that much hold slack, since
+  the advance comes off those paths. A candidate whose launched paths lack
+  it stays on its branch, and hold repair serves its port instead. The
+  release register, whose removal from ``rst_n`` is a port's hold check, is
+  always taken. The latest register on the tap is clocked at least 0.08 ns
+  ahead of the mean at the fast corner.
 
 Timing views
 ============

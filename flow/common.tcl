@@ -238,3 +238,33 @@ proc row_area {} {
   }
   return [expr {$area / pow([[ord::get_db_block] getDefUnits], 2)}]
 }
+
+# Tell whether a flop's data input comes from an input port through buffers
+# alone. Scan stitching puts these flops at the end of their chains, and the
+# tree stage clocks them early from a tap of their own: both take the same set.
+proc captures_input {inst} {
+  set iterm [$inst findITerm D]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}

@@ -442,19 +442,55 @@ dict for {name offset} $before {
 }
 puts "cts: $removed delay buffers taken out, $inserted put ahead of early clock gates, $resized resized"
 
-# Find the registers that capture input ports with too little hold margin.
-# Every port's minimum delay counts from the mean clock arrival, so that a
-# register clocked at the mean keeps only its data path.
+# Choose the registers to clock early. A candidate captures an input port
+# through buffers alone (the set that scan stitching puts at the end of its
+# chains) or misses the hold margin from an input port. Every port's minimum
+# delay counts from the mean clock arrival, so that a register clocked at the
+# mean keeps only its data path. The advance helps a candidate whose hold
+# slack from its ports lies within the advance of the margin, and costs each
+# path that it launches the same advance: a candidate is taken when its
+# launched paths, other than scan links, keep the margin after the advance.
+# One that does not stays on its branch, and hold repair serves its port.
 read_flow_constraints
-set port_clocks {}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![captures_input $inst]} continue
+  dict set candidates [$inst getName] $inst
+}
 foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $hold_margin \
                 -group_path_count 10000 -endpoint_path_count 1] {
   set pin [sta::sta_to_db_pin [get_property $path endpoint]]
   if {$pin eq "NULL" || [[$pin getMTerm] getName] ni {D SCD}} continue
-  set clock [[$pin getInst] findITerm CLK]
-  if {$clock eq "NULL" || [clock_branch $clock] ne "port" || $clock in $port_clocks} continue
+  dict set candidates [[$pin getInst] getName] [$pin getInst]
+}
+set window [expr {$hold_margin + $port_clock_advance}]
+set port_clocks {}
+set kept 0
+set unneeded 0
+dict for {name inst} $candidates {
+  set clock [$inst findITerm CLK]
+  if {[clock_branch $clock] ne "port"} continue
+  set in_paths [find_timing_paths -from [all_inputs] -to [concat [sta_pin [$inst findITerm D]] [sta_pin [$inst findITerm SCD]]] -path_delay min -scenes fast \
+    -group_path_count 1]
+  if {[llength $in_paths] == 0 || [set in_slack [get_property [lindex $in_paths 0] slack]] >= $window} {
+    incr unneeded
+    continue
+  }
+  set out_slack 1e9
+  foreach path [find_timing_paths -from [sta_pin $clock] -path_delay min -scenes fast -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    if {[string match */SCD [get_full_name [get_property $path endpoint]]]} continue
+    set out_slack [expr {min($out_slack, [get_property $path slack])}]
+  }
+  if {$out_slack < $window} {
+    puts [format "cts: %s kept on its branch: %.3f ns of hold from its ports, %.3f ns on the paths it launches" \
+      $name $in_slack $out_slack]
+    incr kept
+    continue
+  }
   lappend port_clocks $clock
 }
+puts "cts: [dict size $candidates] candidates for the early tap, [llength $port_clocks] taken, $unneeded with hold to spare, $kept kept for the paths they launch"
 
 # Take the release register as well, because its removal from the rst_n pin
 # is an input port's hold check. Routing left it +0.03 ns on the first trial,
@@ -474,7 +510,9 @@ if {[info exists reset_tree_groups]} {
 # trunk, with its root at their centre. The tap is taken from the deepest net
 # of their clock path that still has room for a load, through a delay buffer
 # beside that net's driver so that the net's other loads keep their arrival,
-# and more delay buffers are added down to the advance.
+# and more delay buffers are added down to the advance. Counted from the
+# latest of them instead of their mean, the advance came to 0.096 ns, and
+# the tap's early end then took 29 hold cells on the paths it launches.
 if {[llength $port_clocks] > 0} {
   set x_sum 0
   set y_sum 0
@@ -610,7 +648,10 @@ report_stage_timing "tree, before repair" $build_dir/4_cts_before
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold repair keeps the setup margin: on a trial it put a delay cell on the
+# table read port, ahead of the register that needed it and of the address
+# registers whose setup path was the partition's worst (+0.083 ns after).
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 detailed_placement
 
 # The legalizations of this stage can move a spare cluster's cells, and with

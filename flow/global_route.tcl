@@ -28,7 +28,8 @@ if {$setup_worst < $global_route_setup_limit} {
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold repair keeps the setup margin, as at the tree stage
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_groute_repair_congestion.rpt
 

@@ -94,7 +94,9 @@ proc port_net {block name} {
 # gated_first, the flops behind clock gates come ahead of the free-running
 # ones: the gated branches arrive later at the fast corner, so a link from a
 # free-running flop into a gated one needs a hold cell. In this order a single
-# link steps between the two, from gated to free-running.
+# link steps between the two, from gated to free-running. The free-running
+# flops that capture input ports come last: the tree stage clocks them early,
+# so that only the chain's last link leaves them.
 proc stitch_chains {chains_per_clock band_height never_last {first_chain 0} {gated_first 0}} {
   set block [ord::get_db_block]
   set band [dbu $band_height]
@@ -127,17 +129,20 @@ proc stitch_chains {chains_per_clock band_height never_last {first_chain 0} {gat
     }
     set ordered {}
     set free {}
+    set inputs {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       set inst [lindex $item 2]
-      if {$gated_first && ![behind_gate [$inst findITerm CLK]]} {
+      if {$gated_first && ![behind_gate [$inst findITerm CLK]] && [captures_input $inst]} {
+        lappend inputs $inst
+      } elseif {$gated_first && ![behind_gate [$inst findITerm CLK]]} {
         lappend free $inst
       } else {
         lappend ordered $inst
       }
     }
     if {$gated_first} {
-      puts "scan: $clock has [llength $ordered] flops behind clock gates, stitched ahead of [llength $free] free-running"
-      set ordered [concat $ordered $free]
+      puts "scan: $clock has [llength $ordered] flops behind clock gates, stitched ahead of [llength $free] free-running and [llength $inputs] on input ports"
+      set ordered [concat $ordered $free $inputs]
     }
 
     # Cut into equal chains and connect them
