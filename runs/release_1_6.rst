@@ -236,6 +236,56 @@ On the first trial's top the same repair rewrote ``spare_14_one`` and the
 three checks passed. No partition database of either trial held a split
 net. Neither trial's layout was rebuilt with the repair in its flow.
 
+Early tap and scan order
+------------------------
+
+Four tree-stage trials on copies of the flow, from the second trial's power
+grid on 8 threads (global placement, tie sharing, detailed placement and
+the tree stage), settled how the input registers are stitched and which of
+them the tree stage clocks early. Each stitched the 109 free-running flops
+whose data input comes from an input port through buffers alone at the end
+of their chains, after the other free-running flops.
+
+=================================== ============ ===== ==========
+Tap (registers taken)               Hold cells   Total Setup, ns
+=================================== ============ ===== ==========
+second trial, for reference: by     0/0/3/11/5   19    +0.601
+hold slack from ports (48), chains
+ordered by location
+by hold slack from ports (47)       0/0/2/5/4    11    +0.085
+every input-capturing flop (93)     0/0/3/5/12   20    +0.607
+by need, advance counted from the   0/0/3/8/29   40    +0.599
+tap's latest register (45)
+by need, hold repair keeping the    0/0/4/5/3    12    +0.600
+setup margin (45), the release's
+=================================== ============ ===== ==========
+
+Hold cells are counted by class (reset, SRAM, port, scan, other) at the tree
+stage, and setup is the worst slack at the slow corner at 8.0 ns after the
+tree stage's repair. The four trials stitched the input-capturing flops last;
+the second trial did not.
+
+- Taken by hold slack alone, ``u_back/table_pipe[0]`` stayed off the tap,
+  and hold repair put its delay cell on ``tbl_read`` ahead of the table and
+  map address registers too, whose path from that port was then the
+  partition's worst (+0.085 ns).
+- Taking every flop that captures an input port through buffers clocked
+  ``u_interp/beam_1`` and the weight registers early, and their own short
+  paths into ``line_beam[0]`` and ``pending_w*`` then took delay cells
+  ('other' 12, over its budget of 10).
+- The release's rule takes a candidate (a flop that captures an input port
+  through buffers, or misses the hold margin from one) when its hold slack
+  from its ports lies within the margin plus the advance (0.14 ns) and every
+  path that it launches, scan links aside, keeps 0.14 ns. Two interpolator
+  registers (``beam_1[14]`` and ``[16]``) stayed on their branch for their
+  launched paths (0.122 and 0.117 ns); 48 candidates had hold to spare.
+  With the advance counted from the mean of the 45 tapped registers, the
+  register at the tap's late end still missed the margin by 0.0002 ns;
+  counted from the latest, the early end took 29 delay cells on the paths
+  it launches. The code counts from the mean, and hold repair keeps the
+  setup margin (0.50 ns at 8.0 ns), so the delay cell for
+  ``table_pipe[0]`` now sits on its own input alone.
+
 Left open
 ---------
 
