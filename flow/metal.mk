@@ -12,7 +12,8 @@ METAL_PIPE_START ?= $(PIPE_DIR)/final.odb
 METAL_CORE_START ?= $(CORE_DIR)/final.odb
 METAL_PIPE_PATCH ?= eco/vrc_pipe_trial.patch
 METAL_CORE_PATCH ?= eco/vrc_core_trial.patch
-METAL_STAGE := flow/metal_eco.tcl $(SPLIT_WIRES)
+METAL_STAGE := flow/metal_eco.tcl
+METAL_INPUTS := $(METAL_STAGE) $(SPLIT_WIRES)
 
 .PHONY: metal-trial-pipe metal-trial-core metal-trial
 metal-trial: metal-trial-pipe metal-trial-core
@@ -20,7 +21,7 @@ metal-trial-pipe: $(METAL_PIPE_DIR)/final.gds $(METAL_PIPE_DIR)/views.done
 metal-trial-core: $(METAL_CORE_DIR)/final.gds $(METAL_CORE_DIR)/views.done
 
 # Partition: patch, reroute, GDS and views
-$(METAL_PIPE_DIR)/final.odb: $(METAL_PIPE_START) $(call content,metal-pipe,$(METAL_PIPE_PATCH) $(METAL_STAGE) $(PIPE_BACKEND) $(PIPE_SDC))
+$(METAL_PIPE_DIR)/final.odb: $(METAL_PIPE_START) $(call content,metal-pipe,$(METAL_PIPE_PATCH) $(METAL_INPUTS) $(PIPE_BACKEND) $(PIPE_SDC))
 	@mkdir -p $(@D)
 	$(PIPE_ENV) BUILD_DIR=$(@D) METAL_START=$(METAL_PIPE_START) METAL_PATCH=$(abspath $(METAL_PIPE_PATCH)) \
 		$(TIME) $(OPENROAD) $(METAL_STAGE) 2>&1 | tee $(@D)/metal.log
@@ -46,7 +47,7 @@ $(METAL_PIPE_DIR)/views.done: $(METAL_PIPE_DIR)/views_slow.done $(METAL_PIPE_DIR
 	touch $@
 
 # Top level, on the release's partition views
-$(METAL_CORE_DIR)/final.odb: $(METAL_CORE_START) $(call content,metal-core,$(METAL_CORE_PATCH) $(METAL_STAGE) $(CORE_BACKEND) $(CORE_SDC))
+$(METAL_CORE_DIR)/final.odb: $(METAL_CORE_START) $(call content,metal-core,$(METAL_CORE_PATCH) $(METAL_INPUTS) $(CORE_BACKEND) $(CORE_SDC))
 	@mkdir -p $(@D)
 	$(CORE_ENV) BUILD_DIR=$(@D) METAL_START=$(METAL_CORE_START) METAL_PATCH=$(abspath $(METAL_CORE_PATCH)) \
 		$(TIME) $(OPENROAD) $(METAL_STAGE) 2>&1 | tee $(@D)/metal.log
