@@ -4,8 +4,8 @@
 expect u_seq/_0711_ sg13g2_nand2_1
 expect spare_11_nand2_1 sg13g2_nand2_1
 
-# Move the gate's function to the spare, 79.3 um away. The gate stays placed, its
-# output open and its inputs on the nearest cluster's tie-low, 70.2 um away.
+# Move the gate's function to the spare, 83.0 um away. The gate stays placed, its
+# output open and its inputs on the nearest cluster's tie-low, 69.7 um away.
 connect spare_11_nand2_1/A u_seq/ray\[3\]
 connect u_seq/_0711_/A spare_11_zero
 connect spare_11_nand2_1/B u_seq/ray\[4\]
