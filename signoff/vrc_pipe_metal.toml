@@ -82,8 +82,8 @@ reason = "scan flops and chains are inserted after synthesis, and the RTL ties s
 # Inputs of the shared voxel bundle and test port that the partition leaves unread
 [[allow]]
 what = "unread_input"
-names = ["in_flags[5]", "test_mode"]
-reason = "every partition takes the whole flag bundle that the distributor broadcasts. A section ends on the drain request rather than the last-slice flag, and the reset bypass that test_mode controls sits in the top's reset synchronisers"
+names = ["in_flags[5]"]
+reason = "every partition takes the whole flag bundle that the distributor broadcasts. A section ends on the drain request rather than the last-slice flag"
 
 # Partition bench
 #
@@ -97,6 +97,13 @@ files = ["tb/vrc_pipe_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["SRAM_STRICT_BIST_EN"]
 plusargs = ["+test=bist", "+test=reset", "+test=weights", "+test=bist_fault +sram_stuck=u_map:300:2:0"]
+
+[[extra_bench]]
+top = "vrc_pipe_release_tb"
+files = ["tests/vrc_pipe_release_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["SRAM_STRICT_BIST_EN"]
+plusargs = ["+test=release", "+test=bypass", "+test=pulse"]
 
 # Power on the top's power-virus run, over its measured window
 [power]
