@@ -79,18 +79,23 @@ set clk_views [llength $pipe_views]
 set clk_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
 set clk_setup_margin [expr {$clk_views ? 0.30 : 0.0}]
 set clk_hold_margin [expr {!$clk_views ? 0.0 : $clk_role in {slow typical} ? 0.30 : 0.13}]
+# The reference can also lie the other way: on release 1.6's final layouts the partitions' registers arrived
+# later on average than the top's own, so flat timing's mean lay 0.069 ns (slow) and 0.020 ns (fast) after the
+# views', and input setup and output hold read that much more slack through the views (make verify-views-flat at
+# 125 MHz). Those two checks are tightened by 0.10 ns at the slow and typical corners and 0.03 ns at the fast one.
+set clk_ref_margin [expr {!$clk_views ? 0.0 : $clk_role in {slow typical} ? 0.10 : 0.03}]
 
 # Voxel stream
-set_input_delay {*}$clk_outside -max 4.5 [get_ports {vox_valid vox_data[*]}]
+set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_ref_margin}] [get_ports {vox_valid vox_data[*]}]
 set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports {vox_valid vox_data[*]}]
 set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_setup_margin}] [get_ports vox_ready]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports vox_ready]
+set_output_delay {*}$clk_outside -min [expr {-$clk_ref_margin}] [get_ports vox_ready]
 
 # Pixel stream
-set_input_delay {*}$clk_outside -max 3.75 [get_ports pix_ready]
+set_input_delay {*}$clk_outside -max [expr {3.75 + $clk_ref_margin}] [get_ports pix_ready]
 set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports pix_ready]
 set_output_delay {*}$clk_outside -max [expr {3.75 + $clk_setup_margin}] [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {pix_valid pix_data[*]}]
+set_output_delay {*}$clk_outside -min [expr {-$clk_ref_margin}] [get_ports {pix_valid pix_data[*]}]
 
 # Register port
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
@@ -107,10 +112,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max 4.5 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -max [expr {4.5 + $clk_ref_margin}] [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports $clk_scan_in]
 set_output_delay {*}$clk_outside -max [expr {4.5 + $clk_setup_margin}] [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min [expr {-$clk_ref_margin}] [get_ports $clk_scan_out]
 set_input_delay {*}$cfg_outside -max 4.5 [get_ports {scan_in[18]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$cfg_outside -max 4.5 [get_ports {scan_out[18]}]

@@ -77,6 +77,11 @@ set clk_views [llength $pipe_views]
 set clk_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
 set clk_setup_margin [expr {$clk_views ? 0.30 : 0.0}]
 set clk_hold_margin [expr {!$clk_views ? 0.0 : $clk_role in {slow typical} ? 0.30 : 0.13}]
+# The reference can also lie the other way: on release 1.6's final layouts the partitions' registers arrived
+# later on average than the top's own, so flat timing's mean lay 0.069 ns (slow) and 0.020 ns (fast) after the
+# views', and input setup and output hold read that much more slack through the views (make verify-views-flat at
+# 125 MHz). Those two checks are tightened by 0.10 ns at the slow and typical corners and 0.03 ns at the fast one.
+set clk_ref_margin [expr {!$clk_views ? 0.0 : $clk_role in {slow typical} ? 0.10 : 0.03}]
 
 # Scan chains, 0 to 17 on clk and 18 on cfg_clk
 set clk_scan_in {}
@@ -85,10 +90,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max $tester_side [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -max [expr {$tester_side + $clk_ref_margin}] [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] [get_ports $clk_scan_in]
 set_output_delay {*}$clk_outside -max [expr {$tester_side + $clk_setup_margin}] [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min [expr {-$clk_ref_margin}] [get_ports $clk_scan_out]
 set_input_delay {*}$cfg_outside -max $tester_side [get_ports {scan_in[18]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$cfg_outside -max $tester_side [get_ports {scan_out[18]}]
@@ -96,11 +101,11 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[18]}]
 
 # Voxel and pixel streams
 set stream_in [get_ports {vox_valid vox_data[*] pix_ready}]
-set_input_delay {*}$clk_outside -max $tester_side $stream_in
+set_input_delay {*}$clk_outside -max [expr {$tester_side + $clk_ref_margin}] $stream_in
 set_input_delay {*}$clk_outside -min [expr {-$clk_hold_margin}] $stream_in
 set stream_out [get_ports {vox_ready pix_valid pix_data[*]}]
 set_output_delay {*}$clk_outside -max [expr {$tester_side + $clk_setup_margin}] $stream_out
-set_output_delay {*}$clk_outside -min 0.0 $stream_out
+set_output_delay {*}$clk_outside -min [expr {-$clk_ref_margin}] $stream_out
 
 # Register port
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
