@@ -565,8 +565,15 @@ run that covers each fault.
        recovery against 5.900 ns, and sign-off of ``vrc_pipe`` times the
        bound (6.233 ns at 8.333 ns); the second trial's views give the
        delay as 2.269 ns (slow) and 0.912 ns (fast) with recovery.
-       ``verify-views-flat`` and ``verify-flat-sta`` on the new layouts at
-       both grades are not run yet
+       On release 1.6's run (a7bdb94) the views give 2.261 ns (slow) and
+       1.402 ns (typical) with recovery; ``verify-flat-sta`` in shift passes at
+       both grades (top +1.904 ns at 120 MHz and +1.571 ns at 125 MHz, slow
+       corner, partition +3.972 and +3.639 ns), and ``verify-views-flat``
+       fails at both grades: in shift the partitions' reset pins read 0.054 ns
+       more slack through the views than flat at the slow corner
+       (``u_pipe0/rst_n`` 4.3525 against 4.2985 ns at 120 MHz) and 0.003 ns at
+       the fast corner, beside the clk ports' 0.070 ns (runs/release_1_6.rst,
+       *Views against flat timing*). R33 stays open
    * - R34
      - One budget of about 400 hold cells cannot be met by removing reset
        removal alone: release 1.5 added 462 at the tree stage, 0 of them on
@@ -590,4 +597,8 @@ run that covers each fault.
        removal from the pin. On the second trial, with the branches
        balanced and the early tap: 0/0/3/11/5 at the tree stage (scan one
        over its budget), 0/33/7/16/17 after global route and 0/37/12/69/88
-       on the final layout (runs/release_1_6.rst)
+       on the final layout. On release 1.6's run (a7bdb94), with the
+       input-capturing flops stitched last and the early tap taken by each
+       register's need: 0/0/4/5/3 at the tree stage, every class within its
+       budget, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final
+       layout (runs/release_1_6.rst)

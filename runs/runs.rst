@@ -25,7 +25,8 @@ global route, not routed, and the sign-off figures of the first release 1.5
 run (25f7a2e), of the top's tree fix and spare rejoin, each rerun from that
 run's placed top, and of the release run at 2e56504 at each grade. The rows
 after them are release 1.6's trials, built stage by stage in the working
-build folder and signed off at 120 MHz without ``--record``.
+build folder and signed off at 120 MHz without ``--record``, and the
+release 1.6 run at a7bdb94 at each grade.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -87,6 +88,10 @@ vrc_pipe  first 1.6 trial, final, 120 MHz                +0.837    0.000     +0.
 vrc_core  first 1.6 trial, final, 120 MHz (b)            +0.816    0.000     +0.068    0         0          149,298        Release 1.6 runs
 vrc_pipe  second 1.6 trial, final, 120 MHz               +0.958    0.000     +0.055    0         0          464,232        Release 1.6 runs
 vrc_core  second 1.6 trial, final, 120 MHz (b)           +0.746    0.000     +0.062    0         0          149,381        Release 1.6 runs
+vrc_pipe  1.6 run a7bdb94, final, 120 MHz (c)            +0.947    0.000     +0.066    0         0          463,733        Release 1.6 runs
+vrc_pipe  1.6 run a7bdb94, final, 125 MHz (c)            +0.614    0.000     +0.066    0         0          463,733        Release 1.6 runs
+vrc_core  1.6 run a7bdb94, final, 120 MHz (c)            +0.453    0.000     +0.067    0         0          149,762        Release 1.6 runs
+vrc_core  1.6 run a7bdb94, final, 125 MHz (c)            +0.120    0.000     +0.067    0         0          149,762        Release 1.6 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
@@ -94,7 +99,10 @@ vrc_core  second 1.6 trial, final, 120 MHz (b)           +0.746    0.000     +0.
 flow's repaired global route; the other release 1.5 rows are sign-off's,
 the two reruns' at 120 MHz without ``--record``. (b) SIGNOFF FAIL:
 sign-off extracted one top spare tie net in two parts, ``spare_14_one``
-and ``spare_10_one`` (*Release 1.6 runs*, *Split spare tie nets*).
+and ``spare_10_one`` (*Release 1.6 runs*, *Split spare tie nets*). (c)
+SIGNOFF PASS, with ``--record``; ``make signoff`` failed on the own check
+``verify-views-flat`` at both grades (*Release 1.6 runs*, *Views against
+flat timing*).
 
 The partition's hold figure is at the macros' ``A_BIST_DIN`` pins, before the
 clock advance and hold repair that follow the tree. *Placement gate on bad

@@ -16,6 +16,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.3 | 1bff65a | spare cells, metal revision field, decap, routed estimate at global route, metal-only stage | SIGNOFF PASS on both levels, also `--release`, all 23 own checks (a first run at ed6163e failed the top's IR) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 3745ef1 | 125 MHz speed grade of the same layout, frame register read balanced in the tree, port margins by side and corner, rebuilds on content | SIGNOFF PASS on all four configurations (both levels at 120 and 125 MHz), also `--release`, all own checks at both grades | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.5 | 2e56504 | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56%; the top's west-arm registers on a root of their own; spare flops joined by their cluster's nearest register | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at 25f7a2e failed the top's port clock skew) | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.6 | not released (run at a7bdb94) | each partition released from a release register of its own through a designed reset tree; hold cells budgeted by endpoint class (12 at the tree stage, 462 in 1.5); partition setup +0.947 / +0.614 ns at 120 / 125 MHz | SIGNOFF PASS on all four configurations; `make signoff` failed on the own check `verify-views-flat` at both grades, so not signed off | [runs/release_1_6.rst](runs/release_1_6.rst) |
 
 Release 1.5, commit 2e56504, is the signed-off release: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (29 checks on each partition configuration, 30 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_5.rst). It shares the tie cells and derives the outline again, for 3.3% less die than release 1.4. The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen; it is recorded, not released. Releases 1.0 to 1.4 stay buildable from their commits; release 1.4's figures are in [runs/release_1_4.rst](runs/release_1_4.rst).
 
@@ -57,7 +58,20 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 Release 1.5 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 2e56504, with every own check of that run passing (runs/release_1_5.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
 
-Release 1.6 is in progress and not signed off (runs/release_1_6.rst). Each partition now releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair. The tree stage counts hold cells by endpoint class against a budget per class and balances the clock branches from measured arrivals, and the partition's shift constraints bound `rst_n` to every register it resets. On the second trial the tree stage added 19 hold cells (release 1.5: 462), and the partition signed off at 120 MHz with +0.958 ns of setup slack (release 1.5: +0.300 ns) and +0.806 ns at 8.0 ns in the flow's own timing, except for the record of the new shift bound. Both trials' tops failed sign-off's parasitics check on one spare tie net that the installed OpenROAD's wire ordering splits. The flow now rewrites such a net's wire in another order, which passed the check on copies of both tops. No release run, 125 MHz sign-off or own check has been run on the new design yet.
+Release 1.6 is not signed off (runs/release_1_6.rst). Each partition releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair; the tree stage counts hold cells by endpoint class against a budget per class, clocks the registers that need it early from a tap of its own, and stitches the input-capturing flops last; the partition's shift constraints bound `rst_n` to every register it resets. Its release run (a7bdb94, clean clone, empty build folder, 8 threads) gave SIGNOFF PASS on `vrc_pipe` (+0.947 ns setup, +0.066 ns hold), `vrc_pipe_125` (+0.614 ns), `vrc_core` (+0.453 ns, +0.067 ns) and `vrc_core_125` (+0.120 ns); the tree stage added 12 hold cells, every class within its budget, and the final partition holds 163 (release 1.5: 702). `make signoff` failed on one own check: `verify-views-flat` found the top's sign-off on the partition views reading up to 0.070 ns more slack than flat timing at both grades, on the clk ports' input setup and output hold (the views' reference point now lies before flat timing's) and by 0.054 ns on the partitions' reset pins in shift at the slow corner. Flat timing meets setup and hold on both levels in every mode at both corners. The metal-only trial on the run's databases, with its patches redrafted, gave SIGNOFF PASS at both grades on both levels (recorded, not released). A trial top built with a margin on the clk ports' reference (1877537) then read every port within 0 ns of flat timing; the partitions' reset pins in shift still read 0.056 to 0.060 ns more slack through the views at the slow corner, so release 1.5 stays the signed-off release.
+
+Done in release 1.6, on its release run (a7bdb94):
+
+- The partition's worst setup path is no longer the reset: +0.947 ns at 120 MHz and +0.614 ns at 125 MHz (release 1.5: +0.300 and +0.134 ns on the `rst_n` recovery path), within 0.001 ns of its value before the ECO at 8.0 ns (+0.645 and +0.646 ns). The worst reset recovery is +2.793 ns (pin to release register), and reset removal +0.207 ns at the fast corner with no hold cell on it.
+- The reset tree: 1 `sg13g2_buf_16`, 9 `sg13g2_buf_8` and 41 `sg13g2_buf_4` from the release register to 310 `RESET_B` pins, insertion 0.802 to 1.646 ns at the slow corner (release 1.5: 57 `sg13g2_buf_1`, 0.551 to 3.325 ns).
+- Hold cells by endpoint class (reset, SRAM, port, scan, other): 0/0/4/5/3 at the tree stage against budgets of 0/0/4/10/10, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final layout (release 1.5: 462, 563 and 702 in all).
+- The partition holds 21,162 placed cells and 463,733 um2 (release 1.5: 21,559 and 468,674 um2).
+
+Open in release 1.6:
+
+- `verify-views-flat` fails at both grades (above), so release 1.6 is not signed off.
+- The top's worst setup path at both grades is now a partition's scan output to a top scan output in func and bist, +0.453 and +0.120 ns (release 1.5: +0.704 and +0.371 ns on a register-port path): the chains now end on the input-capturing flops, far from the partitions' scan outputs.
+- The partition's port registers lie within 0.451 ns of its mean clock arrival, against the 0.5 ns that sign-off allows a level with macros, because the input registers are clocked early from their tap.
 
 Closed in release 1.5:
 
@@ -131,7 +145,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz) |
 
-Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells.
+Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells. In the release 1.6 run (a7bdb94) on 8 threads, with the metal-only trial beside it on 4 threads from its 85th minute, the partition reached its final database after 79 minutes and its verdicts after 108 and 128, the top its final database after 108 and its verdicts after 141 and 154, and `make signoff` ended after 197 minutes.
 
 The flow builds against the 125 MHz grade's 8.0 ns (`FLOW_CLK_PERIOD`), and the constraints take the main clock's period from `VRC_CLK_PERIOD`, 8.333 ns unless set. The 125 MHz design files (`designs/*_125.json`) and sign-off configurations (`signoff/*_125.toml`) are written from the 120 MHz ones by `scripts/grade_designs.py`. Edit the 120 MHz files and run the script, since `make test` fails where they differ.
 
