@@ -62,7 +62,7 @@ Release 1.6 is not signed off (runs/release_1_6.rst). Each partition releases it
 
 Done in release 1.6, on its release run (a7bdb94):
 
-- The partition's worst setup path is no longer the reset: +0.947 ns at 120 MHz and +0.614 ns at 125 MHz (release 1.5: +0.300 and +0.134 ns on the `rst_n` recovery path), within 0.001 ns of its value before the ECO at 8.0 ns (+0.645 and +0.646 ns). The worst reset recovery is +2.793 ns (pin to release register), and reset removal +0.207 ns at the fast corner with no hold cell on it.
+- The partition's worst setup path is no longer the reset: +0.947 ns at 120 MHz and +0.614 ns at 125 MHz (release 1.5: +0.300 and +0.134 ns on the `rst_n` recovery path), and at 8.0 ns in the flow +0.646 ns final against +0.645 ns before the ECO. The worst reset recovery is +2.793 ns (pin to release register), and reset removal +0.207 ns at the fast corner with no hold cell on it.
 - The reset tree: 1 `sg13g2_buf_16`, 9 `sg13g2_buf_8` and 41 `sg13g2_buf_4` from the release register to 310 `RESET_B` pins, insertion 0.802 to 1.646 ns at the slow corner (release 1.5: 57 `sg13g2_buf_1`, 0.551 to 3.325 ns).
 - Hold cells by endpoint class (reset, SRAM, port, scan, other): 0/0/4/5/3 at the tree stage against budgets of 0/0/4/10/10, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final layout (release 1.5: 462, 563 and 702 in all).
 - The partition holds 21,162 placed cells and 463,733 um2 (release 1.5: 21,559 and 468,674 um2).
