@@ -15,8 +15,10 @@ ties, spares, decap, revision field, register map and acknowledge timing are
 release 1.5's. Release 1.5 stays buildable from its commit (2e56504), and
 its records are unchanged.
 
-Release 1.6 is signed off by the release run at a7bdb94 (*Release run at
-a7bdb94*, below). The trials that led to it follow the run's record: two
+Release 1.6 is not signed off: its release run at a7bdb94 gave SIGNOFF
+PASS on all four configurations but failed one own check,
+``verify-views-flat`` (*Release run at a7bdb94* and *Views against flat
+timing*, below). The trials that led to the run follow its record: two
 trials built in the working build folder on 8 threads, stage by stage, and
 signed off at 120 MHz only, and four tree-stage trials of the early tap.
 
