@@ -164,9 +164,17 @@ Views against flat timing
   views at the slow corner (``u_pipe0/rst_n`` 4.3525 ns against 4.2985 ns
   flat at 120 MHz) and 0.003 ns at the fast corner. The bound comes from
   the delay that each view run measures inside the partition (2.261 ns slow
-  to ``u_back/u_classify/valid_pipe[0]``). Its cause is not analysed
-  yet; the driving cell and transition at the pin and the top's
-  derates are candidates.
+  to ``u_back/u_classify/valid_pipe[0]``). On the trial top below,
+  ``report_checks`` from ``rst_n`` through ``u_pipe0/rst_n`` at the slow
+  corner in shift reads 2.402 ns from the pin to that ``RESET_B`` with
+  recovery in flat timing, 0.141 ns more than the view's figure. Most of
+  it is at the pin's input buffer (``input7134``, ``sg13g2_buf_4``): 0.353
+  ns in flat timing, where the top's ``partition_reset`` buffer drives the
+  pin at a 0.17 ns transition, against 0.261 ns in the partition's own
+  timing at the tree stage. The view's check on the pin at that transition
+  takes 0.082 ns back, which leaves the 0.060 ns. The fix is for the
+  partition to measure the delay at the transition that the top presents,
+  or for the top to bound the pin by the difference; neither is made yet.
 
 Flat timing met setup and hold on both levels in every mode at both corners
 (``verify-flat-sta``, table above), so neither is a timing failure of the
@@ -648,8 +656,9 @@ Left open
   grades on the release run. The top's port reference margin (1877537)
   cleared every port in a trial top; the partitions' reset pins in shift
   still read 0.056 to 0.060 ns more slack through the views at the slow
-  corner, for a cause not analysed yet. A release run follows once both
-  are fixed.
+  corner, because the partition measures its reset delay at a sharper pin
+  transition than the top gives (*Views against flat timing*). A release
+  run follows once both are fixed.
 - The top's worst setup path at both grades is a partition's scan output to
   a top scan output in func and bist (+0.453 and +0.120 ns on the release
   run; release 1.5 +0.704 and +0.371 ns on a register-port path). The
