@@ -36,7 +36,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load every port as the top's buffers do
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+#
+# A session that writes the partition's timing views leaves the inputs undriven, as in the functional mode, and
+# gives rst_n the transition at which the reset delay beside the views is measured.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets, a quarter of the tester period outside

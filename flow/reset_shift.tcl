@@ -10,7 +10,13 @@
 # that they give rst_n, since an input delay with a reference pin can be
 # neither replaced nor unset. The delay therefore counts from the arrival at
 # the pin, ahead of its driving cell, which is zero in the shift mode alone.
-proc shift_reset_paths {corners {report_prefix ""}} {
+#
+# With a transition (ns), every input is timed at that transition instead of
+# behind the constraints' driving cell, which a session that writes the views
+# leaves out, and rst_n must then show it. Without it such a session would
+# keep the last transitions that the model's measurement set: test_mode held
+# at 1 but at 2.0 ns slows the bypass gate by 0.06 ns at the slow corner.
+proc shift_reset_paths {corners {report_prefix ""} {transition ""}} {
   set functional $::env(SDC_FILE)
   set ::env(SDC_FILE) [file dirname $functional]/$::design.shift.sdc
   read_constraints
@@ -18,6 +24,9 @@ proc shift_reset_paths {corners {report_prefix ""}} {
   set ::env(SDC_FILE) $functional
 
   set port [get_ports rst_n]
+  if {$transition ne ""} {
+    set_input_transition $transition [all_inputs]
+  }
   set results {}
   foreach corner $corners {
     set path [lindex [find_timing_paths -from $port -path_delay max -scenes $corner -group_path_count 1] 0]
@@ -25,6 +34,12 @@ proc shift_reset_paths {corners {report_prefix ""}} {
       fail "$sdc bounds no path from rst_n at the $corner corner"
     }
     set points [get_property $path points]
+    if {$transition ne ""} {
+      set slew [get_property [sta::get_port_pin $port] slew_max]
+      if {abs($slew - $transition) > 0.0005} {
+        fail "rst_n starts at a transition of $slew ns at the $corner corner, not the $transition ns asked for"
+      }
+    }
     set start [get_property [lindex $points 0] arrival]
     set recovery [sta::time_sta_ui [$path margin]]
     set delay [expr {[get_property [lindex $points end] arrival] - $start + $recovery}]

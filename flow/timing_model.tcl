@@ -277,22 +277,36 @@ proc write_top_model {design corner path} {
   write_block_model $design $corner $path $top_clock_slews
 }
 
+# Transition (ns) at the partition's inputs at which the test-mode reset
+# delay beside the views is measured, at every corner. The top drives the four
+# reset pins from one sg13g2_buf_8 across the die (flow/vrc_core/cts.tcl), at
+# 0.17 ns at the slow corner in release 1.6's first run, whose sign-off on the
+# views then read the reset pins 0.056 to 0.060 ns earlier than flat timing:
+# the delay had been measured behind the partition's sg13g2_buf_4 driving cell
+# at 0.044 ns, and the pin's input buffer alone is 0.07 ns slower at 0.17 ns.
+# At 0.30 ns the delay is 0.117 ns longer at the slow corner on that run's
+# layout. A top that drove the pins slower would read more slack through the
+# views than flat, which verify-views-flat refuses.
+set reset_pin_transition 0.30
+
 # Write the test-mode reset delay beside a view at one corner
 #
 # In scan shift rst_n reaches every RESET_B through the bypass, while the view,
 # timed with test_mode at 0, checks the pin against the release register only.
 # The top's shift constraints bound the partition's reset pin by the delay,
 # and add back the view's own check on the pin, which the timer subtracts from
-# that bound again. Both are rounded to the safe side.
+# that bound again. Both are rounded to the safe side, and the delay is taken
+# at the pin transition above.
 proc write_shift_reset {views design corner} {
-  set reset [dict get [shift_reset_paths [list $corner]] $corner]
+  global reset_pin_transition
+  set reset [dict get [shift_reset_paths [list $corner] "" $reset_pin_transition] $corner]
   set check [view_check_minimum $views/${design}_$corner.lib rst_n setup_rising]
   if {$check eq ""} {
     fail "$views/${design}_$corner.lib has no setup check on rst_n, so the top could not bound the pin"
   }
   set output [open $views/${design}_reset_$corner.txt w]
   puts $output "# $design at the $corner corner, in ns: rst_n to the farthest RESET_B in scan shift with recovery,"
-  puts $output "# and the smallest setup check on rst_n in ${design}_$corner.lib"
+  puts $output "# at a pin transition of $reset_pin_transition ns, and the smallest setup check on rst_n in ${design}_$corner.lib"
   puts $output [format "delay %.3f" [expr {ceil([dict get $reset delay] * 1000.0) / 1000.0}]]
   puts $output [format "check %.3f" [expr {floor($check * 1000.0) / 1000.0}]]
   puts $output "endpoint [dict get $reset endpoint]"
