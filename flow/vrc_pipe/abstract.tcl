@@ -36,8 +36,10 @@ write_partition_model vrc_pipe $corner $views/vrc_pipe_$corner.lib
 puts "abstract: wrote $views/vrc_pipe_$corner.lib"
 
 # Write the test-mode reset delay beside the view, timed from the shift
-# constraints beside the functional ones
+# constraints beside the functional ones, which leave the inputs undriven in
+# a session that writes views, as the delay's measurement needs
 set ::env(SDC_FILE) $sdc_functional
+set ::timing_views 1
 write_shift_reset $views vrc_pipe $corner
 
 # Block every routing layer that the partition uses, as the top must not route
