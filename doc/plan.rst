@@ -867,27 +867,41 @@ The views are now written as follows (``flow/timing_model.tcl``, from
 
 Three limits of a Liberty view remain, and the top's constraints cover them
 only where the partitions are read as views. The clk port budgets count from
-the top's own registers, which the tree clocks after every partition
-register, so the mean lies later than flat timing's. Input setup and output
-hold then read no more slack than flat. Output setup is tightened by 0.30 ns,
+the top's own registers, which the tree clocked after every partition
+register up to release 1.5, so the mean lay later than flat timing's and
+input setup and output hold read no more slack than flat. Output setup is tightened by 0.30 ns,
 and input hold by 0.30 ns at the slow and typical corners and 0.13 ns at the
 fast one, where sign-off times a corner alone. The flow's sessions, which
 load both corners, take 0.13 ns, since input hold binds only at the fast
 corner (*Frame register read and pixel port*). The
 views' clock-to-output arcs are derated early by 7%, because the tables take
-the top's wire as a lumped load and read the early delay up to 1.1% late. In
-shift, the partitions' reset pins are bounded to the main period less the
-partition's longest clock insertion (2.31 ns at the slow corner, taken as
-2.4 ns), 5.933 ns at 120 MHz and 5.6 ns at 125 MHz. The top's tree stage drives the four reset pins from a
+the top's wire as a lumped load and read the early delay up to 1.1% late.
+Release 1.6's trees clock the partitions' registers later on average than
+the top's own, so flat timing's mean lay 0.069 ns (slow) and 0.020 ns (fast)
+after the views' on its first run's layouts (a7bdb94), and input setup and
+output hold are now tightened as well, by 0.10 ns at the slow and typical
+corners and 0.03 ns at the fast one. In
+shift, each partition's reset pin is bounded to the main period less the
+partition's own delay from the pin to its farthest ``RESET_B`` with
+recovery, which the partition's view run measures at each corner with every
+input at a 0.30 ns transition and writes beside the view
+(``vrc_pipe_reset_<corner>.txt``, with the smallest setup check of the
+view on the pin, which the bound adds back). The top drives the pins at
+0.17 ns at the slow corner; measured behind a ``sg13g2_buf_4`` driving cell
+instead (0.044 ns at the pin), the delay was 0.117 ns shorter and the views
+read the pins up to 0.060 ns more slack than flat on the first run. Up to
+release 1.5 the bound was the main period less the partition's longest clock
+insertion (2.31 ns at the slow corner, taken as 2.4 ns). The top's tree stage drives the four reset pins from a
 buffer of their own on the synchronizer's output, since the flow times only
 the functional mode, and placement had hung them nine buffers deep on the
 reset's fanout tree, 0.416 ns over the bound. The flat run reads none of
 these margins. With them, on release 1.1's layouts, no
 partition pin reads more than 0.003 ns more slack through the views than flat
 in any mode at either corner (*Timing views*, ``runs/timing_views.rst``).
-The margin and the 2.4 ns hold for a release run's clock trees, so you must
-compare the two again whenever a tree changes; ``make verify-views-flat``
-does so port by port. Release 1.1's trees needed 0.08 ns. On the release 1.2
+The margins and the reset pins' 0.30 ns hold for a release run's clock
+trees and the top's reset net, so you must compare the two again whenever
+either changes; ``make verify-views-flat`` does so port by port and pin by
+pin. Release 1.1's trees needed 0.08 ns. On the release 1.2
 floorplan the top's mean lay 0.211 ns (14d1f8f), 0.237 ns (7ee6a58) and
 about 0.135 ns (e374eef) after the mean over all registers at the slow
 corner, and 0.058, 0.069 and 0.020 ns at the fast one. The margins are
