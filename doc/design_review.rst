@@ -552,7 +552,8 @@ run that covers each fault.
      - The partition's shift constraints bound ``rst_n`` to every register
        that it resets at the main period less the top's 2.1 ns, the tree
        stage reports that path at both corners, and each corner's view run
-       writes the path's delay with recovery beside the view. The top's
+       writes the path's delay with recovery beside the view, measured with
+       every input at a 0.30 ns transition. The top's
        shift constraints bound each partition's reset pin by that figure
        and fail when the file is missing. ``verify-views-flat`` compares the
        paths through the partitions' reset pins as well as the ports.
@@ -565,7 +566,7 @@ run that covers each fault.
        recovery against 5.900 ns, and sign-off of ``vrc_pipe`` times the
        bound (6.233 ns at 8.333 ns); the second trial's views give the
        delay as 2.269 ns (slow) and 0.912 ns (fast) with recovery.
-       On release 1.6's run (a7bdb94) the views give 2.261 ns (slow) and
+       On release 1.6's first run (a7bdb94) the views give 2.261 ns (slow) and
        1.402 ns (typical) with recovery; ``verify-flat-sta`` in shift passes at
        both grades (top +1.904 ns at 120 MHz and +1.571 ns at 125 MHz, slow
        corner, partition +3.972 and +3.639 ns), and ``verify-views-flat``
@@ -573,7 +574,24 @@ run that covers each fault.
        more slack through the views than flat at the slow corner
        (``u_pipe0/rst_n`` 4.3525 against 4.2985 ns at 120 MHz) and 0.003 ns at
        the fast corner, beside the clk ports' 0.070 ns (runs/release_1_6.rst,
-       *Views against flat timing*). R33 stays open
+       *Views against flat timing*). The delay had been measured behind the
+       shift constraints' ``sg13g2_buf_4`` driving cell, 0.044 ns at the
+       pin, where the top drives the pins at 0.17 ns. The view runs now
+       time every input at 0.30 ns and fail when ``rst_n`` shows another
+       transition (seen once: 0.039 ns in CI's placed abstract before it
+       left the inputs undriven). On the first run's partition with a top
+       rebuilt with the clk port reference margin, the views give 2.378 ns
+       (slow) and 1.027 ns (fast), and ``make verify-views-flat`` passes at
+       both grades, the reset pins reading 0.057 ns (slow) and 0.099 ns
+       (fast) less slack through the views than flat. On the release run
+       (7256166) the views give 2.378 ns (slow), 1.517 ns (typical) and
+       1.027 ns (fast); ``verify-flat-sta`` in shift passes at both grades
+       (top +2.125 and +1.792 ns, partition +3.972 and +3.639 ns, slow
+       corner), and ``verify-views-flat`` passes at both grades in all
+       three modes at both corners, the four reset pins reading 0.057 to
+       0.061 ns (slow) and 0.099 to 0.102 ns (fast) less slack through the
+       views than flat (``u_pipe0/rst_n`` 4.2807 against 4.3376 ns, slow,
+       120 MHz; runs/release_1_6.rst, *Release run at 7256166*)
    * - R34
      - One budget of about 400 hold cells cannot be met by removing reset
        removal alone: release 1.5 added 462 at the tree stage, 0 of them on
@@ -597,7 +615,8 @@ run that covers each fault.
        removal from the pin. On the second trial, with the branches
        balanced and the early tap: 0/0/3/11/5 at the tree stage (scan one
        over its budget), 0/33/7/16/17 after global route and 0/37/12/69/88
-       on the final layout. On release 1.6's run (a7bdb94), with the
+       on the final layout. On release 1.6's two runs (a7bdb94, and 7256166
+       on a byte-identical partition database), with the
        input-capturing flops stitched last and the early tap taken by each
        register's need: 0/0/4/5/3 at the tree stage, every class within its
        budget, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final

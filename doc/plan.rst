@@ -742,8 +742,9 @@ total                                               462    563    702    24
 ====================== ============================ ====== ====== ====== ======
 
 The counts are release 1.5's, read from the databases of its release run at
-2e56504 (tree stage, global route and final layout). On release 1.6's run at
-a7bdb94, with the causes below removed, they were 0/0/4/5/3 at the tree
+2e56504 (tree stage, global route and final layout). On release 1.6's
+release run at 7256166 (whose partition database is byte for byte the first
+run's, at a7bdb94), with the causes below removed, they were 0/0/4/5/3 at the tree
 stage (12, every class within its budget), 0/4/7/8/17 after global route
 and 0/8/13/62/80 on the final layout (163), in the table's order of
 classes. The tree stage repairs

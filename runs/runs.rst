@@ -26,7 +26,8 @@ run (25f7a2e), of the top's tree fix and spare rejoin, each rerun from that
 run's placed top, and of the release run at 2e56504 at each grade. The rows
 after them are release 1.6's trials, built stage by stage in the working
 build folder and signed off at 120 MHz without ``--record``, and the
-release 1.6 run at a7bdb94 at each grade.
+first release 1.6 run at a7bdb94 and the release 1.6 run at 7256166 at
+each grade.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -92,6 +93,10 @@ vrc_pipe  1.6 run a7bdb94, final, 120 MHz (c)            +0.947    0.000     +0.
 vrc_pipe  1.6 run a7bdb94, final, 125 MHz (c)            +0.614    0.000     +0.066    0         0          463,733        Release 1.6 runs
 vrc_core  1.6 run a7bdb94, final, 120 MHz (c)            +0.453    0.000     +0.067    0         0          149,762        Release 1.6 runs
 vrc_core  1.6 run a7bdb94, final, 125 MHz (c)            +0.120    0.000     +0.067    0         0          149,762        Release 1.6 runs
+vrc_pipe  release 1.6 7256166, final, 120 MHz           +0.947    0.000     +0.066    0         0          463,733        Release 1.6 runs
+vrc_pipe  release 1.6 7256166, final, 125 MHz           +0.614    0.000     +0.066    0         0          463,733        Release 1.6 runs
+vrc_core  release 1.6 7256166, final, 120 MHz           +0.464    0.000     +0.065    0         0          149,773        Release 1.6 runs
+vrc_core  release 1.6 7256166, final, 125 MHz           +0.131    0.000     +0.065    0         0          149,773        Release 1.6 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
@@ -114,8 +119,12 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
-*Release 1.6 runs* (``release_1_6.rst``), with release 1.5's hold cells by
-class and the trials of the reset network and the balanced tree,
+*Release 1.6 runs* (``release_1_6.rst``), with the release 1.6 run at
+7256166 at both grades, whose figures and those of its metal-only trial are
+in ``signoff.csv`` and its hand-off manifest in
+``release_1_6_handoff_manifest.txt``, the first release 1.6 run, release
+1.5's hold cells by class and the trials of the reset network and the
+balanced tree,
 *Release 1.5 run* (``release_1_5.rst``), with the tie sharing, the outline
 trials and their congestion maps, the first release 1.5 run, the top's tree
 fix and the release 1.5 run at 2e56504 at both grades, whose figures and
