@@ -96,25 +96,25 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   92.4 and 66.9 mA
-north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 90.5 and 69.3 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.2 and 81.2 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.4 and 84.1 mA
-east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 40.6 and 40.7 mA
-west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.4 and 41.1 mA
+north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.2 and 67.8 mA
+north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.4 and 70.3 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.7 and 82.1 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.9 and 85.0 mA
+east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.0 and 40.2 mA
+west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.7 and 41.6 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-331.22 mW at the slow corner at 120 MHz, which is 383.3 mA per rail at 1.25
+334.37 mW at the slow corner at 120 MHz, which is 387.0 mA per rail at 1.25
 times that power. The tap currents are from the static IR analysis of the
-release 1.5 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
-the workload draws 345.00 mW and every tap 4.2% more.
+release 1.6 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 348.29 mW and every tap 4.2% more.
 
-The block carries its own decap in the rows' free space: 0.921 nF in each
-partition and 0.590 nF in the cross, 4.27 nF in all, small-signal at 1.2 V
+The block carries its own decap in the rows' free space: 0.935 nF in each
+partition and 0.589 nF in the cross, 4.33 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
-estimate. At the virus power the block draws 2.56 nC a cycle at either
-grade, and the decap holds 5.13 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
+estimate. At the virus power the block draws 2.58 nC a cycle at either
+grade, and the decap holds 5.19 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
 (*vrc_core volume ray-casting core*, section *Decap*).
 
 The IR-drop limit is 2% per rail at 1.25 times the power-virus power, from
@@ -205,12 +205,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.93 ns                      1.27 ns
-cfg_clk  0.70 ns                      0.29 ns
+clk      2.76 ns                      1.19 ns
+cfg_clk  0.73 ns                      0.29 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.5 run. They are the same at both speed grades,
+clock, in the release 1.6 run. They are the same at both speed grades,
 since the grades share one layout.
 
 Clock latency that the views assume
@@ -224,19 +224,20 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.5 run the
-top's tree reaches the four partitions' ``clk`` pins 0.845 to 0.865 ns
+count from the partition's ``clk`` pin. In the release 1.6 run the
+top's tree reaches the four partitions' ``clk`` pins 0.844 to 0.865 ns
 after the block's ``clk`` pin at the slow corner (0.416 to 0.434 ns at the
-fast corner), the partitions' registers lie 0.813 to 2.275 ns (0.367 to
-1.020 ns) behind their pin by the views, and the top's own 1,158 registers
-on ``clk`` average 3.022 ns (1.273 ns) after the block's pin, from the tree
-stage's report. The top's port budgets count from that mean. Where the
-partitions are read as views, the mean leaves out the partitions' registers,
-which are all clocked ahead of the top's, so it lies later than the mean
-over every register. Input setup and output hold then read no more slack
-than flat timing. Output setup on ``clk`` is tightened by 0.30 ns, and input
-hold by 0.30 ns at the slow and typical corners and 0.13 ns at the fast
-corner. ``make verify-views-flat`` compares sign-off on the views with flat
+fast corner), the partitions' registers lie 0.847 to 2.124 ns (0.377 to
+0.929 ns) behind their pin, and the top's own 1,158 registers on ``clk``
+average 2.847 ns (1.205 ns) after the block's pin, from the tree stage's
+report. The top's port budgets count from that mean. Where the partitions
+are read as views, the mean leaves out the partitions' registers, which lie
+1.156 ns before to 0.142 ns after it (slow), so the mean can lie on either
+side of the mean over every register. Output setup on ``clk`` is tightened
+by 0.30 ns, and input hold by 0.30 ns at the slow and typical corners and
+0.13 ns at the fast corner; input setup and output hold, which up to
+release 1.5 read no more slack than flat timing, are tightened by 0.10 ns
+and 0.03 ns. ``make verify-views-flat`` compares sign-off on the views with flat
 timing port by port at both corners.
 If your flow times the block flat, with the partitions' netlists and
 parasitics, it needs none of these margins.
@@ -394,7 +395,7 @@ applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
 The places below are the centres of each cluster's cells in the release
-1.5 run (``make verify-spares`` lists them), in each level's own
+1.6 run (``make verify-spares`` lists them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
 (19.20, 1137.78) um unturned (R0), ``u_pipe1`` at (1652.16, 1137.78)
 mirrored about the y axis (MY), ``u_pipe2`` at (1652.16, 18.90) turned by
@@ -406,33 +407,33 @@ The partition's 27 clusters:
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1224.2     510.3      25.4 x 30.2
-spare_01   1436.9     442.3      25.4 x 22.7
-spare_02   800.2      37.8       36.5 x 30.2
-spare_03   1149.6     327.0      22.1 x 26.5
-spare_04   1388.9     710.6      25.4 x 15.1
-spare_05   564.0      77.5       22.1 x 18.9
-spare_06   876.7      742.8      25.4 x 26.5
-spare_07   785.8      387.4      30.7 x 26.5
-spare_08   321.8      553.8      22.6 x 26.5
-spare_09   708.0      979.0      24.0 x 22.7
-spare_10   1029.1     585.9      21.1 x 15.1
-spare_11   1182.0     115.3      23.5 x 26.5
-spare_12   556.1      567.0      24.5 x 22.7
-spare_13   116.6      567.0      21.1 x 22.7
-spare_14   660.5      204.1      37.4 x 30.2
-spare_15   338.6      892.1      37.9 x 15.1
-spare_16   732.2      533.0      25.4 x 22.7
-spare_17   159.4      247.6      33.6 x 11.3
-spare_18   1134.0     773.0      21.6 x 26.5
-spare_19   550.6      965.8      22.1 x 18.9
-spare_20   1403.0     240.0      28.8 x 26.5
-spare_21   411.1      243.8      68.6 x 18.9
-spare_22   1003.4     126.6      29.3 x 26.5
-spare_23   98.9       892.1      28.8 x 15.1
-spare_24   918.5      370.4      22.6 x 37.8
-spare_25   1382.9     81.3       22.1 x 18.9
-spare_26   732.7      793.8      39.8 x 37.8
+spare_00   1176.0     463.1      29.8 x 18.9
+spare_01   939.1      77.5       32.2 x 34.0
+spare_02   1256.9     283.5      23.5 x 30.2
+spare_03   543.1      990.4      23.5 x 22.7
+spare_04   1396.8     740.9      20.2 x 30.2
+spare_05   797.5      610.5      20.6 x 18.9
+spare_06   757.4      104.0      25.9 x 26.5
+spare_07   931.2      395.0      31.7 x 26.5
+spare_08   347.8      572.7      25.4 x 26.5
+spare_09   1386.7     514.1      25.9 x 22.7
+spare_10   694.8      956.3      25.4 x 30.2
+spare_11   1183.4     94.5       25.4 x 30.2
+spare_12   110.9      576.5      23.0 x 26.5
+spare_13   561.1      550.0      25.0 x 26.5
+spare_14   562.8      24.6       24.5 x 18.9
+spare_15   1012.3     663.4      24.0 x 26.5
+spare_16   333.4      247.6      37.0 x 11.3
+spare_17   1387.2     85.0       26.9 x 26.5
+spare_18   137.0      892.1      24.5 x 15.1
+spare_19   1178.2     703.1      23.5 x 22.7
+spare_20   99.8       247.6      52.8 x 11.3
+spare_21   811.0      784.4      20.6 x 26.5
+spare_22   769.4      387.4      29.8 x 18.9
+spare_23   1013.0     264.6      29.3 x 22.7
+spare_24   372.7      892.1      64.8 x 15.1
+spare_25   1492.6     308.1      46.6 x 34.0
+spare_26   588.0      200.3      20.2 x 22.7
 ========== ========== ========== ============
 
 The cross's 17 clusters:
@@ -443,18 +444,18 @@ Cluster    x (um)     y (um)     w x h (um)
 spare_00   1600.8     875.1      28.8 x 26.5
 spare_01   1596.7     155.0      26.4 x 30.2
 spare_02   1595.8     1496.9     25.4 x 22.7
-spare_03   1576.8     2071.4     25.0 x 22.7
-spare_04   134.4      1113.2     59.5 x 41.6
+spare_03   1576.8     2069.6     25.0 x 26.5
+spare_04   132.0      1113.2     54.7 x 41.6
 spare_05   500.9      1122.7     32.2 x 22.7
-spare_06   1064.9     1120.8     24.5 x 26.5
+spare_06   1064.4     1120.8     25.4 x 26.5
 spare_07   1584.5     395.0      24.0 x 18.9
-spare_08   1359.4     1115.1     26.9 x 30.2
+spare_08   1359.4     1113.2     26.9 x 26.5
 spare_09   1585.2     627.5      22.6 x 30.2
 spare_10   310.6      1105.7     49.0 x 26.5
 spare_11   1594.1     1878.7     25.9 x 22.7
-spare_12   894.7      1101.9     20.2 x 18.9
-spare_13   1597.0     1332.5     36.5 x 34.0
-spare_14   1566.7     1100.0     25.9 x 30.2
+spare_12   891.4      1101.9     26.9 x 18.9
+spare_13   1597.2     1332.5     32.2 x 34.0
+spare_14   1566.0     1098.1     27.4 x 26.5
 spare_15   1587.1     1689.7     26.4 x 22.7
 spare_16   691.0      1122.7     20.6 x 22.7
 ========== ========== ========== ============
@@ -553,17 +554,17 @@ views against flat timing.
 Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
 =============================== ====================== ====================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.204%, 0.091%         0.212%, 0.095%         0.799%, 0.650%         0.832%, 0.677%
-worst setup and hold slack      +0.300 ns, +0.081 ns   +0.134 ns, +0.081 ns   +0.704 ns, +0.034 ns   +0.371 ns, +0.034 ns
-power at the virus workload     80.01 mW               83.34 mW               331.22 mW              345.00 mW
-decap                           0.921 nF               0.921 nF               0.590 nF               0.590 nF
+static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.826%, 0.644%         0.861%, 0.670%
+worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.464 ns, +0.065 ns   +0.131 ns, +0.065 ns
+power at the virus workload     80.81 mW               84.18 mW               334.37 mW              348.29 mW
+decap                           0.935 nF               0.935 nF               0.589 nF               0.589 nF
 spare clusters                  27                     27                     17, and 8 revision     17, and 8 revision
                                                                               spare ties             spare ties
 own checks that fail            none                   none                   none                   none
 =============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.5, commit 2e56504 (*Release 1.5
-run* in runs/, section *Release run at 2e56504*), which rebuilt both levels from a clean checkout and passed
+The figures are from the run of release 1.6, commit 7256166 (*Release 1.6
+runs* in runs/, section *Release run at 7256166*), which rebuilt both levels from a clean checkout and passed
 sign-off on both at both grades, under the release bars too, with all 23
 own checks at 120 MHz and the 10 that read timing or power at 125 MHz.
 
