@@ -80,6 +80,10 @@ step grades-refuses grades_refuse
 # Scan data proof, shown refusing a netlist with observable scan data
 step scan-data-refuses make -f verify/verify.mk verify-scan-data-refuses
 
+# Register port cut by a main reset, shown refusing the port before the main-reset change
+step port-reset make -f verify/verify.mk verify-port-reset
+step port-reset-refuses make -f verify/verify.mk verify-port-reset-refuses
+
 # Function: lock, design, bench, coverage, mutants
 step signoff-function signoff_step function signoff/vrc_core.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_function"

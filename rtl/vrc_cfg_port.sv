@@ -78,8 +78,13 @@ module vrc_cfg_port
   logic [31:0]   hold_wdata;
   logic          ack_seen;
   logic          main_up_seen;
-  logic          main_up_clear_n;
   logic          port_start;
+  logic          wait_settled;
+  logic          access_taken;
+  logic          reset_ack;
+  logic          ack_rise;
+  logic [31:0]   rdata_held;
+  logic          ack_main_up;
 
   // Main side (clk)
   access_state_t access_state;
@@ -152,17 +157,15 @@ module vrc_cfg_port
     .q(ack_seen)
   );
 
-  // Clear the main domain's flag as soon as either reset asserts
+  // Follow the main domain's up flag
   //
-  // Through the synchroniser alone the port would learn of a main reset up to three cfg_clk edges late and
-  // could start an access that the main domain, already in reset, never performs.
-  assign main_up_clear_n = cfg_rst_n & rst_n;
-
+  // Only the register port reset clears this synchroniser, so main_up_seen changes on cfg_clk edges alone. It
+  // shows main_up as it stood two edges earlier.
   vrc_sync #(
     .WIDTH(1)
   ) u_main_up_sync (
     .clk(cfg_clk),
-    .rst_n(main_up_clear_n),
+    .rst_n(cfg_rst_n),
     .d(main_up),
     .q(main_up_seen)
   );
@@ -170,16 +173,40 @@ module vrc_cfg_port
   // Start an access only with both domains up and the previous acknowledge returned to zero
   assign port_start = (port_state == PORT_IDLE) & request_in & main_up_seen & !ack_seen;
 
+  // Note whether the main domain was up after the access started
+  //
+  // main_up_seen is two edges old, so a main reset that asserts just before the start edge still finds the port
+  // starting. From the second edge after the start edge on, main_up_seen shows main_up at or after the start
+  // edge, and access_taken is set once the main domain may have taken the request.
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      wait_settled <= 1'b0;
+      access_taken <= 1'b0;
+    end else begin
+      wait_settled <= (port_state == PORT_WAIT);
+      if (port_start) begin
+        access_taken <= 1'b0;
+      end else if ((port_state == PORT_WAIT) & wait_settled & main_up_seen) begin
+        access_taken <= 1'b1;
+      end
+    end
+  end
+
+  assign reset_ack = !main_up_seen & access_taken;
+  assign ack_rise = (port_state == PORT_WAIT) & (main_up_seen ? ack_seen : access_taken);
+
   // Run the four-phase handshake
   //
-  // A main-domain reset during an access completes it here with zero data. The request level falls at the
-  // same time, and the main side, held in reset for longer than this takes, never sees it again.
+  // A main reset that the port sees during a taken access completes the access here with zero data. One that
+  // met the start edge withdraws the request unacknowledged, and the access starts again once the port sees
+  // the main domain up. Either way the request level falls while the main side, held in reset for longer than
+  // this takes, cannot have seen it.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
+      rdata_held <= 32'd0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -189,15 +216,18 @@ module vrc_cfg_port
           end
         end
         PORT_WAIT: begin
-          if (!main_up_seen) begin
+          if (reset_ack) begin
             request_level <= 1'b0;
             cfg_ack <= 1'b1;
-            cfg_rdata <= 32'd0;
+            rdata_held <= 32'd0;
             port_state <= PORT_DONE;
+          end else if (!main_up_seen) begin
+            request_level <= 1'b0;
+            port_state <= PORT_IDLE;
           end else if (ack_seen) begin
             request_level <= 1'b0;
             cfg_ack <= 1'b1;
-            cfg_rdata <= read_hold;
+            rdata_held <= read_hold;
             port_state <= PORT_DONE;
           end
         end
@@ -213,6 +243,22 @@ module vrc_cfg_port
       endcase
     end
   end
+
+  // Zero the read data of an acknowledge that meets a main reset
+  //
+  // The main domain may raise its acknowledge just before a reset and the port see it after the assertion, as
+  // the port's view of the main domain is two edges old. ack_main_up takes the main reset at the edge that raises
+  // cfg_ack, and only there, and nothing but cfg_rdata reads it. A host takes cfg_rdata one cfg_clk period later
+  // at the earliest, when it sees cfg_ack high, so the flop has that period to settle.
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      ack_main_up <= 1'b0;
+    end else if (ack_rise) begin
+      ack_main_up <= rst_n;
+    end
+  end
+
+  assign cfg_rdata = rdata_held & {32{ack_main_up}};
 
   // Hold the access for the main side
   //

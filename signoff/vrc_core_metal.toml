@@ -81,10 +81,11 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers so that the tester drives every reset, and holds it inactive while it shifts"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_main_reset_sync.stage[1]"]
+to = ["u_cfg_port*ack_main_up"]
 modes = ["func", "bist"]
-reason = "the main domain's synchronised reset clears the port's main-up synchroniser at once, so that the port learns of a main reset without delay. It is released while main_up is still low and stays low for a clk cycle, so both synchroniser flops hold zero whichever cfg_clk edge the release meets"
+reason = "a one-flop sample: the port samples the main domain's synchronised reset as data, only at the edge that raises cfg_ack, to zero the read data of an acknowledge that meets a main reset. An assertion or a release may meet that edge, and the flop then settles to either value, both right for an acknowledge at that edge. Its output reaches only the cfg_rdata ports, which a host takes one cfg_clk period after that edge at the earliest, so the host's register is the second stage. No other cfg_clk register takes data from a flop that the main reset clears, except through the two-flop synchronisers below"
 
 [[crossing]]
 scheme = "static"

@@ -339,5 +339,21 @@ verify-decap: $(foreach level,$(VERIFY_DECAP_LEVELS),$(call verify_level,$(level
 
 VERIFY_CHECKS += verify-decap
 
+# Register port with the main reset asserted during an access, each cfg_clk register that the assertion moves
+# at the next edge held there at its value without the assertion, and the same test refusing the port before
+# the main-reset change. Both read the RTL alone, so they need no layout.
+VERIFY_PORT_RESET := $(VERIFY_BUILD)/port_reset
+
+.PHONY: verify-port-reset verify-port-reset-refuses
+verify-port-reset:
+	@mkdir -p $(VERIFY_PORT_RESET)
+	set -o pipefail; $(VERIFY_DIR)/port_reset.sh $(VERIFY_PORT_RESET) rtl 2>&1 | tee $(VERIFY_PORT_RESET)/rtl.log
+
+verify-port-reset-refuses:
+	@mkdir -p $(VERIFY_PORT_RESET)
+	set -o pipefail; $(VERIFY_DIR)/port_reset.sh $(VERIFY_PORT_RESET) premend 2>&1 | tee $(VERIFY_PORT_RESET)/premend.log
+
+VERIFY_CHECKS += verify-port-reset verify-port-reset-refuses
+
 # Every check's constraints at the grade's main clock period, whatever the caller's environment holds
 $(VERIFY_CHECKS) own-checks: export VRC_CLK_PERIOD := $(VERIFY_CLK_PERIOD)
