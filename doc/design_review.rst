@@ -17,8 +17,9 @@ cells, the metal revision field, decap and the metal-only stage, and rows
 R25 to R28 in a review of release 1.4's change, which signs the layout off
 at a 125 MHz speed grade as well, rows R29 to R32 in a review of release
 1.5's change, which shares the tie cells and gives their area back as die,
-and rows R33 and R34 in a review of release 1.6's change, which releases each
-partition from a register of its own and designs its reset network.
+rows R33 and R34 in a review of release 1.6's change, which releases each
+partition from a register of its own and designs its reset network, and row
+R35 in a reading of the register port's reset crossing after release 1.6.
 
 The last column names the testbench run (``bench run test=NAME``) or the flow
 run that covers each fault.
@@ -198,11 +199,13 @@ run that covers each fault.
        was never performed, and the port has accepted a transfer while the
        logic behind it was in reset.
      - medium
-     - Fixed in the RTL. The port's main-domain synchronizer is reset by both
-       domains' resets, so the main reset clears the port's view of the main
-       domain at once. No access starts once ``rst_n`` is asserted, an access
-       not yet started waits and is performed once the main domain is up, and
-       a pending one is acknowledged with data 0 at the next ``cfg_clk`` edge.
+     - Fixed in the RTL. Two edges after an access's start edge the port's
+       synchronizer shows whether the main domain was up at that edge. An
+       access whose start edge came after the assertion is withdrawn
+       unacknowledged when the port sees the reset, before the main domain
+       can sample it, and started again once the port sees the main domain
+       up, so it is performed once. A pending one is acknowledged with data
+       0 by the 3rd ``cfg_clk`` edge after the assertion (R35).
      - bench run test=reset_main (``rst_n`` asserted at 20 points from 0.5 to
        247.5 ns after ``cfg_req`` rises, before and after the port starts the
        access, with the acknowledge placed against the reset and the
@@ -456,7 +459,8 @@ run that covers each fault.
      - At 8.0 ns the ``clk`` and ``cfg_clk`` edges coincide every 40 ns,
        which the 8.333 ns runs never showed. A table read takes 10
        ``clk`` periods, exactly 4 ``cfg_clk`` periods, so its acknowledge
-       at the 8th ``cfg_clk`` edge rests on the flops' own delays.
+       at the 8th ``cfg_clk`` edge after the one that first samples the
+       request rests on the flops' own delays.
      - low
      - None in the design. The register port's crossings are synchronized,
        and the acknowledge counts are checked at the new period before any
@@ -464,9 +468,10 @@ run that covers each fault.
      - the locked bench at 8.0 ns in CI (``signoff/vrc_core_125.toml
        --only design,bench``) and in both 125 MHz sign-offs of the release
        1.4 run (3745ef1) on the RTL, the synthesis netlist and the final
-       netlist: every run passes, the register accesses acknowledged 5
-       ``cfg_clk`` edges after their request and the table reads 8 (5 or
-       6, and 8, at 8.333 ns)
+       netlist: every run passes, the register accesses acknowledged at
+       the 5th ``cfg_clk`` edge after the one that first samples the
+       request and the table reads at the 8th (the 5th or 6th, and the
+       8th, at 8.333 ns)
    * - R29
      - The installed ``repair_tie_fanout`` parses ``-max_fanout`` and
        passes only the separation on, so it makes one tie per load pin:
@@ -621,3 +626,36 @@ run that covers each fault.
        register's need: 0/0/4/5/3 at the tree stage, every class within its
        budget, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final
        layout (runs/release_1_6.rst)
+   * - R35
+     - A main reset reaches the register port's state machine as data that
+       changes asynchronously to ``cfg_clk``. The main reset cleared the
+       port's synchronizer of the main domain's *up* flag, whose output fed
+       the start of an access, the state, the request level, the held
+       access, ``cfg_ack`` and ``cfg_rdata`` in the same edge. Where the
+       fall reaches those registers across an edge with unequal arrival,
+       some take the new value and some the old. With the request level
+       kept at 1 and the access acknowledged, the main domain performs the
+       access again after the reset and waits for ever, and no later access
+       is acknowledged. With ``cfg_ack`` kept at 0 the port and the host
+       wait for each other. A zero-delay simulation gives every register the
+       new value, so no RTL run shows it.
+     - high
+     - Fixed in the RTL. Only the register port reset clears the port's
+       synchronizers, so every decision of the port rests on registers of
+       its own clock. The port notes two edges after the start edge whether
+       the main domain was up at that edge (R12), and acknowledges a pending
+       access at the 3rd ``cfg_clk`` edge after the assertion. One flop
+       samples the main reset as data at the edge that raises ``cfg_ack``,
+       and its output zeros ``cfg_rdata`` and reaches nothing else; its
+       ``[[crossing]]`` entry gives the reason, and sign-off lists it as not
+       verified. *Minimum reset lengths* is derived again on the
+       synchronizer's path alone, and the 100 ns stand.
+     - ``make verify-port-reset`` (tests/vrc_core_port_reset_tb.sv): the
+       fault's sequence with ``rst_n`` asserted 0.1 ns before an edge E,
+       and each ``cfg_clk`` register of the port that the reset moves at E
+       held at its old value across E in turn. ``make
+       verify-port-reset-refuses`` runs it on the port before the change
+       (tests/cases/vrc_cfg_port_premend.sv) and fails unless holding the
+       request level (the port hangs) or ``cfg_ack`` (deadlock) fails. The
+       locked bench's reset runs and the extra bench
+       ``vrc_core_port_tb`` on RTL and netlists

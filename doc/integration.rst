@@ -159,15 +159,19 @@ Clocks
 ``clk`` runs the whole datapath, the tables, the registers and the memory
 BIST. ``cfg_clk`` runs only the host side of the register port and scan chain
 18. The two clocks are asynchronous. Every crossing between them is a level
-through a two-flop synchronizer or data that the register port's handshake
-holds stable, so you need no phase or frequency relation between them and
-need not balance one against the other.
+through a two-flop synchronizer, data that the register port's handshake
+holds stable, or the main reset, which the port samples only at the edge
+that raises ``cfg_ack`` to zero the read data of an acknowledge that meets a
+reset. You therefore need no phase relation between the clocks and need not
+balance one against the other. Their frequencies must stay within the table
+below, because the minimum reset lengths rest on them. The acknowledge
+counts of *vrc_core interface*, section *Register port*, are those at 50 MHz.
 
 ======== ========== =================== =================== ============================
 Clock    Pin edge   func and bist       shift               Uncertainty, setup and hold
 ======== ========== =================== =================== ============================
-clk      north      120 MHz (8.333 ns)  25 MHz (40 ns)      0.25 ns and 0.05 ns
-cfg_clk  west       50 MHz (20 ns)      25 MHz (40 ns)      0.25 ns and 0.05 ns
+clk      north      120 or 125 MHz      25 MHz (40 ns)      0.25 ns and 0.05 ns
+cfg_clk  west       40 to 50 MHz        25 MHz (40 ns)      0.25 ns and 0.05 ns
 ======== ========== =================== =================== ============================
 
 Speed grades
@@ -248,7 +252,8 @@ Resets
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain, so the domain leaves reset on the second edge
 of its clock after the pin rises. Its release needs no timing relation to the
-clock. Both clocks must run while either reset is asserted.
+clock. Both clocks must run while either reset is asserted. Either clock may
+stop only while no frame, BIST run or register access is under way.
 
 =========== ============ ================ ==================================================
 Reset       Pin edge     Minimum length   Clears

@@ -14,12 +14,13 @@ Ports
 =====
 
 Every port is sampled or driven at the rising edge of its clock. Outputs come
-straight from registers.
+straight from registers, except that ``cfg_rdata`` passes one gate behind its
+registers.
 
 ============== ===== ===== ========= =========== ===================================================
 Port           Dir   Width Clock     In reset    Meaning
 ============== ===== ===== ========= =========== ===================================================
-clk            in    1     --        --          main clock, 120 MHz
+clk            in    1     --        --          main clock, 120 MHz (125 MHz for the speed grade)
 rst_n          in    1     async     --          main-domain reset, active low
 vox_valid      in    1     clk       --          a beam is offered on vox_data
 vox_ready      out   1     clk       0           the core takes a beam in this cycle
@@ -27,7 +28,7 @@ vox_data       in    48    clk       --          one beam, four 12-bit voxels (l
 pix_valid      out   1     clk       0           a pixel is offered on pix_data
 pix_ready      in    1     clk       --          the warp engine takes a pixel in this cycle
 pix_data       out   32    clk       0           RGBA8 pixel, R in bits 31:24, A in bits 7:0
-cfg_clk        in    1     --        --          register port clock, 50 MHz
+cfg_clk        in    1     --        --          register port clock, 40 to 50 MHz
 cfg_rst_n      in    1     async     --          register-port-domain reset, active low
 cfg_req        in    1     cfg_clk   --          access request
 cfg_we         in    1     cfg_clk   --          1 write, 0 read
@@ -115,23 +116,24 @@ The port is a four-phase handshake on ``cfg_clk``:
 4. The core lowers ``cfg_ack``. The host raises ``cfg_req`` for a new access
    only after it has seen ``cfg_ack`` low.
 
-Counted from the ``cfg_clk`` edge that first samples ``cfg_req`` high, the
-edge that raises ``cfg_ack`` is the 5th or 6th for a register access, a
-table write or a refused table read, and the 8th for a table read that is
-performed. Which of 5 and 6 applies depends on the phase of the two clocks.
-``cfg_ack`` falls at the edge after the one that first samples ``cfg_req``
-low. The port starts a new access only when the main domain's acknowledge
-of the previous one has returned to zero. That happens before a host that
-follows the rules above can raise its next request, so these counts hold
-for every access that starts while both domains are up.
+``cfg_ack`` rises at the 5th or 6th ``cfg_clk`` edge after the one that first
+samples ``cfg_req`` high for a register access, a table write or a refused
+table read, and at the 8th edge after it for a table read that is performed.
+Which of 5 and 6 applies depends on the phase of the two clocks. ``cfg_ack``
+falls at the edge after the one that first samples ``cfg_req`` low. These
+counts are those at a ``cfg_clk`` of 50 MHz. At 40 MHz a performed table read
+is acknowledged at the 7th edge. The port starts a new access only when the
+main domain's acknowledge of the previous one has returned to zero. That
+happens before a host that follows the rules above can raise its next request,
+so these counts hold for every access that starts while both domains are up.
 
-The counts are those of the RTL, in which each synchronizer takes exactly
-two edges of its clock. In silicon a synchronizer whose first flop resolves
-late takes one edge more, once on the request and once on the acknowledge,
-so an acknowledge can come up to two edges later (5 to 8, and 8 to 10 for a
-performed table read). The fall of ``cfg_ack`` crosses no clock and stays
-one edge after the request is seen low. A host must wait for ``cfg_ack``
-rather than count edges.
+The counts are those of the RTL, in which each synchronizer takes exactly two
+edges of its clock. In silicon a synchronizer whose first flop resolves late
+takes one edge more, once on the request and once on the acknowledge, so an
+acknowledge can come up to two edges later (the 5th to 8th edge, and the 8th
+to 10th for a performed table read). The fall of ``cfg_ack`` crosses no clock
+and stays one edge after the request is seen low. A host must wait for
+``cfg_ack`` rather than count edges.
 
 ``cfg_rdata`` is 0 after a write, a read of a write-only or unlisted address,
 a refused table read, and an access completed by a main-domain reset.
@@ -292,41 +294,42 @@ next access is still in the handshake then.
 The table below gives the outcome wherever an access, a stream or a reset
 meets other activity on the same register, table or macro.
 
-================================================== =========================================================================
-Case                                               Outcome
-================================================== =========================================================================
-table write while FRAME_BUSY or BIST_BUSY          write dropped in every pipeline, ACCESS_ERR set, acknowledged normally,
-                                                   a write to the last entry does not set the valid flag
-table read while FRAME_BUSY or BIST_BUSY           no macro read, cfg_rdata = 0, ACCESS_ERR set
-register access while a frame or BIST runs         performed normally, RW values take effect at the next frame
-table write, then a read of the same word          the read returns the written word from the copy that TABLE_PIPE names,
-                                                   because the write has reached all four macros before the port can
-                                                   perform another access
-table access as a frame or BIST ends               the order is free. The access is refused as above if it is performed at
-                                                   or before the edge that clears FRAME_BUSY or BIST_BUSY, and performed
-                                                   normally after it. ACCESS_ERR shows which
-BIST_START while a frame runs or drains            refused in every phase of the frame (beams, flush and drain of every
-                                                   section), START_ERR set, frame, pixels and tables unchanged
-BIST_START while BIST runs                         refused, START_ERR set, the run goes on
-FRAME_START while BIST runs                        refused, START_ERR set
-FRAME_START while a frame runs or drains           refused in every phase of the frame (beams, flush and drain of every
-                                                   section), START_ERR set, the frame and its pixels go on unchanged
-start performed as a frame or BIST ends            the order is free. A FRAME_START or BIST_START performed at or before
-                                                   the edge that clears FRAME_BUSY or BIST_BUSY is refused (START_ERR),
-                                                   and one performed after it is judged as with the core idle. A frame
-                                                   started so behaves exactly as one started later
-FRAME_START with CLASS_VALID or REFL_VALID 0       refused, START_ERR set, nothing starts
-FRAME_START with SECTION_COUNT or SLICE_COUNT 0    refused, START_ERR set, nothing starts
-FRAME_START and BIST_START in one write            the frame starts if it can, and BIST_START is then refused (START_ERR),
-                                                   otherwise FRAME_START is refused and BIST_START is judged on its own
-CLEAR_ERRORS with a refused start in one write     ACCESS_ERR cleared, START_ERR ends set
-CLEAR_ERRORS with an accepted start in one write   both error flags cleared, the start goes ahead
-STATUS read in the cycle a frame or BIST ends      either value, the order is free
-TABLE_PIPE written, then a table read              the read returns the newly named copy
-vox_valid low mid-section                          a bubble, no effect on the image, one cycle more per cycle low
-vox_valid low at the last beam of a section        the flush waits until the last beam transfers, then runs in full
-pix_ready low during the drain                     pix_valid and pix_data hold, the drain and the next section wait
-================================================== =========================================================================
+==================================================== =========================================================================
+Case                                                 Outcome
+==================================================== =========================================================================
+table write while FRAME_BUSY or BIST_BUSY            write dropped in every pipeline, ACCESS_ERR set, acknowledged normally,
+                                                     a write to the last entry does not set the valid flag
+table read while FRAME_BUSY or BIST_BUSY             no macro read, cfg_rdata = 0, ACCESS_ERR set
+register access while a frame or BIST runs           performed normally, RW values take effect at the next frame
+table write, then a read of the same word            the read returns the written word from the copy that TABLE_PIPE names,
+                                                     because the write has reached all four macros before the port can
+                                                     perform another access
+table access as a frame or BIST ends                 the order is free. The access is refused as above if it is performed at
+                                                     or before the edge that clears FRAME_BUSY or BIST_BUSY, and performed
+                                                     normally after it. ACCESS_ERR shows which
+BIST_START while a frame runs or drains              refused in every phase of the frame (beams, flush and drain of every
+                                                     section), START_ERR set, frame, pixels and tables unchanged
+BIST_START while BIST runs                           refused, START_ERR set, the run goes on
+FRAME_START while BIST runs                          refused, START_ERR set
+FRAME_START while a frame runs or drains             refused in every phase of the frame (beams, flush and drain of every
+                                                     section), START_ERR set, the frame and its pixels go on unchanged
+start performed as a frame or BIST ends              the order is free. A FRAME_START or BIST_START performed at or before
+                                                     the edge that clears FRAME_BUSY or BIST_BUSY is refused (START_ERR),
+                                                     and one performed after it is judged as with the core idle. A frame
+                                                     started so behaves exactly as one started later
+FRAME_START with CLASS_VALID or REFL_VALID 0         refused, START_ERR set, nothing starts
+FRAME_START with SECTION_COUNT or SLICE_COUNT 0      refused, START_ERR set, nothing starts
+FRAME_START and BIST_START in one write              the frame starts if it can, and BIST_START is then refused (START_ERR),
+                                                     otherwise FRAME_START is refused and BIST_START is judged on its own
+CLEAR_ERRORS with a refused start in one write       ACCESS_ERR cleared, START_ERR ends set, also when the other start of the
+                                                     write is accepted
+CLEAR_ERRORS with an accepted start and none refused both error flags cleared, the start goes ahead
+STATUS read in the cycle a frame or BIST ends        either value, the order is free
+TABLE_PIPE written, then a table read                the read returns the newly named copy
+vox_valid low mid-section                            a bubble, no effect on the image, one cycle more per cycle low
+vox_valid low at the last beam of a section          the flush waits until the last beam transfers, then runs in full
+pix_ready low during the drain                       pix_valid and pix_data hold, the drain and the next section wait
+==================================================== =========================================================================
 
 Resets at the ports
 ===================
@@ -336,7 +339,8 @@ own clock after the pin rises. No port accepts a transfer while the logic
 behind it is in reset: ``vox_ready`` and ``pix_valid`` are low while the main
 domain is in reset, ``cfg_ack`` is low while the port is in reset, and the
 port starts no access while the main domain is in reset. Both clocks must
-run while either reset is asserted.
+run while either reset is asserted. Either clock may stop only while no
+frame, BIST run or register access is under way.
 
 Inside the main domain the four pipeline partitions leave reset one ``clk``
 edge after the rest of the core, on the third edge after ``rst_n`` rises.
@@ -353,9 +357,9 @@ Case                                               Outcome
 ``rst_n`` with BIST running                        the run stops, BIST_BUSY, BIST_DONE and BIST_RESULT read 0 afterwards
 ``rst_n`` at any time                              every RW register 0, CLASS_VALID and REFL_VALID cleared, error flags
                                                    cleared, macro contents not defined
-``rst_n`` with an access pending at the port       acknowledged exactly once, with cfg_rdata = 0, at the first cfg_clk
-                                                   edge after the assertion, so always while rst_n is low. The access may
-                                                   or may not have been performed before the assertion. It leaves no
+``rst_n`` with an access pending at the port       acknowledged exactly once, with cfg_rdata = 0, by the 3rd cfg_clk edge
+                                                   after the assertion, so while the main domain is in reset. The access
+                                                   may or may not have been performed before the assertion. It leaves no
                                                    trace in any register or flag, and it is never repeated
 ``rst_n`` before the port has started an access    no acknowledge while the main domain is in reset. The access waits, is
                                                    performed once after the main domain is up, and is acknowledged by the
@@ -368,7 +372,9 @@ Case                                               Outcome
 ``cfg_rst_n`` with cfg_req held high               after release the request counts as a new access and is performed once
 both resets together                               as for each alone, then a request waits until both domains are up
 first cycle after either reset ends                a request raised then waits until both domains are up, then is
-                                                   performed once
+                                                   performed once. It is acknowledged by the later of the 10th cfg_clk
+                                                   edge after the later reset pin rises (the 12th for a table read) and
+                                                   the count of *Register port*
 ================================================== =========================================================================
 
 The host side of the port belongs to the ``cfg_clk`` domain. A host that keeps
@@ -379,11 +385,25 @@ same result twice. A repeated FRAME_START or BIST_START is refused with
 START_ERR while the first one runs.
 
 The port starts an access at the edge after the one that first samples
-``cfg_req`` high. An access is pending from that edge until its acknowledge,
-so a request first sampled at the edge just before the assertion, or at any
-later edge, waits for the main domain. The port learns of the assertion at
-once, not through its synchronizer, and never starts an access while the
-main domain is in reset.
+``cfg_req`` high, and after a reset not before both domains are up. An access
+is pending from the edge that starts it until its acknowledge. An edge that
+comes after the assertion of ``rst_n`` starts no access, so
+such a request waits and is performed once after the main domain is up.
+
+The port sees the main domain through a two-flop synchronizer, so a pending
+access is acknowledged at the 3rd edge after the assertion. Where the main
+domain's own acknowledge reaches the port first, the access is acknowledged
+at that earlier edge, also with ``cfg_rdata`` = 0.
+
+The acknowledge counts around a reset are those of the RTL. Four
+synchronizers lie on those paths (the main reset's, the main domain's *up*
+flag's, the request's and the acknowledge's), and in silicon each can add
+one edge, as in *Register port*. A pending access can therefore be
+acknowledged at the 4th edge after the assertion, and an access after a
+reset up to four edges later than the counts above. An assertion that comes
+less than one ``clk`` period before a ``cfg_clk`` edge, the bound on the
+crossing's delay, may count as coming after that edge, both for the start
+edge and for an acknowledge's read data.
 
 ``rst_n`` must stay low for at least 100 ns and ``cfg_rst_n`` for at least 60
 ns. *vrc_core volume ray-casting core*, section *Minimum reset lengths*,

@@ -412,9 +412,9 @@ half the period. The port budgets of the top stay in ns, so the inside of a
 voxel or pixel path has 0.333 ns less at 125 MHz. ``cfg_clk``, the shift
 period, the uncertainties and the derates are the same at both grades. At
 8.0 ns the ``clk`` and ``cfg_clk`` edges coincide every 40 ns. The locked
-bench at 8.0 ns sees every register access acknowledged 5 ``cfg_clk`` edges
-after its request and every table read 8 edges after it (5 and 6 edges at
-8.333 ns).
+bench at 8.0 ns sees every register access acknowledged at the 5th
+``cfg_clk`` edge after the one that first samples its request, and every
+table read at the 8th (the 5th or 6th, and the 8th, at 8.333 ns).
 
 ====== ========== ========== =====================================================
 Mode   clk        cfg_clk    Held by case analysis
@@ -497,7 +497,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Each
 asserts asynchronously and is released through a two-flop synchronizer in its
 own domain. In test mode the synchronizers are bypassed, so the tester
-controls reset. Both clocks must run while either reset is asserted.
+controls reset. Both clocks must run while either reset is asserted. Either
+clock may stop only while no frame, BIST run or register access is under
+way.
 
 Each partition releases its own registers from a release register on
 ``clk``, ``u_reset_release`` (``vrc_reset_sync`` with ``STAGES`` = 1), whose
@@ -559,9 +561,9 @@ frame start and voxel beams       ``in_valid``, ``in_flush``,          R + 9    
 table writes and reads on the     ``tbl_write``, ``tbl_read``, with    R + 5      the request crosses the two-flop synchronizer,
 register port                     ``tbl_select``, ``tbl_addr``,                   seen after R + 1 even if it was already
                                   ``tbl_wdata``                                   waiting at its input, then takes DECODE, EXEC
-                                                                                  and the strobe register. The port starts no
-                                                                                  access before it has seen the main domain up,
-                                                                                  so a real access comes later still
+                                                                                  and the strobe register. The main domain
+                                                                                  sees no request before the port has seen it
+                                                                                  up, so a real access comes later still
 BIST start (a write to CTRL)      ``bist_start``                       R + 5      a one-cycle pulse from the port's register,
                                                                                   set in the EXEC cycle, as for a table access
 drain requests                    ``drain_req``, ``drain_ray``         after the  ``vrc_pix_collect`` requests only after the
@@ -608,9 +610,11 @@ release of the partitions changes neither figure.
 domain, once released, samples that request again. Otherwise the main domain
 would take the old request for a new one and repeat the access.
 
-1. The port's view of the main domain is cleared at once by the main reset,
-   so at the next ``cfg_clk`` edge, within T\ :sub:`f`, the port acknowledges a
-   pending access with read data 0 and lowers its request.
+1. The port follows the main domain's *up* flag through a two-flop
+   synchronizer, which shows the reset within T\ :sub:`x` + 3 T\ :sub:`f`
+   of the assertion. At the next ``cfg_clk`` edge, within T\ :sub:`f`, the
+   port acknowledges a pending access with read data 0 and lowers its
+   request.
 2. The low request reaches the main domain's synchronizer within
    T\ :sub:`x`.
 3. The top's main domain, which holds the request synchronizer, leaves reset
@@ -619,13 +623,20 @@ would take the old request for a new one and repeat the access.
    partitions leave reset one edge later still and never sample the
    request.
 
-The reset must therefore last at least T\ :sub:`f` + T\ :sub:`x` -
-2 T\ :sub:`c` = 11.7 ns. The port's view also follows the main domain's *up*
-flag through a two-flop synchronizer, which shows a reset within T\ :sub:`x`
-+ 3 T\ :sub:`f`. On that path alone the same handshake needs 2 T\ :sub:`x` +
-4 T\ :sub:`f` - 2 T\ :sub:`c` = 80 ns. The specified minimum of 100 ns, five
-``cfg_clk`` periods, covers both paths, and it still covers the slower one for a
-``cfg_clk`` as slow as 40 MHz.
+The reset must therefore last at least 2 T\ :sub:`x` + 4 T\ :sub:`f` -
+2 T\ :sub:`c` = 80 ns. The specified minimum of 100 ns, five ``cfg_clk``
+periods, covers it, also for a ``cfg_clk`` as slow as 40 MHz, which needs
+100 ns. The acknowledge comes within T\ :sub:`x` + 4 T\ :sub:`f` of the
+assertion, 88.3 ns at 50 MHz and 108.3 ns at 40 MHz, and the main domain
+leaves reset no sooner than 100 ns + T\ :sub:`c` = 108.3 ns after it, so
+a pending access is acknowledged while the main domain is in reset.
+
+The synchronizer also shows the port, two edges after an access's start
+edge, whether the main domain was up at that edge. An access whose start edge
+met the reset is not pending. When the port sees the reset it lowers that
+request without an acknowledge, within the same bound and so before the main
+domain can sample it, and it starts the access again once it sees the main
+domain up.
 
 **cfg_rst_n, 60 ns.** The internal request falls at the assertion. The port
 must not start a new access while the main domain may still raise its
@@ -655,8 +666,8 @@ at least 108.3 - 60 = 48.3 ns, and the specified minimum is 60 ns, three
 ``cfg_clk`` periods.
 
 At the 125 MHz grade T\ :sub:`c` and T\ :sub:`x` are 8.0 ns, and the same
-steps give 12.0 ns and 80 ns for ``rst_n`` and 104 - 60 = 44.0 ns for
-``cfg_rst_n``, so both minimums hold at either grade.
+steps give 80 ns for ``rst_n`` and 104 - 60 = 44.0 ns for ``cfg_rst_n``, so
+both minimums hold at either grade.
 
 Timing budgets
 ==============

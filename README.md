@@ -29,7 +29,7 @@ The table gives the release 1.6 run (7256166, [runs/release_1_6.rst](runs/releas
 | clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.275 ns at slow and 0.176 ns at fast; flop clock pins 0.167 and 0.070 ns (the release register) | the same tree: SRAM clock pins 0.176 ns at fast, flop clock pins 0.070 ns at fast | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s (500 for the grade) | 480.02 M samples/s | 500 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame); open (R3) | 34.11 ms | doc/plan.rst, Throughput |
-| pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | the same at 8.0 ns, with every register access acknowledged 5 `cfg_clk` edges after its request and every table read 8 | `signoff run` bench and gatesim |
+| pixels against the reference model | bit for bit | every bench run passes on RTL, and on the synthesis and final netlists | the same at 8.0 ns, with every register access acknowledged at the 5th `cfg_clk` edge after the one that first samples its request, and every table read at the 8th | `signoff run` bench and gatesim |
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | the same | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%; partition 100% and 100% | the same | `signoff run` mutants |
 | cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 21,162 placed | the same layout | vrc_pipe sign-off |
