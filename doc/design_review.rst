@@ -657,5 +657,8 @@ run that covers each fault.
        verify-port-reset-refuses`` runs it on the port before the change
        (tests/cases/vrc_cfg_port_premend.sv) and fails unless holding the
        request level (the port hangs) or ``cfg_ack`` (deadlock) fails. The
-       locked bench's reset runs and the extra bench
-       ``vrc_core_port_tb`` on RTL and netlists
+       locked bench's reset runs on RTL and netlists, and the extra bench
+       ``vrc_core_port_tb`` (tests/vrc_core_port_tb.sv), which sign-off's
+       coverage and mutant checks run: ``cfg_rdata`` holds from one
+       acknowledge to the next, and the outcome of a main reset at 26
+       points of an access and while ``cfg_ack`` is held high

@@ -60,6 +60,14 @@ files = ["tb/vrc_tb_pkg.sv", "tb/vrc_core_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=meet_access", "+test=meet_start", "+test=meet_frame_end", "+test=meet_bist_end"]
 
+# Register port bench: cfg_rdata holds from one acknowledge to the next through a long mix of accesses, and the
+# outcomes of a main reset at each point of an access and while cfg_ack is held high
+[[extra_bench]]
+top = "vrc_core_port_tb"
+files = ["tests/vrc_core_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hold", "+test=reset_main", "+test=reset_held"]
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -125,7 +125,7 @@ The project needs the `signoff` command, which is the project's sign-off: only i
 
     make test
 
-This runs the reference model's self-test, checks that the committed test cases match the model and that the 125 MHz design files and configurations match their generator (and that the comparison refuses a stale one), shows the scan data proof refusing a bad netlist, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants` and the locked bench at 8.0 ns (`signoff/vrc_core_125.toml --only design,bench`), takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, shows the floorplan check refusing a tie with 12 loads, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
+This runs the reference model's self-test, checks that the committed test cases match the model and that the 125 MHz design files and configurations match their generator (and that the comparison refuses a stale one), shows the scan data proof refusing a bad netlist, runs the register port's main-reset test and shows it refusing the port before its main-reset change, runs `signoff run signoff/vrc_core.toml --only lock,design,bench,coverage,mutants` and the locked bench at 8.0 ns (`signoff/vrc_core_125.toml --only design,bench`), takes the partition through placement with the flow's gates (unconstrained endpoint, unmatched constraint, illegal macro, open supply) and its refused bad inputs, shows the floorplan check refusing a tie with 12 loads, places the top on the partition's abstracts, runs `signoff run --early` on both placed levels, and holds both placed levels to the floorplan and scan targets. It ends with a count of passed and failed steps. CI runs it through `.ci/run`.
 
 ## Build
 
@@ -140,7 +140,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make runs/vrc_pipe_groute_congestion.png` | a congestion map of the globally routed level (likewise `vrc_core`), an estimate beside the router's overflow |
 | `make backend-pipe`, `make backend-core` | clock tree, global and detailed route, post-route ECO in two rounds, final database, GDS and hand-off views (LEF, Liberty at three corners, netlist with and without supply pins, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level at 120 MHz (`signoff/vrc_pipe.toml`, `signoff/vrc_core.toml`) and at 125 MHz (`signoff/vrc_pipe_125.toml`, `signoff/vrc_core_125.toml`), each grade's partition before its top, then `make own-checks` and `make own-checks-125`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing, spare coverage and its refused bad layout, decap per level) |
+| `make own-checks` | the project's own checks on the final layouts (scan shift, scan data proof, four-state reset, flat timing, IR sum, maps and tap currents, utilization, channels, ring latency and wires, clock-tree slew, macro pin timing, netlist BIST, IR with and without the overlay straps, GDS cells, the top's views against flat timing, sign-off on the partition views against flat timing, spare coverage and its refused bad layout, decap per level), and the register port's main-reset test on the RTL with its refusal of the port before the change |
 | `make own-checks-125` | the own checks that read timing or power, at 125 MHz on the 125 MHz sign-off runs (`make own-checks VERIFY_GRADE=125`) |
 | `make frame-read-core` | the frame register read's worst slack and the clock arrivals at its launch and capture registers at each stage of the top |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums, and the constraints of each speed grade |
