@@ -122,8 +122,8 @@ table read, and at the 8th edge after it for a table read that is performed.
 Which of 5 and 6 applies depends on the phase of the two clocks. ``cfg_ack``
 falls at the edge after the one that first samples ``cfg_req`` low. These
 counts are those at a ``cfg_clk`` of 50 MHz. At 40 MHz a performed table read
-is acknowledged at the 7th edge. The port starts a new access only when the
-main domain's acknowledge of the previous one has returned to zero. That
+is acknowledged at the 7th or 8th edge. The port starts a new access only when
+the main domain's acknowledge of the previous one has returned to zero. That
 happens before a host that follows the rules above can raise its next request,
 so these counts hold for every access that starts while both domains are up.
 
