@@ -3,7 +3,7 @@ Metal-only changes
 
 A metal-only change rewires a level's final database without moving, adding or removing a cell, so that only the metal and via masks change. It connects spare cells and their ties, reroutes the nets whose pins changed, and writes a new final database, DEF, GDS and views into a folder of its own under ``build/metal/``. Fill and decap stay where they are, and the new routes run over them.
 
-Each level has one patch here, named ``<level>_trial.patch``. You run it with::
+Each level has one patch here, named ``<level>_trial.patch``. The top's patch rebuilds a gate of release 1.6's netlist and runs at that release's commit (7256166). Release 1.7 synthesizes the top again, which renumbers the gates of its modules, so on release 1.7's top the stage stops at the patch's first ``expect``. The partition's patch runs on both releases, whose partition inputs are the same. You run a patch with::
 
     make metal-trial-pipe
     make metal-trial-core

@@ -145,7 +145,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make frame-read-core` | the frame register read's worst slack and the clock arrivals at its launch and capture registers at each stage of the top |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of their sources, corners and checksums, and the constraints of each speed grade |
 | `make images-final` | the final layout pictures in runs/ |
-| `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz) |
+| `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz). The top's patch names a gate of release 1.6's netlist and runs at 7256166 (eco/README.rst) |
 
 Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells. In the release 1.6 run (a7bdb94) on 8 threads, with the metal-only trial beside it on 4 threads from its 85th minute, the partition reached its final database after 79 minutes and its verdicts after 108 and 128, the top its final database after 108 and its verdicts after 141 and 154, and `make signoff` ended after 197 minutes. In the release 1.6 run at 7256166 on 8 threads, with CI and a views trial beside it in its first 50 minutes and the metal-only trial on 4 threads from its 57th minute, the partition reached its final database after 52 minutes and its verdicts after 70 and 83, the top its final database after 65 and its verdicts after 90 and 99, and `make signoff` ended after 127 minutes.
 
