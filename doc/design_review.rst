@@ -649,7 +649,10 @@ run that covers each fault.
        and its output zeros ``cfg_rdata`` and reaches nothing else; its
        ``[[crossing]]`` entry gives the reason, and sign-off lists it as not
        verified. *Minimum reset lengths* is derived again on the
-       synchronizer's path alone, and the 100 ns stand.
+       synchronizer's path alone, and the 100 ns stand. The gate gives each
+       ``cfg_rdata`` bit two launching registers, whose early arrival the
+       top's Liberty views cannot hold beside the late one, so
+       ``verify-top-views`` fails on the release 1.7 run (open).
      - ``make verify-port-reset`` (tests/vrc_core_port_reset_tb.sv): the
        fault's sequence with ``rst_n`` asserted 0.1 ns before an edge E,
        and each ``cfg_clk`` register of the port that the reset moves at E

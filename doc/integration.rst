@@ -96,22 +96,22 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.2 and 67.8 mA
-north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.4 and 70.3 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.7 and 82.1 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.9 and 85.0 mA
-east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.0 and 40.2 mA
-west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.7 and 41.6 mA
+north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.1 and 67.5 mA
+north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.3 and 69.9 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.7 and 81.9 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.9 and 84.9 mA
+east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.1 and 41.1 mA
+west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.7 and 41.4 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.37 mW at the slow corner at 120 MHz, which is 387.0 mA per rail at 1.25
+334.16 mW at the slow corner at 120 MHz, which is 386.8 mA per rail at 1.25
 times that power. The tap currents are from the static IR analysis of the
-release 1.6 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
-the workload draws 348.29 mW and every tap 4.2% more.
+release 1.7 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 348.07 mW and every tap 4.2% more.
 
 The block carries its own decap in the rows' free space: 0.935 nF in each
-partition and 0.589 nF in the cross, 4.33 nF in all, small-signal at 1.2 V
+partition and 0.587 nF in the cross, 4.33 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
 estimate. At the virus power the block draws 2.58 nC a cycle at either
 grade, and the decap holds 5.19 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
@@ -209,12 +209,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.76 ns                      1.19 ns
-cfg_clk  0.73 ns                      0.29 ns
+clk      2.79 ns                      1.20 ns
+cfg_clk  0.62 ns                      0.25 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.6 run. They are the same at both speed grades,
+clock, in the release 1.7 run. They are the same at both speed grades,
 since the grades share one layout.
 
 Clock latency that the views assume
@@ -228,15 +228,15 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.6 run the
-top's tree reaches the four partitions' ``clk`` pins 0.844 to 0.865 ns
-after the block's ``clk`` pin at the slow corner (0.416 to 0.434 ns at the
+count from the partition's ``clk`` pin. In the release 1.7 run the
+top's tree reaches the four partitions' ``clk`` pins 0.844 to 0.871 ns
+after the block's ``clk`` pin at the slow corner (0.419 to 0.443 ns at the
 fast corner), the partitions' registers lie 0.847 to 2.124 ns (0.377 to
-0.929 ns) behind their pin, and the top's own 1,158 registers on ``clk``
-average 2.847 ns (1.205 ns) after the block's pin, from the tree stage's
+0.929 ns) behind their pin, and the top's own 1,159 registers on ``clk``
+average 2.873 ns (1.215 ns) after the block's pin, from the tree stage's
 report. The top's port budgets count from that mean. Where the partitions
 are read as views, the mean leaves out the partitions' registers, which lie
-1.156 ns before to 0.142 ns after it (slow), so the mean can lie on either
+1.182 ns before to 0.122 ns after it (slow), so the mean can lie on either
 side of the mean over every register. Output setup on ``clk`` is tightened
 by 0.30 ns, and input hold by 0.30 ns at the slow and typical corners and
 0.13 ns at the fast corner; input setup and output hold, which up to
@@ -400,7 +400,8 @@ applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
 The places below are the centres of each cluster's cells in the release
-1.6 run (``make verify-spares`` lists them), in each level's own
+1.7 run, whose partition is release 1.6's (``make verify-spares`` lists
+them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
 (19.20, 1137.78) um unturned (R0), ``u_pipe1`` at (1652.16, 1137.78)
 mirrored about the y axis (MY), ``u_pipe2`` at (1652.16, 18.90) turned by
@@ -441,28 +442,29 @@ spare_25   1492.6     308.1      46.6 x 34.0
 spare_26   588.0      200.3      20.2 x 22.7
 ========== ========== ========== ============
 
-The cross's 17 clusters:
+The cross's 18 clusters:
 
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1600.8     875.1      28.8 x 26.5
-spare_01   1596.7     155.0      26.4 x 30.2
-spare_02   1595.8     1496.9     25.4 x 22.7
-spare_03   1576.8     2069.6     25.0 x 26.5
-spare_04   132.0      1113.2     54.7 x 41.6
-spare_05   500.9      1122.7     32.2 x 22.7
-spare_06   1064.4     1120.8     25.4 x 26.5
-spare_07   1584.5     395.0      24.0 x 18.9
-spare_08   1359.4     1113.2     26.9 x 26.5
-spare_09   1585.2     627.5      22.6 x 30.2
-spare_10   310.6      1105.7     49.0 x 26.5
-spare_11   1594.1     1878.7     25.9 x 22.7
-spare_12   891.4      1101.9     26.9 x 18.9
-spare_13   1597.2     1332.5     32.2 x 34.0
-spare_14   1566.0     1098.1     27.4 x 26.5
-spare_15   1587.1     1689.7     26.4 x 22.7
-spare_16   691.0      1122.7     20.6 x 22.7
+spare_00   1592.9     926.1      25.4 x 22.7
+spare_01   1598.9     1330.6     34.6 x 30.2
+spare_02   1593.8     166.3      30.2 x 30.2
+spare_03   1588.1     415.8      22.6 x 30.2
+spare_04   1598.4     1523.3     25.9 x 30.2
+spare_05   1573.7     1922.1     24.5 x 26.5
+spare_06   107.5      1113.2     44.2 x 41.6
+spare_07   971.0      1109.4     20.2 x 18.9
+spare_08   467.3      1118.9     28.3 x 22.7
+spare_09   291.8      1118.9     22.1 x 15.1
+spare_10   635.0      1120.8     24.0 x 26.5
+spare_11   1606.6     657.7      25.9 x 30.2
+spare_12   1370.6     1122.7     21.6 x 22.7
+spare_13   796.8      1111.3     24.0 x 15.1
+spare_14   1598.4     1721.8     25.9 x 34.0
+spare_15   1574.2     2113.0     18.7 x 22.7
+spare_16   1114.3     1107.5     24.5 x 22.7
+spare_17   1569.1     1117.0     26.9 x 18.9
 ========== ========== ========== ============
 
 ID bits 7:0, the metal revision (01h), come from eight tie cells in the
@@ -473,14 +475,14 @@ a metal-only change can set any revision by moving the bit's load to it:
 =========== ========== ========== ================
 Spare tie   x (um)     y (um)     Master
 =========== ========== ========== ================
-spare_rev_0 840.5      1122.7     ``sg13g2_tielo``
-spare_rev_1 827.0      1126.4     ``sg13g2_tiehi``
-spare_rev_2 767.5      1107.5     ``sg13g2_tiehi``
-spare_rev_3 810.7      1122.7     ``sg13g2_tiehi``
-spare_rev_4 784.8      1126.4     ``sg13g2_tiehi``
-spare_rev_5 830.9      1126.4     ``sg13g2_tiehi``
-spare_rev_6 782.9      1126.4     ``sg13g2_tiehi``
-spare_rev_7 775.7      1130.2     ``sg13g2_tiehi``
+spare_rev_0 910.1      1130.2     ``sg13g2_tielo``
+spare_rev_1 893.8      1103.8     ``sg13g2_tiehi``
+spare_rev_2 877.0      1130.2     ``sg13g2_tiehi``
+spare_rev_3 901.4      1130.2     ``sg13g2_tiehi``
+spare_rev_4 850.1      1130.2     ``sg13g2_tiehi``
+spare_rev_5 818.9      1115.1     ``sg13g2_tiehi``
+spare_rev_6 817.0      1130.2     ``sg13g2_tiehi``
+spare_rev_7 799.2      1130.2     ``sg13g2_tiehi``
 =========== ========== ========== ================
 
 Hand-off views
@@ -552,26 +554,34 @@ shift, the scan data proof behind the func and bist constraints, the
 four-state reset, flat timing across the levels, the IR sum of both levels,
 utilization, the channels of the cross, the ring's latency and wires, the
 clock-tree slew, the macro pin timing, the netlist BIST run, the top's
-Liberty views against flat timing, and the top's sign-off on the partition
-views against flat timing.
+Liberty views against flat timing, the top's sign-off on the partition
+views against flat timing, and the register port's main-reset test on the
+RTL.
 
 =============================== ====================== ====================== ====================== ======================
 Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
 =============================== ====================== ====================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.826%, 0.644%         0.861%, 0.670%
-worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.464 ns, +0.065 ns   +0.131 ns, +0.065 ns
-power at the virus workload     80.81 mW               84.18 mW               334.37 mW              348.29 mW
+static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.856%, 0.640%         0.891%, 0.667%
+worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.488 ns, +0.048 ns   +0.155 ns, +0.048 ns
+power at the virus workload     80.81 mW               84.18 mW               334.16 mW              348.07 mW
 decap                           0.935 nF               0.935 nF               0.589 nF               0.589 nF
-spare clusters                  27                     27                     17, and 8 revision     17, and 8 revision
+spare clusters                  27                     27                     18, and 8 revision     18, and 8 revision
                                                                               spare ties             spare ties
-own checks that fail            none                   none                   none                   none
+own checks that fail            none                   none                   verify-top-views,      verify-top-views
+                                                                              verify-channels
 =============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.6, commit 7256166 (*Release 1.6
-runs* in runs/, section *Release run at 7256166*), which rebuilt both levels from a clean checkout and passed
-sign-off on both at both grades, under the release bars too, with all 23
-own checks at 120 MHz and the 10 that read timing or power at 125 MHz.
+The figures are from the run of release 1.7, commit 004d3a0 (*Release 1.7
+runs* in runs/, section *Release run at 004d3a0*), which rebuilt the top
+from a clean checkout on release 1.6's partition and passed sign-off on both
+levels at both grades, under the release bars too. Two own checks failed:
+``verify-top-views`` at both grades, where the top's views read the early
+arrival of ``cfg_rdata`` up to 0.614 ns later than flat timing (time the hold
+of any register that takes ``cfg_rdata`` flat, or add that margin), and
+``verify-channels``, one slice of the vertical arm with 54.2 um of channel
+without top logic. Release 1.7 is therefore not signed off; release 1.6
+(7256166) is.
 
 Some limits of the design do not depend on the release run:
 

@@ -2,7 +2,7 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz. The same layout is also signed off at a 125 MHz speed grade, at which it renders 500 M samples/s.
 
-![vrc_core final layout of release 1.6: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of the release 1.7 run at 004d3a0: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
@@ -17,15 +17,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.4 | 3745ef1 | 125 MHz speed grade of the same layout, frame register read balanced in the tree, port margins by side and corner, rebuilds on content | SIGNOFF PASS on all four configurations (both levels at 120 and 125 MHz), also `--release`, all own checks at both grades | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.5 | 2e56504 | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56%; the top's west-arm registers on a root of their own; spare flops joined by their cluster's nearest register | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at 25f7a2e failed the top's port clock skew) | [runs/release_1_5.rst](runs/release_1_5.rst) |
 | 1.6 | 7256166 | each partition released from a release register of its own through a designed reset tree; hold cells budgeted by endpoint class (12 at the tree stage, 462 in 1.5); partition setup +0.947 / +0.614 ns at 120 / 125 MHz | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at a7bdb94 failed `verify-views-flat`) | [runs/release_1_6.rst](runs/release_1_6.rst) |
+| 1.7, not signed off | 004d3a0 | the register port takes a main reset through synchronizers only (R35); the top laid out again, the partition unchanged | SIGNOFF PASS on all four configurations, also `--release`; own checks `verify-top-views` (both grades) and `verify-channels` failing | [runs/release_1_7.rst](runs/release_1_7.rst) |
 
-Release 1.6, commit 7256166, is the signed-off release: one `make signoff` rebuilt both levels from a clean clone with an empty build folder and gave SIGNOFF PASS on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, `signoff run --release` passed on each (29 checks on each partition configuration, 30 on each top), `make handoff` collected every hand-off view with the constraints of both grades, and all 23 of the project's own checks at 120 MHz and the 10 that read timing or power at 125 MHz passed (runs/release_1_6.rst). It releases each partition from a register of its own through a designed reset tree and gives the partition's timing margin back (+0.947 ns at 120 MHz against release 1.5's +0.300 ns), on release 1.5's outline. The metal-only trial on its databases gave SIGNOFF PASS on both levels at both grades with the base layers frozen; it is recorded, not released. Releases 1.0 to 1.5 stay buildable from their commits; release 1.5's figures are in [runs/release_1_5.rst](runs/release_1_5.rst).
+Release 1.6, commit 7256166, is the signed-off release (runs/release_1_6.rst). The RTL on main is release 1.7's, which changes how the register port meets a main-domain reset: the port learns of it through its two-flop synchronizer, so that no register of the port takes the reset's assertion as data across an edge, and a pending access is acknowledged at the 3rd `cfg_clk` edge after the assertion instead of the first. Release 1.7's run at 004d3a0 rebuilt the top from a clean clone (the partition's inputs and figures are release 1.6's) and gave SIGNOFF PASS with `--record` and with `--release` on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125` (30 checks on each partition configuration and 31 on each top under `--release`), but two of the project's own checks failed, so release 1.7 is not signed off: `verify-top-views` at both grades, because `cfg_rdata` now passes an AND gate fed by two registers whose paths differ by up to 0.9 ns, and the top's Liberty views carry one arc a pin, so the early arc is up to 0.614 ns later than flat timing; and `verify-channels`, one 10 um slice of the vertical arm with 54.2 um of channel without top logic, where the placer left a band of the north strip nearly empty (runs/release_1_7.rst).
 
-The table gives the release 1.6 run (7256166, [runs/release_1_6.rst](runs/release_1_6.rst), runs/signoff.csv). Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
+The table gives the release 1.7 run (004d3a0, [runs/release_1_7.rst](runs/release_1_7.rst), runs/signoff.csv), the layout of main's RTL, with its two failing own checks. Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
 
 | target | specification | measured at 120 MHz | measured at 125 MHz | run |
 |---|---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.947 ns, hold +0.066 ns; vrc_core setup +0.464 ns, hold +0.065 ns | vrc_pipe +0.614 ns, +0.066 ns; vrc_core +0.131 ns, +0.065 ns | `signoff run` slack check, each configuration |
-| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.829 ns setup and +0.065 ns hold, its boundary paths +0.829 and +0.127 ns, shift +2.125 ns; the partition +0.947 and +0.066 ns. No top port or partition reset pin reads more slack through the partition views than flat in any mode at either corner | the top +0.496 ns setup and +0.065 ns hold, its boundary paths +0.496 and +0.127 ns, shift +1.792 ns; the partition +0.614 and +0.066 ns; no port or reset pin reads more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
+| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.947 ns, hold +0.066 ns; vrc_core setup +0.488 ns, hold +0.048 ns | vrc_pipe +0.614 ns, +0.066 ns; vrc_core +0.155 ns, +0.048 ns | `signoff run` slack check, each configuration |
+| flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.783 ns setup and +0.066 ns hold, its boundary paths +0.812 and +0.109 ns, shift +1.117 ns; the partition +0.947 and +0.066 ns. No top port or partition reset pin reads more than 0.005 ns more slack through the partition views than flat in any mode at either corner | the top +0.450 ns setup and +0.066 ns hold, its boundary paths +0.479 and +0.109 ns, shift +0.784 ns; the partition +0.614 and +0.066 ns; no port or reset pin reads more than 0.005 ns more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
 | clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.275 ns at slow and 0.176 ns at fast; flop clock pins 0.167 and 0.070 ns (the release register) | the same tree: SRAM clock pins 0.176 ns at fast, flop clock pins 0.070 ns at fast | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s (500 for the grade) | 480.02 M samples/s | 500 M samples/s | bench run test=virus |
 | frame time, 256-cubed along an axis | 35 ms | 35.53 ms (4,264,126 cycles, formula checked by bench run test=frame); open (R3) | 34.11 ms | doc/plan.rst, Throughput |
@@ -33,47 +34,52 @@ The table gives the release 1.6 run (7256166, [runs/release_1_6.rst](runs/releas
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | the same | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%; partition 100% and 100% | the same | `signoff run` mutants |
 | cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 21,162 placed | the same layout | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,681 at synthesis, 7,665 placed | the same layout | vrc_core sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,779 at synthesis, 7,816 placed | the same layout | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,069.74 um (1,626,689 um2); vrc_core 3,192.00 x 2,226.42 um (7,106,733 um2) | the same layout | `signoff run` goals |
 | partition row utilization | 56% | 55.7% on the final layout, spares counted (65.6% as sign-off's utilisation_pct) | the same layout | `make verify-util` |
-| plain channels between partitions | 50 um at most | met: no slice of 10 um over 50 um without top logic | the same layout | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.138% VDD, 0.040% VSS at 80.81 mW; vrc_core 0.826% VDD, 0.644% VSS at 334.37 mW; per-instance sum within 1.6%, worst 0.847% (u_pipe1's cells, VDD) | vrc_pipe 0.144%, 0.041% at 84.18 mW; vrc_core 0.861%, 0.670% at 348.29 mW; per-instance sum within 1.6%, worst 0.882% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
+| plain channels between partitions | 50 um at most | not met: one slice of 10 um in the vertical arm between `u_pipe0` and `u_pipe1` (y 1758.9 to 1768.9 um) holds 54.2 um without top logic; every other slice within 50 um | the same layout | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.138% VDD, 0.040% VSS at 80.81 mW; vrc_core 0.856% VDD, 0.640% VSS at 334.16 mW; per-instance sum within 1.6%, worst 0.846% (u_pipe1's cells, VDD) | vrc_pipe 0.144%, 0.041% at 84.18 mW; vrc_core 0.891%, 0.667% at 348.07 mW; per-instance sum within 1.6%, worst 0.881% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | the same layout | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met, at most 0.002 ns | met, at most 0.002 ns | `make verify-top-views` |
-| spare cells | every register within about 150 um of a cluster | vrc_pipe 27 clusters, farthest register 144.1 um; vrc_core 17 clusters and 8 revision spares, 137.7 um | the same layout | `make verify-spares` |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | not met: `cfg_rdata`'s early arrival reads later in the views than flat, 116 of 128 values over 0.005 ns at each corner, at most 0.614 ns (slow, `cfg_rdata[9]`); every other port within 0.003 ns | the same at 8.0 ns | `make verify-top-views` |
+| spare cells | every register within about 150 um of a cluster | vrc_pipe 27 clusters, farthest register 144.1 um; vrc_core 18 clusters and 8 revision spares, 145.5 um | the same layout | `make verify-spares` |
 | decap | stated per level in nF against the charge a cycle | vrc_pipe 0.935 nF against 0.624 nC a cycle at 80.81 mW; vrc_core 0.589 nF (estimates from the typical model) | vrc_pipe 0.624 nC a cycle at 84.18 mW; the same cells | `make verify-decap` |
 
 ## RTL freeze
 
-The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Release 1.2 changed the register port and the partition's ports for the channel limit (R18 in doc/design_review.rst): `in_ray` left the partition, two table returns merge the read-back, and the frame registers moved to `vrc_frame_regs`. The register map, every read value and the acknowledge timing are unchanged, and the locked bench passes bit-exact.
+The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Release 1.2 changed the register port and the partition's ports for the channel limit (R18 in doc/design_review.rst): `in_ray` left the partition, two table returns merge the read-back, and the frame registers moved to `vrc_frame_regs`. The register map, every read value and the acknowledge timing are unchanged, and the locked bench passes bit-exact. Release 1.7 changed the register port's crossing of the main reset (R35): the map, the read values and the acknowledge counts of a normal access are unchanged, and a pending access cut by a main reset is acknowledged two edges later than before.
 
 | level | outline | core | utilization |
 |---|---|---|---|
-| vrc_core die | 3,192.00 x 2,226.42 um (7.107 mm2) | 3,153.60 x 2,188.62 um (6.90 mm2) | 149,773 um2 of top cells in release 1.6 (149,410 in release 1.5) |
-| vrc_pipe, four copies | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 55.7% of the placement rows in release 1.6 (56.2% in release 1.5) |
+| vrc_core die | 3,192.00 x 2,226.42 um (7.107 mm2) | 3,153.60 x 2,188.62 um (6.90 mm2) | 150,363 um2 of top cells in release 1.7 (149,773 in release 1.6) |
+| vrc_pipe, four copies | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 55.7% of the placement rows in releases 1.6 and 1.7 (56.2% in release 1.5) |
 | vrc_core die, release 1.4 | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 155,019 um2 of top cells |
 | vrc_pipe, release 1.4 | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.9% of the placement rows |
 
 ## Status
 
-Release 1.6 is signed off at both grades: SIGNOFF PASS on both levels at 120 MHz and at 125 MHz, also under `--release`, from one `make signoff` in a clean clone of 7256166, with every own check of that run passing (runs/release_1_6.rst). Every limit of the specification that the project can meet is met except frame time at 120 MHz (R3) and the section seam (R2).
+Release 1.6 is signed off at both grades (runs/release_1_6.rst). Release 1.7, whose RTL is on main, is not: its run at 004d3a0 gave SIGNOFF PASS on both levels at both grades, also under `--release`, but `verify-top-views` failed at both grades and `verify-channels` at 120 MHz (runs/release_1_7.rst). Every limit of the specification that the project can meet is met in release 1.6 except frame time at 120 MHz (R3) and the section seam (R2).
 
-Each partition releases its registers from a release register of its own on `clk`, one edge after the top, through a reset buffer tree that the flow builds before the clock tree and keeps out of every repair; the tree stage counts hold cells by endpoint class against a budget per class, clocks the registers that need it early from a tap of its own, and stitches the input-capturing flops last; the partition's shift constraints bound `rst_n` to every register it resets. The first release 1.6 run (a7bdb94) gave SIGNOFF PASS on all four configurations but failed `verify-views-flat` at both grades: the top's sign-off on the partition views read up to 0.070 ns more slack than flat timing on the clk ports' input setup and output hold, and up to 0.060 ns on the partitions' reset pins in shift. Two fixes followed: a margin on the top's clk port reference (0.10 ns slow, 0.03 ns fast; 1877537), and the partition's test-mode reset delay measured with every input at a 0.30 ns transition, where the top drives the reset pins at 0.17 ns (7256166). On the release run every port and reset pin reads no more slack through the views than flat, the reset pins 0.057 to 0.102 ns less.
+A main-domain reset used to clear the register port's synchronizer of the main domain's *up* flag at once, and the synchronizer's output fed the port's start, state, request level, held access, `cfg_ack` and `cfg_rdata` in the same edge, so a reset that met an access could split those registers and hang the port or repeat an access (R35). In release 1.7 only the port's own reset clears its synchronizers. The port notes, two edges after an access's start edge, whether the main domain was up at that edge, acknowledges a pending access with data 0 at the 3rd edge after the assertion, and withdraws unacknowledged a request whose start edge met the reset, before the main domain can sample it, to start it again once the main domain is up. One flop samples the main reset at the edge that raises `cfg_ack` and zeros `cfg_rdata`, for an acknowledge that the main domain raised just before the reset.
 
-Done in release 1.6, on its release run (7256166):
+Done in release 1.7, on its run at 004d3a0:
 
-- The partition's worst setup path is no longer the reset: +0.947 ns at 120 MHz and +0.614 ns at 125 MHz (release 1.5: +0.300 and +0.134 ns on the `rst_n` recovery path), and at 8.0 ns in the flow +0.646 ns final against +0.645 ns before the ECO. The worst reset recovery is +2.793 ns (pin to release register), and reset removal +0.207 ns at the fast corner with no hold cell on it.
-- The reset tree: 1 `sg13g2_buf_16`, 9 `sg13g2_buf_8` and 41 `sg13g2_buf_4` from the release register to 310 `RESET_B` pins, insertion 0.802 to 1.646 ns at the slow corner (release 1.5: 57 `sg13g2_buf_1`, 0.551 to 3.325 ns).
-- Hold cells by endpoint class (reset, SRAM, port, scan, other): 0/0/4/5/3 at the tree stage against budgets of 0/0/4/10/10, 0/4/7/8/17 after global route and 0/8/13/62/80 on the final layout (release 1.5: 462, 563 and 702 in all).
-- In shift the top bounds each partition's reset pin by the partition's measured delay from the pin to its farthest `RESET_B` at each corner (2.378 ns slow, 1.027 ns fast), and `verify-views-flat` compares the four pins with flat timing at both grades.
-- The partition holds 21,162 placed cells and 463,733 um2 (release 1.5: 21,559 and 468,674 um2); the top 7,665 and 149,773 um2.
+- The register port's change (R35), with its tests: `make verify-port-reset` holds each port register that a reset 0.1 ns before an edge moves at its old value across that edge (92 runs pass), and `make verify-port-reset-refuses` shows the test hanging or deadlocking the port before the change. The extra bench `vrc_core_port_tb` checks that `cfg_rdata` holds from one acknowledge to the next and the outcome of a main reset at 26 points of an access; it catches the one mutant of the changed port that the locked bench leaves.
+- The specification states the acknowledge counts from the edge after the one that first samples `cfg_req`, at 50 MHz, the ranges of both clocks (`cfg_clk` 40 to 50 MHz, `clk` 120 or 125 MHz), when either clock may stop, when an access is pending, and the edges that silicon can add after a reset. *Minimum reset lengths* derives the `rst_n` minimum again on the synchronizer's path: 80 ns at 50 MHz and 100 ns at 40 MHz, so the 100 ns stand.
+- The top was laid out again: 7,816 placed cells and 150,363 um2 (release 1.6: 7,665 and 149,773 um2), setup +0.488 and +0.155 ns at 120 and 125 MHz (+0.464 and +0.131 ns), the same worst path, a partition's scan output to a top scan output.
 
-Open in release 1.6:
+Open in release 1.7:
 
-- The top's worst setup path at both grades is now a partition's scan output to a top scan output in func and bist, +0.464 and +0.131 ns (release 1.5: +0.704 and +0.371 ns on a register-port path): the chains now end on the input-capturing flops, far from the partitions' scan outputs.
+- `verify-top-views` fails at both grades. `cfg_rdata` is `rdata_held` ANDed with `ack_main_up`, and the slow path, from `ack_main_up` through its fanout to 32 gates, arrives up to 0.9 ns after the fast one. The top's Liberty views hold one clock-to-output arc a pin, measured on the late path, so their early arrival on `cfg_rdata` is up to 0.614 ns later than flat timing (slow corner, `cfg_rdata[9]`), which would hide a hold miss at a register that takes `cfg_rdata`. Either the port's read data must come from one register a bit again, or the views need an early arc of their own.
+- `verify-channels` fails: the vertical arm between `u_pipe0` and `u_pipe1` holds one 10 um slice (y 1758.9 to 1768.9 um) with 54.2 um of channel without top logic, against 50 um, because the placer left the band of the north strip at that height nearly empty (release 1.6: within the limit). The strip's width and density are the floorplan's, and nothing holds the strip's fill even.
+- The top's worst hold slack is +0.048 ns, at the typical corner from the input `vox_data[31]` into `u_vox_dist/lanes_q[31]` (release 1.6: +0.065 ns at the fast corner); it passes.
+- The port's sample of the main reset (`ack_main_up`) is one flop, not a two-flop synchronizer. Its `[[crossing]]` entry (scheme *other*) gives the reason, and sign-off prints it as listed and not verified. An assertion less than one `clk` period before a `cfg_clk` edge may count as coming after that edge, both for an access's start edge and for an acknowledge's read data.
+- The directed test holds one register at a time, at one edge; two registers split at once are not simulated, and no netlist is simulated with delays.
+- The top's metal-only patch names a gate of release 1.6's netlist and runs at 7256166 only; on release 1.7's top its first `expect` stops the stage, and no metal-only trial ran on release 1.7's databases.
 - The partition's port registers lie within 0.451 ns of its mean clock arrival, against the 0.5 ns that sign-off allows a level with macros, because the input registers are clocked early from their tap.
 - The reset pins' bound in shift holds while the top drives them at no more than 0.30 ns; the top's flow does not check that transition itself, and `verify-views-flat` is the check that would fail.
 - The first release 1.6 run's records stay as a listed miss (`verify-views-flat` failing at both grades).
+
+Closed in release 1.6 (commit 7256166, runs/release_1_6.rst): each partition released from a release register of its own through a designed reset tree (1 `sg13g2_buf_16`, 9 `sg13g2_buf_8` and 41 `sg13g2_buf_4` to 310 `RESET_B` pins), the partition's setup margin given back (+0.947 and +0.614 ns at 120 and 125 MHz, against +0.300 and +0.134 ns), hold cells budgeted by endpoint class at the tree stage (0/0/4/5/3 against 0/0/4/10/10), the reset pins bounded in shift by the partition's measured delay, and the top's clk port reference margin.
 
 Closed in release 1.5:
 
@@ -114,7 +120,7 @@ Open since earlier releases, each with its cause (signoff/pending lists each wit
 
 - Frame time (R3). A 256-cubed frame along an axis takes 35.53 ms at 120 MHz against the stated 35 ms, because the 2,048-cycle drain cannot overlap the next section with the stated macros and one pixel per cycle. The throughput held is the within-section rate. At the 125 MHz grade the frame takes 34.11 ms, where the voxel source can deliver 500 M samples/s.
 - Section seam (R2). Sections are rendered independently, so every section edge shows a seam of up to one voxel.
-- Top mutant survivors. Two in the top's control-logic draw (an unreset read enable in one accumulator, and the slice memory read on flush beats) change only reads whose data nothing uses, which no check of the ports or the SRAM models can see. They are listed in doc/plan.rst. The four contention runs and the partition bench are extra benches, which sign-off does not count at release.
+- Top mutant survivors. Two in the top's control-logic draw (an unreset read enable in one accumulator, and the slice memory read on flush beats) change only reads whose data nothing uses, which no check of the ports or the SRAM models can see. They are listed in doc/plan.rst. The four contention runs, the register port bench and the partition bench are extra benches, which sign-off does not count at release.
 - The kit's single-port SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid. Sign-off treats the SRAMs as black boxes, so no run shows it, but a flat DRC of the whole chip will. The kit's files are used as shipped.
 
 ## Tools
@@ -147,7 +153,7 @@ This runs the reference model's self-test, checks that the committed test cases 
 | `make images-final` | the final layout pictures in runs/ |
 | `make metal-trial` | the metal-only stage on each level's final database with the patches in eco/, into `build/metal/` (sign it off with `signoff run signoff/vrc_pipe_metal.toml` or `signoff/vrc_core_metal.toml`, and `signoff/vrc_pipe_metal_125.toml` or `signoff/vrc_core_metal_125.toml` at 125 MHz). The top's patch names a gate of release 1.6's netlist and runs at 7256166 (eco/README.rst) |
 
-Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells. In the release 1.6 run (a7bdb94) on 8 threads, with the metal-only trial beside it on 4 threads from its 85th minute, the partition reached its final database after 79 minutes and its verdicts after 108 and 128, the top its final database after 108 and its verdicts after 141 and 154, and `make signoff` ended after 197 minutes. In the release 1.6 run at 7256166 on 8 threads, with CI and a views trial beside it in its first 50 minutes and the metal-only trial on 4 threads from its 57th minute, the partition reached its final database after 52 minutes and its verdicts after 70 and 83, the top its final database after 65 and its verdicts after 90 and 99, and `make signoff` ended after 127 minutes.
+Each stage reads the previous stage's database and writes its own. It is rebuilt when an earlier stage was rebuilt or when the content of one of its committed inputs changed. In the release 1.5 run on 8 threads, with the partition's metal-only trial beside it on 4 threads from its 73rd minute, the partition reached its final database 65 minutes after the start and its two sign-off verdicts after 93 and 114, the top its final database after 93 and its two verdicts after 127 and 139, and `make signoff` ended with the own checks of both grades after 182 minutes (release 1.4's took 150). Of the partition's 65 minutes, 53 go to its detailed route and the two ECO rounds, which route among the decap cells. In the release 1.6 run (a7bdb94) on 8 threads, with the metal-only trial beside it on 4 threads from its 85th minute, the partition reached its final database after 79 minutes and its verdicts after 108 and 128, the top its final database after 108 and its verdicts after 141 and 154, and `make signoff` ended after 197 minutes. In the release 1.6 run at 7256166 on 8 threads, with CI and a views trial beside it in its first 50 minutes and the metal-only trial on 4 threads from its 57th minute, the partition reached its final database after 52 minutes and its verdicts after 70 and 83, the top its final database after 65 and its verdicts after 90 and 99, and `make signoff` ended after 127 minutes. In the release 1.7 run at 004d3a0 on 8 threads, with CI, a top trial and the port tests beside it in its first hour, the partition took 124 minutes to its final database and 132 to its views; the top then went from synthesis to its final database in 24 minutes, and its sign-off steps ran as make targets after the first `make signoff` stopped on `--record` with `--release` (runs/release_1_7.rst).
 
 The flow builds against the 125 MHz grade's 8.0 ns (`FLOW_CLK_PERIOD`), and the constraints take the main clock's period from `VRC_CLK_PERIOD`, 8.333 ns unless set. The 125 MHz design files (`designs/*_125.json`) and sign-off configurations (`signoff/*_125.toml`) are written from the 120 MHz ones by `scripts/grade_designs.py`. Edit the 120 MHz files and run the script, since `make test` fails where they differ.
 
