@@ -644,15 +644,20 @@ run that covers each fault.
        synchronizers, so every decision of the port rests on registers of
        its own clock. The port notes two edges after the start edge whether
        the main domain was up at that edge (R12), and acknowledges a pending
-       access at the 3rd ``cfg_clk`` edge after the assertion. One flop
-       samples the main reset as data at the edge that raises ``cfg_ack``,
-       and its output zeros ``cfg_rdata`` and reaches nothing else; its
-       ``[[crossing]]`` entry gives the reason, and sign-off lists it as not
-       verified. *Minimum reset lengths* is derived again on the
-       synchronizer's path alone, and the 100 ns stand. The gate gives each
-       ``cfg_rdata`` bit two launching registers, whose early arrival the
-       top's Liberty views cannot hold beside the late one, so
-       ``verify-top-views`` fails on the release 1.7 run (open).
+       access at the 3rd ``cfg_clk`` edge after the assertion. Each
+       ``cfg_rdata`` register samples the main reset as data at the edge
+       that raises ``cfg_ack``, so an acknowledge that the main domain
+       raised just before the reset carries zero data, and drives only its
+       port; the ``[[crossing]]`` entry gives the reason, and sign-off lists
+       it as not verified. Where the assertion meets that edge, each bit
+       may read its value or 0 (*vrc_core interface*, *Resets at the
+       ports*). *Minimum reset lengths* is derived again on the
+       synchronizer's path alone, and the 100 ns stand. Release 1.7 zeroed
+       the read data through a gate behind one sampling flop; the gate gave
+       each bit two launching registers, whose early arrival the top's
+       Liberty views cannot hold beside the late one, and
+       ``verify-top-views`` failed on its run. Release 1.8 takes the sample
+       into the read data registers.
      - ``make verify-port-reset`` (tests/vrc_core_port_reset_tb.sv): the
        fault's sequence with ``rst_n`` asserted 0.1 ns before an edge E,
        and each ``cfg_clk`` register of the port that the reset moves at E

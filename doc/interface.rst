@@ -14,8 +14,7 @@ Ports
 =====
 
 Every port is sampled or driven at the rising edge of its clock. Outputs come
-straight from registers, except that ``cfg_rdata`` passes one gate behind its
-registers.
+straight from registers.
 
 ============== ===== ===== ========= =========== ===================================================
 Port           Dir   Width Clock     In reset    Meaning
@@ -403,7 +402,10 @@ acknowledged at the 4th edge after the assertion, and an access after a
 reset up to four edges later than the counts above. An assertion that comes
 less than one ``clk`` period before a ``cfg_clk`` edge, the bound on the
 crossing's delay, may count as coming after that edge, both for the start
-edge and for an acknowledge's read data.
+edge and for an acknowledge's read data. The read data count it bit by bit:
+each ``cfg_rdata`` register samples the main reset at the edge that raises
+``cfg_ack``, so where the assertion meets that edge each bit may read its
+value or 0.
 
 ``rst_n`` must stay low for at least 100 ns and ``cfg_rst_n`` for at least 60
 ns. *vrc_core volume ray-casting core*, section *Minimum reset lengths*,

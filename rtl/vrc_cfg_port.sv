@@ -82,9 +82,6 @@ module vrc_cfg_port
   logic          wait_settled;
   logic          access_taken;
   logic          reset_ack;
-  logic          ack_rise;
-  logic [31:0]   rdata_held;
-  logic          ack_main_up;
 
   // Main side (clk)
   access_state_t access_state;
@@ -193,7 +190,6 @@ module vrc_cfg_port
   end
 
   assign reset_ack = !main_up_seen & access_taken;
-  assign ack_rise = (port_state == PORT_WAIT) & (main_up_seen ? ack_seen : access_taken);
 
   // Run the four-phase handshake
   //
@@ -201,12 +197,17 @@ module vrc_cfg_port
   // met the start edge withdraws the request unacknowledged, and the access starts again once the port sees
   // the main domain up. Either way the request level falls while the main side, held in reset for longer than
   // this takes, cannot have seen it.
+  //
+  // The read data take the main reset at the acknowledge edge, so that an acknowledge that the main domain raised
+  // just before a reset carries zero data. Each bit samples the reset in one flop: a host takes cfg_rdata one
+  // cfg_clk period after that edge at the earliest, so each bit has that period to settle, and a reset that meets
+  // the edge may leave any bit at either value.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
       cfg_ack <= 1'b0;
-      rdata_held <= 32'd0;
+      cfg_rdata <= 32'd0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -219,7 +220,7 @@ module vrc_cfg_port
           if (reset_ack) begin
             request_level <= 1'b0;
             cfg_ack <= 1'b1;
-            rdata_held <= 32'd0;
+            cfg_rdata <= 32'd0;
             port_state <= PORT_DONE;
           end else if (!main_up_seen) begin
             request_level <= 1'b0;
@@ -227,7 +228,7 @@ module vrc_cfg_port
           end else if (ack_seen) begin
             request_level <= 1'b0;
             cfg_ack <= 1'b1;
-            rdata_held <= read_hold;
+            cfg_rdata <= read_hold & {32{rst_n}};
             port_state <= PORT_DONE;
           end
         end
@@ -243,22 +244,6 @@ module vrc_cfg_port
       endcase
     end
   end
-
-  // Zero the read data of an acknowledge that meets a main reset
-  //
-  // The main domain may raise its acknowledge just before a reset and the port see it after the assertion, as
-  // the port's view of the main domain is two edges old. ack_main_up takes the main reset at the edge that raises
-  // cfg_ack, and only there, and nothing but cfg_rdata reads it. A host takes cfg_rdata one cfg_clk period later
-  // at the earliest, when it sees cfg_ack high, so the flop has that period to settle.
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      ack_main_up <= 1'b0;
-    end else if (ack_rise) begin
-      ack_main_up <= rst_n;
-    end
-  end
-
-  assign cfg_rdata = rdata_held & {32{ack_main_up}};
 
   // Hold the access for the main side
   //
