@@ -139,6 +139,12 @@ $(CORE_DIR)/3_ties.odb: $(CORE_DIR)/3_gplace.odb $(call content,core-ties,flow/t
 $(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_ties.odb $(call content,core-place,flow/detail_place.tcl flow/vrc_core/settings.tcl $(COMMON))
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(CORE_DIR)/3_place.log
 
+# The clock tree starts only from a placement that already holds every 10 um
+# slice of the arms within the plain-channel limit, which verify-channels
+# judges again on the final layout
+$(CORE_DIR)/3_place_channels.log: $(CORE_DIR)/3_place.odb $(call content,core-place-channels,verify/channels.tcl)
+	ODB=$< LIMIT=$(VERIFY_CHANNEL_UM) SLICE=$(VERIFY_CHANNEL_SLICE_UM) $(OPENROAD) verify/channels.tcl 2>&1 | tee $@
+
 .PHONY: synth-core floorplan-core scan-core pdn-core gplace-core ties-core place-core
 synth-core: $(CORE_DIR)/synth.v
 floorplan-core: $(CORE_DIR)/2_floorplan.odb

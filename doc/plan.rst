@@ -1184,9 +1184,15 @@ Each of the top's units is held in its stretch of the cross by an inclusive
 placement region. Each stretch of the vertical arm holds its units in a strip
 as wide as their area needs at a density of 0.5, centred on the arm and
 running its whole length, so every stretch holds top logic and no plain
-stretch beside a strip is wider than 50 um. The centre reaches 100 um north
-and south of the horizontal arm, so the strips north and south of it are long
-enough for their units and none is narrower than 60 um.
+stretch beside a strip is wider than 50 um. Within a strip, the placer spreads
+the cells until 2% of their area overflows the density, not its default 10%,
+which left bands of two or three rows nearly empty, so that a 10 um slice of
+the arm held up to 58.6 um without top logic (release 1.7, and placement
+trials of release 1.8's RTL). The clock tree starts only from a placement on
+which ``verify/channels.tcl`` finds no slice over 50 um, and ``make
+verify-channels`` judges the final layout in the same way. The centre reaches
+100 um north and south of the horizontal arm, so the strips north and south of
+it are long enough for their units and none is narrower than 60 um.
 
 ============ ==================================================== ============================================ ======
 Region       Extent                                               Units                                        Cells

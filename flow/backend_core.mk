@@ -24,7 +24,7 @@ views-core: $(CORE_VIEWS)/vrc_core.lef $(CORE_VIEWS)/vrc_core_slow.lib $(CORE_VI
 backend-core: gds-core views-core
 
 # Clock tree balanced against the partitions' latency, repair, partition pin diodes
-$(CORE_DIR)/4_cts.odb: $(CORE_DIR)/3_place.odb \
+$(CORE_DIR)/4_cts.odb: $(CORE_DIR)/3_place.odb $(CORE_DIR)/3_place_channels.log \
 		$(call content,core-cts,flow/vrc_core/cts.tcl flow/vrc_core/supply_reach.tcl $(CORE_BACKEND) $(CORE_SDC)) $(CORE_PIPE_VIEWS)
 	$(CORE_ENV) $(TIME) $(OPENROAD) flow/vrc_core/cts.tcl 2>&1 | tee $(CORE_DIR)/4_cts.log
 

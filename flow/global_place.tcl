@@ -33,6 +33,9 @@ set drivers {-routability_driven}
 if {$placement_timing_driven} {
   lappend drivers -timing_driven
 }
+if {[info exists placement_overflow]} {
+  lappend drivers -overflow $placement_overflow
+}
 global_placement {*}$drivers -density $density -pad_left 1 -pad_right 1
 
 # Stitch the scan chains along the placement, then hold the constraints to the gate

@@ -85,6 +85,15 @@ set scan_gated_first 0
 # stretch's strip width and the register port's length on the west arm
 set placement_density 0.50
 
+# Spread each strip's cells until 2% of their area overflows the density,
+# not the placer's default 10%. At 10% the placer left bands of two or three
+# rows of a strip nearly empty, and in placement trials of release 1.8's RTL
+# a 10 um slice of the vertical arm held up to 58.6 um without top logic,
+# against the specification's 50 um for a plain channel; at 2% the widest was
+# 40.3 um (verify/channels.tcl, which runs on the placed top before its clock
+# tree)
+set placement_overflow 0.02
+
 # Pitch (um) of the TopMetal1 strap pairs along the horizontal arm
 set cross_strap_pitch 120.0
 
