@@ -96,22 +96,22 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.1 and 67.5 mA
-north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.3 and 69.9 mA
-south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.7 and 81.9 mA
+north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.3 and 67.5 mA
+north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.4 and 69.9 mA
+south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.8 and 82.0 mA
 south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.9 and 84.9 mA
-east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.1 and 41.1 mA
-west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.7 and 41.4 mA
+east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.2 and 41.6 mA
+west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.8 and 41.5 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.16 mW at the slow corner at 120 MHz, which is 386.8 mA per rail at 1.25
+334.77 mW at the slow corner at 120 MHz, which is 387.5 mA per rail at 1.25
 times that power. The tap currents are from the static IR analysis of the
-release 1.7 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
-the workload draws 348.07 mW and every tap 4.2% more.
+release 1.8 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 348.70 mW and every tap 4.2% more.
 
 The block carries its own decap in the rows' free space: 0.935 nF in each
-partition and 0.587 nF in the cross, 4.33 nF in all, small-signal at 1.2 V
+partition and 0.584 nF in the cross, 4.32 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
 estimate. At the virus power the block draws 2.58 nC a cycle at either
 grade, and the decap holds 5.19 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
@@ -209,12 +209,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.79 ns                      1.20 ns
-cfg_clk  0.62 ns                      0.25 ns
+clk      2.73 ns                      1.18 ns
+cfg_clk  0.69 ns                      0.28 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.7 run. They are the same at both speed grades,
+clock, in the release 1.8 run. They are the same at both speed grades,
 since the grades share one layout.
 
 Clock latency that the views assume
@@ -228,15 +228,15 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.7 run the
-top's tree reaches the four partitions' ``clk`` pins 0.844 to 0.871 ns
-after the block's ``clk`` pin at the slow corner (0.419 to 0.443 ns at the
-fast corner), the partitions' registers lie 0.847 to 2.124 ns (0.377 to
-0.929 ns) behind their pin, and the top's own 1,159 registers on ``clk``
-average 2.873 ns (1.215 ns) after the block's pin, from the tree stage's
+count from the partition's ``clk`` pin. In the release 1.8 run the
+top's tree reaches the four partitions' ``clk`` pins 0.846 to 0.866 ns
+after the block's ``clk`` pin at the slow corner (0.420 to 0.438 ns at the
+fast corner), the partitions' registers lie 0.846 to 2.124 ns (0.378 to
+0.929 ns) behind their pin, and the top's own 1,158 registers on ``clk``
+average 2.833 ns (1.204 ns) after the block's pin, from the tree stage's
 report. The top's port budgets count from that mean. Where the partitions
 are read as views, the mean leaves out the partitions' registers, which lie
-1.182 ns before to 0.122 ns after it (slow), so the mean can lie on either
+1.141 ns before to 0.157 ns after it (slow), so the mean can lie on either
 side of the mean over every register. Output setup on ``clk`` is tightened
 by 0.30 ns, and input hold by 0.30 ns at the slow and typical corners and
 0.13 ns at the fast corner; input setup and output hold, which up to
@@ -400,7 +400,7 @@ applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
 The places below are the centres of each cluster's cells in the release
-1.7 run, whose partition is release 1.6's (``make verify-spares`` lists
+1.8 run, whose partition equals release 1.6's (``make verify-spares`` lists
 them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
 (19.20, 1137.78) um unturned (R0), ``u_pipe1`` at (1652.16, 1137.78)
@@ -442,29 +442,28 @@ spare_25   1492.6     308.1      46.6 x 34.0
 spare_26   588.0      200.3      20.2 x 22.7
 ========== ========== ========== ============
 
-The cross's 18 clusters:
+The cross's 17 clusters:
 
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1592.9     926.1      25.4 x 22.7
-spare_01   1598.9     1330.6     34.6 x 30.2
-spare_02   1593.8     166.3      30.2 x 30.2
-spare_03   1588.1     415.8      22.6 x 30.2
-spare_04   1598.4     1523.3     25.9 x 30.2
-spare_05   1573.7     1922.1     24.5 x 26.5
-spare_06   107.5      1113.2     44.2 x 41.6
-spare_07   971.0      1109.4     20.2 x 18.9
-spare_08   467.3      1118.9     28.3 x 22.7
-spare_09   291.8      1118.9     22.1 x 15.1
-spare_10   635.0      1120.8     24.0 x 26.5
-spare_11   1606.6     657.7      25.9 x 30.2
-spare_12   1370.6     1122.7     21.6 x 22.7
-spare_13   796.8      1111.3     24.0 x 15.1
-spare_14   1598.4     1721.8     25.9 x 34.0
-spare_15   1574.2     2113.0     18.7 x 22.7
-spare_16   1114.3     1107.5     24.5 x 22.7
-spare_17   1569.1     1117.0     26.9 x 18.9
+spare_00   1566.5     1090.5     26.4 x 34.0
+spare_01   1585.4     587.8      25.9 x 18.9
+spare_02   1600.8     1347.6     30.7 x 26.5
+spare_03   1585.4     1723.7     27.8 x 37.8
+spare_04   1600.3     1908.9     22.1 x 22.7
+spare_05   121.0      1113.2     85.4 x 41.6
+spare_06   503.8      1122.7     22.6 x 22.7
+spare_07   1600.1     139.9      26.4 x 22.7
+spare_08   1588.8     841.0      26.9 x 18.9
+spare_09   927.6      1101.9     28.3 x 18.9
+spare_10   687.6      1103.8     37.9 x 22.7
+spare_11   313.7      1120.8     25.4 x 26.5
+spare_12   1600.1     1544.1     22.6 x 18.9
+spare_13   1366.8     1113.2     19.7 x 18.9
+spare_14   1581.6     2103.6     22.1 x 26.5
+spare_15   1597.0     362.9      25.0 x 22.7
+spare_16   1075.0     1103.8     33.1 x 22.7
 ========== ========== ========== ============
 
 ID bits 7:0, the metal revision (01h), come from eight tie cells in the
@@ -475,14 +474,14 @@ a metal-only change can set any revision by moving the bit's load to it:
 =========== ========== ========== ================
 Spare tie   x (um)     y (um)     Master
 =========== ========== ========== ================
-spare_rev_0 910.1      1130.2     ``sg13g2_tielo``
-spare_rev_1 893.8      1103.8     ``sg13g2_tiehi``
-spare_rev_2 877.0      1130.2     ``sg13g2_tiehi``
-spare_rev_3 901.4      1130.2     ``sg13g2_tiehi``
-spare_rev_4 850.1      1130.2     ``sg13g2_tiehi``
-spare_rev_5 818.9      1115.1     ``sg13g2_tiehi``
-spare_rev_6 817.0      1130.2     ``sg13g2_tiehi``
-spare_rev_7 799.2      1130.2     ``sg13g2_tiehi``
+spare_rev_0 820.3      1126.4     ``sg13g2_tielo``
+spare_rev_1 821.3      1096.2     ``sg13g2_tiehi``
+spare_rev_2 818.4      1126.4     ``sg13g2_tiehi``
+spare_rev_3 826.6      1126.4     ``sg13g2_tiehi``
+spare_rev_4 797.8      1126.4     ``sg13g2_tiehi``
+spare_rev_5 795.4      1096.2     ``sg13g2_tiehi``
+spare_rev_6 792.0      1126.4     ``sg13g2_tiehi``
+spare_rev_7 793.9      1126.4     ``sg13g2_tiehi``
 =========== ========== ========== ================
 
 Hand-off views
@@ -562,26 +561,20 @@ RTL.
 Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
 =============================== ====================== ====================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.856%, 0.640%         0.891%, 0.667%
-worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.488 ns, +0.048 ns   +0.155 ns, +0.048 ns
-power at the virus workload     80.81 mW               84.18 mW               334.16 mW              348.07 mW
-decap                           0.935 nF               0.935 nF               0.589 nF               0.589 nF
-spare clusters                  27                     27                     18, and 8 revision     18, and 8 revision
+static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.793%, 0.652%         0.827%, 0.679%
+worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.450 ns, +0.048 ns   +0.117 ns, +0.048 ns
+power at the virus workload     80.81 mW               84.18 mW               334.77 mW              348.70 mW
+decap                           0.935 nF               0.935 nF               0.584 nF               0.584 nF
+spare clusters                  27                     27                     17, and 8 revision     17, and 8 revision
                                                                               spare ties             spare ties
-own checks that fail            none                   none                   verify-top-views,      verify-top-views
-                                                                              verify-channels
+own checks that fail            none                   none                   none                   none
 =============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.7, commit 004d3a0 (*Release 1.7
-runs* in runs/, section *Release run at 004d3a0*), which rebuilt the top
-from a clean checkout on release 1.6's partition and passed sign-off on both
-levels at both grades, under the release bars too. Two own checks failed:
-``verify-top-views`` at both grades, where the top's views read the early
-arrival of ``cfg_rdata`` up to 0.614 ns later than flat timing (time the hold
-of any register that takes ``cfg_rdata`` flat, or add that margin), and
-``verify-channels``, one slice of the vertical arm with 54.2 um of channel
-without top logic. Release 1.7 is therefore not signed off; release 1.6
-(7256166) is.
+The figures are from the run of release 1.8, commit d135918 (*Release 1.8
+runs* in runs/, section *Release run at d135918*), which built both levels
+from a clean checkout with an empty build folder and passed sign-off on both
+levels at both grades, under the release bars too, and every own check:
+25 at 120 MHz and 10 at 125 MHz. Release 1.8 is the signed-off release.
 
 Some limits of the design do not depend on the release run:
 

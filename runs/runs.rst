@@ -27,8 +27,9 @@ run's placed top, and of the release run at 2e56504 at each grade. The rows
 after them are release 1.6's trials, built stage by stage in the working
 build folder and signed off at 120 MHz without ``--record``, and the
 first release 1.6 run at a7bdb94 and the release 1.6 run at 7256166 at
-each grade. The last four are the release 1.7 run at 004d3a0 at each grade,
-whose partition is release 1.6's.
+each grade, the release 1.7 run at 004d3a0 at each grade,
+whose partition is release 1.6's, and the last four the release 1.8 run at
+d135918 at each grade, whose partition equals release 1.6's.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -102,6 +103,10 @@ vrc_pipe  release 1.7 004d3a0, final, 120 MHz           +0.947    0.000     +0.0
 vrc_pipe  release 1.7 004d3a0, final, 125 MHz           +0.614    0.000     +0.066    0         0          463,733        Release 1.7 runs
 vrc_core  release 1.7 004d3a0, final, 120 MHz           +0.488    0.000     +0.048    0         0          150,363        Release 1.7 runs
 vrc_core  release 1.7 004d3a0, final, 125 MHz           +0.155    0.000     +0.048    0         0          150,363        Release 1.7 runs
+vrc_pipe  release 1.8 d135918, final, 120 MHz           +0.947    0.000     +0.066    0         0          463,733        Release 1.8 runs
+vrc_pipe  release 1.8 d135918, final, 125 MHz           +0.614    0.000     +0.066    0         0          463,733        Release 1.8 runs
+vrc_core  release 1.8 d135918, final, 120 MHz           +0.450    0.000     +0.048    0         0          151,140        Release 1.8 runs
+vrc_core  release 1.8 d135918, final, 125 MHz           +0.117    0.000     +0.048    0         0          151,140        Release 1.8 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
@@ -124,9 +129,12 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
 (``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
+*Release 1.8 runs* (``release_1_8.rst``), with the read data change, the
+placement trials of the top's strips and the release 1.8 run at d135918 at
+both grades, whose figures are in ``signoff.csv`` and its hand-off manifest
+in ``release_1_8_handoff_manifest.txt``,
 *Release 1.7 runs* (``release_1_7.rst``), with the register port's change
-and the release 1.7 run at 004d3a0 at both grades, whose figures are in
-``signoff.csv`` and its hand-off manifest in
+and the release 1.7 run at 004d3a0 at both grades, its hand-off manifest in
 ``release_1_7_handoff_manifest.txt``,
 *Release 1.6 runs* (``release_1_6.rst``), with the release 1.6 run at
 7256166 at both grades, whose figures and those of its metal-only trial are

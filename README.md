@@ -2,7 +2,7 @@
 
 `vrc_core` is the rendering core of a volume-rendering chip for CT and ultrasound consoles. It renders a volume of up to 256 x 256 x 256 12-bit voxels by object-order ray casting with parallel projection, at 480 M samples/s. Voxels arrive on a 48-bit valid/ready stream, composited RGBA8 pixels leave on a 32-bit stream, and a request/acknowledge register port on its own 50 MHz clock loads the transfer tables and starts frames. Four identical pipeline partitions (`vrc_pipe`, five SRAM macros each) sit in a 2 x 2 array around a central cross that holds the top level's own logic. The process is IHP SG13G2 and the main clock is 120 MHz. The same layout is also signed off at a 125 MHz speed grade, at which it renders 500 M samples/s.
 
-![vrc_core final layout of the release 1.7 run at 004d3a0: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
+![vrc_core final layout of the release 1.8 run at d135918: four partitions around the central cross, with the top's units in strips along the arms](runs/vrc_core_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration guide for the chip is [doc/integration.rst](doc/integration.rst), and the review of the plan with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/runs.rst).
 
@@ -18,14 +18,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.5 | 2e56504 | tie cells shared, at most 8 loads each; partition 1,520.64 x 1,069.74 um and die 3,192.00 x 2,226.42 um at 56%; the top's west-arm registers on a root of their own; spare flops joined by their cluster's nearest register | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at 25f7a2e failed the top's port clock skew) | [runs/release_1_5.rst](runs/release_1_5.rst) |
 | 1.6 | 7256166 | each partition released from a release register of its own through a designed reset tree; hold cells budgeted by endpoint class (12 at the tree stage, 462 in 1.5); partition setup +0.947 / +0.614 ns at 120 / 125 MHz | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (a first run at a7bdb94 failed `verify-views-flat`) | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | 1.7, not signed off | 004d3a0 | the register port takes a main reset through synchronizers only (R35); the top laid out again, the partition unchanged | SIGNOFF PASS on all four configurations, also `--release`; own checks `verify-top-views` (both grades) and `verify-channels` failing | [runs/release_1_7.rst](runs/release_1_7.rst) |
+| 1.8 | d135918 | `cfg_rdata` straight from registers again, each bit sampling the main reset at the acknowledge; the top's strips spread to a 2% placement overflow, with the channel check before the tree | SIGNOFF PASS on all four configurations, also `--release`, all own checks at both grades (25 and 10) | [runs/release_1_8.rst](runs/release_1_8.rst) |
 
-Release 1.6, commit 7256166, is the signed-off release (runs/release_1_6.rst). The RTL on main is release 1.7's, which changes how the register port meets a main-domain reset: the port learns of it through its two-flop synchronizer, so that no register of the port takes the reset's assertion as data across an edge, and a pending access is acknowledged at the 3rd `cfg_clk` edge after the assertion instead of the first. Release 1.7's run at 004d3a0 rebuilt the top from a clean clone (the partition's inputs and figures are release 1.6's) and gave SIGNOFF PASS with `--record` and with `--release` on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125` (30 checks on each partition configuration and 31 on each top under `--release`), but two of the project's own checks failed, so release 1.7 is not signed off: `verify-top-views` at both grades, because `cfg_rdata` now passes an AND gate fed by two registers whose paths differ by up to 0.9 ns, and the top's Liberty views carry one arc a pin, so the early arc is up to 0.614 ns later than flat timing; and `verify-channels`, one 10 um slice of the vertical arm with 54.2 um of channel without top logic, where the placer left a band of the north strip nearly empty (runs/release_1_7.rst).
+Release 1.8, commit d135918, is the signed-off release (runs/release_1_8.rst). It keeps release 1.7's register port, which learns of a main-domain reset through its two-flop synchronizer and acknowledges a pending access at the 3rd `cfg_clk` edge after the assertion, and takes the port's sample of the main reset into the read data registers, so that `cfg_rdata` comes straight from registers; where an assertion meets the acknowledge edge, each read data bit may read its value or 0. The top places its strips to a 2% overflow, and its clock tree starts only from a placement that passes the channel check. Its run built both levels from a clean clone with an empty build folder and gave SIGNOFF PASS with `--record` and with `--release` on `vrc_pipe`, `vrc_pipe_125`, `vrc_core` and `vrc_core_125`, and every own check passed (25 at 120 MHz, 10 at 125 MHz). Release 1.7 (004d3a0) is not signed off: `verify-top-views` and `verify-channels` failed on its run (runs/release_1_7.rst).
 
-The table gives the release 1.7 run (004d3a0, [runs/release_1_7.rst](runs/release_1_7.rst), runs/signoff.csv), the layout of main's RTL, with its two failing own checks. Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
+The table gives the release 1.8 run (d135918, [runs/release_1_8.rst](runs/release_1_8.rst), runs/signoff.csv), the layout of main's RTL. Both grades judge the one layout, so figures that read neither timing nor power are the same at both.
 
 | target | specification | measured at 120 MHz | measured at 125 MHz | run |
 |---|---|---|---|---|
-| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.947 ns, hold +0.066 ns; vrc_core setup +0.488 ns, hold +0.048 ns | vrc_pipe +0.614 ns, +0.066 ns; vrc_core +0.155 ns, +0.048 ns | `signoff run` slack check, each configuration |
+| main clock, every mode and corner | 120 MHz (8.333 ns); 8.0 ns for the grade; setup and hold met | vrc_pipe setup +0.947 ns, hold +0.066 ns; vrc_core setup +0.450 ns, hold +0.048 ns | vrc_pipe +0.614 ns, +0.066 ns; vrc_core +0.117 ns, +0.048 ns | `signoff run` slack check, each configuration |
 | flat timing across the hierarchy | met, with sign-off on the views reading no more slack than flat timing | met: the top +0.783 ns setup and +0.066 ns hold, its boundary paths +0.812 and +0.109 ns, shift +1.117 ns; the partition +0.947 and +0.066 ns. No top port or partition reset pin reads more than 0.005 ns more slack through the partition views than flat in any mode at either corner | the top +0.450 ns setup and +0.066 ns hold, its boundary paths +0.479 and +0.109 ns, shift +0.784 ns; the partition +0.614 and +0.066 ns; no port or reset pin reads more than 0.005 ns more slack through the views than flat | `make verify-flat-sta`, `make verify-views-flat` |
 | clock-path transition | the SDC's 0.38 ns at every clock-tree pin, every mode and corner | SRAM clock pins 0.275 ns at slow and 0.176 ns at fast; flop clock pins 0.167 and 0.070 ns (the release register) | the same tree: SRAM clock pins 0.176 ns at fast, flop clock pins 0.070 ns at fast | `make verify-clock-slew` |
 | within-section throughput | 480 M samples/s (500 for the grade) | 480.02 M samples/s | 500 M samples/s | bench run test=virus |
@@ -34,15 +35,15 @@ The table gives the release 1.7 run (004d3a0, [runs/release_1_7.rst](runs/releas
 | RTL coverage | 90% lines and branches | top 99.4% lines, 98.8% branches; partition 100% and 100% | the same | `signoff run` coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90%; partition 100% and 100% | the same | `signoff run` mutants |
 | cells per partition | about 17,000 (ceiling 34,000) | 16,472 at synthesis, 21,162 placed | the same layout | vrc_pipe sign-off |
-| top-level cells | about 12,000 (ceiling 24,000) | 4,779 at synthesis, 7,816 placed | the same layout | vrc_core sign-off |
+| top-level cells | about 12,000 (ceiling 24,000) | 4,711 at synthesis, 7,724 placed | the same layout | vrc_core sign-off |
 | outline | vrc_pipe 1,684,200 um2, vrc_core 7,642,000 um2 at most | 1,520.64 x 1,069.74 um (1,626,689 um2); vrc_core 3,192.00 x 2,226.42 um (7,106,733 um2) | the same layout | `signoff run` goals |
 | partition row utilization | 56% | 55.7% on the final layout, spares counted (65.6% as sign-off's utilisation_pct) | the same layout | `make verify-util` |
-| plain channels between partitions | 50 um at most | not met: one slice of 10 um in the vertical arm between `u_pipe0` and `u_pipe1` (y 1758.9 to 1768.9 um) holds 54.2 um without top logic; every other slice within 50 um | the same layout | `make verify-channels` |
-| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.138% VDD, 0.040% VSS at 80.81 mW; vrc_core 0.856% VDD, 0.640% VSS at 334.16 mW; per-instance sum within 1.6%, worst 0.846% (u_pipe1's cells, VDD) | vrc_pipe 0.144%, 0.041% at 84.18 mW; vrc_core 0.891%, 0.667% at 348.07 mW; per-instance sum within 1.6%, worst 0.881% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
+| plain channels between partitions | 50 um at most | met: widest plain stretch 40.3 um in the vertical arm, 49.1 um across the horizontal arm | the same layout | `make verify-channels` |
+| static IR drop | 2% per rail at 1.25 x virus power (0.6% vrc_pipe, 1.0% vrc_core at workload power) | vrc_pipe 0.138% VDD, 0.040% VSS at 80.81 mW; vrc_core 0.793% VDD, 0.652% VSS at 334.77 mW; per-instance sum within 1.6%, worst 0.846% (u_pipe1's cells, VDD) | vrc_pipe 0.144%, 0.041% at 84.18 mW; vrc_core 0.827%, 0.679% at 348.70 mW; per-instance sum within 1.6%, worst 0.881% (u_pipe1's cells, VDD) | `signoff run` ir, `make verify-ir-sum` |
 | DRC and LVS | clean, no waiver | both levels clean with decap in (the SRAMs are the kit's black boxes) | the same layout | `signoff run` drc and lvs |
-| top's hand-off views against flat timing | within 0.005 ns at every port and corner | not met: `cfg_rdata`'s early arrival reads later in the views than flat, 116 of 128 values over 0.005 ns at each corner, at most 0.614 ns (slow, `cfg_rdata[9]`); every other port within 0.003 ns | the same at 8.0 ns | `make verify-top-views` |
-| spare cells | every register within about 150 um of a cluster | vrc_pipe 27 clusters, farthest register 144.1 um; vrc_core 18 clusters and 8 revision spares, 145.5 um | the same layout | `make verify-spares` |
-| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.935 nF against 0.624 nC a cycle at 80.81 mW; vrc_core 0.589 nF (estimates from the typical model) | vrc_pipe 0.624 nC a cycle at 84.18 mW; the same cells | `make verify-decap` |
+| top's hand-off views against flat timing | within 0.005 ns at every port and corner | met: largest excess +0.003 ns | the same at 8.0 ns | `make verify-top-views` |
+| spare cells | every register within about 150 um of a cluster | vrc_pipe 27 clusters, farthest register 144.1 um; vrc_core 17 clusters and 8 revision spares, 134.7 um | the same layout | `make verify-spares` |
+| decap | stated per level in nF against the charge a cycle | vrc_pipe 0.935 nF against 0.624 nC a cycle at 80.81 mW; vrc_core 0.584 nF (estimates from the typical model) | vrc_pipe 0.624 nC a cycle at 84.18 mW; the same cells | `make verify-decap` |
 
 ## RTL freeze
 
@@ -50,16 +51,29 @@ The RTL was frozen at commit 91be2eb. After freeze an RTL change needs a reason 
 
 | level | outline | core | utilization |
 |---|---|---|---|
-| vrc_core die | 3,192.00 x 2,226.42 um (7.107 mm2) | 3,153.60 x 2,188.62 um (6.90 mm2) | 150,363 um2 of top cells in release 1.7 (149,773 in release 1.6) |
+| vrc_core die | 3,192.00 x 2,226.42 um (7.107 mm2) | 3,153.60 x 2,188.62 um (6.90 mm2) | 151,140 um2 of top cells in release 1.8 (150,363 in release 1.7) |
 | vrc_pipe, four copies | 1,520.64 x 1,069.74 um (1.627 mm2) | 1,511.04 x 1,054.62 um | 55.7% of the placement rows in releases 1.6 and 1.7 (56.2% in release 1.5) |
 | vrc_core die, release 1.4 | 3,192.00 x 2,302.02 um (7.348 mm2) | 7.14 mm2 | 155,019 um2 of top cells |
 | vrc_pipe, release 1.4 | 1,520.64 x 1,107.54 um (1.684 mm2) | 1,511.04 x 1,092.42 um | 55.9% of the placement rows |
 
 ## Status
 
-Release 1.6 is signed off at both grades (runs/release_1_6.rst). Release 1.7, whose RTL is on main, is not: its run at 004d3a0 gave SIGNOFF PASS on both levels at both grades, also under `--release`, but `verify-top-views` failed at both grades and `verify-channels` at 120 MHz (runs/release_1_7.rst). Every limit of the specification that the project can meet is met in release 1.6 except frame time at 120 MHz (R3) and the section seam (R2).
+Release 1.8 is signed off at both grades (runs/release_1_8.rst). Release 1.7 is not: `verify-top-views` failed at both grades and `verify-channels` at 120 MHz on its run (runs/release_1_7.rst). Every limit of the specification that the project can meet is met in release 1.8 except frame time at 120 MHz (R3) and the section seam (R2).
 
 A main-domain reset used to clear the register port's synchronizer of the main domain's *up* flag at once, and the synchronizer's output fed the port's start, state, request level, held access, `cfg_ack` and `cfg_rdata` in the same edge, so a reset that met an access could split those registers and hang the port or repeat an access (R35). In release 1.7 only the port's own reset clears its synchronizers. The port notes, two edges after an access's start edge, whether the main domain was up at that edge, acknowledges a pending access with data 0 at the 3rd edge after the assertion, and withdraws unacknowledged a request whose start edge met the reset, before the main domain can sample it, to start it again once the main domain is up. One flop samples the main reset at the edge that raises `cfg_ack` and zeros `cfg_rdata`, for an acknowledge that the main domain raised just before the reset.
+
+Done in release 1.8, on its run at d135918 (runs/release_1_8.rst):
+
+- Each `cfg_rdata` register loads the read value ANDed with the main domain's synchronized reset at the edge that raises `cfg_ack`, so the outputs come straight from registers and `verify-top-views` passes at both grades (largest excess +0.003 ns). The crossing entry names the `cfg_rdata` registers.
+- The top's global placement stops at 2% overflow (`placement_overflow`), and `build/vrc_core/3_place_channels.log` runs the channel check on the placed top before the clock tree; `verify-channels` passes with 40.3 um at most.
+- The partition's views are byte for byte release 1.6's and 1.7's.
+
+Open in release 1.8:
+
+- Each `cfg_rdata` bit is a one-flop sample of the main reset (scheme *other*, listed by sign-off as not verified); a reset that meets the acknowledge edge may leave any bit at either value.
+- The locked limits lay beside the run's clone only after its recorded runs; `signoff run --only lock` passed on all four configurations afterwards.
+- The top's metal-only patch runs at 7256166 only; no metal-only trial ran on release 1.8's databases.
+- The directed port test holds one register at a time at one edge, and no netlist is simulated with delays.
 
 Done in release 1.7, on its run at 004d3a0:
 
