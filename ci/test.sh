@@ -84,6 +84,11 @@ step scan-data-refuses make -f verify/verify.mk verify-scan-data-refuses
 step port-reset make -f verify/verify.mk verify-port-reset
 step port-reset-refuses make -f verify/verify.mk verify-port-reset-refuses
 
+# Read data with the main reset reaching part of the cfg_rdata registers late, shown refusing a port whose read
+# data bits each sample the main reset
+step port-rdata make -f verify/verify.mk verify-port-rdata
+step port-rdata-refuses make -f verify/verify.mk verify-port-rdata-refuses
+
 # Function: lock, design, bench, coverage, mutants
 step signoff-function signoff_step function signoff/vrc_core.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_function"

@@ -139,8 +139,8 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # Crossings between clk and cfg_clk
 #
 # The clocks are asynchronous. Every crossing is a level through a two-flop synchroniser, data held stable by
-# the register port's handshake, or the main reset, which the read data registers sample only at the edge
-# that raises cfg_ack.
+# the register port's handshake, or the main reset, which cfg_ack alone samples, only at the edge that would
+# raise it.
 # Each path is bounded to one main-clock period without clock latency, and hold is cut.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -198,10 +198,10 @@ module vrc_cfg_port
   // the main domain up. Either way the request level falls while the main side, held in reset for longer than
   // this takes, cannot have seen it.
   //
-  // The read data take the main reset at the acknowledge edge, so that an acknowledge that the main domain raised
-  // just before a reset carries zero data. Each bit samples the reset in one flop: a host takes cfg_rdata one
-  // cfg_clk period after that edge at the earliest, so each bit has that period to settle, and a reset that meets
-  // the edge may leave any bit at either value.
+  // cfg_ack alone samples the main reset, at the edge that would raise it, so that an acknowledge that the main
+  // domain raised just before a reset is held back. The read data load at that edge either way, and a held-back
+  // access is acknowledged with zero data once the port sees the main domain down. The host and this state
+  // machine read cfg_ack one cfg_clk period later, so the whole word follows one decision.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       port_state <= PORT_IDLE;
@@ -227,13 +227,18 @@ module vrc_cfg_port
             port_state <= PORT_IDLE;
           end else if (ack_seen) begin
             request_level <= 1'b0;
-            cfg_ack <= 1'b1;
-            cfg_rdata <= read_hold & {32{rst_n}};
+            cfg_ack <= rst_n;
+            cfg_rdata <= read_hold;
             port_state <= PORT_DONE;
           end
         end
         PORT_DONE: begin
-          if (!request_in) begin
+          if (!cfg_ack) begin
+            if (!main_up_seen) begin
+              cfg_ack <= 1'b1;
+              cfg_rdata <= 32'd0;
+            end
+          end else if (!request_in) begin
             cfg_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end

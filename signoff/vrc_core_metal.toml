@@ -91,9 +91,9 @@ reason = "test_mode bypasses the reset synchronisers so that the tester drives e
 [[crossing]]
 scheme = "other"
 from = ["u_main_reset_sync.stage[1]"]
-to = ["u_cfg_port*cfg_rdata*"]
+to = ["u_cfg_port*cfg_ack*"]
 modes = ["func", "bist"]
-reason = "one-flop samples: each cfg_rdata register takes the main domain's synchronised reset as data, only at the edge that raises cfg_ack, so that an acknowledge that the main domain raised just before a reset carries zero data. An assertion or a release may meet that edge, and each bit then settles to its read value or to zero, which the interface allows bit by bit for an acknowledge at that edge. The registers drive only the cfg_rdata ports, which a host takes one cfg_clk period after that edge at the earliest, so the host's register is the second stage. No other cfg_clk register takes data from a flop that the main reset clears, except through the two-flop synchronisers below"
+reason = "one-flop sample: the cfg_ack register alone takes the main domain's synchronised reset as data, at the edge that would raise it, so that an acknowledge that the main domain raised just before a reset is held back and the access is acknowledged with zero data once the port sees the main domain down. An assertion or a release may meet that edge, and cfg_ack then settles to either value. The host and the port's state machine read cfg_ack one cfg_clk period later, so the host's register is the second stage and every acknowledge carries either its read value or zero. The cfg_rdata registers load the same value at that edge whatever the reset. No other cfg_clk register takes data from a flop that the main reset clears, except through the two-flop synchronisers below"
 
 [[crossing]]
 scheme = "static"

@@ -231,6 +231,7 @@ module vrc_core_port_reset_tb;
     realtime assert_ns;
     realtime edge_ns;
     string allowed = "0 after E";
+    bit ack_at_edge;
     cut_write = (access_kind == "write");
     cut_address = cut_write ? ADDR_SHEAR_X : ADDR_ID;
     cut_wdata = cut_write ? SHEAR_CUT : 32'd0;
@@ -308,10 +309,12 @@ module vrc_core_port_reset_tb;
       stop($sformatf("the access to %03x cut by the reset was acknowledged after rst_n rose", cut_address));
 
     // An acknowledge at E may count its read data from before the assertion, which leads E by less than the
-    // crossing delay, so it returns 0 or the access's own data. Every later acknowledge returns 0.
-    if (ack_ns == edge_ns)
+    // crossing delay, so it returns 0 or the access's own data. Every later acknowledge returns 0. A held cfg_ack
+    // rises HOLD_MARGIN_NS after E and counts as rising at E.
+    ack_at_edge = ack_ns >= edge_ns && ack_ns <= edge_ns + HOLD_MARGIN_NS + 0.001;
+    if (ack_at_edge)
       allowed = $sformatf("0 or %08x at E", cut_data);
-    if (cut_rdata !== 32'd0 && !(ack_ns == edge_ns && cut_rdata === cut_data))
+    if (cut_rdata !== 32'd0 && !(ack_at_edge && cut_rdata === cut_data))
       stop($sformatf("the access to %03x cut by the reset returned %08x at %0.1f ns, expected %s", cut_address,
                      cut_rdata, ack_ns, allowed));
     end_access(cut_address);

@@ -125,6 +125,8 @@ module vrc_core_port_tb;
   int up_edge = -1000;
   realtime reset_assert_time = -1000.0;
   realtime reset_release_time = -1000.0;
+  bit withheld = 1'b0;
+  int withheld_edges = 0;
 
   always @(posedge cfg_clk) begin
     cfg_edge++;
@@ -144,10 +146,21 @@ module vrc_core_port_tb;
       fail($sformatf("cfg_ack %b cfg_rdata %08x in cfg_rst_n", cfg_ack, cfg_rdata));
 
     if (checks_on && cfg_rst_n) begin
-      // Read data moves only with a rising acknowledge
-      if (cfg_rdata !== seen_rdata && !rose)
-        fail($sformatf("cfg_rdata changed from %08x to %08x at edge %0d, where cfg_ack %b did not rise",
-                       seen_rdata, cfg_rdata, cfg_edge, cfg_ack));
+      // Read data moves only with a rising acknowledge, or at an edge after the main reset's assertion that
+      // withholds the acknowledge of a pending access, which must then be acknowledged with 0
+      if (cfg_rdata !== seen_rdata && !rose) begin
+        if (!rst_n && cfg_req && seen_req && !cfg_ack && edge_time > reset_assert_time) begin
+          withheld = 1'b1;
+          withheld_edges++;
+        end else begin
+          fail($sformatf("cfg_rdata changed from %08x to %08x at edge %0d, where cfg_ack %b did not rise",
+                         seen_rdata, cfg_rdata, cfg_edge, cfg_ack));
+        end
+      end
+      if (rose && withheld && cfg_rdata !== 32'd0)
+        fail($sformatf("withheld acknowledge at edge %0d carries %08x, expected 0", cfg_edge, cfg_rdata));
+      if (rose)
+        withheld = 1'b0;
 
       // Track the request
       if (cfg_req && !seen_req) begin
@@ -581,6 +594,7 @@ module vrc_core_port_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    note($sformatf("%0d acknowledges withheld by a main reset", withheld_edges));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

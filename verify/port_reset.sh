@@ -5,13 +5,19 @@ source "$(dirname "$0")/common.sh"
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/.." && pwd)
 
-[ $# -eq 2 ] || fail "usage: port_reset.sh OUT_DIR rtl|premend"
-out=$1/$2
+[ $# -eq 2 ] || [ $# -eq 3 ] || fail "usage: port_reset.sh OUT_DIR rtl|premend|bitwise [held|split]"
 view=$2
+test=${3:-held}
+out=$1/$view.$test
 case "$view" in
   rtl) port=$repo/rtl/vrc_cfg_port.sv ;;
   premend) port=$repo/tests/cases/vrc_cfg_port_premend.sv ;;
-  *) fail "unknown view $view, expected rtl or premend" ;;
+  bitwise) port=$repo/tests/cases/vrc_cfg_port_bitwise.sv ;;
+  *) fail "unknown view $view, expected rtl, premend or bitwise" ;;
+esac
+case "$test" in
+  held | split) ;;
+  *) fail "unknown test $test, expected held or split" ;;
 esac
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.vvp "$out"/registers.txt "$out"/port_reset_registers.svh
@@ -116,14 +122,23 @@ EOF
 registers=$(sed -n 1p <<< "$listing")
 enums=$(sed -n 2p <<< "$listing")
 register_count=$(wc -w <<< "$registers")
-for name in request_level cfg_ack port_state u_ack_sync.q u_main_up_sync.q; do
+for name in request_level cfg_ack cfg_rdata port_state u_ack_sync.q u_main_up_sync.q; do
   [[ " $registers " == *" $name "* ]] || fail "the cfg_clk registers of $port do not include $name"
 done
 echo "port reset: $view view, $register_count cfg_clk registers: $registers"
 echo "port reset: enumerated, deposited after E: ${enums:-none}"
 
-# The pre-change port must fail in the two cases of the fault, a held request level and a held acknowledge
-if [ "$view" = rtl ]; then
+# The pre-change port must fail in the two cases of the fault, a held request level and a held acknowledge.
+#
+# The split test reads ID with E at the acknowledge edge and lets the reset reach only the cfg_rdata bits
+# outside each mask at E. Those inside it take their value without the assertion.
+accesses="read write"
+if [ "$test" = split ]; then
+  afters="2 3 4"
+  accesses=read
+  candidates=cfg_rdata
+  split_masks="ffff0000 0000ffff aaaaaaaa 55555555 40000000 00000001"
+elif [ "$view" = rtl ]; then
   afters="0 1 2 3"
   candidates=$registers
 else
@@ -153,7 +168,7 @@ launch() {
 
 scenarios=()
 for after in $afters; do
-  for access in read write; do
+  for access in $accesses; do
     for start in $starts; do
       for period in $periods; do
         scenarios+=("$after $access $start $period")
@@ -206,12 +221,17 @@ failures=()
 undecided=()
 not_held=()
 declare -A moved_count=() held_runs=()
+split_cases=0
 echo "after access start period register before reference reset status" > "$out/registers.txt"
 for scenario in "${scenarios[@]}"; do
   read -r after access start period <<< "$scenario"
   key=$after.$access.$start.$period
   label="after=$after $access $start/$period"
   reference_log=$out/$key.reference.log
+  if [ "$test" = split ] && grep -q '^PORT RESET FAIL: precondition: cfg_ack 1 just before E' "$reference_log"; then
+    echo "port reset: $label: acknowledged before E, not split"
+    continue
+  fi
   if ! grep -q '^PORT RESET REFERENCE' "$reference_log" || grep -q '^PORT RESET FAIL' "$reference_log" \
       || ! read_values "$reference_log" reference_values "$key" \
       || ! read_values "$out/$key.none.log" reset_values "$key"; then
@@ -231,18 +251,45 @@ for scenario in "${scenarios[@]}"; do
     echo "$after $access $start $period $name ${before_values[$key.$name]} ${reference_values[$key.$name]}" \
       "${reset_values[$key.$name]} $status" >> "$out/registers.txt"
   done
+  if [ "$test" = split ]; then
+    if [ "${before_values[$key.cfg_ack]}" != 0 ] || [ "${reference_values[$key.cfg_ack]}" != 1 ]; then
+      echo "port reset: $label: E is not the acknowledge edge, not split"
+      continue
+    fi
+    reference=${reference_values[$key.cfg_rdata]}
+    reset=${reset_values[$key.cfg_rdata]}
+    if ! [[ $reference =~ ^[0-9a-f]+$ && $reset =~ ^[0-9a-f]+$ ]]; then
+      undecided+=("$label split")
+      echo "port reset: $label: UNDECIDED cfg_rdata after E is $reference without and $reset with the assertion"
+      continue
+    fi
+    split_cases=$((split_cases + 1))
+    for mask in $split_masks; do
+      value=$(printf '%x' $(((0x$reference & 0x$mask) | (0x$reset & ~0x$mask & 0xffffffff))))
+      echo "port reset: $label: cfg_rdata $reference without the assertion, $reset with it, $value split by $mask"
+      held_runs[$key.cfg_rdata.$mask]=1
+      launch "$out/$key.cfg_rdata.$mask.log" "+after=$after" "+access=$access" "+cfg_start_ns=$start" \
+        "+period_ns=$period" "+hold=cfg_rdata" "+hold_value=$value"
+    done
+    continue
+  fi
   for name in $candidates; do
     if [[ " ${moved[*]} " == *" $name "* ]]; then
       held_runs[$key.$name]=1
       launch "$out/$key.$name.log" "+after=$after" "+access=$access" "+cfg_start_ns=$start" "+period_ns=$period" \
         "+hold=$name" "+hold_value=${reference_values[$key.$name]}"
-    elif [ "$view" = premend ]; then
+    elif [ "$view" != rtl ]; then
       not_held+=("$label $name")
       echo "port reset: $label $name: UNDECIDED not moved by the reset at E in the pre-change port, so it is not held"
     fi
   done
 done
 echo "port reset: ${#held_runs[@]} held runs"
+run_names=$candidates
+if [ "$test" = split ]; then
+  run_names=$(for mask in $split_masks; do echo "cfg_rdata.$mask"; done)
+  [ "$split_cases" -gt 0 ] || undecided+=("split: no case has its acknowledge at E")
+fi
 wait
 
 # Collect the verdicts
@@ -251,13 +298,14 @@ for scenario in "${scenarios[@]}"; do
   key=$after.$access.$start.$period
   label="after=$after $access $start/$period"
   [ -n "${recorded[$key]+set}" ] || continue
-  for name in none $candidates; do
+  for name in none $run_names; do
     [ "$name" = none ] || [ -n "${held_runs[$key.$name]+set}" ] || continue
     run="$label ${name/none/nothing} held"
+    [ "$test" = split ] && [ "$name" != none ] && run="$label cfg_rdata split by ${name#cfg_rdata.}"
     verdict=$(verdict_of "$out/$key.$name.log")
     echo "port reset: $run: $verdict"
     case "$verdict" in
-      PASS) [ "$name" = none ] && [ "$view" = premend ] || passes+=("$run") ;;
+      PASS) [ "$name" = none ] && [ "$view" != rtl ] || passes+=("$run") ;;
       FAIL*) failures+=("$run") ;;
       *) undecided+=("$run") ;;
     esac
@@ -285,6 +333,7 @@ for after in $afters; do
 done
 
 runs=$((${#passes[@]} + ${#failures[@]} + ${#undecided[@]}))
+[ "$test" = held ] || echo "port reset: $split_cases cases with the acknowledge at E, cfg_rdata split by each of $split_masks"
 [ ${#undecided[@]} -eq 0 ] || fail "${#undecided[@]} runs did not set up or record the cut (UNDECIDED above)"
 if [ "$view" = rtl ]; then
   [ ${#failures[@]} -eq 0 ] || fail "${#failures[@]} of $runs runs failed (FAIL above)"
@@ -292,7 +341,7 @@ if [ "$view" = rtl ]; then
 else
   [ ${#not_held[@]} -eq 0 ] \
     || fail "the reset does not move the register to hold in ${#not_held[@]} runs (UNDECIDED above)"
-  [ ${#passes[@]} -eq 0 ] || fail "the test passed the pre-change port in ${#passes[@]} of $runs runs (PASS above)"
-  [ ${#failures[@]} -gt 0 ] || fail "no held run of the pre-change port failed"
-  echo "PASS: the test refuses the pre-change port in all $runs held runs"
+  [ ${#passes[@]} -eq 0 ] || fail "the test passed $(basename "$port") in ${#passes[@]} of $runs runs (PASS above)"
+  [ ${#failures[@]} -gt 0 ] || fail "no held run of $(basename "$port") failed"
+  echo "PASS: the test refuses $(basename "$port") in all $runs held runs"
 fi

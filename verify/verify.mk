@@ -355,5 +355,20 @@ verify-port-reset-refuses:
 
 VERIFY_CHECKS += verify-port-reset verify-port-reset-refuses
 
+# Register port read of ID with the main reset asserted just before the acknowledge edge and reaching only part of
+# the cfg_rdata registers at that edge, and the same test refusing the port whose read data bits each sample the
+# main reset
+.PHONY: verify-port-rdata verify-port-rdata-refuses
+verify-port-rdata:
+	@mkdir -p $(VERIFY_PORT_RESET)
+	set -o pipefail; $(VERIFY_DIR)/port_reset.sh $(VERIFY_PORT_RESET) rtl split 2>&1 | tee $(VERIFY_PORT_RESET)/rtl_split.log
+
+verify-port-rdata-refuses:
+	@mkdir -p $(VERIFY_PORT_RESET)
+	set -o pipefail; $(VERIFY_DIR)/port_reset.sh $(VERIFY_PORT_RESET) bitwise split 2>&1 \
+		| tee $(VERIFY_PORT_RESET)/bitwise_split.log
+
+VERIFY_CHECKS += verify-port-rdata verify-port-rdata-refuses
+
 # Every check's constraints at the grade's main clock period, whatever the caller's environment holds
 $(VERIFY_CHECKS) own-checks: export VRC_CLK_PERIOD := $(VERIFY_CLK_PERIOD)
