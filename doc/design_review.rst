@@ -637,27 +637,25 @@ run that covers each fault.
        kept at 1 and the access acknowledged, the main domain performs the
        access again after the reset and waits for ever, and no later access
        is acknowledged. With ``cfg_ack`` kept at 0 the port and the host
-       wait for each other. A zero-delay simulation gives every register the
-       new value, so no RTL run shows it.
+       wait for each other. Registers that each sample the main reset at
+       the same edge fail in the same way: read data registers that do so
+       can return a word made of the read value and 0. A zero-delay
+       simulation gives every register the new value, so no RTL run shows
+       it.
      - high
      - Fixed in the RTL. Only the register port reset clears the port's
        synchronizers, so every decision of the port rests on registers of
        its own clock. The port notes two edges after the start edge whether
        the main domain was up at that edge (R12), and acknowledges a pending
-       access at the 3rd ``cfg_clk`` edge after the assertion. Each
-       ``cfg_rdata`` register samples the main reset as data at the edge
-       that raises ``cfg_ack``, so an acknowledge that the main domain
-       raised just before the reset carries zero data, and drives only its
-       port; the ``[[crossing]]`` entry gives the reason, and sign-off lists
-       it as not verified. Where the assertion meets that edge, each bit
-       may read its value or 0 (*vrc_core interface*, *Resets at the
-       ports*). *Minimum reset lengths* is derived again on the
-       synchronizer's path alone, and the 100 ns stand. Release 1.7 zeroed
-       the read data through a gate behind one sampling flop; the gate gave
-       each bit two launching registers, whose early arrival the top's
-       Liberty views cannot hold beside the late one, and
-       ``verify-top-views`` failed on its run. Release 1.8 takes the sample
-       into the read data registers.
+       access at the 3rd ``cfg_clk`` edge after the assertion with
+       ``cfg_rdata`` = 0. ``cfg_ack`` is the only register that samples the
+       main reset as data, at the edge that would raise it, so an
+       acknowledge that the main domain raised just before the reset is
+       held back to that 3rd edge, and every acknowledge carries either its
+       whole read value or 0. The host and the port read ``cfg_ack`` one
+       period later, and the ``[[crossing]]`` entry gives the reason, which
+       sign-off lists as not verified. *Minimum reset lengths* is derived
+       on the synchronizer's path alone, and the 100 ns stand.
      - ``make verify-port-reset`` (tests/vrc_core_port_reset_tb.sv): the
        fault's sequence with ``rst_n`` asserted 0.1 ns before an edge E,
        and each ``cfg_clk`` register of the port that the reset moves at E
@@ -668,5 +666,12 @@ run that covers each fault.
        locked bench's reset runs on RTL and netlists, and the extra bench
        ``vrc_core_port_tb`` (tests/vrc_core_port_tb.sv), which sign-off's
        coverage and mutant checks run: ``cfg_rdata`` holds from one
-       acknowledge to the next, and the outcome of a main reset at 26
-       points of an access and while ``cfg_ack`` is held high
+       acknowledge to the next except at an edge that a main reset keeps
+       from raising ``cfg_ack``, and the outcome of a main reset at 26
+       points of an access and while ``cfg_ack`` is held high. ``make
+       verify-port-rdata`` reads ID with ``rst_n`` asserted 0.1 ns before
+       the acknowledge edge, lets the reset reach at that edge only the
+       ``cfg_rdata`` bits outside each of six masks, and requires ID or 0.
+       ``make verify-port-rdata-refuses`` runs it on a port whose read data
+       bits each sample the reset (tests/cases/vrc_cfg_port_bitwise.sv) and
+       fails unless every split run fails

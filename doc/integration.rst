@@ -160,9 +160,9 @@ Clocks
 BIST. ``cfg_clk`` runs only the host side of the register port and scan chain
 18. The two clocks are asynchronous. Every crossing between them is a level
 through a two-flop synchronizer, data that the register port's handshake
-holds stable, or the main reset, which the port's read data registers
-sample only at the edge that raises ``cfg_ack`` to zero the read data of an
-acknowledge that meets a reset. You therefore need no phase relation between the clocks and need not
+holds stable, or the main reset, which only ``cfg_ack`` samples, at the edge
+that would raise it. An acknowledge therefore carries either the whole read
+value or 0. You need no phase relation between the clocks and need not
 balance one against the other. Their frequencies must stay within the table
 below, because the minimum reset lengths rest on them. The acknowledge
 counts of *vrc_core interface*, section *Register port*, are those at 50 MHz.

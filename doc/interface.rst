@@ -110,7 +110,8 @@ The port is a four-phase handshake on ``cfg_clk``:
    valid, and holds all four stable while ``cfg_req`` is high.
 2. The core performs the access once and raises ``cfg_ack``. ``cfg_rdata`` is
    valid from the edge that raises ``cfg_ack`` and holds until the next
-   acknowledge.
+   acknowledge. A main-domain reset can make it change earlier (*Resets at
+   the ports*).
 3. The host lowers ``cfg_req``.
 4. The core lowers ``cfg_ack``. The host raises ``cfg_req`` for a new access
    only after it has seen ``cfg_ack`` low.
@@ -390,9 +391,13 @@ comes after the assertion of ``rst_n`` starts no access, so
 such a request waits and is performed once after the main domain is up.
 
 The port sees the main domain through a two-flop synchronizer, so a pending
-access is acknowledged at the 3rd edge after the assertion. Where the main
-domain's own acknowledge reaches the port first, the access is acknowledged
-at that earlier edge, also with ``cfg_rdata`` = 0.
+access is acknowledged at the 3rd edge after the assertion, with
+``cfg_rdata`` = 0. This also holds where the main domain acknowledged the
+access just before the assertion. ``cfg_ack`` samples the main reset at the
+edge that would raise it, and an edge after the assertion does not raise it.
+That edge still loads ``cfg_rdata`` with the read value, so in this case
+``cfg_rdata`` changes while ``cfg_ack`` is low, and changes to 0 at the 3rd
+edge with the acknowledge.
 
 The acknowledge counts around a reset are those of the RTL. Four
 synchronizers lie on those paths (the main reset's, the main domain's *up*
@@ -402,10 +407,9 @@ acknowledged at the 4th edge after the assertion, and an access after a
 reset up to four edges later than the counts above. An assertion that comes
 less than one ``clk`` period before a ``cfg_clk`` edge, the bound on the
 crossing's delay, may count as coming after that edge, both for the start
-edge and for an acknowledge's read data. The read data count it bit by bit:
-each ``cfg_rdata`` register samples the main reset at the edge that raises
-``cfg_ack``, so where the assertion meets that edge each bit may read its
-value or 0.
+edge and for the acknowledge. An acknowledge at that edge then carries the
+read value. Only ``cfg_ack`` samples the main reset there, so every
+acknowledge carries either the whole read value or 0.
 
 ``rst_n`` must stay low for at least 100 ns and ``cfg_rst_n`` for at least 60
 ns. *vrc_core volume ray-casting core*, section *Minimum reset lengths*,
