@@ -96,22 +96,22 @@ taps with TopMetal2, because the block's IR figures assume every one of them.
 =============== ==================================== ==================================== ======================
 Tap             VDD rectangle (um)                   VSS rectangle (um)                   VDD, VSS at 1.25 x
 =============== ==================================== ==================================== ======================
-north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.3 and 67.5 mA
-north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.4 and 69.9 mA
+north, west     (758.0, 2162.5) to (838.0, 2192.5)   (758.0, 2122.5) to (838.0, 2152.5)   93.2 and 67.7 mA
+north, east     (2354.0, 2162.5) to (2434.0, 2192.5) (2354.0, 2122.5) to (2434.0, 2152.5) 91.4 and 70.2 mA
 south, west     (758.0, 20.9) to (838.0, 50.9)       (758.0, 60.9) to (838.0, 90.9)       59.8 and 82.0 mA
-south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     60.9 and 84.9 mA
-east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.2 and 41.6 mA
-west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.8 and 41.5 mA
+south, east     (2354.0, 20.9) to (2434.0, 50.9)     (2354.0, 60.9) to (2434.0, 90.9)     61.0 and 85.0 mA
+east            (3108.8, 1078.2) to (3188.8, 1108.2) (3101.8, 1118.2) to (3181.8, 1148.2) 41.0 and 40.6 mA
+west            (3.2, 1078.2) to (83.2, 1108.2)      (10.2, 1118.2) to (90.2, 1148.2)     40.7 and 41.5 mA
 =============== ==================================== ==================================== ======================
 
 Each tap is 80 x 30 um. The power of the power-virus workload is
-334.77 mW at the slow corner at 120 MHz, which is 387.5 mA per rail at 1.25
+334.46 mW at the slow corner at 120 MHz, which is 387.1 mA per rail at 1.25
 times that power. The tap currents are from the static IR analysis of the
-release 1.8 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
-the workload draws 348.70 mW and every tap 4.2% more.
+release 1.9 run at 120 MHz (``make verify-ir-taps``). At the 125 MHz grade
+the workload draws 348.38 mW and every tap 4.2% more.
 
 The block carries its own decap in the rows' free space: 0.935 nF in each
-partition and 0.584 nF in the cross, 4.32 nF in all, small-signal at 1.2 V
+partition and 0.585 nF in the cross, 4.33 nF in all, small-signal at 1.2 V
 from a simulation of the kit's decap cells with its typical models, so an
 estimate. At the virus power the block draws 2.58 nC a cycle at either
 grade, and the decap holds 5.19 nC at 1.2 V, about two cycles' charge. Budget the chip's own decap for the rest
@@ -209,12 +209,12 @@ budgets, you must clock the partner registers outside close to that arrival:
 ======== ============================ ============================
 Clock    Insertion delay, slow corner Insertion delay, fast corner
 ======== ============================ ============================
-clk      2.73 ns                      1.18 ns
-cfg_clk  0.69 ns                      0.28 ns
+clk      2.71 ns                      1.18 ns
+cfg_clk  0.65 ns                      0.27 ns
 ======== ============================ ============================
 
 These are sign-off's mean clock arrivals over the block's registers of each
-clock, in the release 1.8 run. They are the same at both speed grades,
+clock, in the release 1.9 run. They are the same at both speed grades,
 since the grades share one layout.
 
 Clock latency that the views assume
@@ -228,15 +228,15 @@ every arc as for any macro, so you check it against the partner registers
 outside, not against a figure inside the block.
 
 Inside the block the same holds one level down. The partition's views
-count from the partition's ``clk`` pin. In the release 1.8 run the
-top's tree reaches the four partitions' ``clk`` pins 0.846 to 0.866 ns
-after the block's ``clk`` pin at the slow corner (0.420 to 0.438 ns at the
+count from the partition's ``clk`` pin. In the release 1.9 run the
+top's tree reaches the four partitions' ``clk`` pins 0.847 to 0.866 ns
+after the block's ``clk`` pin at the slow corner (0.421 to 0.438 ns at the
 fast corner), the partitions' registers lie 0.846 to 2.124 ns (0.378 to
-0.929 ns) behind their pin, and the top's own 1,158 registers on ``clk``
-average 2.833 ns (1.204 ns) after the block's pin, from the tree stage's
+0.929 ns) behind their pin, and the top's own 1,162 registers on ``clk``
+average 2.834 ns (1.206 ns) after the block's pin, from the tree stage's
 report. The top's port budgets count from that mean. Where the partitions
 are read as views, the mean leaves out the partitions' registers, which lie
-1.141 ns before to 0.157 ns after it (slow), so the mean can lie on either
+1.141 ns before to 0.156 ns after it (slow), so the mean can lie on either
 side of the mean over every register. Output setup on ``clk`` is tightened
 by 0.30 ns, and input hold by 0.30 ns at the slow and typical corners and
 0.13 ns at the fast corner; input setup and output hold, which up to
@@ -400,7 +400,7 @@ applied to a level's final database by ``flow/metal_eco.tcl`` and signed
 off with ``signoff/vrc_pipe_metal.toml`` or ``signoff/vrc_core_metal.toml``.
 
 The places below are the centres of each cluster's cells in the release
-1.8 run, whose partition equals release 1.6's (``make verify-spares`` lists
+1.9 run, whose partition equals release 1.6's (``make verify-spares`` lists
 them), in each level's own
 coordinates from its lower left corner. In the block, ``u_pipe0`` sits at
 (19.20, 1137.78) um unturned (R0), ``u_pipe1`` at (1652.16, 1137.78)
@@ -442,28 +442,31 @@ spare_25   1492.6     308.1      46.6 x 34.0
 spare_26   588.0      200.3      20.2 x 22.7
 ========== ========== ========== ============
 
-The cross's 17 clusters:
+The cross's 20 clusters:
 
 ========== ========== ========== ============
 Cluster    x (um)     y (um)     w x h (um)
 ========== ========== ========== ============
-spare_00   1566.5     1090.5     26.4 x 34.0
-spare_01   1585.4     587.8      25.9 x 18.9
-spare_02   1600.8     1347.6     30.7 x 26.5
-spare_03   1585.4     1723.7     27.8 x 37.8
-spare_04   1600.3     1908.9     22.1 x 22.7
-spare_05   121.0      1113.2     85.4 x 41.6
-spare_06   503.8      1122.7     22.6 x 22.7
-spare_07   1600.1     139.9      26.4 x 22.7
-spare_08   1588.8     841.0      26.9 x 18.9
-spare_09   927.6      1101.9     28.3 x 18.9
-spare_10   687.6      1103.8     37.9 x 22.7
-spare_11   313.7      1120.8     25.4 x 26.5
-spare_12   1600.1     1544.1     22.6 x 18.9
-spare_13   1366.8     1113.2     19.7 x 18.9
-spare_14   1581.6     2103.6     22.1 x 26.5
-spare_15   1597.0     362.9      25.0 x 22.7
-spare_16   1075.0     1103.8     33.1 x 22.7
+spare_00   1570.6     1066.0     33.6 x 30.2
+spare_01   1620.0     871.3      24.0 x 26.5
+spare_02   1586.2     109.6      31.2 x 22.7
+spare_03   1600.1     487.6      30.2 x 22.7
+spare_04   1591.0     1434.5     31.2 x 34.0
+spare_05   1589.0     1740.7     24.5 x 26.5
+spare_06   117.4      1111.3     64.8 x 37.8
+spare_07   446.9      1111.3     28.8 x 22.7
+spare_08   1083.1     1103.8     22.6 x 22.7
+spare_09   613.4      1113.2     28.8 x 18.9
+spare_10   275.0      1113.2     28.8 x 18.9
+spare_11   1377.8     1120.8     26.4 x 18.9
+spare_12   1616.9     1593.3     22.6 x 26.5
+spare_13   949.9      1101.9     40.3 x 18.9
+spare_14   1593.8     1922.1     24.5 x 18.9
+spare_15   1582.1     672.8      27.8 x 30.2
+spare_16   1602.7     300.5      24.0 x 18.9
+spare_17   1607.3     1251.2     24.5 x 37.8
+spare_18   1583.8     2126.2     24.5 x 18.9
+spare_19   761.8      1103.8     27.8 x 22.7
 ========== ========== ========== ============
 
 ID bits 7:0, the metal revision (01h), come from eight tie cells in the
@@ -474,14 +477,14 @@ a metal-only change can set any revision by moving the bit's load to it:
 =========== ========== ========== ================
 Spare tie   x (um)     y (um)     Master
 =========== ========== ========== ================
-spare_rev_0 820.3      1126.4     ``sg13g2_tielo``
-spare_rev_1 821.3      1096.2     ``sg13g2_tiehi``
-spare_rev_2 818.4      1126.4     ``sg13g2_tiehi``
-spare_rev_3 826.6      1126.4     ``sg13g2_tiehi``
-spare_rev_4 797.8      1126.4     ``sg13g2_tiehi``
-spare_rev_5 795.4      1096.2     ``sg13g2_tiehi``
-spare_rev_6 792.0      1126.4     ``sg13g2_tiehi``
-spare_rev_7 793.9      1126.4     ``sg13g2_tiehi``
+spare_rev_0 877.0      1126.4     ``sg13g2_tielo``
+spare_rev_1 894.2      1092.4     ``sg13g2_tiehi``
+spare_rev_2 888.5      1100.0     ``sg13g2_tiehi``
+spare_rev_3 886.1      1126.4     ``sg13g2_tiehi``
+spare_rev_4 846.2      1126.4     ``sg13g2_tiehi``
+spare_rev_5 802.1      1130.2     ``sg13g2_tiehi``
+spare_rev_6 738.7      1130.2     ``sg13g2_tiehi``
+spare_rev_7 741.6      1118.9     ``sg13g2_tiehi``
 =========== ========== ========== ================
 
 Hand-off views
@@ -554,27 +557,28 @@ four-state reset, flat timing across the levels, the IR sum of both levels,
 utilization, the channels of the cross, the ring's latency and wires, the
 clock-tree slew, the macro pin timing, the netlist BIST run, the top's
 Liberty views against flat timing, the top's sign-off on the partition
-views against flat timing, and the register port's main-reset test on the
-RTL.
+views against flat timing, and the register port's main-reset and read
+data tests on the RTL.
 
 =============================== ====================== ====================== ====================== ======================
 Item                            vrc_pipe, 120 MHz      vrc_pipe, 125 MHz      vrc_core, 120 MHz      vrc_core, 125 MHz
 =============================== ====================== ====================== ====================== ======================
 sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
-static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.793%, 0.652%         0.827%, 0.679%
-worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.450 ns, +0.048 ns   +0.117 ns, +0.048 ns
-power at the virus workload     80.81 mW               84.18 mW               334.77 mW              348.70 mW
-decap                           0.935 nF               0.935 nF               0.584 nF               0.584 nF
-spare clusters                  27                     27                     17, and 8 revision     17, and 8 revision
+static IR drop, VDD and VSS     0.138%, 0.040%         0.144%, 0.041%         0.794%, 0.643%         0.827%, 0.669%
+worst setup and hold slack      +0.947 ns, +0.066 ns   +0.614 ns, +0.066 ns   +0.446 ns, +0.064 ns   +0.113 ns, +0.064 ns
+power at the virus workload     80.81 mW               84.18 mW               334.46 mW              348.38 mW
+decap                           0.935 nF               0.935 nF               0.585 nF               0.585 nF
+spare clusters                  27                     27                     20, and 8 revision     20, and 8 revision
                                                                               spare ties             spare ties
 own checks that fail            none                   none                   none                   none
 =============================== ====================== ====================== ====================== ======================
 
-The figures are from the run of release 1.8, commit d135918 (*Release 1.8
-runs* in runs/, section *Release run at d135918*), which built both levels
-from a clean checkout with an empty build folder and passed sign-off on both
-levels at both grades, under the release bars too, and every own check:
-25 at 120 MHz and 10 at 125 MHz. Release 1.8 is the signed-off release.
+The figures are from the run of release 1.9, commit 4071c62 (*Release 1.9
+runs* in runs/, section *Release run at 4071c62*), one ``make signoff`` from a
+clean checkout with an empty build folder and the locked limits in place,
+which passed sign-off on both levels at both grades, under the release bars
+too, and every own check: 27 at 120 MHz and 10 at 125 MHz. Release 1.9
+is the signed-off release.
 
 Some limits of the design do not depend on the release run:
 

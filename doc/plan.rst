@@ -1896,17 +1896,17 @@ rest. The stage fails if any register lies more than 150 um from the centre
 of every cluster's cells, and ``make verify-spares`` checks the same on
 both final layouts, with ``make verify-spares-refuses`` seen to fail on a
 layout with one cluster removed. Distances are straight lines from the
-register's centre. In the release 1.5 run at 2e56504:
+register's centre. In the release 1.9 run at 4071c62:
 
 ========= ======== ============== ======= ========== ========= ===================
 Level     Clusters Revision ties  Cells   Area (um2) Registers Farthest register
 ========= ======== ============== ======= ========== ========= ===================
-vrc_pipe  27       none           378     4,360.0    4,439     145.9 um
-vrc_core  17       8              246     2,803.2    1,278     135.9 um
+vrc_pipe  27       none           378     4,360.0    4,440     144.1 um
+vrc_core  20       8              288     3,287.7    1,280     106.4 um
 ========= ======== ============== ======= ========== ========= ===================
 
-The partition's clusters take 0.52% of its rows. The top's 17 spare flops
-are 15 on ``clk`` and 2 on ``cfg_clk``. *vrc_core integration*, section
+The partition's clusters take 0.52% of its rows. The top's 20 spare flops
+are 18 on ``clk`` and 2 on ``cfg_clk``. *vrc_core integration*, section
 *Spare cells*, lists each cluster's place.
 
 Metal revision

@@ -28,8 +28,9 @@ after them are release 1.6's trials, built stage by stage in the working
 build folder and signed off at 120 MHz without ``--record``, and the
 first release 1.6 run at a7bdb94 and the release 1.6 run at 7256166 at
 each grade, the release 1.7 run at 004d3a0 at each grade,
-whose partition is release 1.6's, and the last four the release 1.8 run at
-d135918 at each grade, whose partition equals release 1.6's.
+whose partition is release 1.6's, the release 1.8 run at d135918 at each
+grade, and the last four the release 1.9 run at 4071c62 at each grade, both
+with a partition equal to release 1.6's.
 Cell area counts standard cells, ties and buffers, without macros.
 
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
@@ -107,6 +108,10 @@ vrc_pipe  release 1.8 d135918, final, 120 MHz           +0.947    0.000     +0.0
 vrc_pipe  release 1.8 d135918, final, 125 MHz           +0.614    0.000     +0.066    0         0          463,733        Release 1.8 runs
 vrc_core  release 1.8 d135918, final, 120 MHz           +0.450    0.000     +0.048    0         0          151,140        Release 1.8 runs
 vrc_core  release 1.8 d135918, final, 125 MHz           +0.117    0.000     +0.048    0         0          151,140        Release 1.8 runs
+vrc_pipe  release 1.9 4071c62, final, 120 MHz           +0.947    0.000     +0.066    0         0          463,733        Release 1.9 runs
+vrc_pipe  release 1.9 4071c62, final, 125 MHz           +0.614    0.000     +0.066    0         0          463,733        Release 1.9 runs
+vrc_core  release 1.9 4071c62, final, 120 MHz           +0.446    0.000     +0.064    0         0          150,882        Release 1.9 runs
+vrc_core  release 1.9 4071c62, final, 125 MHz           +0.113    0.000     +0.064    0         0          150,882        Release 1.9 runs
 ========= ============================================= ========= ========= ========= ========= ========== ============== ========================
 
 (a) SIGNOFF FAIL: port registers clocked 0.670 ns after the mean, over the
@@ -128,7 +133,12 @@ The routed runs and their sign-off are recorded in *First sign-off pass*
 (``signoff_second_pass.rst``), *Third sign-off pass*
 (``signoff_third_pass.rst``), *Release run* (``signoff_release.rst``, release
 1.0), *Release 1.1 run* (``release_1_1.rst``), *Release 1.2 run*
-(``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``) and
+(``release_1_2.rst``), *Release 1.3 run* (``release_1_3.rst``),
+*Release 1.9 runs* (``release_1_9.rst``), with the change that lets
+``cfg_ack`` alone sample the main reset, its tests and the release 1.9 run
+at 4071c62 at both grades, one ``make signoff`` with the locked limits in
+place, whose figures are in ``signoff.csv`` and its hand-off manifest in
+``release_1_9_handoff_manifest.txt``, and
 *Release 1.8 runs* (``release_1_8.rst``), with the read data change, the
 placement trials of the top's strips and the release 1.8 run at d135918 at
 both grades, whose figures are in ``signoff.csv`` and its hand-off manifest

@@ -3,36 +3,36 @@ vrc_core,bench_cycles,20100
 vrc_core,bench_msamples_per_s,480.02
 vrc_core,bench_virus_end_ns,304095
 vrc_core,bench_virus_start_ns,163292
-vrc_core,cell_area_um2,151140
+vrc_core,cell_area_um2,150882
 vrc_core,core_area_um2,6.90203e+06
 vrc_core,die_area_um2,7.10673e+06
-vrc_core,excepted_endpoints,2516
+vrc_core,excepted_endpoints,2462
 vrc_core,exceptions,27
-vrc_core,hold_slack_ns,0.047668
+vrc_core,hold_slack_ns,0.063856
 vrc_core,max_delays_ns,13.204
 vrc_core,period_ns,8.333
-vrc_core,power_mw,334.766
-vrc_core,setup_slack_ns,0.45004
-vrc_core,synth_cells,4711
-vrc_core,timed_endpoints,12402
-vrc_core,wire_length_um,756025
+vrc_core,power_mw,334.456
+vrc_core,setup_slack_ns,0.445821
+vrc_core,synth_cells,4712
+vrc_core,timed_endpoints,12404
+vrc_core,wire_length_um,730037
 vrc_core_125,bench_cycles,20100
 vrc_core_125,bench_msamples_per_s,500
 vrc_core_125,bench_virus_end_ns,283028
 vrc_core_125,bench_virus_start_ns,147868
-vrc_core_125,cell_area_um2,151140
+vrc_core_125,cell_area_um2,150882
 vrc_core_125,core_area_um2,6.90203e+06
 vrc_core_125,die_area_um2,7.10673e+06
-vrc_core_125,excepted_endpoints,2516
+vrc_core_125,excepted_endpoints,2462
 vrc_core_125,exceptions,27
-vrc_core_125,hold_slack_ns,0.047668
+vrc_core_125,hold_slack_ns,0.063856
 vrc_core_125,max_delays_ns,12.538
 vrc_core_125,period_ns,8
-vrc_core_125,power_mw,348.699
-vrc_core_125,setup_slack_ns,0.117039
-vrc_core_125,synth_cells,4711
-vrc_core_125,timed_endpoints,12402
-vrc_core_125,wire_length_um,756025
+vrc_core_125,power_mw,348.377
+vrc_core_125,setup_slack_ns,0.11282
+vrc_core_125,synth_cells,4712
+vrc_core_125,timed_endpoints,12404
+vrc_core_125,wire_length_um,730037
 vrc_core_metal,bench_cycles,20100
 vrc_core_metal,bench_msamples_per_s,480.02
 vrc_core_metal,bench_virus_end_ns,304095
